@@ -1,0 +1,36 @@
+# Delaine-TKX build and check targets
+
+SHELL := /bin/bash
+THREADS ?= 8
+export NUM_CORES := $(THREADS)
+
+.PHONY: all ci test bench unit formal signoff-func signoff-early placecheck signoff clean-signoff
+
+all: ci
+
+# Checks run on every landing
+ci:
+	bash scripts/ci_checks.sh
+
+test: ci
+
+# Top-level bench on the RTL, every run
+bench:
+	bash scripts/run_bench.sh
+
+# Unit benches of the heap, the partition and the AHB slave
+unit:
+	bash scripts/run_heap_unit.sh
+	bash scripts/run_part_unit.sh
+	bash scripts/run_ahb_unit.sh
+
+# Slot-table proof of the heap
+formal:
+	bash scripts/run_heap_formal.sh
+
+# signoff on the sources alone, both levels
+signoff-func:
+	signoff run signoff/tkx_part.toml --only lock,design,bench --out build/signoff/tkx_part.func
+	signoff run signoff/tkx_top.toml --only lock,design,bench --out build/signoff/tkx_top.func
+
+-include flow/flow.mk
