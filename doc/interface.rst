@@ -298,7 +298,7 @@ All are on ``clk``.
    * - ``stat_middle_count``
      - out
      - ``ROW_BITS``\ +1
-     - non-empty tiles in the middle column
+     - non-empty tiles in the most recently closed column, which the next close judges
    * - ``stat_heap_op``
      - out
      - 1

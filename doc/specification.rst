@@ -32,7 +32,7 @@ The memory release withdraws the 512x64 shape.
 The sizing parameter is ``TILE_ROWS`` in ``rtl/tkx_pkg.sv``, the tile rows per partition.
 The tile height h is 64 / ``TILE_ROWS`` drift rows and must be whole, so the accepted range of 4 to 12 leaves 4 and 8.
 The latency budget rules out values above 9.
-The value is set from trial synthesis and recorded in the run records.
+Trial synthesis gave 51,717 cells per partition at 8 tile rows, so the value is 4, which comes nearest the plan's 16,000 (runs/trial_synthesis.rst).
 
 Crossings and the strength order
 --------------------------------
@@ -159,7 +159,7 @@ Nothing is dropped for lack of room, whatever the pattern of ``east_ready``.
 Latency.
 The top keeps F, the number of cycles from now until every beat already committed to the east port has been sent, counted with ``east_ready`` high.
 F falls by one in every cycle with ``east_ready`` high, and holds while ``east_ready`` is low.
-B is the bound on the beats of the column that the next close judges: the largest count of non-empty tiles in the middle column over the four partitions (``stat_middle_count``), at least 1.
+B is the bound on the beats of the column that the next close judges, which is the most recently closed column: the largest count of its non-empty tiles over the four partitions (``stat_middle_count``), at least 1.
 Within three cycles of an accepted close the counts are not yet current, and B is taken as ``TILE_ROWS``.
 A close that judges a column is allowed when max(6, F) + B - 1 <= 14.
 At acceptance F becomes max(6, F) + B.
@@ -195,12 +195,12 @@ The limit is 14.
    * - 6 to 5+``TILE_ROWS``
      - top east register drives the east port
 
-At ``TILE_ROWS`` = 8 the last survivor reaches the port at edge 13, one cycle inside the limit.
+At ``TILE_ROWS`` = 4 the last survivor reaches the port at edge 9, and at 8 it would reach edge 13.
 With earlier columns still owed, the acceptance rule holds the close until max(6, F) + B - 1 <= 14, so the limit holds for every accepted close while ``east_ready`` is high.
 
 The final column of a segment has no next close.
 Its beats follow the previous column's last beat in the next cycle, and its latency is counted from its virtual close, taken as the edge six cycles before its first east beat.
-With ``east_ready`` high the virtual close lies at most ``TILE_ROWS`` + 1 cycles after the ``west_last`` acceptance.
+With ``east_ready`` high the acceptance rule puts the previous column's last beat at edge 14 at the latest, so the virtual close lies at most 9 cycles after the ``west_last`` acceptance.
 
 Heap
 ----

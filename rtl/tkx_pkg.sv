@@ -3,7 +3,7 @@
 package tkx_pkg;
 
   // Sizing
-  localparam int TILE_ROWS = 8;
+  localparam int TILE_ROWS = 4;
   localparam int TILE_HEIGHT = 64 / TILE_ROWS;
   localparam int ROW_BITS = $clog2(TILE_ROWS);
   localparam int SLOTS = 3;
