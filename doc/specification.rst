@@ -313,7 +313,8 @@ The partition takes no insert until its last pop has left the heap's pipeline.
 
 A popped entry leaves the partition as six beats of 8 bits on ``drain_data``, least significant byte first, bit 47 zero.
 A partition starts a pop only in a heap slot where ``ctl_drain_ready`` is high.
-The top holds ``ctl_drain_ready`` low while its two-entry head buffer for that partition is full, counting an entry from its first beat, and while the previous segment's results have not been released.
+The top holds ``ctl_drain_ready`` low while its three-entry head buffer for that partition is full, counting an entry from its first beat, and while the previous segment's results have not been released.
+Three entries are needed because after each take the merge waits for that partition's next entry to arrive in full; with two, a balanced drain took about 4,900 cycles instead of 3,100.
 
 The top merges the four ascending streams by their weakest head.
 It takes an entry only when every partition that has not yet delivered all 511 entries has a complete head, and writes the weakest into a 511-entry ring held in the two readout buffers (ring position p at buffer p / 256, address p mod 256).
@@ -385,7 +386,7 @@ In ``test_mode`` the reset wrappers drive the internal resets from the reset por
 The minimum lengths cover the worst round trip.
 For ``rst_n``: the fabric sees the core reset within three ``hclk`` cycles and drops a pending request in the next, so 4 x 12.5 = 50 ns, doubled for margin.
 For ``hresetn``: a request launched just before the reset is seen by the core within three ``clk`` cycles and acknowledged in the next, and the acknowledge reaches the fabric's synchronizer output within two ``hclk`` cycles, so 4 x 8.474 + 2 x 12.5 = 58.9 ns.
-While its internal reset is asserted, the AHB slave holds ``ahb_hreadyout`` low, so a transfer started in the first cycles after ``hresetn`` rises waits in its address phase and is not lost.
+While its internal reset is asserted, and for three ``hclk`` cycles after it, until its synchronized view of the core reset is valid, the AHB slave holds ``ahb_hreadyout`` low, so a transfer started in the first cycles after ``hresetn`` rises waits in its address phase and is neither lost nor wrongly refused.
 This differs from the AHB-Lite recommendation of ``ahb_hreadyout`` high during reset, which does not matter because the master is in reset too.
 
 Modes and scan

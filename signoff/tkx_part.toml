@@ -1,0 +1,35 @@
+# Delaine-TKX partition: implementation settings
+include = "signoff/tkx_part.limits.toml"
+design = "designs/tkx_part.json"
+patience = 4
+
+[files]
+synth = "build/tkx_part/1_synth.v"
+odb = "build/tkx_part/6_final.odb"
+gds = "build/tkx_part/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tkx_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tkx_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chains stitched after placement"
+
+[power]
+workload = "test=workload"

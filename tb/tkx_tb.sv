@@ -1,0 +1,1781 @@
+// Delaine-TKX top-level testbench
+
+`timescale 1ns / 1ps
+
+module tkx_tb;
+
+  import tkx_pkg::TILE_ROWS;
+  import tkx_model::*;
+
+  // Register map
+  localparam logic [12:0] REG_ID = 13'h000;
+  localparam logic [12:0] REG_FABRIC_STATUS = 13'h004;
+  localparam logic [12:0] REG_IRQ_ENABLE = 13'h008;
+  localparam logic [12:0] REG_CONTROL = 13'h010;
+  localparam logic [12:0] REG_STATUS = 13'h014;
+  localparam logic [12:0] REG_DROPPED_LANES = 13'h018;
+  localparam logic [12:0] REG_SEGMENTS = 13'h01C;
+  localparam logic [12:0] REG_DRAIN_CYCLES = 13'h020;
+  localparam logic [12:0] REG_SNAP_CYCLES = 13'h040;
+  localparam logic [12:0] REG_SNAP_STALLS = 13'h044;
+  localparam logic [12:0] REG_SNAP_INSERTS = 13'h048;
+  localparam logic [12:0] REG_RESULT = 13'h1000;
+
+  localparam logic [31:0] ID_VALUE = 32'h544B_5801;
+  localparam logic [31:0] CONTROL_RELEASE = 32'h1;
+  localparam logic [31:0] CONTROL_SNAPSHOT = 32'h2;
+  localparam logic [31:0] CONTROL_CLEAR = 32'h4;
+
+  // Latency and drain limits
+  localparam int LATENCY_LIMIT = 14;
+  localparam int EAST_DELAY = 6;
+  localparam int HEAP_SLOT = 6;
+  localparam int DRAIN_TOLERANCE = 4;
+
+  // The previous column ends by edge 14, so the final column starts by 15 and its virtual close by 9
+  localparam int FINAL_CLOSE_LIMIT = LATENCY_LIMIT + 1 - EAST_DELAY;
+
+  // Drains are about 3,100 cycles for balanced heaps and at most about 12,300, given some margin here
+  localparam int BALANCED_DRAIN_LIMIT = 3400;
+  localparam int DRAIN_LIMIT = 12600;
+
+  // Bench timing
+  localparam int RESULT_WAIT_EDGES = 80000;
+  localparam int AHB_WAIT_LIMIT = 400;
+  localparam real HCLK_PERIOD_NS = 12.5;
+  localparam real HCLK_PHASE_NS = 3.1;
+  localparam real AHB_DRIVE_NS = 1.0;
+  localparam real RESET_NS = 100.0;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+
+  typedef enum {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_status_t;
+
+  typedef struct {
+    beat_t data;
+    bit    last;
+    int    gap;
+  } west_item_t;
+
+  typedef struct {
+    logic [31:0] cycles;
+    logic [31:0] stalls;
+    logic [31:0] inserts[PARTITIONS];
+  } snapshot_t;
+
+  // Clocks
+  real  period_ns = 8.474;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  bit   clocks_running = 1;
+
+  // Stop the clocks at the end, so the simulation ends without a $finish message after the verdict
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.474;
+    while (clocks_running) #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(HCLK_PHASE_NS);
+    while (clocks_running) #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  // Ports of the block
+  logic         rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         west_valid = 1'b0;
+  logic [191:0] west_data = '0;
+  logic         west_last = 1'b0;
+  logic         west_ready;
+  logic         east_valid;
+  logic [191:0] east_data;
+  logic         east_last;
+  logic         east_ready = 1'b1;
+  logic         ahb_hsel = 1'b0;
+  logic [12:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [2:0]   ahb_hburst = 3'd0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_irq;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [17:0]  scan_in = '0;
+  logic [17:0]  scan_out;
+
+  // The block is the only slave on its bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // Bench procedures set these and trigger pins_changed. Verilator can miss a write to a
+  // module signal made inside a class method, so only module code drives the ports.
+  logic        drive_rst_n = 1'b0;
+  logic        drive_hresetn = 1'b0;
+  logic        drive_hsel = 1'b0;
+  logic [1:0]  drive_htrans = 2'b00;
+  logic [12:0] drive_haddr = '0;
+  logic        drive_hwrite = 1'b0;
+  logic [2:0]  drive_hsize = 3'd2;
+  logic [31:0] drive_hwdata = '0;
+  event        pins_changed;
+
+  initial begin
+    forever begin
+      @(pins_changed);
+      rst_n = drive_rst_n;
+      hresetn = drive_hresetn;
+      ahb_hsel = drive_hsel;
+      ahb_htrans = drive_htrans;
+      ahb_haddr = drive_haddr;
+      ahb_hwrite = drive_hwrite;
+      ahb_hsize = drive_hsize;
+      ahb_hwdata = drive_hwdata;
+    end
+  end
+
+  tkx_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .west_valid    (west_valid),
+    .west_data     (west_data),
+    .west_last     (west_last),
+    .west_ready    (west_ready),
+    .east_valid    (east_valid),
+    .east_data     (east_data),
+    .east_last     (east_last),
+    .east_ready    (east_ready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_irq       (ahb_irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Bench state
+  tkx_reference model = new;
+  string        test_name = "random";
+  int unsigned  seed = 1;
+  int unsigned  stimulus_state = 1;
+  int unsigned  ready_state = 1;
+  int unsigned  bin_serial = 0;
+  longint       watchdog_edges = 1500000;
+  bit           failed = 0;
+
+  longint       edge_count = 0;
+  longint       release_edge = 0;
+  int           reset_epoch = 0;
+
+  west_item_t   west_queue[$];
+  west_item_t   west_current;
+  bit           west_offering = 0;
+  bit           west_taken = 0;
+  bit           west_idle_random = 0;
+
+  bit           blocked = 1;
+  bit           drain_open = 0;
+  longint       last_accept_edge = 0;
+  longint       drain_length[int unsigned];
+  bit           drain_waited[int unsigned];
+  int unsigned  released_segments = 0;
+  longint       stalls_total = 0;
+  int           blocked_phases = 0;
+
+  int           east_ready_mode = READY_HIGH;
+  int           east_ready_percent = 100;
+  int           ready_burst_left = 0;
+  longint       ready_low_edge = -1;
+  bit           east_stalled = 0;
+  int           east_stalled_epoch = 0;
+  beat_t        east_held_data;
+  bit           east_held_last;
+  longint       last_east_edge = -100;
+  longint       final_virtual_edge = 0;
+  int           east_seen = 0;
+  int           latency_checked = 0;
+  int           latency_max = 0;
+
+  bit           window_open = 0;
+  longint       window_start_edge = 0;
+  longint       window_stalls = 0;
+  int           window_latency_max = -1;
+
+  bit           readout_auto = 1;
+  bit           readout_active = 0;
+  int           results_read = 0;
+  bit           ahb_busy = 0;
+
+  // Bench procedures live in a class because Verilator inlines module tasks at every call,
+  // which made the generated code too large to compile in reasonable time.
+  class bench_steps;
+
+    // Reporting
+    function automatic void note(string text);
+      $display("[%t] %s", $realtime, text);
+    endfunction
+
+    function automatic void fail(string reason);
+      if (failed) return;
+      failed = 1;
+      $display("BENCH FAIL: %s (clk edge %0d, %0.1f ns)", reason, edge_count, $realtime);
+      $fatal(1, "bench failed");
+    endfunction
+
+    function automatic string lanes_text(beat_t data);
+      string text = "";
+      for (int k = PARTITIONS - 1; k >= 0; k--) begin
+        text = {text, $sformatf("%012h", data[48*k +: 48]), (k == 0) ? "" : "_"};
+      end
+      return text;
+    endfunction
+
+    // Stimulus random numbers, independent of the east_ready stream
+    function automatic int unsigned random_word();
+      stimulus_state ^= stimulus_state << 13;
+      stimulus_state ^= stimulus_state >> 17;
+      stimulus_state ^= stimulus_state << 5;
+      return stimulus_state;
+    endfunction
+
+    function automatic int random_below(int limit);
+      return int'(random_word() % $unsigned(limit));
+    endfunction
+
+    function automatic int ready_below(int limit);
+      ready_state ^= ready_state << 13;
+      ready_state ^= ready_state >> 17;
+      ready_state ^= ready_state << 5;
+      return int'(ready_state % $unsigned(limit));
+    endfunction
+
+    function automatic void sample_core();
+      if (edge_count > watchdog_edges) fail($sformatf("watchdog: run still going after %0d clk edges", watchdog_edges));
+      if (!rst_n) begin
+        if (west_ready) fail("west_ready high during the core reset");
+        if (east_valid) fail("east_valid high during the core reset");
+        blocked = 1;
+        east_stalled = 0;
+        return;
+      end
+
+      // West link
+      if (west_ready) begin
+        if (blocked && drain_open) begin
+          drain_length[model.segments] = edge_count - last_accept_edge;
+          drain_open = 0;
+        end
+        blocked = 0;
+      end
+      if (west_valid && !west_ready && !blocked) begin
+        stalls_total++;
+        if (window_open) window_stalls++;
+        if (!west_data[0] && !west_last) begin
+          fail($sformatf("a beat that does not close was refused outside reset, sweep and drain (lanes %s)",
+                         lanes_text(west_data)));
+        end
+      end
+      if (west_valid && west_ready) begin
+        model.accept(west_data, west_last, edge_count);
+        west_taken = 1;
+        if (west_last) begin
+          blocked = 1;
+          blocked_phases++;
+          drain_open = 1;
+          drain_waited[model.segments] = released_segments + 1 < model.segments;
+          last_accept_edge = edge_count;
+          note($sformatf("segment %0d ends (%0d beats, %0d closes)", model.segments, model.accepted_beats,
+                         model.accepted_closes));
+        end
+      end
+
+      // East link
+      if (!east_ready) ready_low_edge = edge_count;
+      if (east_stalled && east_stalled_epoch == reset_epoch) begin
+        if (!east_valid || east_data != east_held_data || east_last != east_held_last) begin
+          fail("east beat changed or withdrawn while east_ready was low");
+        end
+      end
+      east_stalled = east_valid && !east_ready;
+      east_stalled_epoch = reset_epoch;
+      east_held_data = east_data;
+      east_held_last = east_last;
+      if (east_valid && east_ready) check_east();
+    endfunction
+
+    function automatic void check_east();
+      east_beat_t expected;
+      bit ready_held;
+      int latency;
+      if (model.east_queue.size() == 0) begin
+        fail($sformatf("unexpected east beat %s last %0b", lanes_text(east_data), east_last));
+        return;
+      end
+      expected = model.east_queue.pop_front();
+      if (east_data != expected.data || east_last != expected.last) begin
+        fail($sformatf("east beat %0d of column %0d: expected %s last %0b, seen %s last %0b", east_seen,
+                       expected.column, lanes_text(expected.data), expected.last, lanes_text(east_data), east_last));
+      end
+      east_seen++;
+
+      // Latency counts from the edge that loaded the east register, one before the transfer
+      ready_held = ready_low_edge < expected.close_edge;
+      if (!expected.final_column) begin
+        if (ready_held) begin
+          latency = int'(edge_count - 1 - expected.close_edge);
+          note_latency(latency, expected);
+        end
+      end else begin
+        if (expected.first_beat) begin
+          final_virtual_edge = edge_count - 1 - EAST_DELAY;
+          if (ready_held && final_virtual_edge - expected.close_edge > FINAL_CLOSE_LIMIT) begin
+            fail($sformatf("final column's virtual close %0d edges after west_last, limit %0d",
+                           final_virtual_edge - expected.close_edge, FINAL_CLOSE_LIMIT));
+          end
+          if (ready_held && expected.follows_column && last_east_edge != edge_count - 1) begin
+            fail($sformatf("final column starts %0d edges after the previous column's last beat",
+                           edge_count - last_east_edge));
+          end
+        end
+        if (ready_held) begin
+          latency = int'(edge_count - 1 - final_virtual_edge);
+          note_latency(latency, expected);
+        end
+      end
+      last_east_edge = edge_count;
+    endfunction
+
+    function automatic void note_latency(int latency, east_beat_t expected);
+      latency_checked++;
+      if (latency > latency_max) latency_max = latency;
+      if (window_open && expected.close_edge >= window_start_edge && latency > window_latency_max) begin
+        window_latency_max = latency;
+      end
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("survivor latency %0d > %0d: column %0d closed at edge %0d, beat driven at edge %0d",
+                       latency, LATENCY_LIMIT, expected.column, expected.close_edge, edge_count - 1));
+      end
+    endfunction
+
+    // Resets
+    task automatic core_reset_assert();
+      drive_rst_n = 1'b0;
+      -> pins_changed;
+      model.reset();
+      reset_epoch++;
+      stalls_total = 0;
+      blocked_phases = 0;
+      blocked = 1;
+      drain_open = 0;
+      drain_length.delete();
+      drain_waited.delete();
+      released_segments = 0;
+    endtask
+
+    task automatic core_reset_release();
+      drive_rst_n = 1'b1;
+      -> pins_changed;
+      release_edge = edge_count;
+    endtask
+
+    task automatic fabric_reset_assert();
+      drive_hresetn = 1'b0;
+      drive_hsel = 1'b0;
+      drive_htrans = 2'b00;
+      -> pins_changed;
+    endtask
+
+    task automatic core_reset(real length_ns);
+      note($sformatf("rst_n asserted for %0.1f ns", length_ns));
+      core_reset_assert();
+      #(length_ns);
+      core_reset_release();
+    endtask
+
+    task automatic fabric_reset(real length_ns);
+      note($sformatf("hresetn asserted for %0.1f ns", length_ns));
+      fabric_reset_assert();
+      #(length_ns);
+      drive_hresetn = 1'b1;
+      -> pins_changed;
+    endtask
+
+    task automatic both_resets(real length_ns);
+      note($sformatf("rst_n and hresetn asserted together for %0.1f ns", length_ns));
+      core_reset_assert();
+      fabric_reset_assert();
+      #(length_ns);
+      core_reset_release();
+      drive_hresetn = 1'b1;
+      -> pins_changed;
+    endtask
+
+    // AHB-Lite master, one single transfer at a time
+    task automatic ahb_transfer(input logic [12:0] address, input bit write, input logic [31:0] wdata,
+                                input logic [2:0] size, input bit immediate, output logic [31:0] rdata,
+                                output ahb_status_t status, output int waits);
+      bit error_first = 0;
+      status = AHB_OKAY;
+      waits = 0;
+      rdata = '0;
+      while (ahb_busy) @(posedge hclk);
+      ahb_busy = 1;
+      if (!immediate) begin
+        @(posedge hclk);
+        #(AHB_DRIVE_NS);
+      end
+
+      // Address phase
+      drive_hsel = 1'b1;
+      drive_htrans = 2'b10;
+      drive_haddr = address;
+      drive_hwrite = write;
+      drive_hsize = size;
+      -> pins_changed;
+      forever begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          status = AHB_ABORTED;
+          break;
+        end
+        if (ahb_hreadyout) break;
+      end
+      #(AHB_DRIVE_NS);
+      drive_hsel = 1'b0;
+      drive_htrans = 2'b00;
+      -> pins_changed;
+      if (status == AHB_ABORTED) begin
+        ahb_busy = 0;
+        return;
+      end
+      drive_hwdata = write ? wdata : 32'hDEAD_BEEF;
+      -> pins_changed;
+
+      // Data phase
+      forever begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          status = AHB_ABORTED;
+          break;
+        end
+        if (!ahb_hreadyout) begin
+          waits++;
+          if (ahb_hresp) error_first = 1;
+          if (waits > AHB_WAIT_LIMIT) fail($sformatf("AHB transfer to 0x%03h never completes", address));
+          continue;
+        end
+        if (ahb_hresp) begin
+          if (!error_first) fail($sformatf("ERROR response to 0x%03h without its first cycle", address));
+          status = AHB_ERROR;
+        end else begin
+          if (error_first) fail($sformatf("ERROR first cycle to 0x%03h followed by OKAY", address));
+          rdata = ahb_hrdata;
+        end
+        break;
+      end
+      ahb_busy = 0;
+    endtask
+
+    function automatic bit fabric_address(logic [12:0] address);
+      return address == REG_ID || address == REG_FABRIC_STATUS || address == REG_IRQ_ENABLE;
+    endfunction
+
+    function automatic bit core_address(logic [12:0] address);
+      if (address >= REG_RESULT && address <= REG_RESULT + 13'(8 * RESULT_COUNT - 4)) return 1;
+      return address inside {REG_CONTROL, REG_STATUS, REG_DROPPED_LANES, REG_SEGMENTS, REG_DRAIN_CYCLES,
+                             REG_SNAP_CYCLES, REG_SNAP_STALLS, 13'h048, 13'h04C, 13'h050, 13'h054};
+    endfunction
+
+    function automatic void check_waits(logic [12:0] address, int waits);
+      if (fabric_address(address) && waits != 0) begin
+        fail($sformatf("fabric register 0x%03h took %0d wait states", address, waits));
+      end
+      if (core_address(address) && waits == 0) begin
+        fail($sformatf("core register 0x%03h answered without wait states", address));
+      end
+    endfunction
+
+    task automatic ahb_read(input logic [12:0] address, output logic [31:0] data);
+      ahb_status_t status;
+      int waits;
+      ahb_transfer(address, 0, '0, 3'd2, 0, data, status, waits);
+      if (status != AHB_OKAY) fail($sformatf("read of 0x%03h ended with %s", address, status.name()));
+      check_waits(address, waits);
+    endtask
+
+    task automatic ahb_write(input logic [12:0] address, input logic [31:0] data);
+      ahb_status_t status;
+      logic [31:0] unused;
+      int waits;
+      ahb_transfer(address, 1, data, 3'd2, 0, unused, status, waits);
+      if (status != AHB_OKAY) fail($sformatf("write of 0x%03h ended with %s", address, status.name()));
+      check_waits(address, waits);
+      if (address == REG_CONTROL && data[2]) model.clear_sticky();
+    endtask
+
+    task automatic expect_read(input logic [12:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] value;
+      ahb_read(address, value);
+      if (value != expected) begin
+        fail($sformatf("%s at 0x%03h: expected 0x%08h, read 0x%08h", what, address, expected, value));
+      end
+    endtask
+
+    task automatic expect_error(input logic [12:0] address, input bit write, input logic [31:0] data,
+                                input logic [2:0] size, input string what);
+      ahb_status_t status;
+      logic [31:0] unused;
+      int waits;
+      ahb_transfer(address, write, data, size, 0, unused, status, waits);
+      if (status != AHB_ERROR) fail($sformatf("%s: expected ERROR, got %s", what, status.name()));
+    endtask
+
+    function automatic logic [12:0] result_address(int n, int word);
+      return REG_RESULT + 13'(8 * n + 4 * word);
+    endfunction
+
+    // Snapshots
+    task automatic take_snapshot(output snapshot_t snapshot, input int window = -1);
+      ahb_write(REG_CONTROL, CONTROL_SNAPSHOT);
+      if (window == 1) begin
+        window_open = 1;
+        window_start_edge = edge_count;
+        window_stalls = 0;
+        window_latency_max = -1;
+      end else if (window == 0) begin
+        window_open = 0;
+      end
+      ahb_read(REG_SNAP_CYCLES, snapshot.cycles);
+      ahb_read(REG_SNAP_STALLS, snapshot.stalls);
+      for (int k = 0; k < PARTITIONS; k++) ahb_read(REG_SNAP_INSERTS + 13'(4 * k), snapshot.inserts[k]);
+    endtask
+
+    // Results of a segment
+    task automatic wait_results_valid(tkx_segment segment);
+      logic [31:0] value;
+      longint start = edge_count;
+      forever begin
+        ahb_read(REG_STATUS, value);
+        if (value[0]) break;
+        if (edge_count - start > RESULT_WAIT_EDGES) begin
+          fail($sformatf("RESULTS_VALID not set for segment %0d", segment.number));
+        end
+      end
+    endtask
+
+    task automatic check_drain_cycles(tkx_segment segment);
+      logic [31:0] value;
+      longint start = edge_count;
+      if (model.segments != segment.number) return;
+      while (!drain_length.exists(segment.number)) begin
+        @(posedge clk);
+        if (edge_count - start > 200) fail("west_ready did not rise after the merge");
+      end
+      ahb_read(REG_DRAIN_CYCLES, value);
+      if (model.segments != segment.number) return;
+      if (longint'(value) > drain_length[segment.number] + DRAIN_TOLERANCE ||
+          longint'(value) + DRAIN_TOLERANCE < drain_length[segment.number]) begin
+        fail($sformatf("DRAIN_CYCLES %0d, west_ready was low for %0d cycles after west_last", value,
+                       drain_length[segment.number]));
+      end
+      if (!drain_waited[segment.number] && value > DRAIN_LIMIT) begin
+        fail($sformatf("segment %0d drain took %0d cycles without waiting for a release, limit %0d", segment.number,
+                       value, DRAIN_LIMIT));
+      end
+      note($sformatf("segment %0d: DRAIN_CYCLES %0d, west_ready low for %0d cycles", segment.number, value,
+                     drain_length[segment.number]));
+    endtask
+
+    task automatic compare_results(tkx_segment segment);
+      logic [31:0] value;
+      for (int n = 0; n < RESULT_COUNT; n++) begin
+        for (int word = 0; word < 2; word++) begin
+          ahb_read(result_address(n, word), value);
+          if (value != result_word(segment.result(n), word)) begin
+            fail($sformatf("segment %0d result %0d word %0d: expected 0x%08h, read 0x%08h (crossing %012h)",
+                           segment.number, n, word, result_word(segment.result(n), word), value,
+                           segment.result(n)));
+          end
+        end
+      end
+      results_read++;
+      note($sformatf("segment %0d: 511 results match (%0d crossings, survivors per partition %0d %0d %0d %0d)",
+                     segment.number, segment.count_nonempty(), segment.survivors[0], segment.survivors[1],
+                     segment.survivors[2], segment.survivors[3]));
+    endtask
+
+    task automatic release_results();
+      logic [31:0] value;
+      ahb_write(REG_CONTROL, CONTROL_RELEASE);
+      released_segments++;
+      ahb_read(REG_STATUS, value);
+      if (value[0]) fail("RESULTS_VALID still set after RELEASE");
+    endtask
+
+    task automatic read_segment(tkx_segment segment);
+      note($sformatf("segment %0d: waiting for RESULTS_VALID", segment.number));
+      wait_results_valid(segment);
+      check_drain_cycles(segment);
+      compare_results(segment);
+      expect_read(REG_SEGMENTS, segment.number, "SEGMENTS");
+      release_results();
+    endtask
+
+    // Waiting
+    task automatic wait_accepted(int unsigned beats);
+      while (model.accepted_beats < beats) @(posedge clk);
+    endtask
+
+    task automatic wait_west_idle();
+      while (west_queue.size() > 0 || west_offering) @(posedge clk);
+    endtask
+
+    task automatic wait_east_idle();
+      wait_west_idle();
+      while (model.east_queue.size() > 0) @(posedge clk);
+    endtask
+
+    task automatic wait_readouts();
+      while (model.pending.size() > 0 || readout_active) @(posedge hclk);
+    endtask
+
+    task automatic wait_segment_done();
+      wait_east_idle();
+      wait_readouts();
+    endtask
+
+    task automatic wait_quiet();
+      wait_east_idle();
+      wait_readouts();
+      repeat (300) @(posedge clk);
+    endtask
+
+    task automatic wait_sweep();
+      logic [31:0] value;
+      ahb_status_t status;
+      int waits;
+      longint start = edge_count;
+      forever begin
+        ahb_transfer(REG_STATUS, 0, '0, 3'd2, 0, value, status, waits);
+        if (status == AHB_OKAY && !value[1]) break;
+        if (edge_count - start > 2000) fail("sweep does not end");
+      end
+    endtask
+
+    // Counters and sticky bits against the model
+    task automatic check_counters();
+      snapshot_t snapshot;
+      logic [31:0] value;
+      longint issued;
+      wait_quiet();
+      issued = edge_count - release_edge;
+      take_snapshot(snapshot);
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (snapshot.inserts[k] != model.inserts[k]) begin
+          fail($sformatf("SNAP_INSERTS%0d is %0d, %0d survivors were judged", k, snapshot.inserts[k],
+                         model.inserts[k]));
+        end
+      end
+      if (longint'(snapshot.stalls) < stalls_total ||
+          longint'(snapshot.stalls) > stalls_total + 2 * blocked_phases + 2) begin
+        fail($sformatf("SNAP_STALLS is %0d, the ports saw %0d stalls", snapshot.stalls, stalls_total));
+      end
+      if (longint'(snapshot.cycles) + 16 < issued || longint'(snapshot.cycles) > edge_count - release_edge) begin
+        fail($sformatf("SNAP_CYCLES is %0d, %0d cycles since reset when the snapshot was written", snapshot.cycles,
+                       issued));
+      end
+      expect_read(REG_DROPPED_LANES, model.dropped_lanes, "DROPPED_LANES");
+      expect_read(REG_SEGMENTS, model.segments, "SEGMENTS");
+      ahb_read(REG_STATUS, value);
+      if (value[5:3] != model.sticky()) begin
+        fail($sformatf("sticky bits 0x%0h, expected 0x%0h", value[5:3], model.sticky()));
+      end
+      if (value[2:0] != 3'b000) fail($sformatf("STATUS 0x%02h when idle and released", value));
+      note($sformatf("counters match: inserts %0d %0d %0d %0d, stalls %0d, dropped %0d, segments %0d",
+                     snapshot.inserts[0], snapshot.inserts[1], snapshot.inserts[2], snapshot.inserts[3],
+                     snapshot.stalls, model.dropped_lanes, model.segments));
+    endtask
+
+    // Stimulus building
+    function automatic int partition_of(crossing_t value);
+      return int'(drift_of(value) >> 6);
+    endfunction
+
+    function automatic crossing_t tile_crossing(int partition, int row, int offset, int power, int bin, int fold = 0);
+      if (row >= TILE_ROWS || offset >= TILE_HEIGHT) begin
+        fail($sformatf("stimulus names tile row %0d offset %0d", row, offset));
+      end
+      return make_crossing(16'(power), 20'(bin), 8'(64 * partition + row * TILE_HEIGHT + offset), 3'(fold));
+    endfunction
+
+    function automatic int next_bin();
+      bin_serial++;
+      return int'((bin_serial * BIN_SPAN) % (1 << 20));
+    endfunction
+
+    function automatic int strong_power();
+      return 16'h8000 | random_below(16'h8000);
+    endfunction
+
+    function automatic beat_t put_lane(beat_t beat, int lane, crossing_t value);
+      beat[48*lane+1 +: 47] = value;
+      return beat;
+    endfunction
+
+    function automatic beat_t set_close(beat_t beat, bit close);
+      for (int k = 0; k < PARTITIONS; k++) beat[48*k] = close;
+      return beat;
+    endfunction
+
+    task automatic send(beat_t data, bit last = 0, int gap = 0);
+      west_item_t item;
+      item.data = data;
+      item.last = last;
+      item.gap = gap;
+      west_queue.push_back(item);
+    endtask
+
+    // Place each partition's crossings on every spacing-th beat of one column
+    task automatic send_column(crossing_t items[$], int beats = 1, int spacing = 1, bit last = 0, bit filler = 0,
+                               int gap = 0);
+      beat_t column[$];
+      int count[PARTITIONS];
+      int length = beats;
+      foreach (count[k]) count[k] = 0;
+      foreach (items[i]) begin
+        int k = partition_of(items[i]);
+        if (count[k] * spacing + 1 > length) length = count[k] * spacing + 1;
+        count[k]++;
+      end
+      for (int b = 0; b < length; b++) column.push_back('0);
+      foreach (count[k]) count[k] = 0;
+      foreach (items[i]) begin
+        int k = partition_of(items[i]);
+        column[count[k] * spacing] = put_lane(column[count[k] * spacing], k, items[i]);
+        count[k]++;
+      end
+
+      // Weaker crossings fill the free lanes without changing any tile maximum
+      if (filler) begin
+        foreach (column[b]) begin
+          for (int k = 0; k < PARTITIONS; k++) begin
+            if (column[b][48*k+32 +: 16] == '0) begin
+              column[b] = put_lane(column[b], k, make_crossing(16'(1 + random_below(16'h7FFF)), 20'(random_word()),
+                                                               8'(64 * k + random_below(64)), 3'(random_below(8))));
+            end
+          end
+        end
+      end
+
+      foreach (column[b]) send(set_close(column[b], b == length - 1), last && b == length - 1, gap);
+    endtask
+
+    // One surviving crossing in every tile of the chosen partitions
+    function automatic void full_column(ref crossing_t items[$], input bit [PARTITIONS-1:0] partitions = '1);
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (!partitions[k]) continue;
+        for (int r = 0; r < TILE_ROWS; r++) begin
+          items.push_back(tile_crossing(k, r, random_below(TILE_HEIGHT), strong_power(), next_bin(), random_below(8)));
+        end
+      end
+    endfunction
+
+    function automatic crossing_t random_crossing(int partition, int bin_base);
+      int power = (random_below(4) == 0) ? 1 + random_below(8) : 1 + random_below(16'hFFFF);
+      return make_crossing(16'(power), 20'(bin_base + random_below(400)), 8'(64 * partition + random_below(64)),
+                           3'(random_below(8)));
+    endfunction
+
+    // Ordinary random traffic: crowded bins, some ties, a few lanes outside their quarter
+    task automatic random_segment(int columns, int max_beats, int gap_percent);
+      int bin_base = random_below(1 << 20);
+      for (int c = 0; c < columns; c++) begin
+        int beats = 1 + random_below(max_beats);
+        bin_base = (bin_base + random_below(200)) % ((1 << 20) - 500);
+        for (int b = 0; b < beats; b++) begin
+          beat_t beat = '0;
+          bit close = b == beats - 1;
+          for (int k = 0; k < PARTITIONS; k++) begin
+            if (random_below(100) < 55) begin
+              crossing_t value = random_crossing(k, bin_base);
+              if (random_below(100) < 2) value[10:3] = 8'(random_below(256));
+              beat = put_lane(beat, k, value);
+            end
+          end
+          send(set_close(beat, close), close && c == columns - 1,
+               (random_below(100) < gap_percent) ? 1 + random_below(4) : 0);
+        end
+      end
+    endtask
+
+    function automatic void expect_outcome(crossing_t value, bit survive, string what);
+      if (survive && !model.survived(value)) fail($sformatf("model check: %s should survive", what));
+      if (!survive && !model.was_suppressed(value)) fail($sformatf("model check: %s should be suppressed", what));
+    endfunction
+
+    function automatic void require_all_checked(string what);
+      if (latency_checked != east_seen || east_seen == 0) begin
+        fail($sformatf("%s: latency checked on %0d of %0d east beats", what, latency_checked, east_seen));
+      end
+      note($sformatf("%s: latency checked on all %0d east beats, largest %0d", what, east_seen, latency_max));
+    endfunction
+
+    // Start of every run
+    task automatic power_up();
+      #(120.0);
+      drive_hresetn = 1'b1;
+      -> pins_changed;
+      #(37.3);
+      core_reset_release();
+      wait_sweep();
+      note("out of reset, sweep done");
+    endtask
+
+    // Runs
+
+    task automatic run_workload();
+      localparam int WARM = 8;
+      localparam int WINDOW = 64;
+      localparam int TAIL = 64;
+      int length = HEAP_SLOT * TILE_ROWS;
+      int columns = WARM + WINDOW + TAIL;
+      snapshot_t first;
+      snapshot_t second;
+      int unsigned lowest;
+      int unsigned inserts;
+      real interval;
+
+      power_up();
+      note($sformatf("workload: %0d columns of %0d beats, %0d survivors per partition each", columns, length,
+                     TILE_ROWS));
+
+      // More survivors than a heap holds, so later ones are both inserted and dropped
+      for (int c = 0; c < columns; c++) begin
+        crossing_t items[$];
+        full_column(items);
+        send_column(items, length, HEAP_SLOT, c == columns - 1, 1);
+      end
+
+      wait_accepted(WARM * length);
+      take_snapshot(first, 1);
+      note("workload: window opens");
+      wait_accepted((WARM + WINDOW) * length);
+      take_snapshot(second, 0);
+      note("workload: window closes");
+
+      lowest = '1;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        inserts = second.inserts[k] - first.inserts[k];
+        if (inserts < lowest) lowest = inserts;
+      end
+      if (lowest == 0) fail("no survivor reached a heap in the window");
+      if (window_latency_max < 0) fail("no survivor latency measured in the window");
+      interval = real'(second.cycles - first.cycles) / real'(lowest);
+      note($sformatf("workload window: %0d cycles, fewest inserts %0d, SNAP_STALLS %0d", second.cycles - first.cycles,
+                     lowest, second.stalls - first.stalls));
+      $display("FIGURE insert_interval_cycles %0.2f", interval);
+      $display("FIGURE survivor_latency_cycles %0d", window_latency_max);
+      $display("FIGURE west_stall_cycles %0d", window_stalls);
+      if (window_stalls != 0) fail($sformatf("sustained workload stalled the west link for %0d cycles", window_stalls));
+      if (second.stalls != first.stalls) begin
+        fail($sformatf("SNAP_STALLS grew by %0d in the window", second.stalls - first.stalls));
+      end
+
+      check_counters();
+      require_all_checked("workload");
+    endtask
+
+    task automatic run_random();
+      power_up();
+      east_ready_mode = READY_RANDOM;
+      east_ready_percent = 70;
+      west_idle_random = 1;
+      note("random: two segments, random east_ready and west gaps");
+      random_segment(28, 20, 30);
+      random_segment(28, 20, 30);
+      check_counters();
+      note($sformatf("random: %0d east beats, latency checked on %0d", east_seen, latency_checked));
+    endtask
+
+    task automatic run_latency();
+      power_up();
+      note("latency: pairs of full columns, then a one-beat column");
+      for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+        crossing_t first[$];
+        crossing_t second[$];
+        crossing_t single[$];
+        full_column(first);
+        full_column(second);
+        for (int k = 0; k < PARTITIONS; k++) begin
+          single.push_back(tile_crossing(k, random_below(TILE_ROWS), 0, strong_power(), next_bin()));
+        end
+        send_column(first, TILE_ROWS);
+        send_column(second, TILE_ROWS);
+        send_column(single, 1);
+      end
+      begin
+        crossing_t final_items[$];
+        full_column(final_items);
+        send_column(final_items, TILE_ROWS, 1, 1);
+      end
+      check_counters();
+      require_all_checked("latency");
+    endtask
+
+    task automatic run_segments();
+      crossing_t items[$];
+      power_up();
+
+      // Under-filled segment, then a second one offered straight behind it
+      note("segments: under-filled segment followed back to back by a random one");
+      items.push_back(tile_crossing(0, 2, 1, 500, next_bin()));
+      items.push_back(tile_crossing(2, TILE_ROWS - 1, 3, 700, next_bin()));
+      send_column(items, 3);
+      items.delete();
+      items.push_back(tile_crossing(3, TILE_ROWS - 1, 7, 900, next_bin()));
+      send_column(items, 2);
+      items.delete();
+      items.push_back(tile_crossing(1, 0, 0, 300, next_bin()));
+      items.push_back(tile_crossing(1, TILE_ROWS - 1, 2, 301, next_bin()));
+      send_column(items, 1, 1, 1);
+      random_segment(20, 12, 0);
+      wait_quiet();
+
+      // About 100 survivors per partition after fully drained heaps
+      note("segments: 100 survivors per partition after a full drain");
+      for (int c = 0; c * TILE_ROWS < 100; c++) begin
+        crossing_t column_items[$];
+        for (int k = 0; k < PARTITIONS; k++) begin
+          for (int r = 0; r < TILE_ROWS && c * TILE_ROWS + r < 100; r++) begin
+            column_items.push_back(tile_crossing(k, r, random_below(TILE_HEIGHT), 1 + random_below(16'hFFFE),
+                                                 next_bin()));
+          end
+        end
+        send_column(column_items, 1, 1, (c + 1) * TILE_ROWS >= 100);
+      end
+      wait_quiet();
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (model.last_segment.survivors[k] != 100) fail($sformatf("model check: partition %0d has %0d survivors", k,
+                                                                   model.last_segment.survivors[k]));
+      end
+
+      // One column closed by west_last alone
+      note("segments: one-column segment");
+      items.delete();
+      items.push_back(tile_crossing(0, 1, 0, 1234, next_bin()));
+      items.push_back(tile_crossing(3, TILE_ROWS - 2, 5, 4321, next_bin()));
+      send_column(items, 2, 1, 1);
+      wait_quiet();
+
+      // Rising powers that alternate between partitions leave balanced heaps
+      note("segments: balanced heaps");
+      for (int c = 0; c < RESULT_COUNT / TILE_ROWS + 2; c++) begin
+        crossing_t column_items[$];
+        for (int k = 0; k < PARTITIONS; k++) begin
+          for (int r = 0; r < TILE_ROWS; r++) begin
+            column_items.push_back(tile_crossing(k, r, random_below(TILE_HEIGHT),
+                                                 16'hC000 + 4 * (c * TILE_ROWS + r) + k, next_bin(), random_below(8)));
+          end
+        end
+        send_column(column_items, TILE_ROWS, 1, c == RESULT_COUNT / TILE_ROWS + 1);
+      end
+      wait_quiet();
+      if (drain_length[model.segments] > BALANCED_DRAIN_LIMIT) begin
+        fail($sformatf("drain of balanced heaps took %0d cycles, limit %0d", drain_length[model.segments],
+                       BALANCED_DRAIN_LIMIT));
+      end
+      check_counters();
+      require_all_checked("segments");
+    endtask
+
+    // One crossing in every tile for a while, then closes on every beat
+    task automatic burst_pattern(int rounds);
+      for (int round = 0; round < rounds; round++) begin
+        for (int c = 0; c < 6; c++) begin
+          crossing_t items[$];
+          full_column(items);
+          send_column(items, TILE_ROWS);
+        end
+        for (int c = 0; c < 16; c++) begin
+          crossing_t items[$];
+          for (int k = 0; k < PARTITIONS; k++) begin
+            items.push_back(tile_crossing(k, random_below(TILE_ROWS), random_below(TILE_HEIGHT),
+                                          1 + random_below(16'hFFFE), next_bin()));
+          end
+          send_column(items, 1);
+        end
+      end
+    endtask
+
+    task automatic run_burst();
+      crossing_t items[$];
+      power_up();
+      note("burst: full density with east_ready high");
+      burst_pattern(10);
+      full_column(items);
+      send_column(items, TILE_ROWS, 1, 1);
+      wait_quiet();
+      require_all_checked("burst");
+
+      note("burst: full density with east_ready low for long stretches");
+      east_ready_mode = READY_BURSTS;
+      burst_pattern(4);
+      items.delete();
+      full_column(items);
+      send_column(items, TILE_ROWS, 1, 1);
+      wait_quiet();
+      east_ready_mode = READY_HIGH;
+      check_counters();
+    endtask
+
+    task automatic expect_sticky(logic [2:0] expected, string what);
+      logic [31:0] value;
+      wait_east_idle();
+      repeat (20) @(posedge clk);
+      ahb_read(REG_STATUS, value);
+      if (value[5:3] != expected || model.sticky() != expected) begin
+        fail($sformatf("%s: sticky bits 0x%0h, model 0x%0h, expected 0x%0h", what, value[5:3], model.sticky(),
+                       expected));
+      end
+      expect_read(REG_DROPPED_LANES, model.dropped_lanes, $sformatf("DROPPED_LANES after %s", what));
+      note($sformatf("malformed: %s gives sticky bits 0x%0h, DROPPED_LANES %0d", what, expected, model.dropped_lanes));
+    endtask
+
+    task automatic run_malformed();
+      beat_t beat;
+      crossing_t items[$];
+      power_up();
+      expect_sticky(3'b000, "reset");
+
+      // Drift rows outside the quarter
+      beat = '0;
+      beat = put_lane(beat, 0, make_crossing(16'd50, 20'd1000, 8'd70, 3'd1));
+      beat = put_lane(beat, 1, make_crossing(16'd60, 20'd1100, 8'd200, 3'd2));
+      beat = put_lane(beat, 2, make_crossing(16'd70, 20'd1200, 8'd10, 3'd3));
+      beat = put_lane(beat, 3, make_crossing(16'd80, 20'd1300, 8'd5, 3'd4));
+      send(beat);
+      beat = '0;
+      beat = put_lane(beat, 1, make_crossing(16'd0, 20'd1400, 8'd200, 3'd5));
+      beat = put_lane(beat, 2, make_crossing(16'd95, 20'd1450, 8'd150, 3'd5));
+      beat = put_lane(beat, 3, make_crossing(16'd90, 20'd1500, 8'd130, 3'd6));
+      send(set_close(beat, 1));
+      beat = '0;
+      beat = put_lane(beat, 2, make_crossing(16'd99, 20'd1600, 8'd0, 3'd0));
+      beat = put_lane(beat, 3, make_crossing(16'd98, 20'd1700, 8'd250, 3'd0));
+      send(set_close(beat, 1));
+      expect_sticky(3'b100, "lanes outside their quarter");
+      if (model.dropped_lanes != 6) fail($sformatf("model check: %0d lanes dropped", model.dropped_lanes));
+      ahb_write(REG_CONTROL, CONTROL_CLEAR);
+      expect_sticky(3'b000, "CLEAR");
+
+      // Close bits that differ between lanes
+      beat = '0;
+      beat = put_lane(beat, 0, tile_crossing(0, 3, 1, 400, next_bin()));
+      beat[0] = 1'b1;
+      send(beat);
+      beat = '0;
+      beat = put_lane(beat, 1, tile_crossing(1, 2, 1, 410, next_bin()));
+      beat[48*2] = 1'b1;
+      beat[48*3] = 1'b1;
+      send(beat);
+      beat = '0;
+      beat = put_lane(beat, 2, tile_crossing(2, TILE_ROWS - 1, 1, 420, next_bin()));
+      send(set_close(beat, 1));
+      expect_sticky(3'b001, "close bits that differ");
+      ahb_write(REG_CONTROL, CONTROL_CLEAR);
+      expect_sticky(3'b000, "CLEAR");
+
+      // Power 0 with every other field set, closes still counted
+      for (int b = 0; b < 4; b++) begin
+        beat = '0;
+        for (int k = 0; k < PARTITIONS; k++) begin
+          beat = put_lane(beat, k, make_crossing(16'd0, 20'(next_bin()), 8'(64 * k + 9 * b), 3'd7));
+        end
+        if (b == 1) beat = put_lane(beat, 2, tile_crossing(2, 1, 0, 5, next_bin()));
+        send(set_close(beat, b != 0));
+      end
+      expect_sticky(3'b000, "power 0 with fields set");
+
+      // west_last with lane 0's close clear ends the segment
+      items.push_back(tile_crossing(3, TILE_ROWS - 1, 4, 777, next_bin()));
+      send_column(items, 2);
+      beat = '0;
+      beat = put_lane(beat, 0, tile_crossing(0, 0, 0, 888, next_bin()));
+      send(beat, 1);
+      wait_segment_done();
+      expect_sticky(3'b010, "west_last without lane 0's close");
+      ahb_write(REG_CONTROL, CONTROL_CLEAR);
+      expect_sticky(3'b000, "CLEAR");
+
+      // All three together in a second segment
+      beat = '0;
+      beat = put_lane(beat, 1, make_crossing(16'd1, 20'd7, 8'd3, 3'd0));
+      beat[48*3] = 1'b1;
+      send(beat);
+      items.delete();
+      full_column(items);
+      send_column(items, TILE_ROWS);
+      send('0, 1);
+      wait_segment_done();
+      expect_sticky(3'b111, "all three");
+      check_counters();
+    endtask
+
+    task automatic run_edges();
+      crossing_t checks[$];
+      bit expected[$];
+      string names[$];
+      crossing_t a, b, c, d;
+      crossing_t items[$];
+      int h = TILE_HEIGHT;
+      power_up();
+      note("edges: window boundaries, partition edges, extreme bins and ties");
+      model.forget_outcomes();
+      send_column(items, 1);
+
+      // Bins 48 apart in the same tile row of adjacent columns
+      a = tile_crossing(1, 2, 3, 100, 1000);
+      b = tile_crossing(1, 2, 3, 200, 1048);
+      items = '{a}; send_column(items);
+      items = '{b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(1); names.push_back("bins 48 apart, weaker");
+      checks.push_back(b); expected.push_back(1); names.push_back("bins 48 apart, stronger");
+
+      // Bins 47 apart
+      a = tile_crossing(1, 2, 3, 100, 3000);
+      b = tile_crossing(1, 2, 3, 200, 3047);
+      items = '{a}; send_column(items);
+      items = '{b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(0); names.push_back("bins 47 apart, weaker");
+      checks.push_back(b); expected.push_back(1); names.push_back("bins 47 apart, stronger");
+
+      // Drift rows h and h-1 apart in one column
+      a = tile_crossing(2, 0, 5, 100, 5000);
+      b = tile_crossing(2, 1, 5, 200, 5000);
+      c = tile_crossing(2, 2, 5, 100, 5200);
+      d = tile_crossing(2, 3, 4, 200, 5200);
+      items = '{a, b, c, d}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(1); names.push_back("drift h apart, weaker");
+      checks.push_back(b); expected.push_back(1); names.push_back("drift h apart, stronger");
+      checks.push_back(c); expected.push_back(0); names.push_back("drift h-1 apart, weaker");
+      checks.push_back(d); expected.push_back(1); names.push_back("drift h-1 apart, stronger");
+
+      // Partition edges: rows 63/64 in one column, 127/128 diagonally, 191/192+h-1 touching
+      a = make_crossing(16'd100, 20'd9000, 8'd63, 3'd0);
+      b = make_crossing(16'd200, 20'd9000, 8'd64, 3'd0);
+      c = make_crossing(16'd300, 20'd9500, 8'd127, 3'd0);
+      d = make_crossing(16'd50, 20'd9530, 8'd128, 3'd0);
+      items = '{a, b, c}; send_column(items);
+      checks.push_back(a); expected.push_back(0); names.push_back("drift 63 under a stronger 64");
+      checks.push_back(b); expected.push_back(1); names.push_back("drift 64 over a weaker 63");
+      checks.push_back(c); expected.push_back(1); names.push_back("drift 127, stronger");
+      items = '{d}; send_column(items);
+      checks.push_back(d); expected.push_back(0); names.push_back("drift 128 next to a stronger 127");
+      a = make_crossing(16'd100, 20'd9800, 8'(192 - h), 3'd0);
+      b = make_crossing(16'd200, 20'd9800, 8'd192, 3'd0);
+      c = make_crossing(16'd100, 20'd9900, 8'd191, 3'd0);
+      d = make_crossing(16'd200, 20'd9900, 8'(191 + h), 3'd0);
+      items = '{a, b}; send_column(items);
+      items = {}; send_column(items);
+      items = '{c, d}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(1); names.push_back("drift 192-h under 192");
+      checks.push_back(b); expected.push_back(1); names.push_back("drift 192 over 192-h");
+      checks.push_back(c); expected.push_back(1); names.push_back("drift 191 under 191+h");
+      checks.push_back(d); expected.push_back(1); names.push_back("drift 191+h over 191");
+
+      // Drift rows 0 and 255 have no neighbours beyond them
+      a = make_crossing(16'd100, 20'd11000, 8'd0, 3'd0);
+      b = make_crossing(16'd200, 20'd11000, 8'd255, 3'd0);
+      c = make_crossing(16'd100, 20'd11020, 8'd250, 3'd0);
+      d = make_crossing(16'd500, 20'd11030, 8'd255, 3'd0);
+      items = '{a, b}; send_column(items);
+      items = {}; send_column(items);
+      items = '{c}; send_column(items);
+      items = '{d}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(1); names.push_back("drift 0 beside drift 255");
+      checks.push_back(b); expected.push_back(1); names.push_back("drift 255 beside drift 0");
+      checks.push_back(c); expected.push_back(0); names.push_back("drift 250 next to a stronger 255");
+      checks.push_back(d); expected.push_back(1); names.push_back("drift 255, stronger");
+
+      // Bin 0 and the largest bin do not wrap
+      a = tile_crossing(1, TILE_ROWS - 1, 1, 100, 0);
+      b = tile_crossing(1, TILE_ROWS - 1, 1, 200, 20'hFFFFF);
+      items = '{a}; send_column(items);
+      items = '{b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(1); names.push_back("bin 0 beside bin 2^20-1");
+      checks.push_back(b); expected.push_back(1); names.push_back("bin 2^20-1 beside bin 0");
+      a = tile_crossing(1, TILE_ROWS - 1, 1, 101, 0);
+      b = tile_crossing(1, TILE_ROWS - 1, 1, 201, 47);
+      items = '{a}; send_column(items);
+      items = '{b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(0); names.push_back("bin 0 under bin 47");
+      a = tile_crossing(0, 1, 2, 100, 20'hFFFFF);
+      b = tile_crossing(0, 1, 2, 200, 20'hFFFFF - 47);
+      c = tile_crossing(3, 1, 2, 100, 20'hFFFFF);
+      d = tile_crossing(3, 1, 2, 200, 20'hFFFFF - 48);
+      items = '{a, c}; send_column(items);
+      items = '{b, d}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(0); names.push_back("largest bin, 47 below a stronger one");
+      checks.push_back(c); expected.push_back(1); names.push_back("largest bin, 48 below a stronger one");
+
+      // Equal power: bin, then drift, then fold decide
+      a = tile_crossing(2, 1, 4, 777, 20010);
+      b = tile_crossing(2, 1, 4, 777, 20000);
+      items = '{a}; send_column(items);
+      items = '{b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(0); names.push_back("equal power, higher bin");
+      checks.push_back(b); expected.push_back(1); names.push_back("equal power, lower bin");
+      a = tile_crossing(2, 0, h - 1, 888, 21000);
+      b = tile_crossing(2, 1, 1, 888, 21000);
+      items = '{a, b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(1); names.push_back("equal power and bin, lower drift");
+      checks.push_back(b); expected.push_back(0); names.push_back("equal power and bin, higher drift");
+      a = tile_crossing(3, 2, 0, 999, 22000, 5);
+      b = tile_crossing(3, 2, 0, 999, 22000, 2);
+      items = '{a}; send_column(items);
+      items = '{b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(a); expected.push_back(0); names.push_back("equal power, bin and drift, higher fold");
+      checks.push_back(b); expected.push_back(1); names.push_back("equal power, bin and drift, lower fold");
+
+      // Equal power within one tile: the lower bin is the maximum
+      a = tile_crossing(0, 3, 2, 600, 23010);
+      b = tile_crossing(0, 3, 3, 600, 23000);
+      items = '{a, b}; send_column(items);
+      items = {}; send_column(items);
+      checks.push_back(b); expected.push_back(1); names.push_back("tile maximum by bin at equal power");
+
+      // Equal-power survivors far apart set the result order
+      items = '{tile_crossing(0, 0, 5, 4444, 30000, 3), tile_crossing(1, 0, 6, 4444, 30000, 3),
+                tile_crossing(3, TILE_ROWS - 1, 2, 4444, 29000, 0), tile_crossing(2, TILE_ROWS - 1, 0, 4444, 31000, 6)};
+      send_column(items);
+      items = {}; send_column(items);
+      items = '{tile_crossing(2, TILE_ROWS - 1, 0, 4444, 31000, 1), tile_crossing(1, TILE_ROWS - 1, 0, 4444, 31000, 1)};
+      send_column(items);
+      items = {}; send_column(items, 1, 1, 1);
+
+      wait_quiet();
+      foreach (checks[i]) expect_outcome(checks[i], expected[i], names[i]);
+      note($sformatf("edges: %0d outcomes agree with the model", checks.size()));
+      check_counters();
+      require_all_checked("edges");
+    endtask
+
+    task automatic expect_irq(bit expected, string what);
+      repeat (12) @(posedge hclk);
+      if (ahb_irq != expected) fail($sformatf("ahb_irq is %0b %s", ahb_irq, what));
+    endtask
+
+    task automatic run_registers();
+      logic [31:0] value;
+      ahb_status_t status;
+      int waits;
+      tkx_segment first;
+      tkx_segment second;
+      int merge_reads;
+      logic [12:0] read_only[$];
+      logic [12:0] unmapped[$];
+
+      // Fabric registers while the core is still in reset
+      readout_auto = 0;
+      #(40.0);
+      drive_hresetn = 1'b1;
+      -> pins_changed;
+      repeat (4) @(posedge hclk);
+      expect_read(REG_ID, ID_VALUE, "ID");
+      expect_read(REG_FABRIC_STATUS, 32'h1, "FABRIC_STATUS in core reset");
+      expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+      expect_error(REG_STATUS, 0, '0, 3'd2, "STATUS read in core reset");
+      expect_error(REG_CONTROL, 1, CONTROL_SNAPSHOT, 3'd2, "CONTROL write in core reset");
+      core_reset_release();
+      note("registers: core reset released");
+
+      // Core registers from their reset values
+      forever begin
+        ahb_transfer(REG_STATUS, 0, '0, 3'd2, 0, value, status, waits);
+        if (status == AHB_OKAY) break;
+      end
+      if (value != 32'h2) fail($sformatf("first STATUS after reset is 0x%08h, expected 0x2", value));
+      wait_sweep();
+      expect_read(REG_FABRIC_STATUS, 32'h0, "FABRIC_STATUS out of reset");
+      expect_read(REG_STATUS, 32'h0, "STATUS after the sweep");
+      expect_read(REG_CONTROL, 32'h0, "CONTROL");
+      expect_read(REG_DROPPED_LANES, 32'h0, "DROPPED_LANES reset value");
+      expect_read(REG_SEGMENTS, 32'h0, "SEGMENTS reset value");
+      expect_read(REG_DRAIN_CYCLES, 32'h0, "DRAIN_CYCLES reset value");
+      expect_read(REG_SNAP_CYCLES, 32'h0, "SNAP_CYCLES reset value");
+      expect_read(REG_SNAP_STALLS, 32'h0, "SNAP_STALLS reset value");
+      for (int k = 0; k < PARTITIONS; k++) begin
+        expect_read(REG_SNAP_INSERTS + 13'(4 * k), 32'h0, "SNAP_INSERTS reset value");
+      end
+
+      // Read-only registers ignore writes
+      read_only = '{REG_ID, REG_FABRIC_STATUS, REG_STATUS, REG_DROPPED_LANES, REG_SEGMENTS, REG_DRAIN_CYCLES,
+                    REG_SNAP_CYCLES, REG_SNAP_STALLS, 13'h048, 13'h04C, 13'h050, 13'h054, result_address(0, 0),
+                    result_address(510, 1)};
+      foreach (read_only[i]) ahb_write(read_only[i], 32'hFFFF_FFFF);
+      expect_read(REG_ID, ID_VALUE, "ID after a write");
+      expect_read(REG_FABRIC_STATUS, 32'h0, "FABRIC_STATUS after a write");
+      expect_read(REG_STATUS, 32'h0, "STATUS after a write");
+      expect_read(REG_DROPPED_LANES, 32'h0, "DROPPED_LANES after a write");
+      expect_read(REG_SEGMENTS, 32'h0, "SEGMENTS after a write");
+      expect_read(REG_DRAIN_CYCLES, 32'h0, "DRAIN_CYCLES after a write");
+      expect_read(REG_SNAP_CYCLES, 32'h0, "SNAP_CYCLES after a write");
+      note("registers: reset values and read-only registers done");
+
+      // IRQ_ENABLE holds bit 0 only
+      ahb_write(REG_IRQ_ENABLE, 32'h1);
+      expect_read(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
+      ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFE);
+      expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reserved bits");
+      ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      expect_read(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE reserved bits");
+      expect_irq(0, "with no results");
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+
+      // Transfers other than words end with ERROR and have no effect
+      expect_error(REG_ID, 0, '0, 3'd0, "byte read of ID");
+      expect_error(REG_IRQ_ENABLE, 1, 32'h1, 3'd1, "halfword write of IRQ_ENABLE");
+      expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a halfword write");
+      expect_error(REG_CONTROL, 1, CONTROL_SNAPSHOT, 3'd0, "byte write of CONTROL");
+      expect_read(REG_SNAP_CYCLES, 32'h0, "SNAP_CYCLES after a byte write of CONTROL");
+      expect_error(REG_STATUS, 0, '0, 3'd3, "doubleword read of STATUS");
+      expect_error(result_address(3, 1), 0, '0, 3'd1, "halfword read of a result");
+      expect_read(REG_ID, ID_VALUE, "ID after ERROR responses");
+      note("registers: ERROR on sizes other than a word done");
+
+      // Unmapped addresses read 0 and ignore writes
+      unmapped = '{13'h00C, 13'h024, 13'h03C, 13'h058, 13'h05C, 13'h100, 13'h800, 13'hFFC, result_address(511, 0),
+                   result_address(511, 1)};
+      foreach (unmapped[i]) begin
+        ahb_write(unmapped[i], 32'hA5A5_5A5A);
+        expect_read(unmapped[i], 32'h0, "unmapped address");
+      end
+      note("registers: unmapped addresses done");
+
+      // SNAPSHOT copies the cycle count
+      ahb_write(REG_CONTROL, CONTROL_SNAPSHOT);
+      ahb_read(REG_SNAP_CYCLES, value);
+      if (value == 0 || longint'(value) > edge_count - release_edge) begin
+        fail($sformatf("SNAP_CYCLES 0x%08h after SNAPSHOT", value));
+      end
+
+      // First segment: RELEASE during its drain has no effect
+      note("registers: first segment, RELEASE during the drain");
+      random_segment(10, 8, 0);
+      wait_west_idle();
+      first = model.pending.pop_front();
+      forever begin
+        ahb_read(REG_STATUS, value);
+        if (value[2] || value[0]) break;
+      end
+      if (value[0]) fail("RESULTS_VALID before the drain was seen");
+      ahb_write(REG_CONTROL, CONTROL_RELEASE);
+      ahb_write(REG_IRQ_ENABLE, 32'h1);
+      expect_irq(0, "during the drain");
+      wait_results_valid(first);
+      repeat (2000) @(posedge clk);
+      ahb_read(REG_STATUS, value);
+      if (!value[0]) fail("RELEASE written during the drain cleared the results");
+      expect_read(REG_FABRIC_STATUS, 32'h2, "FABRIC_STATUS with results");
+      expect_irq(1, "with results and IRQ_ENABLE set");
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      expect_irq(0, "with IRQ_ENABLE clear");
+      ahb_write(REG_IRQ_ENABLE, 32'h1);
+      expect_irq(1, "with IRQ_ENABLE set again");
+      check_drain_cycles(first);
+      compare_results(first);
+
+      // Second segment ends before the release, so its drain waits
+      note("registers: second segment ends before the first is released");
+      random_segment(10, 8, 0);
+      wait_west_idle();
+      second = model.pending.pop_front();
+      repeat (6000) @(posedge clk);
+      ahb_read(REG_STATUS, value);
+      if (value[2:0] != 3'b101) fail($sformatf("STATUS 0x%02h while a drain waits for the release", value));
+      for (int n = 0; n < 8; n++) begin
+        ahb_read(result_address(n * 73, 0), value);
+        if (value != result_word(first.result(n * 73), 0)) begin
+          fail($sformatf("result %0d changed before the release", n * 73));
+        end
+      end
+      if (west_ready) fail("west_ready high while the drain waits for the release");
+
+      // Result reads during the merge see old or new ring contents
+      ahb_write(REG_CONTROL, CONTROL_RELEASE);
+      expect_irq(0, "after the release");
+      merge_reads = 0;
+      forever begin
+        int n = random_below(RESULT_COUNT);
+        int word = random_below(2);
+        int position = RESULT_COUNT - 1 - n;
+        ahb_read(result_address(n, word), value);
+        if (value != result_word(first.ring[position], word)) begin
+          bit found = 0;
+          for (int pass = 0; pass < PARTITIONS; pass++) begin
+            if (value == result_word(second.merged[position + pass * RESULT_COUNT], word)) found = 1;
+          end
+          if (!found) begin
+            fail($sformatf("result %0d word %0d read during the merge is 0x%08h, neither old nor new", n, word, value));
+          end
+        end
+        merge_reads++;
+        ahb_read(REG_STATUS, value);
+        if (value[0]) break;
+      end
+      note($sformatf("registers: %0d result reads during the merge", merge_reads));
+      expect_irq(1, "after the second merge");
+      check_drain_cycles(second);
+      compare_results(second);
+      expect_read(REG_SEGMENTS, 32'd2, "SEGMENTS");
+      release_results();
+      expect_irq(0, "after the second release");
+      expect_read(REG_FABRIC_STATUS, 32'h0, "FABRIC_STATUS after the release");
+
+      // Results stay readable after the release
+      for (int n = 0; n < 6; n++) begin
+        expect_read(result_address(n * 100, 1), result_word(second.result(n * 100), 1), "result after the release");
+      end
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      readout_auto = 1;
+      check_counters();
+    endtask
+
+    // Access with hresetn asserted a chosen number of hclk cycles into it
+    task automatic access_under_fabric_reset(input logic [12:0] address, input bit write, input logic [31:0] data,
+                                             input int delay, output ahb_status_t status, output logic [31:0] rdata);
+      int waits;
+      fork
+        ahb_transfer(address, write, data, 3'd2, 0, rdata, status, waits);
+        begin
+          @(posedge hclk);
+          repeat (delay) @(posedge hclk);
+          #(1.5);
+          fabric_reset(RESET_NS);
+        end
+      join
+    endtask
+
+    task automatic run_resets();
+      logic [31:0] value;
+      logic [31:0] known;
+      logic [31:0] previous;
+      ahb_status_t status;
+      int waits;
+      int span;
+      int completed;
+      beat_t beat;
+      crossing_t items[$];
+      tkx_segment segment;
+
+      power_up();
+      ahb_write(REG_IRQ_ENABLE, 32'h1);
+
+      // rst_n alone in mid-traffic at its minimum length
+      note("resets: rst_n in mid-traffic");
+      random_segment(40, 16, 10);
+      wait_accepted(150);
+      fork
+        core_reset(RESET_NS);
+        begin
+          repeat (3) @(posedge hclk);
+          expect_read(REG_FABRIC_STATUS, 32'h1, "FABRIC_STATUS in core reset");
+        end
+      join
+      ahb_transfer(REG_STATUS, 0, '0, 3'd2, 1, value, status, waits);
+      if (status == AHB_ABORTED || (status == AHB_OKAY && value != 32'h2 && value != 32'h0)) begin
+        fail($sformatf("access in the first cycle after rst_n: %s 0x%08h", status.name(), value));
+      end
+      note($sformatf("resets: first access after rst_n ended with %s", status.name()));
+      wait_quiet();
+
+      // Fabric registers stay and core accesses fail while rst_n is held
+      note("resets: register accesses during a longer rst_n");
+      core_reset_assert();
+      repeat (4) @(posedge hclk);
+      expect_read(REG_FABRIC_STATUS, 32'h1, "FABRIC_STATUS in core reset");
+      expect_read(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE in core reset");
+      expect_read(REG_ID, ID_VALUE, "ID in core reset");
+      expect_error(REG_DROPPED_LANES, 0, '0, 3'd2, "core read in core reset");
+      expect_error(REG_CONTROL, 1, CONTROL_CLEAR, 3'd2, "core write in core reset");
+      core_reset_release();
+      ahb_transfer(REG_FABRIC_STATUS, 0, '0, 3'd2, 1, value, status, waits);
+      if (status != AHB_OKAY || value[31:1] != 0) begin
+        fail($sformatf("FABRIC_STATUS in the first cycle after rst_n: %s 0x%08h", status.name(), value));
+      end
+      wait_sweep();
+      if (ahb_irq) fail("ahb_irq high without results");
+
+      // hresetn alone in mid-traffic
+      note("resets: hresetn in mid-traffic");
+      random_segment(24, 16, 10);
+      wait_accepted(100);
+      fabric_reset(RESET_NS);
+      ahb_transfer(REG_ID, 0, '0, 3'd2, 1, value, status, waits);
+      if (status != AHB_OKAY || value != ID_VALUE) begin
+        fail($sformatf("access in the first cycle after hresetn: %s 0x%08h", status.name(), value));
+      end
+      expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after hresetn");
+      wait_quiet();
+
+      // Both resets together at their minimum length
+      note("resets: both resets together");
+      both_resets(RESET_NS);
+      ahb_transfer(REG_ID, 0, '0, 3'd2, 1, value, status, waits);
+      if (status != AHB_OKAY || value != ID_VALUE) begin
+        fail($sformatf("access in the first cycle after both resets: %s 0x%08h", status.name(), value));
+      end
+      wait_sweep();
+      full_column(items);
+      send_column(items, TILE_ROWS);
+      send_column(items, 1, 1, 1);
+      wait_quiet();
+      items.delete();
+
+      // Hold results and a sticky bit, so a stray RELEASE or CLEAR shows
+      note("resets: hresetn in every cycle of a core access");
+      readout_auto = 0;
+      beat = put_lane('0, 2, tile_crossing(2, 2, 2, 1000, next_bin()));
+      beat[0] = 1'b1;
+      send(beat);
+      full_column(items);
+      send_column(items, TILE_ROWS, 1, 1);
+      wait_west_idle();
+      segment = model.pending.pop_front();
+      wait_results_valid(segment);
+      compare_results(segment);
+      if (!model.sticky()[0]) fail("model check: CLOSE_MISMATCH not set");
+
+      // Measure an undisturbed core write
+      ahb_transfer(REG_CONTROL, 1, CONTROL_SNAPSHOT, 3'd2, 0, value, status, waits);
+      span = waits + 2;
+
+      // Writes complete as issued or not at all
+      completed = 0;
+      for (int delay = 0; delay <= span + 1; delay++) begin
+        ahb_read(REG_SNAP_CYCLES, previous);
+        access_under_fabric_reset(REG_CONTROL, 1, CONTROL_SNAPSHOT, delay, status, value);
+        ahb_read(REG_SNAP_CYCLES, value);
+        if (status == AHB_OKAY && value == previous) begin
+          fail($sformatf("write completed on the bus but no snapshot was taken (hresetn %0d cycles in)", delay));
+        end
+        if (value != previous) completed++;
+        ahb_read(REG_STATUS, value);
+        if (value[5:3] != model.sticky() || !value[0]) begin
+          fail($sformatf("STATUS 0x%02h after a write cut by hresetn %0d cycles in", value, delay));
+        end
+        expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after hresetn");
+      end
+      note($sformatf("resets: %0d of %0d writes cut by hresetn took effect", completed, span + 2));
+
+      // Reads leave the next access working
+      ahb_read(REG_SNAP_CYCLES, known);
+      for (int delay = 0; delay <= span + 1; delay++) begin
+        access_under_fabric_reset(REG_SNAP_CYCLES, 0, '0, delay, status, value);
+        if (status == AHB_OKAY && value != known) begin
+          fail($sformatf("read cut by hresetn %0d cycles in returned 0x%08h", delay, value));
+        end
+        expect_read(REG_SNAP_CYCLES, known, "SNAP_CYCLES after a read cut by hresetn");
+        expect_read(REG_DROPPED_LANES, model.dropped_lanes, "DROPPED_LANES after a read cut by hresetn");
+      end
+      release_results();
+      readout_auto = 1;
+
+      // rst_n while a core access waits for its acknowledge
+      note("resets: rst_n during a pending core access");
+      fork
+        ahb_transfer(REG_STATUS, 0, '0, 3'd2, 0, value, status, waits);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          #(2.0);
+          core_reset(RESET_NS);
+        end
+      join
+      if (status != AHB_ERROR) fail($sformatf("core access pending at rst_n ended with %s", status.name()));
+      wait_sweep();
+
+      // A full segment after the last reset
+      note("resets: full segment after the resets");
+      random_segment(12, 12, 10);
+      check_counters();
+    endtask
+
+    task automatic run_unbalanced();
+      longint stalls_before;
+      power_up();
+
+      // Survivors move between partitions from one column to the next
+      note("unbalanced: full columns alternating between partitions");
+      model.forget_outcomes();
+      for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+        crossing_t items[$];
+        full_column(items, 4'b0101);
+        send_column(items, TILE_ROWS);
+        items.delete();
+        full_column(items, 4'b1010);
+        send_column(items, TILE_ROWS);
+        items.delete();
+        items.push_back(tile_crossing(1, random_below(TILE_ROWS), 0, strong_power(), next_bin()));
+        send_column(items, 1);
+      end
+      wait_east_idle();
+      repeat (400) @(posedge clk);
+      require_all_checked("unbalanced, alternating partitions");
+
+      // Windows that only touch: drift rows h apart, bins 48 apart
+      note("unbalanced: touching windows, one survivor every six beats");
+      stalls_before = stalls_total;
+      for (int c = 0; c < 24; c++) begin
+        crossing_t items[$];
+        for (int k = 0; k < PARTITIONS; k++) begin
+          for (int r = 0; r < TILE_ROWS; r++) begin
+            items.push_back(tile_crossing(k, r, 0, strong_power(), 100000 + BIN_SPAN * c));
+          end
+        end
+        send_column(items, HEAP_SLOT * TILE_ROWS, HEAP_SLOT);
+      end
+      wait_west_idle();
+      if (stalls_total != stalls_before) begin
+        fail($sformatf("touching windows stalled the west link for %0d cycles", stalls_total - stalls_before));
+      end
+      if (model.segment_suppressed.size() != 0) fail("model check: touching windows suppressed a crossing");
+      send('0, 1);
+      check_counters();
+      require_all_checked("unbalanced");
+    endtask
+
+  endclass
+
+  bench_steps bench = new;
+
+  function automatic void drive_core();
+    if (west_taken) begin
+      west_offering = 0;
+      west_taken = 0;
+    end
+    if (!west_offering && west_queue.size() > 0) begin
+      if (west_queue[0].gap > 0) begin
+        west_queue[0].gap = west_queue[0].gap - 1;
+      end else begin
+        west_current = west_queue.pop_front();
+        west_offering = 1;
+      end
+    end
+    west_valid = west_offering;
+    if (west_offering) begin
+      west_data = west_current.data;
+      west_last = west_current.last;
+    end else begin
+      west_data = '0;
+      west_last = 1'b0;
+      if (west_idle_random) begin
+        for (int k = 0; k < PARTITIONS; k++) begin
+          west_data[48*k+1 +: 47] = {16'(bench.ready_below(65536)), 20'(bench.ready_below(1 << 20)),
+                                     8'(bench.ready_below(256)), 3'd0};
+        end
+      end
+    end
+
+    case (east_ready_mode)
+      READY_RANDOM: east_ready = bench.ready_below(100) < east_ready_percent;
+      READY_BURSTS: begin
+        if (ready_burst_left == 0) begin
+          east_ready = !east_ready;
+          ready_burst_left = east_ready ? 5 + bench.ready_below(30) : 20 + bench.ready_below(60);
+        end else begin
+          ready_burst_left--;
+        end
+      end
+      default: east_ready = 1'b1;
+    endcase
+  endfunction
+
+  // Core side: sample at every clk edge, then drive
+  initial begin
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      bench.sample_core();
+      #(period_ns * 0.15);
+      drive_core();
+    end
+  end
+
+  // Read every segment as soon as it ends
+  initial begin
+    forever begin
+      @(posedge hclk);
+      if (readout_auto && model.pending.size() > 0) begin
+        tkx_segment segment;
+        readout_active = 1;
+        segment = model.pending.pop_front();
+        bench.read_segment(segment);
+        readout_active = 0;
+      end
+    end
+  end
+
+  // Run selection
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog=%d", watchdog_edges));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    stimulus_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (stimulus_state == 0) stimulus_state = 1;
+    ready_state = 32'h7F4A_7C15 ^ seed;
+    bench.note($sformatf("run %s, seed %0d, clk period %0.3f ns, TILE_ROWS %0d", test_name, seed, period_ns,
+                         TILE_ROWS));
+    case (test_name)
+      "workload": bench.run_workload();
+      "random": bench.run_random();
+      "latency": bench.run_latency();
+      "segments": bench.run_segments();
+      "burst": bench.run_burst();
+      "malformed": bench.run_malformed();
+      "edges": bench.run_edges();
+      "registers": bench.run_registers();
+      "resets": bench.run_resets();
+      "unbalanced": bench.run_unbalanced();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (model.east_queue.size() != 0) bench.fail($sformatf("%0d east beats never came", model.east_queue.size()));
+    if (west_queue.size() != 0 || west_offering) bench.fail("west beats left over");
+    bench.note($sformatf("%0d east beats compared, %0d segments read out", east_seen, results_read));
+    $display("BENCH PASS");
+    clocks_running = 0;
+  end
+
+endmodule
