@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=latency",
       "+test=segments",
       "+test=burst",

@@ -43,7 +43,9 @@ fi
 mkdir -p "$build"
 sources=$build/sources.f
 if [[ -f flow/tkx_top.files ]]; then
-  cat flow/tkx_top.files $(ls flow/tkx_part.files 2>/dev/null) | grep -v -e '^\s*#' -e '^\s*$' | awk '!seen[$0]++' > "$sources"
+  lists=(flow/tkx_top.files)
+  [[ -f flow/tkx_part.files ]] && lists+=(flow/tkx_part.files)
+  cat "${lists[@]}" | grep -v -e '^\s*#' -e '^\s*$' | awk '!seen[$0]++' > "$sources"
 else
   { echo rtl/tkx_pkg.sv; ls rtl/*.sv | grep -v '^rtl/tkx_pkg.sv$'; } > "$sources"
 fi
@@ -86,13 +88,13 @@ for run in "${runs[@]}"; do
   start=$(date +%s%N)
   "$build/obj/tkx_tb" +verilator+quiet "+test=${args[0]}" "${args[@]:1}" +period_ns=8.474 > "$log" 2>&1
   status=$?
-  seconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  elapsed=$(( ($(date +%s%N) - start) / 1000000 ))
   if [[ $status -eq 0 && $(tail -n 1 "$log") == "BENCH PASS" ]]; then
     passed=$((passed + 1))
-    printf 'PASS %-16s %6d ms\n' "$run" "$seconds"
+    printf 'PASS %-16s %6d ms\n' "$run" "$elapsed"
   else
     failed=$((failed + 1))
-    printf 'FAIL %-16s %6d ms  %s\n' "$run" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
+    printf 'FAIL %-16s %6d ms  %s\n' "$run" "$elapsed" "$(grep -m1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
   fi
   grep '^FIGURE' "$log" || true
 done

@@ -33,3 +33,9 @@ reason = "scan flops are swapped in at the floorplan and chains stitched after p
 
 [power]
 workload = "test=workload"
+
+# The memory release withdraws 512x64: a bank built on it must fail
+[[fault]]
+patch = "tests/faults/withdrawn_512x64.patch"
+command = "bash scripts/check_release_macros.sh"
+says = "the release does not have"

@@ -126,6 +126,10 @@ module tkx_tb;
   logic [31:0] drive_hwdata = '0;
   event        pins_changed;
 
+  logic        sampled_hreadyout = 1'b0;
+  logic        sampled_hresp = 1'b0;
+  logic [31:0] sampled_hrdata = '0;
+
   initial begin
     forever begin
       @(pins_changed);
@@ -228,6 +232,10 @@ module tkx_tb;
   // Bench procedures live in a class because Verilator inlines module tasks at every call,
   // which made the generated code too large to compile in reasonable time.
   class bench_steps;
+
+    crossing_t case_values[$];
+    bit        case_survives[$];
+    string     case_names[$];
 
     // Reporting
     function automatic void note(string text);
@@ -457,7 +465,7 @@ module tkx_tb;
           status = AHB_ABORTED;
           break;
         end
-        if (ahb_hreadyout) break;
+        if (sampled_hreadyout) break;
       end
       #(AHB_DRIVE_NS);
       drive_hsel = 1'b0;
@@ -477,20 +485,55 @@ module tkx_tb;
           status = AHB_ABORTED;
           break;
         end
-        if (!ahb_hreadyout) begin
+        if (!sampled_hreadyout) begin
           waits++;
-          if (ahb_hresp) error_first = 1;
+          if (sampled_hresp) error_first = 1;
           if (waits > AHB_WAIT_LIMIT) fail($sformatf("AHB transfer to 0x%03h never completes", address));
           continue;
         end
-        if (ahb_hresp) begin
+        if (sampled_hresp) begin
           if (!error_first) fail($sformatf("ERROR response to 0x%03h without its first cycle", address));
           status = AHB_ERROR;
         end else begin
           if (error_first) fail($sformatf("ERROR first cycle to 0x%03h followed by OKAY", address));
-          rdata = ahb_hrdata;
+          rdata = sampled_hrdata;
         end
         break;
+      end
+      ahb_busy = 0;
+    endtask
+
+    // Back-to-back transfers, each address phase in the data phase of the one before
+    task automatic ahb_pipelined(input logic [12:0] addresses[$], input bit writes[$], input logic [31:0] wdata[$],
+                                 output logic [31:0] rdata[$]);
+      int count = addresses.size();
+      rdata.delete();
+      while (ahb_busy) @(posedge hclk);
+      ahb_busy = 1;
+      @(posedge hclk);
+      #(AHB_DRIVE_NS);
+      for (int i = 0; i <= count; i++) begin
+        if (i < count) begin
+          drive_hsel = 1'b1;
+          drive_htrans = 2'b10;
+          drive_haddr = addresses[i];
+          drive_hwrite = writes[i];
+          drive_hsize = 3'd2;
+        end else begin
+          drive_hsel = 1'b0;
+          drive_htrans = 2'b00;
+        end
+        if (i > 0) drive_hwdata = writes[i - 1] ? wdata[i - 1] : 32'hDEAD_BEEF;
+        -> pins_changed;
+
+        // This edge ends the data phase before and takes the address phase now driven
+        forever begin
+          @(posedge hclk);
+          if (sampled_hresp) fail($sformatf("ERROR response in a pipelined sequence at transfer %0d", i - 1));
+          if (sampled_hreadyout) break;
+        end
+        if (i > 0) rdata.push_back(sampled_hrdata);
+        #(AHB_DRIVE_NS);
       end
       ahb_busy = 0;
     endtask
@@ -1140,152 +1183,165 @@ module tkx_tb;
       check_counters();
     endtask
 
-    task automatic run_edges();
-      crossing_t checks[$];
-      bit expected[$];
-      string names[$];
-      crossing_t a, b, c, d;
+    // One column holding the given crossings, or an empty one
+    task automatic send_crossings(crossing_t a = '0, crossing_t b = '0, crossing_t c = '0, crossing_t d = '0);
       crossing_t items[$];
+      if (power_of(a) != '0) items.push_back(a);
+      if (power_of(b) != '0) items.push_back(b);
+      if (power_of(c) != '0) items.push_back(c);
+      if (power_of(d) != '0) items.push_back(d);
+      send_column(items);
+    endtask
+
+    function automatic void expect_case(crossing_t value, bit survive, string name);
+      case_values.push_back(value);
+      case_survives.push_back(survive);
+      case_names.push_back(name);
+    endfunction
+
+    task automatic run_edges();
+      crossing_t a, b, c, d;
       int h = TILE_HEIGHT;
       power_up();
       note("edges: window boundaries, partition edges, extreme bins and ties");
       model.forget_outcomes();
-      send_column(items, 1);
+      case_values.delete();
+      case_survives.delete();
+      case_names.delete();
+      send_crossings();
 
       // Bins 48 apart in the same tile row of adjacent columns
       a = tile_crossing(1, 2, 3, 100, 1000);
       b = tile_crossing(1, 2, 3, 200, 1048);
-      items = '{a}; send_column(items);
-      items = '{b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(1); names.push_back("bins 48 apart, weaker");
-      checks.push_back(b); expected.push_back(1); names.push_back("bins 48 apart, stronger");
+      send_crossings(a);
+      send_crossings(b);
+      send_crossings();
+      expect_case(a, 1, "bins 48 apart, weaker");
+      expect_case(b, 1, "bins 48 apart, stronger");
 
       // Bins 47 apart
       a = tile_crossing(1, 2, 3, 100, 3000);
       b = tile_crossing(1, 2, 3, 200, 3047);
-      items = '{a}; send_column(items);
-      items = '{b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(0); names.push_back("bins 47 apart, weaker");
-      checks.push_back(b); expected.push_back(1); names.push_back("bins 47 apart, stronger");
+      send_crossings(a);
+      send_crossings(b);
+      send_crossings();
+      expect_case(a, 0, "bins 47 apart, weaker");
+      expect_case(b, 1, "bins 47 apart, stronger");
 
       // Drift rows h and h-1 apart in one column
       a = tile_crossing(2, 0, 5, 100, 5000);
       b = tile_crossing(2, 1, 5, 200, 5000);
       c = tile_crossing(2, 2, 5, 100, 5200);
       d = tile_crossing(2, 3, 4, 200, 5200);
-      items = '{a, b, c, d}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(1); names.push_back("drift h apart, weaker");
-      checks.push_back(b); expected.push_back(1); names.push_back("drift h apart, stronger");
-      checks.push_back(c); expected.push_back(0); names.push_back("drift h-1 apart, weaker");
-      checks.push_back(d); expected.push_back(1); names.push_back("drift h-1 apart, stronger");
+      send_crossings(a, b, c, d);
+      send_crossings();
+      expect_case(a, 1, "drift h apart, weaker");
+      expect_case(b, 1, "drift h apart, stronger");
+      expect_case(c, 0, "drift h-1 apart, weaker");
+      expect_case(d, 1, "drift h-1 apart, stronger");
 
-      // Partition edges: rows 63/64 in one column, 127/128 diagonally, 191/192+h-1 touching
+      // Partition edges: rows 63 and 64 in one column, 127 and 128 diagonally, then windows that touch
       a = make_crossing(16'd100, 20'd9000, 8'd63, 3'd0);
       b = make_crossing(16'd200, 20'd9000, 8'd64, 3'd0);
       c = make_crossing(16'd300, 20'd9500, 8'd127, 3'd0);
       d = make_crossing(16'd50, 20'd9530, 8'd128, 3'd0);
-      items = '{a, b, c}; send_column(items);
-      checks.push_back(a); expected.push_back(0); names.push_back("drift 63 under a stronger 64");
-      checks.push_back(b); expected.push_back(1); names.push_back("drift 64 over a weaker 63");
-      checks.push_back(c); expected.push_back(1); names.push_back("drift 127, stronger");
-      items = '{d}; send_column(items);
-      checks.push_back(d); expected.push_back(0); names.push_back("drift 128 next to a stronger 127");
+      send_crossings(a, b, c);
+      expect_case(a, 0, "drift 63 under a stronger 64");
+      expect_case(b, 1, "drift 64 over a weaker 63");
+      expect_case(c, 1, "drift 127, stronger");
+      send_crossings(d);
+      expect_case(d, 0, "drift 128 next to a stronger 127");
       a = make_crossing(16'd100, 20'd9800, 8'(192 - h), 3'd0);
       b = make_crossing(16'd200, 20'd9800, 8'd192, 3'd0);
       c = make_crossing(16'd100, 20'd9900, 8'd191, 3'd0);
       d = make_crossing(16'd200, 20'd9900, 8'(191 + h), 3'd0);
-      items = '{a, b}; send_column(items);
-      items = {}; send_column(items);
-      items = '{c, d}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(1); names.push_back("drift 192-h under 192");
-      checks.push_back(b); expected.push_back(1); names.push_back("drift 192 over 192-h");
-      checks.push_back(c); expected.push_back(1); names.push_back("drift 191 under 191+h");
-      checks.push_back(d); expected.push_back(1); names.push_back("drift 191+h over 191");
+      send_crossings(a, b);
+      send_crossings();
+      send_crossings(c, d);
+      send_crossings();
+      expect_case(a, 1, "drift 192-h under 192");
+      expect_case(b, 1, "drift 192 over 192-h");
+      expect_case(c, 1, "drift 191 under 191+h");
+      expect_case(d, 1, "drift 191+h over 191");
 
       // Drift rows 0 and 255 have no neighbours beyond them
       a = make_crossing(16'd100, 20'd11000, 8'd0, 3'd0);
       b = make_crossing(16'd200, 20'd11000, 8'd255, 3'd0);
       c = make_crossing(16'd100, 20'd11020, 8'd250, 3'd0);
       d = make_crossing(16'd500, 20'd11030, 8'd255, 3'd0);
-      items = '{a, b}; send_column(items);
-      items = {}; send_column(items);
-      items = '{c}; send_column(items);
-      items = '{d}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(1); names.push_back("drift 0 beside drift 255");
-      checks.push_back(b); expected.push_back(1); names.push_back("drift 255 beside drift 0");
-      checks.push_back(c); expected.push_back(0); names.push_back("drift 250 next to a stronger 255");
-      checks.push_back(d); expected.push_back(1); names.push_back("drift 255, stronger");
+      send_crossings(a, b);
+      send_crossings();
+      send_crossings(c);
+      send_crossings(d);
+      send_crossings();
+      expect_case(a, 1, "drift 0 beside drift 255");
+      expect_case(b, 1, "drift 255 beside drift 0");
+      expect_case(c, 0, "drift 250 next to a stronger 255");
+      expect_case(d, 1, "drift 255, stronger");
 
       // Bin 0 and the largest bin do not wrap
       a = tile_crossing(1, TILE_ROWS - 1, 1, 100, 0);
       b = tile_crossing(1, TILE_ROWS - 1, 1, 200, 20'hFFFFF);
-      items = '{a}; send_column(items);
-      items = '{b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(1); names.push_back("bin 0 beside bin 2^20-1");
-      checks.push_back(b); expected.push_back(1); names.push_back("bin 2^20-1 beside bin 0");
+      send_crossings(a);
+      send_crossings(b);
+      send_crossings();
+      expect_case(a, 1, "bin 0 beside bin 2^20-1");
+      expect_case(b, 1, "bin 2^20-1 beside bin 0");
       a = tile_crossing(1, TILE_ROWS - 1, 1, 101, 0);
       b = tile_crossing(1, TILE_ROWS - 1, 1, 201, 47);
-      items = '{a}; send_column(items);
-      items = '{b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(0); names.push_back("bin 0 under bin 47");
+      send_crossings(a);
+      send_crossings(b);
+      send_crossings();
+      expect_case(a, 0, "bin 0 under bin 47");
       a = tile_crossing(0, 1, 2, 100, 20'hFFFFF);
       b = tile_crossing(0, 1, 2, 200, 20'hFFFFF - 47);
       c = tile_crossing(3, 1, 2, 100, 20'hFFFFF);
       d = tile_crossing(3, 1, 2, 200, 20'hFFFFF - 48);
-      items = '{a, c}; send_column(items);
-      items = '{b, d}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(0); names.push_back("largest bin, 47 below a stronger one");
-      checks.push_back(c); expected.push_back(1); names.push_back("largest bin, 48 below a stronger one");
+      send_crossings(a, c);
+      send_crossings(b, d);
+      send_crossings();
+      expect_case(a, 0, "largest bin, 47 below a stronger one");
+      expect_case(c, 1, "largest bin, 48 below a stronger one");
 
       // Equal power: bin, then drift, then fold decide
       a = tile_crossing(2, 1, 4, 777, 20010);
       b = tile_crossing(2, 1, 4, 777, 20000);
-      items = '{a}; send_column(items);
-      items = '{b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(0); names.push_back("equal power, higher bin");
-      checks.push_back(b); expected.push_back(1); names.push_back("equal power, lower bin");
+      send_crossings(a);
+      send_crossings(b);
+      send_crossings();
+      expect_case(a, 0, "equal power, higher bin");
+      expect_case(b, 1, "equal power, lower bin");
       a = tile_crossing(2, 0, h - 1, 888, 21000);
       b = tile_crossing(2, 1, 1, 888, 21000);
-      items = '{a, b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(1); names.push_back("equal power and bin, lower drift");
-      checks.push_back(b); expected.push_back(0); names.push_back("equal power and bin, higher drift");
+      send_crossings(a, b);
+      send_crossings();
+      expect_case(a, 1, "equal power and bin, lower drift");
+      expect_case(b, 0, "equal power and bin, higher drift");
       a = tile_crossing(3, 2, 0, 999, 22000, 5);
       b = tile_crossing(3, 2, 0, 999, 22000, 2);
-      items = '{a}; send_column(items);
-      items = '{b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(a); expected.push_back(0); names.push_back("equal power, bin and drift, higher fold");
-      checks.push_back(b); expected.push_back(1); names.push_back("equal power, bin and drift, lower fold");
+      send_crossings(a);
+      send_crossings(b);
+      send_crossings();
+      expect_case(a, 0, "equal power, bin and drift, higher fold");
+      expect_case(b, 1, "equal power, bin and drift, lower fold");
 
       // Equal power within one tile: the lower bin is the maximum
       a = tile_crossing(0, 3, 2, 600, 23010);
       b = tile_crossing(0, 3, 3, 600, 23000);
-      items = '{a, b}; send_column(items);
-      items = {}; send_column(items);
-      checks.push_back(b); expected.push_back(1); names.push_back("tile maximum by bin at equal power");
+      send_crossings(a, b);
+      send_crossings();
+      expect_case(b, 1, "tile maximum by bin at equal power");
 
       // Equal-power survivors far apart set the result order
-      items = '{tile_crossing(0, 0, 5, 4444, 30000, 3), tile_crossing(1, 0, 6, 4444, 30000, 3),
-                tile_crossing(3, TILE_ROWS - 1, 2, 4444, 29000, 0), tile_crossing(2, TILE_ROWS - 1, 0, 4444, 31000, 6)};
-      send_column(items);
-      items = {}; send_column(items);
-      items = '{tile_crossing(2, TILE_ROWS - 1, 0, 4444, 31000, 1), tile_crossing(1, TILE_ROWS - 1, 0, 4444, 31000, 1)};
-      send_column(items);
-      items = {}; send_column(items, 1, 1, 1);
+      send_crossings(tile_crossing(0, 0, 5, 4444, 30000, 3), tile_crossing(1, 0, 6, 4444, 30000, 3),
+                     tile_crossing(3, TILE_ROWS - 1, 2, 4444, 29000), tile_crossing(2, TILE_ROWS - 1, 0, 4444, 31000, 6));
+      send_crossings();
+      send_crossings(tile_crossing(2, TILE_ROWS - 1, 0, 4444, 31000, 1), tile_crossing(1, TILE_ROWS - 1, 0, 4444, 31000, 1));
+      send(set_close('0, 1), 1);
 
       wait_quiet();
-      foreach (checks[i]) expect_outcome(checks[i], expected[i], names[i]);
-      note($sformatf("edges: %0d outcomes agree with the model", checks.size()));
+      foreach (case_values[i]) expect_outcome(case_values[i], case_survives[i], case_names[i]);
+      note($sformatf("edges: %0d outcomes agree with the model", case_values.size()));
       check_counters();
       require_all_checked("edges");
     endtask
@@ -1307,7 +1363,7 @@ module tkx_tb;
 
       // Fabric registers while the core is still in reset
       readout_auto = 0;
-      #(40.0);
+      #(120.0);
       drive_hresetn = 1'b1;
       -> pins_changed;
       repeat (4) @(posedge hclk);
@@ -1381,6 +1437,37 @@ module tkx_tb;
         expect_read(unmapped[i], 32'h0, "unmapped address");
       end
       note("registers: unmapped addresses done");
+
+      // Pipelined transfers, then a write to another slave that must be ignored
+      begin
+        logic [12:0] addresses[$] = '{REG_IRQ_ENABLE, REG_IRQ_ENABLE, REG_ID, REG_STATUS, REG_IRQ_ENABLE,
+                                      REG_IRQ_ENABLE, REG_DROPPED_LANES, REG_FABRIC_STATUS, REG_ID};
+        bit writes[$] = '{1, 0, 0, 0, 1, 0, 0, 0, 0};
+        logic [31:0] wdata[$] = '{32'h1, 0, 0, 0, 32'h0, 0, 0, 0, 0};
+        logic [31:0] expected[$] = '{32'h0, 32'h1, ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, ID_VALUE};
+        logic [31:0] rdata[$];
+        ahb_pipelined(addresses, writes, wdata, rdata);
+        foreach (addresses[i]) begin
+          if (!writes[i] && rdata[i] != expected[i]) begin
+            fail($sformatf("pipelined read %0d of 0x%03h: expected 0x%08h, read 0x%08h", i, addresses[i], expected[i],
+                           rdata[i]));
+          end
+        end
+      end
+      @(posedge hclk);
+      #(AHB_DRIVE_NS);
+      drive_hsel = 1'b0;
+      drive_htrans = 2'b10;
+      drive_haddr = REG_IRQ_ENABLE;
+      drive_hwrite = 1'b1;
+      -> pins_changed;
+      @(posedge hclk);
+      #(AHB_DRIVE_NS);
+      drive_htrans = 2'b00;
+      drive_hwdata = 32'h1;
+      -> pins_changed;
+      expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write with ahb_hsel low");
+      note("registers: pipelined transfers and unselected transfers done");
 
       // SNAPSHOT copies the cycle count
       ahb_write(REG_CONTROL, CONTROL_SNAPSHOT);
@@ -1670,7 +1757,7 @@ module tkx_tb;
         fail($sformatf("touching windows stalled the west link for %0d cycles", stalls_total - stalls_before));
       end
       if (model.segment_suppressed.size() != 0) fail("model check: touching windows suppressed a crossing");
-      send('0, 1);
+      send(set_close('0, 1), 1);
       check_counters();
       require_all_checked("unbalanced");
     endtask
@@ -1721,14 +1808,28 @@ module tkx_tb;
     endcase
   endfunction
 
-  // Core side: sample at every clk edge, then drive
+  // Core side: drive after every clk edge and sample just before the next one, which stays
+  // correct when the design is a netlist whose flops do not update in the NBA region
   initial begin
+    @(posedge clk);
     forever begin
-      @(posedge clk);
-      edge_count++;
-      bench.sample_core();
       #(period_ns * 0.15);
       drive_core();
+      #(period_ns * 0.8);
+      edge_count++;
+      bench.sample_core();
+      @(posedge clk);
+    end
+  end
+
+  // AHB outputs as they stand just before each hclk edge
+  initial begin
+    forever begin
+      @(posedge hclk);
+      #(HCLK_PERIOD_NS - 0.5);
+      sampled_hreadyout = ahb_hreadyout;
+      sampled_hresp = ahb_hresp;
+      sampled_hrdata = ahb_hrdata;
     end
   end
 
