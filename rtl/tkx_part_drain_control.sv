@@ -40,11 +40,22 @@ module tkx_part_drain_control
   logic start;
   logic last_pop;
 
-  // Issue inserts in RUN and pops in DRAIN
+  // Register the drain ready at the pin. The top counts an entry from its first beat, a slot ahead of this sample.
+  logic drain_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_ready <= 1'b0;
+    end else begin
+      drain_ready <= ctl_drain_ready;
+    end
+  end
+
+  // Issue inserts in RUN and pops in DRAIN. The entry follows the state alone, so the heap's compares start early.
   assign insert_enable = state == RUN;
-  assign pop = state == DRAIN && heap_slot && ctl_drain_ready;
+  assign pop = state == DRAIN && heap_slot && drain_ready;
   assign op_valid = insert_valid || pop;
-  assign op_entry = pop ? entry_t'{mark: epoch, crossing: '0} : entry_t'{mark: 1'b0, crossing: insert_crossing};
+  assign op_entry = (state == DRAIN) ? entry_t'{mark: epoch, crossing: '0} : entry_t'{mark: 1'b0, crossing: insert_crossing};
 
   // Start the drain once every survivor has left the slots and the heap
   assign start = state == RUN && pending && slots_empty && heap_idle && !op_valid;
