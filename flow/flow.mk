@@ -1,0 +1,147 @@
+# Delaine-TKX physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+OPENROAD ?= openroad
+PLATFORM_STAMP := build/platform/ihp-sg13g2.stamp
+STAGE_TIME := /usr/bin/time -f 'flow: %e s, peak memory %M kB'
+FLOW_SETTINGS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_GDS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES \
+  DONT_USE_CELLS
+
+.PHONY: platform part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place FORCE
+
+# Platform copy
+# The script keeps its stamp unless the kit or the script changed, so stages see a new date only then
+platform: $(PLATFORM_STAMP)
+$(PLATFORM_STAMP): FORCE
+	@scripts/release_platform.sh
+
+# Rewrite a stage's input hash only when the content of its inputs changed
+# $(1): hash file, $(2): input files, $(3): settings that count too
+define hash_inputs
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: $(1) changed"; fi
+endef
+
+# Synthesize a level with ORFS and keep its netlist, database and settings
+# $(1): level
+define synthesize
+	@echo "flow: $(1) synthesis"
+	@rm -rf build/$(1)/orfs
+	@mkdir -p build/$(1)/logs
+	@$(STAGE_TIME) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	  WORK_HOME=$(abspath build/$(1)/orfs) NUM_CORES=$(NUM_CORES) synth > build/$(1)/logs/synth.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/synth.log; exit 1; }
+	@tail -1 build/$(1)/logs/synth.log
+	@cp build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v build/$(1)/1_synth.v
+	@mkdir -p build/$(1)/reports
+	@cp build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt build/$(1)/reports/synth_stat.txt
+	@$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	  WORK_HOME=$(abspath build/$(1)/orfs) $(addprefix print-,$(FLOW_SETTINGS)) \
+	  | sed -E 's/^([A-Z_]+): (.*)$$/set ::env(\1) {\2}/' > build/$(1)/vars.tcl
+	@cp build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_synth.odb $@
+endef
+
+# Run one OpenROAD stage of a level
+# $(1): level, $(2): stage
+define run_stage
+	@echo "flow: $(1) $(2)"
+	@mkdir -p build/$(1)/logs
+	@rm -f $@
+	@TKX_LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  flow/scripts/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+	@tail -1 build/$(1)/logs/$(2).log
+endef
+
+COMMON_SCRIPTS := flow/scripts/load.tcl
+
+# Partition
+PART_SDC := constraints/tkx_part.func.sdc constraints/tkx_part.shift.sdc constraints/tkx_part.common.sdc
+PART_RTL = $(shell grep -v '^\s*\(#\|$$\)' flow/tkx_part.files)
+
+build/tkx_part/synth.hash: FORCE $(PLATFORM_STAMP)
+	$(call hash_inputs,$@,$(PART_RTL) flow/tkx_part.files flow/tkx_part/config.mk $(PART_SDC) $(PLATFORM_STAMP))
+build/tkx_part/1_synth.odb: build/tkx_part/synth.hash
+	$(call synthesize,tkx_part)
+
+build/tkx_part/floorplan.hash: FORCE build/tkx_part/1_synth.odb
+	$(call hash_inputs,$@,build/tkx_part/1_synth.odb flow/scripts/floorplan.tcl flow/tkx_part/floorplan.tcl \
+	  $(COMMON_SCRIPTS) $(PART_SDC),$(TKX_PART_HEIGHT))
+build/tkx_part/floorplan.odb: build/tkx_part/floorplan.hash
+	$(call run_stage,tkx_part,floorplan)
+
+build/tkx_part/scan.hash: FORCE build/tkx_part/floorplan.odb
+	$(call hash_inputs,$@,build/tkx_part/floorplan.odb flow/scripts/scan.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/scan.odb: build/tkx_part/scan.hash
+	$(call run_stage,tkx_part,scan)
+
+build/tkx_part/pdn.hash: FORCE build/tkx_part/scan.odb
+	$(call hash_inputs,$@,build/tkx_part/scan.odb flow/scripts/pdn.tcl flow/tkx_part/pdn.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/pdn.odb: build/tkx_part/pdn.hash
+	$(call run_stage,tkx_part,pdn)
+
+build/tkx_part/place.hash: FORCE build/tkx_part/pdn.odb
+	$(call hash_inputs,$@,build/tkx_part/pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl \
+	  flow/tkx_part/scan_chains.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/place.odb: build/tkx_part/place.hash
+	$(call run_stage,tkx_part,place)
+
+build/tkx_part/abstract.hash: FORCE build/tkx_part/place.odb
+	$(call hash_inputs,$@,build/tkx_part/place.odb flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/abstract/tkx_part.lef: build/tkx_part/abstract.hash
+	@rm -f build/tkx_part/abstract/*
+	$(call abstract_corner,fast)
+	$(call abstract_corner,typ)
+	$(call abstract_corner,slow)
+
+# Write each corner's view in a session of its own
+define abstract_corner
+	@echo "flow: tkx_part abstract, $(1) corner"
+	@mkdir -p build/tkx_part/logs
+	@TKX_LEVEL=tkx_part TKX_CORNER=$(1) $(STAGE_TIME) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  flow/scripts/abstract.tcl > build/tkx_part/logs/abstract_$(1).log 2>&1 \
+	  || { tail -30 build/tkx_part/logs/abstract_$(1).log; exit 1; }
+	@tail -1 build/tkx_part/logs/abstract_$(1).log
+endef
+
+part-synth: build/tkx_part/1_synth.odb
+part-floorplan: build/tkx_part/floorplan.odb
+part-place: build/tkx_part/place.odb
+part-abstract: build/tkx_part/abstract/tkx_part.lef
+
+# Top
+TOP_SDC := constraints/tkx_top.func.sdc constraints/tkx_top.shift.sdc constraints/tkx_top.common.sdc
+TOP_RTL = $(shell grep -v '^\s*\(#\|$$\)' flow/tkx_top.files)
+PART_VIEWS := $(addprefix build/tkx_part/abstract/,tkx_part.lef tkx_part_slow.lib tkx_part_typ.lib tkx_part_fast.lib)
+
+build/tkx_top/synth.hash: FORCE $(PLATFORM_STAMP) build/tkx_part/abstract/tkx_part.lef
+	$(call hash_inputs,$@,$(TOP_RTL) flow/tkx_top.files flow/tkx_top/config.mk $(TOP_SDC) $(PLATFORM_STAMP) $(PART_VIEWS))
+build/tkx_top/1_synth.odb: build/tkx_top/synth.hash
+	$(call synthesize,tkx_top)
+
+build/tkx_top/floorplan.hash: FORCE build/tkx_top/1_synth.odb
+	$(call hash_inputs,$@,build/tkx_top/1_synth.odb flow/scripts/floorplan.tcl flow/tkx_top/floorplan.tcl \
+	  $(COMMON_SCRIPTS) $(TOP_SDC),$(TKX_TOP_DIE))
+build/tkx_top/floorplan.odb: build/tkx_top/floorplan.hash
+	$(call run_stage,tkx_top,floorplan)
+
+build/tkx_top/scan.hash: FORCE build/tkx_top/floorplan.odb
+	$(call hash_inputs,$@,build/tkx_top/floorplan.odb flow/scripts/scan.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/scan.odb: build/tkx_top/scan.hash
+	$(call run_stage,tkx_top,scan)
+
+build/tkx_top/pdn.hash: FORCE build/tkx_top/scan.odb
+	$(call hash_inputs,$@,build/tkx_top/scan.odb flow/scripts/pdn.tcl flow/tkx_top/pdn.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/pdn.odb: build/tkx_top/pdn.hash
+	$(call run_stage,tkx_top,pdn)
+
+build/tkx_top/place.hash: FORCE build/tkx_top/pdn.odb
+	$(call hash_inputs,$@,build/tkx_top/pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl \
+	  flow/tkx_top/scan_chains.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/place.odb: build/tkx_top/place.hash
+	$(call run_stage,tkx_top,place)
+
+top-synth: build/tkx_top/1_synth.odb
+top-floorplan: build/tkx_top/floorplan.odb
+top-place: build/tkx_top/place.odb

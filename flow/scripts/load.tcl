@@ -1,0 +1,73 @@
+# Stage setup
+
+set level $::env(TKX_LEVEL)
+set build_dir build/$level
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Take libraries and platform from the synthesis settings
+source $build_dir/vars.tcl
+
+# Read the flow SDC and stop on any name that matches nothing
+proc read_flow_sdc {} {
+  global level
+  utl::teeStringBegin
+  read_sdc constraints/$level.func.sdc
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -line {^\[WARNING STA-\d+\].*(not found|no valid objects)} $messages]
+  if {$misses > 0} {
+    utl::error FLW 1 "constraints/$level.func.sdc: $misses constraint(s) match nothing"
+  }
+
+  # Free the shift enable, so that repair also sees the shift paths. Sign-off holds it per mode.
+  # test_mode stays at 0, since free it would add the reset bypass of test mode to every reset path.
+  unset_case_analysis [get_ports scan_en]
+
+  # Leave paths from the static test inputs that cross between clocks untimed in the flow
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {$launch ne $capture} {
+        set_false_path -from $launch -through [get_ports {scan_en test_mode}] -to $capture
+      }
+    }
+  }
+}
+
+# Read a stage database with both corners and the flow SDC
+proc load_stage {odb} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $odb
+  read_flow_sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Ports matching a pattern, bus bits in index order
+proc ports_in_order {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name]} {
+      set index 0
+      regexp {\[(\d+)\]$} $name -> index
+      lappend names [list $index $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $names] {lindex $entry 1}]
+}
+
+# Run a script and copy what it reports into a report file too
+proc report_section {file title script} {
+  utl::teeFileAppendBegin $file
+  utl::report "== $title"
+  set code [catch {uplevel 1 $script} result options]
+  utl::report ""
+  utl::teeFileEnd
+  return -options $options $result
+}

@@ -1,0 +1,118 @@
+# Placement
+
+source flow/scripts/load.tcl
+source flow/scripts/stitch.tcl
+load_stage $build_dir/pdn.odb
+set block [ord::get_db_block]
+set report $report_dir/place.rpt
+file delete $report
+
+# Set the density a little above the cells' share of the area the macros and halos leave
+set halo [ord::microns_to_dbu 20.0]
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set width [expr {min([$box xMax] + $halo, [$core xMax]) - max([$box xMin] - $halo, [$core xMin])}]
+    set height [expr {min([$box yMax] + $halo, [$core yMax]) - max([$box yMin] - $halo, [$core yMin])}]
+    set free [expr {$free - double($width) * $height}]
+  } else {
+    set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+  }
+}
+set density [format %.2f [expr {min(0.85, $cell_area / $free + 0.10)}]]
+puts "place: cells fill [format %.1f [expr {100.0 * $cell_area / $free}]]% of the free area, density $density"
+
+# Run an electrical repair with test_mode free. Under case analysis its net is neither buffered nor repaired.
+proc with_test_mode_free {script} {
+  unset_case_analysis [get_ports test_mode]
+  set code [catch {uplevel 1 $script} result options]
+  set_case_analysis 0 [get_ports test_mode]
+  return -options $options $result
+}
+
+# Buffer the ports, then place
+with_test_mode_free {
+  buffer_ports
+}
+global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+
+# Stitch the scan chains by location
+set chain_lengths {}
+source flow/$level/scan_chains.tcl
+puts "place: scan chains of $chain_lengths flops"
+
+# Repair slew, capacitance, fanout and long wires, then setup.
+# Wires are split at 700 um, since 1 mm still let 3 mm wires across the top's strips reach the slew limit.
+estimate_parasitics -placement
+with_test_mode_free {
+  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin 10 -cap_margin 10
+}
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -match_cell_footprint -repair_tns 100
+
+# Mend the slews that timing repair left, then legalize
+estimate_parasitics -placement
+with_test_mode_free {
+  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin 10 -cap_margin 10
+}
+detailed_placement
+optimize_mirroring
+utl::teeStringBegin
+check_placement -verbose
+set placement_log [utl::teeStringEnd]
+if {[regexp {violation|fail} [string tolower $placement_log]]} {
+  utl::error FLW 30 "check_placement found illegal placement"
+}
+
+# Check that every placed cell reaches the grid
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net -error_file $report_dir/place_$net.err]} {
+    utl::error FLW 32 "$net has unconnected shapes or pins, see $report_dir/place_$net.err"
+  }
+}
+
+# Check that every endpoint is timed
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_log [utl::teeStringEnd]
+if {[regexp {Warning} $setup_log]} {
+  utl::error FLW 31 "check_setup found unconstrained or unclocked logic"
+}
+
+# Report
+report_section $report "Scan chains" {
+  utl::report "lengths: $chain_lengths"
+}
+report_section $report "Design area" {
+  report_design_area
+  utl::report "instances: [llength [$block getInsts]]"
+}
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+report_section $report "Setup, slow corner" {
+  utl::report [format "wns %.3f ns, tns %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3
+}
+report_section $report "Hold, fast corner" {
+  utl::report [format "wns %.3f ns, tns %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+  report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
+}
+report_section $report "Electrical" {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Save a picture of the placed level
+save_image -width 3000 $report_dir/place.png
+
+write_db $build_dir/place.odb
+puts "place: wrote $build_dir/place.odb"

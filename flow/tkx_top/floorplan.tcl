@@ -1,0 +1,120 @@
+# tkx_top floorplan
+
+# Strips, channels and margins
+set margin 20.0
+set west_strip 60.0
+set east_strip 60.0
+set north_strip 220.0
+set channel 40.0
+set halo 20.0
+set row_height 3.78
+
+# Find the partitions, u_part0 in the south to u_part3 in the north
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tkx_part"} continue
+  $inst getName
+}]]
+if {[llength $partitions] != 4} {
+  utl::error FLW 40 "expected 4 tkx_part instances, found [llength $partitions]"
+}
+set part_master [[$block findInst [lindex $partitions 0]] getMaster]
+set part_width [ord::dbu_to_microns [$part_master getWidth]]
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+
+# Size the die around the stack. The height follows the partition's abstract. The margins round up and the
+# channels down to the site grid, since the rows and the partitions snap to it.
+set site_width 0.48
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+set die_width [expr {2 * $margin + $west_strip + $part_width + $east_strip}]
+set channel [expr {floor($channel / $row_height) * $row_height}]
+set stack_height [expr {4 * $part_height + 3 * $channel}]
+set die_height [expr {2 * $margin_y + ceil(($stack_height + $north_strip) / $row_height) * $row_height}]
+if {[info exists ::env(TKX_TOP_DIE)]} {
+  lassign $::env(TKX_TOP_DIE) die_width die_height
+}
+puts [format "floorplan: partitions %.2f x %.2f um, die %.2f x %.2f um" $part_width $part_height $die_width $die_height]
+if {$die_height < 2 * $margin_y + $stack_height + $north_strip} {
+  utl::error FLW 41 "the die is too short for four partitions and the north strip"
+}
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_flow_tracks
+
+# Stack the partitions in R0
+set x [expr {$margin + $west_strip}]
+set part_bottom {}
+foreach name $partitions index {0 1 2 3} {
+  set y [expr {$margin_y + $index * ($part_height + $channel)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  lappend part_bottom [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMin]]
+}
+set stack_top [ord::dbu_to_microns [[[$block findInst [lindex $partitions end]] getBBox] yMax]]
+
+# Place the readout buffers along the south side of the north strip, mirrored so that their pins face north
+set readouts [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+  $inst getName
+}]]
+if {[llength $readouts] != 2} {
+  utl::error FLW 42 "expected 2 readout buffers, found [llength $readouts]"
+}
+set x [expr {$margin + $west_strip + $halo}]
+set y [expr {ceil(($stack_top + $halo - $margin_y) / $row_height) * $row_height + $margin_y}]
+foreach name $readouts {
+  place_macro -macro_name $name -location [list $x $y] -orientation MX
+  set x [expr {$x + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]] + 2 * $halo}]
+}
+
+# Keep cells out of the halos and the channels
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30.0
+
+# West pins: each lane beside its partition, with clock, reset and scan below it.
+# west_ready sits between west_data[0] and west_last, the two inputs it depends on within the cycle.
+set west_data [ports_in_order west_data*]
+set scan_inputs [ports_in_order scan_in*]
+set scan_outputs [ports_in_order scan_out*]
+foreach name $partitions index {0 1 2 3} {
+  set lane [lrange $west_data [expr {48 * $index}] [expr {48 * $index + 47}]]
+  set scan [concat [lrange $scan_inputs [expr {4 * $index}] [expr {4 * $index + 3}]] \
+                   [lrange $scan_outputs [expr {4 * $index}] [expr {4 * $index + 3}]]]
+  if {$index == 0} {
+    set pins [concat clk rst_n test_mode scan_en $scan west_valid [lindex $lane 0] west_ready west_last [lrange $lane 1 end]]
+  } else {
+    set pins [concat $scan $lane]
+  }
+  set low [lindex $part_bottom $index]
+  place_edge_pins west $pins $low [expr {$low + $part_height}] Metal3
+}
+set core_chains [list [lindex $scan_inputs 16] [lindex $scan_outputs 16]]
+place_edge_pins west $core_chains $stack_top [expr {$die_height - $margin}] Metal3
+
+# East pins: each lane beside its partition, the link's handshake below lane 0
+set east_data [ports_in_order east_data*]
+foreach name $partitions index {0 1 2 3} {
+  set pins [lrange $east_data [expr {48 * $index}] [expr {48 * $index + 47}]]
+  if {$index == 0} {
+    set pins [concat east_valid east_last east_ready $pins]
+  }
+  set low [lindex $part_bottom $index]
+  place_edge_pins east $pins $low [expr {$low + $part_height}] Metal3
+}
+
+# AHB, fabric clock and reset, and the fabric chain on the north edge
+set north_pins [concat hclk hresetn ahb_hsel [ports_in_order ahb_htrans*] ahb_hwrite ahb_hready \
+  [ports_in_order ahb_hsize*] [ports_in_order ahb_hburst*] [ports_in_order ahb_hprot*] \
+  [ports_in_order ahb_haddr*] [ports_in_order ahb_hwdata*] \
+  ahb_hreadyout ahb_hresp [ports_in_order ahb_hrdata*] ahb_irq \
+  [lindex $scan_inputs 17] [lindex $scan_outputs 17]]
+place_edge_pins north $north_pins [expr {$die_width / 2}] [expr {$die_width - $margin - $east_strip}] Metal2
+
+# Check that every port is placed
+set loose [lmap bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE" && [$bterm getFirstPinPlacementStatus] ne "UNPLACED"} continue
+  $bterm getName
+}]
+if {[llength $loose] > 0} {
+  utl::error FLW 43 "ports without a place: [lrange $loose 0 9]"
+}

@@ -1,0 +1,23 @@
+# tkx_top scan chains
+
+# Chain the top's own flops by clock: clk on chain 16, hclk on chain 17. The partitions bring their own chains.
+set scan_inputs [ports_in_order scan_in*]
+set scan_outputs [ports_in_order scan_out*]
+set domains [dict create clk {} hclk {}]
+foreach inst [scan_flops] {
+  set clocks [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]
+  if {[llength $clocks] != 1} {
+    utl::error FLW 50 "[$inst getName] is clocked by [llength $clocks] clocks"
+  }
+  dict lappend domains [get_property $clocks name] $inst
+}
+
+# Order each chain west to east and back, and never end it on a synchronizer's first stage
+foreach clock {clk hclk} chain {16 17} {
+  set flops [serpentine [dict get $domains $clock]]
+  if {[string match *stage1* [[lindex $flops end] getName]]} {
+    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+  }
+  stitch_chain $flops [lindex $scan_inputs $chain] [lindex $scan_outputs $chain]
+  lappend chain_lengths [llength $flops]
+}
