@@ -16,6 +16,34 @@ sdc = ["constraints/tkx_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/tkx_part.shift.sdc"]
 
+# Port budgets of the partition, derived in the specification (Budgets)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 5.52]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ctl_advance"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "ctl_column_done"
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "surv_*"
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "drain_*"
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 6.2]
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

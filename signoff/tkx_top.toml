@@ -16,6 +16,50 @@ sdc = ["constraints/tkx_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tkx_top.shift.sdc"]
 
+# Port budgets beyond the locked functional ones: scan and test inputs, resets and clocks in both modes,
+# and the links in shift mode with the functional budgets
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 6.3]
+output_ns = [0.0, 6.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -35,3 +35,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Keep modules apart so that equal registers of different tiles are not merged
 export SYNTH_HIERARCHICAL = 1
+
+# Signals route on Metal2 to Metal5; TopMetal1 and TopMetal2 carry the grid
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

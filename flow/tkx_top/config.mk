@@ -36,3 +36,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Keep modules apart so that the reset pipes and synchronizer stages are never merged
 export SYNTH_HIERARCHICAL = 1
+
+# Signals route on Metal2 to Metal5; TopMetal1 and TopMetal2 carry the grid
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
