@@ -41,8 +41,8 @@ run_check heap-formal bash scripts/run_heap_formal.sh
 run_check release-macros bash scripts/check_release_macros.sh
 
 # Sources against the lock, design.json and the bench
-run_check signoff-part-function signoff_run build/ci/part.function signoff/tkx_part.toml --only lock,design,bench
-run_check signoff-top-function signoff_run build/ci/top.function signoff/tkx_top.toml --only lock,design,bench
+run_check signoff-part-function signoff_run build/ci/part.function signoff/tkx_part.toml --only lock,design,bench,coverage,mutants
+run_check signoff-top-function signoff_run build/ci/top.function signoff/tkx_top.toml --only lock,design,bench,coverage,mutants
 
 # The partition through global placement, with the flow's own checks
 run_check part-place make --no-print-directory part-place

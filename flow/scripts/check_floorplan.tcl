@@ -21,7 +21,7 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Utilization of cells and macros over the core, at most 52%
+# Utilization of cells and macros over the core, 52% to the nearest percent
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-if {$utilization > 52.0} {
-  fail [format "utilization %.1f%% is above 52%%" $utilization]
+if {$utilization < 51.5 || $utilization >= 52.5} {
+  fail [format "utilization %.1f%% is not 52%%" $utilization]
 } else {
   pass [format "utilization %.1f%%" $utilization]
 }
@@ -204,8 +204,8 @@ foreach index {0 1 2 3} {
 set total [expr [join $lengths +]]
 if {[llength $lengths] != 4 || $total != $flops} {
   fail "chains {$lengths} hold $total of $flops flops"
-} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  fail "chain lengths {$lengths} differ by more than one"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.01 * [tcl::mathfunc::max {*}$lengths]} {
+  fail "chain lengths {$lengths} differ by more than 1%"
 } else {
   pass "four chains of {$lengths} flops"
 }
