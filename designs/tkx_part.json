@@ -59,7 +59,8 @@
       "+test=edges",
       "+test=registers",
       "+test=resets",
-      "+test=unbalanced"
+      "+test=unbalanced",
+      "+test=heavy"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

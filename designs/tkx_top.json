@@ -71,7 +71,8 @@
       "+test=edges",
       "+test=registers",
       "+test=resets",
-      "+test=unbalanced"
+      "+test=unbalanced",
+      "+test=heavy"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 runs=(
   "workload"
@@ -18,6 +18,7 @@ runs=(
   "registers"
   "resets"
   "unbalanced"
+  "heavy"
 )
 
 # Keep only the runs named on the command line

@@ -50,6 +50,7 @@ module tkx_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
+  localparam int READY_LOW = 3;
 
   typedef enum {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_status_t;
 
@@ -124,6 +125,8 @@ module tkx_tb;
   logic        drive_hwrite = 1'b0;
   logic [2:0]  drive_hsize = 3'd2;
   logic [31:0] drive_hwdata = '0;
+  logic        drive_test_mode = 1'b0;
+  logic        drive_scan_en = 1'b0;
   event        pins_changed;
 
   logic        sampled_hreadyout = 1'b0;
@@ -141,6 +144,8 @@ module tkx_tb;
       ahb_hwrite = drive_hwrite;
       ahb_hsize = drive_hsize;
       ahb_hwdata = drive_hwdata;
+      test_mode = drive_test_mode;
+      scan_en = drive_scan_en;
     end
   end
 
@@ -1199,6 +1204,95 @@ module tkx_tb;
       case_names.push_back(name);
     endfunction
 
+    function automatic crossing_t grid_crossing(int grid_row, int offset, int power, int bin, int fold = 0);
+      return tile_crossing(grid_row / TILE_ROWS, grid_row % TILE_ROWS, offset, power, bin, fold);
+    endfunction
+
+    function automatic void expect_tie(crossing_t ahead, crossing_t behind, string where);
+      expect_case(ahead, 1, $sformatf("tie %s, ahead", where));
+      expect_case(behind, 0, $sformatf("tie %s, behind", where));
+    endfunction
+
+    // Equal power and bin in every pair position of the judgement, each pair on its own bin
+    task automatic send_drift_ties();
+      int h = TILE_HEIGHT;
+      int pair = 0;
+
+      // Rows g and g+1 of one column, pairs starting on even rows, then on odd rows
+      for (int first = 0; first < 2; first++) begin
+        crossing_t items[$];
+        for (int g = first; g + 1 < GRID_ROWS; g += 2) begin
+          int power = 1 + random_below(16'hFFFE);
+          int bin = 40000 + BIN_SPAN * pair++;
+          int lower_offset = 1 + random_below(h - 1);
+          crossing_t lower = grid_crossing(g, lower_offset, power, bin, random_below(8));
+          crossing_t upper = grid_crossing(g + 1, random_below(lower_offset), power, bin, random_below(8));
+          items.push_back(lower);
+          items.push_back(upper);
+          expect_tie(lower, upper, $sformatf("in rows %0d and %0d of one column", g, g + 1));
+        end
+        send_column(items);
+      end
+
+      // Same row of adjacent columns, the lower drift row first on the left, then on the right
+      for (int order = 0; order < 2; order++) begin
+        crossing_t left[$];
+        crossing_t right[$];
+        for (int g = 0; g < GRID_ROWS; g++) begin
+          int power = 1 + random_below(16'hFFFE);
+          int bin = 40000 + BIN_SPAN * pair++;
+          int low = random_below(h - 1);
+          crossing_t ahead = grid_crossing(g, low, power, bin, random_below(8));
+          crossing_t behind = grid_crossing(g, low + 1 + random_below(h - 1 - low), power, bin, random_below(8));
+          left.push_back(order == 0 ? ahead : behind);
+          right.push_back(order == 0 ? behind : ahead);
+          expect_tie(ahead, behind, $sformatf("in row %0d of adjacent columns, order %0d", g, order));
+        end
+        send_column(left);
+        send_column(right);
+      end
+
+      // Diagonal neighbours, rows g and g+1, the lower row on the left, then on the right
+      for (int order = 0; order < 2; order++) begin
+        crossing_t left[$];
+        crossing_t right[$];
+        for (int g = 0; g + 1 < GRID_ROWS; g++) begin
+          int power = 1 + random_below(16'hFFFE);
+          int bin = 40000 + BIN_SPAN * pair++;
+          int lower_offset = 1 + random_below(h - 1);
+          crossing_t lower = grid_crossing(g, lower_offset, power, bin, random_below(8));
+          crossing_t upper = grid_crossing(g + 1, random_below(lower_offset), power, bin, random_below(8));
+          left.push_back(order == 0 ? lower : upper);
+          right.push_back(order == 0 ? upper : lower);
+          expect_tie(lower, upper, $sformatf("in rows %0d and %0d of adjacent columns, order %0d", g, g + 1, order));
+        end
+        send_column(left);
+        send_column(right);
+      end
+
+      // Same row and drift row of adjacent columns, the lower fold first on the left, then on the right
+      for (int order = 0; order < 2; order++) begin
+        crossing_t left[$];
+        crossing_t right[$];
+        for (int g = 0; g < GRID_ROWS; g++) begin
+          int power = 1 + random_below(16'hFFFE);
+          int bin = 40000 + BIN_SPAN * pair++;
+          int offset = random_below(h);
+          int fold = random_below(7);
+          crossing_t ahead = grid_crossing(g, offset, power, bin, fold);
+          crossing_t behind = grid_crossing(g, offset, power, bin, fold + 1 + random_below(7 - fold));
+          left.push_back(order == 0 ? ahead : behind);
+          right.push_back(order == 0 ? behind : ahead);
+          expect_tie(ahead, behind, $sformatf("on drift row %0d of adjacent columns, order %0d", drift_of(ahead),
+                                              order));
+        end
+        send_column(left);
+        send_column(right);
+      end
+      send_crossings();
+      note($sformatf("edges: %0d pairs tied in power and bin", pair));
+    endtask
+
     task automatic run_edges();
       crossing_t a, b, c, d;
       int h = TILE_HEIGHT;
@@ -1331,6 +1425,9 @@ module tkx_tb;
       send_crossings(a, b);
       send_crossings();
       expect_case(b, 1, "tile maximum by bin at equal power");
+
+      // Drift and fold ties in every pair position
+      send_drift_ties();
 
       // Equal-power survivors far apart set the result order
       send_crossings(tile_crossing(0, 0, 5, 4444, 30000, 3), tile_crossing(1, 0, 6, 4444, 30000, 3),
@@ -1573,6 +1670,54 @@ module tkx_tb;
       join
     endtask
 
+    // Release rst_n in mid-cycle and count clk cycles until west_ready rises
+    task automatic timed_core_release(output int cycles);
+      @(posedge clk);
+      #(period_ns * 0.5);
+      core_reset_release();
+      cycles = 0;
+      forever begin
+        @(posedge clk);
+        #(period_ns * 0.5);
+        cycles++;
+        if (west_ready) break;
+        if (cycles > 2000) fail("west_ready does not rise after rst_n");
+      end
+    endtask
+
+    // Release hresetn in mid-cycle and count hclk cycles until ahb_hreadyout rises
+    task automatic timed_fabric_release(output int cycles);
+      @(posedge hclk);
+      #(HCLK_PERIOD_NS * 0.5);
+      drive_hresetn = 1'b1;
+      -> pins_changed;
+      cycles = 0;
+      forever begin
+        @(posedge hclk);
+        #(HCLK_PERIOD_NS * 0.5);
+        cycles++;
+        if (ahb_hreadyout) break;
+        if (cycles > 50) fail("ahb_hreadyout does not rise after hresetn");
+      end
+    endtask
+
+    // Offsets fall from row to row, so each row of the column is suppressed by the one above
+    function automatic void suppressed_chain(ref crossing_t items[$]);
+      int bin = next_bin();
+      for (int g = 0; g < GRID_ROWS; g++) begin
+        items.push_back(grid_crossing(g, TILE_HEIGHT - 1 - g % TILE_HEIGHT, 1000 + 100 * g, bin));
+      end
+    endfunction
+
+    task automatic snapshot_follows(string mode);
+      logic [31:0] first;
+      logic [31:0] second;
+      ahb_read(REG_SNAP_CYCLES, first);
+      ahb_read(REG_SNAP_CYCLES, second);
+      if (first == second) fail($sformatf("SNAP_CYCLES reads 0x%08h twice with %s", first, mode));
+      note($sformatf("resets: SNAP_CYCLES follows the counter with %s (0x%08h, then 0x%08h)", mode, first, second));
+    endtask
+
     task automatic run_resets();
       logic [31:0] value;
       logic [31:0] known;
@@ -1581,6 +1726,10 @@ module tkx_tb;
       int waits;
       int span;
       int completed;
+      int core_cycles;
+      int fabric_cycles;
+      int test_core_cycles;
+      int test_fabric_cycles;
       beat_t beat;
       crossing_t items[$];
       tkx_segment segment;
@@ -1605,6 +1754,35 @@ module tkx_tb;
       end
       note($sformatf("resets: first access after rst_n ended with %s", status.name()));
       wait_quiet();
+
+      // Suppressions found at a close must not outlive rst_n, in a two-column and a one-column segment.
+      // The east beats are the check here, so the segments are not read out and the next reset ends them.
+      readout_auto = 0;
+      for (int columns = 2; columns >= 1; columns--) begin
+        note($sformatf("resets: rst_n with suppressions pending, then a %0d-column segment", columns));
+        core_reset(RESET_NS);
+        wait_sweep();
+        items.delete();
+        full_column(items);
+        send_column(items, TILE_ROWS);
+        items.delete();
+        suppressed_chain(items);
+        send_column(items);
+        wait_east_idle();
+        repeat (20) @(posedge clk);
+        core_reset(RESET_NS);
+        wait_sweep();
+        for (int c = 0; c < columns; c++) begin
+          items.delete();
+          full_column(items);
+          send_column(items, 1, 1, c == columns - 1);
+        end
+        wait_east_idle();
+      end
+      core_reset(RESET_NS);
+      wait_sweep();
+      readout_auto = 1;
+      items.delete();
 
       // Fabric registers stay and core accesses fail while rst_n is held
       note("resets: register accesses during a longer rst_n");
@@ -1698,6 +1876,82 @@ module tkx_tb;
       release_results();
       readout_auto = 1;
 
+      // Release timing in func mode, for comparison
+      note("resets: release timing with test_mode low");
+      wait_quiet();
+      core_reset_assert();
+      #(RESET_NS);
+      timed_core_release(core_cycles);
+      fabric_reset_assert();
+      #(RESET_NS);
+      timed_fabric_release(fabric_cycles);
+
+      // Hold survivors at the east port, then rst_n with test_mode high
+      note("resets: rst_n with test_mode high");
+      east_ready_mode = READY_LOW;
+      full_column(items);
+      send_column(items, TILE_ROWS);
+      send_column(items, 1);
+      items.delete();
+      wait_west_idle();
+      forever begin
+        @(posedge clk);
+        #(period_ns * 0.5);
+        if (east_valid && west_ready) break;
+      end
+      drive_test_mode = 1'b1;
+      core_reset_assert();
+      #(1.0);
+      if (west_ready || east_valid) begin
+        fail($sformatf("rst_n low with test_mode high left west_ready %0b, east_valid %0b", west_ready, east_valid));
+      end
+      east_ready_mode = READY_HIGH;
+      repeat (4) @(posedge hclk);
+      expect_read(REG_FABRIC_STATUS, 32'h1, "FABRIC_STATUS in core reset with test_mode high");
+      expect_error(REG_STATUS, 0, '0, 3'd2, "core read in core reset with test_mode high");
+      timed_core_release(test_core_cycles);
+      note($sformatf("resets: west_ready rises %0d cycles after rst_n with test_mode high, %0d with it low",
+                     test_core_cycles, core_cycles));
+      if (test_core_cycles + 2 > core_cycles) fail("rst_n release with test_mode high still waits for the synchronizer");
+
+      // hresetn with test_mode high
+      note("resets: hresetn with test_mode high");
+      ahb_write(REG_IRQ_ENABLE, 32'h1);
+      @(posedge hclk);
+      #(HCLK_PERIOD_NS * 0.5);
+      fabric_reset_assert();
+      #(1.0);
+      if (ahb_hreadyout) fail("ahb_hreadyout high with hresetn low and test_mode high");
+      #(RESET_NS);
+      timed_fabric_release(test_fabric_cycles);
+      note($sformatf("resets: ahb_hreadyout rises %0d hclk cycles after hresetn with test_mode high, %0d with it low",
+                     test_fabric_cycles, fabric_cycles));
+      if (test_fabric_cycles + 2 > fabric_cycles) begin
+        fail("hresetn release with test_mode high still waits for the synchronizer");
+      end
+      expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after hresetn with test_mode high");
+
+      // Clock gates pass the clock with test_mode or scan_en high, and gate again with both low
+      snapshot_follows("test_mode high");
+      drive_test_mode = 1'b0;
+      drive_scan_en = 1'b1;
+      -> pins_changed;
+      snapshot_follows("scan_en high");
+      drive_scan_en = 1'b0;
+      -> pins_changed;
+      ahb_read(REG_SNAP_CYCLES, known);
+      expect_read(REG_SNAP_CYCLES, known, "SNAP_CYCLES with test_mode and scan_en low");
+
+      // Back to func mode through both resets
+      note("resets: func mode again after both resets");
+      both_resets(RESET_NS);
+      wait_sweep();
+      full_column(items);
+      send_column(items, TILE_ROWS);
+      send_column(items, 1, 1, 1);
+      items.delete();
+      wait_quiet();
+
       // rst_n while a core access waits for its acknowledge
       note("resets: rst_n during a pending core access");
       fork
@@ -1762,6 +2016,92 @@ module tkx_tb;
       require_all_checked("unbalanced");
     endtask
 
+    // One column of the lead partition in a heavy segment, at the given power or, when mixed, mostly at 17 to 31
+    function automatic void lead_column(ref crossing_t items[$], input int lead, int bin, int power, bit mixed = 0);
+      int offsets[TILE_ROWS];
+      foreach (offsets[r]) offsets[r] = random_below(TILE_HEIGHT);
+      offsets.sort();
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        int row_power = power;
+        if (mixed && random_below(4) != 0) row_power = 17 + random_below(15);
+        items.push_back(tile_crossing(lead, r, offsets[r], row_power, bin, random_below(8)));
+      end
+    endfunction
+
+    // The lead partition's survivors come in four phases, each weaker than the one before:
+    //   deep: 448 entries of power 16 to 31 on low bins, so they settle in heap levels 5 to 8
+    //   tied: 32 entries of power 16 on one bin, in random order
+    //   falling: 32 entries of power 15 down to 8, strongest first, each stopping where the heap is full below it
+    //   weak: 128 entries of power 1 to 7, all dropped at the root
+    // The heap never evicts a kept crossing, so a misplaced entry is still misplaced when the drain reads it out.
+    // Every tile survives: offsets rise with the row, and neighbouring columns use bins at least BIN_SPAN apart.
+    // The other partitions hold power 1 only, spread over bands of bins far from the lead.
+    task automatic heavy_segment(int lead);
+      localparam int DEEP = 112;
+      localparam int TIED = 8;
+      localparam int FALLING = 8;
+      localparam int WEAK = 32;
+      int columns = DEEP + TIED + FALLING + WEAK;
+      for (int c = 0; c < columns; c++) begin
+        crossing_t items[$];
+        for (int k = 0; k < PARTITIONS; k++) begin
+          int offsets[TILE_ROWS];
+          int band = 200000 + 4 * BIN_SPAN * ((c + 2 * k) % 4);
+          if (k == lead) continue;
+          foreach (offsets[r]) offsets[r] = random_below(TILE_HEIGHT);
+          offsets.sort();
+          for (int r = 0; r < TILE_ROWS; r++) begin
+            items.push_back(tile_crossing(k, r, offsets[r], 1, band + random_below(3 * BIN_SPAN), random_below(8)));
+          end
+        end
+        if (c < DEEP) begin
+          lead_column(items, lead, 99000 + 4 * BIN_SPAN * (c % 2), 16, 1);
+        end else if (c < DEEP + TIED) begin
+          lead_column(items, lead, 100000 + 2 * BIN_SPAN * (c % 2), 16);
+        end else if (c < DEEP + TIED + FALLING) begin
+          lead_column(items, lead, 100200 + 2 * BIN_SPAN * (c % 2), 15 - (c - DEEP - TIED));
+        end else begin
+          lead_column(items, lead, 100400 + 2 * BIN_SPAN * (c % 2), 1 + random_below(7));
+        end
+        send_column(items, 1, 1, c == columns - 1);
+      end
+    endtask
+
+    task automatic run_heavy();
+      localparam int SURVIVORS = 160 * TILE_ROWS;
+      int leads[2 * PARTITIONS] = '{0, 1, 2, 3, 1, 0, 3, 2};
+      power_up();
+
+      // The lead partition holds every result, so its heap alone decides the ring. A drain ranks an entry by
+      // its mark against the drain epoch, which alternates, so every partition leads once in each epoch.
+      foreach (leads[index]) begin
+        int lead = leads[index];
+        tkx_segment segment;
+        int sixteens = 0;
+        note($sformatf("heavy: %0d survivors per partition, partition %0d ahead with small powers", SURVIVORS, lead));
+        heavy_segment(lead);
+        wait_west_idle();
+        segment = model.last_segment;
+
+        // Check that the weak survivors are dropped and the lead fills the ring
+        foreach (segment.survivors[k]) begin
+          if (segment.survivors[k] != SURVIVORS) begin
+            fail($sformatf("model check: partition %0d has %0d survivors", k, segment.survivors[k]));
+          end
+        end
+        foreach (segment.ring[p]) begin
+          if (partition_of(segment.ring[p]) != lead || power_of(segment.ring[p]) < 8) begin
+            fail($sformatf("model check: ring position %0d holds %012h", p, segment.ring[p]));
+          end
+          if (power_of(segment.ring[p]) == 16) sixteens++;
+        end
+        note($sformatf("heavy: segment %0d ring holds %0d crossings of power 16", segment.number, sixteens));
+      end
+      wait_quiet();
+      check_counters();
+      require_all_checked("heavy");
+    endtask
+
   endclass
 
   bench_steps bench = new;
@@ -1804,6 +2144,7 @@ module tkx_tb;
           ready_burst_left--;
         end
       end
+      READY_LOW: east_ready = 1'b0;
       default: east_ready = 1'b1;
     endcase
   endfunction
@@ -1870,6 +2211,7 @@ module tkx_tb;
       "registers": bench.run_registers();
       "resets": bench.run_resets();
       "unbalanced": bench.run_unbalanced();
+      "heavy": bench.run_heavy();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.east_queue.size() != 0) bench.fail($sformatf("%0d east beats never came", model.east_queue.size()));
