@@ -158,7 +158,7 @@ Nothing is dropped for lack of room, whatever the pattern of ``east_ready``.
 
 Latency.
 The top keeps F, the number of cycles from now until every beat already committed to the east port has been sent, counted with ``east_ready`` high.
-F falls by one in every cycle with ``east_ready`` high, and holds while ``east_ready`` is low.
+F falls by one in the cycle after each cycle with ``east_ready`` high, and holds otherwise, because ``east_ready`` is registered at the east edge before it crosses the die; the lag only overstates the backlog.
 B is the bound on the beats of the column that the next close judges, which is the most recently closed column: the largest count of its non-empty tiles over the four partitions (``stat_middle_count``), at least 1.
 Within three cycles of an accepted close the counts are not yet current, and B is taken as ``TILE_ROWS``.
 A close that judges a column is allowed when max(6, F) + B - 1 <= 14.

@@ -285,6 +285,30 @@ module tkx_top
     .stat_heap_op(stat_heap_op[3])
   );
 
+  // Register east_ready before it crosses the die to the acceptance rule.
+  // F then falls one cycle late, which only overstates the east port's backlog.
+  logic east_ready_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      east_ready_q <= 1'b0;
+    end else begin
+      east_ready_q <= east_ready;
+    end
+  end
+
+  // Register the merge's end before it crosses from the north strip to the west stage.
+  // The merge's active flag falls in the same cycle, so the link opens one cycle later and never early.
+  logic merge_done_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      merge_done_q <= 1'b0;
+    end else begin
+      merge_done_q <= merge_done;
+    end
+  end
+
   // Take beats from the west
   tkx_west_stage u_west (
     .clk(clk),
@@ -293,7 +317,7 @@ module tkx_top
     .west_data(west_data),
     .west_last(west_last),
     .west_ready(west_ready),
-    .east_ready(east_ready),
+    .east_ready(east_ready_q),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_close(in_close),
@@ -302,7 +326,7 @@ module tkx_top
     .stat_slot_free(stat_slot_free),
     .stat_middle_count(stat_middle_count),
     .merge_active(merge_active),
-    .merge_done(merge_done),
+    .merge_done(merge_done_q),
     .segment_end(segment_end),
     .sweep_busy(sweep_busy),
     .stall_event(stall_event),

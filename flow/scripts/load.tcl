@@ -19,9 +19,9 @@ proc read_flow_sdc {} {
     utl::error FLW 1 "constraints/$level.func.sdc: $misses constraint(s) match nothing"
   }
 
-  # Free the shift enable, so that repair also sees the shift paths. Sign-off holds it per mode.
-  # test_mode stays at 0, since free it would add the reset bypass of test mode to every reset path.
-  unset_case_analysis [get_ports scan_en]
+  # Keep scan_en and test_mode at 0 as the func SDC sets them. Free, scan_en times its 40 ns shift paths
+  # against the 8.474 ns func clock, which placed the top's worst paths on the SCE pins. Shift-mode hold is
+  # repaired after the clock tree with the shift constraints.
 
   # Leave paths from the static test inputs that cross between clocks untimed in the flow
   foreach launch [all_clocks] {
