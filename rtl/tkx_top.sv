@@ -309,6 +309,17 @@ module tkx_top
     end
   end
 
+  // Register the dropped-lane count before it crosses to the register block in the north strip
+  logic [2:0] dropped_lanes_event_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dropped_lanes_event_q <= '0;
+    end else begin
+      dropped_lanes_event_q <= dropped_lanes_event;
+    end
+  end
+
   // Take beats from the west
   tkx_west_stage u_west (
     .clk(clk),
@@ -386,7 +397,7 @@ module tkx_top
     .stall_event(stall_event),
     .close_mismatch_event(close_mismatch_event),
     .last_without_close_event(last_without_close_event),
-    .dropped_lanes_event(dropped_lanes_event),
+    .dropped_lanes_event(dropped_lanes_event_q),
     .heap_op(stat_heap_op),
     .segment_end(segment_end),
     .merge_done(merge_done),
