@@ -1,7 +1,7 @@
 Partition placement
 ===================
 
-Runs ``part_place_1`` and ``part_place_2``: ``make part-place`` (synthesis, floorplan, scan replacement, power grid, global placement with timing repair, detailed placement, chain stitching), eight threads, slow corner with estimated wires and ideal clocks.
+Runs ``part_place_1`` to ``part_place_3``: ``make part-place`` (synthesis, floorplan, scan replacement, power grid, global placement with timing repair, detailed placement, chain stitching), eight threads, slow corner with estimated wires and ideal clocks.
 ``part_place_1`` used the RTL of commit cb64d50 with 8 tile rows in an earlier synthesis; ``part_place_2`` used 4 tile rows and the fixes of commit 77a5499 and the commit that registers the drain ready.
 
 Cause
@@ -60,6 +60,8 @@ The worst paths of ``part_place_2`` are the edge-row outputs (2.7 ns budget insi
 
    north_row_out[90] (output)              2.70    2.67    0.04 (MET)
    u_judgement/n_suppressed[2]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    7.88    7.84    0.04 (MET)
+
+``part_place_3`` reran placement with ``scan_en`` held at 0 in the flow's functional timing, as sign-off holds it, and gave -0.010 ns (TNS -0.010 ns), 52% utilization and the same chains; the flow had timed the 40 ns shift paths at the functional period before.
 
 Not run: clock tree, global and detailed routing, so no overflow or DRC figure exists yet.
 The die is 548.1 um tall, not the plan's 430 um, because the stripe is sized for 52% from the synthesized area; the outline is refit at RTL freeze.

@@ -1,7 +1,7 @@
 Top placement
 =============
 
-Runs ``top_place_1`` to ``top_place_4``: ``make top-place`` (synthesis of the top's own logic with the partitions as placed abstracts, floorplan, scan replacement, power grid, placement with timing repair, chain stitching), eight threads, slow corner with estimated wires and ideal clocks.
+Runs ``top_place_1`` to ``top_place_5``: ``make top-place`` (synthesis of the top's own logic with the partitions as placed abstracts, floorplan, scan replacement, power grid, placement with timing repair, chain stitching), eight threads, slow corner with estimated wires and ideal clocks.
 
 Causes and fixes
 ----------------
@@ -43,3 +43,28 @@ The merge's end is now registered before it crosses.
      - -1.159
      - -3.811
      - ``u_west/ready_q``
+   * - top_place_4
+     - -1.137
+     - -4.267
+     - ``u_registers/dropped_lanes_q[2]``
+   * - top_place_5
+     - -0.244
+     - -0.402
+     - ``u_part3/ctl_advance``
+
+``top_place_4`` missed by 1.14 ns from the west stage's lane check to the ``DROPPED_LANES`` counter in the north strip; the event is now registered first.
+
+``top_place_5`` is within the 5% target (-0.42 ns).
+Its worst paths are the aligner's ``ctl_advance`` into the two northern partitions (budget 4.2 ns outside the partition) and one merge head bit, and the 1.02 ns path from ``west_data[0]`` and ``west_last`` to ``west_ready`` meets:
+
+.. code-block:: text
+
+   u_part3/ctl_advance (tkx_part)          4.59    4.83   -0.24 (VIOLATED)
+   u_part2/ctl_advance (tkx_part)          4.59    4.70   -0.11 (VIOLATED)
+   u_merge/head_key[51]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    7.87    7.92   -0.05 (VIOLATED)
+   west_ready (output)                     4.82    4.82    0.01 (MET)
+
+The die of ``top_place_5`` is 3,150 by 2,574 um with 40 um channels and 89% of its core in partitions and macros; the stripes are 548 um tall, so the outline is not 3:2 and is refit at RTL freeze.
+A trial global route of ``top_place_1`` outside the flow overflowed by 22,716 (9,474 on Metal2), almost all in the 60 um west strip, which carries the west stage and every partition's west-edge pins while the partition abstracts block Metal1 to Metal5; the west strip must widen before routing.
+Not run: clock tree, routing, hold repair.
+The layout picture is ``top_place/tkx_top_place.png``; the top's chains hold 2,116 flops on ``clk`` and 78 on ``hclk``.
