@@ -83,3 +83,39 @@ reason = "scan flops are swapped in at the floorplan and chains stitched after p
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and hclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_merge.results_valid", "u_registers.ack"]
+reason = "request and acknowledge of the register handshake, and results valid, each through a two-flop tkx_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.stages"]
+modes = ["func"]
+reason = "fabric reset port, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stages"]
+modes = ["func"]
+reason = "core reset port, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stages[1]"]
+modes = ["func"]
+reason = "the core reset as the fabric sees it, taken from the synchronizer's output into a tkx_sync on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write_data", "u_ahb.req_address", "u_ahb.req_write"]
+reason = "request fields held stable in flops while the request is up, read by the core only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+reason = "read data held stable while the acknowledge is up, taken by the fabric only after the acknowledge has passed its synchronizer"
