@@ -40,3 +40,6 @@ The partition is still about twice the plan's estimate.
 The heap alone is about 15,500 cells, because each of its eight compare units builds three 48-bit rank compares and a 48-bit select, and the flops of levels 0 to 2 and of the pipeline are reset flops.
 Nothing was cut and no logic was added to reach a size.
 The locked planned size of 32,000 cells allows 48,000 synthesized cells, which both counts meet.
+
+The top, synthesized with the partitions as placed abstracts (run ``top_place_5``, commit 8f015b8), has 12,379 cells, of which six are the four partitions and the two readout buffers, so about 12,370 of its own against the plan's 11,000 and the locked planned size of 22,000.
+The restructured merge accounts for most of the difference: its head flops and six pairwise compares added about 22,000 um2.
