@@ -28,6 +28,10 @@ unit:
 formal:
 	bash scripts/run_heap_formal.sh
 
+# Both levels rebuilt, signoff in full and the project's own checks
+signoff:
+	bash scripts/signoff_checks.sh
+
 # signoff on the sources alone, both levels
 signoff-func:
 	signoff run signoff/tkx_part.toml --only lock,design,bench --out build/signoff/tkx_part.func

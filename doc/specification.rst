@@ -419,15 +419,44 @@ Outcomes of malformed beats
 Floorplan
 ---------
 
-The die is a rectangle 3 wide by 2 tall, 3,150 by 2,100 um with 20 um margins (core 3,110 by 2,060 um), refit at RTL freeze from the placed area.
-The data flow runs west to east, so the partitions are four full-width stripes of about 2,990 by 430 um, stacked from ``u_part0`` in the south to ``u_part3`` in the north, all in R0, with channels of 40 um between them.
-A west strip of 60 um holds the west stage and the west pins in lane order, an east strip of 60 um the aligner and the east pins in lane order, and a north strip of about 220 um the readout buffers, the merge, the crossings and the AHB registers, with the AHB pins on the north edge.
+The data flow runs west to east, so the partitions are four full-width stripes, stacked from ``u_part0`` in the south to ``u_part3`` in the north, all in R0, with channels of 37.8 um (ten rows, under the 40 um limit) between them.
+A west strip of 150 um holds the west stage and the west pins in lane order, an east strip the aligner, the east pins in lane order and the scan outputs, and a north strip of 220 um the readout buffers, the merge, the crossings and the AHB registers, with the AHB pins on the north edge.
+
+The outline follows from the partition's area and the 3:2 shape.
+A partition of width :math:`W_p` holds its synthesized cells (399,567 um2), grown by 40% for scan, the clock tree and repair, and its macros (303,109 um2) at 52% of its core, so its height is
+
+.. math::
+
+   h_p = \frac{1.40 \times 399{,}567 + 303{,}109}{0.52 \,(W_p - 15.36)} + 15.12 \ \text{um}
+
+with margins of 7.68 um and 7.56 um.
+The die is :math:`H = 4 h_p + 3 \times 37.8 + 220 + 2 \times 22.68` um tall, rounded up to whole rows, and :math:`W = 1.5 H` wide.
+An east strip of about 100 um then gives :math:`W_p = W - 2 \times 20.16 - 150 - 100`, which the two relations meet at :math:`W_p` = 3,360 um.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - source
+   * - ``tkx_part``
+     - 3,360.00
+     - 514.08
+     - floorplan of run ``part_cts_2``
+   * - ``tkx_top``
+     - 3,657.12
+     - 2,438.10
+     - 3:2, east strip 106.80 um
+
+The partition's growth of 40% is the area that run ``part_cts_1`` added from synthesis to the clock tree (560,180 um2 of cells against 399,567 um2).
 
 In each partition the macros form a row along the south edge, west to east in heap level order: bank A, bank B, then the two 512x32 of bank C abutting.
 They are mirrored (MX) so that their pins face north into the logic, with halos of about 20 um.
 The logic region is the full-height west 480 um together with the band north of the macros.
 Tile rows run south to north, so that row 0 and the ``south_row_*`` pins lie in the west 480 um, and the ``north_row_*`` pins lie above them at matching x.
-Lane, clock, reset, drain, control, status and scan pins are on the west edge and survivor pins on the east edge.
+Lane, clock, reset, drain, status and scan input pins and the drain handshake are on the west edge, and survivor pins, the aligner's returns (``ctl_advance``, ``ctl_column_done``) and scan output pins on the east edge.
+Each of the four scan chains runs from its input on the west edge to its output on the east edge.
 
 Partitions route on Metal1 to Metal5 and build their grid on Metal5 and TopMetal1, with supply pins on TopMetal1.
 Metal5 straps cross each SRAM's Metal4 supply pins.

@@ -8,7 +8,8 @@ STAGE_TIME := /usr/bin/time -f 'flow: %e s, peak memory %M kB'
 FLOW_SETTINGS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_GDS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES \
   DONT_USE_CELLS
 
-.PHONY: platform part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place FORCE
+.PHONY: platform part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
+  top-synth top-floorplan top-place top-cts top-route top-final FORCE
 
 # Platform copy
 # The script keeps its stamp unless the kit or the script changed, so stages see a new date only then
@@ -87,13 +88,38 @@ build/tkx_part/place.hash: FORCE build/tkx_part/pdn.odb
 build/tkx_part/place.odb: build/tkx_part/place.hash
 	$(call run_stage,tkx_part,place)
 
-build/tkx_part/abstract.hash: FORCE build/tkx_part/place.odb
-	$(call hash_inputs,$@,build/tkx_part/place.odb flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/cts.hash: FORCE build/tkx_part/place.odb
+	$(call hash_inputs,$@,build/tkx_part/place.odb flow/scripts/cts.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/cts.odb: build/tkx_part/cts.hash
+	$(call run_stage,tkx_part,cts)
+
+build/tkx_part/route.hash: FORCE build/tkx_part/cts.odb
+	$(call hash_inputs,$@,build/tkx_part/cts.odb flow/scripts/route.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/route.odb: build/tkx_part/route.hash
+	$(call run_stage,tkx_part,route)
+
+build/tkx_part/final.hash: FORCE build/tkx_part/route.odb
+	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/final.tcl flow/scripts/gds.sh $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/6_final.gds: build/tkx_part/final.hash
+	$(call run_stage,tkx_part,final)
+	$(call stream_gds,tkx_part,)
+
+build/tkx_part/abstract.hash: FORCE build/tkx_part/6_final.gds
+	$(call hash_inputs,$@,build/tkx_part/6_final.odb build/tkx_part/6_final.gds flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/abstract/tkx_part.lef: build/tkx_part/abstract.hash
 	@rm -f build/tkx_part/abstract/*
 	$(call abstract_corner,fast)
 	$(call abstract_corner,typ)
 	$(call abstract_corner,slow)
+
+# Stream a level's GDS from its final DEF
+# $(1): level, $(2): GDS of hardened blocks inside it
+define stream_gds
+	@echo "flow: $(1) gds"
+	@$(STAGE_TIME) bash flow/scripts/gds.sh $(1) $(2) > build/$(1)/logs/gds.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/gds.log; exit 1; }
+	@tail -1 build/$(1)/logs/gds.log
+endef
 
 # Write each corner's view in a session of its own
 define abstract_corner
@@ -108,6 +134,9 @@ endef
 part-synth: build/tkx_part/1_synth.odb
 part-floorplan: build/tkx_part/floorplan.odb
 part-place: build/tkx_part/place.odb
+part-cts: build/tkx_part/cts.odb
+part-route: build/tkx_part/route.odb
+part-final: build/tkx_part/6_final.gds
 part-abstract: build/tkx_part/abstract/tkx_part.lef
 
 # Top
@@ -138,10 +167,31 @@ build/tkx_top/pdn.odb: build/tkx_top/pdn.hash
 
 build/tkx_top/place.hash: FORCE build/tkx_top/pdn.odb
 	$(call hash_inputs,$@,build/tkx_top/pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl \
-	  flow/tkx_top/scan_chains.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	  flow/tkx_top/scan_chains.tcl flow/tkx_top/place.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/place.odb: build/tkx_top/place.hash
 	$(call run_stage,tkx_top,place)
+
+build/tkx_top/cts.hash: FORCE build/tkx_top/place.odb
+	$(call hash_inputs,$@,build/tkx_top/place.odb flow/scripts/cts.tcl flow/tkx_top/clock.tcl \
+	  build/tkx_part/abstract/tkx_part_slow_insertion.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/cts.odb: build/tkx_top/cts.hash
+	$(call run_stage,tkx_top,cts)
+
+build/tkx_top/route.hash: FORCE build/tkx_top/cts.odb
+	$(call hash_inputs,$@,build/tkx_top/cts.odb flow/scripts/route.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/route.odb: build/tkx_top/route.hash
+	$(call run_stage,tkx_top,route)
+
+build/tkx_top/final.hash: FORCE build/tkx_top/route.odb build/tkx_part/6_final.gds
+	$(call hash_inputs,$@,build/tkx_top/route.odb build/tkx_part/6_final.gds flow/scripts/final.tcl flow/scripts/gds.sh \
+	  $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/6_final.gds: build/tkx_top/final.hash
+	$(call run_stage,tkx_top,final)
+	$(call stream_gds,tkx_top,build/tkx_part/6_final.gds)
 
 top-synth: build/tkx_top/1_synth.odb
 top-floorplan: build/tkx_top/floorplan.odb
 top-place: build/tkx_top/place.odb
+top-cts: build/tkx_top/cts.odb
+top-route: build/tkx_top/route.odb
+top-final: build/tkx_top/6_final.gds

@@ -40,6 +40,10 @@ run_check ahb-unit bash scripts/run_ahb_unit.sh
 run_check heap-formal bash scripts/run_heap_formal.sh
 run_check release-macros bash scripts/check_release_macros.sh
 
+# Four-state reset simulation, and its own failure on a register without reset
+run_check reset-x bash scripts/run_reset_x_sim.sh
+run_check reset-x-fails-on-bad-input bash scripts/run_reset_x_sim.sh --fault
+
 # Sources against the lock, design.json and the bench
 run_check signoff-part-function signoff_run build/ci/part.function signoff/tkx_part.toml --only lock,design,bench,coverage,mutants
 run_check signoff-top-function signoff_run build/ci/top.function signoff/tkx_top.toml --only lock,design,bench,coverage,mutants

@@ -1,7 +1,13 @@
 # Floorplan and scan targets of a placed partition
 
-# Usage: openroad -no_init -exit flow/scripts/check_floorplan.tcl with TKX_CHECK_ODB and TKX_CHECK_CONFIG set
+# Usage: openroad -no_init -exit flow/scripts/check_floorplan.tcl with TKX_CHECK_ODB and TKX_CHECK_CONFIG set,
+# and TKX_CHECK_STAGE set to placed (the default) or routed
 set odb_file $::env(TKX_CHECK_ODB)
+set stage [expr {[info exists ::env(TKX_CHECK_STAGE)] ? $::env(TKX_CHECK_STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+  puts "check_floorplan: FAIL unknown stage $stage"
+  exit 1
+}
 set config_file $::env(TKX_CHECK_CONFIG)
 read_db $odb_file
 set block [ord::get_db_block]
@@ -21,7 +27,8 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Utilization of cells and macros over the core, 52% to the nearest percent
+# Utilization of cells and macros over the core: 52% to the nearest percent once routed, and no more before,
+# since the clock tree and hold repair still add cells
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
@@ -42,8 +49,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-if {$utilization < 51.5 || $utilization >= 52.5} {
+if {$stage eq "routed" && ($utilization < 51.5 || $utilization >= 52.5)} {
   fail [format "utilization %.1f%% is not 52%%" $utilization]
+} elseif {$stage eq "placed" && $utilization >= 52.5} {
+  fail [format "utilization %.1f%% leaves no room below 52%% for the clock tree and repair" $utilization]
 } else {
   pass [format "utilization %.1f%%" $utilization]
 }
@@ -96,9 +105,12 @@ set rules {
   south_row_* south
   surv_* east
   in_* west
+  ctl_advance east
+  ctl_column_done east
   ctl_* west
   drain_* west
   stat_* west
+  scan_out* east
   scan_* west
   test_mode west
   clk west

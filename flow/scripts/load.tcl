@@ -71,3 +71,39 @@ proc report_section {file title script} {
   utl::teeFileEnd
   return -options $options $result
 }
+
+# Remove chains of repair's rebuffer cells. Setup repair can string dozens of them on a side path and then
+# fail on that path. remove_buffers with an empty list strips every buffer, so it runs only on names found.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
+        lappend names [$inst getName] [[$iterm getInst] getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "remove_rebuffer_chains: removed [llength $names] chained rebuffer cells"
+  return [llength $names]
+}
+
+# Release the regions that held grouped modules together in global placement. Repair and the clock tree add
+# cells that join no group, and the legalizer keeps every such cell out of every region.
+proc release_region_groups {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    puts "release_region_groups: [$group getName] released"
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+  }
+}

@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
   }
 }
 set density [format %.2f [expr {min(0.85, $cell_area / $free + 0.10)}]]
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
 puts "place: cells fill [format %.1f [expr {100.0 * $cell_area / $free}]]% of the free area, density $density"
 
 # Run an electrical repair with test_mode free. Under case analysis its net is neither buffered nor repaired.
@@ -38,6 +41,7 @@ with_test_mode_free {
   buffer_ports
 }
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+release_region_groups
 
 # Stitch the scan chains by location
 set chain_lengths {}
@@ -53,6 +57,9 @@ with_test_mode_free {
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -repair_tns 100
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering
 
 # Mend the slews that timing repair left, then legalize
 estimate_parasitics -placement

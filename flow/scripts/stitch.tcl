@@ -26,6 +26,27 @@ proc serpentine {flops} {
   return [lmap entry [concat $outward $homeward] {lindex $entry 0}]
 }
 
+# Order flops west to east in columns of a given width, up one column and down the next
+proc meander {flops width} {
+  set step [ord::microns_to_dbu $width]
+  set columns [dict create]
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    dict lappend columns [expr {$x / $step}] [list $inst $y]
+  }
+  set order {}
+  set upward 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -integer -index 1 [dict get $columns $column]]
+    if {!$upward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}[lmap entry $sorted {lindex $entry 0}]
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+
 # Chain the flops from one scan input port to one scan output port, enabled by scan_en
 proc stitch_chain {flops scan_in scan_out} {
   set block [ord::get_db_block]

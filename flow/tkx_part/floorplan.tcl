@@ -1,7 +1,7 @@
 # tkx_part floorplan
 
-# Stripe and margins
-set die_width 2990.0
+# Stripe and margins. The width follows from the top's 3:2 outline (see the specification's floorplan).
+set die_width 3360.0
 set margin_x 7.68
 set margin_y 7.56
 set row_height 3.78
@@ -9,9 +9,9 @@ set logic_width 480.0
 set halo 20.0
 
 # Derive the stripe's height for 52% utilization at the end. Scan, the clock tree and repair
-# were seen to add about 30% to the synthesized cell area.
+# were seen to add about 40% to the synthesized cell area (run part_cts_1).
 set utilization 0.52
-set growth 1.30
+set growth 1.40
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {($cell_area * $growth + $macro_area) / ($utilization * $core_width)}]
 set tallest 0.0
@@ -71,18 +71,20 @@ if {$x + $halo > $die_width - $margin_x} {
 # Keep cells out of the halos. Rows shorter than the strap pitch could miss every strap, so drop them.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80.0
 
-# Pins: lane, control, drain, status, clock, reset and scan on the west edge
+# Pins: lane, control, drain, status, clock, reset and scan inputs on the west edge
 set west_pins [concat \
-  test_mode scan_en [ports_in_order scan_in*] [ports_in_order scan_out*] \
+  test_mode scan_en [ports_in_order scan_in*] \
   ctl_drain_ready drain_valid [ports_in_order drain_data*] \
   stat_sweep stat_slot_free [ports_in_order stat_middle_count*] stat_heap_op \
-  ctl_advance ctl_column_done rst_n clk \
+  rst_n clk \
   in_valid in_last in_close [ports_in_order in_data*]]
 place_edge_pins west $west_pins $margin_y [expr {$die_height - $margin_y}] Metal3
 
-# Survivors on the east edge, above the banks
+# Survivors, the aligner's returns and scan outputs on the east edge, above the banks. The aligner answers the
+# survivors' valid in the same cycle, so its returns enter beside them (run top_place_8).
 set bank_top [expr {$margin_y + $tallest + $halo}]
-set east_pins [concat surv_valid surv_final surv_more [ports_in_order surv_data*]]
+set east_pins [concat ctl_advance ctl_column_done surv_valid surv_final surv_more [ports_in_order surv_data*] \
+  [ports_in_order scan_out*]]
 place_edge_pins east $east_pins $bank_top [expr {$die_height - $margin_y}] Metal3
 
 # Edge rows in the west logic region. An output on one edge sits at the x of the matching input

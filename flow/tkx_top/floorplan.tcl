@@ -2,10 +2,11 @@
 
 # Strips, channels and margins
 set margin 20.0
-set west_strip 60.0
-set east_strip 60.0
+set west_strip 150.0
+set minimum_east_strip 60.0
 set north_strip 220.0
 set channel 40.0
+set merge_width 900.0
 set halo 20.0
 set row_height 3.78
 
@@ -21,21 +22,27 @@ set part_master [[$block findInst [lindex $partitions 0]] getMaster]
 set part_width [ord::dbu_to_microns [$part_master getWidth]]
 set part_height [ord::dbu_to_microns [$part_master getHeight]]
 
-# Size the die around the stack. The height follows the partition's abstract. The margins round up and the
-# channels down to the site grid, since the rows and the partitions snap to it.
+# Size the die around the stack, 3 wide to 2 tall. The height follows the partition's abstract, and the east
+# strip takes the width left over. The margins round up and the channels down to the site grid, since the
+# rows and the partitions snap to it.
 set site_width 0.48
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set die_width [expr {2 * $margin + $west_strip + $part_width + $east_strip}]
 set channel [expr {floor($channel / $row_height) * $row_height}]
 set stack_height [expr {4 * $part_height + 3 * $channel}]
 set die_height [expr {2 * $margin_y + ceil(($stack_height + $north_strip) / $row_height) * $row_height}]
+set die_width [expr {round(1.5 * $die_height / $site_width) * $site_width}]
 if {[info exists ::env(TKX_TOP_DIE)]} {
   lassign $::env(TKX_TOP_DIE) die_width die_height
 }
-puts [format "floorplan: partitions %.2f x %.2f um, die %.2f x %.2f um" $part_width $part_height $die_width $die_height]
+set east_strip [expr {$die_width - 2 * $margin_x - $west_strip - $part_width}]
+puts [format "floorplan: partitions %.2f x %.2f um, die %.2f x %.2f um, east strip %.2f um" \
+  $part_width $part_height $die_width $die_height $east_strip]
 if {$die_height < 2 * $margin_y + $stack_height + $north_strip} {
   utl::error FLW 41 "the die is too short for four partitions and the north strip"
+}
+if {$east_strip < $minimum_east_strip} {
+  utl::error FLW 44 [format "the east strip of %.2f um is narrower than %.2f um" $east_strip $minimum_east_strip]
 }
 
 initialize_floorplan -site CoreSite \
@@ -53,7 +60,8 @@ foreach name $partitions index {0 1 2 3} {
 }
 set stack_top [ord::dbu_to_microns [[[$block findInst [lindex $partitions end]] getBBox] yMax]]
 
-# Place the readout buffers along the south side of the north strip, mirrored so that their pins face north
+# Place the readout buffers along the south side of the north strip, east of the merge's region and mirrored
+# so that their pins face north
 set readouts [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
   $inst getName
@@ -61,7 +69,7 @@ set readouts [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $readouts] != 2} {
   utl::error FLW 42 "expected 2 readout buffers, found [llength $readouts]"
 }
-set x [expr {$margin + $west_strip + $halo}]
+set x [expr {$margin + $west_strip + $merge_width + $halo}]
 set y [expr {ceil(($stack_top + $halo - $margin_y) / $row_height) * $row_height + $margin_y}]
 foreach name $readouts {
   place_macro -macro_name $name -location [list $x $y] -orientation MX
@@ -71,15 +79,31 @@ foreach name $readouts {
 # Keep cells out of the halos and the channels
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30.0
 
-# West pins: each lane beside its partition, with clock, reset and scan below it.
+# Keep the merge's logic together in the north-west corner, next to the strip that brings the drains up.
+# Global placement honours the region, and placement releases it before repair.
+# Spread along the strips, its head compare crossed 2 mm of repeated wire (runs top_place_6 and top_place_7).
+set merge_region [odb::dbRegion_create $block merge_region]
+odb::dbBox_create $merge_region [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $stack_top] \
+  [ord::microns_to_dbu [expr {$margin + $west_strip + $merge_width}]] [ord::microns_to_dbu [expr {$die_height - $margin_y}]]
+$merge_region setRegionType EXCLUSIVE
+set merge_group [odb::dbGroup_create $merge_region u_merge]
+set merge_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_merge/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $merge_group addInst $inst
+    incr merge_cells
+  }
+}
+puts "floorplan: $merge_cells merge cells in the north-west region"
+
+# West pins: each lane beside its partition, with clock, reset and scan inputs below it.
 # west_ready sits between west_data[0] and west_last, the two inputs it depends on within the cycle.
 set west_data [ports_in_order west_data*]
 set scan_inputs [ports_in_order scan_in*]
 set scan_outputs [ports_in_order scan_out*]
 foreach name $partitions index {0 1 2 3} {
   set lane [lrange $west_data [expr {48 * $index}] [expr {48 * $index + 47}]]
-  set scan [concat [lrange $scan_inputs [expr {4 * $index}] [expr {4 * $index + 3}]] \
-                   [lrange $scan_outputs [expr {4 * $index}] [expr {4 * $index + 3}]]]
+  set scan [lrange $scan_inputs [expr {4 * $index}] [expr {4 * $index + 3}]]
   if {$index == 0} {
     set pins [concat clk rst_n test_mode scan_en $scan west_valid [lindex $lane 0] west_ready west_last [lrange $lane 1 end]]
   } else {
@@ -88,13 +112,14 @@ foreach name $partitions index {0 1 2 3} {
   set low [lindex $part_bottom $index]
   place_edge_pins west $pins $low [expr {$low + $part_height}] Metal3
 }
-set core_chains [list [lindex $scan_inputs 16] [lindex $scan_outputs 16]]
-place_edge_pins west $core_chains $stack_top [expr {$die_height - $margin}] Metal3
+place_edge_pins west [lindex $scan_inputs 16] $stack_top [expr {$die_height - $margin}] Metal3
+place_edge_pins east [lindex $scan_outputs 16] $stack_top [expr {$die_height - $margin}] Metal3
 
-# East pins: each lane beside its partition, the link's handshake below lane 0
+# East pins: each lane beside its partition with the partition's scan outputs, the link's handshake below lane 0
 set east_data [ports_in_order east_data*]
 foreach name $partitions index {0 1 2 3} {
-  set pins [lrange $east_data [expr {48 * $index}] [expr {48 * $index + 47}]]
+  set pins [concat [lrange $east_data [expr {48 * $index}] [expr {48 * $index + 47}]] \
+    [lrange $scan_outputs [expr {4 * $index}] [expr {4 * $index + 3}]]]
   if {$index == 0} {
     set pins [concat east_valid east_last east_ready $pins]
   }

@@ -12,9 +12,14 @@ foreach inst [scan_flops] {
   dict lappend domains [get_property $clocks name] $inst
 }
 
-# Order each chain west to east and back, and never end it on a synchronizer's first stage
+# Run the core chain from the west edge to the east edge and the fabric chain east and back under the
+# north edge, and never end either on a synchronizer's first stage
 foreach clock {clk hclk} chain {16 17} {
-  set flops [serpentine [dict get $domains $clock]]
+  if {$clock eq "clk"} {
+    set flops [meander [dict get $domains $clock] 100.0]
+  } else {
+    set flops [serpentine [dict get $domains $clock]]
+  }
   if {[string match *stage1* [[lindex $flops end] getName]]} {
     set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
   }

@@ -1,0 +1,56 @@
+# Final database, parasitics and hand-off views
+
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/route.odb
+set block [ord::get_db_block]
+set report $report_dir/final.rpt
+file delete $report
+
+# Connect the fill and diode cells to the grid, and check it
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net -error_file $report_dir/final_$net.err]} {
+    utl::error FLW 70 "$net has unconnected shapes or pins, see $report_dir/final_$net.err"
+  }
+}
+
+# Extract the routed wires with the platform rules. signoff extracts its own corners; this SPEF serves the
+# hand-off views and the reports below.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+# Report
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+report_section $report "Design area" {
+  report_design_area
+  utl::report "instances: [llength [$block getInsts]]"
+}
+report_section $report "Setup, slow corner, extracted" {
+  utl::report [format "wns %.3f ns, tns %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+  report_checks -path_delay max -scenes slow -group_path_count 2 -format full_clock_expanded -digits 3
+}
+report_section $report "Hold, fast corner, extracted" {
+  utl::report [format "wns %.3f ns, tns %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end
+}
+report_section $report "Electrical" {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_section $report "Antennas" {
+  check_antennas -report_file $report_dir/final_antenna.rpt
+}
+
+# Write the hand-off views
+save_image -width 3000 $report_dir/final.png
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+puts "final: wrote $build_dir/6_final.odb"

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# GDS of a level from its final DEF
+set -euo pipefail
+
+level=$1
+shift
+blocks=("$@")
+build=build/$level
+source_vars() { grep -E "^set ::env\($1\)" "$build/vars.tcl" | sed -E 's/^set ::env\([A-Z_]+\) \{(.*)\}$/\1/'; }
+platform=$(source_vars PLATFORM_DIR)
+tech_lef=$(source_vars TECH_LEF)
+cell_lefs=$(source_vars SC_LEF)
+macro_lefs=$(source_vars ADDITIONAL_LEFS)
+macro_gds=$(source_vars ADDITIONAL_GDS)
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+python=${PYTHON_EXE:-python3}
+
+# Write a KLayout technology whose LEF paths count from the DEF's folder, or the vias are lost
+echo "gds: technology for $level"
+mkdir -p "$build/klayout"
+cp "$tech_lef" "$build/klayout/tech.lef"
+"$python" "$flow_home/util/generate_klayout_tech.py" \
+  --template "$platform/sg13g2.lyt" \
+  --output "$build/klayout/klayout.lyt" \
+  --lef-files "$build/klayout/tech.lef" $cell_lefs $macro_lefs \
+  --reference-dir "$build" \
+  --map-files "$platform/sg13g2.map"
+
+# Merge the cells', the macros' and the blocks' GDS under the DEF
+echo "gds: merging $level"
+rm -f "$build/6_final.gds"
+klayout -zz -rd design_name="$level" \
+  -rd in_def="$build/6_final.def" \
+  -rd in_files="$platform/gds/sg13g2_stdcell.gds $macro_gds ${blocks[*]}" \
+  -rd seal_file="" \
+  -rd out_file="$build/6_final.gds" \
+  -rd tech_file="$build/klayout/klayout.lyt" \
+  -rd layer_map="$platform/sg13g2.map" \
+  -r "$flow_home/util/def2stream.py"
+if [[ ! -s $build/6_final.gds ]]; then
+  echo "gds: $build/6_final.gds was not written" >&2
+  exit 1
+fi
+echo "gds: wrote $build/6_final.gds"
