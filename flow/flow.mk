@@ -8,8 +8,8 @@ STAGE_TIME := /usr/bin/time -f 'flow: %e s, peak memory %M kB'
 FLOW_SETTINGS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_GDS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES \
   DONT_USE_CELLS
 
-.PHONY: platform part-synth part-floorplan part-place part-cts part-route part-final part-abstract \
-  top-synth top-floorplan top-place top-cts top-route top-final FORCE
+.PHONY: platform part-synth part-floorplan part-place part-cts part-route part-eco part-final part-abstract \
+  top-synth top-floorplan top-place top-cts top-route top-eco top-final FORCE
 
 # Platform copy
 # The script keeps its stamp unless the kit or the script changed, so stages see a new date only then
@@ -98,8 +98,13 @@ build/tkx_part/route.hash: FORCE build/tkx_part/cts.odb
 build/tkx_part/route.odb: build/tkx_part/route.hash
 	$(call run_stage,tkx_part,route)
 
-build/tkx_part/final.hash: FORCE build/tkx_part/route.odb
-	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/final.tcl flow/scripts/gds.sh $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/eco.hash: FORCE build/tkx_part/route.odb
+	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/eco.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+build/tkx_part/eco.odb: build/tkx_part/eco.hash
+	$(call run_stage,tkx_part,eco)
+
+build/tkx_part/final.hash: FORCE build/tkx_part/eco.odb
+	$(call hash_inputs,$@,build/tkx_part/eco.odb flow/scripts/final.tcl flow/scripts/gds.sh $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/6_final.gds: build/tkx_part/final.hash
 	$(call run_stage,tkx_part,final)
 	$(call stream_gds,tkx_part,)
@@ -136,6 +141,7 @@ part-floorplan: build/tkx_part/floorplan.odb
 part-place: build/tkx_part/place.odb
 part-cts: build/tkx_part/cts.odb
 part-route: build/tkx_part/route.odb
+part-eco: build/tkx_part/eco.odb
 part-final: build/tkx_part/6_final.gds
 part-abstract: build/tkx_part/abstract/tkx_part.lef
 
@@ -182,8 +188,13 @@ build/tkx_top/route.hash: FORCE build/tkx_top/cts.odb
 build/tkx_top/route.odb: build/tkx_top/route.hash
 	$(call run_stage,tkx_top,route)
 
-build/tkx_top/final.hash: FORCE build/tkx_top/route.odb build/tkx_part/6_final.gds
-	$(call hash_inputs,$@,build/tkx_top/route.odb build/tkx_part/6_final.gds flow/scripts/final.tcl flow/scripts/gds.sh \
+build/tkx_top/eco.hash: FORCE build/tkx_top/route.odb
+	$(call hash_inputs,$@,build/tkx_top/route.odb flow/scripts/eco.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/eco.odb: build/tkx_top/eco.hash
+	$(call run_stage,tkx_top,eco)
+
+build/tkx_top/final.hash: FORCE build/tkx_top/eco.odb build/tkx_part/6_final.gds
+	$(call hash_inputs,$@,build/tkx_top/eco.odb build/tkx_part/6_final.gds flow/scripts/final.tcl flow/scripts/gds.sh \
 	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/6_final.gds: build/tkx_top/final.hash
 	$(call run_stage,tkx_top,final)
@@ -194,4 +205,5 @@ top-floorplan: build/tkx_top/floorplan.odb
 top-place: build/tkx_top/place.odb
 top-cts: build/tkx_top/cts.odb
 top-route: build/tkx_top/route.odb
+top-eco: build/tkx_top/eco.odb
 top-final: build/tkx_top/6_final.gds

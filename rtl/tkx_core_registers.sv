@@ -65,6 +65,7 @@ module tkx_core_registers
 
   logic [31:0] cycles_q;
   logic [31:0] stalls_q;
+  logic [3:0]       heap_op_q;
   logic [3:0][31:0] inserts_q;
   logic [31:0] dropped_lanes_q;
   logic [31:0] segments_q;
@@ -186,6 +187,7 @@ module tkx_core_registers
     if (!rst_n) begin
       cycles_q <= '0;
       stalls_q <= '0;
+      heap_op_q <= '0;
       inserts_q <= '0;
       dropped_lanes_q <= '0;
       segments_q <= '0;
@@ -194,8 +196,11 @@ module tkx_core_registers
     end else begin
       cycles_q <= cycles_q + 32'd1;
       stalls_q <= stalls_q + 32'(stall_event);
+      // Register the partitions' heap operations before counting them. They arrive late in the cycle from the
+      // partitions' edges, which left no time for the increment.
+      heap_op_q <= heap_op;
       for (int k = 0; k < 4; k++) begin
-        inserts_q[k] <= inserts_q[k] + 32'(heap_op[k]);
+        inserts_q[k] <= inserts_q[k] + 32'(heap_op_q[k]);
       end
       dropped_lanes_q <= dropped_lanes_q + 32'(dropped_lanes_event);
       if (segment_end) begin

@@ -69,6 +69,10 @@ spoiled_floorplan_fails() {
   return 0
 }
 run_check floorplan-targets floorplan_check build/tkx_part/place.odb
+
+# Scan shift through every chain of the placed partition, and the check's own failure on a cut chain
+run_check part-scan-shift bash scripts/run_scan_shift.sh tkx_part build/tkx_part/place.odb
+run_check part-scan-shift-fails-on-bad-input bash scripts/run_scan_shift.sh --fault tkx_part build/tkx_part/place.odb
 run_check floorplan-check-fails-on-bad-input spoiled_floorplan_fails
 
 echo

@@ -51,6 +51,12 @@ outline_check_fails_on_bad_input() {
 }
 run_check top-outline-fails-on-bad-input outline_check_fails_on_bad_input
 
+# Scan shift through every chain of both final netlists, and the check's own failure on a cut chain
+run_check part-scan-shift bash scripts/run_scan_shift.sh tkx_part build/tkx_part/6_final.odb
+run_check top-scan-shift bash scripts/run_scan_shift.sh tkx_top build/tkx_top/6_final.odb build/tkx_part/6_final.odb
+run_check top-scan-shift-fails-on-bad-input bash scripts/run_scan_shift.sh --fault=16 tkx_top build/tkx_top/6_final.odb \
+  build/tkx_part/6_final.odb
+
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh
 run_check reset-x-fails-on-bad-input bash scripts/run_reset_x_sim.sh --fault

@@ -84,8 +84,8 @@ module tkx_tb;
   end
 
   // Ports of the block
-  logic         rst_n = 1'b0;
-  logic         hresetn = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hresetn = 1'b1;
   logic         west_valid = 1'b0;
   logic [191:0] west_data = '0;
   logic         west_last = 1'b0;
@@ -132,6 +132,14 @@ module tkx_tb;
   logic        sampled_hreadyout = 1'b0;
   logic        sampled_hresp = 1'b0;
   logic [31:0] sampled_hrdata = '0;
+
+  // Start the resets high and drop them at 1 ns, so that the asynchronous resets see an edge even where a
+  // netlist's flops start at ones
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
 
   initial begin
     forever begin

@@ -12,9 +12,15 @@ set_wire_rc -clock -layer Metal4
 # Build the tree. Liberty's fanout limit of 8 binds clock nets too, so leaves take 8 sinks at most.
 # With buffers 200 um apart on the trunk in place of 100 um, the registers' mean arrival fell from 2.51 to
 # 2.07 ns (runs part_cts_2 and part_cts_3).
+set buffer_distance 200
+set tree_options {}
+set advance_by_master [dict create]
+if {[file exists flow/$level/clock.tcl]} {
+  source flow/$level/clock.tcl
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 4 -distance_between_buffers 200 -repair_clock_nets \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -macro_clustering_size 4 -distance_between_buffers $buffer_distance -repair_clock_nets \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -56,10 +62,6 @@ proc parent_net {net} {
 # Clock the macros ahead of their registers. Each macro clock pin moves up the tree to the first
 # branch that arrives at least its advance before the registers' mean. SRAMs take the plan's 0.5 ns;
 # a level may set other advances by master in its clock script.
-set advance_by_master [dict create]
-if {[file exists flow/$level/clock.tcl]} {
-  source flow/$level/clock.tcl
-}
 set clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -87,40 +89,106 @@ foreach iterm $clock_pins {
   }
   dict set wanted $iterm $advance
 }
+
 estimate_parasitics -placement
 
-# Where a macro's pin reached the root still short of its advance, delay the registers' branch instead, one
-# delay cell at a time ahead of its first buffer. A level asks for this with delay_register_tree.
-proc advance_shortfall {clock_pins wanted} {
-  set register_mean [register_arrival clk]
-  set shortfall 0.0
-  foreach iterm $clock_pins {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set ahead [expr {$register_mean - [get_property [get_pins $name] arrival_max_rise]}]
-    set shortfall [expr {max($shortfall, [dict get $wanted $iterm] - $ahead)}]
-  }
-  return $shortfall
-}
-if {[info exists delay_register_tree] && $delay_register_tree} {
-  set branch [$block findNet clk_regs]
-  set first ""
-  foreach iterm [$branch getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set first [[$iterm getInst] getName]
+# Clock pins of the registers that a clock net reaches through buffers
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+      set output [[$iterm getInst] findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [$output getNet]]
+      }
+    } elseif {[$master isSequential]} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
+  return $sinks
+}
+
+# Treat each clock gate as a macro whose advance is the insertion below it, so that a gate that the tree
+# builder left on the macros' branch is delayed to match its registers. A level asks for this with
+# balance_clock_gates.
+if {[info exists balance_clock_gates] && $balance_clock_gates} {
+  foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} continue
+    set total 0.0
+    foreach pin $sinks {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set below [expr {$total / [llength $sinks] - [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    set iterm [$inst findITerm CLK]
+    lappend clock_pins $iterm
+    dict set wanted $iterm $below
+    puts [format "cts: clock gate %s has %d registers %.3f ns below it" [$inst getName] [llength $sinks] $below]
+  }
+}
+
+# Where a block's pin reached the root still short of its advance, delay the rest of the tree instead: one
+# delay cell at a time between that net and its other loads. A level names such blocks in delay_tree_for.
+proc advance_shortfall {clock_pins wanted masters} {
+  set register_mean [register_arrival clk]
+  set shortfall 0.0
+  set short_pin ""
+  foreach iterm $clock_pins {
+    if {[[[$iterm getInst] getMaster] getName] ni $masters} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set ahead [expr {$register_mean - [get_property [get_pins $name] arrival_max_rise]}]
+    if {[dict get $wanted $iterm] - $ahead > $shortfall} {
+      set shortfall [expr {[dict get $wanted $iterm] - $ahead}]
+      set short_pin $iterm
+    }
+  }
+  return [list $shortfall $short_pin]
+}
+if {[info exists delay_tree_for]} {
   set count 0
-  while {[set shortfall [advance_shortfall $clock_pins $wanted]] > 0.1 && $count < 16} {
-    set root [get_nets -of_objects [get_pins $first/A]]
-    set location [[$block findInst $first] getLocation]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $root -load_pins [get_pins $first/A] \
-      -location [lmap value $location {ord::dbu_to_microns $value}] \
-      -buffer_name clk_regs_delay_$count -net_name clk_regs_delayed_$count
+  while {$count < 16} {
+    lassign [advance_shortfall $clock_pins $wanted $delay_tree_for] shortfall short_pin
+    if {$shortfall <= 0.1} break
+    set net [$short_pin getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ni $clock_pins} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $loads] == 0} break
+    set box [$short_pin getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+      -load_pins [get_pins $loads] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clk_tree_delay_$count -net_name clk_tree_delayed_$count
     incr count
     estimate_parasitics -placement
   }
-  puts [format "cts: %d delay cells ahead of the registers' branch, %.3f ns short" $count $shortfall]
+  puts [format "cts: %d delay cells ahead of the rest of the tree, %.3f ns short" $count $shortfall]
 }
+
+# Delay each macro clock pin that still arrives well ahead of its advance, one delay cell at a time beside
+# the pin. A tall top tree leaves its blocks' pins far ahead even at their own branch.
+set early_cells 0
+foreach iterm $clock_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set box [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for {set count 0} {$count < 12} {incr count} {
+    set ahead [expr {[register_arrival clk] - [get_property [get_pins $name] arrival_max_rise]}]
+    if {$ahead <= [dict get $wanted $iterm] + 0.15} break
+    set tag "[string map {/ _ . _ \\ {} [ _ ] _} [[$iterm getInst] getName]]_$count"
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_pins $name]] \
+      -load_pins [get_pins $name] -location $location -buffer_name clk_delay_$tag -net_name clk_delayed_$tag
+    incr early_cells
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $early_cells delay cells ahead of macro clock pins"
 
 # Read the SDC again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
@@ -157,8 +225,13 @@ repair_timing -setup -match_cell_footprint -repair_tns 100
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering
+# A hold repair that reaches its buffer limit stops with an error; the stage goes on and reports it
+set hold_note "hold repair finished"
 with_scan_free {
-  repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_buffer_percent 10
+  if {[catch {repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_buffer_percent 10} message]} {
+    set hold_note "hold repair stopped: $message"
+    puts "cts: $hold_note"
+  }
 }
 
 # Delay the reset port's late removal checks, which hold repair leaves, one delay cell at a time
@@ -167,7 +240,12 @@ estimate_parasitics -placement
 while {$padded < 6} {
   set paths [find_timing_paths -from [get_ports rst_n] -path_delay min -scenes fast -slack_max 0.0 -group_path_count 50]
   if {[llength $paths] == 0} break
-  set loads [lsort -unique [lmap path $paths {get_full_name [$path pin]}]]
+  set loads [lsort -unique [lmap path $paths {
+    set name [get_full_name [$path pin]]
+    if {[llength [get_pins -quiet $name]] != 1} continue
+    set name
+  }]]
+  if {[llength $loads] == 0} break
   set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
   set loads [lmap pin $loads {
     if {[get_full_name [get_nets -of_objects [get_pins $pin]]] ne [get_full_name $net]} continue
@@ -208,6 +286,7 @@ report_section $report "Setup, slow corner" {
     -fields {slew capacitance fanout} -digits 3
 }
 report_section $report "Hold, fast corner" {
+  utl::report $hold_note
   utl::report [format "wns %.3f ns, tns %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
   report_checks -path_delay min -scenes fast -group_path_count 10 -format end

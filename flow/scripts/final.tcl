@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/route.odb
+load_stage $build_dir/eco.odb
 set block [ord::get_db_block]
 set report $report_dir/final.rpt
 file delete $report
@@ -14,6 +14,13 @@ foreach net {VDD VSS} {
     utl::error FLW 70 "$net has unconnected shapes or pins, see $report_dir/final_$net.err"
   }
 }
+
+# Write the hand-off views ahead of extraction, which drops the router's patches from the wires
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+puts "final: wrote $build_dir/6_final.odb"
 
 # Extract the routed wires with the platform rules. signoff extracts its own corners; this SPEF serves the
 # hand-off views and the reports below.
@@ -47,10 +54,4 @@ report_section $report "Antennas" {
   check_antennas -report_file $report_dir/final_antenna.rpt
 }
 
-# Write the hand-off views
 save_image -width 3000 $report_dir/final.png
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
-puts "final: wrote $build_dir/6_final.odb"

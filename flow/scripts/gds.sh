@@ -13,6 +13,10 @@ cell_lefs=$(source_vars SC_LEF)
 macro_lefs=$(source_vars ADDITIONAL_LEFS)
 macro_gds=$(source_vars ADDITIONAL_GDS)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
+
+# The SRAMs' LEFs name bit-cell views that their GDS leaves empty, as the platform allows
+allow_empty=$(sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' "$platform/config.mk")
+[[ -n $allow_empty ]] || { echo "gds: no GDS_ALLOW_EMPTY in $platform/config.mk" >&2; exit 1; }
 python=${PYTHON_EXE:-python3}
 
 # Write a KLayout technology whose LEF paths count from the DEF's folder, or the vias are lost
@@ -29,7 +33,7 @@ cp "$tech_lef" "$build/klayout/tech.lef"
 # Merge the cells', the macros' and the blocks' GDS under the DEF
 echo "gds: merging $level"
 rm -f "$build/6_final.gds"
-klayout -zz -rd design_name="$level" \
+GDS_ALLOW_EMPTY=$allow_empty klayout -zz -rd design_name="$level" \
   -rd in_def="$build/6_final.def" \
   -rd in_files="$platform/gds/sg13g2_stdcell.gds $macro_gds ${blocks[*]}" \
   -rd seal_file="" \

@@ -87,8 +87,22 @@ proc remove_rebuffer_chains {} {
     }
   }
   set names [lsort -unique $names]
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
+
+  # Look each cell up on its own and pass the objects on, since remove_buffers strips every buffer in the
+  # design when a name given to it matches nothing
+  set cells {}
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      set cell [sta::find_instance [string map {\\\[ \[ \\\] \]} $name]]
+    }
+    if {$cell eq "" || $cell eq "NULL"} {
+      utl::error FLW 2 "rebuffer cell $name not found by the timer"
+    }
+    lappend cells $cell
+  }
+  if {[llength $cells] > 0} {
+    rsz::remove_buffers_cmd $cells
   }
   puts "remove_rebuffer_chains: removed [llength $names] chained rebuffer cells"
   return [llength $names]

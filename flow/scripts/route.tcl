@@ -40,8 +40,25 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter 64 -or_seed 1 -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Report
-estimate_parasitics -global_routing
+# Repair the antennas that the routed wires still break, and route again, at most three times
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+
+# Save the routed database ahead of extraction, which drops the router's patches from the wires
+write_db $build_dir/route.odb
+puts "route: wrote $build_dir/route.odb"
+
+# Extract the routed wires for the report and the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/route.spef
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 report_section $report "Routing" {
@@ -49,17 +66,14 @@ report_section $report "Routing" {
   utl::report "detailed route violations: $violations"
   check_antennas -report_file $report_dir/route_antenna.rpt
 }
-report_section $report "Setup, slow corner, global-route parasitics" {
+report_section $report "Setup, slow corner, extracted" {
   utl::report [format "wns %.3f ns, tns %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
   report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 }
-report_section $report "Hold, fast corner, global-route parasitics" {
+report_section $report "Hold, fast corner, extracted" {
   utl::report [format "wns %.3f ns, tns %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
   report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 }
-
 save_image -width 3000 $report_dir/route.png
-write_db $build_dir/route.odb
-puts "route: wrote $build_dir/route.odb"

@@ -75,8 +75,19 @@ proc stitch_chain {flops scan_in scan_out} {
       }
     }
   }
-  $bterm connect $source
   if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
     odb::dbNet_destroy $old
   }
+
+  # Drive the port through a buffer beside it, so that no flop drives a port directly
+  set tag [string map {[ _ ] _} $scan_out]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${tag}_buffer]
+  [$buffer findITerm A] connect $source
+  set port_net [odb::dbNet_create $block ${tag}_port]
+  [$buffer findITerm X] connect $port_net
+  $bterm connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2000)}] \
+    [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 4000)}]
+  $buffer setPlacementStatus PLACED
 }

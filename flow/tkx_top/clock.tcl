@@ -1,8 +1,10 @@
-# tkx_top clock advances
+# tkx_top clock tree settings
 
-# Reach each partition's clock pin ahead of the top's registers by the insertion that its view gives
+# The tree builder balances the registers against the insertion that the partitions' views give, and each
+# partition's pin moves up the tree by that insertion
 source build/tkx_part/abstract/tkx_part_slow_insertion.tcl
 dict set advance_by_master tkx_part $part_insertion_ns
 
-# The partitions' insertion is longer than the top's own tree, so the registers' branch takes delay cells
-set delay_register_tree 1
+# The tree builder leaves the snapshot clock gate on the macros' branch, 4 ns ahead of the registers that
+# it balanced against the partitions (run top_cts_5), so the gate is delayed to match
+set balance_clock_gates 1

@@ -1,0 +1,84 @@
+# Timing ECO on the routed database
+
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/route.odb
+set block [ord::get_db_block]
+set report $report_dir/eco.rpt
+file delete $report
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+# Time the routed wires from the route stage's extraction. Extracting here would drop the router's patches.
+read_spef $build_dir/route.spef
+utl::report [format "eco: before, setup %.3f ns, hold %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+
+# Record every cell's master and place, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slews and loads, then setup and hold, with the fill taken out. Sign-off extracts the slow corner with
+# 12% more capacitance than these nominal rules, so setup is repaired with a margin.
+remove_fillers
+global_route -start_incremental
+# Cells may change footprint here, since the detailed placer makes room: with footprints held, run
+# part_eco_1 gained only 0.07 ns.
+repair_design -slew_margin 10 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 0.4 -skip_pin_swap
+remove_rebuffer_chains
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+detailed_placement
+
+# Unroute each net on a cell that is new, resized or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *fill* [[$inst getMaster] getName]]} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+set violations [detailed_route_num_drvs]
+
+# Repair the antennas that the new wires break, and route again, at most three times
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+
+# Save the database ahead of extraction, which drops the router's patches, then report
+write_db $build_dir/eco.odb
+puts "eco: wrote $build_dir/eco.odb"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_section $report "ECO" {
+  utl::report "nets routed again: [dict size $touched]"
+  utl::report "detailed route violations: $violations"
+  utl::report [format "setup %.3f ns, hold %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+  report_design_area
+}
