@@ -236,7 +236,7 @@ Where requests meet
    * - ``hresetn`` during a core-side access
      - the access is abandoned on the bus; the core completes it if it has seen the request; the next access waits until the acknowledge has been seen low
    * - ``SNAPSHOT`` and counting in the same cycle
-     - the snapshot takes the counts as they stand before that cycle's increments; a heap operation is counted one cycle after its partition reports it
+     - the snapshot takes the counts as they stand before that cycle's increments; a stall or a heap operation is counted one cycle after it occurs
    * - ``CLEAR`` and a sticky event in the same cycle
      - the event wins and the bit stays set
 

@@ -172,24 +172,24 @@ build/tkx_top/pdn.odb: build/tkx_top/pdn.hash
 	$(call run_stage,tkx_top,pdn)
 
 build/tkx_top/place.hash: FORCE build/tkx_top/pdn.odb
-	$(call hash_inputs,$@,build/tkx_top/pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl \
+	$(call hash_inputs,$@,build/tkx_top/pdn.odb $(PART_VIEWS) flow/scripts/place.tcl flow/scripts/stitch.tcl \
 	  flow/tkx_top/scan_chains.tcl flow/tkx_top/place.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/place.odb: build/tkx_top/place.hash
 	$(call run_stage,tkx_top,place)
 
 build/tkx_top/cts.hash: FORCE build/tkx_top/place.odb
-	$(call hash_inputs,$@,build/tkx_top/place.odb flow/scripts/cts.tcl flow/tkx_top/clock.tcl \
+	$(call hash_inputs,$@,build/tkx_top/place.odb $(PART_VIEWS) flow/scripts/cts.tcl flow/tkx_top/clock.tcl \
 	  build/tkx_part/abstract/tkx_part_slow_insertion.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/cts.odb: build/tkx_top/cts.hash
 	$(call run_stage,tkx_top,cts)
 
 build/tkx_top/route.hash: FORCE build/tkx_top/cts.odb
-	$(call hash_inputs,$@,build/tkx_top/cts.odb flow/scripts/route.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	$(call hash_inputs,$@,build/tkx_top/cts.odb $(PART_VIEWS) flow/scripts/route.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/route.odb: build/tkx_top/route.hash
 	$(call run_stage,tkx_top,route)
 
 build/tkx_top/eco.hash: FORCE build/tkx_top/route.odb
-	$(call hash_inputs,$@,build/tkx_top/route.odb flow/scripts/eco.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	$(call hash_inputs,$@,build/tkx_top/route.odb $(PART_VIEWS) flow/scripts/eco.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/eco.odb: build/tkx_top/eco.hash
 	$(call run_stage,tkx_top,eco)
 

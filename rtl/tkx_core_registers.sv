@@ -66,6 +66,7 @@ module tkx_core_registers
   logic [31:0] cycles_q;
   logic [31:0] stalls_q;
   logic [3:0]       heap_op_q;
+  logic             stall_event_q;
   logic [3:0][31:0] inserts_q;
   logic [31:0] dropped_lanes_q;
   logic [31:0] segments_q;
@@ -188,6 +189,7 @@ module tkx_core_registers
       cycles_q <= '0;
       stalls_q <= '0;
       heap_op_q <= '0;
+      stall_event_q <= 1'b0;
       inserts_q <= '0;
       dropped_lanes_q <= '0;
       segments_q <= '0;
@@ -195,9 +197,10 @@ module tkx_core_registers
       drain_cycles_q <= '0;
     end else begin
       cycles_q <= cycles_q + 32'd1;
-      stalls_q <= stalls_q + 32'(stall_event);
-      // Register the partitions' heap operations before counting them. They arrive late in the cycle from the
-      // partitions' edges, which left no time for the increment.
+      // Register the stalls and the partitions' heap operations before counting them. They arrive late in the
+      // cycle from the west strip and the partitions' edges, which left no time for the increment.
+      stall_event_q <= stall_event;
+      stalls_q <= stalls_q + 32'(stall_event_q);
       heap_op_q <= heap_op;
       for (int k = 0; k < 4; k++) begin
         inserts_q[k] <= inserts_q[k] + 32'(heap_op_q[k]);

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something.
-Timing is at the slow corner (slow_1p08V_125C, SRAMs' slow Liberty) with 5% derate and 250 ps setup uncertainty, on placed databases with estimated wires and ideal clocks, as the flow's place stage reports it.
-Hold before the clock tree is not meaningful and is given only for the record.
+Setup is at the slow corner (slow_1p08V_125C, SRAMs' slow Liberty) and hold at the fast corner, with 5% derate and 250 ps setup uncertainty.
+Up to placement the clocks are ideal and the wires estimated from placement, and hold is given only for the record.
+From the clock tree on the clocks are propagated; after routing the flow reads the platform's nominal extraction, and a ``signoff`` row gives sign-off's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ Hold before the clock tree is not meaningful and is given only for the record.
      - hold WNS (ns)
      - overflow
      - DRC
-     - area (um2, macros included)
+     - area (um2, macros included) or utilization
      - record
    * - trial_synthesis
      - ``tkx_part``
@@ -88,3 +89,113 @@ Hold before the clock tree is not meaningful and is given only for the record.
      - not run
      - 7,020,577 (89%, partitions included)
      - ``top_place.rst``
+   * - part_place_4
+     - ``tkx_part``
+     - placement, 3,280 um stripe
+     - +0.004
+     - 0.000
+     - (ideal)
+     -
+     -
+     - 52% placed
+     - ``part_cts.rst``
+   * - part_cts_1
+     - ``tkx_part``
+     - clock tree
+     - -0.004
+     - -0.010
+     - +0.042
+     -
+     -
+     - 54%, so the growth became 40%
+     - ``part_cts.rst``
+   * - part_cts_2
+     - ``tkx_part``
+     - clock tree, 3,360 um stripe
+     - -0.488
+     - -2.241
+     - +0.047
+     -
+     -
+     - 52%
+     - ``part_cts.rst``
+   * - part_cts_3, part_cts_4
+     - ``tkx_part``
+     - clock tree, rebuffer chains removed, reset delay cell
+     - -0.009
+     - -0.014
+     - -0.225, +0.011
+     -
+     -
+     - 52%
+     - ``part_cts.rst``
+   * - part_place_7
+     - ``tkx_part``
+     - placement, discarded: remove_buffers stripped 7,139 buffers
+     - -8.648
+     - -5,557.5
+     -
+     -
+     -
+     - 49%
+     - ``part_route.rst``
+   * - part_cts_5
+     - ``tkx_part``
+     - clock tree, aligner returns on the east edge
+     - -0.056
+     - -0.057
+     - +0.046
+     -
+     -
+     - 52%
+     - ``part_route.rst``
+   * - part_route_1, part_final_1
+     - ``tkx_part``
+     - routing, GDS
+     - -0.487
+     - -56.1
+     - +0.039
+     - 0
+     - 0
+     - 52%
+     - ``part_route.rst``
+   * - part_signoff_1
+     - ``tkx_part``
+     - signoff run, every check
+     - -0.965
+     - -185.1
+     - +0.046
+     - 0
+     - 8,031 Min_Area (dropped patches), GDS missing
+     - 52%
+     - ``part_route.rst``
+   * - part_route_2, part_eco_1, part_final_2
+     - ``tkx_part``
+     - routing with antenna rounds, ECO from the SPEF
+     - -0.655
+     - -73.0
+     - +0.051
+     - 0
+     - 0
+     - 52%
+     - ``part_route.rst``
+   * - top_place_6 to top_place_8
+     - ``tkx_top``
+     - placement on the 3:2 outline
+     - -3.025, -2.113, -0.682
+     - -323.9, -48.4, -5.8
+     - (ideal)
+     -
+     -
+     - 86% (partitions included)
+     - ``top_refit.rst``
+   * - top_cts_1 to top_cts_8
+     - ``tkx_top``
+     - clock tree against the partitions' insertion
+     - -1.181 (top_cts_8)
+     - -30.0
+     - +0.039
+     -
+     -
+     - 86%
+     - ``top_cts.rst``

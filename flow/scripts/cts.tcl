@@ -14,6 +14,7 @@ set_wire_rc -clock -layer Metal4
 # 2.07 ns (runs part_cts_2 and part_cts_3).
 set buffer_distance 200
 set tree_options {}
+set legalizer_options {}
 set advance_by_master [dict create]
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
@@ -219,7 +220,7 @@ proc with_scan_free {script} {
 with_scan_free {
   repair_design -match_cell_footprint -max_wire_length 700 -slew_margin 10 -cap_margin 10
 }
-detailed_placement
+detailed_placement {*}$legalizer_options
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -repair_tns 100
 remove_rebuffer_chains
@@ -258,7 +259,7 @@ while {$padded < 6} {
 }
 puts "cts: $padded delay cells on the reset port's removal paths"
 
-detailed_placement
+detailed_placement {*}$legalizer_options
 optimize_mirroring
 utl::teeStringBegin
 check_placement -verbose

@@ -9,8 +9,17 @@ file delete $report
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 
-# Time the routed wires from the route stage's extraction. Extracting here would drop the router's patches.
-read_spef $build_dir/route.spef
+# Estimate the wires from a global route over the routed design. With the route stage's extraction read
+# from its SPEF, the resizer could not rebuild a net (RSZ-0075) and gained 0.07 ns (run part_eco_1).
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+remove_fillers
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
 utl::report [format "eco: before, setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
@@ -20,16 +29,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slews and loads, then setup and hold, with the fill taken out. Sign-off extracts the slow corner with
-# 12% more capacitance than these nominal rules, so setup is repaired with a margin.
-remove_fillers
-global_route -start_incremental
-# Cells may change footprint here, since the detailed placer makes room: with footprints held, run
-# part_eco_1 gained only 0.07 ns.
+# Repair slews and loads, then setup and hold. The global route's estimate reads about 0.2 ns worse than the
+# nominal extraction, which is about the margin that sign-off's heavier slow corner needs.
 repair_design -slew_margin 10 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 0.4 -skip_pin_swap
+repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_pin_swap
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+
+# Legalize, with the global route following the cells that move
+global_route -start_incremental
 detailed_placement
 
 # Unroute each net on a cell that is new, resized or moved

@@ -8,3 +8,7 @@ dict set advance_by_master tkx_part $part_insertion_ns
 # The tree builder leaves the snapshot clock gate on the macros' branch, 4 ns ahead of the registers that
 # it balanced against the partitions (run top_cts_5), so the gate is delayed to match
 set balance_clock_gates 1
+
+# The tree builder puts some buffers in the channels between partitions, far from any row
+# (DPL-0036 in run top_cts_10), so the legalizer may move cells further
+set legalizer_options {-max_displacement {800 400}}
