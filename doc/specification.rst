@@ -419,7 +419,7 @@ Outcomes of malformed beats
 Floorplan
 ---------
 
-The data flow runs west to east, so the partitions are four full-width stripes, stacked from ``u_part0`` in the south to ``u_part3`` in the north, all in R0, with channels of 37.8 um (ten rows, under the 40 um limit) between them.
+The data flow runs west to east, so the partitions are four full-width stripes, stacked from ``u_part0`` in the south to ``u_part3`` in the north, all in R0, with channels of 37.8 um (ten rows, under the 40 um limit) between them and under ``u_part0``.
 A west strip of 150 um holds the west stage and the west pins in lane order, an east strip the aligner, the east pins in lane order and the scan outputs, and a north strip of 220 um the readout buffers, the merge, the crossings and the AHB registers, with the AHB pins on the north edge.
 
 The outline follows from the partition's area and the 3:2 shape.
@@ -430,8 +430,8 @@ A partition of width :math:`W_p` holds its synthesized cells (399,567 um2), grow
    h_p = \frac{1.40 \times 399{,}567 + 303{,}109}{0.52 \,(W_p - 15.36)} + 15.12 \ \text{um}
 
 with margins of 7.68 um and 7.56 um.
-The die is :math:`H = 4 h_p + 3 \times 37.8 + 220 + 2 \times 22.68` um tall, rounded up to whole rows, and :math:`W = 1.5 H` wide.
-An east strip of about 100 um then gives :math:`W_p = W - 2 \times 20.16 - 150 - 100`, which the two relations meet at :math:`W_p` = 3,360 um.
+The die is :math:`H = 4 h_p + 4 \times 37.8 + 220 + 2 \times 22.68` um tall, rounded up to whole rows, since a channel also lies under ``u_part0`` for its tied-off south row pins, and :math:`W = 1.5 H` wide.
+With the west strip of 150 um and margins of 20.16 um, :math:`W_p` = 3,360 um leaves an east strip of :math:`W - W_p - 190.32` = 163.44 um for the aligner, the east pins and the scan outputs.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -445,9 +445,9 @@ An east strip of about 100 um then gives :math:`W_p = W - 2 \times 20.16 - 150 -
      - 514.08
      - floorplan of run ``part_cts_2``
    * - ``tkx_top``
-     - 3,657.12
-     - 2,438.10
-     - 3:2, east strip 106.80 um
+     - 3,713.76
+     - 2,475.90
+     - 3:2, east strip 163.44 um
 
 The partition's growth of 40% is the area that run ``part_cts_1`` added from synthesis to the clock tree (560,180 um2 of cells against 399,567 um2).
 

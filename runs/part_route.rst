@@ -60,7 +60,19 @@ The worst paths run inside the heap's select units, through cells that placement
 The ECO stage repairs setup on the routed database from the route stage's extraction, with a margin of 0.4 ns for sign-off's heavier corner, and routes the touched nets again.
 In ``part_eco_1`` it sized and buffered almost nothing: the resizer cannot rebuild nets whose parasitics come from a SPEF (RSZ-0075, ``makeBufferedNet failed``), and setup moved only from -0.672 to -0.603 ns.
 Letting cells change footprint made no difference.
-An ECO that estimates from a fresh global route, or repair with a margin before routing, is the next step.
+
+``part_eco_2`` estimates from a fresh global route over the routed design instead.
+A trial in a scratch session took the global-route estimate from -0.838 to -0.153 ns, and the stage routed 2,320 nets again with no violation and no antenna left.
+Sign-off did not follow: ``part_signoff_3`` reads -1.142 ns on ``part_final_3``, against -0.965 ns before any ECO, though 257 endpoints miss rather than 401:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -1.1424 ns (at least 0), u_heap/g_unit[2].g_forward.forward_left$_DFF_PN0_/Q
+                      to u_heap/level2[76]$_DFFE_PN0P_/D; 257 of 5787 endpoints miss, by 195.3 ns in all
+
+The global route's estimate does not predict the detailed wires of the heap's select units well enough to repair them after routing.
+The path met after placement and lost about 1.1 ns through the tree and routing, so the next pass repairs it with a margin before routing, where the estimate held.
+The 512x32 SRAMs' outputs still drive up to 82 fF against their 64 fF (``electrical``), since the ECO's repair of loads did not buffer them either.
 
 .. list-table::
    :header-rows: 1
@@ -114,5 +126,19 @@ An ECO that estimates from a fresh global route, or repair with a margin before 
      - 0
      - 0
      - 52%
+   * - ``part_eco_2``, ``part_final_3``
+     - -0.665 (nominal extraction)
+     - -86.8
+     - +0.033
+     - 0
+     - 0
+     - 52%
+   * - ``part_signoff_3``
+     - -1.142 (sign-off, slow corner)
+     - -195.3
+     - PART_HOLD_SIGNOFF
+     - 0
+     - PART_DRC_SIGNOFF
+     - 52%
 
-The picture of ``part_final_2`` is ``part_route/tkx_part_final.png``.
+The picture of ``part_final_3`` is ``part_route/tkx_part_final.png``.

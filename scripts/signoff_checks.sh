@@ -57,6 +57,15 @@ run_check top-scan-shift bash scripts/run_scan_shift.sh tkx_top build/tkx_top/6_
 run_check top-scan-shift-fails-on-bad-input bash scripts/run_scan_shift.sh --fault=16 tkx_top build/tkx_top/6_final.odb \
   build/tkx_part/6_final.odb
 
+# Flat timing of the whole design at the slow and fast corners, from signoff's netlists and parasitics
+run_check flat-timing bash scripts/flat_timing.sh
+run_check flat-timing-fails-on-bad-input bash scripts/flat_timing.sh --fault
+
+# Current density of each level's grid against the technology LEF's DC limits, from signoff's current files
+run_check part-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_part/ir
+run_check top-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_top/ir
+run_check current-density-fails-on-bad-input python3 scripts/check_current_density.py --fault
+
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh
 run_check reset-x-fails-on-bad-input bash scripts/run_reset_x_sim.sh --fault

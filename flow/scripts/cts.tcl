@@ -15,6 +15,7 @@ set_wire_rc -clock -layer Metal4
 set buffer_distance 200
 set tree_options {}
 set legalizer_options {}
+set hold_buffer_percent 10
 set advance_by_master [dict create]
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
@@ -229,7 +230,7 @@ repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering
 # A hold repair that reaches its buffer limit stops with an error; the stage goes on and reports it
 set hold_note "hold repair finished"
 with_scan_free {
-  if {[catch {repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_buffer_percent 10} message]} {
+  if {[catch {repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_buffer_percent $hold_buffer_percent} message]} {
     set hold_note "hold repair stopped: $message"
     puts "cts: $hold_note"
   }

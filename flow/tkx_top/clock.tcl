@@ -12,3 +12,7 @@ set balance_clock_gates 1
 # The tree builder puts some buffers in the channels between partitions, far from any row
 # (DPL-0036 in run top_cts_10), so the legalizer may move cells further
 set legalizer_options {-max_displacement {800 400}}
+
+# Hold repair found 1,589 failing endpoints among the top's 17,000 cells and stopped at the stock limit of
+# 10% after 1,599 buffers, still at -0.97 ns (RSZ-0060 in run top_cts_13)
+set hold_buffer_percent 30

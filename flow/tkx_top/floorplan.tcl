@@ -29,7 +29,9 @@ set site_width 0.48
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
 set channel [expr {floor($channel / $row_height) * $row_height}]
-set stack_height [expr {4 * $part_height + 3 * $channel}]
+# The stack starts a channel above the core's south edge, since u_part0's south row pins, tied off, need the
+# same room as the others (the 20 um margin overflowed in global route, run top_route_1)
+set stack_height [expr {4 * $part_height + 4 * $channel}]
 set die_height [expr {2 * $margin_y + ceil(($stack_height + $north_strip) / $row_height) * $row_height}]
 set die_width [expr {round(1.5 * $die_height / $site_width) * $site_width}]
 if {[info exists ::env(TKX_TOP_DIE)]} {
@@ -54,7 +56,7 @@ make_flow_tracks
 set x [expr {$margin + $west_strip}]
 set part_bottom {}
 foreach name $partitions index {0 1 2 3} {
-  set y [expr {$margin_y + $index * ($part_height + $channel)}]
+  set y [expr {$margin_y + $channel + $index * ($part_height + $channel)}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   lappend part_bottom [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMin]]
 }
