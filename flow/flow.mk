@@ -184,12 +184,14 @@ build/tkx_top/cts.odb: build/tkx_top/cts.hash
 	$(call run_stage,tkx_top,cts)
 
 build/tkx_top/route.hash: FORCE build/tkx_top/cts.odb
-	$(call hash_inputs,$@,build/tkx_top/cts.odb $(PART_VIEWS) flow/scripts/route.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	$(call hash_inputs,$@,build/tkx_top/cts.odb $(PART_VIEWS) flow/scripts/route.tcl flow/tkx_top/route.tcl \
+	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/route.odb: build/tkx_top/route.hash
 	$(call run_stage,tkx_top,route)
 
 build/tkx_top/eco.hash: FORCE build/tkx_top/route.odb
-	$(call hash_inputs,$@,build/tkx_top/route.odb $(PART_VIEWS) flow/scripts/eco.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	$(call hash_inputs,$@,build/tkx_top/route.odb $(PART_VIEWS) flow/scripts/eco.tcl flow/tkx_top/eco.tcl \
+	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/eco.odb: build/tkx_top/eco.hash
 	$(call run_stage,tkx_top,eco)
 

@@ -199,3 +199,33 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      - 86%
      - ``top_cts.rst``
+   * - part_eco_2, part_final_3
+     - ``tkx_part``
+     - ECO from a fresh global route, GDS
+     - -0.665
+     - -86.8
+     - +0.033
+     - 0
+     - 0
+     - 52%
+     - ``part_route.rst``
+   * - part_signoff_3
+     - ``tkx_part``
+     - signoff run, every check
+     - -1.142
+     - -195.3
+     - +0.036
+     - 0
+     - 0 (signoff drc passed, 7,196 s)
+     - 52%
+     - ``part_route.rst``
+   * - top_place_13, top_cts_13, top_cts_14
+     - ``tkx_top``
+     - placement on the outline with the south channel, clock tree
+     - -0.862
+     - -34.2
+     - +0.043
+     -
+     -
+     - 86%
+     - ``top_cts.rst``

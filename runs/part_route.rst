@@ -74,6 +74,13 @@ The global route's estimate does not predict the detailed wires of the heap's se
 The path met after placement and lost about 1.1 ns through the tree and routing, so the next pass repairs it with a margin before routing, where the estimate held.
 The 512x32 SRAMs' outputs still drive up to 82 fF against their 64 fF (``electrical``), since the ECO's repair of loads did not buffer them either.
 
+Every other check of ``part_signoff_3`` passed (27 in all), among them ``drc`` (in 7,196 s), ``lvs``, ``antenna``, ``routing``, ``ir``, ``gatesim`` on the final netlist, ``crossings`` and ``mutants``; hold is met at +0.036 ns.
+It was run with ``--record``, which wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL tkx_part (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, goals, record
+
 .. list-table::
    :header-rows: 1
 
@@ -136,9 +143,9 @@ The 512x32 SRAMs' outputs still drive up to 82 fF against their 64 fF (``electri
    * - ``part_signoff_3``
      - -1.142 (sign-off, slow corner)
      - -195.3
-     - PART_HOLD_SIGNOFF
+     - +0.036
      - 0
-     - PART_DRC_SIGNOFF
+     - 0 (signoff ``drc`` passed)
      - 52%
 
 The picture of ``part_final_3`` is ``part_route/tkx_part_final.png``.

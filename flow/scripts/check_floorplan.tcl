@@ -186,30 +186,33 @@ foreach index {0 1 2 3} {
   set length 0
   set visited [dict create]
   while {$net ne "NULL"} {
+    # Find the next flop's scan input through any tree of buffers and hold delay cells that repair put on
+    # the net, which may also carry the flop's functional loads
     set next "NULL"
-    set buffered "NULL"
-    foreach iterm [$net getITerms] {
-      set cell [$iterm getInst]
-      if {[string match "sg13g2_buf*" [[$cell getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        set buffered [[$cell findITerm X] getNet]
-      }
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set inst [$iterm getInst]
-        if {[dict exists $visited [$inst getName]]} {
+    set pending [list $net]
+    while {[llength $pending] > 0 && $next eq "NULL"} {
+      set pending [lassign $pending current]
+      foreach iterm [$current getITerms] {
+        set cell [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" && ![dict exists $visited [$cell getName]]} {
+          set next $cell
           break
         }
-        dict set visited [$inst getName] 1
-        incr length
-        set next [[$inst findITerm Q] getNet]
-        break
+        if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+          set output [[$cell findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
       }
     }
-
-    # Repair may put a buffer between two flops of a chain
     if {$next eq "NULL"} {
-      set next $buffered
+      break
     }
-    set net $next
+    dict set visited [$next getName] 1
+    incr length
+    set net [[$next findITerm Q] getNet]
   }
   lappend lengths $length
 }

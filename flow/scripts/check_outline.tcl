@@ -33,7 +33,7 @@ if {[llength $partitions] != 4} {
 # Spoil a copy in memory
 if {[info exists ::env(TKX_SPOIL)] && $::env(TKX_SPOIL)} {
   set die [$block getDieArea]
-  $block setDieArea [odb::Rect_create [$die xMin] [$die yMin] [expr {[$die xMax] + [ord::microns_to_dbu 100]}] [$die yMax]]
+  $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [ord::microns_to_dbu 100]}] [$die yMax]]
   set inst [lindex $partitions 1]
   [lindex $partitions 1] setPlacementStatus PLACED
   lassign [$inst getLocation] x y

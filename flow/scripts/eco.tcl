@@ -9,6 +9,17 @@ file delete $report
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 
+# A level may leave its routed database as it is
+set eco_repair 1
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+if {!$eco_repair} {
+  write_db $build_dir/eco.odb
+  puts "eco: no repair, wrote $build_dir/eco.odb"
+  exit
+}
+
 # Estimate the wires from a global route over the routed design. With the route stage's extraction read
 # from its SPEF, the resizer could not rebuild a net (RSZ-0075) and gained 0.07 ns (run part_eco_1).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -7,6 +7,14 @@ set block [ord::get_db_block]
 set report $report_dir/route.rpt
 file delete $report
 
+# Antenna repair rounds, which a level may change in its routing settings
+set antenna_iterations 5
+set antenna_rounds 3
+set route_iterations 64
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+
 # Global route. Metal2 is kept light, since crowding it slowed detailed routing most.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -27,7 +35,9 @@ if {[file exists $report_dir/route_congestion.rpt]} {
 puts "route: global route overflow $overflow"
 
 # Repair antennas, with a margin on the ratio, since the abstracts of macros and blocks carry no antenna area
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {$antenna_iterations > 0} {
+  repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 30
+}
 detailed_placement
 check_placement
 
@@ -37,17 +47,17 @@ global_connect
 
 # Detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt \
-  -droute_end_iter 64 -or_seed 1 -verbose 1
+  -droute_end_iter $route_iterations -or_seed 1 -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Repair the antennas that the routed wires still break, and route again, at most three times
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+# Repair the antennas that the routed wires still break, and route again
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
   set violations [detailed_route_num_drvs]
 }
 

@@ -1,0 +1,68 @@
+Project checks
+==============
+
+These are the project's own checks of what ``signoff`` does not measure, run on the layouts of runs ``part_final_3`` and ``top_cts_14``.
+``make signoff`` runs each of them, and each with its planted fault, after ``signoff run`` (``scripts/signoff_checks.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - input
+     - result
+     - planted fault
+   * - scan shift through every chain (DR-11)
+     - ``scripts/run_scan_shift.sh tkx_part build/tkx_part/6_final.odb``
+     - routed partition
+     - 4 chains of 700, 700, 700 and 698 flops, each shows its own stream after its length, no X
+     - a cut scan input in chain 1 (CI, on the placed partition) and chain 16 of the top: caught
+   * - scan shift, top
+     - ``scripts/run_scan_shift.sh tkx_top build/tkx_top/place.odb build/tkx_part/place.odb``
+     - placed top and partition (an earlier placement)
+     - 18 chains pass: 16 through the partitions, 2,116 flops on ``clk`` and 78 on ``hclk``
+     - caught
+   * - four-state reset simulation
+     - ``scripts/run_reset_x_sim.sh``
+     - RTL as Yosys elaborates it, in Icarus
+     - no control output unknown after reset (162 ``clk`` and 110 ``hclk`` edges, 8 reads)
+     - ``east_valid`` register without reset: caught
+   * - floorplan and scan targets, routed partition
+     - ``TKX_CHECK_STAGE=routed flow/scripts/check_floorplan.tcl``
+     - ``build/tkx_part/6_final.odb``
+     - utilization 52.49% (52% to the nearest percent), pin sides, macro row, four chains of equal length, routing layers
+     - a macro turned to R0: caught
+   * - outline and channels
+     - ``flow/scripts/check_outline.tcl``
+     - ``build/tkx_top/cts.odb``
+     - 3,713.76 x 2,475.90 um (1.5000 to 1), channels of 37.80 um
+     - die 100 um wider and one partition 10 um lower: both caught
+   * - current density of the grid
+     - ``scripts/check_current_density.py --ir build/signoff/tkx_part/ir``
+     - signoff's current files of ``part_signoff_3``
+     - worst use 33.5% of Metal1's DC limit (judged at its narrowest width), vias 4.1%, TopVia1 2.9%
+     - currents scaled to twice the limit, and a row without its current: both caught
+   * - flat timing across the hierarchy
+     - ``scripts/flat_timing.sh``
+     - signoff's netlists and parasitics of both levels
+     - FLAT_RESULT
+     - a partition without its SPEF and 20 ns on a crossing wire: caught on the placed and clock-tree databases
+
+The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
+The outline check's planted fault first crashed on ``odb::Rect_create`` before it judged anything; it now builds the spoiled die with ``odb::new_Rect`` and fails on both faults.
+
+Output excerpts:
+
+.. code-block:: text
+
+   scan shift: simulated in 16 s
+   chain  length  marker  clock   result
+       0     700     700  clk     PASS
+       3     698     698  clk     PASS
+   scan shift: all 4 chains passed
+
+   check_outline: pass die 3713.76 x 2475.90 um, 1.5000 to 1
+   check_outline: FAIL die 3813.76 x 2475.90 um is 1.5404 to 1, not 3 to 2      (planted)
+
+   Metal1  401738  13366  0.3348  1  33.48 ok  20.60  mA/um
+   CURRENT DENSITY PASS
