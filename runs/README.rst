@@ -229,3 +229,33 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      - 86%
      - ``top_cts.rst``
+   * - top_route_1 to top_route_4
+     - ``tkx_top``
+     - routing, stopped: overflow under u_part0, then antenna repair through the clock trunk
+     -
+     -
+     -
+     - 610, then 294
+     - DRT-0352 in top_route_4
+     -
+     - ``top_route.rst``
+   * - top_route_5, top_final_1
+     - ``tkx_top``
+     - routing without antenna repair, 12 iterations, GDS
+     - -1.011
+     - -40.3
+     - -0.619
+     - 294
+     - 28
+     - 83% (partitions included)
+     - ``top_route.rst``
+   * - top_signoff_1
+     - ``tkx_top``
+     - signoff run, every check but drc (lvs, gatesim, equiv and rtl apart)
+     - -1.318
+     - -30.9
+     - -0.575
+     - 294
+     - 28 Metal2 shorts (routing check); drc not run
+     - 83%
+     - ``top_route.rst``

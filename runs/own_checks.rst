@@ -19,7 +19,7 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
      - a cut scan input in chain 1 (CI, on the placed partition) and chain 16 of the top: caught
    * - scan shift, top
      - ``scripts/run_scan_shift.sh tkx_top build/tkx_top/place.odb build/tkx_part/place.odb``
-     - placed top and partition (an earlier placement)
+     - placed top and partition (an earlier placement); on the routed top and partition (``6_final.odb`` of both) all 18 chains pass too, chain 16 with 2,121 flops
      - 18 chains pass: 16 through the partitions, 2,116 flops on ``clk`` and 78 on ``hclk``
      - caught
    * - four-state reset simulation
@@ -45,7 +45,7 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
    * - flat timing across the hierarchy
      - ``scripts/flat_timing.sh``
      - signoff's netlists and parasitics of both levels
-     - FLAT_RESULT
+     - ran and failed: setup -1.318 ns at slow, hold -1.439 ns at slow and -1.369 ns at fast; across a partition's edge setup -1.089 ns and hold -0.453 ns (fast, ``u_part0`` survivors into ``u_east``)
      - a partition without its SPEF and 20 ns on a crossing wire: caught on the placed and clock-tree databases
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
@@ -66,3 +66,14 @@ Output excerpts:
 
    Metal1  401738  13366  0.3348  1  33.48 ok  20.60  mA/um
    CURRENT DENSITY PASS
+
+Flat timing shows what neither level's own run can: at the fast corner the partitions' registers are clocked 1.3 to 1.5 ns before the top's, since the top's tree was balanced against the partition's slow-corner insertion (2.20 ns), while at the fast corner the partition's insertion is 1.29 ns and the top's tree shrinks less.
+
+.. code-block:: text
+
+   flat: func fast:   clock  level      regs      min     mean      max   vs top
+   flat: func fast:   clk    top        2123    2.789    3.352    3.950   +0.000
+   flat: func fast:   clk    u_part0    2802    1.595    1.817    2.019   -1.535
+   flat: func fast:   clk    u_part2    2802    1.812    2.035    2.236   -1.317
+   flat: func fast:     -0.453 ns  u_part0 to top  (u_part0/u_survivor_slots/surv_valid$_DFFE_PN0P_/Q to u_east/_3964_/D)
+   FLAT TIMING FAIL: negative slack in 3 of 3 runs

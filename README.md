@@ -4,56 +4,76 @@ Delaine-TKX is the top-k candidate extractor of one beam of a radio-telescope ac
 It takes four lanes of threshold crossings per cycle from the harmonic-sum engine, keeps the strongest crossing of every tile of the frequency-drift plane, suppresses tile maxima that a stronger neighbour's window overlaps, passes every survivor east to the sifting stage, and keeps the best 511 of each segment in a pipelined heap for software to read over AHB-Lite.
 It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with four instances of one hardened partition `tkx_part`, and 18 SRAM macros of the new memory release, which withdraws the 512x64 shape.
 
-![Placed partition](runs/part_place/tkx_part_place.png)
+![Routed partition](runs/part_route/tkx_part_final.png)
 
-The placed partition, run `part_place_3` (heap banks A, B and C along the south edge, mirrored so that their pins face the logic).
+The routed partition, run `part_final_3` (heap banks A, B and C along the south edge, mirrored so that their pins face the logic; lanes enter on the west edge and survivors leave on the east edge).
 
 The design is **not signed off**.
-It has a trial netlist placed at both levels within 5% of the period at the slow corner; clock trees, routing, GDS and the full `signoff run` are the next work.
+Both levels have been taken through the clock tree, routing and GDS once, and `signoff run` has been run on them; the misses are listed below and in `signoff/pending`.
+
+## RTL freeze
+
+RTL freeze is declared at commit 026fd4e.
+The last RTL changes were called for by the top's clock-tree runs: the partitions' heap operations (`top_cts_8`, -0.84 ns into `u_registers/inserts_q[94]`) and the west stage's stall event (`top_cts_11`, -2.15 ns into `u_registers/stalls_q[31]`) are now registered before they are counted.
+The remaining timing misses lie in placement, sizing and the clock tree, not in the RTL.
+A later RTL change needs a reason from a report, a review or a failing test.
+
+The outline, derived in the specification (Floorplan), is 3,713.76 by 2,475.90 um for the top (3 wide by 2 tall) and 3,360.00 by 514.08 um for each partition, whose 52% utilization sets its height.
 
 ## Targets and results
 
-Figures come from commit 8f015b8 and the runs named; `runs/README.rst` has the table of runs and their records.
+Figures come from the layouts built at commit 79e3b40 and the runs named; `runs/README.rst` has the table of runs and their records.
+Sign-off figures are `signoff run` on the routed layouts, at the slow corner for setup and both corners for hold, with 5% derate.
 
-| target | limit | result | run |
-|---|---|---|---|
-| insert interval per partition | at most 6 cycles | 6.00 | bench `+test=workload`, signoff bench on the RTL |
-| survivor latency | at most 14 cycles | 9 | bench `+test=workload`, latency asserted in every run with `east_ready` high |
-| west stall in the sustained window | 0 | 0 | bench `+test=workload` |
-| core clock, setup at slow with 5% OCV | 8.474 ns | after placement, ideal clocks: partition -0.010 ns, top -0.244 ns (5% target -0.42 ns met; sign-off open) | `part_place_3`, `top_place_5` |
-| fabric clock | 12.5 ns | +1.7 ns after placement, ideal clocks | `top_place_5` |
-| hold at slow and fast | 0 | not judged before the clock tree | |
-| partition utilization | 52% | 52.2% after placement | `part_place_3` |
-| channels between partitions | at most 40 um | 40 um | `top_place_5` |
-| outline | 3 wide by 2 tall | 3,150 x 2,574 um (open) | `top_place_5` |
-| static IR drop | 1.5% partition, 1.5% top | not run | |
-| cells per partition | plan 16,000, lock 32,000 (48,000 synthesized) | 35,070 synthesized | `trial_synthesis` |
-| bench coverage | 90% lines and branches | passed | signoff coverage on `tkx_top` |
-| mutants | 26 of 30, 14 of 20 control | partition passed; top 30 of 30 and 20 of 20 | signoff mutants |
+| target | limit | `tkx_part` | `tkx_top` | run |
+|---|---|---|---|---|
+| insert interval per partition | at most 6 cycles | 6.00 | 6.00 | bench `+test=workload` |
+| survivor latency | at most 14 cycles | 9 | 9 | bench `+test=workload` |
+| west stall in the sustained window | 0 | 0 | 0 | bench `+test=workload` |
+| core clock, setup at slow | 8.474 ns | -1.142 ns (257 of 5,787 endpoints) | -1.318 ns (78 of 5,307 endpoints) | `part_signoff_3`, `top_signoff_1` |
+| hold, slow and fast | 0 | +0.036 ns | -0.575 ns (31 endpoints at slow, 81 at typical, on the merge's scan paths) | `part_signoff_3`, `top_signoff_1` |
+| partition utilization, routed | 52% | 52.49% | | `part_final_3`, `flow/scripts/check_floorplan.tcl` |
+| channels between partitions | at most 40 um | | 37.8 um | `flow/scripts/check_outline.tcl` |
+| outline | 3 wide by 2 tall | | 3,713.76 x 2,475.90 um | `flow/scripts/check_outline.tcl` |
+| static IR drop | 1.5% each level | passed (0.12% on VDD and VSS) | passed (0.32% VDD, 0.49% VSS) | signoff `ir` |
+| cells | lock 32,000 and 22,000 | passed (35,410 synthesized) | passed (12,378 synthesized) | signoff `size` |
+| bench coverage | 90% lines and branches | passed | passed | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 control | passed | passed | signoff `mutants` |
+| DRC, LVS, antennas | no error | passed | DRC not run; 28 Metal2 shorts in signoff `routing`; 64 antenna nets; LVS and gatesim in a run that did not finish in this session | signoff `drc`, `lvs`, `antenna` |
+| current density of the grid | technology LEF's DC limits | 33.5% of Metal1's limit at worst | 42.7% of Metal1's limit at worst | `scripts/check_current_density.py` |
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review table (`doc/`), reference model and self-checking bench (12 runs, about 10 s of simulation), passing on the RTL under `signoff run --only lock,design,bench,coverage,mutants` at both levels.
-- Heap slot table proved by k-induction (`formal/heap_slots.sby`), with forwarding.
-- Memory release: `scripts/release_platform.sh` builds the platform copy without the 512x64 shape; a planted fault that builds bank C on it fails `scripts/check_release_macros.sh` (signoff `faults`: PASS).
-- Both levels placed at full size within 5% of the period at the slow corner (partition -0.010 ns, top -0.244 ns, ideal clocks); `signoff --early` passes on the placed partition and on the top's synthesized netlist.
+- Specification, interface and review table (`doc/`), reference model and self-checking bench (12 runs), passing under `signoff run` at both levels with coverage and mutants.
+- Heap slot table proved by k-induction (`formal/heap_slots.sby`).
+- Memory release: `scripts/release_platform.sh` builds the platform copy without the 512x64 shape, and a planted fault that builds bank C on it fails (signoff `faults`).
+- Outline refit to 3:2 at RTL freeze, with the partition's height from 52% utilization after routing.
+- Both levels scanned (four chains per partition, west edge to east edge; the top's own chains by clock), clock trees with the SRAMs clocked about 0.5 ns ahead and the top balanced against the partitions' insertion, routed (the partition with antenna repair), filled, and streamed to GDS by the Makefile.
+- The project's own checks, each seen to fail once on a planted fault (`runs/own_checks.rst`): scan shift through every chain of both routed levels (passes), the four-state reset simulation (passes), current density of both grids (passes, 42.7% of Metal1's limit at worst), the outline and channels (pass), the routed partition's floorplan and scan targets (pass), and flat timing across the hierarchy, which runs and fails (setup -1.318 ns, hold -1.439 ns, and -0.453 ns on survivors crossing into the top at the fast corner).
 
 Open:
-- Setup after placement is still slightly negative at both levels (worst: `ctl_advance` into the northern partitions, -0.24 ns); hold is not repaired before the clock tree.
-- Top global route overflows in the 60 um west strip (22,716, trial run outside the flow), and the stacked stripes make the die 2,574 um tall, not 3:2. The outline is refit at RTL freeze.
-- The bench's `scan_en` check in the `resets` run drives `scan_en` high; on a scan-stitched final netlist that shifts every flop, so gate-level runs on the final netlist are expected to need that part held to RTL and the synthesized netlist. Gate-level simulation has not been run.
-- Clock trees, routing, GDS, the full `signoff run` in both modes, the scan shift simulation, the four-state simulation, flat timing and the grid's current density: not run yet.
-- Cells per partition are about twice the plan's estimate (see `runs/trial_synthesis.rst`).
+- Partition setup misses by 1.142 ns at the slow corner in the heap's select units (`part_signoff_3`). The path met after placement and loses about 1.1 ns through the tree and routing; the ECO from a global route over the routed design did not close it (`runs/part_route.rst`). The next pass repairs it with a margin before routing.
+- The partition's 512x32 SRAM outputs drive up to 82 fF against their 64 fF, and one input's slew is 0.624 ns against 0.595 ns (signoff `electrical`).
+- The top (`top_signoff_1`, every check but `drc`, `lvs`, `gatesim`, `equiv` and `rtl`, which ran apart, and the function checks, which passed in their own run): setup -1.318 ns and hold -0.575 ns with no repair after the top's routing; the clock trunk `clk_regs` crosses `u_part0` (28 Metal2 shorts) because the tree builder centres it over the partitions; 64 antenna nets, since the top's antenna repair stopped the router (`runs/top_route.rst`); west-stage port registers 0.90 ns apart; 20 pins over their load; 39 unread inputs (the AHB address's low bits, burst and protection among them) not yet listed with reasons. The top's `drc` was not run: the partition's deck alone took 7,196 s.
+- Flat timing across the hierarchy finds hold misses that neither level's own run shows: at the fast corner the partitions' registers are clocked 1.3 to 1.5 ns before the top's, because the top was balanced against the partition's slow-corner insertion (2.20 ns, 1.29 ns at fast), and survivors from `u_part0` miss hold into `u_east` by 0.453 ns.
+- The partitions' clock insertion is 2.07 ns from their west-edge pin, and the top reaches their pins 0.4 to 1.0 ns short of that (`runs/top_cts.rst`), so their outputs reach the top's registers late. The partition's tree is the place to shorten it.
+- The top's clock trunk crosses the partitions, where the global route has no capacity (294 overflows, all on `clk_regs`); detailed routing goes round them.
+- Antennas on nets across a partition's edge are not seen by the partition's abstract, and the stricter antenna deck for the top has not been run.
+- The route and ECO stages' own setup figures come from an extraction that the session does not read back; only the final stage's figures (written and read back as SPEF) and sign-off's are used in the records.
+- Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
+- Drains whose heaps hold many empty entries take about 12,000 cycles, since the merge breaks ties among empties toward the lowest partition; the `heavy` run assumes 4 tile rows.
 
 ## Using the repository
 
-Tools: the installed `signoff` command (the project's sign-off), Verilator 5, Yosys with `read_slang`, SymbiYosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ihp-sg13g2 kit in `$PDK_ROOT`.
+Tools: the installed `signoff` command (the project's sign-off), Verilator 5, Icarus Verilog 13, Yosys with `read_slang`, SymbiYosys, OpenROAD and OpenSTA with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, jq, and the ihp-sg13g2 kit in `$PDK_ROOT`.
 Make `build/` a link to a folder outside the checkout before long runs; every stage reruns when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, release check, `signoff run --only lock,design,bench` on both levels, the partition through placement, `signoff run --early` on both levels, and the floorplan and scan target check with its own failure on a spoiled copy |
+| `make ci` | the test command: unit benches, heap proof, release check, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with `signoff run --early`, the top's synthesis with `signoff run --early`, the floorplan and scan target check, and the scan shift simulation of the placed partition, each own check also on its planted fault |
+| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition and then the top, and every own check with its planted fault (`scripts/signoff_checks.sh`) |
 | `make bench` | every run of the top-level bench on the RTL |
 | `make unit`, `make formal` | the unit benches of the heap, partition and AHB slave, and the slot-table proof |
-| `make part-place`, `make part-abstract`, `make top-place` | the flow stages of each level |
+| `make part-place`, `part-cts`, `part-route`, `part-eco`, `part-final`, `part-abstract` | the partition's stages; `part-final` writes `build/tkx_part/6_final.{odb,def,v,spef,gds}` and `part-abstract` its LEF and Liberty per corner |
+| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the top's stages, on the partition's views |
