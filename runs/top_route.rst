@@ -93,3 +93,12 @@ Sign-off
 
 The 14 that passed include ``crossings``, ``sdc``, ``constrained``, ``exceptions``, ``placement``, ``macros``, ``grid``, ``parasitics`` and ``ir`` (0.32% on VDD, 0.49% on VSS).
 Each miss is a row of ``signoff/pending``.
+
+The run of ``lvs``, ``gatesim``, ``equiv`` and ``rtl`` passed ``equiv`` and ``rtl`` and failed the other two:
+
+.. code-block:: text
+
+   FAIL  gatesim      final/test=resets: ... first access after rst_n ended with AHB_ERROR
+   FAIL  lvs          macro/tkx_part: 197 faults at the macro's edge: a wire touches its inner Metal2 at (1923.27, 69.47) ...
+
+The ``resets`` run raises ``scan_en`` to see the clock gates open; on the stitched netlist that shifts every chain, so the state it then checks is not the functional one.
