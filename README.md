@@ -49,7 +49,7 @@ Closed:
 - Heap slot table proved by k-induction (`formal/heap_slots.sby`).
 - Memory release: `scripts/release_platform.sh` builds the platform copy without the 512x64 shape, and a planted fault that builds bank C on it fails (signoff `faults`).
 - Outline refit to 3:2 at RTL freeze, with the partition's height from 52% utilization after routing.
-- Both levels scanned (four chains per partition, west edge to east edge; the top's own chains by clock), clock trees with the SRAMs clocked about 0.5 ns ahead and the top balanced against the partitions' insertion, routed (the partition with antenna repair), filled, and streamed to GDS by the Makefile.
+- Both levels scanned (four chains per partition, west edge to east edge; the top's own chains by clock), clock trees with the SRAMs clocked about 0.5 ns ahead and the top balanced against the partitions' insertion at the slow corner, routed (the partition with antenna repair), filled, and streamed to GDS by the Makefile.
 - The project's own checks, each seen to fail once on a planted fault (`runs/own_checks.rst`): scan shift through every chain of both routed levels (passes), the four-state reset simulation (passes), current density of both grids (passes, 42.7% of Metal1's limit at worst), the outline and channels (pass), the routed partition's floorplan and scan targets (pass), and flat timing across the hierarchy, which runs and fails (setup -1.318 ns, hold -1.439 ns, and -0.453 ns on survivors crossing into the top at the fast corner).
 
 Open:
@@ -58,7 +58,7 @@ Open:
 - The top (`top_signoff_1`, every check but `drc`; `lvs`, `gatesim`, `equiv` and `rtl` ran apart in `tkx_top.rest`, and the function checks passed in their own run): setup -1.318 ns and hold -0.575 ns with no repair after the top's routing; the clock trunk `clk_regs` crosses `u_part0` (28 Metal2 shorts and 197 LVS faults) because the tree builder centres it over the partitions; 64 antenna nets, since the top's antenna repair stopped the router (`runs/top_route.rst`); west-stage port registers 0.90 ns apart; 20 pins over their load; 39 unread inputs (the AHB address's low bits, burst and protection among them) not yet listed with reasons; the `resets` run fails on the final netlist, since it raises `scan_en`, which there shifts every chain (the other 23 gate-level runs pass); `equiv` and `rtl` pass. The top's `drc` was not run: the partition's deck alone took 7,196 s.
 - Flat timing across the hierarchy finds hold misses that neither level's own run shows: at the fast corner the partitions' registers are clocked 1.3 to 1.5 ns before the top's, because the top was balanced against the partition's slow-corner insertion (2.20 ns, 1.29 ns at fast), and survivors from `u_part0` miss hold into `u_east` by 0.453 ns.
 - The partitions' clock insertion is 2.07 ns from their west-edge pin, and the top reaches their pins 0.4 to 1.0 ns short of that (`runs/top_cts.rst`), so their outputs reach the top's registers late. The partition's tree is the place to shorten it.
-- The top's clock trunk crosses the partitions, where the global route has no capacity (294 overflows, all on `clk_regs`); detailed routing goes round them.
+- The top's clock trunk crosses the partitions, where the global route has no capacity (294 overflows, all on `clk_regs`), and detailed routing left the 28 shorts there.
 - Antennas on nets across a partition's edge are not seen by the partition's abstract, and the stricter antenna deck for the top has not been run.
 - The route and ECO stages' own setup figures come from an extraction that the session does not read back; only the final stage's figures (written and read back as SPEF) and sign-off's are used in the records.
 - Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
@@ -72,7 +72,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 | command | what it does |
 |---|---|
 | `make ci` | the test command: unit benches, heap proof, release check, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with `signoff run --early`, the top's synthesis with `signoff run --early`, the floorplan and scan target check, and the scan shift simulation of the placed partition, each own check also on its planted fault |
-| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition and then the top, and every own check with its planted fault (`scripts/signoff_checks.sh`) |
+| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition and then the top, and every own check with its planted fault (`scripts/signoff_checks.sh`); it has not been run end to end, since the top's `drc` alone is expected to take hours (the partition's took 7,196 s), so the figures above come from the stage targets and `signoff run` by hand |
 | `make bench` | every run of the top-level bench on the RTL |
 | `make unit`, `make formal` | the unit benches of the heap, partition and AHB slave, and the slot-table proof |
 | `make part-place`, `part-cts`, `part-route`, `part-eco`, `part-final`, `part-abstract` | the partition's stages; `part-final` writes `build/tkx_part/6_final.{odb,def,v,spef,gds}` and `part-abstract` its LEF and Liberty per corner |
