@@ -102,3 +102,6 @@ The run of ``lvs``, ``gatesim``, ``equiv`` and ``rtl`` passed ``equiv`` and ``rt
    FAIL  lvs          macro/tkx_part: 197 faults at the macro's edge: a wire touches its inner Metal2 at (1923.27, 69.47) ...
 
 The ``resets`` run raises ``scan_en`` to see the clock gates open; on the stitched netlist that shifts every chain, so the state it then checks is not the functional one.
+
+The 39 unread inputs are those that the interface leaves unread: ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hwdata[31:3]``.
+They are now listed under ``[[allow]]`` in ``signoff/tkx_top.toml`` with their reasons, and ``structure`` passed in a run of its own (``--only structure``).

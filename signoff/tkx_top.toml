@@ -81,6 +81,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chains stitched after placement"
 
+# Inputs that the interface leaves unread (interface, AHB-Lite slave and register map)
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "every transfer is single, so SEQ is taken as NONSEQ and BUSY as IDLE, and only htrans[1] is decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "burst and protection signals are ignored, as the interface allows an AHB-Lite slave"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable registers are IRQ_ENABLE (bit 0) and CONTROL (bits 2 to 0), so the upper write data is not stored"
+
 [power]
 workload = "test=workload"
 

@@ -55,7 +55,7 @@ Closed:
 Open:
 - Partition setup misses by 1.142 ns at the slow corner in the heap's select units (`part_signoff_3`). The path met after placement and loses about 1.1 ns through the tree and routing; the ECO from a global route over the routed design did not close it (`runs/part_route.rst`). The next pass repairs it with a margin before routing.
 - The partition's 512x32 SRAM outputs drive up to 82 fF against their 64 fF, and one input's slew is 0.624 ns against 0.595 ns (signoff `electrical`).
-- The top (`top_signoff_1`, every check but `drc`; `lvs`, `gatesim`, `equiv` and `rtl` ran apart in `tkx_top.rest`, and the function checks passed in their own run): setup -1.318 ns and hold -0.575 ns with no repair after the top's routing; the clock trunk `clk_regs` crosses `u_part0` (28 Metal2 shorts and 197 LVS faults) because the tree builder centres it over the partitions; 64 antenna nets, since the top's antenna repair stopped the router (`runs/top_route.rst`); west-stage port registers 0.90 ns apart; 20 pins over their load; 39 unread inputs (the AHB address's low bits, burst and protection among them) not yet listed with reasons; the `resets` run fails on the final netlist, since it raises `scan_en`, which there shifts every chain (the other 23 gate-level runs pass); `equiv` and `rtl` pass. The top's `drc` was not run: the partition's deck alone took 7,196 s.
+- The top (`top_signoff_1`, every check but `drc`; `lvs`, `gatesim`, `equiv` and `rtl` ran apart in `tkx_top.rest`, and the function checks passed in their own run): setup -1.318 ns and hold -0.575 ns with no repair after the top's routing; the clock trunk `clk_regs` crosses `u_part0` (28 Metal2 shorts and 197 LVS faults) because the tree builder centres it over the partitions; 64 antenna nets, since the top's antenna repair stopped the router (`runs/top_route.rst`); west-stage port registers 0.90 ns apart; 20 pins over their load; the 39 unread inputs (the AHB address's low bits, `htrans[0]`, burst, protection and the upper write data) are now listed with their reasons, and `structure` passes in a run of its own; the `resets` run fails on the final netlist, since it raises `scan_en`, which there shifts every chain (the other 23 gate-level runs pass); `equiv` and `rtl` pass. The top's `drc` was not run: the partition's deck alone took 7,196 s.
 - Flat timing across the hierarchy finds hold misses that neither level's own run shows: at the fast corner the partitions' registers are clocked 1.3 to 1.5 ns before the top's, because the top was balanced against the partition's slow-corner insertion (2.20 ns, 1.29 ns at fast), and survivors from `u_part0` miss hold into `u_east` by 0.453 ns.
 - The partitions' clock insertion is 2.07 ns from their west-edge pin, and the top reaches their pins 0.4 to 1.0 ns short of that (`runs/top_cts.rst`), so their outputs reach the top's registers late. The partition's tree is the place to shorten it.
 - The top's clock trunk crosses the partitions, where the global route has no capacity (294 overflows, all on `clk_regs`), and detailed routing left the 28 shorts there.
