@@ -46,7 +46,7 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
      - ``scripts/flat_timing.sh``
      - signoff's netlists and parasitics of both levels
      - ran and failed: setup -1.318 ns at slow, hold -1.439 ns at slow and -1.369 ns at fast; across a partition's edge setup -1.089 ns and hold -0.453 ns (fast, ``u_part0`` survivors into ``u_east``)
-     - a partition without its SPEF and 20 ns on a crossing wire: caught on the placed and clock-tree databases
+     - a partition without its SPEF and 20 ns on a crossing wire: both caught on the routed levels
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
 The outline check's planted fault first crashed on ``odb::Rect_create`` before it judged anything; it now builds the spoiled die with ``odb::new_Rect`` and fails on both faults.
