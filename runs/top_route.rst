@@ -105,3 +105,9 @@ The ``resets`` run raises ``scan_en`` to see the clock gates open; on the stitch
 
 The 39 unread inputs are those that the interface leaves unread: ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hwdata[31:3]``.
 They are now listed under ``[[allow]]`` in ``signoff/tkx_top.toml`` with their reasons, and ``structure`` passed in a run of its own (``--only structure``).
+
+The same checks run again with ``signoff/pending`` and the ``[[allow]]`` entries in place (``top_signoff_2``) give 15 passes, and each miss is taken as open:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL tkx_top (not signed off): 15 passed; open: routing, antenna, slack, clocks, electrical, levels; not run: bench, coverage, mutants, gatesim, equiv, rtl, frozen, drc, lvs, rebuilt, goals
