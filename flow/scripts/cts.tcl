@@ -12,8 +12,6 @@ set_wire_rc -clock -layer Metal4
 # Build the tree. Liberty's fanout limit of 8 binds clock nets too, so leaves take 8 sinks at most.
 # With buffers 200 um apart on the trunk in place of 100 um, the registers' mean arrival fell from 2.51 to
 # 2.07 ns (runs part_cts_2 and part_cts_3).
-set buffer_distance 200
-set tree_options {}
 set legalizer_options {}
 set hold_buffer_percent 10
 set advance_by_master [dict create]
@@ -21,8 +19,8 @@ if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
 }
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 4 -distance_between_buffers $buffer_distance -repair_clock_nets \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {*}$tree_options
+  -macro_clustering_size 4 -distance_between_buffers 200 -repair_clock_nets \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -130,47 +128,6 @@ if {[info exists balance_clock_gates] && $balance_clock_gates} {
     dict set wanted $iterm $below
     puts [format "cts: clock gate %s has %d registers %.3f ns below it" [$inst getName] [llength $sinks] $below]
   }
-}
-
-# Where a block's pin reached the root still short of its advance, delay the rest of the tree instead: one
-# delay cell at a time between that net and its other loads. A level names such blocks in delay_tree_for.
-proc advance_shortfall {clock_pins wanted masters} {
-  set register_mean [register_arrival clk]
-  set shortfall 0.0
-  set short_pin ""
-  foreach iterm $clock_pins {
-    if {[[[$iterm getInst] getMaster] getName] ni $masters} continue
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set ahead [expr {$register_mean - [get_property [get_pins $name] arrival_max_rise]}]
-    if {[dict get $wanted $iterm] - $ahead > $shortfall} {
-      set shortfall [expr {[dict get $wanted $iterm] - $ahead}]
-      set short_pin $iterm
-    }
-  }
-  return [list $shortfall $short_pin]
-}
-if {[info exists delay_tree_for]} {
-  set count 0
-  while {$count < 16} {
-    lassign [advance_shortfall $clock_pins $wanted $delay_tree_for] shortfall short_pin
-    if {$shortfall <= 0.1} break
-    set net [$short_pin getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && $iterm ni $clock_pins} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    if {[llength $loads] == 0} break
-    set box [$short_pin getBBox]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
-      -load_pins [get_pins $loads] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name clk_tree_delay_$count -net_name clk_tree_delayed_$count
-    incr count
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %d delay cells ahead of the rest of the tree, %.3f ns short" $count $shortfall]
 }
 
 # Delay each macro clock pin that still arrives well ahead of its advance, one delay cell at a time beside

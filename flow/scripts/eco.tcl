@@ -22,11 +22,7 @@ if {!$eco_repair} {
 
 # Estimate the wires from a global route over the routed design. With the route stage's extraction read
 # from its SPEF, the resizer could not rebuild a net (RSZ-0075) and gained 0.07 ns (run part_eco_1).
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_flow_routing
 remove_fillers
 global_route -start_incremental
 global_route -end_incremental
@@ -73,21 +69,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
-set violations [detailed_route_num_drvs]
-
-# Repair the antennas that the new wires break, and route again, at most three times
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
-  detailed_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
-  set violations [detailed_route_num_drvs]
-}
+set violations [route_in_detail $report_dir/eco_drc.rpt 64 3]
 
 # Save the database ahead of extraction, which drops the router's patches, then report
 write_db $build_dir/eco.odb

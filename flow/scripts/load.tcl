@@ -121,3 +121,31 @@ proc release_region_groups {} {
     }
   }
 }
+
+# Signal and clock routing on Metal2 to Metal5, with Metal2 kept light, since crowding it slowed detailed
+# routing most
+proc set_flow_routing {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Fill the rows and route in detail, then repair the antennas that the routed wires still break and route
+# again, for at most the given rounds. Decap cells are left out of the fill, since they break rule M1.b.
+# Returns the router's violation count.
+proc route_in_detail {drc_report iterations rounds} {
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -or_seed 1 -verbose 1
+  for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+    detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -or_seed 1 -verbose 1
+  }
+  return [detailed_route_num_drvs]
+}

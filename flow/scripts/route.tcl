@@ -15,12 +15,8 @@ if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
 
-# Global route. Metal2 is kept light, since crowding it slowed detailed routing most.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Global route
+set_flow_routing
 file delete $report_dir/route_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -allow_congestion
 
@@ -41,25 +37,8 @@ if {$antenna_iterations > 0} {
 detailed_placement
 check_placement
 
-# Fill the rows before detailed routing. Decap cells are left out, since they break rule M1.b.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-
-# Detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt \
-  -droute_end_iter $route_iterations -or_seed 1 -verbose 1
-set violations [detailed_route_num_drvs]
-
-# Repair the antennas that the routed wires still break, and route again
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
-  detailed_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
-  set violations [detailed_route_num_drvs]
-}
+# Detailed route, with the antenna rounds
+set violations [route_in_detail $report_dir/route_drc.rpt $route_iterations $antenna_rounds]
 
 # Save the routed database ahead of extraction, which drops the router's patches from the wires
 write_db $build_dir/route.odb

@@ -75,9 +75,6 @@ proc stitch_chain {flops scan_in scan_out} {
       }
     }
   }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
-  }
 
   # Drive the port through a buffer beside it, so that no flop drives a port directly
   set tag [string map {[ _ ] _} $scan_out]
@@ -90,4 +87,7 @@ proc stitch_chain {flops scan_in scan_out} {
   $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2000)}] \
     [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 4000)}]
   $buffer setPlacementStatus PLACED
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
 }
