@@ -95,3 +95,5 @@ Repeating those wires with ``repair_clock_nets`` after the move stopped with EST
 
 The outline refit that followed (a channel under ``u_part0``, run ``top_place_13``) moved the scan chains, and ``top_cts_13`` found 1,589 endpoints failing hold, mostly on scan paths, which stopped repair at its limit of 10% buffers (RSZ-0060) at -0.97 ns.
 The top now allows 30%, and ``top_cts_14`` met hold at the fast corner (+0.043 ns) with setup at -0.862 ns, worst on the aligner's returns into the partitions' east edges (``u_part0/ctl_column_done``).
+
+The picture of ``top_cts_14`` is ``top_cts/tkx_top_cts.png``.
