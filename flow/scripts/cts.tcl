@@ -18,11 +18,21 @@ set advance_by_master [dict create]
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
 }
+
+# A level may lay its own trunk first and name the nets below it that the tree builder takes
+set tree_nets {}
+if {[llength [info procs build_trunk]] > 0} {
+  set tree_nets [build_trunk]
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -distance_between_buffers 200 -repair_clock_nets \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  {*}[expr {[llength $tree_nets] > 0 ? [list -clk_nets $tree_nets] : {}}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[llength [info procs balance_trunk]] > 0} {
+  balance_trunk
+}
 
 # Mean late arrival at the registers' clock pins of a clock
 proc register_arrival {clock} {
