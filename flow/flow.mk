@@ -179,7 +179,8 @@ build/tkx_top/place.odb: build/tkx_top/place.hash
 
 build/tkx_top/cts.hash: FORCE build/tkx_top/place.odb
 	$(call hash_inputs,$@,build/tkx_top/place.odb $(PART_VIEWS) flow/scripts/cts.tcl flow/tkx_top/clock.tcl \
-	  build/tkx_part/abstract/tkx_part_slow_insertion.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	  build/tkx_part/abstract/tkx_part_slow_insertion.tcl build/tkx_part/abstract/tkx_part_fast_insertion.tcl \
+	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/cts.odb: build/tkx_top/cts.hash
 	$(call run_stage,tkx_top,cts)
 

@@ -97,3 +97,58 @@ The outline refit that followed (a channel under ``u_part0``, run ``top_place_13
 The top now allows 30%, and ``top_cts_14`` met hold at the fast corner (+0.043 ns) with setup at -0.862 ns, worst on the aligner's returns into the partitions' east edges (``u_part0/ctl_column_done``).
 
 The picture of ``top_cts_14`` is ``top_cts/tkx_top_cts.png``.
+
+The trunk along the strips
+--------------------------
+
+Left to itself, the tree builder roots its tree at the middle of the die, and ``top_route_5`` showed what that costs: the trunk ``clk_regs`` ran from the north strip straight down across all four partitions to a buffer in the south channel, where no layer has room, and gave the 28 shorts and 197 LVS faults at x 1,920 um.
+The registers of the top sit in three strips around the stack, so the top now lays its own trunk (``build_trunk`` in ``flow/tkx_top/clock.tcl``) and hands the tree builder one net per strip (``-clk_nets``):
+
+- a root buffer beside the ``clk`` port, and a run of ``sg13g2_buf_16`` up the west strip, at most 400 um apart, with a tap buffer level with each partition's ``clk`` pin and one level with the middle of the west strip's registers;
+- the same run on to the north strip and along it to the middle of its registers;
+- a second run from the root along the south channel and up the east strip to the middle of its registers.
+
+After the tree builder, ``balance_trunk`` delays each tap with delay cells until its registers' mean arrival at the slow corner meets the latest one (a partition's registers count its view's insertion, 1.710 ns, from its pin).
+The stage's own macro advance then leaves the partitions' pins alone and still places the readout buffers and the snapshot clock gate.
+
+``top_cts_15`` tapped the strips from the root and the end of the west run, and the tree builder moved each tap buffer to the middle of its registers, so the north and west taps hung on 1.2 to 1.5 mm of unrepeated wire; a single ``sg13g2_dlygate4sd3_1`` driving a partition's pin overshot by 1.1 ns.
+``top_cts_16`` runs the trunk to the middle of each strip and puts a buffer in front of each partition's pin:
+
+.. code-block:: text
+
+   trunk: balance the taps to 3.405 ns
+   trunk: u_part0 registers at 3.414 ns slow, 1.529 ns fast, after 5 delay cells
+   trunk: u_part1 registers at 3.372 ns slow, 1.620 ns fast, after 4 delay cells
+   trunk: west registers at 3.367 ns slow, 1.330 ns fast, after 6 delay cells
+   trunk: u_part2 registers at 3.488 ns slow, 1.723 ns fast, after 1 delay cells
+   trunk: u_part3 registers at 3.365 ns slow, 1.566 ns fast, after 0 delay cells
+   trunk: north registers at 3.376 ns slow, 1.398 ns fast, after 0 delay cells
+   trunk: east registers at 3.419 ns slow, 1.413 ns fast, after 5 delay cells
+
+At the slow corner every group of registers lies within 0.12 ns.
+At the fast corner the partitions' registers come 0.1 to 0.4 ns after the top's, since the partition's own tree slows less from slow to fast than the top's buffers and delay cells do (insertion 0.848 ns against 1.710 ns); the views carry that into the top's hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - registers' mean arrival (ns)
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - hold buffers
+     - instances
+   * - ``top_cts_14``
+     - builder's tree over the whole die
+     - 4.38
+     - -0.862
+     - +0.043
+     - about 1,600
+     - 18,538
+   * - ``top_cts_16``
+     - own trunk, one tree per strip
+     - 3.40
+     - -0.095 (the output ``west_ready``)
+     - +0.061
+     - 27
+     - 15,770

@@ -69,8 +69,9 @@ proc parent_net {net} {
   return NULL
 }
 
-# Clock the macros ahead of their registers. Each macro clock pin moves up the tree to the first
-# branch that arrives at least its advance before the registers' mean. SRAMs take the plan's 0.5 ns;
+# Clock the macros ahead of their registers, but for pins that the level's own trunk balanced. Each macro
+# clock pin moves up the tree to the first branch that arrives at least its advance before the registers'
+# mean. SRAMs take the plan's 0.5 ns;
 # a level may set other advances by master in its clock script.
 set clock_pins {}
 foreach inst [$block getInsts] {
@@ -84,6 +85,11 @@ foreach inst [$block getInsts] {
 set wanted [dict create]
 set register_mean [register_arrival clk]
 puts [format "cts: registers' mean clock arrival %.3f ns, %d macro clock pins" $register_mean [llength $clock_pins]]
+set balanced [expr {[info exists balanced_clock_pins] ? $balanced_clock_pins : {}}]
+set clock_pins [lmap iterm $clock_pins {
+  if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $balanced} continue
+  set iterm
+}]
 foreach iterm $clock_pins {
   set net [$iterm getNet]
   set master [[[$iterm getInst] getMaster] getName]

@@ -123,13 +123,16 @@ proc release_region_groups {} {
 }
 
 # Signal and clock routing on Metal2 to Metal5, with Metal2 kept light, since crowding it slowed detailed
-# routing most
+# routing most. A level may set other adjustments in routing_adjustments.
 proc set_flow_routing {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+  set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  if {[info exists ::routing_adjustments]} {
+    set adjustments [dict merge $adjustments $::routing_adjustments]
+  }
+  dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Fill the rows and route in detail, then repair the antennas that the routed wires still break and route
