@@ -259,3 +259,43 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 28 Metal2 shorts (routing check); drc not run
      - 83%
      - ``top_route.rst``
+   * - top_cts_15, top_cts_16
+     - ``tkx_top``
+     - clock tree on the top's own trunk along the strips
+     - -0.095
+     - -0.1
+     - +0.061
+     -
+     -
+     - 83%
+     - ``top_cts.rst``
+   * - top_route_6 to top_route_8, top_eco_1, top_final_2
+     - ``tkx_top``
+     - routing with diodes at the partitions' side pins, ECO, GDS
+     - -0.107
+     - -0.3
+     - +0.017
+     - 8,284, then 2, then 0
+     - 0
+     - 83%
+     - ``top_route.rst``
+   * - top_signoff_3
+     - ``tkx_top``
+     - signoff run, every check but drc, gatesim, levels and the function checks
+     - -0.451
+     - -2.9
+     - +0.050
+     - 0
+     - 0 (routing check); drc not run here
+     - 83%
+     - ``top_route.rst``
+   * - flat_timing_top3
+     - both
+     - flat timing of top_final_2 with part_final_3
+     - -1.142 (inside the partition); +0.266 across its edge
+     - -782.5
+     - +0.036
+     -
+     -
+     -
+     - ``own_checks.rst``

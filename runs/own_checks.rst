@@ -45,7 +45,7 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
    * - flat timing across the hierarchy
      - ``scripts/flat_timing.sh``
      - signoff's netlists and parasitics of both levels
-     - ran and failed: setup -1.318 ns at slow, hold -1.439 ns at slow and -1.369 ns at fast; across a partition's edge setup -1.089 ns and hold -0.453 ns (fast, ``u_part0`` survivors into ``u_east``)
+     - ``flat_timing_top3`` ran and failed on the partition's own setup miss (-1.142 ns at slow); across a partition's edge setup +0.266 ns and hold +0.169 ns (the first run, on the builder's tree, read -1.089 and -0.453 ns)
      - a partition without its SPEF and 20 ns on a crossing wire: both caught on the routed levels
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
@@ -77,3 +77,20 @@ Flat timing shows what neither level's own run can: at the fast corner the parti
    flat: func fast:   clk    u_part2    2802    1.812    2.035    2.236   -1.317
    flat: func fast:     -0.453 ns  u_part0 to top  (u_part0/u_survivor_slots/surv_valid$_DFFE_PN0P_/Q to u_east/_3964_/D)
    FLAT TIMING FAIL: negative slack in 3 of 3 runs
+
+``flat_timing_top3`` times ``top_final_2``, whose own trunk balances the taps at the slow corner, against the partition of ``part_final_3`` (``scripts/flat_timing.sh --work build/flat_timing_top3 build/signoff/tkx_part build/signoff/top_signoff_3``).
+The partitions' registers now lie within 0.13 ns of the top's mean at the slow corner and 0.04 ns at the fast one, and every path through a partition's edge meets setup and hold.
+What fails is the partition's own setup miss, which its own sign-off reports too.
+
+.. code-block:: text
+
+   flat: func fast:   clock  level      regs      min     mean      max   vs top
+   flat: func fast:   clk    top        2123    1.343    1.507    1.686   +0.000
+   flat: func fast:   clk    u_part0    2802    1.323    1.545    1.747   +0.038
+   flat: func fast:   clk    u_part1    2802    1.248    1.471    1.672   -0.036
+
+   run         result             setup  setup tns      hold   hold tns    x setup     x hold  unann unconst
+   func_slow   NEGATIVE SLACK    -1.142   -782.473     0.146      0.000      0.266      0.530      0      0
+   func_fast   met                0.660      0.000     0.036      0.000      3.546      0.169      0      0
+   shift_fast  met               31.941      0.000     0.036      0.000     35.072      0.169      0      1
+   FLAT TIMING FAIL: negative slack in 1 of 3 runs

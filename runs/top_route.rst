@@ -111,3 +111,75 @@ The same checks run again with ``signoff/pending`` and the ``[[allow]]`` entries
 .. code-block:: text
 
    SIGNOFF PARTIAL tkx_top (not signed off): 15 passed; open: routing, antenna, slack, clocks, electrical, levels; not run: bench, coverage, mutants, gatesim, equiv, rtl, frozen, drc, lvs, rebuilt, goals
+
+Routing along the strips
+------------------------
+
+Runs ``top_route_6`` to ``top_route_8``, ``top_eco_1`` and ``top_final_2``: ``make top-final`` on the trunk of ``top_cts_16`` (see ``top_cts.rst``), with the partition's views of run ``part_final_3``, eight threads.
+
+``top_route_6`` put a diode beside every partition pin, those on the north and south edges included.
+Those pins face the next partition across a 37.8 um channel that has no rows, so the legalizer carried their diodes into the west strip, and 8,284 edges overflowed on the row nets dragged over the partitions (``north_row_in``, ``north_row_out``).
+It was stopped, and only the pins on the west and east edges now get a diode, beside the pin in the strip (534 diodes, ``flow/tkx_top/route.tcl``).
+
+``top_route_7`` overflowed by 2, in the north strip between the two readout buffers, and the antenna repair that follows global routing stopped on it:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The top now leaves more of Metal2 and Metal3 to the global route (adjustments 0.5 and 0.3 in place of 0.65 and 0.5).
+The top's detailed routing takes about six minutes, so the partition's reason for the heavier adjustments, the router's run time, does not hold here.
+``top_route_8`` overflowed nowhere, repaired 43 antenna faults after global routing, and routed with no violation and no antenna fault:
+
+.. code-block:: text
+
+   global route overflow: 0
+   detailed route violations: 0
+   [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage now repairs the top as it does the partition (1,306 nets routed again, no violation), and the final stage reads -0.107 ns setup and +0.017 ns hold on the nominal extraction.
+The layout picture of ``top_final_2`` is ``top_route/tkx_top_final_2.png``: the wires stay in the strips and channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - DRC after detailed route
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - ``top_route_5``, ``top_final_1``
+     - 294
+     - 28
+     - -1.011
+     - -0.619
+   * - ``top_route_6``
+     - 8,284
+     - stopped by hand
+     -
+     -
+   * - ``top_route_7``
+     - 2
+     - stopped, GRT-0232
+     -
+     -
+   * - ``top_route_8``, ``top_final_2``
+     - 0
+     - 0
+     - -0.107 (nominal extraction)
+     - +0.017
+
+``top_signoff_3`` ran every check but ``drc``, ``gatesim``, ``levels`` and the function checks on ``top_final_2`` (``signoff run signoff/tkx_top.toml --only ...``).
+``routing``, ``antenna``, ``lvs`` and ``clocks`` now pass, and their pending rows are gone; ``equiv``, ``rtl``, ``structure``, ``crossings``, ``ir`` and the rest passed again.
+Two checks stay open:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.45057 ns (at least 0), u_registers/heap_op_q[2]$_DFF_PN0_/Q to u_registers/inserts_q[95]$_DFF_PN0_/D; 20 of 5307 endpoints miss
+   OPEN  electrical   11 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 10 pins over; worst u_merge/u_readout0/u_macro/A_DOUT[23] 113 fF (at most 64)
+
+Hold is met at every corner (+0.050 ns).
+Sign-off reads setup 0.34 ns worse than the final stage, since its slow corner takes the extraction's capacitance times 1.12 (its ``corners`` note), while the flow repaired to the nominal extraction.
+The readout buffers' outputs, like the partition's SRAMs', need a buffer beside each pin.
