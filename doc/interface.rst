@@ -212,7 +212,9 @@ Register map
      - bits 19:0 frequency bin
 
 Counters are 32 bits and wrap.
-While ``scan_en`` or ``test_mode`` is high every clock gate passes the clock, so the snapshot registers then follow the counters in every cycle.
+While ``scan_en`` or ``test_mode`` is high every clock gate passes the clock.
+With ``test_mode`` high and ``scan_en`` low the snapshot registers then follow the counters in every cycle.
+With ``scan_en`` high the stitched netlist shifts every scan chain, the AHB slave's state included, so no register access is defined until both resets have been applied.
 With ``test_mode`` high the reset ports drive the internal resets directly, so the core and fabric enter and leave reset with ``rst_n`` and ``hresetn`` themselves.
 Results read while ``RESULTS_VALID`` is clear hold whatever the ring holds, which is undefined before the first merge.
 An empty result reads as zero.

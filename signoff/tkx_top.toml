@@ -140,3 +140,8 @@ reason = "request fields held stable in flops while the request is up, read by t
 scheme = "qualified"
 from = ["u_registers.read_data"]
 reason = "read data held stable while the acknowledge is up, taken by the fabric only after the acknowledge has passed its synchronizer"
+
+# The resets run must catch a clock gate that ignores scan_en
+[[fault]]
+patch = "tests/faults/scan_en_gate_ignored.patch"
+fails = "bench"

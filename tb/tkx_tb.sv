@@ -47,6 +47,14 @@ module tkx_tb;
   localparam real AHB_DRIVE_NS = 1.0;
   localparam real RESET_NS = 100.0;
 
+  // Scan chains, with the top's own clk and hclk chains last. A stitched chain must pass a marker within the
+  // limit, which is about twice the top's clk chain.
+  localparam int SCAN_CHAINS = 18;
+  localparam int CLK_CHAIN = 16;
+  localparam int HCLK_CHAIN = 17;
+  localparam int SCAN_CHAIN_LIMIT = 4096;
+  localparam int SCAN_EN_EDGES = 64;
+
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
@@ -127,6 +135,7 @@ module tkx_tb;
   logic [31:0] drive_hwdata = '0;
   logic        drive_test_mode = 1'b0;
   logic        drive_scan_en = 1'b0;
+  logic [17:0] drive_scan_in = '0;
   event        pins_changed;
 
   logic        sampled_hreadyout = 1'b0;
@@ -154,6 +163,7 @@ module tkx_tb;
       ahb_hwdata = drive_hwdata;
       test_mode = drive_test_mode;
       scan_en = drive_scan_en;
+      scan_in = drive_scan_in;
     end
   end
 
@@ -198,6 +208,7 @@ module tkx_tb;
   int unsigned  bin_serial = 0;
   longint       watchdog_edges = 1500000;
   bit           failed = 0;
+  bit           links_checked = 1;
 
   longint       edge_count = 0;
   longint       release_edge = 0;
@@ -249,6 +260,8 @@ module tkx_tb;
     crossing_t case_values[$];
     bit        case_survives[$];
     string     case_names[$];
+    int        marker_ones[SCAN_CHAINS];
+    int        marker_edge[SCAN_CHAINS];
 
     // Reporting
     function automatic void note(string text);
@@ -291,6 +304,7 @@ module tkx_tb;
 
     function automatic void sample_core();
       if (edge_count > watchdog_edges) fail($sformatf("watchdog: run still going after %0d clk edges", watchdog_edges));
+      if (!links_checked) return;
       if (!rst_n) begin
         if (west_ready) fail("west_ready high during the core reset");
         if (east_valid) fail("east_valid high during the core reset");
@@ -401,6 +415,7 @@ module tkx_tb;
     task automatic core_reset_assert();
       drive_rst_n = 1'b0;
       -> pins_changed;
+      links_checked = 1;
       model.reset();
       reset_epoch++;
       stalls_total = 0;
@@ -1726,6 +1741,77 @@ module tkx_tb;
       note($sformatf("resets: SNAP_CYCLES follows the counter with %s (0x%08h, then 0x%08h)", mode, first, second));
     endtask
 
+    // Drive a one into the top's chain of one clock after its next edge, zeros after that, and note where each
+    // chain of that clock shows a one
+    task automatic walk_marker(bit on_hclk);
+      real period = on_hclk ? HCLK_PERIOD_NS : period_ns;
+      for (int index = 0; index <= SCAN_CHAIN_LIMIT; index++) begin
+        if (on_hclk) @(posedge hclk);
+        else @(posedge clk);
+        #(period * 0.15);
+        drive_scan_in[on_hclk ? HCLK_CHAIN : CLK_CHAIN] = index == 0;
+        -> pins_changed;
+        #(period * 0.8);
+        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+          if ((chain == HCLK_CHAIN) == on_hclk && scan_out[chain] !== 1'b0) begin
+            marker_ones[chain]++;
+            marker_edge[chain] = index;
+          end
+        end
+      end
+    endtask
+
+    // Shift with test_mode high, as a tester does. The top's scan outputs must either stay tied low, as in the RTL,
+    // or return the marker alone, which shows that the chain shifts through every gated flop. The partitions' chains
+    // get no marker, because a partition netlist under the RTL top would send it to the top's checks as false slot
+    // and drain events. Ends with scan_en still high.
+    task automatic scan_marker(output int passed);
+      string lengths = "";
+
+      // Flush under both resets. They hold the flops that have a reset at zero, and the others shift out their data.
+      note("resets: scan shift under both resets, scan_in low");
+      drive_test_mode = 1'b1;
+      drive_scan_in = '0;
+      core_reset_assert();
+      fabric_reset_assert();
+      links_checked = 0;
+      drive_scan_en = 1'b1;
+      -> pins_changed;
+      repeat (SCAN_CHAIN_LIMIT) @(posedge hclk);
+
+      // Release in mid-cycle, then walk the marker
+      @(posedge clk);
+      #(period_ns * 0.25);
+      core_reset_release();
+      drive_hresetn = 1'b1;
+      -> pins_changed;
+      note("resets: scan shift of a marker through the top's chains");
+      foreach (marker_ones[chain]) begin
+        marker_ones[chain] = 0;
+        marker_edge[chain] = -1;
+      end
+      fork
+        walk_marker(0);
+        walk_marker(1);
+      join
+
+      passed = 0;
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if (marker_ones[chain] == 0) continue;
+        if (chain < CLK_CHAIN) begin
+          fail($sformatf("scan_out[%0d] rose after the flush with scan_in low (%0d edges high)", chain,
+                         marker_ones[chain]));
+        end
+        if (marker_ones[chain] > 1 || marker_edge[chain] < 1) begin
+          fail($sformatf("scan_out[%0d] is neither tied low nor the marker alone (%0d edges high, last at %0d)",
+                         chain, marker_ones[chain], marker_edge[chain]));
+        end
+        passed++;
+        lengths = {lengths, $sformatf(", chain %0d of %0d flops", chain, marker_edge[chain])};
+      end
+      note($sformatf("resets: %0d of the top's scan outputs pass the marker%s", passed, lengths));
+    endtask
+
     task automatic run_resets();
       logic [31:0] value;
       logic [31:0] known;
@@ -1738,6 +1824,8 @@ module tkx_tb;
       int fabric_cycles;
       int test_core_cycles;
       int test_fabric_cycles;
+      int scan_chains;
+      longint issued;
       beat_t beat;
       crossing_t items[$];
       tkx_segment segment;
@@ -1939,19 +2027,45 @@ module tkx_tb;
       end
       expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after hresetn with test_mode high");
 
-      // Clock gates pass the clock with test_mode or scan_en high, and gate again with both low
+      // Clock gates pass the clock with test_mode high, and gate again with it low
       snapshot_follows("test_mode high");
       drive_test_mode = 1'b0;
-      drive_scan_en = 1'b1;
-      -> pins_changed;
-      snapshot_follows("scan_en high");
-      drive_scan_en = 1'b0;
       -> pins_changed;
       ahb_read(REG_SNAP_CYCLES, known);
       expect_read(REG_SNAP_CYCLES, known, "SNAP_CYCLES with test_mode and scan_en low");
 
+      // Shift the top's chains, or find them tied low
+      scan_marker(scan_chains);
+
+      // Where the top's scan outputs are tied low, scan_en reaches nothing of the top but its clock gates. Keep
+      // shifting with test_mode low, then read the snapshot. A stitched partition holds zeros from the flush, its
+      // reset pipeline flop included, so it stays in reset once test_mode falls.
+      if (scan_chains == 0) begin
+        drive_test_mode = 1'b0;
+        -> pins_changed;
+        repeat (SCAN_EN_EDGES) @(posedge clk);
+        #(period_ns * 0.25);
+        drive_scan_en = 1'b0;
+        -> pins_changed;
+        issued = edge_count - release_edge;
+        ahb_read(REG_SNAP_CYCLES, value);
+        if (longint'(value) + 8 < issued || longint'(value) > issued + 8) begin
+          fail($sformatf("SNAP_CYCLES is %0d after %0d cycles with scan_en alone high, %0d cycles since reset",
+                         value, SCAN_EN_EDGES, issued));
+        end
+        expect_read(REG_SNAP_CYCLES, value, "SNAP_CYCLES after scan_en falls");
+        note($sformatf("resets: SNAP_CYCLES follows the counter with scan_en alone high (%0d, %0d cycles)", value,
+                       issued));
+      end else begin
+        drive_scan_en = 1'b0;
+        -> pins_changed;
+        note("resets: the top's chains are stitched, so no access until both resets");
+      end
+
       // Back to func mode through both resets
       note("resets: func mode again after both resets");
+      drive_test_mode = 1'b0;
+      -> pins_changed;
       both_resets(RESET_NS);
       wait_sweep();
       full_column(items);
