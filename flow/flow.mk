@@ -84,12 +84,13 @@ build/tkx_part/pdn.odb: build/tkx_part/pdn.hash
 
 build/tkx_part/place.hash: FORCE build/tkx_part/pdn.odb
 	$(call hash_inputs,$@,build/tkx_part/pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl \
-	  flow/tkx_part/scan_chains.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+	  flow/tkx_part/scan_chains.tcl flow/tkx_part/place.tcl $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/place.odb: build/tkx_part/place.hash
 	$(call run_stage,tkx_part,place)
 
 build/tkx_part/cts.hash: FORCE build/tkx_part/place.odb
-	$(call hash_inputs,$@,build/tkx_part/place.odb flow/scripts/cts.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+	$(call hash_inputs,$@,build/tkx_part/place.odb flow/scripts/cts.tcl flow/tkx_part/clock.tcl $(COMMON_SCRIPTS) \
+	  $(PART_SDC))
 build/tkx_part/cts.odb: build/tkx_part/cts.hash
 	$(call run_stage,tkx_part,cts)
 
@@ -99,7 +100,8 @@ build/tkx_part/route.odb: build/tkx_part/route.hash
 	$(call run_stage,tkx_part,route)
 
 build/tkx_part/eco.hash: FORCE build/tkx_part/route.odb
-	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/eco.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/eco.tcl flow/tkx_part/eco.tcl $(COMMON_SCRIPTS) \
+	  $(PART_SDC))
 build/tkx_part/eco.odb: build/tkx_part/eco.hash
 	$(call run_stage,tkx_part,eco)
 

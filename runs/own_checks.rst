@@ -47,6 +47,11 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
      - signoff's netlists and parasitics of both levels
      - ``flat_timing_top3`` ran and failed on the partition's own setup miss (-1.142 ns at slow); across a partition's edge setup +0.266 ns and hold +0.169 ns (the first run, on the builder's tree, read -1.089 and -0.453 ns)
      - a partition without its SPEF and 20 ns on a crossing wire: both caught on the routed levels
+   * - antenna ratios under a strict copy of the kit's deck
+     - ``scripts/check_strict_antenna.sh build/tkx_top/6_final.gds tkx_top``
+     - ``6_final.gds`` of ``part_final_3`` and of ``top_final_2``
+     - partition: no item; top failed: 5 input buffers of the partitions over 220 (worst 287.3), 2 SRAM gates at 204.6 and 204.1 tolerated
+     - a gate on a 400 um2 Metal1 plate without a diode, and the same gate with a diode that only Metal2 joins: both caught
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
 The outline check's planted fault first crashed on ``odb::Rect_create`` before it judged anything; it now builds the spoiled die with ``odb::new_Rect`` and fails on both faults.
@@ -94,3 +99,119 @@ What fails is the partition's own setup miss, which its own sign-off reports too
    func_fast   met                0.660      0.000     0.036      0.000      3.546      0.169      0      0
    shift_fast  met               31.941      0.000     0.036      0.000     35.072      0.169      0      1
    FLAT TIMING FAIL: negative slack in 1 of 3 runs
+
+Strict antenna ratios
+---------------------
+
+OpenROAD's abstract of the partition carries no antenna values, so a top net that enters a partition can break the antenna rule in the GDS while the router's check passes.
+On ``top_final_2`` the router's check found none.
+The kit's ``antenna.drc`` passes most such nets too, because it judges a gate whose net reaches a driver's diffusion anywhere against the limit with a diode (Ant.e, 20,000), even when only a higher metal joins that diffusion (``signoff help closing``, section ihp-sg13g2).
+
+``scripts/check_strict_antenna.sh GDS TOPCELL`` writes a copy of the kit's deck to ``build/strict_antenna/TOPCELL/`` at run time and runs it in klayout.
+In the copy every gate is held to the limits without a diode (Ant.b 200 for metal, Ant.d 20 for vias), and a layer's area counts unless the layers up to it already join more than 0.16 um2 of diffusion.
+The script reads the whole report and lists each rule's violations with their ratios and places.
+A ratio up to 220 against the limit of 200 may stand and is listed as tolerated.
+The report gives no ratio for Ant.a, Ant.c and Ant.g to Ant.i, so every item of those rules counts as a violation.
+The exit status is 0 for no violation and 1 for violations.
+It is 2 when the check cannot run: no klayout or deck, no GDS, a deck edit that no longer applies, a crash, an error in klayout's log, a time-out (3 hours, set by ``--timeout`` or ``STRICT_ANTENNA_TIMEOUT``), or a report that is incomplete or cannot be parsed.
+Note that klayout exits with 0 when the deck cannot write its report, so the log is checked as well.
+
+``--fault`` draws small layouts with klayout's Python, with the layers taken by name from the kit's ``sg13g2.lyp``, and runs the check on each.
+One gate of 0.078 um2 is joined through a contact to a Metal1 plate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ratio
+     - expected exit
+     - result
+   * - 400 um2 plate, no diode
+     - 5,128
+     - 1
+     - 1, Ant.b_Metal1 to Ant.b_TopMetal2
+   * - 400 um2 plate, 1 um2 diode joined only by Metal2
+     - 5,128
+     - 1
+     - 1 (the kit's deck passes it)
+   * - 1 um2 plate
+     - 13
+     - 0
+     - 0
+   * - 16.38 um2 plate
+     - 210
+     - 0
+     - 0, 7 items tolerated
+   * - missing GDS
+     -
+     - 2
+     - 2
+
+``--fault`` itself exits with 0 only when every run ends as expected, and ``make signoff`` runs it as ``strict-antenna-fails-on-bad-input``.
+A wrong top cell and a time-out of 4 s both ended with exit 2 as well.
+
+The deck runs in a single thread in klayout's deep mode, whatever ``--threads`` asks for.
+The two strict runs ran at once, on a machine loaded by other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - deck
+     - time (s)
+     - peak memory (GB)
+     - result
+   * - ``part_final_3``
+     - strict copy
+     - 684
+     - 2.5
+     - no item
+   * - ``top_final_2``
+     - kit's ``antenna.drc``
+     - 1,264
+     - 6.0
+     - no item
+   * - ``top_final_2``
+     - strict copy
+     - 1,267
+     - 3.3
+     - 64 items on 7 inputs: 46 violations, 18 tolerated
+
+Every failing gate is the input buffer behind a partition's row pin.
+The three ``south_row_in[76]`` pins are driven by the partition below, and the two ``north_row_in`` pins of ``u_part3`` by tie-low cells of the top.
+The kit's deck passes all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - buffer
+     - ratio
+     - first over 200 at
+   * - ``south_row_in[76]`` of ``u_part1``, ``u_part2`` and ``u_part3``
+     - ``input2135`` (``sg13g2_buf_1``)
+     - 287.3
+     - Metal3
+   * - ``north_row_in[59]`` of ``u_part3``
+     - ``input2021`` (``sg13g2_buf_1``)
+     - 235.8
+     - Metal4
+   * - ``north_row_in[62]`` of ``u_part3``
+     - ``input2025`` (``sg13g2_buf_2``)
+     - 220.8
+     - Metal4
+
+On the ``south_row_in[76]`` nets, Metal3 alone gives 225.4 and Metal2 61.2.
+None of the top's 578 antenna cells is on a row pin's net.
+The tolerated gates lie inside the SRAMs ``u_merge/u_readout0/u_macro`` (204.6) and ``u_merge/u_readout1/u_macro`` (204.1).
+
+.. code-block:: text
+
+   strict_antenna: read build/strict_antenna/tkx_top/report.lyrdb: top cell tkx_top, 31 rules, 64 items
+   Ant.b_Metal3     limit 200: 6 violations, 2 tolerated
+       violation  ratio 287.3       tkx_top (570.365, 1724.715)
+       tolerated  ratio 204.2       tkx_top (1441.460, 2364.278)
+   Ant.b_Metal4     limit 200: 10 violations, 4 tolerated
+       violation  ratio 287.3       tkx_top (570.365, 1724.715)
+       tolerated  ratio 204.1       tkx_top (2312.000, 2332.490)
+   STRICT ANTENNA FAIL: 46 violations in 5 rules at 10 places, 18 tolerated (ratio up to 220 against 200)

@@ -66,6 +66,11 @@ run_check part-current-density python3 scripts/check_current_density.py --ir bui
 run_check top-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_top/ir
 run_check current-density-fails-on-bad-input python3 scripts/check_current_density.py --fault
 
+# Antenna ratios of both GDS under a strict copy of the kit's deck, and the check's own failure on a bare gate
+run_check part-strict-antenna bash scripts/check_strict_antenna.sh build/tkx_part/6_final.gds tkx_part
+run_check top-strict-antenna bash scripts/check_strict_antenna.sh build/tkx_top/6_final.gds tkx_top
+run_check strict-antenna-fails-on-bad-input bash scripts/check_strict_antenna.sh --fault
+
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh
 run_check reset-x-fails-on-bad-input bash scripts/run_reset_x_sim.sh --fault

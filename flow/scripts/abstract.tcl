@@ -23,7 +23,8 @@ if {$stage eq "cts"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 } else {
-  read_spef $build_dir/6_final.spef
+  # Take the corner's own extraction, as sign-off scales it
+  read_spef $build_dir/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
 }
 
 # Write the timing view, and the LEF with the slow session
@@ -46,4 +47,55 @@ puts [format "abstract: registers' mean clock insertion %.3f ns" $insertion]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
   puts "abstract: wrote $build_dir/abstract/$level.lef"
+
+  # Read the cells' gate and diffusion areas from the platform's LEF
+  set areas [dict create]
+  foreach lef $::env(SC_LEF) {
+    set master ""
+    set pin ""
+    foreach line [split [read [set channel [open $lef]]] "\n"] {
+      if {[regexp {^MACRO (\S+)} $line -> master]} continue
+      if {[regexp {^\s+PIN (\S+)} $line -> pin]} continue
+      if {[regexp {ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind area]} {
+        dict set areas $master/$pin/$kind [expr {[dict exists $areas $master/$pin/$kind] ? [dict get $areas $master/$pin/$kind] + $area : $area}]
+      }
+    }
+    close $channel
+  }
+
+  # Give each signal pin of the abstract the gate area behind it, or the diffusion area of its driver, so
+  # that the top's router judges and repairs the antennas of nets that cross the edge
+  set pin_areas [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set kind [expr {[$bterm getIoType] eq "INPUT" ? "GATE" : "DIFF"}]
+    set total 0.0
+    foreach iterm [$net getITerms] {
+      if {($kind eq "GATE") != [$iterm isInputSignal]} continue
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]/$kind
+      if {[dict exists $areas $key]} {
+        set total [expr {$total + [dict get $areas $key]}]
+      }
+    }
+    if {$total > 0.0} {
+      dict set pin_areas [$bterm getName] [format "ANTENNA%sAREA %.4f ;" $kind $total]
+    }
+  }
+  set channel [open $build_dir/abstract/$level.lef]
+  set text [read $channel]
+  close $channel
+  set lines {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    lappend lines $line
+    regexp {^\s+PIN (\S+)} $line -> pin
+    if {[regexp {^\s+DIRECTION } $line] && [dict exists $pin_areas $pin]} {
+      lappend lines "    [dict get $pin_areas $pin]"
+    }
+  }
+  set channel [open $build_dir/abstract/$level.lef w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  puts "abstract: antenna areas on [dict size $pin_areas] pins of $build_dir/abstract/$level.lef"
 }

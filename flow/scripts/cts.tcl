@@ -14,7 +14,13 @@ set_wire_rc -clock -layer Metal4
 # 2.07 ns (runs part_cts_2 and part_cts_3).
 set legalizer_options {}
 set hold_buffer_percent 10
+set repair_max_transition {}
+set repair_slew_margin 10
+set setup_margin 0.0
+set hold_margin 0.05
+set capacitance_scale {}
 set advance_by_master [dict create]
+set advance_by_instance [dict create]
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
 }
@@ -71,8 +77,7 @@ proc parent_net {net} {
 
 # Clock the macros ahead of their registers, but for pins that the level's own trunk balanced. Each macro
 # clock pin moves up the tree to the first branch that arrives at least its advance before the registers'
-# mean. SRAMs take the plan's 0.5 ns;
-# a level may set other advances by master in its clock script.
+# mean. SRAMs take the plan's 0.5 ns; a level may set other advances by master in its clock script.
 set clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -82,6 +87,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Registers that a level names by instance join them, for useful skew. A negative advance clocks them
+# after the registers' mean.
+set instance_advance [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+  dict for {pattern advance} $advance_by_instance {
+    if {[string match $pattern [$inst getName]]} {
+      lappend clock_pins [$inst findITerm CLK]
+      dict set instance_advance [$inst findITerm CLK] $advance
+    }
+  }
+}
+puts "cts: [dict size $instance_advance] registers clocked apart by the level's choice"
+
 set wanted [dict create]
 set register_mean [register_arrival clk]
 puts [format "cts: registers' mean clock arrival %.3f ns, %d macro clock pins" $register_mean [llength $clock_pins]]
@@ -94,6 +114,9 @@ foreach iterm $clock_pins {
   set net [$iterm getNet]
   set master [[[$iterm getInst] getMaster] getName]
   set advance [expr {[dict exists $advance_by_master $master] ? [dict get $advance_by_master $master] : 0.5}]
+  if {[dict exists $instance_advance $iterm]} {
+    set advance [dict get $instance_advance $iterm]
+  }
   while {[net_arrival $net] > $register_mean - $advance} {
     set parent [parent_net $net]
     if {$parent eq "NULL"} break
@@ -190,20 +213,35 @@ proc with_scan_free {script} {
   return -options $options $result
 }
 
-# Repair slews, then setup, then hold at both corners
+# Scale the estimated wire capacitance of each corner that a level names, as sign-off scales its
+# extraction
+foreach {corner factor} $capacitance_scale {
+  set scene [sta::find_scene $corner]
+  set_wire_rc -signal -corner $corner -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]
+  set_wire_rc -clock -corner $corner -resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}] \
+    -capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * $factor}]
+}
+estimate_parasitics -placement
+
+# Repair slews, then setup, then hold at both corners. A level may repair to a slew below Liberty's and
+# with a setup margin, for the load that routing adds to long wires beyond the placement estimate.
+if {$repair_max_transition ne ""} {
+  set_max_transition $repair_max_transition [current_design]
+}
 with_scan_free {
-  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin 10 -cap_margin 10
+  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin $repair_slew_margin -cap_margin 10
 }
 detailed_placement {*}$legalizer_options
 estimate_parasitics -placement
-repair_timing -setup -match_cell_footprint -repair_tns 100
+repair_timing -setup -match_cell_footprint -repair_tns 100 -setup_margin $setup_margin
 remove_rebuffer_chains
 estimate_parasitics -placement
-repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering
+repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering -setup_margin $setup_margin
 # A hold repair that reaches its buffer limit stops with an error; the stage goes on and reports it
 set hold_note "hold repair finished"
 with_scan_free {
-  if {[catch {repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_buffer_percent $hold_buffer_percent} message]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -max_buffer_percent $hold_buffer_percent} message]} {
     set hold_note "hold repair stopped: $message"
     puts "cts: $hold_note"
   }

@@ -9,8 +9,9 @@ file delete $report
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 
-# A level may leave its routed database as it is
+# A level may leave its routed database as it is, or repair to another setup margin
 set eco_repair 1
+set eco_setup_margin 0.1
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
 # Repair slews and loads, then setup and hold. The global route's estimate reads about 0.2 ns worse than the
 # nominal extraction, which is about the margin that sign-off's heavier slow corner needs.
 repair_design -slew_margin 10 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_pin_swap
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_pin_swap
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
@@ -76,6 +77,8 @@ write_db $build_dir/eco.odb
 puts "eco: wrote $build_dir/eco.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
 report_section $report "ECO" {
   utl::report "nets routed again: [dict size $touched]"
   utl::report "detailed route violations: $violations"

@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
   }
 }
 set density [format %.2f [expr {min(0.85, $cell_area / $free + 0.10)}]]
+set macro_output_buffers {}
+set repair_slew_margin 10
 if {[file exists flow/$level/place.tcl]} {
   source flow/$level/place.tcl
 }
@@ -43,6 +45,33 @@ with_test_mode_free {
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 release_region_groups
 
+# Buffer each output of the macros whose masters a level names, beside the pin. The buffers are kept
+# from later repair, which would otherwise remove them and leave the pin on the long wire again.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set named 0
+  foreach pattern $macro_output_buffers {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set named 1
+    }
+  }
+  if {!$named} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set tag [string map {/ _ . _ \\ {} [ _ ] _} $name]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [sta::find_pin $name]] \
+      -location $location -buffer_name macro_out_$tag -net_name macro_pin_$tag]
+    set_dont_touch $buffer
+    incr macro_buffers
+  }
+}
+puts "place: $macro_buffers buffers beside macro outputs"
+
 # Stitch the scan chains by location
 set chain_lengths {}
 source flow/$level/scan_chains.tcl
@@ -52,7 +81,7 @@ puts "place: scan chains of $chain_lengths flops"
 # Wires are split at 700 um, since 1 mm still let 3 mm wires across the top's strips reach the slew limit.
 estimate_parasitics -placement
 with_test_mode_free {
-  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin 10 -cap_margin 10
+  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin $repair_slew_margin -cap_margin 10
 }
 detailed_placement
 estimate_parasitics -placement
@@ -64,7 +93,7 @@ repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering
 # Mend the slews that timing repair left, then legalize
 estimate_parasitics -placement
 with_test_mode_free {
-  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin 10 -cap_margin 10
+  repair_design -match_cell_footprint -max_wire_length 700 -slew_margin $repair_slew_margin -cap_margin 10
 }
 detailed_placement
 optimize_mirroring

@@ -48,6 +48,7 @@ puts "route: wrote $build_dir/route.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 report_section $report "Routing" {

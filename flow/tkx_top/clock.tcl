@@ -308,3 +308,23 @@ proc balance_trunk {} {
     }
   }
 }
+
+# Repair after the tree against sign-off's corners, whose extraction takes the capacitance times 1.12 at
+# slow and 0.88 at fast, with a margin for the routes that placement does not foresee (top_signoff_3 read
+# -0.45 ns where the final stage read -0.11 ns)
+set capacitance_scale {slow 1.12 fast 0.88}
+set setup_margin 0.2
+
+# Repair to a slew of 1.0 ns, less a quarter, as the partition does: u_merge kept gates at 2.66 ns on long
+# wires, over Liberty's 2.507 ns at sign-off's slow corner (run top_signoff_4)
+set repair_max_transition 1.0
+set repair_slew_margin 25
+
+# Useful skew in u_registers. The event registers stall_event_q and heap_op_q sit in the west strip by their
+# sources, with 5 to 7.5 ns to spare on their inputs, and feed counters whose carry chains run 1.5 mm
+# along the north strip and missed setup by 0.18 ns. The read_data registers take the read mux with 6.6 ns
+# to spare after them and missed by 0.16 ns before them (run top_final_4). The first are clocked 0.6 ns
+# ahead of the registers' mean and the second 0.35 ns after it.
+dict set advance_by_instance {u_registers/stall_event_q*} 0.6
+dict set advance_by_instance {u_registers/heap_op_q*} 0.6
+dict set advance_by_instance {u_registers/read_data*} -0.35

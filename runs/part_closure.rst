@@ -1,0 +1,238 @@
+Partition timing closure
+========================
+
+Runs ``part_cts_6`` to ``part_cts_14``, ``part_route_3`` to ``part_route_6``, ``part_eco_3`` to ``part_eco_6``, ``part_final_4`` to ``part_final_6`` and ``part_signoff_4`` to ``part_signoff_6``: ``make part-final part-abstract`` at eight threads, then ``signoff run signoff/tkx_part.toml --only slack,electrical``.
+``part_cts_6``, ``part_cts_7`` and ``part_cts_10`` to ``part_cts_12`` were clock-tree stages in a scratch session, on the placements of ``part_place_8`` and ``part_place_10``.
+Placement's own figures did not change (-0.079 ns at 50%, ideal clocks).
+
+Where the worst paths lost their time
+-------------------------------------
+
+``part_signoff_3`` missed setup at 257 endpoints, and 244 of them start at one flop, ``u_heap/g_unit[2].g_forward.forward_left``, and run through ``u_heap/g_unit[2].u_select`` into ``level2`` and ``op_value``.
+The select unit is spread over about 420 um, and a few small gates drive its long nets:
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+        5  146.5101    1.9810    1.6129    5.6472 v u_heap/g_unit[2].u_select/_1089_/Y (sg13g2_nand3_1)
+        6  135.9259    0.6666    0.5532    9.3375 v u_heap/g_unit[2].u_select/_1903_/Y (sg13g2_nand2_2)
+                                          -1.1424   slack (VIOLATED)
+
+The database of ``part_final_3`` reads -0.174 ns with the placement estimate, -0.665 ns with the flow's extraction and -1.142 ns at sign-off.
+The last step is sign-off's own scaling, since its slow corner reads the same extraction with 12% more capacitance and its fast corner with 12% less (``*C_UNIT 1.12 PF`` and ``0.88 PF`` in its SPEF files).
+The flow estimated and reported every corner at the nominal capacitance.
+
+Why repair left them
+--------------------
+
+The tree stage repaired setup with no margin, against an estimate 0.5 ns better than the routed wires and 1 ns better than sign-off.
+The path met there, and the 1.4 ns slew of the ``sg13g2_nand3_1`` stayed under Liberty's limit of 2.5 ns, so neither repair looked at it.
+The kit has no larger NAND3 or O21AI, and only buffering could have helped.
+Footprint matching was not the cause, since the kit's footprints group the drive strengths of each function (only the NAND2B and the tristate inverters differ by size).
+
+The ECO stage does not close the gap either.
+Its fresh global route puts the clock tree up to 0.66 ns later than extraction does (``u_tile_store/m_column[0]`` at 2.77 against 2.11 ns in the database of ``part_cts_5``), so in ``part_eco_3`` it read -0.436 ns where the route stage's extraction read +0.108 ns, and repaired paths that met.
+It then stopped in the removal of rebuffer chains:
+
+.. code-block:: text
+
+   [ERROR GRT-0013] Net net2325 is not present in FastRouteCore structures when trying to merge with net net26400
+
+The route stage's report was not an extracted one, although its title said so.
+The stage wrote its SPEF without reading it back, and the last routed build before these runs reported -0.043 ns setup and -0.227 ns hold from wires without parasitics.
+The stage now reads its SPEF back, and so does the ECO's report.
+
+What changed
+------------
+
+The tree stage now estimates each corner as sign-off extracts it, and repairs to a slew target and a setup margin that a level sets.
+The generic scripts keep their old behaviour unless a level's settings ask otherwise, so the top is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setting
+     - partition
+     - default
+   * - placement
+     - ``macro_output_buffers``
+     - ``RM_IHPSG13_1P_*``
+     - none
+   * - placement, clock tree
+     - ``repair_slew_margin`` (%)
+     - 25
+     - 10
+   * - clock tree
+     - ``capacitance_scale``
+     - slow 1.12, fast 0.88
+     - none
+   * - clock tree
+     - ``repair_max_transition`` (ns)
+     - 1.0
+     - Liberty's
+   * - clock tree
+     - ``setup_margin`` (ns)
+     - 0.5
+     - 0
+   * - clock tree
+     - ``hold_margin`` (ns)
+     - 0.12
+     - 0.05
+   * - ECO
+     - ``eco_repair``
+     - 0
+     - 1
+
+Repair does not reach the 0.5 ns margin (``RSZ-0062``), but it buffers the weak drivers on long nets, which is what routing and sign-off's scaling punish.
+Each loaded SRAM output (144 of them) gets a ``sg13g2_buf_4`` beside its pin, kept from later repair by ``set_dont_touch``, and the outputs now drive 11 fF at most.
+``part_cts_6`` (margin alone, without footprint matching, -0.083 ns) and ``part_cts_7`` (with a slew target of 0.75 ns, +0.024 ns) chose the slew target and the margin.
+``part_cts_10`` to ``part_cts_12`` tried the scaled estimate with a slew target of 1.0 or 0.8 ns, and with the rebuffer chains kept.
+The first was best after legalization and smallest, and ``part_cts_13`` is the same run in the flow.
+
+``part_signoff_4`` still missed by 0.198 ns, since the tree stage estimated at nominal capacitance, and one SRAM input missed its slew limit:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.19768 ns (at least 0), u_heap/g_unit[2].g_forward.forward_left$_DFF_PN0_/Q
+        to u_heap/level2[76]$_DFFE_PN0P_/D; 47 of 5787 endpoints miss, by 2.97 ns in all
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_heap/u_bank_c/g_words_512.u_sram/u_low/A_DIN[25] 0.6084 ns (at most 0.5952)
+
+A scratch session that read ``part_route_3``'s SPEF with sign-off's scaling gave the same kind of miss (-0.259 ns), and one that read ``part_final_4``'s gave -0.198 ns, exactly sign-off's figure.
+With the scaled estimate in the tree stage, ``part_signoff_5`` met setup by 0.169 ns and every electrical limit, but hold only by 0.029 ns on a scan shift path (``u_heap/level2[62]`` into ``level2[61]/SCD``).
+``part_cts_14`` repairs hold to 0.12 ns, and ``part_signoff_6`` met both:
+
+.. code-block:: text
+
+   figures: period_ns=8.474 setup_slack_ns=0.13613 hold_slack_ns=0.10164
+   pass setup/func/slow_1p08V_125C 0.13613 ns (at least 0), u_heap/g_unit[2].g_forward.forward_left$_DFF_PN0_/Q to u_heap/level2[76]$_DFFE_PN0P_/D
+   pass hold/func/fast_1p32V_m40C 0.10164 ns (at least 0), u_tile_store/gen_column[2].data[129]$_DFFE_PP_/Q to u_judgement/m_suppressed[3]$_DFFE_PN0P_/SCD
+   pass slew/func/slow_1p08V_125C 0 pins over; worst u_heap/u_bank_b/g_words_256.u_sram/u_macro/A_DIN[2] 0.536 ns (at most 0.5952)
+   pass capacitance/func/slow_1p08V_125C 0 pins over; worst u_heap/u_bank_a/g_words_64.u_sram/u_macro/A_DOUT[25] 11 fF (at most 64)
+
+Every item of ``slack`` and ``electrical`` passes in both modes and at every corner.
+Both checks still report a failure, because their rows in ``signoff/pending`` no longer match anything and must be removed.
+The last run, ``part_final_check``, added ``clocks``, ``placement``, ``routing`` and ``antenna`` on ``part_final_6``, and all four passed:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 13 s
+   PASS  antenna      1 of 1 items passed, 29 s
+   PASS  clocks       10 of 10 items passed, 92 s
+   PASS  routing      6 of 6 items passed, 95 s
+   figures: die_area_um2=1.7273e+06 core_area_um2=1.6688e+06 cell_area_um2=5.7844e+05 wire_length_um=2.7693e+06 period_ns=8.474 setup_slack_ns=0.13613 hold_slack_ns=0.10164
+
+The registers' mean clock insertion in the views is 1.711 ns at the slow corner and 0.846 ns at the fast one, as before (1.710 and 0.848 ns), so the top's clock balance still holds.
+On the placed database, the floorplan check, the scan shift of all four chains and sign-off's early run (``lock``, ``constrained``, ``exceptions``, ``sdc``) pass.
+
+Results
+-------
+
+Figures up to ``part_cts_9`` are estimated at nominal capacitance, and from ``part_cts_10`` on the tree stage scales it as sign-off does.
+Route and final figures are the flow's own extraction at nominal capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - utilization
+   * - ``part_signoff_3`` (before)
+     - -1.142
+     - -195.3
+     - +0.036
+     - 52%
+   * - ``part_cts_6``
+     - -0.083
+     - -0.145
+     - +0.046
+     - 53%
+   * - ``part_cts_7``
+     - +0.024
+     - 0
+     - +0.047
+     - 53%
+   * - ``part_cts_8``
+     - +0.104
+     - 0
+     - +0.046
+     - 53%
+   * - ``part_route_3``
+     - +0.108
+     - 0
+     - +0.031
+     - 53%
+   * - ``part_eco_3``
+     - -0.436 (global route), stopped
+     -
+     -
+     -
+   * - ``part_cts_9``
+     - +0.104
+     - 0
+     - +0.078
+     - 53%
+   * - ``part_final_4``
+     - +0.164
+     - 0
+     - +0.055
+     - 53%
+   * - ``part_signoff_4``
+     - -0.198
+     - -2.97
+     - +0.049
+     - 53%
+   * - ``part_cts_10``, ``part_cts_13``
+     - +0.081
+     - 0
+     - +0.077
+     - 53% (878,579 um2)
+   * - ``part_cts_11``
+     - +0.071
+     - 0
+     - +0.077
+     - 53% (888,201 um2)
+   * - ``part_cts_12``
+     - +0.056
+     - 0
+     - +0.077
+     - 53% (881,968 um2)
+   * - ``part_final_5``
+     - +0.274
+     - 0
+     - +0.022
+     - 53%
+   * - ``part_signoff_5``
+     - +0.169
+     - 0
+     - +0.029
+     - 53%
+   * - ``part_cts_14``
+     - +0.081
+     - 0
+     - +0.119
+     - 53% (881,404 um2)
+   * - ``part_final_6``
+     - +0.235
+     - 0
+     - +0.108
+     - 53% (881,551 um2)
+   * - ``part_signoff_6``
+     - +0.136
+     - 0
+     - +0.102
+     - 53%
+
+Sign-off counts 52.8% utilization against 52.5% before, for the buffers that the slew target and the margins add.
+The ECO stages ``part_eco_4`` to ``part_eco_6`` copied the routed database.
+The picture of ``part_final_6`` is ``part_closure/tkx_part_final.png``.
+
+Open items
+----------
+
+- The make rules hash ``flow/tkx_part/clock.tcl``, ``place.tcl`` and ``eco.tcl`` into no stage, unlike the top's, so a change to them alone reruns nothing. These runs forced the tree stage by removing its hash.
+- The top was not rebuilt. Its placement, tree and routing stages will rerun for the changed scripts, with their old settings.
+- The ECO's read of its own extraction was not exercised, since neither level repairs in the ECO now.
+- Sign-off's other checks (``drc``, ``lvs``, ``gatesim``, ``equiv``, ``ir``, ``power`` and the rest) were not run on ``part_final_6``.
