@@ -299,3 +299,33 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``own_checks.rst``
+   * - part_cts_6 to part_cts_14, part_final_4 to part_final_6
+     - ``tkx_part``
+     - repair against sign-off's scaled corners, with margins and SRAM output buffers
+     - +0.235 (part_final_6, nominal)
+     - 0.0
+     - +0.108
+     - 0
+     - 0
+     - 52.8%
+     - ``part_closure.rst``
+   * - part_signoff_4 to part_signoff_6
+     - ``tkx_part``
+     - signoff run, slack and electrical
+     - -0.198, +0.169, +0.136
+     - -3.0, 0.0, 0.0
+     - +0.049, +0.029, +0.102
+     -
+     -
+     - 52.8%
+     - ``part_closure.rst``
+   * - part_final_7
+     - ``tkx_part``
+     - rebuilt from the committed scripts, corners scaled as sign-off does
+     - +0.136
+     - 0.0
+     - +0.100
+     - 0
+     - 0
+     - 53%
+     - ``part_closure.rst``

@@ -46,7 +46,7 @@ What changed
 ------------
 
 The tree stage now estimates each corner as sign-off extracts it, and repairs to a slew target and a setup margin that a level sets.
-The generic scripts keep their old behaviour unless a level's settings ask otherwise, so the top is unchanged.
+The generic scripts keep their old behaviour unless a level's settings ask otherwise; the top's own settings are in ``top_route.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +236,10 @@ Open items
 - The top was not rebuilt. Its placement, tree and routing stages will rerun for the changed scripts, with their old settings.
 - The ECO's read of its own extraction was not exercised, since neither level repairs in the ECO now.
 - Sign-off's other checks (``drc``, ``lvs``, ``gatesim``, ``equiv``, ``ir``, ``power`` and the rest) were not run on ``part_final_6``.
+
+Rebuilt from the committed scripts
+----------------------------------
+
+``part_final_7`` rebuilt the partition from its floorplan with the scripts as committed, in which the final stage and the views now time each corner with sign-off's capacitance scale, and the LEF view carries the gate and diffusion areas behind each pin.
+Its final stage reads +0.136 ns setup and +0.100 ns hold, against +0.136 and +0.102 ns in ``part_signoff_6``, so the flow's last figures now agree with sign-off's.
+The views give an insertion of 1.754 ns at slow and 0.802 ns at fast (1.711 and 0.846 ns with nominal capacitance).

@@ -183,3 +183,36 @@ Two checks stay open:
 Hold is met at every corner (+0.050 ns).
 Sign-off reads setup 0.34 ns worse than the final stage, since its slow corner takes the extraction's capacitance times 1.12 (its ``corners`` note), while the flow repaired to the nominal extraction.
 The readout buffers' outputs, like the partition's SRAMs', need a buffer beside each pin.
+
+Closing the top's timing
+------------------------
+
+Runs ``top_final_3`` to ``top_final_5``, ``top_cts_17``, ``top_eco_5`` and ``top_final_6``, each ``make top-final`` at eight threads, with ``signoff run signoff/tkx_top.toml --only slack,electrical,clocks`` after the routed ones (``top_signoff_4`` and ``top_signoff_5``).
+
+``top_final_3`` took the partition's settings where the same causes held: a buffer beside each readout buffer's output (sign-off had read 113 fF on ``A_DOUT[23]`` against 64 fF), repair after the tree against sign-off's scaled corners with a setup margin, and an ECO margin of 0.4 ns.
+``electrical`` then passed but for 5 pins in ``u_merge`` at 2.66 ns slew against 2.507 ns, and setup missed by 0.267 ns in ``u_registers``:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.26736 ns (at least 0), u_registers/stall_event_q$_DFF_PN0_/Q to u_registers/stalls_q[31]$_DFF_PN0_/D; 8 of 5307 endpoints miss
+
+The event registers ``stall_event_q`` and ``heap_op_q`` sit in the west strip by their sources, and their counters' carry chains run 1.5 mm along the band above the readout buffers.
+Their inputs have 5 to 7.5 ns to spare.
+``top_final_4`` moved the registers to their loads after global placement, which moved them by under 60 um, since their only load at that point was the counter's first gate beside them; the move was dropped.
+It also repairs to the partition's slew target of 1.0 ns, which cleared the slew misses, and its final stage times the corners with sign-off's scale (-0.178 ns on ``stalls_q`` and ``read_data``).
+
+``top_final_5`` clocks the event registers 0.6 ns ahead of the registers' mean and the ``read_data`` registers, whose outputs have 6.6 ns to spare, 0.35 ns after it (``advance_by_instance`` in ``flow/tkx_top/clock.tcl``, by the stage's macro-advance step).
+Sign-off (``top_signoff_5``) then passed ``electrical`` and ``clocks`` and left two misses:
+
+.. code-block:: text
+
+   fail output_setup/func/slow_1p08V_125C: -0.027942 ns (at least 0), west_last to west_ready; 1 of 248 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.049506 ns (at least 0), u_registers/heap_op_q[0]$_DFF_PN0_/Q to u_west/in_data[140]$_DFFE_PN0P_/SCD
+
+The hold miss is a scan path from an early-clocked event register, which the ECO's hold repair judged at nominal capacitance.
+``west_ready`` depends on ``west_last`` within the cycle, with 1.0 ns between the link's input and output budgets, and its gates sit 770 um up the west strip by the west stage's state.
+``top_cts_17`` moved those 8 gates beside the pins after global placement, and the miss grew to -0.49 ns at the tree stage, because the gate that drives ``west_ready`` also drives the west stage's state, now 770 um away; it was stopped and the move dropped.
+
+``top_eco_5``, the first top on the partition views of ``part_final_7``, crashed in the ECO's setup repair (signal 11 after ``GRT-0304``), and its global-route estimate read -0.86 ns where the tree stage had read -0.25 ns.
+The partition showed the same estimate misplacing the clock arrivals by up to 0.66 ns (``part_closure.rst``).
+The top now leaves its routed database as the partition does, and repairs after the tree with a setup margin of 0.4 ns and a hold margin of 0.12 ns at sign-off's scaled corners.

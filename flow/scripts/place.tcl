@@ -46,8 +46,10 @@ global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -rout
 release_region_groups
 
 # Buffer each output of the macros whose masters a level names, beside the pin. The buffers are kept
-# from later repair, which would otherwise remove them and leave the pin on the long wire again.
-set macro_buffers 0
+# from later repair, which would otherwise remove them and leave the pin on the long wire again. They join
+# the supplies first, since global_connect skips a cell marked dont_touch (ODB-0383), and sign-off's IR
+# check found 144 of them on no supply net (run part_signoff_7).
+set macro_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set named 0
@@ -66,11 +68,14 @@ foreach inst [$block getInsts] {
     set tag [string map {/ _ . _ \\ {} [ _ ] _} $name]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [sta::find_pin $name]] \
       -location $location -buffer_name macro_out_$tag -net_name macro_pin_$tag]
-    set_dont_touch $buffer
-    incr macro_buffers
+    lappend macro_buffers $buffer
   }
 }
-puts "place: $macro_buffers buffers beside macro outputs"
+global_connect
+foreach buffer $macro_buffers {
+  set_dont_touch $buffer
+}
+puts "place: [llength $macro_buffers] buffers beside macro outputs"
 
 # Stitch the scan chains by location
 set chain_lengths {}

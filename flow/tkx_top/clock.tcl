@@ -313,7 +313,10 @@ proc balance_trunk {} {
 # slow and 0.88 at fast, with a margin for the routes that placement does not foresee (top_signoff_3 read
 # -0.45 ns where the final stage read -0.11 ns)
 set capacitance_scale {slow 1.12 fast 0.88}
-set setup_margin 0.2
+set setup_margin 0.4
+
+# Hold repair keeps the partition's margin, since nothing repairs after routing
+set hold_margin 0.12
 
 # Repair to a slew of 1.0 ns, less a quarter, as the partition does: u_merge kept gates at 2.66 ns on long
 # wires, over Liberty's 2.507 ns at sign-off's slow corner (run top_signoff_4)

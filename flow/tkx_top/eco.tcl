@@ -1,8 +1,6 @@
 # tkx_top ECO settings
 
-# Route the ECO with the same layer adjustments as the route stage
-set ::routing_adjustments {Metal2 0.5 Metal3 0.3}
-
-# Sign-off's slow corner takes the extraction's capacitance times 1.12, and read setup 0.34 ns worse than
-# the final stage's nominal extraction on the counters of u_registers (runs top_final_2 and top_signoff_3)
-set eco_setup_margin 0.4
+# The routed top is left as it is, as the partition is. The ECO's fresh global route misplaces the clock
+# tree's arrivals, read -0.86 ns where the tree stage read -0.25 ns, and its setup repair then crashed
+# (signal 11 after GRT-0304, run top_eco_5). Repair after the tree works to sign-off's corners instead.
+set eco_repair 0
