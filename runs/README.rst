@@ -329,3 +329,43 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 53%
      - ``part_closure.rst``
+   * - top_final_3 to top_final_5, top_signoff_4, top_signoff_5
+     - ``tkx_top``
+     - readout output buffers, scaled corners, useful skew in u_registers
+     - -0.267, -0.178, -0.028
+     - -1.2, -0.8, -0.03
+     - +0.030, +0.054, -0.050
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``
+   * - top_cts_17, top_eco_5
+     - ``tkx_top``
+     - west_ready's gates at its pins (stopped); ECO on the new views (crashed)
+     - -0.487 (tree stage)
+     -
+     -
+     -
+     -
+     -
+     - ``top_route.rst``
+   * - top_final_6, tkx_top run of record
+     - ``tkx_top``
+     - no ECO, margins after the tree; signoff run without drc
+     - -0.013
+     - -0.013
+     - +0.022
+     - 0
+     - 0 (routing check); drc not run
+     - 83%
+     - ``top_route.rst``
+   * - part_final_7, tkx_part run of record, part_drc_7
+     - ``tkx_part``
+     - signoff run without drc, and drc apart on the same geometry
+     - +0.136
+     - 0.0
+     - +0.102
+     - 0
+     - drc running apart (part_drc_7)
+     - 52.8%
+     - ``part_closure.rst``

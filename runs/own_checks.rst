@@ -215,3 +215,48 @@ The tolerated gates lie inside the SRAMs ``u_merge/u_readout0/u_macro`` (204.6) 
        violation  ratio 287.3       tkx_top (570.365, 1724.715)
        tolerated  ratio 204.1       tkx_top (2312.000, 2332.490)
    STRICT ANTENNA FAIL: 46 violations in 5 rules at 10 places, 18 tolerated (ratio up to 220 against 200)
+
+Checks on the final layouts
+---------------------------
+
+The own checks ran again on the layouts of commit b513002 (``part_final_7`` and ``top_final_6``), with sign-off's netlists, parasitics and current files from the two runs of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - 4 chains of the partition and 18 of the top pass
+   * - outline and channels
+     - pass, 3,713.76 x 2,475.90 um, channels 37.8 um
+   * - floorplan and scan targets of the routed partition
+     - fail: utilization 52.8% against 52% (51.5 to 52.5); the other seven targets pass
+   * - current density
+     - pass: 33.5% of Metal1's limit in the partition, 42.1% in the top
+   * - flat timing (``flat_timing_7``)
+     - fail: setup -0.013 ns at slow on the top's ``west_ready`` alone; through partition edges +1.028 ns setup and +0.190 ns hold
+   * - strict antenna deck
+     - partition: no item (724 s); top: fail, 30 items at 6 places, ratio 281.5 (1,384 s)
+
+.. code-block:: text
+
+   flat: func slow:   clk    top        2123    2.759    3.443    4.137   +0.000
+   flat: func slow:   clk    u_part2    2802    2.738    3.194    3.506   -0.249
+   flat: func fast:   clk    top        2123    1.186    1.530    1.847   +0.000
+   flat: func fast:   clk    u_part2    2802    1.268    1.490    1.694   -0.040
+   func_slow   NEGATIVE SLACK    -0.013     -0.013     0.136      0.000      1.028      0.517      0      0
+   func_fast   met                0.582      0.000     0.036      0.000      3.559      0.190      0      0
+   FLAT TIMING FAIL: negative slack in 1 of 3 runs
+
+   check_floorplan: FAIL utilization 52.8% is not 52%
+
+On ``top_final_6`` the strict deck's findings fell from 46 violations at 10 places to 30 at 6, once the partition's LEF carried its pins' gate areas.
+The tied-low ``north_row_in`` pins and the readout buffers' gates no longer show.
+What is left are the input buffers behind ``south_row_in`` pins of ``u_part1`` to ``u_part3`` (x 642.8 um, 15 um inside each partition), whose nets cross a channel with no rows for a diode:
+
+.. code-block:: text
+
+   Ant.b_Metal3     limit 200: 6 violations, 0 tolerated
+       violation  ratio 281.5       tkx_top (642.845, 1728.480)
+   STRICT ANTENNA FAIL: 30 violations in 5 rules at 6 places, 0 tolerated (ratio up to 220 against 200)

@@ -2,15 +2,31 @@ name,figure,value
 tkx_part,bench_insert_interval_cycles,6
 tkx_part,bench_survivor_latency_cycles,9
 tkx_part,bench_west_stall_cycles,0
-tkx_part,cell_area_um2,572913
+tkx_part,cell_area_um2,578442
 tkx_part,core_area_um2,1.66884e+06
 tkx_part,die_area_um2,1.72731e+06
 tkx_part,excepted_endpoints,0
 tkx_part,exceptions,4
-tkx_part,hold_slack_ns,0.035669
+tkx_part,hold_slack_ns,0.10164
 tkx_part,period_ns,8.474
-tkx_part,power_mw,19.9797
-tkx_part,setup_slack_ns,-1.14245
+tkx_part,power_mw,20.0197
+tkx_part,setup_slack_ns,0.136134
 tkx_part,synth_cells,35410
 tkx_part,timed_endpoints,15230
-tkx_part,wire_length_um,2.76948e+06
+tkx_part,wire_length_um,2.76934e+06
+tkx_top,bench_insert_interval_cycles,6
+tkx_top,bench_survivor_latency_cycles,9
+tkx_top,bench_west_stall_cycles,0
+tkx_top,cell_area_um2,293078
+tkx_top,core_area_um2,8.92844e+06
+tkx_top,die_area_um2,9.1949e+06
+tkx_top,excepted_endpoints,4742
+tkx_top,exceptions,16
+tkx_top,hold_slack_ns,0.022372
+tkx_top,max_delays_ns,60.974
+tkx_top,period_ns,8.474
+tkx_top,power_mw,22.303
+tkx_top,setup_slack_ns,-0.012561
+tkx_top,synth_cells,12378
+tkx_top,timed_endpoints,15485
+tkx_top,wire_length_um,1.38096e+06

@@ -216,3 +216,52 @@ The hold miss is a scan path from an early-clocked event register, which the ECO
 ``top_eco_5``, the first top on the partition views of ``part_final_7``, crashed in the ECO's setup repair (signal 11 after ``GRT-0304``), and its global-route estimate read -0.86 ns where the tree stage had read -0.25 ns.
 The partition showed the same estimate misplacing the clock arrivals by up to 0.66 ns (``part_closure.rst``).
 The top now leaves its routed database as the partition does, and repairs after the tree with a setup margin of 0.4 ns and a hold margin of 0.12 ns at sign-off's scaled corners.
+
+``top_final_6`` is that top, on the partition of ``part_final_7``.
+Its final stage, which now times the corners as sign-off does, reads -0.013 ns setup on ``west_ready`` alone and +0.005 ns hold, and the run of record (``signoff run signoff/tkx_top.toml --record`` without ``drc``) agrees:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed
+         fail output_setup/func/slow_1p08V_125C: -0.012561 ns (at least 0), west_last to west_ready; 1 of 248 endpoints miss
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   ERROR lvs          11 of 12 items passed
+         error inside/tkx_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   SIGNOFF FAIL tkx_top (not signed off): 26 passed; failed: lvs, electrical; open: slack, levels; not run: drc
+
+``electrical`` failed only on its pending row, which is now removed.
+Hold is met at every corner (+0.022 ns).
+``lvs`` and ``levels`` wait on a whole run of the partition, whose run of record left ``drc`` out (``part_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - what changed
+   * - ``top_final_3``, ``top_signoff_4``
+     - -0.267
+     - +0.030
+     - readout output buffers, repair to scaled corners, ECO margin 0.4 ns
+   * - ``top_final_4``
+     - -0.178 (final stage, scaled)
+     - +0.054
+     - slew target 1.0 ns
+   * - ``top_final_5``, ``top_signoff_5``
+     - -0.028
+     - -0.050
+     - useful skew in ``u_registers``
+   * - ``top_cts_17``
+     - -0.487 (tree stage)
+     -
+     - ``west_ready``'s gates at its pins, stopped
+   * - ``top_eco_5``
+     -
+     -
+     - partition views of ``part_final_7``; ECO crashed
+   * - ``top_final_6``, run of record
+     - -0.013
+     - +0.022
+     - no ECO, margins 0.4 and 0.12 ns after the tree

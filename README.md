@@ -4,12 +4,12 @@ Delaine-TKX is the top-k candidate extractor of one beam of a radio-telescope ac
 It takes four lanes of threshold crossings per cycle from the harmonic-sum engine, keeps the strongest crossing of every tile of the frequency-drift plane, suppresses tile maxima that a stronger neighbour's window overlaps, passes every survivor east to the sifting stage, and keeps the best 511 of each segment in a pipelined heap for software to read over AHB-Lite.
 It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with four instances of one hardened partition `tkx_part`, and 18 SRAM macros of the new memory release, which withdraws the 512x64 shape.
 
-![Routed partition](runs/part_route/tkx_part_final.png)
+![Routed top](runs/top_route/tkx_top_final_6.png)
 
-The routed partition, run `part_final_3` (heap banks A, B and C along the south edge, mirrored so that their pins face the logic; lanes enter on the west edge and survivors leave on the east edge).
+The routed top, run `top_final_6`: the four partitions stacked in the middle, the west stage and the clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, registers and AHB slave in the north strip. The routed partition is `runs/part_closure/tkx_part_final.png`.
 
 The design is **not signed off**.
-Both levels have been taken through the clock tree, routing and GDS once, and `signoff run` has been run on them; the misses are listed below and in `signoff/pending`.
+Both levels have been routed to GDS and timed by `signoff run`; the partition passes every check that its run of record ran, and the top misses one output by 13 ps. The misses are listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -22,45 +22,51 @@ The outline, derived in the specification (Floorplan), is 3,713.76 by 2,475.90 u
 
 ## Targets and results
 
-Figures come from the layouts built at commit 79e3b40 and the runs named; `runs/README.rst` has the table of runs and their records.
-Sign-off figures are `signoff run` on the routed layouts, at the slow corner for setup and both corners for hold, with 5% derate.
+Figures come from the layouts built at commit b513002 and the runs named; `runs/README.rst` has the table of runs and their records.
+Sign-off figures are `signoff run` on the routed layouts (the runs of record, written to `runs/signoff.csv` with `--record`, both without `drc`), at the slow corner for setup and at every corner for hold, with 5% derate.
 
 | target | limit | `tkx_part` | `tkx_top` | run |
 |---|---|---|---|---|
 | insert interval per partition | at most 6 cycles | 6.00 | 6.00 | bench `+test=workload` |
 | survivor latency | at most 14 cycles | 9 | 9 | bench `+test=workload` |
 | west stall in the sustained window | 0 | 0 | 0 | bench `+test=workload` |
-| core clock, setup at slow | 8.474 ns | -1.142 ns (257 of 5,787 endpoints) | -1.318 ns (78 of 5,307 endpoints) | `part_signoff_3`, `top_signoff_1` |
-| hold, slow and fast | 0 | +0.036 ns | -0.575 ns (31 endpoints at slow, 81 at typical, on the merge's scan paths) | `part_signoff_3`, `top_signoff_1` |
-| partition utilization, routed | 52% | 52.49% | | `part_final_3`, `flow/scripts/check_floorplan.tcl` |
+| core clock, setup at slow | 8.474 ns | met, +0.136 ns | -0.013 ns on the output `west_ready` alone | runs of record |
+| hold, every corner | 0 | met, +0.102 ns | met, +0.022 ns | runs of record |
+| slew, load and fanout | Liberty's and the SDC's | passed | passed | signoff `electrical` |
+| clock skew at port registers | 500 ps | passed (0.30 ns) | passed (0.29 ns) | signoff `clocks` |
+| partition utilization, routed | 52% | 52.8% (missed, see open) | | `flow/scripts/check_floorplan.tcl` |
 | channels between partitions | at most 40 um | | 37.8 um | `flow/scripts/check_outline.tcl` |
 | outline | 3 wide by 2 tall | | 3,713.76 x 2,475.90 um | `flow/scripts/check_outline.tcl` |
-| static IR drop | 1.5% each level | passed (0.12% on VDD and VSS) | passed (0.32% VDD, 0.49% VSS) | signoff `ir` |
+| static IR drop | 1.5% each level | passed (0.12%) | passed (0.22%) | signoff `ir` |
 | cells | lock 32,000 and 22,000 | passed (35,410 synthesized) | passed (12,378 synthesized) | signoff `size` |
-| bench coverage | 90% lines and branches | passed | passed | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 control | passed | passed | signoff `mutants` |
-| DRC, LVS, antennas | no error | passed | DRC not run; 28 Metal2 shorts in signoff `routing`; 64 antenna nets; LVS fails with 197 faults where that trunk touches `u_part0` | signoff `drc`, `lvs`, `antenna` |
-| current density of the grid | technology LEF's DC limits | 33.5% of Metal1's limit at worst | 42.7% of Metal1's limit at worst | `scripts/check_current_density.py` |
+| bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed | passed (24 of 24 gate-level runs) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| routing, antennas (router's check), LVS | no error | passed | routing and antenna passed; LVS waits on the partition's whole run | signoff `routing`, `antenna`, `lvs` |
+| DRC | no error | running in `part_drc_7` when these figures were written | not run | `part_drc_7`, signoff `drc` |
+| strict antenna deck | ratio 200 (220 may stand) | passed, no item | fails: 6 gates at ratio 281.5 | `scripts/check_strict_antenna.sh` |
+| flat timing across the hierarchy | no negative slack | | setup -0.013 ns (`west_ready`); across partition edges +1.028 ns setup, +0.190 ns hold | `scripts/flat_timing.sh` |
+| current density of the grid | technology LEF's DC limits | 33.5% of Metal1's limit at worst | 42.1% of Metal1's limit at worst | `scripts/check_current_density.py` |
+| scan shift through every chain | every chain | 4 chains pass | 18 chains pass | `scripts/run_scan_shift.sh` |
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review table (`doc/`), reference model and self-checking bench (12 runs), passing under `signoff run` at both levels with coverage and mutants.
-- Heap slot table proved by k-induction (`formal/heap_slots.sby`).
-- Memory release: `scripts/release_platform.sh` builds the platform copy without the 512x64 shape, and a planted fault that builds bank C on it fails (signoff `faults`).
-- Outline refit to 3:2 at RTL freeze, with the partition's height from 52% utilization after routing.
-- Both levels scanned (four chains per partition, west edge to east edge; the top's own chains by clock), clock trees with the SRAMs clocked about 0.5 ns ahead and the top balanced against the partitions' insertion at the slow corner, routed (the partition with antenna repair), filled, and streamed to GDS by the Makefile.
-- The project's own checks, each seen to fail once on a planted fault (`runs/own_checks.rst`): scan shift through every chain of both routed levels (passes), the four-state reset simulation (passes), current density of both grids (passes, 42.7% of Metal1's limit at worst), the outline and channels (pass), the routed partition's floorplan and scan targets (pass), and flat timing across the hierarchy, which runs and fails (setup -1.318 ns, hold -1.439 ns, and -0.453 ns on survivors crossing into the top at the fast corner).
+- Specification, interface and review table (`doc/`), reference model and self-checking bench, passing under `signoff run` at both levels with coverage and mutants, and on both levels' netlists (`gatesim`, 24 runs each). The `resets` run now shifts a marker through the top's chains where they are stitched and checks the clock gates under `scan_en` only where no chain is (a planted fault where the gates ignore `scan_en` fails it).
+- Heap slot table proved by k-induction (`formal/heap_slots.sby`); memory release without the 512x64 shape, with its planted fault.
+- RTL freeze (below), with the outline at 3:2 and the partition's height from 52% utilization.
+- Scan, clock trees, routing with antenna repair, fill and GDS at both levels, every stage a Tcl script with a saved database, the partition's views (LEF with antenna areas, Liberty per corner in its own session, GDS) feeding the top.
+- The top's clock runs on its own trunk along the west strip, the south channel and the east strip, with one tree per strip and a tap per partition, balanced at the slow corner to 0.12 ns; flat timing finds the partitions' registers within 0.25 ns of the top's at slow and 0.04 ns at fast (`runs/top_cts.rst`). The old trunk across `u_part0` and its shorts and LVS faults are gone.
+- Partition timing closed: repair after the tree works to sign-off's corners (its extraction takes the capacitance times 1.12 at slow and 0.88 at fast) with a 0.5 ns setup margin and a 1.0 ns slew target, and the SRAM outputs are buffered at their pins (`runs/part_closure.rst`). The flow's final figures now equal sign-off's (+0.136 ns both).
+- The partition's run of record passes all 28 checks that it ran; its `drc` ran apart on the same geometry (see open).
+- The top's run of record passes 26 checks, among them `routing`, `antenna`, `clocks`, `electrical`, `ir`, `equiv`, `rtl`, `structure`, `crossings` and `gatesim`.
+- The project's own checks, each seen to fail once on a planted fault (`runs/own_checks.rst`): scan shift through every chain of both routed levels, the four-state reset simulation, current density of both grids, outline and channels, the floorplan and scan targets, flat timing, and the strict antenna deck.
 
 Open:
-- Partition setup misses by 1.142 ns at the slow corner in the heap's select units (`part_signoff_3`). The path met after placement and loses about 1.1 ns through the tree and routing; the ECO from a global route over the routed design did not close it (`runs/part_route.rst`). The next pass repairs it with a margin before routing.
-- The partition's 512x32 SRAM outputs drive up to 82 fF against their 64 fF, and one input's slew is 0.624 ns against 0.595 ns (signoff `electrical`).
-- The top (`top_signoff_1`, every check but `drc`; `lvs`, `gatesim`, `equiv` and `rtl` ran apart in `tkx_top.rest`, and the function checks passed in their own run): setup -1.318 ns and hold -0.575 ns with no repair after the top's routing; the clock trunk `clk_regs` crosses `u_part0` (28 Metal2 shorts and 197 LVS faults) because the tree builder centres it over the partitions; 64 antenna nets, since the top's antenna repair stopped the router (`runs/top_route.rst`); west-stage port registers 0.90 ns apart; 20 pins over their load; the 39 unread inputs (the AHB address's low bits, `htrans[0]`, burst, protection and the upper write data) are now listed with their reasons, and `structure` passes in a run of its own; the `resets` run fails on the final netlist, since it raises `scan_en`, which there shifts every chain (the other 23 gate-level runs pass); `equiv` and `rtl` pass. The top's `drc` was not run: the partition's deck alone took 7,196 s.
-- Flat timing across the hierarchy finds hold misses that neither level's own run shows: at the fast corner the partitions' registers are clocked 1.3 to 1.5 ns before the top's, because the top was balanced against the partition's slow-corner insertion (2.20 ns, 1.29 ns at fast), and survivors from `u_part0` miss hold into `u_east` by 0.453 ns.
-- The partitions' clock insertion is 2.07 ns from their west-edge pin, and the top reaches their pins 0.4 to 1.0 ns short of that (`runs/top_cts.rst`), so their outputs reach the top's registers late. The partition's tree is the place to shorten it.
-- The top's clock trunk crosses the partitions, where the global route has no capacity (294 overflows, all on `clk_regs`), and detailed routing left the 28 shorts there.
-- Antennas on nets across a partition's edge are not seen by the partition's abstract, and the stricter antenna deck for the top has not been run.
-- The route and ECO stages' own setup figures come from an extraction that the session does not read back; only the final stage's figures (written and read back as SPEF) and sign-off's are used in the records.
+- The top misses setup by 0.013 ns on one output, `west_ready`, which depends on `west_last` within the cycle. Its gates sit 770 um from their pins by the west stage's state; pulling them to the pins cost 0.49 ns (`top_cts_17`), so the next step is to buffer the state's branch off that gate.
+- The partition's run of record left `drc` out, and `drc` ran apart on the same geometry (`part_drc_7`, which klayout's LayoutDiff found identical to the final GDS). Until one whole run has judged that GDS, the top's `levels` check stays open and its `lvs` cannot black-box the partition (an error, not a mismatch).
+- The top's `drc` was not run: at `-j 4` its deck held over 37 GB within five minutes, beside the other runs, and was stopped.
+- Routed partition utilization is 52.8% against 52%: the closure's buffers came after the floorplan's growth allowance.
+- The strict antenna deck finds 6 gates over the limit in the top's GDS (ratio 281.5 against 200), the input buffers behind the `south_row_in` pins of `u_part1` to `u_part3`. Their nets cross the 37.8 um channels, where no row can take a diode, and the router's repair, which now sees the partition's gate areas, did not break them with a jumper. The router's own check and signoff's `antenna` pass.
+- `make signoff` has not been run end to end from a clean checkout, for the two `drc` runs' sake.
 - Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
 - Drains whose heaps hold many empty entries take about 12,000 cycles, since the merge breaks ties among empties toward the lowest partition; the `heavy` run assumes 4 tile rows.
 
@@ -72,7 +78,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 | command | what it does |
 |---|---|
 | `make ci` | the test command: unit benches, heap proof, release check, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with `signoff run --early`, the top's synthesis with `signoff run --early`, the floorplan and scan target check, and the scan shift simulation of the placed partition, each own check also on its planted fault |
-| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition and then the top, and every own check with its planted fault (`scripts/signoff_checks.sh`); it has not been run end to end, since the top's `drc` alone is expected to take hours (the partition's took 7,196 s), so the figures above come from the stage targets and `signoff run` by hand |
+| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition and then the top, and every own check with its planted fault, the strict antenna deck included (`scripts/signoff_checks.sh`); it has not been run end to end, since the two `drc` runs take hours, so the figures above come from the stages and `signoff run` by hand |
 | `make bench` | every run of the top-level bench on the RTL |
 | `make unit`, `make formal` | the unit benches of the heap, partition and AHB slave, and the slot-table proof |
 | `make part-place`, `part-cts`, `part-route`, `part-eco`, `part-final`, `part-abstract` | the partition's stages; `part-final` writes `build/tkx_part/6_final.{odb,def,v,spef,gds}` and `part-abstract` its LEF and Liberty per corner |
