@@ -366,6 +366,6 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0.0
      - +0.102
      - 0
-     - drc running apart (part_drc_7)
+     - 0 (signoff drc passed apart, 7,178 s)
      - 52.8%
      - ``part_closure.rst``

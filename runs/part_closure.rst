@@ -243,3 +243,20 @@ Rebuilt from the committed scripts
 ``part_final_7`` rebuilt the partition from its floorplan with the scripts as committed, in which the final stage and the views now time each corner with sign-off's capacitance scale, and the LEF view carries the gate and diffusion areas behind each pin.
 Its final stage reads +0.136 ns setup and +0.100 ns hold, against +0.136 and +0.102 ns in ``part_signoff_6``, so the flow's last figures now agree with sign-off's.
 The views give an insertion of 1.754 ns at slow and 0.802 ns at fast (1.711 and 0.846 ns with nominal capacitance).
+
+The run of record, ``signoff run signoff/tkx_part.toml --record`` with every check but ``drc``, passed all 28 checks that it ran and wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL tkx_part (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, goals, record; not run: drc
+
+``drc`` ran apart (``part_drc_7``) on a copy of the GDS written before the macro output buffers were joined to the supplies.
+That change is logical only, and klayout's ``LayoutDiff`` found the two GDS files' geometry identical; they differ in their time stamps.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7178 s
+           note: density was not checked
+
+Its first run of record had found the 144 SRAM output buffers on no supply net (``ERROR ir``), since ``global_connect`` skips a cell marked ``dont_touch`` (ODB-0383); the buffers now join the supplies before they are marked.
+

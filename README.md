@@ -41,7 +41,7 @@ Sign-off figures are `signoff run` on the routed layouts (the runs of record, wr
 | cells | lock 32,000 and 22,000 | passed (35,410 synthesized) | passed (12,378 synthesized) | signoff `size` |
 | bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed | passed (24 of 24 gate-level runs) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 | routing, antennas (router's check), LVS | no error | passed | routing and antenna passed; LVS waits on the partition's whole run | signoff `routing`, `antenna`, `lvs` |
-| DRC | no error | running in `part_drc_7` when these figures were written | not run | `part_drc_7`, signoff `drc` |
+| DRC | no error | passed apart (`part_drc_7`, 7,178 s; density not checked by the deck run) | not run | `part_drc_7`, signoff `drc` |
 | strict antenna deck | ratio 200 (220 may stand) | passed, no item | fails: 6 gates at ratio 281.5 | `scripts/check_strict_antenna.sh` |
 | flat timing across the hierarchy | no negative slack | | setup -0.013 ns (`west_ready`); across partition edges +1.028 ns setup, +0.190 ns hold | `scripts/flat_timing.sh` |
 | current density of the grid | technology LEF's DC limits | 33.5% of Metal1's limit at worst | 42.1% of Metal1's limit at worst | `scripts/check_current_density.py` |
@@ -62,7 +62,7 @@ Closed:
 
 Open:
 - The top misses setup by 0.013 ns on one output, `west_ready`, which depends on `west_last` within the cycle. Its gates sit 770 um from their pins by the west stage's state; pulling them to the pins cost 0.49 ns (`top_cts_17`), so the next step is to buffer the state's branch off that gate.
-- The partition's run of record left `drc` out, and `drc` ran apart on the same geometry (`part_drc_7`, which klayout's LayoutDiff found identical to the final GDS). Until one whole run has judged that GDS, the top's `levels` check stays open and its `lvs` cannot black-box the partition (an error, not a mismatch).
+- The partition's run of record left `drc` out, and `drc` ran apart on the same geometry and passed (`part_drc_7`, 7,178 s; klayout's LayoutDiff found that GDS identical to the final one, which differs only in its time stamps). Until one whole run has judged that GDS, the top's `levels` check stays open and its `lvs` cannot black-box the partition (an error, not a mismatch).
 - The top's `drc` was not run: at `-j 4` its deck held over 37 GB within five minutes, beside the other runs, and was stopped.
 - Routed partition utilization is 52.8% against 52%: the closure's buffers came after the floorplan's growth allowance.
 - The strict antenna deck finds 6 gates over the limit in the top's GDS (ratio 281.5 against 200), the input buffers behind the `south_row_in` pins of `u_part1` to `u_part3`. Their nets cross the 37.8 um channels, where no row can take a diode, and the router's repair, which now sees the partition's gate areas, did not break them with a jumper. The router's own check and signoff's `antenna` pass.
