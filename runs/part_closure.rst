@@ -258,5 +258,5 @@ That change is logical only, and klayout's ``LayoutDiff`` found the two GDS file
    PASS  drc          3 of 3 items passed, 7178 s
            note: density was not checked
 
-Its first run of record had found the 144 SRAM output buffers on no supply net (``ERROR ir``), since ``global_connect`` skips a cell marked ``dont_touch`` (ODB-0383); the buffers now join the supplies before they are marked.
+Its first run of record (``part_signoff_7``, stopped) had found the 144 SRAM output buffers on no supply net (``ERROR ir``), since ``global_connect`` skips a cell marked ``dont_touch`` (ODB-0383); the buffers now join the supplies before they are marked.
 
