@@ -112,7 +112,8 @@ build/tkx_part/6_final.gds: build/tkx_part/final.hash
 	$(call stream_gds,tkx_part,)
 
 build/tkx_part/abstract.hash: FORCE build/tkx_part/6_final.gds
-	$(call hash_inputs,$@,build/tkx_part/6_final.odb build/tkx_part/6_final.gds flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+	$(call hash_inputs,$@,build/tkx_part/6_final.odb build/tkx_part/6_final.gds \
+	  $(addprefix build/tkx_part/6_final,.spef _slow.spef _fast.spef) flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/abstract/tkx_part.lef: build/tkx_part/abstract.hash
 	@rm -f build/tkx_part/abstract/*
 	$(call abstract_corner,fast)

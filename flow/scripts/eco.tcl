@@ -9,10 +9,8 @@ file delete $report
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 
-# A level may leave its routed database as it is, or repair to other margins
+# A level may leave its routed database as it is
 set eco_repair 1
-set eco_setup_margin 0.1
-set eco_hold_margin 0.05
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
@@ -41,9 +39,9 @@ foreach inst [$block getInsts] {
 # Repair slews and loads, then setup and hold. The global route's estimate reads about 0.2 ns worse than the
 # nominal extraction, which is about the margin that sign-off's heavier slow corner needs.
 repair_design -slew_margin 10 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_pin_swap
 remove_rebuffer_chains
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # Legalize, with the global route following the cells that move
 global_route -start_incremental
