@@ -95,7 +95,8 @@ build/tkx_part/cts.odb: build/tkx_part/cts.hash
 	$(call run_stage,tkx_part,cts)
 
 build/tkx_part/route.hash: FORCE build/tkx_part/cts.odb
-	$(call hash_inputs,$@,build/tkx_part/cts.odb flow/scripts/route.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+	$(call hash_inputs,$@,build/tkx_part/cts.odb flow/scripts/route.tcl flow/tkx_part/route.tcl $(COMMON_SCRIPTS) \
+	  $(PART_SDC))
 build/tkx_part/route.odb: build/tkx_part/route.hash
 	$(call run_stage,tkx_part,route)
 

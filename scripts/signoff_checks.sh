@@ -23,32 +23,58 @@ run_check() {
   fi
 }
 
+# Start a named check in the background, its output in build/signoff_checks/NAME.log
+declare -A background_pid background_start
+start_check() {
+  local name=$1
+  shift
+  mkdir -p build/signoff_checks
+  echo "signoff_checks: start $name in the background (build/signoff_checks/$name.log)"
+  "$@" > "build/signoff_checks/$name.log" 2>&1 &
+  background_pid[$name]=$!
+  background_start[$name]=$SECONDS
+}
+
+# Wait for a check started in the background and keep its outcome
+finish_check() {
+  local name=$1
+  if wait "${background_pid[$name]}"; then
+    passed=$((passed + 1))
+    results+=("pass  $name ($((SECONDS - background_start[$name])) s)")
+  else
+    failed=$((failed + 1))
+    results+=("FAIL  $name ($((SECONDS - background_start[$name])) s)")
+  fi
+  echo "signoff_checks: ${results[-1]}"
+  tail -3 "build/signoff_checks/$name.log"
+}
+
 # signoff's verdict line: only SIGNOFF PASS passes here, so that OPEN and PARTIAL stay visible as misses
 signoff_level() {
-  local level=$1
-  signoff run "signoff/$level.toml" -j "$THREADS" --out "build/signoff/$level" 2>&1 | tee "build/signoff/$level.log"
+  local level=$1 jobs=$2
+  signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" > "build/signoff/$level.log" 2>&1
   grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
 }
 
-# Build every level
-run_check build-part make --no-print-directory part-final part-abstract
-run_check build-top make --no-print-directory top-final
-
-# signoff, partition first, since the top's levels check reads its verdict
-mkdir -p build/signoff
-run_check signoff-tkx_part signoff_level tkx_part
-run_check signoff-tkx_top signoff_level tkx_top
-
-# Floorplan and scan targets of the routed partition, and outline and channels of the top
-run_check part-floorplan-targets env TKX_CHECK_ODB=build/tkx_part/6_final.odb TKX_CHECK_CONFIG=flow/tkx_part/config.mk \
-  TKX_CHECK_STAGE=routed openroad -no_init -exit flow/scripts/check_floorplan.tcl
-run_check top-outline env TKX_CHECK_ODB=build/tkx_top/6_final.odb openroad -no_init -exit flow/scripts/check_outline.tcl
 outline_check_fails_on_bad_input() {
   if TKX_CHECK_ODB=build/tkx_top/6_final.odb TKX_SPOIL=1 openroad -no_init -exit flow/scripts/check_outline.tcl; then
     echo "signoff_checks: the outline check passed a spoiled top"
     return 1
   fi
 }
+
+# The partition first. Its signoff run, which drc makes about two hours long, then runs beside the top's build
+# and the checks that need no signoff result. Its drc uses one thread for most of that time, so it gets four.
+run_check build-part make --no-print-directory part-final part-abstract
+mkdir -p build/signoff
+start_check signoff-tkx_part signoff_level tkx_part 4
+
+run_check build-top make --no-print-directory top-final
+
+# Floorplan and scan targets of the routed partition, and outline and channels of the top
+run_check part-floorplan-targets env TKX_CHECK_ODB=build/tkx_part/6_final.odb TKX_CHECK_CONFIG=flow/tkx_part/config.mk \
+  TKX_CHECK_STAGE=routed openroad -no_init -exit flow/scripts/check_floorplan.tcl
+run_check top-outline env TKX_CHECK_ODB=build/tkx_top/6_final.odb openroad -no_init -exit flow/scripts/check_outline.tcl
 run_check top-outline-fails-on-bad-input outline_check_fails_on_bad_input
 
 # Scan shift through every chain of both final netlists, and the check's own failure on a cut chain
@@ -57,23 +83,28 @@ run_check top-scan-shift bash scripts/run_scan_shift.sh tkx_top build/tkx_top/6_
 run_check top-scan-shift-fails-on-bad-input bash scripts/run_scan_shift.sh --fault=16 tkx_top build/tkx_top/6_final.odb \
   build/tkx_part/6_final.odb
 
-# Flat timing of the whole design at the slow and fast corners, from signoff's netlists and parasitics
-run_check flat-timing bash scripts/flat_timing.sh
-run_check flat-timing-fails-on-bad-input bash scripts/flat_timing.sh --fault
-
-# Current density of each level's grid against the technology LEF's DC limits, from signoff's current files
-run_check part-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_part/ir
-run_check top-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_top/ir
-run_check current-density-fails-on-bad-input python3 scripts/check_current_density.py --fault
-
-# Antenna ratios of both GDS under a strict copy of the kit's deck, and the check's own failure on a bare gate
+# Antenna ratios of the partition's GDS under a strict copy of the kit's deck, and the check's own failure on a bare gate
 run_check part-strict-antenna bash scripts/check_strict_antenna.sh build/tkx_part/6_final.gds tkx_part
-run_check top-strict-antenna bash scripts/check_strict_antenna.sh build/tkx_top/6_final.gds tkx_top
 run_check strict-antenna-fails-on-bad-input bash scripts/check_strict_antenna.sh --fault
 
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh
 run_check reset-x-fails-on-bad-input bash scripts/run_reset_x_sim.sh --fault
+run_check current-density-fails-on-bad-input python3 scripts/check_current_density.py --fault
+
+# The top's signoff run reads the partition's verdict, so it waits for it. The top's strict antenna run, about
+# half an hour on four threads, goes beside it.
+finish_check signoff-tkx_part
+start_check signoff-tkx_top signoff_level tkx_top "$THREADS"
+run_check part-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_part/ir
+run_check top-strict-antenna bash scripts/check_strict_antenna.sh build/tkx_top/6_final.gds tkx_top
+finish_check signoff-tkx_top
+
+# Flat timing of the whole design at the slow and fast corners, from signoff's netlists and parasitics, and the
+# top's current density
+run_check flat-timing bash scripts/flat_timing.sh
+run_check flat-timing-fails-on-bad-input bash scripts/flat_timing.sh --fault
+run_check top-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_top/ir
 
 echo
 printf '%s\n' "${results[@]}"

@@ -3,15 +3,18 @@
 # Stripe and margins. The width follows from the top's 3:2 outline (see the specification's floorplan).
 set die_width 3360.0
 set margin_x 7.68
-set margin_y 7.56
+# One row between the core and the north and south edges keeps the cells off the die's edge. The grid has no
+# ring, so the second row that this margin once held only took area from the core.
+set margin_y 3.78
 set row_height 3.78
 set logic_width 480.0
 set halo 20.0
 
-# Derive the stripe's height for 52% utilization at the end. Scan, the clock tree and repair
-# were seen to add about 40% to the synthesized cell area (run part_cts_1).
+# Derive the stripe's height for 52% utilization at the end. Scan, the clock tree, repair and the closure's
+# buffers added 44.8% to the synthesized cell area by the routed database of run part_final_7 (578,442 against
+# 399,567 um2), which came out at 52.8% with a growth of 1.40 (part_cts_1) and two rows of margin.
 set utilization 0.52
-set growth 1.40
+set growth 1.44
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {($cell_area * $growth + $macro_area) / ($utilization * $core_width)}]
 set tallest 0.0

@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
       # Step out of the partition into the strip beside its pin. Pins on the north and south edges join the
-      # next partition across a channel of 37.8 um, which has no rows, and keep no diode.
+      # next partition across a channel of 37.8 um, which has no rows, and keep no diode here; the partition
+      # puts its own beside each gate of its input ports.
       if {[$gate getInst] eq $inst} {
         if {$x - [$part_box xMin] < [ord::microns_to_dbu 1.0]} {
           set x [expr {[$part_box xMin] - [ord::microns_to_dbu 25.0]}]
