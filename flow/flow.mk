@@ -101,8 +101,8 @@ build/tkx_part/route.odb: build/tkx_part/route.hash
 	$(call run_stage,tkx_part,route)
 
 build/tkx_part/eco.hash: FORCE build/tkx_part/route.odb
-	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/eco.tcl flow/tkx_part/eco.tcl $(COMMON_SCRIPTS) \
-	  $(PART_SDC))
+	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/eco.tcl flow/scripts/eco_mend.tcl flow/tkx_part/eco.tcl \
+	  $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/eco.odb: build/tkx_part/eco.hash
 	$(call run_stage,tkx_part,eco)
 
@@ -195,7 +195,7 @@ build/tkx_top/route.odb: build/tkx_top/route.hash
 	$(call run_stage,tkx_top,route)
 
 build/tkx_top/eco.hash: FORCE build/tkx_top/route.odb
-	$(call hash_inputs,$@,build/tkx_top/route.odb $(PART_VIEWS) flow/scripts/eco.tcl flow/tkx_top/eco.tcl \
+	$(call hash_inputs,$@,build/tkx_top/route.odb $(PART_VIEWS) flow/scripts/eco.tcl flow/scripts/eco_mend.tcl flow/tkx_top/eco.tcl \
 	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/eco.odb: build/tkx_top/eco.hash
 	$(call run_stage,tkx_top,eco)

@@ -9,6 +9,59 @@ file delete $report
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 
+# Every cell's master and place, and every net's pins, to find the nets that an ECO touches
+proc record_cells {} {
+  set cells [dict create]
+  set nets [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [list $cells $nets]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  return [lsort $pins]
+}
+
+# Unroute each signal net on a cell that is new, resized or moved since the record BEFORE, and each signal net
+# whose pins changed, such as one that lost loads to a new buffer; return them
+proc unroute_touched_nets {before} {
+  lassign $before cells nets
+  set touched [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *fill* [[$inst getMaster] getName]]} continue
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $touched
+}
+
 # A level may leave its routed database as it is
 set eco_repair 1
 if {[file exists flow/$level/eco.tcl]} {
@@ -31,10 +84,7 @@ utl::report [format "eco: before, setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
 # Record every cell's master and place, to find the nets that the repair touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [record_cells]
 
 # Repair slews and loads, then setup and hold. The global route's estimate reads about 0.2 ns worse than the
 # nominal extraction, which is about the margin that sign-off's heavier slow corner needs.
@@ -48,25 +98,7 @@ global_route -start_incremental
 detailed_placement
 
 # Unroute each net on a cell that is new, resized or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *fill* [[$inst getMaster] getName]]} continue
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [unroute_touched_nets $before]
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 set violations [route_in_detail $report_dir/eco_drc.rpt 64 3]

@@ -1,7 +1,16 @@
 # tkx_part ECO settings
 
-# The routed partition is left as it is. A fresh global route puts the clock tree up to 0.66 ns later than
-# extraction does (u_tile_store/m_column[0] at 2.77 against 2.11 ns on part_final_3), so the ECO of run
-# part_eco_3 read -0.44 ns where the route stage's extraction read +0.11 ns, repaired paths that met, and
-# stopped in the buffer removal (GRT-0013). Setup and hold are closed with margins after the tree instead.
+# The stock repair is left out. A fresh global route puts the clock tree up to 0.66 ns later than extraction
+# does (u_tile_store/m_column[0] at 2.77 against 2.11 ns on part_final_3), so the ECO of run part_eco_3 read
+# -0.44 ns where the route stage's extraction read +0.11 ns, repaired paths that met, and stopped in the buffer
+# removal (GRT-0013). Setup and hold are closed with margins after the tree, and the last misses are mended
+# one at a time (flow/scripts/eco_mend.tcl), timed on the routed wires at sign-off's scale: run part_final_8
+# left u_tile_store/tile_valid[1] and [2] at -0.38 and -0.48 ns behind hold repair's delay cells.
 set eco_repair 0
+set eco_setup_target 0.05
+set eco_hold_target 0.02
+set eco_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# The partition's clock pins meet sign-off's limits, so no clock buffer is added here
+set eco_clock_slew_limit ""
+source flow/scripts/eco_mend.tcl

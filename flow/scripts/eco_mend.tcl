@@ -1,0 +1,254 @@
+# Mend the last misses of a routed level one at a time, timed on its own extraction at sign-off's scale
+#
+# Sourced by a level's ECO settings, which set eco_setup_target and eco_hold_target (ns), eco_hold_cells
+# (delay cells, smallest first) and eco_clock_slew_limit (ns, or empty to add no clock buffer).
+
+# Time the routed wires as sign-off does, with the nominal extraction's capacitance times 1.12 at slow and
+# 0.88 at fast. The extraction runs in a session of its own, since it leaves the router's patches as wires
+# that the detailed router then refuses (DRT-1010, non-orthogonal wire).
+set channel [open $build_dir/eco_extract.tcl w]
+puts $channel "read_db $build_dir/route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build_dir/eco_before_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build_dir/eco_before_fast.spef"
+close $channel
+exec openroad -no_init -exit $build_dir/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $build_dir/eco_before_slow.spef
+read_spef -corner fast $build_dir/eco_before_fast.spef
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $::slow max]]
+}
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]
+}
+proc pin_slack {pin kind} {
+  set scene [expr {$kind eq "max" ? "slow" : "fast"}]
+  set worst 1e3
+  foreach path_end [find_timing_paths -to $pin -path_delay $kind -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+utl::report [format "eco: before, setup %.3f ns, hold %.3f ns" [worst_setup] [worst_hold]]
+
+# Find the registers that a long tree wire reaches slowly, where the level asks for it
+set slow_sinks [dict create]
+if {$eco_clock_slew_limit ne ""} {
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $eco_clock_slew_limit} {
+      dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+}
+
+# With no miss and no slow clock pin, the routed database stands as it is
+if {[dict size $slow_sinks] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target} {
+  utl::report "eco: no miss and no slow clock pin, the routed database stands"
+  return
+}
+
+# Global-route the routed design, so that the edits below are followed and the router gets guides for every net
+set block [ord::get_db_block]
+set_flow_routing
+remove_fillers
+global_route -start_incremental
+global_route -end_incremental
+global_route -start_incremental
+
+# Record every cell's master and place, to find the nets that the edits touch
+set before [record_cells]
+
+# Give each group of those registers a clock buffer beside them, fed from the net one level up, so that they
+# keep their arrival
+set clock_buffers 0
+dict for {net_name pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  set arrival 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+    set x [expr {$x + [ord::dbu_to_microns [$box xMin]] / [llength $pins]}]
+    set y [expr {$y + [ord::dbu_to_microns [$box yMin]] / [llength $pins]}]
+    set arrival [expr {$arrival + [get_property [get_pins $pin] arrival_max_rise] / [llength $pins]}]
+  }
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] \
+    -filter "direction == output"]]]
+  set parent [[$driver findITerm A] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
+    [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $parent
+  set after 0.0
+  foreach pin $pins {
+    set after [expr {$after + [get_property [get_pins $pin] arrival_max_rise] / [llength $pins]}]
+  }
+  utl::report [format "eco: clock buffer for %d registers on %s, fed from %s, arrival %.3f ns, was %.3f ns" \
+    [llength $pins] $net_name [$parent getName] $after $arrival]
+  incr clock_buffers
+}
+
+# Size up the gates on each setup miss, one gate at a time, where the miss shrinks and hold holds
+set sources [dict create]
+foreach cell [all_registers -cells] {
+  dict set sources [get_full_name $cell] 1
+}
+set resized 0
+set buffered 0
+set hold_floor [expr {min([worst_hold], $eco_hold_target)}]
+
+# Read each miss's endpoint and gates before timing anything else, since a new query drops the paths found
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_target -group_path_count 20 \
+  -endpoint_path_count 1] {
+  set drivers {}
+  foreach pin [[$path_end path] pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[dict exists $sources [get_full_name $inst]] || [get_property $inst is_macro]} break
+    lappend drivers [get_full_name $inst]
+  }
+  lappend misses [list [get_full_name [$path_end pin]] $drivers]
+}
+set downsized 0
+foreach miss $misses {
+  lassign $miss endpoint drivers
+  set slack [pin_slack [get_pins $endpoint] max]
+
+  # Hold repair may leave delay cells on a path that later misses setup: swap each for the smallest delay
+  # that keeps hold, before sizing anything up (u_tile_store/tile_valid[2] of run part_final_8 went through
+  # two sg13g2_dlygate4sd3_1 of 0.65 ns each at slow, with 0.53 ns of hold slack at fast)
+  foreach name $drivers {
+    if {$slack >= $eco_setup_target} break
+    set master [get_property [get_cells $name] ref_name]
+    set rank [lsearch -exact $eco_hold_cells $master]
+    if {$rank <= 0 || [[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
+    set best ""
+    set best_slack $slack
+    foreach candidate [lrange $eco_hold_cells 0 [expr {$rank - 1}]] {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+      set trial [pin_slack [get_pins $endpoint] max]
+      if {$trial > $best_slack + 0.002 && [worst_hold] >= $hold_floor} {
+        set best $candidate
+        set best_slack $trial
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    if {$best ne ""} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+      utl::report [format "eco: %s %s to %s, %s at %.3f ns" $name $master $best $endpoint $best_slack]
+      set slack $best_slack
+      incr downsized
+    }
+  }
+  foreach name $drivers {
+    if {$slack >= $eco_setup_target} break
+    if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.+)_(\d+)$} $master -> family drive]} continue
+    set best ""
+    set best_slack $slack
+    foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells */${family}_*] {get_name $lib_cell}]] {
+      set lib_cell [lindex [get_lib_cells */$candidate] 0]
+      if {![regexp "^${family}_(\\d+)\$" $candidate -> size] || $size <= $drive} continue
+      replace_cell [get_cells $name] $lib_cell
+      set trial [pin_slack [get_pins $endpoint] max]
+      if {$trial > $best_slack + 0.002 && [worst_hold] >= $hold_floor} {
+        set best $lib_cell
+        set best_slack $trial
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    if {$best ne ""} {
+      replace_cell [get_cells $name] $best
+      utl::report [format "eco: %s %s to %s, %s at %.3f ns" $name $master [get_name $best] $endpoint $best_slack]
+      set slack $best_slack
+      incr resized
+    }
+  }
+
+  # Put a buffer beside each gate that still drives its wire slowly, where that gains more than 5 ps
+  foreach name $drivers {
+    if {$slack >= $eco_setup_target} break
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[llength $output] != 1 || [get_property $output slew_max] < 0.4} continue
+    set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] -location $location \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
+    set trial [pin_slack [get_pins $endpoint] max]
+    if {$trial > $slack + 0.005 && [worst_hold] >= $hold_floor} {
+      utl::report [format "eco: buffer beside %s, %s at %.3f ns" $name $endpoint $trial]
+      set slack $trial
+      incr buffered
+    } else {
+      rsz::remove_buffers_cmd [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] \
+        -filter "direction == input"]]
+    }
+  }
+}
+
+# Put a delay cell ahead of each hold miss, the smallest that clears it without a setup miss there
+set delayed 0
+set endpoints [lmap path_end [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_target \
+  -group_path_count 20 -endpoint_path_count 1] {get_full_name [$path_end pin]}]
+foreach endpoint $endpoints {
+  if {[llength [get_pins -quiet $endpoint]] == 0} {
+    utl::report "eco: no delay cell ahead of the port $endpoint"
+    continue
+  }
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $endpoint]]] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell [lindex $eco_hold_cells 0] -net [get_nets -of_objects [get_pins $endpoint]] \
+    -load_pins [get_pins $endpoint] -location $location -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $endpoint]] \
+    -filter "direction == output"]]
+  foreach cell $eco_hold_cells {
+    replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+    set hold [pin_slack [get_pins $endpoint] min]
+    if {$hold >= $eco_hold_target} break
+  }
+  utl::report [format "eco: %s ahead of %s, hold %.3f ns, setup %.3f ns" $cell $endpoint $hold \
+    [pin_slack [get_pins $endpoint] max]]
+  incr delayed
+}
+utl::report [format "eco: %d clock buffers, %d delay cells made smaller, %d gates sized up, %d drive buffers, %d delay cells, setup %.3f ns, hold %.3f ns" \
+  $clock_buffers $downsized $resized $buffered $delayed [worst_setup] [worst_hold]]
+
+# Legalize the new and resized cells alone, then route again every net on a cell that changed or moved, and
+# every net whose pins changed
+if {$clock_buffers + $downsized + $resized + $buffered + $delayed > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [unroute_touched_nets $before]
+  utl::report "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  set violations [route_in_detail $report_dir/eco_drc.rpt 64 3]
+  if {$violations > 0} {
+    utl::error FLW 90 "the ECO's detailed route left $violations violations, see $report_dir/eco_drc.rpt"
+  }
+} else {
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
