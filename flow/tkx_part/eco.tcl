@@ -11,6 +11,9 @@ set eco_setup_target 0.05
 set eco_hold_target 0.02
 set eco_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-# The partition's clock pins meet sign-off's limits, so no clock buffer is added here
-set eco_clock_slew_limit ""
+# A register that the tree hangs on a long net gets a clock buffer beside it. In part_final_8,
+# u_judgement/n_suppressed[2] sat on the net of the repair buffer wire25069 among six leaf buffers up to
+# 1,080 um away, and its clock pin read 225 ps of slew at slow and 175 ps at typical, against sign-off's 150 ps
+# (run part_signoff_10); no other register's clock pin was over 120 ps at slow.
+set eco_clock_slew_limit 0.15
 source flow/scripts/eco_mend.tcl
