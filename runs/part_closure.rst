@@ -289,3 +289,48 @@ The kit's density rules were not run, since the flow inserts no metal fill; ``de
    PASS  mutants      2 of 2 items passed, 3396 s
    PASS  drc          3 of 3 items passed, 6912 s
    SIGNOFF PASS tkx_part: 30 passed; not applicable: frozen, rebuilt, levels, goals
+
+Margin, input diodes and the mend (``part_final_8``)
+----------------------------------------------------
+
+``part_final_7`` came out at 52.8% utilization against the specification's 52%, and the top's strict antenna deck found two kinds of gate inside the partition that only the top's wires expose (``runs/own_checks.rst``).
+Commit 5bb129f changed the floorplan and the routing stage, and ``make signoff`` from a clean checkout of that commit built ``part_final_8``:
+
+- The core's margin to the north and south edges is one row (3.78 um) instead of two, and the growth allowance 1.44 instead of 1.40, since the cells had grown by 44.8% from synthesis to the routed database of ``part_final_7`` (578,442 against 399,567 um2).
+  The derived core is 134 rows high, two more than before, in the same die of 3,360.00 x 514.08 um, so the top's outline does not move.
+- Before global routing, an ``sg13g2_antennanp`` goes beside each gate that an input port drives (``flow/tkx_part/route.tcl``): 250 diodes.
+
+The new placement left one path that the tree stage's repair could not mend: ``u_tile_store/tile_valid[2]`` missed setup by 0.478 ns at sign-off's scale (0.479 ns already after the tree), through two ``sg13g2_dlygate4sd3_1`` of 0.65 ns each that hold repair had put there, while the endpoint's hold slack at fast was 0.53 ns.
+That make run was stopped during the top's routing and the partition's signoff run, since its partition could not pass.
+
+.. code-block:: text
+
+   u_tile_store/hold26671/X (sg13g2_dlygate4sd3_1)   0.667    9.797 v
+   u_tile_store/hold26672/X (sg13g2_dlygate4sd3_1)   0.638   10.567 v
+                                                              -0.478   slack (VIOLATED)
+
+Commit 2450f6e makes the partition's ECO stage mend its last misses with the top's script, now shared (``flow/scripts/eco_mend.tcl``), whose first step swaps a delay cell on a setup miss for the smallest that keeps hold.
+Only the ECO and later stages ran again, on the stages of ``part_final_8`` up to routing, whose inputs are unchanged.
+The signoff run on that layout (``part_signoff_10``, stopped once it had failed) then failed ``clocks`` on one register:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 889 s
+           fail slew/func/typ_1p20V_25C: 175.43 ps (at most 150), u_judgement/n_suppressed[2]$_DFFE_PN0P_/CLK; 1 of 2798 pins over
+
+The tree had hung that register on the net of the repair buffer ``wire25069``, among six leaf buffers up to 1,080 um away (225 ps of slew at slow; no other register's clock pin was over 120 ps).
+Commit 387fab9 lets the partition's ECO add the top's clock buffer beside such a register, and the ECO stage ran once more:
+
+.. code-block:: text
+
+   eco: before, setup -0.478 ns, hold 0.101 ns
+   eco: clock buffer for 1 registers on net25069, fed from clknet_5_0_0_clk_regs, arrival 1.801 ns, was 1.964 ns
+   eco: u_tile_store/hold26672 sg13g2_dlygate4sd3_1 to sg13g2_buf_1, u_tile_store/tile_valid[2]$_DFFE_PN0P_/D at 0.049 ns
+   eco: u_tile_store/hold26671 sg13g2_dlygate4sd3_1 to sg13g2_buf_1, u_tile_store/tile_valid[2]$_DFFE_PN0P_/D at 0.582 ns
+   eco: u_tile_store/hold26664 sg13g2_dlygate4sd3_1 to sg13g2_buf_1, u_tile_store/tile_valid[1]$_DFFE_PN0P_/D at 0.111 ns
+   eco: 1 clock buffers, 3 delay cells made smaller, 0 gates sized up, 0 drive buffers, 0 delay cells, setup 0.078 ns, hold 0.101 ns
+   eco: 16 nets to route again
+
+The final stage then read +0.072 ns setup at slow and +0.105 ns hold at fast, both at sign-off's scale, with no overflow, no routing violation and no antenna violation in the router's check; no register's clock pin is over 120 ps at slow.
+Utilization is 52.4% (887,348 um2 with the macros over a core of 1,694,126 um2), inside the check's 51.5 to 52.5%.
+The picture is ``part_closure/tkx_part_final_8.png``.
