@@ -371,3 +371,44 @@ The pending rows for the top's ``levels``, ``lvs`` and ``drc`` are removed.
 A weakness of the ECO script, found on reading it after these runs: it routes again the nets on cells that are new, resized or moved, but a net that only loses pins to an inserted buffer, such as ``clknet_1_1_1_clk_north_regs``, keeps its old wire to those pins.
 On ``top_final_8`` the detailed router's first pass found 96 violations, and its later passes ended at none; sign-off's ``routing`` and ``lvs`` pass on the result.
 The script should also route again every net whose pins changed; that has not been done, since it reruns the top's ECO and sign-off.
+
+On the partition of ``part_final_8`` (``top_final_9``)
+------------------------------------------------------
+
+``top_final_9`` is the top's build inside ``make signoff`` on commit 387fab9, from synthesis on the views of ``part_final_8`` (same outline, one row of core margin, diodes at the input ports, clock buffer and delay-cell swaps from the partition's ECO).
+The floorplan, tree and routing scripts are those of ``top_final_8``; the ECO now comes from the shared ``flow/scripts/eco_mend.tcl``, skips the routing work when nothing misses, and routes again every net whose pins changed, which mends the weakness recorded above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - hold (ns)
+   * - tree, placement estimate at sign-off's scale
+     - -0.029 (``u_registers/read_data[8]``)
+     - +0.096
+   * - route, nominal extraction
+     - -0.100
+     - +0.057
+   * - ECO's own extraction at sign-off's scale, before
+     - -0.277 (``u_registers/segments_q[25]``)
+     - +0.038
+   * - ECO, after its edits
+     - +0.028
+     - +0.038
+   * - final, at sign-off's scale
+     - +0.011
+     - +0.038
+
+.. code-block:: text
+
+   eco: before, setup -0.277 ns, hold 0.038 ns
+   eco: u_registers/_2628_ sg13g2_nand2_1 to sg13g2_nand2_2, u_registers/segments_q[25]$_DFFE_PN0P_/D at 0.028 ns
+   eco: buffer beside u_registers/_2488_, u_registers/read_data[8]$_DFFE_PN0P_/D at 0.235 ns
+   eco: 0 clock buffers, 0 delay cells made smaller, 9 gates sized up, 3 drive buffers, 0 delay cells, setup 0.028 ns, hold 0.038 ns
+   eco: 61 nets to route again
+
+No register's clock pin was over 150 ps, so no clock buffer was added.
+The ECO's detailed route started at 345 violations and ended at none; global route had no overflow, and the route stage put 527 diodes beside the partitions' pins and the gates they drive.
+The rerouted nets lost 17 ps between the ECO's estimate and the final extraction.
+The layout is ``top_route/tkx_top_final_9.png``.
