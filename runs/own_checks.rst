@@ -304,3 +304,41 @@ A diode beside each row input in the partition, or a Metal4 jumper across the ch
 
 The twelve new places are the gate fingers of one SRAM input at (993 to 995, 1343) inside ``u_part2`` (Metal3 113.6 and Metal4 127.8, 241.7 in all), under the pins of ``u_heap/u_bank_a``.
 The other three partitions and the partition alone do not show them, and the top's own shapes in that window are only the grid's TopMetal2 and TopVia2 and the boundary layer; the cause is not traced.
+
+Checks on ``part_final_8`` and ``top_final_9``
+----------------------------------------------
+
+``make signoff`` on commit 387fab9 ran every own check on the layouts of ``part_final_8`` and ``top_final_9`` (``runs/make_signoff.rst``).
+The strict antenna deck also ran once on the top apart, early, from the same GDS (1,750 s), with the same result as inside the make run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan targets of the routed partition
+     - pass: utilization 52.4%, and the other seven targets
+   * - outline and channels
+     - pass, 3,713.76 x 2,475.90 um, channels 37.8 um
+   * - scan shift
+     - 4 chains of the partition and 18 of the top pass
+   * - strict antenna deck
+     - partition: no item (828 s); top: no violation, 10 items tolerated at 202.3 (1,750 s)
+
+.. code-block:: text
+
+   check_floorplan: pass utilization 52.4%
+   check_floorplan: all targets met in build/tkx_part/6_final.odb
+
+   STRICT ANTENNA PASS: no violation, 0 tolerated (ratio up to 220 against 200)
+   strict_antenna: build/tkx_part/6_final.gds done in 828 s
+
+   Ant.b_Metal3     limit 200: 0 violations, 2 tolerated
+       tolerated  ratio 202.3       tkx_top (46.765, 1308.680)
+       tolerated  ratio 202.3       tkx_top (46.765, 1310.645)
+   STRICT ANTENNA PASS: no violation, 10 tolerated (ratio up to 220 against 200)
+
+The 78 items of ``top_final_8`` are gone: the diodes beside the partition's input gates join the row inputs' gates and the clock input's buffer at their first metal.
+The twelve gate fingers in ``u_part2`` that the record above left untraced are not an SRAM input: reading the partition's database at that place finds ``wire25236``, an ``sg13g2_buf_16`` whose input is the clock port's net, 813 um from the west-edge pin.
+Its gate carries the partition's clock wire and, through the pin, the top's; why only ``u_part2``'s copy crossed 200 was not traced, and with the diode beside it no copy shows.
+The two tolerated gates, at 202.3 against the 220 that may stand, lie in the top's west strip, at every layer from Metal3 up; they are listed here as the deck's closest approach and were not traced further.
