@@ -409,3 +409,63 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (signoff drc, 3,642 s)
      - 83%
      - ``top_route.rst``
+   * - make_signoff_1, tkx_part and tkx_top
+     - both
+     - make signoff from a clean checkout of cda53da: both levels rebuilt bit for bit as part_final_7 and top_final_8, SIGNOFF PASS at both
+     - +0.136, +0.024
+     - 0.0
+     - +0.102, +0.062
+     - 0
+     - 0 (drc 8,362 s and 3,857 s)
+     - 52.8%, 83%
+     - ``make_signoff.rst``
+   * - make_signoff_2, part_final_8 (first)
+     - ``tkx_part``
+     - make signoff from a clean checkout of 5bb129f: one row of margin, growth 1.44, 250 input diodes; stopped
+     - -0.478
+     - -0.860
+     - +0.105
+     - 0
+     - 0
+     - 52.4%
+     - ``part_closure.rst``
+   * - part_final_8 with the mend, part_signoff_10
+     - ``tkx_part``
+     - ECO swaps hold delay cells on setup misses; signoff run failed clocks (175.4 ps at typical), stopped
+     - +0.054
+     - 0.0
+     - +0.105
+     - 0
+     - 0
+     - 52.4%
+     - ``part_closure.rst``
+   * - part_final_8, make_signoff_3, part_signoff_11, tkx_part run of record
+     - ``tkx_part``
+     - ECO adds a clock buffer; signoff run with every check: SIGNOFF PASS
+     - +0.028
+     - 0.0
+     - +0.103
+     - 0
+     - 0 (signoff drc, 8,499 s)
+     - 52.4%
+     - ``part_closure.rst``
+   * - top_final_9, top_signoff_9
+     - ``tkx_top``
+     - top on part_final_8 in make_signoff_3; signoff run failed electrical (clkbuf_0_hclk fanout 16), stopped
+     - +0.011
+     - 0.0
+     - +0.038
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``
+   * - top_final_10, top_signoff_10, tkx_top run of record
+     - ``tkx_top``
+     - ECO splits the hclk root's 16 loads; signoff run with every check: SIGNOFF PASS
+     - +0.011
+     - 0.0
+     - +0.043
+     - 0
+     - 0 (signoff drc, 3,560 s)
+     - 83%
+     - ``top_route.rst``

@@ -305,11 +305,11 @@ A diode beside each row input in the partition, or a Metal4 jumper across the ch
 The twelve new places are the gate fingers of one SRAM input at (993 to 995, 1343) inside ``u_part2`` (Metal3 113.6 and Metal4 127.8, 241.7 in all), under the pins of ``u_heap/u_bank_a``.
 The other three partitions and the partition alone do not show them, and the top's own shapes in that window are only the grid's TopMetal2 and TopVia2 and the boundary layer; the cause is not traced.
 
-Checks on ``part_final_8`` and ``top_final_9``
-----------------------------------------------
+Checks on ``part_final_8``, ``top_final_9`` and ``top_final_10``
+------------------------------------------------------------------
 
-``make signoff`` on commit 387fab9 ran every own check on the layouts of ``part_final_8`` and ``top_final_9`` (``runs/make_signoff.rst``).
-The strict antenna deck also ran once on the top apart, early, from the same GDS (1,750 s), with the same result as inside the make run.
+``make signoff`` on commit 387fab9 ran the partition's own checks on ``part_final_8`` and the top's floorplan and scan checks on ``top_final_9`` (``runs/make_signoff.rst``); the strict antenna deck ran on ``top_final_9`` apart, from the same GDS (1,750 s).
+On ``top_final_10`` (one clock buffer more, commit bcd00c7) the top's outline, scan shift and strict antenna checks ran again by hand, and flat timing and current density after its signoff run, with the results below.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,18 @@ The strict antenna deck also ran once on the top apart, early, from the same GDS
    * - scan shift
      - 4 chains of the partition and 18 of the top pass
    * - strict antenna deck
-     - partition: no item (828 s); top: no violation, 10 items tolerated at 202.3 (1,750 s)
+     - partition: no item (828 s); top: no violation, 10 items tolerated at 202.3, on ``top_final_9`` (1,750 s) and on ``top_final_10`` (1,458 s)
+   * - current density
+     - partition: pass, 18.9% of Metal1's limit; top: pass, 32.4% of Metal1's limit (on ``top_final_10``)
+   * - flat timing
+     - pass on ``top_final_10``: +0.011 ns setup at slow, +0.043 ns hold at fast; through partition edges +0.820 ns setup and +0.171 ns hold (its planted-fault run was not repeated on this layout; it passed in ``make_signoff_1`` on the same script)
+
+.. code-block:: text
+
+   func_slow   met                0.011      0.000     0.260      0.000      0.820      0.482      0      0
+   func_fast   met                0.801      0.000     0.043      0.000      3.310      0.171      0      0
+   shift_fast  met               31.817      0.000     0.043      0.000     34.836      0.171      0      1
+   FLAT TIMING PASS
 
 .. code-block:: text
 

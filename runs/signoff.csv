@@ -17,16 +17,16 @@ tkx_part,wire_length_um,2.75795e+06
 tkx_top,bench_insert_interval_cycles,6
 tkx_top,bench_survivor_latency_cycles,9
 tkx_top,bench_west_stall_cycles,0
-tkx_top,cell_area_um2,315018
+tkx_top,cell_area_um2,316698
 tkx_top,core_area_um2,8.92844e+06
 tkx_top,die_area_um2,9.1949e+06
-tkx_top,excepted_endpoints,4732
+tkx_top,excepted_endpoints,4740
 tkx_top,exceptions,16
-tkx_top,hold_slack_ns,0.061763
+tkx_top,hold_slack_ns,0.043411
 tkx_top,max_delays_ns,60.974
 tkx_top,period_ns,8.474
-tkx_top,power_mw,102.168
-tkx_top,setup_slack_ns,0.024285
+tkx_top,power_mw,101.959
+tkx_top,setup_slack_ns,0.010624
 tkx_top,synth_cells,12378
-tkx_top,timed_endpoints,15480
-tkx_top,wire_length_um,1.52245e+06
+tkx_top,timed_endpoints,15484
+tkx_top,wire_length_um,1.5174e+06

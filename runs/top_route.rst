@@ -375,7 +375,7 @@ The script should also route again every net whose pins changed; that has not be
 On the partition of ``part_final_8`` (``top_final_9``)
 ------------------------------------------------------
 
-``top_final_9`` is the top's build inside ``make signoff`` on commit 387fab9, from synthesis on the views of ``part_final_8`` (same outline, one row of core margin, diodes at the input ports, clock buffer and delay-cell swaps from the partition's ECO).
+``top_final_9`` is the top's build inside ``make signoff`` on commit 387fab9 (``runs/make_signoff.rst``), from synthesis on the views of ``part_final_8`` (same outline, one row of core margin, diodes at the input ports, clock buffer and delay-cell swaps from the partition's ECO).
 The floorplan, tree and routing scripts are those of ``top_final_8``; the ECO now comes from the shared ``flow/scripts/eco_mend.tcl``, skips the routing work when nothing misses, and routes again every net whose pins changed, which mends the weakness recorded above.
 
 .. list-table::
@@ -412,3 +412,38 @@ No register's clock pin was over 150 ps, so no clock buffer was added.
 The ECO's detailed route started at 345 violations and ended at none; global route had no overflow, and the route stage put 527 diodes beside the partitions' pins and the gates they drive.
 The rerouted nets lost 17 ps between the ECO's estimate and the final extraction.
 The layout is ``top_route/tkx_top_final_9.png``.
+
+Its signoff run (``top_signoff_9``, in that make run) failed ``electrical`` on the hclk tree's root, and was stopped once the partition's figures and the top's other checks up to ``lvs`` had been read (all passed):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 249 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_hclk/X 16 (at most 8)
+
+The tree stage's own log shows the cause: the tree builder made hclk two levels deep here (``Path depth 2 - 2``) where it had made it three on ``top_final_8`` (``3 - 3``), so its root drove all 16 leaf buffers.
+Commit bcd00c7 adds a round to the top's ECO, after the mend, that gives the far half of an overloaded tree buffer's loads to a new buffer fed from the net one level up; ``make top-final`` then ran the ECO, final stage and GDS again (``top_final_10``):
+
+.. code-block:: text
+
+   eco: clock net clknet_0_hclk drives 16 loads, 8 of them move to a new buffer
+   eco: clock buffer for 8 loads of clknet_0_hclk, fed from hclk, arrival 0.393 ns, was 0.526 ns
+   eco: 1 fanout buffers, setup 0.028 ns, hold 0.038 ns
+   eco: 3 nets to route again
+
+The final stage read +0.011 ns setup and +0.038 ns hold again; outline and channels and the scan shift through all 18 chains pass on it.
+The layout picture of ``top_final_9`` shows ``top_final_10`` as well, since one buffer is all that differs.
+
+The whole run of record on ``top_final_10`` (``top_signoff_10``, ``signoff run signoff/tkx_top.toml -j 8``, after ``part_signoff_11``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 97 s
+   PASS  lvs          11 of 11 items passed, 745 s
+           note: black boxes, not checked inside: tkx_part (passed in .../signoff/tkx_part/report.json)
+   PASS  drc          3 of 3 items passed, 3560 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tkx_top: 32 passed; not applicable: frozen, rebuilt
+
+Setup +0.011 ns at slow, hold +0.043 ns, static drop 0.20%.
+``signoff run signoff/tkx_top.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` on the same layout wrote the top's figures to ``runs/signoff.csv``, before the whole run's ``record`` check compared them.
