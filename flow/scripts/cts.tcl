@@ -18,7 +18,6 @@ set repair_max_transition {}
 set repair_slew_margin 10
 set setup_margin 0.0
 set hold_margin 0.05
-set capacitance_scale {}
 set advance_by_master [dict create]
 set advance_by_instance [dict create]
 if {[file exists flow/$level/clock.tcl]} {
@@ -213,9 +212,8 @@ proc with_scan_free {script} {
   return -options $options $result
 }
 
-# Scale the estimated wire capacitance of each corner that a level names, as sign-off scales its
-# extraction
-foreach {corner factor} $capacitance_scale {
+# Scale the estimated wire capacitance of each corner as sign-off scales its extraction (flow/scripts/load.tcl)
+foreach {corner factor} $::signoff_capacitance_scale {
   set scene [sta::find_scene $corner]
   set_wire_rc -signal -corner $corner -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
     -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]

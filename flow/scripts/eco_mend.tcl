@@ -1,19 +1,18 @@
 # Mend the last misses of a routed level one at a time, timed on its own extraction at sign-off's scale
 #
 # Sourced by a level's ECO settings, which set eco_setup_target and eco_hold_target (ns), eco_hold_cells
-# (delay cells, smallest first) and eco_clock_slew_limit (ns, or empty to add no clock buffer).
+# (delay cells, smallest first), eco_clock_slew_limit (ns, or empty to add no clock buffer for slow clock
+# pins) and eco_clock_fanout_limit (loads, or empty to split no clock net).
 
-# Time the routed wires as sign-off does, with the nominal extraction's capacitance times 1.12 at slow and
-# 0.88 at fast. The extraction runs in a session of its own, since it leaves the router's patches as wires
-# that the detailed router then refuses (DRT-1010, non-orthogonal wire).
+# Time the routed wires as sign-off does, at the capacitance scale of flow/scripts/load.tcl. The extraction
+# runs in a session of its own, since it leaves the router's patches as wires that the detailed router then
+# refuses (DRT-1010, non-orthogonal wire).
 set channel [open $build_dir/eco_extract.tcl w]
-puts $channel "read_db $build_dir/route.odb
+puts $channel "source flow/scripts/load.tcl
+read_db $build_dir/route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build_dir/eco_before_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $build_dir/eco_before_fast.spef"
+write_scaled_spefs $build_dir/eco_before"
 close $channel
 exec openroad -no_init -exit $build_dir/eco_extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $build_dir/eco_before_slow.spef
@@ -48,9 +47,41 @@ if {$eco_clock_slew_limit ne ""} {
   }
 }
 
-# With no miss and no slow clock pin, the routed database stands as it is
+# Liberty's fanout limit of 8 binds the tree's nets too. The tree builder hung all 16 leaf buffers of hclk on
+# its root in run top_final_9 (top_signoff_9: clkbuf_0_hclk/X fanout 16). A clock net with more loads than the
+# limit, besides the slow registers above, gives the half of them furthest from its driver to a new buffer in
+# the same way. Diodes count as load, not as fanout.
+if {$eco_clock_fanout_limit ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set moving [expr {[dict exists $slow_sinks [$net getName]] ? [dict get $slow_sinks [$net getName]] : {}}]
+    set origin ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set origin [$inst getLocation]
+      } elseif {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "sg13g2_antennanp" && $name ni $moving} {
+        lappend loads [list [$inst getLocation] $name]
+      }
+    }
+    if {$origin eq "" || [llength $loads] <= $eco_clock_fanout_limit} continue
+    set loads [lsort -integer -index 0 [lmap load $loads {
+      lassign $load location name
+      list [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}] $name
+    }]]
+    set far [lrange $loads [expr {[llength $loads] - [llength $loads] / 2}] end]
+    utl::report "eco: clock net [$net getName] drives [llength $loads] loads, [llength $far] of them move to a new buffer"
+    foreach load $far {
+      dict lappend slow_sinks [$net getName] [lindex $load 1]
+    }
+  }
+}
+
+# With no miss and no clock net to split, the routed database stands as it is
 if {[dict size $slow_sinks] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target} {
-  utl::report "eco: no miss and no slow clock pin, the routed database stands"
+  utl::report "eco: no miss and no clock net to split, the routed database stands"
   return
 }
 
@@ -65,8 +96,8 @@ global_route -start_incremental
 # Record every cell's master and place, to find the nets that the edits touch
 set before [record_cells]
 
-# Give each group of those registers a clock buffer beside them, fed from the net one level up, so that they
-# keep their arrival
+# Give each group of those loads a clock buffer beside them, fed from the net one level up, so that they keep
+# their arrival
 set clock_buffers 0
 dict for {net_name pins} $slow_sinks {
   set x 0.0
@@ -80,19 +111,27 @@ dict for {net_name pins} $slow_sinks {
   }
   set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] \
     -filter "direction == output"]]]
-  set parent [[$driver findITerm A] getNet]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins [get_pins $pins] -location [list $x $y] \
     -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
   set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
     [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]]]
   [[$buffer findITerm X] getNet] setSigType CLOCK
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $parent
+  # A tree buffer's loads move up to its input net; behind any other driver, such as a clock gate, the new
+  # buffer stays on the driver's net
+  set parent [$driver findITerm A]
+  if {$parent ne "NULL" && [$parent getNet] ne "NULL"} {
+    set parent [$parent getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+  } else {
+    set parent [get_nets $net_name]
+    set parent [sta::sta_to_db_net $parent]
+  }
   set after 0.0
   foreach pin $pins {
     set after [expr {$after + [get_property [get_pins $pin] arrival_max_rise] / [llength $pins]}]
   }
-  utl::report [format "eco: clock buffer for %d registers on %s, fed from %s, arrival %.3f ns, was %.3f ns" \
+  utl::report [format "eco: clock buffer for %d loads of %s, fed from %s, arrival %.3f ns, was %.3f ns" \
     [llength $pins] $net_name [$parent getName] $after $arrival]
   incr clock_buffers
 }
@@ -230,7 +269,7 @@ if {$clock_buffers + $downsized + $resized + $buffered + $delayed > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists [lindex $before 0] $name] && [lindex [dict get [lindex $before 0] $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -23,15 +23,11 @@ write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 puts "final: wrote $build_dir/6_final.odb"
 
 # Extract the routed wires with the platform rules, for the hand-off views. The reports below time each
-# corner as sign-off does: the platform's rules are nominal, and sign-off takes their capacitance times 1.12
-# at the slow corner and 0.88 at the fast one.
+# corner as sign-off does, at the capacitance scale of flow/scripts/load.tcl.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build_dir/6_final_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $build_dir/6_final_fast.spef
+write_scaled_spefs $build_dir/6_final
 read_spef -corner slow $build_dir/6_final_slow.spef
 read_spef -corner fast $build_dir/6_final_fast.spef
 

@@ -8,6 +8,22 @@ file mkdir $report_dir
 # Take libraries and platform from the synthesis settings
 source $build_dir/vars.tcl
 
+# Sign-off extracts with the platform's nominal rules and takes their capacitance times 1.12 at the slow
+# corner and 0.88 at the fast one. Every stage that times wires as sign-off does takes the scale from here:
+# the repair after the tree (flow/scripts/cts.tcl), the ECO and the final reports.
+set ::signoff_capacitance_scale {slow 1.12 fast 0.88}
+
+# Write the extracted parasitics of the loaded block once for each corner at sign-off's scale, as
+# PREFIX_slow.spef and PREFIX_fast.spef; the extraction is left at the last corner's scale
+proc write_scaled_spefs {prefix} {
+  set applied 1.0
+  dict for {corner factor} $::signoff_capacitance_scale {
+    adjust_rc -cc_factor [expr {$factor / $applied}] -gndc_factor [expr {$factor / $applied}]
+    set applied $factor
+    write_spef ${prefix}_$corner.spef
+  }
+}
+
 # Read the flow SDC and stop on any name that matches nothing
 proc read_flow_sdc {} {
   global level

@@ -1,10 +1,8 @@
 # tkx_part clock tree settings
 
-# Repair after the tree estimates the wires from placement. Sign-off reads the slow corner's extraction
-# with 12% more capacitance and the fast corner's with 12% less, which cost the heap's select paths
-# 0.36 ns between the flow's extraction and sign-off (part_final_4 against part_signoff_4), so repair
-# estimates alike.
-set capacitance_scale {slow 1.12 fast 0.88}
+# Repair after the tree estimates the wires from placement at sign-off's capacitance scale (flow/scripts/cts.tcl).
+# Without it, the 12% more capacitance that sign-off reads at the slow corner cost the heap's select paths
+# 0.36 ns between the flow's extraction and sign-off (part_final_4 against part_signoff_4).
 
 # A 1.6 ns stage of a sg13g2_nand3_1 on a 420 um wire passed Liberty's slew limit of 2.5 ns and was left,
 # since its path met after the tree and missed after routing (run part_signoff_3). Repair therefore works

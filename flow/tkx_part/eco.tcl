@@ -16,4 +16,7 @@ set eco_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g
 # 1,080 um away, and its clock pin read 225 ps of slew at slow and 175 ps at typical, against sign-off's 150 ps
 # (run part_signoff_10); no other register's clock pin was over 120 ps at slow.
 set eco_clock_slew_limit 0.15
+
+# Liberty's fanout limit of 8 binds the tree's nets too; the mend splits a clock net with more loads
+set eco_clock_fanout_limit 8
 source flow/scripts/eco_mend.tcl

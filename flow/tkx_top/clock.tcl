@@ -309,10 +309,9 @@ proc balance_trunk {} {
   }
 }
 
-# Repair after the tree against sign-off's corners, whose extraction takes the capacitance times 1.12 at
-# slow and 0.88 at fast, with a margin for the routes that placement does not foresee (top_signoff_3 read
-# -0.45 ns where the final stage read -0.11 ns)
-set capacitance_scale {slow 1.12 fast 0.88}
+# Repair after the tree against sign-off's corners, at their capacitance scale (flow/scripts/cts.tcl), with a
+# margin for the routes that placement does not foresee (top_signoff_3 read -0.45 ns where the final stage
+# read -0.11 ns)
 set setup_margin 0.4
 
 # Hold repair keeps a margin for routing, which took 0.1 to 0.17 ns off the tree stage's hold slack on the
