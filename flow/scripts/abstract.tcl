@@ -25,6 +25,9 @@ if {$stage eq "cts"} {
 } else {
   # Take the corner's own extraction, as sign-off scales it
   read_spef $build_dir/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
+  # Read the SDC again on the extracted wires, since its port budgets count from the register whose clock
+  # arrival is nearest the mean there, as sign-off's do (flow/scripts/final.tcl)
+  read_flow_sdc
 }
 
 # Write the timing view, and the LEF with the slow session

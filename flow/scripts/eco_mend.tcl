@@ -17,6 +17,11 @@ close $channel
 exec openroad -no_init -exit $build_dir/eco_extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $build_dir/eco_before_slow.spef
 read_spef -corner fast $build_dir/eco_before_fast.spef
+# Read the SDC again on the extracted wires. Its port budgets count from the register whose clock arrival is
+# nearest the mean, and sign-off picks that register on its extraction: read before it, the partition's output
+# budget counted from a register 44 ps later than sign-off's (part_final_8's final report +0.072 ns, sign-off
+# run part_signoff_11 +0.028 ns on north_row_out[41]; read after it, +0.028 ns here too).
+read_flow_sdc
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 

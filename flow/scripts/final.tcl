@@ -30,6 +30,11 @@ write_spef $build_dir/6_final.spef
 write_scaled_spefs $build_dir/6_final
 read_spef -corner slow $build_dir/6_final_slow.spef
 read_spef -corner fast $build_dir/6_final_fast.spef
+# Read the SDC again on the extracted wires. Its port budgets count from the register whose clock arrival is
+# nearest the mean, and sign-off picks that register on its extraction: read before it, the partition's output
+# budget counted from a register 44 ps later than sign-off's (part_final_8's final report +0.072 ns, sign-off
+# run part_signoff_11 +0.028 ns on north_row_out[41]; read after it, +0.028 ns here too).
+read_flow_sdc
 
 # Report
 set slow [sta::find_scene slow]

@@ -49,6 +49,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
+# Read the SDC again on the extracted wires, since its port budgets count from the register whose clock
+# arrival is nearest the mean there, as sign-off's do (flow/scripts/final.tcl)
+read_flow_sdc
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 report_section $report "Routing" {
