@@ -2,14 +2,19 @@
 #
 # Sourced by a level's ECO settings, which set eco_setup_target and eco_hold_target (ns), eco_hold_cells
 # (delay cells, smallest first), eco_clock_slew_limit (ns, or empty to add no clock buffer for slow clock
-# pins) and eco_clock_fanout_limit (loads, or empty to split no clock net).
+# pins) and eco_clock_fanout_limit (loads, or empty to split no clock net). A level may source it again for a
+# second pass on the routed result of the first, saved in the database named by eco_source, which is the
+# route stage's otherwise.
+if {![info exists eco_source]} {
+  set eco_source $build_dir/route.odb
+}
 
 # Time the routed wires as sign-off does, at the capacitance scale of flow/scripts/load.tcl. The extraction
 # runs in a session of its own, since it leaves the router's patches as wires that the detailed router then
 # refuses (DRT-1010, non-orthogonal wire).
 set channel [open $build_dir/eco_extract.tcl w]
 puts $channel "source flow/scripts/load.tcl
-read_db $build_dir/route.odb
+read_db $eco_source
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_scaled_spefs $build_dir/eco_before"
@@ -150,95 +155,109 @@ set resized 0
 set buffered 0
 set hold_floor [expr {min([worst_hold], $eco_hold_target)}]
 
-# Read each miss's endpoint and gates before timing anything else, since a new query drops the paths found
-set misses {}
-foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_target -group_path_count 20 \
-  -endpoint_path_count 1] {
-  set drivers {}
-  foreach pin [[$path_end path] pins] {
-    set inst [get_cells -of_objects $pin]
-    if {[get_property $pin direction] ne "output"} continue
-    if {[dict exists $sources [get_full_name $inst]] || [get_property $inst is_macro]} break
-    lappend drivers [get_full_name $inst]
-  }
-  lappend misses [list [get_full_name [$path_end pin]] $drivers]
+# Mend in rounds, each on the misses found afresh, since an edit moves the paths beside it (top_final_11: the
+# first round left -0.201 ns on paths that were not among its misses); stop when none is left or a round
+# changes nothing
+if {![info exists eco_setup_rounds]} {
+  set eco_setup_rounds 4
 }
 set downsized 0
-foreach miss $misses {
-  lassign $miss endpoint drivers
-  set slack [pin_slack [get_pins $endpoint] max]
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+  set edits [expr {$downsized + $resized + $buffered}]
 
-  # Hold repair may leave delay cells on a path that later misses setup: swap each for the smallest delay
-  # that keeps hold, before sizing anything up (u_tile_store/tile_valid[2] of run part_final_8 went through
-  # two sg13g2_dlygate4sd3_1 of 0.65 ns each at slow, with 0.53 ns of hold slack at fast)
-  foreach name $drivers {
-    if {$slack >= $eco_setup_target} break
-    set master [get_property [get_cells $name] ref_name]
-    set rank [lsearch -exact $eco_hold_cells $master]
-    if {$rank <= 0 || [[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
-    set best ""
-    set best_slack $slack
-    foreach candidate [lrange $eco_hold_cells 0 [expr {$rank - 1}]] {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
-      set trial [pin_slack [get_pins $endpoint] max]
-      if {$trial > $best_slack + 0.002 && [worst_hold] >= $hold_floor} {
-        set best $candidate
-        set best_slack $trial
-      }
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  # Read each miss's endpoint and gates before timing anything else, since a new query drops the paths found
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_target -group_path_count 20 \
+    -endpoint_path_count 1] {
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+      set inst [get_cells -of_objects $pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[dict exists $sources [get_full_name $inst]] || [get_property $inst is_macro]} break
+      lappend drivers [get_full_name $inst]
     }
-    if {$best ne ""} {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
-      utl::report [format "eco: %s %s to %s, %s at %.3f ns" $name $master $best $endpoint $best_slack]
-      set slack $best_slack
-      incr downsized
-    }
+    lappend misses [list [get_full_name [$path_end pin]] $drivers]
   }
-  foreach name $drivers {
-    if {$slack >= $eco_setup_target} break
-    if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
-    set master [get_property [get_cells $name] ref_name]
-    if {![regexp {^(.+)_(\d+)$} $master -> family drive]} continue
-    set best ""
-    set best_slack $slack
-    foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells */${family}_*] {get_name $lib_cell}]] {
-      set lib_cell [lindex [get_lib_cells */$candidate] 0]
-      if {![regexp "^${family}_(\\d+)\$" $candidate -> size] || $size <= $drive} continue
-      replace_cell [get_cells $name] $lib_cell
-      set trial [pin_slack [get_pins $endpoint] max]
-      if {$trial > $best_slack + 0.002 && [worst_hold] >= $hold_floor} {
-        set best $lib_cell
-        set best_slack $trial
-      }
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-    }
-    if {$best ne ""} {
-      replace_cell [get_cells $name] $best
-      utl::report [format "eco: %s %s to %s, %s at %.3f ns" $name $master [get_name $best] $endpoint $best_slack]
-      set slack $best_slack
-      incr resized
-    }
-  }
+  foreach miss $misses {
+    lassign $miss endpoint drivers
+    set slack [pin_slack [get_pins $endpoint] max]
 
-  # Put a buffer beside each gate that still drives its wire slowly, where that gains more than 5 ps
-  foreach name $drivers {
-    if {$slack >= $eco_setup_target} break
-    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    if {[llength $output] != 1 || [get_property $output slew_max] < 0.4} continue
-    set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] -location $location \
-      -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
-    set trial [pin_slack [get_pins $endpoint] max]
-    if {$trial > $slack + 0.005 && [worst_hold] >= $hold_floor} {
-      utl::report [format "eco: buffer beside %s, %s at %.3f ns" $name $endpoint $trial]
-      set slack $trial
-      incr buffered
-    } else {
-      rsz::remove_buffers_cmd [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] \
-        -filter "direction == input"]]
+    # Hold repair may leave delay cells on a path that later misses setup: swap each for the smallest delay
+    # that keeps hold, before sizing anything up (u_tile_store/tile_valid[2] of run part_final_8 went through
+    # two sg13g2_dlygate4sd3_1 of 0.65 ns each at slow, with 0.53 ns of hold slack at fast)
+    foreach name $drivers {
+      if {$slack >= $eco_setup_target} break
+      set master [get_property [get_cells $name] ref_name]
+      set rank [lsearch -exact $eco_hold_cells $master]
+      if {$rank <= 0 || [[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
+      set best ""
+      set best_slack $slack
+      foreach candidate [lrange $eco_hold_cells 0 [expr {$rank - 1}]] {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+        set trial [pin_slack [get_pins $endpoint] max]
+        if {$trial > $best_slack + 0.002 && [worst_hold] >= $hold_floor} {
+          set best $candidate
+          set best_slack $trial
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+      if {$best ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+        utl::report [format "eco: %s %s to %s, %s at %.3f ns" $name $master $best $endpoint $best_slack]
+        set slack $best_slack
+        incr downsized
+      }
+    }
+    foreach name $drivers {
+      if {$slack >= $eco_setup_target} break
+      if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(.+)_(\d+)$} $master -> family drive]} continue
+      set best ""
+      set best_slack $slack
+      foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells */${family}_*] {get_name $lib_cell}]] {
+        set lib_cell [lindex [get_lib_cells */$candidate] 0]
+        if {![regexp "^${family}_(\\d+)\$" $candidate -> size] || $size <= $drive} continue
+        replace_cell [get_cells $name] $lib_cell
+        set trial [pin_slack [get_pins $endpoint] max]
+        if {$trial > $best_slack + 0.002 && [worst_hold] >= $hold_floor} {
+          set best $lib_cell
+          set best_slack $trial
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+      if {$best ne ""} {
+        replace_cell [get_cells $name] $best
+        utl::report [format "eco: %s %s to %s, %s at %.3f ns" $name $master [get_name $best] $endpoint $best_slack]
+        set slack $best_slack
+        incr resized
+      }
+    }
+
+    # Put a buffer beside each gate that still drives its wire slowly, where that gains more than 5 ps
+    foreach name $drivers {
+      if {$slack >= $eco_setup_target} break
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      if {[llength $output] != 1 || [get_property $output slew_max] < 0.4} continue
+      set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] -location $location \
+        -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
+      set trial [pin_slack [get_pins $endpoint] max]
+      if {$trial > $slack + 0.005 && [worst_hold] >= $hold_floor} {
+        utl::report [format "eco: buffer beside %s, %s at %.3f ns" $name $endpoint $trial]
+        set slack $trial
+        incr buffered
+      } else {
+        rsz::remove_buffers_cmd [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] \
+          -filter "direction == input"]]
+      }
     }
   }
+  set made [expr {$downsized + $resized + $buffered - $edits}]
+  utl::report [format "eco: setup round %d, %d misses, %d edits, setup %.3f ns" $round [llength $misses] $made \
+    [worst_setup]]
+  if {$made == 0 || [worst_setup] >= $eco_setup_target} break
 }
 
 # Put a delay cell ahead of each hold miss, the smallest that clears it without a setup miss there

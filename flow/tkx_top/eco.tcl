@@ -4,7 +4,7 @@
 # where the tree stage read -0.25 ns, and its setup repair then crashed (signal 11 after GRT-0304, run
 # top_eco_5). The last misses are mended one at a time (flow/scripts/eco_mend.tcl), timed on the routed wires.
 set eco_repair 0
-set eco_setup_target 0.02
+set eco_setup_target 0.05
 set eco_hold_target 0.02
 set eco_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -16,4 +16,13 @@ set eco_clock_slew_limit 0.15
 # Liberty's fanout limit of 8 binds the tree's nets too: the tree builder made hclk two levels deep and hung all
 # 16 leaf buffers on its root (top_signoff_9 failed electrical on clkbuf_0_hclk/X). The mend splits such a net.
 set eco_clock_fanout_limit 8
+source flow/scripts/eco_mend.tcl
+
+# A second pass times the routed result of the first, since the first times its new nets without wires. In
+# run top_final_11 (the make run on commit ddb6c7d) it gave four useful-skew registers a clock buffer at an
+# estimated 2.749 ns, which routed at 2.92 ns; in a trial of the first pass alone at a target of 0.05 ns it
+# ended at +0.069 ns and the routed result read -0.031 ns, on the chain from one of them,
+# u_registers/heap_op_q[3], to inserts_q[126] behind two hold delay cells.
+write_db $build_dir/eco_pass1.odb
+set eco_source $build_dir/eco_pass1.odb
 source flow/scripts/eco_mend.tcl
