@@ -439,7 +439,7 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 52.4%
      - ``part_closure.rst``
-   * - part_final_8, make_signoff_3, part_signoff_11, tkx_part run of record
+   * - part_final_8, make_signoff_3, part_signoff_11
      - ``tkx_part``
      - ECO adds a clock buffer; signoff run with every check: SIGNOFF PASS
      - +0.028
@@ -459,7 +459,7 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 83%
      - ``top_route.rst``
-   * - top_final_10, top_signoff_10, tkx_top run of record
+   * - top_final_10, top_signoff_10
      - ``tkx_top``
      - ECO splits the hclk root's 16 loads; signoff run with every check: SIGNOFF PASS
      - +0.011
@@ -467,5 +467,45 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - +0.043
      - 0
      - 0 (signoff drc, 3,560 s)
+     - 83%
+     - ``top_route.rst``
+   * - part_final_9, make_signoff_4, part_signoff_12, tkx_part run of record
+     - ``tkx_part``
+     - clean checkout of ddb6c7d: SDC read again on the extraction, ECO's legalization locked; signoff run with every check: SIGNOFF PASS
+     - +0.035
+     - 0.0
+     - +0.103
+     - 0
+     - 0 (signoff drc, 8,475 s)
+     - 52.4%
+     - ``part_closure.rst``
+   * - top_final_11, make_signoff_4
+     - ``tkx_top``
+     - clean checkout of ddb6c7d; the ECO's one round left -0.201 ns; final stage -0.148 ns, not signed off
+     - -0.148
+     - -0.355
+     - +0.062
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``
+   * - top_eco_trial_1 to top_eco_trial_4
+     - ``tkx_top``
+     - ECO and final stages alone on top_final_11's route: rounds, targets 0.02 to 0.1 ns, a second pass (trial 4)
+     - -0.030, -0.031, not run, +0.088
+     -
+     -
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``
+   * - top_final_12, top_signoff_11, tkx_top run of record
+     - ``tkx_top``
+     - make top-final at 84326e5 on make_signoff_4's build: mend in rounds and a second pass; signoff run with every check: SIGNOFF PASS
+     - +0.088
+     - 0.0
+     - +0.055
+     - 0
+     - 0 (signoff drc, 2,494 s)
      - 83%
      - ``top_route.rst``

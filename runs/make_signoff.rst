@@ -72,3 +72,17 @@ The partition's run is ``part_signoff_11``, the partition's run of record; ``sig
 The top's run in it (``top_signoff_9``) failed ``electrical`` on the hclk tree's root (``runs/top_route.rst``), and the make run was stopped there, before its top strict antenna, flat timing and top current density checks.
 The top's ECO, final stage and GDS were then built again with ``make top-final`` at commit bcd00c7 (``top_final_10``), and the top's checks ran by hand in the same clone and environment: ``signoff run signoff/tkx_top.toml -j 8`` (``top_signoff_10``), the outline and scan shift checks, the strict antenna deck, flat timing and current density.
 So no single ``make signoff`` has run end to end on the final commit; its parts have, on the same scripts.
+
+make_signoff_4: commit ddb6c7d, from a clean checkout, and the top again at 84326e5
+-----------------------------------------------------------------------------------
+
+A fresh clone of commit ddb6c7d, started as above, built both levels from the sources: partition synthesis 39 s, placement 213, tree 522, route 881, ECO 282, final 86, the three views about 26 each; top synthesis 30, placement 152, tree 243, route 601, then its ECO and final stage.
+The partition's routed database is the same to the byte as ``part_final_8``'s, and its ECO made the same edits with the legalization now locked (``part_final_9``, ``runs/part_closure.rst``).
+Its signoff run ``part_signoff_12`` started in the background and ended in ``SIGNOFF PASS``, and the partition's own checks in the same run passed: floorplan targets (52.4%), scan shift through 4 chains, the strict antenna deck (no item) and the four-state reset simulation passed, and the planted faults of the strict antenna, reset and current density checks were caught; its top outline and scan shift checks ran on ``top_final_11`` and ran again on ``top_final_12``.
+
+The top of that run (``top_final_11``) read -0.148 ns at its final stage, since the ECO's single round of mends left misses (``runs/top_route.rst``), so it could not pass.
+The make run was stopped there, by its own process, before its top signoff run started; the partition's signoff run went on.
+Commit 84326e5 changes only the ECO (``flow/scripts/eco_mend.tcl``, ``flow/tkx_top/eco.tcl``).
+In the same clone, pulled to 84326e5, ``make top-final`` in the same environment reran the partition's ECO, whose ``eco.odb`` came out the same (SHA-256 ``1c4a4826...``) so that its final stage, GDS and views were kept, and the top's ECO, final stage and GDS (``top_final_12``).
+The rest of ``scripts/signoff_checks.sh`` then ran by hand in the same clone and environment, in the same order and with the same commands: the top's outline and scan shift checks and their planted faults, and after ``part_signoff_12`` the top's figures by ``signoff run signoff/tkx_top.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` (the top's power takes the partitions' from their signoff report, so it waits for it: 102.0 mW with it, 22.2 mW without), the top's whole signoff run, the partition's current density, the top's strict antenna deck, flat timing with its planted fault, and the top's current density.
+So this too is not one unbroken ``make signoff`` on the final commit: the partition comes from a clean checkout of ddb6c7d, whose partition is the same at 84326e5, and the top from ``make top-final`` at 84326e5 on that build.

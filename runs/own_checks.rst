@@ -353,3 +353,48 @@ The 78 items of ``top_final_8`` are gone: the diodes beside the partition's inpu
 The twelve gate fingers in ``u_part2`` that the record above left untraced are not an SRAM input: reading the partition's database at that place finds ``wire25236``, an ``sg13g2_buf_16`` whose input is the clock port's net, 813 um from the west-edge pin.
 Its gate carries the partition's clock wire and, through the pin, the top's; why only ``u_part2``'s copy crossed 200 was not traced, and with the diode beside it no copy shows.
 The two tolerated gates, at 202.3 against the 220 that may stand, lie in the top's west strip, at every layer from Metal3 up; they are listed here as the deck's closest approach and were not traced further.
+
+Checks on ``part_final_9`` and ``top_final_12``
+-----------------------------------------------
+
+``make_signoff_4`` (``runs/make_signoff.rst``) ran the partition's checks and the planted faults of the strict antenna, reset and current density checks; the top's checks and the rest ran by hand in the same clone on ``top_final_12``, in the order of ``scripts/signoff_checks.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan targets of the routed partition
+     - pass: utilization 52.4%, and the other seven targets
+   * - outline and channels
+     - pass, 3,713.76 x 2,475.90 um, channels 37.8 um; the spoiled top fails on its shape and one channel
+   * - scan shift
+     - 4 chains of the partition and 18 of the top pass; the fault on chain 16 is caught
+   * - four-state reset simulation
+     - pass; its planted fault is caught
+   * - strict antenna deck
+     - partition: no item (711 s); top: no violation, 10 items tolerated at 202.0 to 202.3 (1,176 s); the planted faults are caught
+   * - current density
+     - partition: pass, 18.9% of Metal1's limit; top: pass, 45.2% of Metal1's limit; both planted faults are caught
+   * - flat timing
+     - pass: +0.077 ns setup at slow, +0.090 ns hold at fast; through partition edges +0.770 ns setup and +0.179 ns hold; both planted faults are caught
+
+.. code-block:: text
+
+   func_slow   met                0.077      0.000     0.260      0.000      0.770      0.495      0      0
+   func_fast   met                0.802      0.000     0.090      0.000      3.310      0.179      0      0
+   shift_fast  met               31.761      0.000     0.090      0.000     34.836      0.179      0      1
+   FLAT TIMING PASS
+   flat: fault 2 caught: crossing setup slack 0.770 ns before, -20.229 ns after
+   FLAT TIMING FAULTS: all 2 caught
+
+   Ant.b_Metal4     limit 200: 0 violations, 2 tolerated
+       tolerated  ratio 202.3       tkx_top (1407.740, 2364.278)
+       tolerated  ratio 202.3       tkx_top (1407.740, 2366.090)
+   STRICT ANTENNA PASS: no violation, 10 tolerated (ratio up to 220 against 200)
+
+Flat timing reads the top's setup 11 ps below the top's signoff run (+0.077 against +0.088 ns), since it times the partitions' insides with the top's wires around them.
+The tolerated gates were traced this time by reading the layouts at their places.
+On ``top_final_12`` they lie inside the readout SRAM ``u_merge/u_readout0/u_macro`` (mirrored, its pins on its north edge), 0.3 um west of its pin ``A_DIN[28]``, whose net is ``u_merge/net7024``.
+On ``top_final_10`` they were the input gate of the delay cell ``hold8330`` (``sg13g2_dlygate4sd3_1``), whose input is the top's input port ``west_data[100]``: Metal2 and Metal3 from the west edge, with no driver's diffusion in the top's GDS.
+Neither has a diode beside it; both stand under the 220 that may stand.

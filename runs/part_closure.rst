@@ -334,3 +334,54 @@ Commit 387fab9 lets the partition's ECO add the top's clock buffer beside such a
 The final stage then read +0.072 ns setup at slow and +0.105 ns hold at fast, both at sign-off's scale, with no overflow, no routing violation and no antenna violation in the router's check; no register's clock pin is over 120 ps at slow.
 Utilization is 52.4% (887,348 um2 with the macros over a core of 1,694,126 um2), inside the check's 51.5 to 52.5%.
 The picture is ``part_closure/tkx_part_final_8.png``.
+
+Sign-off's port reference and the locked legalization (``part_final_9``)
+------------------------------------------------------------------------
+
+``part_signoff_11`` read +0.028 ns of setup on ``part_final_8`` where the final stage had read +0.072 ns at the same capacitance scale.
+Both worst paths end at ``north_row_out[41]``, and only their capture clock differs: the port's output budget counts from the register whose clock arrival is nearest the mean (``at_mean_arrival``), which the flow picked as ``u_heap/held_index[34]`` (2.051 ns) and sign-off as ``u_heap/level2[187]`` (2.007 ns).
+The flow read the SDC before the extraction, so it picked the register on unannotated wires.
+A session on ``part_final_8``'s database that reads the SDC once more after the SPEF reads sign-off's figure:
+
+.. code-block:: text
+
+   SDC before SPEF: setup 0.0717 hold 0.1054
+   SDC after SPEF: setup 0.0277 hold 0.1054
+
+Commit ddb6c7d reads the SDC again after the extraction in the route, ECO, final and abstract stages.
+Commit a14cdb1 before it moved the capacitance scale into ``flow/scripts/load.tcl``, moved the clock-net split into the shared mend, and fixed the mend's legalization, which was meant to lock the unchanged cells but locked none (it read the record's pair of dictionaries as one).
+
+``make signoff`` from a clean checkout of ddb6c7d (``make_signoff_4``, ``runs/make_signoff.rst``) built the partition again.
+Its routed database is the same to the byte as ``part_final_8``'s (SHA-256 ``ee315e21...``): the capacitance scale moved without changing a stage's output.
+The ECO made the same edits as before and routed 9 nets again in place of 16, with the cells around the edits locked:
+
+.. code-block:: text
+
+   eco: before, setup -0.478 ns, hold 0.101 ns
+   eco: clock buffer for 1 loads of net25069, fed from clknet_5_0_0_clk_regs, arrival 1.801 ns, was 1.964 ns
+   eco: setup round 1, 2 misses, 3 edits, setup 0.064 ns
+   eco: 1 clock buffers, 3 delay cells made smaller, 0 gates sized up, 0 drive buffers, 0 delay cells, setup 0.064 ns, hold 0.101 ns
+   eco: 9 nets to route again
+
+(The ``setup round`` line comes from commit 84326e5, which gave the same ``eco.odb``, SHA-256 ``1c4a4826...``; the run on ddb6c7d printed the same lines without it.)
+The final stage, now on sign-off's port reference, read +0.035 ns setup at slow and +0.105 ns hold at fast, 52.4% utilization, with no routing violation.
+Stage times at eight threads, in seconds: synthesis 39, placement 213, tree 522, route 881, ECO 282, final 86, GDS 9, each view about 26.
+The picture is ``part_closure/tkx_part_final_9.png``.
+
+Why the tree stage put hold cells on ``tile_valid``: the tree stage times its wires from placement, and it read the leaf buffers below the repair buffer ``wire25069`` (the long tree wire of ``part_signoff_10``) as 0.89 ns late (``clkbuf_leaf_3_clk_regs``, 2.886 ns at the registers) where the routed extraction reads 0.42 ns (2.338 ns).
+Hold repair therefore saw the registers on those leaves captured about 0.5 ns late, and padded the paths into them, ``tile_valid[1]`` and ``[2]`` among them; once routed, those cells cost setup instead.
+The cause was traced in the tree stage's report and ``part_signoff_11``'s paths; the tree stage was not changed, and the ECO mends the result.
+
+Its whole run ``part_signoff_12`` (``signoff run signoff/tkx_part.toml -j 4``, started by ``make signoff`` in ``make_signoff_4``) is the partition's run of record:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 413 s
+   PASS  slack        42 of 42 items passed, 414 s
+   PASS  clocks       10 of 10 items passed, 797 s
+   PASS  drc          3 of 3 items passed, 8475 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tkx_part: 30 passed; not applicable: frozen, rebuilt, levels, goals
+
+Setup +0.0347 ns at slow, as the final stage read (+0.035 ns), hold +0.1033 ns, static drop 0.095%, 52.4% utilization.
+``signoff run signoff/tkx_part.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` on the same layout wrote its figures to ``runs/signoff.csv`` while the whole run was in ``drc``.

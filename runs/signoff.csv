@@ -7,26 +7,26 @@ tkx_part,core_area_um2,1.69413e+06
 tkx_part,die_area_um2,1.72731e+06
 tkx_part,excepted_endpoints,0
 tkx_part,exceptions,4
-tkx_part,hold_slack_ns,0.103306
+tkx_part,hold_slack_ns,0.103305
 tkx_part,period_ns,8.474
-tkx_part,power_mw,19.9592
-tkx_part,setup_slack_ns,0.027906
+tkx_part,power_mw,19.9575
+tkx_part,setup_slack_ns,0.034737
 tkx_part,synth_cells,35410
 tkx_part,timed_endpoints,15230
-tkx_part,wire_length_um,2.75795e+06
+tkx_part,wire_length_um,2.75793e+06
 tkx_top,bench_insert_interval_cycles,6
 tkx_top,bench_survivor_latency_cycles,9
 tkx_top,bench_west_stall_cycles,0
-tkx_top,cell_area_um2,316698
+tkx_top,cell_area_um2,316288
 tkx_top,core_area_um2,8.92844e+06
 tkx_top,die_area_um2,9.1949e+06
-tkx_top,excepted_endpoints,4740
+tkx_top,excepted_endpoints,4732
 tkx_top,exceptions,16
-tkx_top,hold_slack_ns,0.043411
+tkx_top,hold_slack_ns,0.055189
 tkx_top,max_delays_ns,60.974
 tkx_top,period_ns,8.474
-tkx_top,power_mw,101.959
-tkx_top,setup_slack_ns,0.010624
+tkx_top,power_mw,102.007
+tkx_top,setup_slack_ns,0.087912
 tkx_top,synth_cells,12378
-tkx_top,timed_endpoints,15484
-tkx_top,wire_length_um,1.5174e+06
+tkx_top,timed_endpoints,15480
+tkx_top,wire_length_um,1.51411e+06

@@ -447,3 +447,98 @@ The whole run of record on ``top_final_10`` (``top_signoff_10``, ``signoff run s
 
 Setup +0.011 ns at slow, hold +0.043 ns, static drop 0.20%.
 ``signoff run signoff/tkx_top.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` on the same layout wrote the top's figures to ``runs/signoff.csv``, before the whole run's ``record`` check compared them.
+
+The top in make run ``make_signoff_4`` (``top_final_11``) and the ECO's second pass (``top_final_12``)
+-------------------------------------------------------------------------------------------------------
+
+``make signoff`` from a clean checkout of ddb6c7d (``runs/make_signoff.rst``) built the top on ``part_final_9``, whose views differ from ``part_final_8``'s, and the top's placement, tree and route all came out differently.
+Its tree stage's hold repair put delay cells on the read path into ``u_registers/read_data``, as the partition's had on ``tile_valid``, and the ECO started at -0.722 ns.
+The mend then ran one round on the 20 worst endpoints of each group and left -0.201 ns on endpoints that its edits had moved; the final stage read -0.148 ns:
+
+.. code-block:: text
+
+   eco: before, setup -0.722 ns, hold 0.058 ns
+   eco: clock buffer for 4 loads of clknet_1_1_1_clk_north_regs, fed from clknet_1_1_0_clk_north_regs, arrival 2.749 ns, was 2.896 ns
+   eco: 1 clock buffers, 6 delay cells made smaller, 11 gates sized up, 2 drive buffers, 0 delay cells, setup -0.201 ns, hold 0.036 ns
+   eco: 46 nets to route again
+   == Setup, slow corner, extracted
+   wns -0.148 ns, tns -0.355 ns
+   u_registers/read_data[25]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    8.13    8.28   -0.15 (VIOLATED)
+
+So the top of that make run could not pass, and the make run was stopped after the partition's build and own checks, with the partition's signoff run left running (``part_signoff_12``).
+The picture of ``top_final_11`` is ``top_route/tkx_top_final_11.png``.
+
+Four trials of the ECO stage alone on ``top_final_11``'s routed database, each followed by the final stage, found what the mend lacked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - mend
+     - ECO's estimate (ns)
+     - final, at sign-off's scale (ns)
+   * - top_eco_trial_1 (8 threads)
+     - rounds on fresh misses, target 0.02 ns
+     - +0.024
+     - -0.030 (``u_registers/inserts_q[126]``)
+   * - top_eco_trial_2 (6 threads)
+     - rounds, target 0.05 ns
+     - +0.069
+     - -0.031 (``u_registers/inserts_q[126]``)
+   * - top_eco_trial_3 (6 threads)
+     - rounds, target 0.1 ns
+     - +0.114
+     - not run
+   * - top_eco_trial_4 (6 threads)
+     - rounds, target 0.05 ns, and a second pass on the first pass's routed result
+     - +0.069, then +0.092
+     - +0.088
+
+Rounds on fresh misses cleared the misses that the first round's edits had moved (``eco: setup round 2, 7 misses, 4 edits, setup 0.038 ns``).
+The loss from estimate to routed result comes from the clock buffer: the mend times its new net without wires, and the four useful-skew registers that it took (``u_registers/heap_op_q`` among them, hung high on the tree on purpose) were put at 2.749 ns where the routed buffer gives 2.92 ns.
+Their chains into ``inserts_q`` then missed by 0.03 ns behind two hold delay cells of 0.59 and 0.77 ns, which the first pass had not seen as a miss:
+
+.. code-block:: text
+
+     4    0.04    0.04    0.25    2.92 ^ u_registers/eco_clock_09655/X (sg13g2_buf_16)
+                  0.04    0.00    2.92 ^ u_registers/heap_op_q[3]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+     1    0.00    0.05    0.59    3.81 ^ hold8199/X (sg13g2_dlygate4sd3_1)
+     3    0.03    0.24    0.77    4.58 ^ hold8188/X (sg13g2_dlygate4sd3_1)
+                                 -0.03   slack (VIOLATED)
+
+A second pass of the mend on the routed result of the first times every net on its wires; it read the same -0.031 ns that the final stage of trial 2 had read, and mended it.
+Commit 84326e5 makes the mend run in rounds, the top's target 0.05 ns, and the top's ECO a second pass (``flow/tkx_top/eco.tcl``).
+``make top-final`` at that commit in the make run's clone reran the partition's ECO, which gave the same ``eco.odb`` (so its final stage, GDS and views stayed, and ``part_signoff_12`` still reads them), and then the top's ECO, final stage and GDS (``top_final_12``); ECO 430 s, final 61 s, GDS 13 s:
+
+.. code-block:: text
+
+   eco: setup round 1, 16 misses, 20 edits, setup -0.201 ns
+   eco: setup round 2, 7 misses, 4 edits, setup 0.038 ns
+   eco: setup round 3, 1 misses, 1 edits, setup 0.069 ns
+   eco: 57 nets to route again
+   eco: before, setup -0.031 ns, hold 0.062 ns
+   eco: setup round 1, 5 misses, 6 edits, setup 0.092 ns
+   eco: 16 nets to route again
+   == Setup, slow corner, extracted
+   wns 0.088 ns, tns 0.000 ns
+   == Hold, fast corner, extracted
+   wns 0.062 ns, tns 0.000 ns
+
+Its ``6_final.odb`` is the same to the byte as trial 4's (SHA-256 ``15e8b69c...``), at eight threads against six.
+No clock net was over the fanout limit this time, so the split did not run.
+The picture is ``top_route/tkx_top_final_12.png``.
+
+The whole run of record on ``top_final_12`` (``top_signoff_11``, ``signoff run signoff/tkx_top.toml -j 8``, after ``part_signoff_12`` and after the top's figures were recorded with the partition's report in place):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 99 s
+   PASS  clocks       16 of 16 items passed, 166 s
+   PASS  ir           2 of 2 items passed, 343 s
+   PASS  lvs          11 of 11 items passed, 550 s
+   PASS  drc          3 of 3 items passed, 2494 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tkx_top: 32 passed; not applicable: frozen, rebuilt
+
+Setup +0.0879 ns at slow, as the final stage read (+0.088 ns), hold +0.0552 ns, static drop 0.22%, 102.0 mW with the partitions.

@@ -4,12 +4,13 @@ Delaine-TKX is the top-k candidate extractor of one beam of a radio-telescope ac
 It takes four lanes of threshold crossings per cycle from the harmonic-sum engine, keeps the strongest crossing of every tile of the frequency-drift plane, suppresses tile maxima that a stronger neighbour's window overlaps, passes every survivor east to the sifting stage, and keeps the best 511 of each segment in a pipelined heap for software to read over AHB-Lite.
 It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with four instances of one hardened partition `tkx_part`, and 18 SRAM macros of the new memory release, which withdraws the 512x64 shape.
 
-![Routed top](runs/top_route/tkx_top_final_9.png)
+![Routed top](runs/top_route/tkx_top_final_12.png)
 
-The routed top, run `top_final_9` (`top_final_10` differs from it by one clock buffer): the four partitions stacked in the middle, the west stage and the clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, registers and AHB slave in the north strip. The routed partition is `runs/part_closure/tkx_part_final_8.png`.
+The routed top, run `top_final_12`: the four partitions stacked in the middle, the west stage and the clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, registers and AHB slave in the north strip. The routed partition is `runs/part_closure/tkx_part_final_9.png`.
 
-Both levels pass sign-off on the current layouts: the partition's whole run `part_signoff_11` on `part_final_8` and the top's whole run `top_signoff_10` on `top_final_10`, every check with `drc` included, end in `SIGNOFF PASS`, and every own check passes on them.
-`make signoff` from a clean checkout ran end to end on the earlier layouts (commit cda53da: both levels `SIGNOFF PASS`, two own checks missed, which the current layouts mend); on the current commit its parts ran, not yet as one run (`runs/make_signoff.rst`).
+Both levels pass sign-off on the current layouts: the partition's whole run `part_signoff_12` on `part_final_9` and the top's whole run `top_signoff_11` on `top_final_12`, every check with `drc` included, end in `SIGNOFF PASS`, and every own check passes on them.
+`make signoff` from a clean checkout of commit ddb6c7d (`make_signoff_4`) built the partition of record and ran its signoff run and own checks; its top missed setup after a one-round ECO, so the top was rebuilt by `make top-final` at commit 84326e5, which changes only the ECO, on that build, and the rest of the make run's checks ran by hand in the same order (`runs/make_signoff.rst`). One unbroken `make signoff` on the current commit has not run.
+The figures below come from commit 84326e5 (the runs' records are in the commits after it).
 Open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
@@ -23,29 +24,29 @@ The outline, derived in the specification (Floorplan), is 3,713.76 by 2,475.90 u
 
 ## Targets and results
 
-The partition's figures come from the layout `part_final_8`, built by `make signoff` at commit 387fab9 (its stages up to routing from a clean checkout of 5bb129f, whose inputs for them are the same), and the top's from `top_final_10`, built by `make top-final` at commit bcd00c7; `runs/README.rst` has the table of runs and their records, and `runs/make_signoff.rst` the make runs.
-Sign-off figures are the whole runs `part_signoff_11` and `top_signoff_10`, at the slow corner for setup and at every corner for hold, with 5% derate; `runs/signoff.csv` holds the partition's figures from `signoff run --only ... --record` on the same layout and the top's likewise on `top_final_10`.
+The partition's figures come from the layout `part_final_9`, built by `make signoff` from a clean checkout of commit ddb6c7d (its ECO gives the same database at 84326e5), and the top's from `top_final_12`, built by `make top-final` at commit 84326e5 on that build; `runs/README.rst` has the table of runs and their records, and `runs/make_signoff.rst` the make runs.
+Sign-off figures are the whole runs `part_signoff_12` and `top_signoff_11`, at the slow corner for setup and at every corner for hold, with 5% derate; `runs/signoff.csv` holds both levels' figures from `signoff run --only ... --record` on the same layouts.
 
 | target | limit | `tkx_part` | `tkx_top` | run |
 |---|---|---|---|---|
 | insert interval per partition | at most 6 cycles | 6.00 | 6.00 | bench `+test=workload` |
 | survivor latency | at most 14 cycles | 9 | 9 | bench `+test=workload` |
 | west stall in the sustained window | 0 | 0 | 0 | bench `+test=workload` |
-| core clock, setup at slow | 8.474 ns | met, +0.028 ns | met, +0.011 ns | signoff `slack` |
-| hold, every corner | 0 | met, +0.103 ns | met, +0.043 ns | signoff `slack` |
+| core clock, setup at slow | 8.474 ns | met, +0.035 ns | met, +0.088 ns | signoff `slack` |
+| hold, every corner | 0 | met, +0.103 ns | met, +0.055 ns | signoff `slack` |
 | slew, load and fanout | Liberty's and the SDC's | passed | passed | signoff `electrical` |
 | clock skew and slew at port registers | 500 ps, 150 ps | passed | passed | signoff `clocks` |
 | partition utilization, routed | 52% | 52.4% | | `flow/scripts/check_floorplan.tcl` |
 | channels between partitions | at most 40 um | | 37.8 um | `flow/scripts/check_outline.tcl` |
 | outline | 3 wide by 2 tall | | 3,713.76 x 2,475.90 um | `flow/scripts/check_outline.tcl` |
-| static IR drop | 1.5% each level | passed (0.095%) | passed (0.20%) | signoff `ir` |
+| static IR drop | 1.5% each level | passed (0.095%) | passed (0.22%) | signoff `ir` |
 | cells | lock 32,000 and 22,000 | passed (35,410 synthesized) | passed (12,378 synthesized) | signoff `size` |
 | bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed (24 of 24 gate-level runs) | passed (24 of 24 gate-level runs) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 | routing, antennas (router's check), LVS | no error | passed | passed (the partition black-boxed on its passing run) | signoff `routing`, `antenna`, `lvs` |
-| DRC, the kit's main and extra rules | no marker | passed (8,499 s; density not checked) | passed (3,560 s; the partitions black-boxed on their passing run; density not checked) | signoff `drc` |
-| strict antenna deck | ratio 200 (220 may stand) | passed, no item | passed: no violation; 10 items at 202.3 tolerated | `scripts/check_strict_antenna.sh` |
-| flat timing across the hierarchy | no negative slack | | met: +0.011 ns setup, +0.043 ns hold; across partition edges +0.820 ns and +0.171 ns (on `top_final_10`) | `scripts/flat_timing.sh` |
-| current density of the grid | technology LEF's DC limits | 18.9% of Metal1's limit at worst | 32.4% of Metal1's limit at worst | `scripts/check_current_density.py` |
+| DRC, the kit's main and extra rules | no marker | passed (8,475 s; density not checked) | passed (2,494 s; the partitions black-boxed on their passing run; density not checked) | signoff `drc` |
+| strict antenna deck | ratio 200 (220 may stand) | passed, no item | passed: no violation; 10 items at 202.0 to 202.3 tolerated | `scripts/check_strict_antenna.sh` |
+| flat timing across the hierarchy | no negative slack | | met: +0.077 ns setup, +0.090 ns hold; across partition edges +0.770 ns and +0.179 ns (on `top_final_12`) | `scripts/flat_timing.sh` |
+| current density of the grid | technology LEF's DC limits | 18.9% of Metal1's limit at worst | 45.2% of Metal1's limit at worst | `scripts/check_current_density.py` |
 | scan shift through every chain | every chain | 4 chains pass | 18 chains pass | `scripts/run_scan_shift.sh` |
 
 ## Closed and open
@@ -56,23 +57,22 @@ Closed:
 - RTL freeze (above), with the outline at 3:2 and the partition's height from 52% utilization.
 - Scan, clock trees, routing with antenna repair, fill and GDS at both levels, every stage a Tcl script with a saved database, the partition's views (LEF with antenna areas, Liberty per corner in its own session, GDS) feeding the top.
 - The partition: one row of core margin and a growth allowance of 1.44 bring it to 52.4% utilization in the same outline, and a diode beside each gate of its input ports clears the strict antenna deck's misses that the top's wires exposed (`runs/part_closure.rst`, `runs/own_checks.rst`).
-- Both levels' ECO stages mend their last misses by script on the routed database (`flow/scripts/eco_mend.tcl`), timed on their own extraction at sign-off's scale: clock buffers for registers on slow tree wires, hold delay cells on setup misses swapped for smaller ones, size-ups, drive buffers and delay cells on hold misses; both route again every net whose cells or pins changed. The top's ECO also splits a tree buffer with more loads than Liberty's fanout limit.
-- `make signoff` from a clean checkout of commit cda53da (`make_signoff_1`) rebuilt both levels bit for bit as the layouts of record `part_final_7` and `top_final_8` (same `6_final.odb`), and both levels' whole signoff runs ended in `SIGNOFF PASS` (`runs/make_signoff.rst`).
-- The partition's whole run `part_signoff_11` on `part_final_8` ends in `SIGNOFF PASS`, with every check, `drc` included.
-- The top's whole run `top_signoff_10` on `top_final_10` ends in `SIGNOFF PASS`, with every check; its `lvs`, `drc` and `levels` take the partition on `part_signoff_11` (`runs/top_route.rst`).
+- Both levels' ECO stages mend their last misses by script on the routed database (`flow/scripts/eco_mend.tcl`), timed on their own extraction at sign-off's scale and port reference: clock buffers for registers on slow tree wires and for clock nets over Liberty's fanout limit, hold delay cells on setup misses swapped for smaller ones, size-ups, drive buffers and delay cells on hold misses, in rounds on fresh misses; the unchanged cells are locked while the new ones are legalized, and every net whose cells or pins changed is routed again. The top runs the mend a second time on the routed result of the first, since the first times its new nets without wires (`runs/top_route.rst`).
+- The flow reads the SDC again after each extraction, so its port budgets count from the register that sign-off picks; this closed the 44 ps between the partition's final report and sign-off (+0.035 ns in both now).
+- The sign-off capacitance scale (1.12 at slow, 0.88 at fast) is set once, in `flow/scripts/load.tcl`; moving it there left the partition's routed database the same to the byte.
+- `make signoff` from a clean checkout of commit cda53da (`make_signoff_1`) rebuilt both levels bit for bit as the layouts of record of that time, and both levels' whole signoff runs ended in `SIGNOFF PASS` (`runs/make_signoff.rst`).
+- The partition's whole run `part_signoff_12` on `part_final_9`, started by `make signoff` from a clean checkout of ddb6c7d, ends in `SIGNOFF PASS`, with every check, `drc` included (`runs/part_closure.rst`).
+- The top's whole run `top_signoff_11` on `top_final_12` ends in `SIGNOFF PASS`, with every check; its `lvs`, `drc` and `levels` take the partition on `part_signoff_12` (`runs/top_route.rst`).
 - The project's own checks, each seen to fail once on a planted fault (`runs/own_checks.rst`): scan shift through every chain of both routed levels, the four-state reset simulation, current density of both grids, outline and channels, the floorplan and scan targets, flat timing, and the strict antenna deck.
 
 Open:
-- `make signoff` has not run as one run on the current commit: the run on commit 387fab9 kept the partition's stages up to routing from the clean-checkout run of 5bb129f, and was stopped when the top's signoff run failed `electrical`; the top was then rebuilt from its ECO at bcd00c7 and its checks run by hand (`runs/make_signoff.rst`).
-- Setup margins at sign-off are thin: +0.028 ns in the partition and +0.011 ns in the top, whose ECO's estimate (+0.028 ns) lost 17 ps in the final routing.
-- The strict antenna deck tolerates two gates in the top's west strip at 202.3 (220 may stand); they were not traced.
-- The partition's repair after the tree put two hold delay cells on a path that then missed setup by 0.478 ns; the ECO mends it, but the tree stage's hold repair should not have made it.
+- One unbroken `make signoff` on the current commit has not run. `make_signoff_4` built everything from a clean checkout of ddb6c7d and signed off the partition, whose layout is the same at 84326e5; its top missed setup (-0.148 ns) after the one-round ECO of that commit, and the top was rebuilt at 84326e5 by `make top-final` on that build, with the rest of the make run's checks run by hand (`runs/make_signoff.rst`). The whole make run takes about 4 hours 15 minutes.
+- Setup margin at sign-off is +0.035 ns in the partition (its port path `north_row_out[41]`); the top has +0.088 ns.
+- The tree stages' hold repair puts delay cells on paths that miss setup once routed: in the partition on `u_tile_store/tile_valid` (traced: the tree stage's placement estimate puts the leaf buffers below the long tree wire `wire25069` 0.47 ns late, so hold repair sees phantom misses), in the top on the read path into `u_registers/read_data` and on `inserts_q` (not traced as far). The ECO swaps them for smaller cells; the tree stages were not changed.
+- The strict antenna deck tolerates two gate fingers at 202.0 to 202.3 against its limit of 200 (220 may stand). On `top_final_12` they lie inside the readout SRAM `u_merge/u_readout0/u_macro`, by its pin `A_DIN[28]` (net `u_merge/net7024`); on `top_final_10` they were the delay cell `hold8330` on the input port `west_data[100]`. Neither has a diode, and the router's antenna check passes both.
 - Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
 - Drains whose heaps hold many empty entries take about 12,000 cycles, since the merge breaks ties among empties toward the lowest partition; the `heavy` run assumes 4 tile rows.
-- The sign-off capacitance scale (1.12 at slow, 0.88 at fast) is written in `flow/scripts/final.tcl`, both levels' clock scripts and the top's ECO, not in one place. A change that moves it to `flow/scripts/load.tcl` was tried and gave the same databases for the top's ECO and final stages and the partition's tree stage, but it reruns every stage of both levels and was left out of this round.
-- The top's fanout round in its ECO repeats the clock-buffer code of `flow/scripts/eco_mend.tcl`, since a change to that shared script reruns the partition's ECO and would have put the partition's signed-off GDS out of date; it should move into the shared script at the next partition rebuild.
-- CI takes 40 to 60 minutes, since the top's synthesis needs the routed partition's views.
-- The partition's setup slack at sign-off is +0.028 ns, against +0.072 ns in the flow's final report at the same capacitance scale; the 44 ps between them was not traced.
+- CI takes 40 to 60 minutes (47 minutes on ddb6c7d beside a make run), since the top's synthesis needs the routed partition's views.
 
 ## Using the repository
 
@@ -82,8 +82,8 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 | command | what it does |
 |---|---|
 | `make ci` | the test command: unit benches, heap proof, release check, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with `signoff run --early`, the top's synthesis with `signoff run --early`, the floorplan and scan target check, and the scan shift simulation of the placed partition, each own check also on its planted fault |
-| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition, beside it the top's build and the checks that need no signoff result, then `signoff run` on the top, and every own check with its planted fault, the strict antenna deck included (`scripts/signoff_checks.sh`); about four hours at eight threads |
+| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition, beside it the top's build and the checks that need no signoff result, then `signoff run` on the top, and every own check with its planted fault, the strict antenna deck included (`scripts/signoff_checks.sh`); about four and a quarter hours at eight threads |
 | `make bench` | every run of the top-level bench on the RTL |
 | `make unit`, `make formal` | the unit benches of the heap, partition and AHB slave, and the slot-table proof |
 | `make part-place`, `part-cts`, `part-route`, `part-eco`, `part-final`, `part-abstract` | the partition's stages; `part-final` writes `build/tkx_part/6_final.{odb,def,v,spef,gds}` and `part-abstract` its LEF and Liberty per corner |
-| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the top's stages, on the partition's views; `top-eco` mends the routed top's last timing, clock-slew and clock-fanout misses |
+| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the top's stages, on the partition's views; `top-eco` mends the routed top's last timing, clock-slew and clock-fanout misses, in two passes |
