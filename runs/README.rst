@@ -469,7 +469,7 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (signoff drc, 3,560 s)
      - 83%
      - ``top_route.rst``
-   * - part_final_9, make_signoff_4, part_signoff_12, tkx_part run of record
+   * - part_final_9, make_signoff_4, part_signoff_12, tkx_part layout of record
      - ``tkx_part``
      - clean checkout of ddb6c7d: SDC read again on the extraction, ECO's legalization locked; signoff run with every check: SIGNOFF PASS
      - +0.035
@@ -499,7 +499,7 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 83%
      - ``top_route.rst``
-   * - top_final_12, top_signoff_11, tkx_top run of record
+   * - top_final_12, top_signoff_11, tkx_top layout of record
      - ``tkx_top``
      - make top-final at 84326e5 on make_signoff_4's build: mend in rounds and a second pass; signoff run with every check: SIGNOFF PASS
      - +0.088
@@ -509,3 +509,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (signoff drc, 2,494 s)
      - 83%
      - ``top_route.rst``
+   * - make_signoff_5, part_signoff_13, top_signoff_12, runs of record
+     - both
+     - make signoff from a clean checkout of 6e2446d, unbroken: both levels rebuilt bit for bit as part_final_9 and top_final_12, SIGNOFF PASS at both, 20 of 20 own checks pass
+     - +0.035, +0.088
+     - 0.0
+     - +0.103, +0.055
+     - 0
+     - 0 (drc 5,839 s and 2,868 s)
+     - 52.4%, 83%
+     - ``make_signoff.rst``

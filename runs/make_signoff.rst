@@ -2,6 +2,7 @@ make signoff
 ============
 
 ``make signoff`` (``scripts/signoff_checks.sh``) builds both levels, runs ``signoff run`` on the partition and then the top with every check, and runs every own check with its planted fault.
+``make_signoff_5`` is the one unbroken run on the commit whose flow and sources the README's figures come from.
 Each run below was started as CI starts its runs: a fresh clone of the commit, ``build/`` a link to an empty folder outside it, ``env -i`` with only ``PATH``, an empty ``HOME``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and ``THREADS=8``.
 The flow's stages run at eight threads in every case.
 
@@ -86,3 +87,60 @@ Commit 84326e5 changes only the ECO (``flow/scripts/eco_mend.tcl``, ``flow/tkx_t
 In the same clone, pulled to 84326e5, ``make top-final`` in the same environment reran the partition's ECO, whose ``eco.odb`` came out the same (SHA-256 ``1c4a4826...``) so that its final stage, GDS and views were kept, and the top's ECO, final stage and GDS (``top_final_12``).
 The rest of ``scripts/signoff_checks.sh`` then ran by hand in the same clone and environment, in the same order and with the same commands: the top's outline and scan shift checks and their planted faults, and after ``part_signoff_12`` the top's figures by ``signoff run signoff/tkx_top.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` (the top's power takes the partitions' from their signoff report, so it waits for it: 102.0 mW with it, 22.2 mW without), the top's whole signoff run, the partition's current density, the top's strict antenna deck, flat timing with its planted fault, and the top's current density.
 So this too is not one unbroken ``make signoff`` on the final commit: the partition comes from a clean checkout of ddb6c7d, whose partition is the same at 84326e5, and the top from ``make top-final`` at 84326e5 on that build.
+
+make_signoff_5: commit 6e2446d, from a clean checkout, unbroken
+----------------------------------------------------------------
+
+A fresh clone of commit 6e2446d, whose flow and sources are those of 84326e5, started as above on a new machine with an empty build folder, ran ``make signoff`` from start to end with no step by hand, in 3 hours 3 minutes (07:31 to 10:34 UTC), under ``signoff`` 1.6d.
+Stage times, in seconds: partition synthesis 40, placement 186, tree 476, route 669, ECO 228, final 71, GDS 6, the three views 17 to 18 each; top synthesis 22, placement 109, tree 163, route 432, ECO 314, final 44, GDS 9.
+Both levels came out bit for bit the same as the layouts of record: the partition's ``eco.odb`` and ``6_final.odb`` have SHA-256 ``1c4a4826...`` as ``part_final_9``, and the top's ``6_final.odb`` ``15e8b69c...`` as ``top_final_12``; so the layout pictures of those runs stand for this one.
+Its signoff runs are ``part_signoff_13`` and ``top_signoff_12``, now the runs of record at both levels; their figures equal those of ``part_signoff_12`` and ``top_signoff_11`` and their ``record`` checks passed against ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5839 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... setup_slack_ns=0.034737 hold_slack_ns=0.1033 timed_endpoints=15230 ...
+   SIGNOFF PASS tkx_part: 30 passed; not applicable: frozen, rebuilt, levels, goals
+
+   PASS  ir           2 of 2 items passed, 364 s      (0.216% on VSS)
+   PASS  lvs          11 of 11 items passed, 572 s
+   PASS  drc          3 of 3 items passed, 2868 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=102.01 period_ns=8.474 setup_slack_ns=0.087912 hold_slack_ns=0.055189 ...
+   SIGNOFF PASS tkx_top: 32 passed; not applicable: frozen, rebuilt
+
+   run         result             setup  setup tns      hold   hold tns    x setup     x hold  unann unconst
+   func_slow   met                0.077      0.000     0.260      0.000      0.770      0.495      0      0
+   func_fast   met                0.802      0.000     0.090      0.000      3.310      0.179      0      0
+   shift_fast  met               31.761      0.000     0.090      0.000     34.836      0.179      0      1
+   FLAT TIMING PASS
+
+   STRICT ANTENNA PASS: no violation, 10 tolerated (ratio up to 220 against 200)    (tkx_top, ratios 202.0 to 202.3)
+   CURRENT DENSITY PASS    (tkx_part: Metal1 at 18.95% of its limit; tkx_top: Metal1 at 45.24%)
+
+   pass  build-part (1737 s)
+   pass  build-top (1100 s)
+   pass  part-floorplan-targets (4 s)
+   pass  top-outline (1 s)
+   pass  top-outline-fails-on-bad-input (1 s)
+   pass  part-scan-shift (24 s)
+   pass  top-scan-shift (342 s)
+   pass  top-scan-shift-fails-on-bad-input (349 s)
+   pass  part-strict-antenna (541 s)
+   pass  strict-antenna-fails-on-bad-input (10 s)
+   pass  reset-x (5 s)
+   pass  reset-x-fails-on-bad-input (6 s)
+   pass  current-density-fails-on-bad-input (37 s)
+   pass  signoff-tkx_part (5848 s)
+   pass  part-current-density (15 s)
+   pass  top-strict-antenna (1228 s)
+   pass  signoff-tkx_top (2901 s)
+   pass  flat-timing (302 s)
+   pass  flat-timing-fails-on-bad-input (162 s)
+   pass  top-current-density (17 s)
+   signoff_checks: 20 passed, 0 failed
+
+The lines in parentheses are taken from the same run's reports (``ir`` in the top's ``report.json``, the current density tables); the rest are the run's own lines.
+The partition's ``drc`` took 5,839 s here against 8,475 s in ``part_signoff_12``, on a different machine of the same kind; the results are the same.

@@ -398,3 +398,5 @@ The tolerated gates were traced this time by reading the layouts at their places
 On ``top_final_12`` they lie inside the readout SRAM ``u_merge/u_readout0/u_macro`` (mirrored, its pins on its north edge), 0.3 um west of its pin ``A_DIN[28]``, whose net is ``u_merge/net7024``.
 On ``top_final_10`` they were the input gate of the delay cell ``hold8330`` (``sg13g2_dlygate4sd3_1``), whose input is the top's input port ``west_data[100]``: Metal2 and Metal3 from the west edge, with no driver's diffusion in the top's GDS.
 Neither has a diode beside it; both stand under the 220 that may stand.
+
+The same checks ran again inside ``make_signoff_5`` (``make_signoff.rst``), on the same layouts rebuilt bit for bit from a clean checkout of 6e2446d, with sign-off's files from ``part_signoff_13`` and ``top_signoff_12``: all 20 steps of ``scripts/signoff_checks.sh`` passed with the same figures (flat timing +0.077/+0.090 ns, through partition edges +0.770/+0.179 ns; strict antenna: partition no item, top 10 tolerated at 202.0 to 202.3; current density 18.95% and 45.24% of Metal1's limit), and every planted fault was caught.

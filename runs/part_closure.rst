@@ -385,3 +385,5 @@ Its whole run ``part_signoff_12`` (``signoff run signoff/tkx_part.toml -j 4``, s
 
 Setup +0.0347 ns at slow, as the final stage read (+0.035 ns), hold +0.1033 ns, static drop 0.095%, 52.4% utilization.
 ``signoff run signoff/tkx_part.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` on the same layout wrote its figures to ``runs/signoff.csv`` while the whole run was in ``drc``.
+
+``make_signoff_5`` (``make_signoff.rst``) rebuilt ``part_final_9`` bit for bit from a clean checkout of 6e2446d in one unbroken run, and its whole run ``part_signoff_13`` is now the partition's run of record: ``SIGNOFF PASS tkx_part: 30 passed``, the same setup and hold figures, ``drc`` in 5,839 s.

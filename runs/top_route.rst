@@ -542,3 +542,5 @@ The whole run of record on ``top_final_12`` (``top_signoff_11``, ``signoff run s
    SIGNOFF PASS tkx_top: 32 passed; not applicable: frozen, rebuilt
 
 Setup +0.0879 ns at slow, as the final stage read (+0.088 ns), hold +0.0552 ns, static drop 0.22%, 102.0 mW with the partitions.
+
+``make_signoff_5`` (``make_signoff.rst``) rebuilt ``top_final_12`` bit for bit from a clean checkout of 6e2446d in one unbroken run, and its whole run ``top_signoff_12`` is now the top's run of record: ``SIGNOFF PASS tkx_top: 32 passed``, the same setup, hold, drop and power figures, ``drc`` in 2,868 s.

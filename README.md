@@ -8,9 +8,8 @@ It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with fo
 
 The routed top, run `top_final_12`: the four partitions stacked in the middle, the west stage and the clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, registers and AHB slave in the north strip. The routed partition is `runs/part_closure/tkx_part_final_9.png`.
 
-Both levels pass sign-off on the current layouts: the partition's whole run `part_signoff_12` on `part_final_9` and the top's whole run `top_signoff_11` on `top_final_12`, every check with `drc` included, end in `SIGNOFF PASS`, and every own check passes on them.
-`make signoff` from a clean checkout of commit ddb6c7d (`make_signoff_4`) built the partition of record and ran its signoff run and own checks; its top missed setup after a one-round ECO, so the top was rebuilt by `make top-final` at commit 84326e5, which changes only the ECO, on that build, and the rest of the make run's checks ran by hand in the same order (`runs/make_signoff.rst`). One unbroken `make signoff` on the current commit has not run.
-The figures below come from commit 84326e5 (the runs' records are in the commits after it).
+Both levels pass sign-off on the current layouts. `make signoff` from a clean checkout of commit 6e2446d (`make_signoff_5`), in one unbroken run of 3 hours 3 minutes, rebuilt both levels bit for bit as the layouts of record `part_final_9` and `top_final_12`; its whole signoff runs `part_signoff_13` and `top_signoff_12`, every check with `drc` included, end in `SIGNOFF PASS`, and all 20 steps of its own checks pass, each check's planted fault caught (`runs/make_signoff.rst`).
+The figures below come from commit 6e2446d, whose flow and sources are those of 84326e5 (the runs' records are in the commit after it).
 Open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
@@ -24,8 +23,8 @@ The outline, derived in the specification (Floorplan), is 3,713.76 by 2,475.90 u
 
 ## Targets and results
 
-The partition's figures come from the layout `part_final_9`, built by `make signoff` from a clean checkout of commit ddb6c7d (its ECO gives the same database at 84326e5), and the top's from `top_final_12`, built by `make top-final` at commit 84326e5 on that build; `runs/README.rst` has the table of runs and their records, and `runs/make_signoff.rst` the make runs.
-Sign-off figures are the whole runs `part_signoff_12` and `top_signoff_11`, at the slow corner for setup and at every corner for hold, with 5% derate; `runs/signoff.csv` holds both levels' figures from `signoff run --only ... --record` on the same layouts.
+The figures come from `make_signoff_5`, run from a clean checkout of commit 6e2446d: the layouts `part_final_9` and `top_final_12`, which it rebuilt bit for bit; `runs/README.rst` has the table of runs and their records, and `runs/make_signoff.rst` the make runs.
+Sign-off figures are its whole runs `part_signoff_13` and `top_signoff_12`, at the slow corner for setup and at every corner for hold, with 5% derate; `runs/signoff.csv` holds both levels' figures from `signoff run --only ... --record` on the same layouts.
 
 | target | limit | `tkx_part` | `tkx_top` | run |
 |---|---|---|---|---|
@@ -43,9 +42,9 @@ Sign-off figures are the whole runs `part_signoff_12` and `top_signoff_11`, at t
 | cells | lock 32,000 and 22,000 | passed (35,410 synthesized) | passed (12,378 synthesized) | signoff `size` |
 | bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed (24 of 24 gate-level runs) | passed (24 of 24 gate-level runs) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 | routing, antennas (router's check), LVS | no error | passed | passed (the partition black-boxed on its passing run) | signoff `routing`, `antenna`, `lvs` |
-| DRC, the kit's main and extra rules | no marker | passed (8,475 s; density not checked) | passed (2,494 s; the partitions black-boxed on their passing run; density not checked) | signoff `drc` |
+| DRC, the kit's main and extra rules | no marker | passed (5,839 s; density not checked) | passed (2,868 s; the partitions black-boxed on their passing run; density not checked) | signoff `drc` |
 | strict antenna deck | ratio 200 (220 may stand) | passed, no item | passed: no violation; 10 items at 202.0 to 202.3 tolerated | `scripts/check_strict_antenna.sh` |
-| flat timing across the hierarchy | no negative slack | | met: +0.077 ns setup, +0.090 ns hold; across partition edges +0.770 ns and +0.179 ns (on `top_final_12`) | `scripts/flat_timing.sh` |
+| flat timing across the hierarchy | no negative slack | | met: +0.077 ns setup, +0.090 ns hold; across partition edges +0.770 ns and +0.179 ns (in `make_signoff_5`) | `scripts/flat_timing.sh` |
 | current density of the grid | technology LEF's DC limits | 18.9% of Metal1's limit at worst | 45.2% of Metal1's limit at worst | `scripts/check_current_density.py` |
 | scan shift through every chain | every chain | 4 chains pass | 18 chains pass | `scripts/run_scan_shift.sh` |
 
@@ -60,19 +59,18 @@ Closed:
 - Both levels' ECO stages mend their last misses by script on the routed database (`flow/scripts/eco_mend.tcl`), timed on their own extraction at sign-off's scale and port reference: clock buffers for registers on slow tree wires and for clock nets over Liberty's fanout limit, hold delay cells on setup misses swapped for smaller ones, size-ups, drive buffers and delay cells on hold misses, in rounds on fresh misses; the unchanged cells are locked while the new ones are legalized, and every net whose cells or pins changed is routed again. The top runs the mend a second time on the routed result of the first, since the first times its new nets without wires (`runs/top_route.rst`).
 - The flow reads the SDC again after each extraction, so its port budgets count from the register that sign-off picks; this closed the 44 ps between the partition's final report and sign-off (+0.035 ns in both now).
 - The sign-off capacitance scale (1.12 at slow, 0.88 at fast) is set once, in `flow/scripts/load.tcl`; moving it there left the partition's routed database the same to the byte.
-- `make signoff` from a clean checkout of commit cda53da (`make_signoff_1`) rebuilt both levels bit for bit as the layouts of record of that time, and both levels' whole signoff runs ended in `SIGNOFF PASS` (`runs/make_signoff.rst`).
-- The partition's whole run `part_signoff_12` on `part_final_9`, started by `make signoff` from a clean checkout of ddb6c7d, ends in `SIGNOFF PASS`, with every check, `drc` included (`runs/part_closure.rst`).
-- The top's whole run `top_signoff_11` on `top_final_12` ends in `SIGNOFF PASS`, with every check; its `lvs`, `drc` and `levels` take the partition on `part_signoff_12` (`runs/top_route.rst`).
+- `make signoff` from a clean checkout of commit 6e2446d (`make_signoff_5`) ran from start to end with no step by hand: both levels rebuilt bit for bit as `part_final_9` and `top_final_12`, `SIGNOFF PASS` in both whole runs, and 20 of 20 own-check steps passed (`runs/make_signoff.rst`).
+- The partition's whole run `part_signoff_13` on `part_final_9` ends in `SIGNOFF PASS`, with every check, `drc` included (`runs/part_closure.rst`).
+- The top's whole run `top_signoff_12` on `top_final_12` ends in `SIGNOFF PASS`, with every check; its `lvs`, `drc` and `levels` take the partition on `part_signoff_13` (`runs/top_route.rst`).
 - The project's own checks, each seen to fail once on a planted fault (`runs/own_checks.rst`): scan shift through every chain of both routed levels, the four-state reset simulation, current density of both grids, outline and channels, the floorplan and scan targets, flat timing, and the strict antenna deck.
 
 Open:
-- One unbroken `make signoff` on the current commit has not run. `make_signoff_4` built everything from a clean checkout of ddb6c7d and signed off the partition, whose layout is the same at 84326e5; its top missed setup (-0.148 ns) after the one-round ECO of that commit, and the top was rebuilt at 84326e5 by `make top-final` on that build, with the rest of the make run's checks run by hand (`runs/make_signoff.rst`). The whole make run takes about 4 hours 15 minutes.
 - Setup margin at sign-off is +0.035 ns in the partition (its port path `north_row_out[41]`); the top has +0.088 ns.
 - The tree stages' hold repair puts delay cells on paths that miss setup once routed: in the partition on `u_tile_store/tile_valid` (traced: the tree stage's placement estimate puts the leaf buffers below the long tree wire `wire25069` 0.47 ns late, so hold repair sees phantom misses), in the top on the read path into `u_registers/read_data` and on `inserts_q` (not traced as far). The ECO swaps them for smaller cells; the tree stages were not changed.
 - The strict antenna deck tolerates two gate fingers at 202.0 to 202.3 against its limit of 200 (220 may stand). On `top_final_12` they lie inside the readout SRAM `u_merge/u_readout0/u_macro`, by its pin `A_DIN[28]` (net `u_merge/net7024`); on `top_final_10` they were the delay cell `hold8330` on the input port `west_data[100]`. Neither has a diode, and the router's antenna check passes both.
 - Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
 - Drains whose heaps hold many empty entries take about 12,000 cycles, since the merge breaks ties among empties toward the lowest partition; the `heavy` run assumes 4 tile rows.
-- CI takes 40 to 60 minutes (47 minutes on ddb6c7d beside a make run), since the top's synthesis needs the routed partition's views.
+- CI takes 40 to 60 minutes (37 minutes on 6e2446d beside a make run), since the top's synthesis needs the routed partition's views.
 
 ## Using the repository
 
@@ -82,7 +80,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 | command | what it does |
 |---|---|
 | `make ci` | the test command: unit benches, heap proof, release check, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition through placement with `signoff run --early`, the top's synthesis with `signoff run --early`, the floorplan and scan target check, and the scan shift simulation of the placed partition, each own check also on its planted fault |
-| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition, beside it the top's build and the checks that need no signoff result, then `signoff run` on the top, and every own check with its planted fault, the strict antenna deck included (`scripts/signoff_checks.sh`); about four and a quarter hours at eight threads |
+| `make signoff` | both levels from the sources to GDS and their views, `signoff run` on the partition, beside it the top's build and the checks that need no signoff result, then `signoff run` on the top, and every own check with its planted fault, the strict antenna deck included (`scripts/signoff_checks.sh`); 3 hours 3 minutes at eight threads in `make_signoff_5` (earlier make runs took up to about 4 hours 15 minutes) |
 | `make bench` | every run of the top-level bench on the RTL |
 | `make unit`, `make formal` | the unit benches of the heap, partition and AHB slave, and the slot-table proof |
 | `make part-place`, `part-cts`, `part-route`, `part-eco`, `part-final`, `part-abstract` | the partition's stages; `part-final` writes `build/tkx_part/6_final.{odb,def,v,spef,gds}` and `part-abstract` its LEF and Liberty per corner |
