@@ -544,3 +544,31 @@ The whole run of record on ``top_final_12`` (``top_signoff_11``, ``signoff run s
 Setup +0.0879 ns at slow, as the final stage read (+0.088 ns), hold +0.0552 ns, static drop 0.22%, 102.0 mW with the partitions.
 
 ``make_signoff_5`` (``make_signoff.rst``) rebuilt ``top_final_12`` bit for bit from a clean checkout of 6e2446d in one unbroken run, and its whole run ``top_signoff_12`` is now the top's run of record: ``SIGNOFF PASS tkx_top: 32 passed``, the same setup, hold, drop and power figures, ``drc`` in 2,868 s.
+
+Trace of the tree stage's hold cells on ``read_data``
+------------------------------------------------------
+
+``runs/top_route/trace_tree_hold_cells.tcl`` (read-only) loaded the top's tree database ``cts.odb`` of ``make_signoff_5`` (the same as ``top_final_12``'s), with the stage's placement estimate at sign-off's capacitance scale and the scan inputs free, as the stage's hold repair ran, and reported the paths through the two delay cells that the stage had put on the read path into ``u_registers/read_data[30]``:
+
+.. code-block:: text
+
+   trace: hold through u_registers/hold8414 at fast
+   Startpoint: u_registers/drain_cycles_q[30]$_DFFE_PN0P_
+        1    0.24    2.27 ^ u_registers/hold8414/X (sg13g2_dlygate4sd3_1)
+        1    0.26    2.59 v u_registers/hold8415/X (sg13g2_dlygate4sd3_1)
+                     0.63   slack (MET)
+   trace: hold through u_registers/hold8415 at fast
+   Startpoint: u_registers/segments_q[30]$_DFFE_PN0P_
+                     0.39   slack (MET)
+   trace: hold through u_registers/hold8414 at slow    1.79 slack (MET)
+   trace: hold through u_registers/hold8415 at slow    1.13 slack (MET)
+   trace: setup through u_registers/hold8414 at slow
+   max_delay/setup group path delay
+   u_registers/read_data[30]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    8.13    7.79    0.34 (MET)
+
+The register's clock comes 0.51 ns after its sources' at the fast corner (the 0.55 ns that ``flow/tkx_top/clock.tcl`` gives the ``read_data`` registers for their setup), so the short paths from the status registers need delay.
+Without the two cells, subtracting their delays, each of two branches of one fan-in cone had about 0.13 ns at the fast corner, short of the stage's hold margin of 0.2 ns, and each got a cell: ``hold8414`` on the ``drain_cycles_q`` branch and ``hold8415`` on the net that both branches share.
+By the stage's own timing, ``hold8415`` alone clears both: the ``drain_cycles_q`` branch has 0.63 ns with both, so about 0.39 ns without ``hold8414``, nearly twice the margin.
+``hold8414`` (0.57 ns at the slow corner) is therefore surplus, and it sits on the setup path from ``u_ahb/req_address`` (hclk) to ``read_data`` under its 8.474 ns maximum delay, which had +0.34 ns at this stage; once routed, the read path into ``read_data`` was the top's worst (``top_final_11``'s ECO began at -0.722 ns there; this trace did not time ``read_data[30]`` on the routed database).
+That the repair pads each branch before it sees the other's cell is the reading of these reports, not a proof; the repair's order was not logged.
+A pass after hold repair that takes out each delay cell whose removal keeps hold above the margin at both corners would remove such cells; it has not been written, and the ECO swaps them for smaller ones.
