@@ -9,7 +9,7 @@ It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with fo
 The routed top, run `top_final_12`: the four partitions stacked in the middle, the west stage and the clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, registers and AHB slave in the north strip. The routed partition is `runs/part_closure/tkx_part_final_9.png`.
 
 Both levels pass sign-off on the current layouts. `make signoff` from a clean checkout of commit 6e2446d (`make_signoff_5`), in one unbroken run of 3 hours 3 minutes, rebuilt both levels bit for bit as the layouts of record `part_final_9` and `top_final_12`; its whole signoff runs `part_signoff_13` and `top_signoff_12`, every check with `drc` included, end in `SIGNOFF PASS`, and all 20 steps of its own checks pass, each check's planted fault caught (`runs/make_signoff.rst`).
-The figures below come from commit 6e2446d, whose flow and sources are those of 84326e5 (the runs' records are in the commit after it).
+The figures below come from commit 6e2446d, whose flow and sources are those of 84326e5 (the runs' records are in the commits after it).
 Open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
