@@ -519,3 +519,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (drc 5,839 s and 2,868 s)
      - 52.4%, 83%
      - ``make_signoff.rst``
+   * - top_surplus_trial_1
+     - ``tkx_top``
+     - trial on make_signoff_5's build: the tree stage without its 4 surplus hold cells, then route, ECO, final; not signed off
+     - +0.073 (route -0.030, ECO start -0.182)
+     - 0.0
+     - +0.057
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``

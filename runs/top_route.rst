@@ -572,3 +572,55 @@ By the stage's own timing, ``hold8415`` alone clears both: the ``drain_cycles_q`
 ``hold8414`` (0.57 ns at the slow corner) is therefore surplus, and it sits on the setup path from ``u_ahb/req_address`` (hclk) to ``read_data`` under its 8.474 ns maximum delay, which had +0.34 ns at this stage; once routed, the read path into ``read_data`` was the top's worst (``top_final_11``'s ECO began at -0.722 ns there; this trace did not time ``read_data[30]`` on the routed database).
 That the repair pads each branch before it sees the other's cell is the reading of these reports, not a proof; the repair's order was not logged.
 A pass after hold repair that takes out each delay cell whose removal keeps hold above the margin at both corners would remove such cells; it has not been written, and the ECO swaps them for smaller ones.
+
+top_surplus_trial_1: the tree stage without the surplus hold cells
+-------------------------------------------------------------------
+
+A trial, not part of the flow: a copy of the checkout at 0fb3271 on a copy of ``make_signoff_5``'s build, with these lines added to ``flow/scripts/cts.tcl`` after its hold repair, ran the top's tree, route, ECO and final stages by hand with the same commands and eight threads:
+
+.. code-block:: tcl
+
+   if {[info exists ::env(TKX_TRIAL_SURPLUS)]} {
+     source runs/top_route/trial_surplus_hold.tcl
+     remove_surplus_hold_cells $hold_margin
+   }
+
+``runs/top_route/trial_surplus_hold.tcl`` looks at the hold cells on paths with less than 1 ns of setup slack (15 at this stage), and takes out each one whose removal keeps hold above the stage's margin at both corners, judged with an upper bound of its delay (0.35 ns fast, 0.80 ns slow) and timed again after each removal.
+``remove_buffers`` refused the cells (RSZ-0097, as delay cells and as ``sg13g2_buf_1`` alike), so the script moves the loads to the input net in the database.
+It removed the four surplus cells of the pattern traced above, one of each pair on the read path:
+
+.. code-block:: text
+
+   surplus: removed u_registers/hold8414 (sg13g2_dlygate4sd3_1), setup 0.463 ns, hold 0.651 ns fast and 1.714 ns slow with it
+   surplus: removed u_registers/hold8406 (sg13g2_dlygate4sd3_1), setup 0.547 ns, hold 0.561 ns fast and 1.518 ns slow with it
+   surplus: removed u_registers/hold8512 (sg13g2_dlygate4sd3_1), setup 0.765 ns, hold 0.650 ns fast and 1.744 ns slow with it
+   surplus: removed u_registers/hold8425 (sg13g2_dlygate4sd3_1), setup 0.965 ns, hold 0.599 ns fast and 1.567 ns slow with it
+
+Against ``make_signoff_5``'s top (``top_final_12``), stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``top_final_12``
+     - ``top_surplus_trial_1``
+   * - tree, setup and hold
+     - -0.106 ns, +0.099 ns
+     - -0.106 ns, +0.099 ns
+   * - route, setup at the flow's nominal extraction
+     - -0.204 ns
+     - -0.030 ns
+   * - ECO, setup before, at sign-off's scale
+     - -0.722 ns
+     - -0.182 ns
+   * - ECO's first pass
+     - 8 delay cells made smaller, 15 size-ups, 2 drive buffers, 1 clock buffer
+     - 0 delay cells made smaller, 4 size-ups, 2 drive buffers, 1 clock buffer
+   * - final stage, setup and hold
+     - +0.088 ns (``read_data[18]``), +0.062 ns
+     - +0.073 ns (``read_data[8]``), +0.057 ns
+
+The surplus cells were most of what the routed top missed before its ECO: without them the ECO starts 0.54 ns closer and makes about a third of the edits.
+The final figures do not improve, since the ECO mends either layout to above its 0.05 ns target and stops; the trial's top was not given to ``signoff``.
+The flow was not changed this time: adopting the pass changes the tree stage at both levels and needs a new ``make signoff`` of about three hours.
+The picture is ``top_route/tkx_top_surplus_trial_1.png``.
