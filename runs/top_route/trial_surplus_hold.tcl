@@ -2,7 +2,7 @@
 # with less than 1 ns of setup slack whose removal keeps hold above the stage's margin at both corners.
 # A cell's removal is judged with an upper bound of its own delay at each corner (below), before the cell is
 # removed, and timed again after each removal. Sourced by a copy of flow/scripts/cts.tcl right after its
-# hold repair (runs/top_route.rst, top_cts_trial_surplus_1).
+# hold repair (runs/top_route.rst, top_surplus_trial_1). Uses cts.tcl's with_scan_free.
 
 # Upper bounds of a cell's delay, ns, at the fast and slow corners. Observed at the tree stage of
 # make_signoff_5: sg13g2_dlygate4sd3_1 0.24 to 0.26 ns fast and 0.57 to 0.64 ns slow.
@@ -25,11 +25,7 @@ proc remove_surplus_hold_cells {margin} {
     if {![regexp {(^|/)hold\d+$} $name]} continue
     set master [[$inst getMaster] getName]
     if {![dict exists $::surplus_delay_bound $master]} { incr others; continue }
-    set pin [get_pins -quiet "$name/X"]
-    if {[llength $pin] != 1} {
-      set pin [sta::find_pin "[string map {\\\[ \[ \\\] \]} $name]/X"]
-    }
-    set setup [get_property $pin slack_max]
+    set setup [get_property [sta::find_pin "$name/X"] slack_max]
     if {$setup < 1.0} { lappend candidates [list $name $setup $master] }
   }
   set candidates [lsort -real -index 1 $candidates]
@@ -41,12 +37,10 @@ proc remove_surplus_hold_cells {margin} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set pin [sta::find_pin "$name/X"]
-    unset_case_analysis [get_ports test_mode]
-    unset_case_analysis [get_ports scan_en]
-    set fast [surplus_min_slack $pin fast]
-    set slow [surplus_min_slack $pin slow]
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
+    with_scan_free {
+      set fast [surplus_min_slack $pin fast]
+      set slow [surplus_min_slack $pin slow]
+    }
     if {$fast - $fast_bound < $margin || $slow - $slow_bound < $margin} {
       puts [format "surplus: kept %s (%s), setup %.3f ns, hold %.3f ns fast and %.3f ns slow" $name $master $setup $fast $slow]
       continue
