@@ -70,7 +70,7 @@ Open:
 - The strict antenna deck tolerates two gate fingers at 202.0 to 202.3 against its limit of 200 (220 may stand). On `top_final_12` they lie inside the readout SRAM `u_merge/u_readout0/u_macro`, by its pin `A_DIN[28]` (net `u_merge/net7024`); on `top_final_10` they were the delay cell `hold8330` on the input port `west_data[100]`. Neither has a diode, and the router's antenna check passes both.
 - Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
 - Drains whose heaps hold many empty entries take about 12,000 cycles, since the merge breaks ties among empties toward the lowest partition; the `heavy` run assumes 4 tile rows.
-- CI takes 40 to 60 minutes (37 minutes on 6e2446d beside a make run), since the top's synthesis needs the routed partition's views.
+- CI takes 37 to 60 minutes (37 minutes on 6e2446d beside a make run, 48 on cf42416 and ed5e873), since the top's synthesis needs the routed partition's views.
 
 ## Using the repository
 
