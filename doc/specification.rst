@@ -16,14 +16,19 @@ Ports and registers are specified in the interface document (``doc/interface.rst
    :header-rows: 1
 
    * - level
-     - own cells (plan)
+     - own cells, synthesized
+     - own cells, placed
      - SRAM macros
    * - ``tkx_part``, four instances
-     - 16,000
+     - 35,410
+     - 44,214
      - one 64x64 (bank A), one 256x64 (bank B), two 512x32 (bank C)
    * - ``tkx_top``
-     - 11,000
+     - 12,378
+     - 18,250
      - two 256x64 (readout buffers)
+
+The cell counts are standard cells without fill, from run ``make_signoff_5`` on commit 6e2446d, and are broken down by module under Size.
 
 All macros are the kit's ``RM_IHPSG13_1P_<words>x<bits>_c2_bm_bist`` single-port memories.
 The memory release withdraws the 512x64 shape.
@@ -32,7 +37,7 @@ The memory release withdraws the 512x64 shape.
 The sizing parameter is ``TILE_ROWS`` in ``rtl/tkx_pkg.sv``, the tile rows per partition.
 The tile height h is 64 / ``TILE_ROWS`` drift rows and must be whole, so the accepted range of 4 to 12 leaves 4 and 8.
 The latency budget rules out values above 9.
-Trial synthesis gave 51,717 cells per partition at 8 tile rows, so the value is 4, which comes nearest the plan's 16,000 (runs/trial_synthesis.rst).
+Run ``trial_synthesis`` gave 51,717 cells per partition at 8 tile rows and 35,070 at 4, the four macros included, so the value is 4, the nearer of the two to the first estimate of 16,000 cells.
 
 Crossings and the strength order
 --------------------------------
@@ -415,6 +420,194 @@ Outcomes of malformed beats
      - taken as a close, ``LAST_WITHOUT_CLOSE`` set
    * - power 0 with other fields set
      - no crossing, the close counts
+
+Size
+----
+
+The partition contains about twice the first estimate of 16,000 cells, and the top about 1,400 cells more than its estimate of 11,000.
+Every module is at full function, and no logic was added or removed to reach a size.
+The heap alone takes 15,469 cells, because each of its eight select units builds three 48-bit rank compares and a 48-bit select, and the flops of levels 0 to 2 and of its pipeline are reset flops.
+The tile store, the pair tests and the survivor slots grow with ``TILE_ROWS`` and take 19,496 cells at 4 tile rows.
+
+The tables below count the synthesized netlists of run ``make_signoff_5`` (commit 6e2446d) by module, with each module's own cells and the area of the slow Liberty.
+A module with several instances is given once with the sum over its instances.
+
+.. list-table:: Synthesized cells of ``tkx_part`` (run ``make_signoff_5``)
+   :header-rows: 1
+
+   * - module
+     - instances
+     - cells
+     - area (um2)
+   * - ``tkx_heap``, own logic (flop levels, operation pipeline, forwarding, sweep)
+     - 1
+     - 5,188
+     - 90,159
+   * - ``tkx_heap_select``
+     - 8
+     - 8,944
+     - 76,896
+   * - ``tkx_heap_bank``
+     - 3
+     - 1,337
+     - 26,098
+   * - ``tkx_part_pair_test``
+     - 19
+     - 7,809
+     - 70,523
+   * - ``tkx_part_judgement``, own logic
+     - 1
+     - 54
+     - 840
+   * - ``tkx_part_survivor_slots``
+     - 1
+     - 6,231
+     - 82,397
+   * - ``tkx_part_tile_store``
+     - 1
+     - 5,456
+     - 70,055
+   * - ``tkx_part_drain_control``
+     - 1
+     - 293
+     - 5,637
+   * - ``tkx_part_ingress``
+     - 1
+     - 55
+     - 2,491
+   * - ``tkx_clock_gate`` (three in the tile store, three in the survivor slots)
+     - 6
+     - 6
+     - 185
+   * - ``tkx_reset_pipe``
+     - 1
+     - 6
+     - 96
+   * - ``tkx_sram_64x64``, ``tkx_sram_256x64``, ``tkx_sram_512x64``, cells beside the macros
+     - 3
+     - 18
+     - 152
+   * - ``tkx_part``, own logic
+     - 1
+     - 13
+     - 140
+   * - standard cells
+     -
+     - 35,410
+     - 425,671
+   * - SRAM macros
+     -
+     - 4
+     - 303,109
+   * - total
+     -
+     - 35,414
+     - 728,780
+
+Run ``trial_synthesis`` at 4 tile rows gave the same counts for the heap (15,469), the pair tests (7,809) and the tile store (5,456).
+Its survivor slots had 5,893 cells, 338 fewer than above, with the same RTL, so the difference comes from synthesis.
+Its total of 35,070 cells and 725,422 um2 includes the macros.
+
+.. list-table:: Synthesized cells of ``tkx_top`` (run ``make_signoff_5``)
+   :header-rows: 1
+
+   * - module
+     - instances
+     - cells
+     - area (um2)
+   * - ``tkx_drain_merge``
+     - 1
+     - 6,662
+     - 96,116
+   * - ``tkx_east_aligner``
+     - 1
+     - 2,300
+     - 34,722
+   * - ``tkx_core_registers``
+     - 1
+     - 2,037
+     - 42,400
+   * - ``tkx_west_stage``
+     - 1
+     - 951
+     - 18,044
+   * - ``tkx_ahb_slave``
+     - 1
+     - 362
+     - 5,978
+   * - ``tkx_sync``
+     - 4
+     - 10
+     - 406
+   * - ``tkx_reset_pipe``
+     - 3
+     - 18
+     - 289
+   * - ``tkx_reset_sync``
+     - 2
+     - 14
+     - 290
+   * - ``tkx_clock_gate`` (snapshot registers)
+     - 1
+     - 1
+     - 31
+   * - ``tkx_sram_256x64``, cells beside the macros
+     - 2
+     - 12
+     - 102
+   * - ``tkx_top``, own logic
+     - 1
+     - 11
+     - 292
+   * - standard cells
+     -
+     - 12,378
+     - 198,670
+   * - SRAM macros (readout buffers)
+     -
+     - 2
+     - 186,361
+
+The four ``tkx_part`` instances are counted at their own level.
+
+The whole design as placed is counted on the routed layouts of run ``make_signoff_5``, ``part_final_9`` and ``top_final_12``, and agrees with the figures of its sign-off runs ``part_signoff_13`` and ``top_signoff_12``.
+Placed cells are standard cells without fill, antenna diodes included.
+
+.. list-table:: Whole design (run ``make_signoff_5``)
+   :header-rows: 1
+
+   * - level
+     - cells, synthesized
+     - cells, placed
+     - cell area, placed (um2)
+     - SRAM macros
+     - macro area (um2)
+   * - ``tkx_part``, each of four
+     - 35,410
+     - 44,214
+     - 584,239
+     - 4
+     - 303,109
+   * - ``tkx_top``, own
+     - 12,378
+     - 18,250
+     - 316,288
+     - 2
+     - 186,361
+   * - whole design
+     - 154,018
+     - 195,106
+     - 2,653,242
+     - 18
+     - 1,398,799
+
+Cells and macros cover 4,052,041 um2 of the die's 9,194,898 um2.
+From synthesis to the routed partition the flow adds 6,185 buffers, 1,896 tie cells, 426 hold delay cells and 258 antenna diodes, and swaps every flop for its scan flop.
+The top adds 3,165 buffers, 643 tie cells, 1,502 delay cells and 551 antenna diodes.
+
+The planned sizes for sign-off are 32,000 cells for the partition and 22,000 for the top.
+The ``size`` check of ``signoff`` holds the synthesized cells of each level, buffers and tie cells aside, to 1.5 times its planned size, and leaves out the cells inside ``tkx_part`` when it counts the top.
+In run ``make_signoff_5`` the partition has 33,188 such cells against 48,000 and the top 11,333 against 33,000, so both pass.
 
 Floorplan
 ---------
