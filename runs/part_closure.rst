@@ -387,3 +387,151 @@ Setup +0.0347 ns at slow, as the final stage read (+0.035 ns), hold +0.1033 ns, 
 ``signoff run signoff/tkx_part.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` on the same layout wrote its figures to ``runs/signoff.csv`` while the whole run was in ``drc``.
 
 ``make_signoff_5`` (``make_signoff.rst``) rebuilt ``part_final_9`` bit for bit from a clean checkout of 6e2446d in one unbroken run, and its whole run ``part_signoff_13`` is now the partition's run of record: ``SIGNOFF PASS tkx_part: 30 passed``, the same setup and hold figures, ``drc`` in 5,839 s.
+
+Where the row outputs lose their time (``part_final_9``)
+--------------------------------------------------------
+
+``part_signoff_13`` reads its worst setup slack, +0.0347 ns at slow, on ``north_row_out[41]``.
+The trace script ``part_closure/trace_row_out.tcl`` reads the routed database of ``part_final_9`` with the final stage's slow and fast SPEF and the SDC read again after them, and gives the same figure.
+The port has no output register of its own.
+Each row output is a bit of the tile store's column view (``m_tiles`` and ``n_tiles`` of the top or bottom tile row), muxed straight to the pin, and the worst path of every one of the 188 row outputs starts at a column select: ``u_tile_store/m_column[0]``, ``m_column[1]`` or ``n_column[0]``.
+
+.. list-table:: ``north_row_out[41]`` at slow
+   :header-rows: 1
+
+   * - step
+     - delay (ns)
+     - arrival (ns)
+     - at (um)
+   * - clock at the reference register ``u_heap/level2[139]``
+     -
+     - 2.007
+     -
+   * - clock at ``u_tile_store/m_column[0]`` (``sg13g2_sdfrbpq_2``)
+     - +0.325
+     - 2.333
+     - 142.1, 232.5
+   * - clock to Q
+     - 0.435
+     - 2.768
+     -
+   * - select decode: ``sg13g2_buf_8``, ``nand2_2``, two ``o21ai_1``
+     - 0.686
+     - 3.454
+     - 117.4 to 144.7, 217.3 to 240.0
+   * - select buffers: ``buf_8``, 153 um north, two ``buf_16``
+     - 0.536
+     - 3.990
+     - 125.0, 398.8
+   * - mux gate ``u_tile_store/_6275_`` (``a21oi_2``, 66.7 fF, fanout 2)
+     - 0.396
+     - 4.386
+     - 176.6, 417.7
+   * - 128 um to the output buffer ``output2201`` (``buf_2``)
+     - 0.290
+     - 4.676
+     - 217.7, 504.6
+   * - pin, required 2.007 + 8.474 - 0.250 - 5.520 = 4.711
+     -
+     - 4.676
+     - 218.4, 513.7
+
+Wires take 0.053 ns of the path and cells the rest.
+The select register is 357.6 um from the pin (Manhattan), and the path runs 445.4 um through its cells.
+Its clock is 0.325 ns after the reference register's, 0.326 ns after the registers' late mean (2.007 ns) and 0.421 ns after sign-off's mean (1.912 ns, midway between early and late), so the late clock takes 12% of the sender's 2.704 ns.
+All four column selects hang on the leaf buffers ``clkbuf_leaf_2`` and ``clkbuf_leaf_3`` below ``wire25069``, the tree's long repair wire (6 loads up to 1,284 um), and arrive within 2 ps of each other:
+
+.. code-block:: text
+
+   clkbuf_leaf_3_clk_regs/X   sg13g2_buf_16  2.331 ns  at  108.2  236.2  net clknet_leaf_3_clk_regs  8 sinks up to   90.2 um
+   wire25069/X                sg13g2_buf_16  1.915 ns  at 1111.9  466.8  net net25069               6 sinks up to 1283.5 um
+   clkbuf_5_0_0_clk_regs/X    sg13g2_buf_16  1.694 ns  at 1514.2  508.4  net clknet_5_0_0_clk_regs  3 sinks up to  837.0 um
+
+The row outputs are alike: they share the late clock, and their slack spreads over 0.46 ns.
+
+.. list-table:: Row outputs at slow
+   :header-rows: 1
+
+   * - ports
+     - count
+     - worst
+     - second
+     - median
+     - best
+   * - ``north_row_out``
+     - 94
+     - 0.035
+     - 0.143
+     - 0.332
+     - 0.499
+   * - ``south_row_out``
+     - 94
+     - 0.189
+     - 0.193
+     - 0.335
+     - 0.564
+
+Bit 41 lies 0.108 ns below the next port and about 0.28 ns below its neighbours (bit 40 +0.316, bit 42 +0.314 ns).
+Its pin is 42 um east of its mux gate, which sits 96 um south of the edge among the other top-row gates, so the pin is not the cause.
+Its own part is the last stage: the ``a21oi_2`` drives a second load and 128 um of wire with no repeater (0.45 ns slew) into an ``sg13g2_buf_2`` output buffer, where bits 11 and 53 got an ``sg13g2_buf_8``.
+Sizing that buffer up alone made the port 0.014 ns worse in the trial below, since the gate then drives more.
+The column selects stand at mid-height (y 221 to 233 um of 514 um) because they serve the bottom tile row's south pins as well, and both edges' medians agree within 3 ps, so moving them would trade one edge for the other.
+The next startpoints of bit 41 are ``tile_valid[11]`` (+0.218 ns), ``tile_valid[3]``, ``tile_valid[7]`` and ``m_present`` (+0.535 ns), on the same leaves; the tile data registers are 166 to 172 um from the pin, with +1.375 ns.
+
+The budget does leave margin.
+A flat session of ``scripts/flat_timing.tcl`` at slow, started with the environment that ``scripts/flat_timing.sh`` gives it, on ``make_signoff_5``'s sign-off netlists and SPEF and with ``part_closure/flat_rows_hook.tcl`` as its hook, meets every path through a row output by at least +1.122 ns (``u_part3/u_tile_store/n_column[0]`` to ``u_part2/u_judgement/n_suppressed[3]``), and those through ``north_row_out[41]`` of ``u_part0`` to ``u_part2`` by +2.212 to +2.597 ns.
+From ``u_part0``'s output buffer to the output of ``u_part1``'s input buffer takes 0.192 ns against the channel's 0.5 ns, and inside the partition the row inputs meet their 3.2 ns budget by +0.508 ns (``north_row_in``) and +0.641 ns (``south_row_in``).
+The +0.770 ns across partition edges in ``make_signoff_5`` is a drain path into the top's merge, not a row path.
+Moving 0.3 ns of the receiver's share to the sender would lift every row output by 0.3 ns, but that changes the specification's budgets to cover the tree's lateness, so it is not proposed.
+
+Proposed fix
+~~~~~~~~~~~~
+
+Clock the column selects at the registers' mean, by the tree stage's instance advance in ``flow/tkx_part/clock.tcl``:
+
+.. code-block:: tcl
+
+   # Clock the column selects at the registers' mean. They launch every row output, and the tree hung them
+   # below the long wire wire25069 at 2.333 ns, 0.33 ns after the port reference (run part_signoff_13).
+   dict set advance_by_instance {u_tile_store/m_column*} 0.0
+   dict set advance_by_instance {u_tile_store/n_column*} 0.0
+
+The trial script ``part_closure/trial_row_out.tcl`` times the routed database with the four selects' clock pins moved by an assigned wire delay, at both corners:
+
+.. list-table:: Trial on ``part_final_9``
+   :header-rows: 1
+
+   * - case
+     - setup, slow (ns)
+     - hold, fast (ns)
+     - ``north_row_out[41]`` (ns)
+     - ``south_row_out`` (ns)
+   * - as routed
+     - +0.035
+     - +0.105
+     - +0.035
+     - +0.189
+   * - selects at the reference (1.991 ns at slow)
+     - +0.077
+     - +0.085
+     - +0.218
+     - +0.309
+   * - selects at 1.775 ns
+     - +0.077
+     - +0.009
+     - +0.218
+     - +0.309
+   * - at the reference, ``output2201`` as ``sg13g2_buf_8``
+     - +0.077
+     - +0.085
+     - +0.204
+     - +0.309
+
+Setup then ends on the clock gate path ``u_ingress/beat_crossing[8]`` to ``u_tile_store/gen_column[0].u_clock_gate``, and bit 41 on ``tile_valid[11]``; hold ends on ``m_column[1]`` to ``open_column[1]``.
+The expected gain is +0.04 ns on the partition's setup and +0.18 ns on bit 41.
+The tree stage's estimate (``part_closure/trial_tree_walk.tcl`` on the tree stage's database) puts the registers' mean at 2.395 ns and ``wire25069``'s output at 2.278 ns, so an advance of 0 stops the walk at ``net25069``.
+On that net ``u_judgement/n_suppressed[2]`` read 1.964 ns and 225 ps of slew in ``part_final_8``, and the ECO's clock buffer from ``clknet_5_0_0_clk_regs`` brought it to 1.801 ns, so the selects are expected between the two trial cases.
+
+Not checked: the flow was not run again with the change, so the new tree, the ECO's response to the selects' clock slew and the final figures are predictions from the trial and from ``part_final_8``.
+The trial moves the clock by an assigned delay, which the net derate scales (1.991 ns in place of 2.007 ns), and its hold figures come before any hold repair.
+A repeater on bit 41's last stage was not tried, and ``tile_valid`` was left out of the advance, since ``tile_valid[1]`` meets setup by only 0.13 ns at its own input.
