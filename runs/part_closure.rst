@@ -529,9 +529,23 @@ The trial script ``part_closure/trial_row_out.tcl`` times the routed database wi
 
 Setup then ends on the clock gate path ``u_ingress/beat_crossing[8]`` to ``u_tile_store/gen_column[0].u_clock_gate``, and bit 41 on ``tile_valid[11]``; hold ends on ``m_column[1]`` to ``open_column[1]``.
 The expected gain is +0.04 ns on the partition's setup and +0.18 ns on bit 41.
-The tree stage's estimate (``part_closure/trial_tree_walk.tcl`` on the tree stage's database) puts the registers' mean at 2.395 ns and ``wire25069``'s output at 2.278 ns, so an advance of 0 stops the walk at ``net25069``.
-On that net ``u_judgement/n_suppressed[2]`` read 1.964 ns and 225 ps of slew in ``part_final_8``, and the ECO's clock buffer from ``clknet_5_0_0_clk_regs`` brought it to 1.801 ns, so the selects are expected between the two trial cases.
+The tree stage itself ran once with the two lines (``part_closure/trial_select_advance.tcl``, which adds them after the level's clock settings and then runs ``flow/scripts/cts.tcl`` on the placement of ``part_final_9``).
+Its walk moved the four selects onto ``net25069`` at once, beside the leaf buffers, and its estimate then clocks them at 2.55 ns against a mean of 2.084 ns.
+The stage's setup at slow ends at -0.403 ns (tns -18.441 ns), where ``make_signoff_5``'s tree stage ended at -0.479 ns (tns -30.895 ns), both on ``north_row_out[41]``:
 
-Not checked: the flow was not run again with the change, so the new tree, the ECO's response to the selects' clock slew and the final figures are predictions from the trial and from ``part_final_8``.
+.. code-block:: text
+
+   cts: 4 registers clocked apart by the level's choice
+   u_tile_store/m_column\[0\]$_DFFE_PN0P_/CLK: 2.561 ns, -0.477 ns ahead
+   wns -0.403 ns, tns -18.441 ns
+   u_tile_store/m_column[0]$_DFFE_PN0P_/CLK    1.00    1.05   -0.05 (VIOLATED)
+   wire25069/X                               8     11     -3 (VIOLATED)
+
+The selects' clock pins now share the long net's slew, and ``wire25069`` drives 11 loads against Liberty's 8.
+The ECO's clock mend splits such a net (``eco_clock_fanout_limit``) and gives registers over 0.15 ns of slew a buffer fed from the net above, which brought ``u_judgement/n_suppressed[2]`` from 1.964 to 1.801 ns on the same net in ``part_final_8``.
+The selects are therefore expected between the two clocked trial cases above, but only once the ECO has mended the net.
+
+Not checked: only the tree stage ran with the change, and it stopped after its reports, in ``save_image`` with no display (the flow sets ``QT_QPA_PLATFORM=offscreen``, which the trial session lacked), so it wrote no database.
+Routing, the ECO's response to the fanout and slew of ``net25069`` and the final figures are predictions from the routed trial and from ``part_final_8``.
 The trial moves the clock by an assigned delay, which the net derate scales (1.991 ns in place of 2.007 ns), and its hold figures come before any hold repair.
 A repeater on bit 41's last stage was not tried, and ``tile_valid`` was left out of the advance, since ``tile_valid[1]`` meets setup by only 0.13 ns at its own input.
