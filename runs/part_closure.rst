@@ -439,7 +439,7 @@ Each row output is a bit of the tile store's column view (``m_tiles`` and ``n_ti
 Wires take 0.053 ns of the path and cells the rest.
 The select register is 357.6 um from the pin (Manhattan), and the path runs 445.4 um through its cells.
 Its clock is 0.325 ns after the reference register's, 0.326 ns after the registers' late mean (2.007 ns) and 0.421 ns after sign-off's mean (1.912 ns, midway between early and late), so the late clock takes 12% of the sender's 2.704 ns.
-All four column selects hang on the leaf buffers ``clkbuf_leaf_2`` and ``clkbuf_leaf_3`` below ``wire25069``, the tree's long repair wire (6 loads up to 1,284 um), and arrive within 2 ps of each other:
+The selects hang on the leaf buffers ``clkbuf_leaf_2`` and ``clkbuf_leaf_3`` below ``wire25069``, the tree's long repair wire (6 loads up to 1,284 um), and all four arrive within 2 ps of each other:
 
 .. code-block:: text
 
@@ -474,7 +474,7 @@ The row outputs are alike: they share the late clock, and their slack spreads ov
 Bit 41 lies 0.108 ns below the next port and about 0.28 ns below its neighbours (bit 40 +0.316, bit 42 +0.314 ns).
 Its pin is 42 um east of its mux gate, which sits 96 um south of the edge among the other top-row gates, so the pin is not the cause.
 Its own part is the last stage: the ``a21oi_2`` drives a second load and 128 um of wire with no repeater (0.45 ns slew) into an ``sg13g2_buf_2`` output buffer, where bits 11 and 53 got an ``sg13g2_buf_8``.
-Sizing that buffer up alone made the port 0.014 ns worse in the trial below, since the gate then drives more.
+Sizing that buffer up made the port 0.014 ns worse in the trial below (with the selects clocked at the reference), since the gate then drives more.
 The column selects stand at mid-height (y 221 to 233 um of 514 um) because they serve the bottom tile row's south pins as well, and both edges' medians agree within 3 ps, so moving them would trade one edge for the other.
 The next startpoints of bit 41 are ``tile_valid[11]`` (+0.218 ns), ``tile_valid[3]``, ``tile_valid[7]`` and ``m_present`` (+0.535 ns), on the same leaves; the tile data registers are 166 to 172 um from the pin, with +1.375 ns.
 
