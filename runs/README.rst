@@ -529,3 +529,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 83%
      - ``top_route.rst``
+   * - top_antenna_trial_1
+     - ``tkx_top``
+     - trial on make_signoff_5's build: a diode beside each of the readout buffers' 118 logic-driven input pins, then route, ECO, final and GDS; strict antenna deck no item; not signed off
+     - +0.068 (route +0.050, ECO start -0.159)
+     - 0.0
+     - +0.056
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``

@@ -624,3 +624,66 @@ The surplus cells were most of what the routed top missed before its ECO: withou
 The final figures do not improve, since the ECO mends either layout to above its 0.05 ns target and stops; the trial's top was not given to ``signoff``.
 The flow was not changed this time: adopting the pass changes the tree stage at both levels and needs a new ``make signoff`` of about three hours.
 The picture is ``top_route/tkx_top_surplus_trial_1.png``.
+
+top_antenna_trial_1: diodes at the readout buffers' inputs
+-----------------------------------------------------------
+
+On ``top_final_12`` the strict antenna deck tolerated 10 items at 202.0 to 202.3, two gates at every layer from Metal3 up, inside the readout buffer ``u_merge/u_readout0/u_macro`` by its pin ``A_DIN[28]`` (net ``u_merge/net7024``, driven by ``u_merge/max_length7024`` and carrying no diode).
+The SRAM's LEF carries no antenna area, so the router's check cannot see the gate behind the pin, and it passed the net.
+This is the cause that the partition's abstract had at its input ports, where a diode now sits beside each gate that an input port drives.
+
+The top now treats the SRAM macros' input pins the same way (``flow/tkx_top/route.tcl``): before global routing, a diode is put beside each input pin that a logic cell drives, 21 um out from the macro's edge on the side of the pin to clear its halo, which has no rows, and is legalized with the partitions' diodes.
+Pins held by a tie cell get none, since each has a tie of its own within 55 um, whose diffusion (0.30 or 0.39 um2) protects the gate.
+The two readout buffers are the top's only SRAMs and have 564 connected input pins, 446 of them tied, so 118 diodes were placed, the farthest 53 um from its pin after legalization.
+The partition is unchanged, since the strict deck finds no item in it.
+A run-time copy of the SRAM's LEF with antenna areas was not taken: the gate area behind each pin is not published, and a guessed value that is too large would hide the fault again.
+The ECO does not count the diodes as clock loads; note that a hold delay cell put ahead of a macro pin would leave that pin's diode on the driver's net, which did not occur here (0 delay cells).
+
+``make top-final`` with ``NUM_CORES=4`` on a copy of ``make_signoff_5``'s build reran only the route, ECO, final and GDS stages (synthesis, placement and the tree were not rerun), in 856, 429, 52 and 10 s.
+The route stage placed the 118 diodes beside the 527 of the partitions, and the router's own repair added 30 more:
+
+.. code-block:: text
+
+   route: 527 diodes beside the partitions' pins and the gates they drive
+   route: 118 diodes beside the macros' input pins
+   global route overflow: 0
+   detailed route violations: 0
+   [INFO ANT-0002] Found 0 net violations.
+
+``scripts/check_strict_antenna.sh build/tkx_top/6_final.gds tkx_top`` then found no item at all (1,225 s, four threads):
+
+.. code-block:: text
+
+   strict_antenna: read build/strict_antenna/tkx_top/report.lyrdb: top cell tkx_top, 31 rules, 0 items
+   STRICT ANTENNA PASS: no violation, 0 tolerated (ratio up to 220 against 200)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top_final_12``
+     - ``top_antenna_trial_1``
+   * - strict antenna deck
+     - 10 items tolerated, worst 202.3
+     - no item
+   * - route, setup and hold at the nominal extraction
+     - -0.204 ns, +0.039 ns
+     - +0.050 ns, +0.033 ns
+   * - ECO, setup before its first and second pass
+     - -0.722 ns, -0.031 ns
+     - -0.159 ns, +0.003 ns
+   * - final, setup at slow and fast
+     - +0.088 ns, +0.804 ns
+     - +0.068 ns, +0.804 ns
+   * - final, hold at fast and slow
+     - +0.062 ns, +0.245 ns
+     - +0.056 ns, +0.230 ns
+   * - readout buffers' inputs, setup at slow and hold at fast
+     - +1.179 ns, +0.196 ns
+     - +1.026 ns, +0.190 ns
+
+The worst setup path is ``u_registers/read_data[18]`` in both, far from the SRAMs, and the ECO mends to its target of 0.05 ns and stops, so the 20 ps between the two final figures comes from the new route rather than from the diodes.
+The SRAMs' inputs keep over 1 ns of setup and 0.19 ns of hold.
+The slow-corner hold, the fast-corner setup and the inputs' slacks were read with a session of their own on each ``6_final.odb`` and its scaled SPEFs.
+The picture is ``top_route/tkx_top_antenna_trial_1.png``.
+The trial has not been given to ``signoff``, and ``top_final_12`` stays the layout of record until the next ``make signoff``.

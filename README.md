@@ -67,7 +67,7 @@ Closed:
 Open:
 - Setup margin at sign-off is +0.035 ns in the partition (its port path `north_row_out[41]`); the top has +0.088 ns.
 - The tree stages' hold repair puts delay cells on paths that miss setup once routed: in the partition on `u_tile_store/tile_valid` (traced: the tree stage's placement estimate puts the leaf buffers below the long tree wire `wire25069` 0.47 ns late, so hold repair sees phantom misses), in the top on the read path into `u_registers/read_data` (traced on `make_signoff_5`'s tree database: two branches of one fan-in cone each got a delay cell for about 0.07 ns short of the 0.2 ns margin, and the one on the shared net alone clears both, so `hold8414` is surplus on the hclk-to-clk path; the trial `top_surplus_trial_1`, which takes out such cells after hold repair, took the routed top's setup before its ECO from -0.722 to -0.182 ns, but after the ECO its final figure was +0.073 ns against +0.088 ns, and the flow was not changed, `runs/top_route.rst`) and on `inserts_q` (not traced). The ECO swaps them for smaller cells; the tree stages were not changed.
-- The strict antenna deck tolerates two gate fingers at 202.0 to 202.3 against its limit of 200 (220 may stand). On `top_final_12` they lie inside the readout SRAM `u_merge/u_readout0/u_macro`, by its pin `A_DIN[28]` (net `u_merge/net7024`); on `top_final_10` they were the delay cell `hold8330` on the input port `west_data[100]`. Neither has a diode, and the router's antenna check passes both.
+- The strict antenna deck tolerates two gate fingers at 202.0 to 202.3 against its limit of 200 (220 may stand). On `top_final_12` they lie inside the readout SRAM `u_merge/u_readout0/u_macro`, by its pin `A_DIN[28]` (net `u_merge/net7024`); on `top_final_10` they were the delay cell `hold8330` on the input port `west_data[100]`. Neither has a diode, and the router's antenna check passes both. The top now puts a diode beside each SRAM input pin that a logic cell drives (118), and the trial `top_antenna_trial_1` of that flow leaves no item under the strict deck, with +0.068 ns setup and +0.056 ns hold in its final stage; it has not been through `signoff` (`runs/top_route.rst`).
 - Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
 - Drains whose heaps hold many empty entries take about 12,000 cycles, since the merge breaks ties among empties toward the lowest partition; the `heavy` run assumes 4 tile rows.
 - CI takes 37 to 60 minutes (37 minutes on 6e2446d beside a make run, 48 on cf42416 and ed5e873), since the top's synthesis needs the routed partition's views.
