@@ -251,10 +251,18 @@ module tkx_tb;
   int           east_seen = 0;
   int           latency_checked = 0;
   int           latency_max = 0;
+  longint       ready_low_total = 0;
+  longint       lows_at_close[longint];
+  longint       final_first_lows = 0;
+  int           slipped_checked = 0;
+  int           slipped_max = -1;
+  int           phase_latency_max = -1;
 
   bit           window_open = 0;
   longint       window_start_edge = 0;
   longint       window_stalls = 0;
+  longint       window_refusals = 0;
+  int           window_segment_ends = 0;
   int           window_latency_max = -1;
 
   bit           readout_auto = 1;
@@ -330,6 +338,7 @@ module tkx_tb;
         end
         blocked = 0;
       end
+      if (west_valid && !west_ready && window_open) window_refusals++;
       if (west_valid && !west_ready && !blocked) begin
         stalls_total++;
         if (window_open) window_stalls++;
@@ -341,7 +350,9 @@ module tkx_tb;
       if (west_valid && west_ready) begin
         model.accept(west_data, west_last, edge_count);
         west_taken = 1;
+        if (west_data[0] || west_last) lows_at_close[edge_count] = ready_low_total;
         if (west_last) begin
+          if (window_open) window_segment_ends++;
           blocked = 1;
           blocked_phases++;
           drain_open = 1;
@@ -353,7 +364,10 @@ module tkx_tb;
       end
 
       // East link
-      if (!east_ready) ready_low_edge = edge_count;
+      if (!east_ready) begin
+        ready_low_edge = edge_count;
+        ready_low_total++;
+      end
       if (east_stalled && east_stalled_epoch == reset_epoch) begin
         if (!east_valid || east_data != east_held_data || east_last != east_held_last) begin
           fail("east beat changed or withdrawn while east_ready was low");
@@ -369,6 +383,7 @@ module tkx_tb;
     function automatic void check_east();
       east_beat_t expected;
       bit ready_held;
+      longint lows;
       int latency;
       if (model.east_queue.size() == 0) begin
         fail($sformatf("unexpected east beat %s last %0b", lanes_text(east_data), east_last));
@@ -381,29 +396,33 @@ module tkx_tb;
       end
       east_seen++;
 
-      // Latency counts from the edge that loaded the east register, one before the transfer
-      ready_held = ready_low_edge < expected.close_edge;
+      // Latency counts from the edge that loaded the east register, one before the transfer. Where east_ready
+      // fell after the close, every cycle it was low is taken off, because the backlog holds in those cycles.
+      if (!lows_at_close.exists(expected.close_edge)) begin
+        fail($sformatf("east beat of column %0d has no close at edge %0d", expected.column, expected.close_edge));
+      end
+      lows = ready_low_total - lows_at_close[expected.close_edge];
+      ready_held = lows == 0;
       if (!expected.final_column) begin
-        if (ready_held) begin
-          latency = int'(edge_count - 1 - expected.close_edge);
-          note_latency(latency, expected);
-        end
+        latency = int'(edge_count - 1 - expected.close_edge);
+        if (ready_held) note_latency(latency, expected);
+        else note_slipped(latency, int'(lows), expected);
       end else begin
         if (expected.first_beat) begin
           final_virtual_edge = edge_count - 1 - EAST_DELAY;
-          if (ready_held && final_virtual_edge - expected.close_edge > FINAL_CLOSE_LIMIT) begin
-            fail($sformatf("final column's virtual close %0d edges after west_last, limit %0d",
-                           final_virtual_edge - expected.close_edge, FINAL_CLOSE_LIMIT));
+          final_first_lows = ready_low_total;
+          if (final_virtual_edge - expected.close_edge - lows > FINAL_CLOSE_LIMIT) begin
+            fail($sformatf("final column's virtual close %0d edges after west_last, %0d with east_ready low, limit %0d",
+                           final_virtual_edge - expected.close_edge, lows, FINAL_CLOSE_LIMIT));
           end
           if (ready_held && expected.follows_column && last_east_edge != edge_count - 1) begin
             fail($sformatf("final column starts %0d edges after the previous column's last beat",
                            edge_count - last_east_edge));
           end
         end
-        if (ready_held) begin
-          latency = int'(edge_count - 1 - final_virtual_edge);
-          note_latency(latency, expected);
-        end
+        latency = int'(edge_count - 1 - final_virtual_edge);
+        if (ready_held) note_latency(latency, expected);
+        else note_slipped(latency, int'(ready_low_total - final_first_lows), expected);
       end
       last_east_edge = edge_count;
     endfunction
@@ -411,6 +430,7 @@ module tkx_tb;
     function automatic void note_latency(int latency, east_beat_t expected);
       latency_checked++;
       if (latency > latency_max) latency_max = latency;
+      if (latency > phase_latency_max) phase_latency_max = latency;
       if (window_open && expected.close_edge >= window_start_edge && latency > window_latency_max) begin
         window_latency_max = latency;
       end
@@ -420,12 +440,22 @@ module tkx_tb;
       end
     endfunction
 
+    function automatic void note_slipped(int latency, int lows, east_beat_t expected);
+      slipped_checked++;
+      if (latency - lows > slipped_max) slipped_max = latency - lows;
+      if (latency - lows > LATENCY_LIMIT) begin
+        fail($sformatf("survivor latency %0d with east_ready low for %0d of it > %0d: column %0d closed at edge %0d",
+                       latency, lows, LATENCY_LIMIT, expected.column, expected.close_edge));
+      end
+    endfunction
+
     // Resets
     task automatic core_reset_assert();
       drive_rst_n = 1'b0;
       -> pins_changed;
       links_checked = 1;
       model.reset();
+      lows_at_close.delete();
       reset_epoch++;
       stalls_total = 0;
       blocked_phases = 0;
@@ -640,6 +670,8 @@ module tkx_tb;
         window_open = 1;
         window_start_edge = edge_count;
         window_stalls = 0;
+        window_refusals = 0;
+        window_segment_ends = 0;
         window_latency_max = -1;
       end else if (window == 0) begin
         window_open = 0;
@@ -961,6 +993,7 @@ module tkx_tb;
       wait_accepted((WARM + WINDOW) * length);
       take_snapshot(second, 0);
       note("workload: window closes");
+      if (window_segment_ends != 0) fail("the sustained window spans a segment end");
 
       lowest = '1;
       for (int k = 0; k < PARTITIONS; k++) begin
@@ -1017,12 +1050,60 @@ module tkx_tb;
         full_column(final_items);
         send_column(final_items, TILE_ROWS, 1, 1);
       end
+      wait_quiet();
+      require_all_checked("latency");
+      bound_backlog();
       check_counters();
       require_all_checked("latency");
     endtask
 
+    // Two full columns, then one-beat closes back to back. The second full column is owed behind the first when
+    // the closes come, so its survivors are the latest that east_ready high allows, and the rule takes every
+    // close as TILE_ROWS beats until the counts are current, so it refuses some of them.
+    task automatic bound_backlog();
+      localparam int ROUNDS = 4;
+      localparam int SINGLES = 4;
+      longint stalls_before = stalls_total;
+      phase_latency_max = -1;
+      note("latency: backlog at the acceptance rule's bound, east_ready high");
+      for (int round = 0; round < ROUNDS; round++) begin
+        crossing_t first[$];
+        crossing_t second[$];
+        full_column(first);
+        full_column(second);
+        send_column(first, TILE_ROWS);
+        send_column(second, TILE_ROWS);
+        for (int c = 0; c < SINGLES; c++) begin
+          crossing_t single[$];
+          for (int k = 0; k < PARTITIONS; k++) begin
+            single.push_back(tile_crossing(k, random_below(TILE_ROWS), 0, strong_power(), next_bin()));
+          end
+          send_column(single, 1);
+        end
+      end
+      begin
+        crossing_t final_items[$];
+        full_column(final_items);
+        send_column(final_items, TILE_ROWS, 1, 1);
+      end
+      wait_quiet();
+      note($sformatf("latency: at the bound, largest latency %0d of %0d, closes refused for %0d cycles",
+                     phase_latency_max, LATENCY_LIMIT, stalls_total - stalls_before));
+      $display("FIGURE bound_latency_cycles %0d", phase_latency_max);
+      $display("FIGURE bound_stall_cycles %0d", stalls_total - stalls_before);
+    endtask
+
     task automatic run_segments();
+      localparam int SPAN_COLUMNS = 2;
+
+      // A snapshot is taken some clk cycles before its AHB write ends, at each end of the window
+      localparam int SNAPSHOT_SLACK = 16;
       crossing_t items[$];
+      snapshot_t first;
+      snapshot_t second;
+      int unsigned balanced_number;
+      int balanced_beats;
+      int unsigned start_beats;
       power_up();
 
       // Under-filled segment, then a second one offered straight behind it
@@ -1066,8 +1147,13 @@ module tkx_tb;
       send_column(items, 2, 1, 1);
       wait_quiet();
 
-      // Rising powers that alternate between partitions leave balanced heaps
-      note("segments: balanced heaps");
+      // Rising powers that alternate between partitions leave balanced heaps. A second segment follows straight
+      // behind, so west_valid stays high through the drain, and a snapshot window spans the segment end.
+      note("segments: balanced heaps, a window across the segment end");
+      readout_auto = 0;
+      balanced_number = model.segments + 1;
+      balanced_beats = (RESULT_COUNT / TILE_ROWS + 2) * TILE_ROWS;
+      start_beats = model.accepted_beats;
       for (int c = 0; c < RESULT_COUNT / TILE_ROWS + 2; c++) begin
         crossing_t column_items[$];
         for (int k = 0; k < PARTITIONS; k++) begin
@@ -1078,11 +1164,37 @@ module tkx_tb;
         end
         send_column(column_items, TILE_ROWS, 1, c == RESULT_COUNT / TILE_ROWS + 1);
       end
+      for (int c = 0; c < 3 * SPAN_COLUMNS; c++) begin
+        crossing_t column_items[$];
+        full_column(column_items);
+        send_column(column_items, HEAP_SLOT * TILE_ROWS, HEAP_SLOT, c == 3 * SPAN_COLUMNS - 1, 1);
+      end
+      wait_accepted(start_beats + balanced_beats - SPAN_COLUMNS * TILE_ROWS);
+      take_snapshot(first, 1);
+      wait_accepted(start_beats + balanced_beats + SPAN_COLUMNS * HEAP_SLOT * TILE_ROWS);
+      take_snapshot(second, 0);
+      read_segment(model.pending.pop_front());
+      readout_auto = 1;
       wait_quiet();
-      if (drain_length[model.segments] > BALANCED_DRAIN_LIMIT) begin
-        fail($sformatf("drain of balanced heaps took %0d cycles, limit %0d", drain_length[model.segments],
+      if (drain_length[balanced_number] > BALANCED_DRAIN_LIMIT) begin
+        fail($sformatf("drain of balanced heaps took %0d cycles, limit %0d", drain_length[balanced_number],
                        BALANCED_DRAIN_LIMIT));
       end
+
+      // Check that the window saw the drain and SNAP_STALLS left it out
+      if (window_segment_ends != 1) fail($sformatf("window spans %0d segment ends", window_segment_ends));
+      if (window_refusals < drain_length[balanced_number]) begin
+        fail($sformatf("window saw west_ready low for %0d cycles with west_valid high, the drain took %0d",
+                       window_refusals, drain_length[balanced_number]));
+      end
+      if (longint'(second.stalls - first.stalls) + SNAPSHOT_SLACK < window_stalls ||
+          longint'(second.stalls - first.stalls) > window_stalls + SNAPSHOT_SLACK) begin
+        fail($sformatf("SNAP_STALLS grew by %0d across the segment end, the bench counted %0d stalls besides the drain",
+                       second.stalls - first.stalls, window_stalls));
+      end
+      note($sformatf("segments: window across the segment end refused beats for %0d cycles, drain %0d, SNAP_STALLS %0d",
+                     window_refusals, drain_length[balanced_number], second.stalls - first.stalls));
+      $display("FIGURE balanced_drain_cycles %0d", drain_length[balanced_number]);
       check_counters();
       require_all_checked("segments");
     endtask
@@ -1702,6 +1814,21 @@ module tkx_tb;
       join
     endtask
 
+    // Access with rst_n asserted a chosen number of hclk cycles into it
+    task automatic access_under_core_reset(input logic [12:0] address, input bit write, input logic [31:0] data,
+                                           input int delay, output ahb_status_t status, output logic [31:0] rdata);
+      int waits;
+      fork
+        ahb_transfer(address, write, data, 3'd2, 0, rdata, status, waits);
+        begin
+          @(posedge hclk);
+          repeat (delay) @(posedge hclk);
+          #(1.5);
+          core_reset(RESET_NS);
+        end
+      join
+    endtask
+
     // Release rst_n in mid-cycle and count clk cycles until west_ready rises
     task automatic timed_core_release(output int cycles);
       @(posedge clk);
@@ -2083,19 +2210,46 @@ module tkx_tb;
       items.delete();
       wait_quiet();
 
-      // rst_n while a core access waits for its acknowledge
-      note("resets: rst_n during a pending core access");
-      fork
-        ahb_transfer(REG_STATUS, 0, '0, 3'd2, 0, value, status, waits);
-        begin
-          @(posedge hclk);
-          @(posedge hclk);
-          #(2.0);
-          core_reset(RESET_NS);
+      // rst_n in every cycle of a core access. Each access ends with ERROR or OKAY, and the fabric keeps its
+      // registers while the core comes back from reset. A read whose acknowledge is already in its synchronizer
+      // ends with OKAY after rst_n has cleared the core's read data, so it may return the reset value 0.
+      note("resets: rst_n in every cycle of a core access");
+      ahb_write(REG_IRQ_ENABLE, 32'h1);
+      ahb_write(REG_CONTROL, CONTROL_SNAPSHOT);
+      ahb_transfer(REG_SNAP_CYCLES, 0, '0, 3'd2, 0, value, status, waits);
+      span = waits + 2;
+      for (int write = 1; write >= 0; write--) begin
+        int errors = 0;
+        int zeros = 0;
+        for (int delay = 0; delay <= span + 1; delay++) begin
+          ahb_write(REG_CONTROL, CONTROL_SNAPSHOT);
+          ahb_read(REG_SNAP_CYCLES, known);
+          access_under_core_reset(write ? REG_CONTROL : REG_SNAP_CYCLES, write, CONTROL_SNAPSHOT, delay, status,
+                                  value);
+          if (status == AHB_ABORTED) fail($sformatf("access cut by rst_n %0d cycles in was abandoned", delay));
+          if (status == AHB_ERROR) errors++;
+          if (!write && status == AHB_OKAY && value == 0) zeros++;
+          if (!write && status == AHB_OKAY && value != known && value != 0) begin
+            fail($sformatf("read cut by rst_n %0d cycles in returned 0x%08h, SNAP_CYCLES was 0x%08h", delay, value,
+                           known));
+          end
+          expect_read(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE after rst_n");
+          expect_read(REG_ID, ID_VALUE, "ID after rst_n");
+          wait_sweep();
+          expect_read(REG_STATUS, 32'h0, "STATUS after rst_n");
+          expect_read(REG_SNAP_CYCLES, 32'h0, "SNAP_CYCLES after rst_n");
+          expect_read(REG_SEGMENTS, 32'h0, "SEGMENTS after rst_n");
         end
-      join
-      if (status != AHB_ERROR) fail($sformatf("core access pending at rst_n ended with %s", status.name()));
-      wait_sweep();
+        if (write) begin
+          note($sformatf("resets: %0d of %0d writes cut by rst_n ended with ERROR, the others with OKAY", errors,
+                         span + 2));
+        end else begin
+          note($sformatf("resets: %0d of %0d reads cut by rst_n ended with ERROR, the others with OKAY, %0d of them reading 0",
+                         errors, span + 2, zeros));
+        end
+      end
+      $display("FIGURE rst_n_sweep_cycles %0d", span + 2);
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
 
       // A full segment after the last reset
       note("resets: full segment after the resets");
@@ -2321,6 +2475,7 @@ module tkx_tb;
 
   // Run selection
   initial begin
+    longint drain_peak = 0;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2346,6 +2501,16 @@ module tkx_tb;
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.east_queue.size() != 0) bench.fail($sformatf("%0d east beats never came", model.east_queue.size()));
+    if (latency_checked + slipped_checked != east_seen) begin
+      bench.fail($sformatf("latency checked on %0d of %0d east beats", latency_checked + slipped_checked, east_seen));
+    end
+    bench.note($sformatf("latency: %0d east beats with east_ready high since their close, largest %0d; %0d after it fell, largest %0d less its low cycles",
+                         latency_checked, latency_max, slipped_checked, slipped_max));
+    $display("FIGURE survivor_latency_peak_cycles %0d", latency_max);
+    foreach (drain_length[number]) begin
+      if (!drain_waited[number] && drain_length[number] > drain_peak) drain_peak = drain_length[number];
+    end
+    if (drain_peak > 0) $display("FIGURE drain_peak_cycles %0d", drain_peak);
     if (west_queue.size() != 0 || west_offering) bench.fail("west beats left over");
     bench.note($sformatf("%0d east beats compared, %0d segments read out", east_seen, results_read));
     $display("BENCH PASS");
