@@ -269,6 +269,7 @@ module tkx_tb;
   bit           readout_active = 0;
   int           results_read = 0;
   bit           ahb_busy = 0;
+  int           hclk_edges_since_core_reset = -1;
 
   // Bench procedures live in a class because Verilator inlines module tasks at every call,
   // which made the generated code too large to compile in reasonable time.
@@ -1058,11 +1059,14 @@ module tkx_tb;
     endtask
 
     // Two full columns, then one-beat closes back to back. The second full column is owed behind the first when
-    // the closes come, so its survivors are the latest that east_ready high allows, and the rule takes every
-    // close as TILE_ROWS beats until the counts are current, so it refuses some of them.
+    // the closes come, so its last survivor leaves TILE_ROWS - 1 cycles later than alone, which is the deepest
+    // backlog that traffic can build with east_ready high. The rule takes every close as TILE_ROWS beats until
+    // the counts are current, and the slots hold each full column for its heap offers, so closes are refused.
     task automatic bound_backlog();
       localparam int ROUNDS = 4;
       localparam int SINGLES = 4;
+      localparam int DEEPEST = EAST_DELAY + 2 * TILE_ROWS - 2;
+      int reachable = DEEPEST < LATENCY_LIMIT ? DEEPEST : LATENCY_LIMIT;
       longint stalls_before = stalls_total;
       phase_latency_max = -1;
       note("latency: backlog at the acceptance rule's bound, east_ready high");
@@ -1091,6 +1095,10 @@ module tkx_tb;
                      phase_latency_max, LATENCY_LIMIT, stalls_total - stalls_before));
       $display("FIGURE bound_latency_cycles %0d", phase_latency_max);
       $display("FIGURE bound_stall_cycles %0d", stalls_total - stalls_before);
+      if (phase_latency_max < reachable) begin
+        fail($sformatf("backlog reached a latency of %0d, the rule should let it reach %0d", phase_latency_max,
+                       reachable));
+      end
     endtask
 
     task automatic run_segments();
@@ -1814,19 +1822,31 @@ module tkx_tb;
       join
     endtask
 
-    // Access with rst_n asserted a chosen number of hclk cycles into it
+    // Access with rst_n asserted a chosen number of hclk cycles into it. An access that ends more than
+    // CORE_SEEN_EDGES hclk edges after rst_n falls must end with ERROR, because by then the fabric sees the reset.
     task automatic access_under_core_reset(input logic [12:0] address, input bit write, input logic [31:0] data,
                                            input int delay, output ahb_status_t status, output logic [31:0] rdata);
+      localparam int CORE_SEEN_EDGES = 4;
       int waits;
+      int edges_after = -1;
       fork
-        ahb_transfer(address, write, data, 3'd2, 0, rdata, status, waits);
+        begin
+          ahb_transfer(address, write, data, 3'd2, 0, rdata, status, waits);
+          edges_after = hclk_edges_since_core_reset;
+        end
         begin
           @(posedge hclk);
           repeat (delay) @(posedge hclk);
           #(1.5);
+          hclk_edges_since_core_reset = 0;
           core_reset(RESET_NS);
         end
       join
+      if (edges_after > CORE_SEEN_EDGES && status != AHB_ERROR) begin
+        fail($sformatf("access ended with %s %0d hclk edges after rst_n (%0d cycles in)", status.name(), edges_after,
+                       delay));
+      end
+      hclk_edges_since_core_reset = -1;
     endtask
 
     // Release rst_n in mid-cycle and count clk cycles until west_ready rises
@@ -2452,6 +2472,7 @@ module tkx_tb;
   initial begin
     forever begin
       @(posedge hclk);
+      if (hclk_edges_since_core_reset >= 0) hclk_edges_since_core_reset++;
       #(HCLK_PERIOD_NS - 0.5);
       sampled_hreadyout = ahb_hreadyout;
       sampled_hresp = ahb_hresp;
