@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 3,360.00 x 514.08 um, its height set by 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1726000
+max = 1728500

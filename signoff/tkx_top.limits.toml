@@ -69,3 +69,9 @@ max = 14
 [[goal]]
 figure = "bench_west_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 3,713.76 x 2,475.90 um, 3 wide to 2 tall
+[[goal]]
+figure = "die_area_um2"
+min = 9190000
+max = 9200000
