@@ -19,7 +19,7 @@ Runs are the ``+test=`` runs of ``tb/tkx_tb.sv``.
      - Two 8-beat columns of 8 survivors each, then a one-beat column, bring the second column's survivors to the east port 20 cycles after their close.
      - serious
      - The acceptance rule holds a close until max(6, F) + B - 1 <= 14. The final column is counted from its virtual close.
-     - ``latency`` (assertion on every survivor)
+     - ``latency`` (assertion on every survivor, and a backlog phase that reaches 12 of the 14 cycles)
    * - DR-02
      - Closes one cycle apart recycle a tile column while its survivors are still being sent.
      - serious
@@ -29,7 +29,7 @@ Runs are the ``+test=`` runs of ``tb/tkx_tb.sv``.
      - ``east_ready`` low for 24 cycles while closes keep being accepted loses a column.
      - serious
      - Slots are held until sent, room is counted in slots, F holds while ``east_ready`` is low, and the east stage is a skid buffer.
-     - ``random`` (random ``east_ready``)
+     - ``random`` (random ``east_ready``, every beat held to the limit less its cycles with ``east_ready`` low)
    * - DR-04
      - A pop that writes an empty or a strongest entry at the root either repeats empties or blocks the next segment.
      - serious
@@ -90,6 +90,11 @@ Runs are the ``+test=`` runs of ``tb/tkx_tb.sv``.
      - minor
      - A die of 3,150 by 2,100 um with 20 um margins, refit at RTL freeze.
      - the first placed top
+   * - DR-16
+     - ``west_ready`` is low for about 3,066 to 12,300 cycles at every segment end while the heaps drain and merge, so a sustained window that spans a segment end reports the drain as stalls.
+     - minor
+     - The drain is the stated cost of the merge. ``SNAP_STALLS`` leaves it out, ``DRAIN_CYCLES`` reports it, and the sustained window lies inside one segment.
+     - ``segments`` (a snapshot window across a balanced segment end, with west beats offered through the drain), ``workload`` (window inside one segment)
    * - R2-1
      - Entries left drained by one segment rank above crossings in the next drain, so all 511 pops return old drained entries.
      - serious
