@@ -149,19 +149,19 @@ fails = "bench"
 # An east path slower than the rule assumes must fail the latency bound, also on beats after east_ready fell
 [[fault]]
 patch = "tests/faults/east_beat_every_other_cycle.patch"
-fails = "bench:test=random,seed=1"
+fails = "bench:run/test=random,seed=1"
 
 # The latency run's backlog must reach what the rule allows
 [[fault]]
 patch = "tests/faults/latency_rule_too_strict.patch"
-fails = "bench:test=latency"
+fails = "bench:run/test=latency"
 
 # A core access cut by rst_n must end with ERROR once the fabric sees the reset
 [[fault]]
 patch = "tests/faults/core_reset_access_okay.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 # SNAP_STALLS across a segment end must leave the drain out
 [[fault]]
 patch = "tests/faults/drain_counted_as_stall.patch"
-fails = "bench:test=segments"
+fails = "bench:run/test=segments"

@@ -2525,8 +2525,13 @@ module tkx_tb;
     if (latency_checked + slipped_checked != east_seen) begin
       bench.fail($sformatf("latency checked on %0d of %0d east beats", latency_checked + slipped_checked, east_seen));
     end
-    bench.note($sformatf("latency: %0d east beats with east_ready high since their close, largest %0d; %0d after it fell, largest %0d less its low cycles",
-                         latency_checked, latency_max, slipped_checked, slipped_max));
+    if (slipped_checked > 0) begin
+      bench.note($sformatf("latency: %0d east beats with east_ready high since their close, largest %0d; %0d after it fell, largest %0d less its low cycles",
+                           latency_checked, latency_max, slipped_checked, slipped_max));
+    end else begin
+      bench.note($sformatf("latency: %0d east beats, all with east_ready high since their close, largest %0d",
+                           latency_checked, latency_max));
+    end
     $display("FIGURE survivor_latency_peak_cycles %0d", latency_max);
     foreach (drain_length[number]) begin
       if (!drain_waited[number] && drain_length[number] > drain_peak) drain_peak = drain_length[number];
