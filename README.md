@@ -30,6 +30,7 @@ Sign-off figures are its whole runs `part_signoff_13` and `top_signoff_12`, at t
 |---|---|---|---|---|
 | insert interval per partition | at most 6 cycles | 6.00 | 6.00 | bench `+test=workload` |
 | survivor latency | at most 14 cycles | 9 | 9 | bench `+test=workload` |
+| survivor latency, largest over every run | at most 14 cycles | 12 | 12 | bench `bench_1`, every run (`runs/bench.rst`) |
 | west stall in the sustained window | 0 | 0 | 0 | bench `+test=workload` |
 | core clock, setup at slow | 8.474 ns | met, +0.035 ns | met, +0.088 ns | signoff `slack` |
 | hold, every corner | 0 | met, +0.103 ns | met, +0.055 ns | signoff `slack` |
@@ -40,7 +41,7 @@ Sign-off figures are its whole runs `part_signoff_13` and `top_signoff_12`, at t
 | outline | 3 wide by 2 tall | | 3,713.76 x 2,475.90 um | `flow/scripts/check_outline.tcl` |
 | static IR drop | 1.5% each level | passed (0.095%) | passed (0.22%) | signoff `ir` |
 | cells | lock 32,000 and 22,000 | passed (35,410 synthesized) | passed (12,378 synthesized) | signoff `size` |
-| bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed (24 of 24 gate-level runs) | passed (24 of 24 gate-level runs) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed on `bench_1`'s bench: mutants 27 of 30 and 14 of 20; 24 of 24 gate-level runs on the bench before it | passed on `bench_1`'s bench: mutants 29 of 30 and 20 of 20; 24 of 24 gate-level runs on the bench before it | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 | routing, antennas (router's check), LVS | no error | passed | passed (the partition black-boxed on its passing run) | signoff `routing`, `antenna`, `lvs` |
 | DRC, the kit's main and extra rules | no marker | passed (5,839 s; density not checked) | passed (2,868 s; the partitions black-boxed on their passing run; density not checked) | signoff `drc` |
 | strict antenna deck | ratio 200 (220 may stand) | passed, no item | passed: no violation; 10 items at 202.0 to 202.3 tolerated | `scripts/check_strict_antenna.sh` |
@@ -52,6 +53,7 @@ Sign-off figures are its whole runs `part_signoff_13` and `top_signoff_12`, at t
 
 Closed:
 - Specification, interface and review table (`doc/`), reference model and self-checking bench, passing under `signoff run` at both levels with coverage and mutants, and on both levels' netlists (`gatesim`, 24 runs each). The bench holds the design's assertions off for the first eight clock edges of the power-up reset, since a netlist's reset synchronizer that starts at 0 gives the resets behind it no edge before the first clock edge (`runs/top_route.rst`).
+- The bench holds every east beat of every run to the latency limit, less the cycles with `east_ready` low since its close, and prints each run's largest latency and drain. The `latency` run drives a backlog against the acceptance rule, reaching 12 cycles, the most that traffic can reach at 4 tile rows with `east_ready` high. The `resets` run sweeps `rst_n`, as it does `hresetn`, over each cycle of a core write and read, and the `segments` run spans a snapshot window across a segment end to show that `SNAP_STALLS` leaves the drain out (DR-16). Each of these checks fails on its planted fault. Run `bench_1` is `make bench` on commit 03211b9 (`runs/bench.rst`).
 - Heap slot table proved by k-induction (`formal/heap_slots.sby`); memory release without the 512x64 shape, with its planted fault.
 - RTL freeze (above), with the outline at 3:2 and the partition's height from 52% utilization.
 - Scan, clock trees, routing with antenna repair, fill and GDS at both levels, every stage a Tcl script with a saved database, the partition's views (LEF with antenna areas, Liberty per corner in its own session, GDS) feeding the top.
@@ -70,6 +72,9 @@ Open:
 - The strict antenna deck tolerates two gate fingers at 202.0 to 202.3 against its limit of 200 (220 may stand). On `top_final_12` they lie inside the readout SRAM `u_merge/u_readout0/u_macro`, by its pin `A_DIN[28]` (net `u_merge/net7024`); on `top_final_10` they were the delay cell `hold8330` on the input port `west_data[100]`. Neither has a diode, and the router's antenna check passes both.
 - Cells per partition are about twice the plan's estimate (35,410 synthesized against 16,000; signoff `size` passes against the locked 32,000).
 - Drains whose heaps hold many empty entries take about 12,000 cycles, since the merge breaks ties among empties toward the lowest partition; the `heavy` run assumes 4 tile rows.
+- A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0, because `rst_n` has already cleared the core's read data. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros. The qualified crossing on the acknowledge does not cover this, and the RTL was not changed (`runs/bench.rst`).
+- No run catches a backlog count that falls while `east_ready` is low (DR-03's hold), likely because at 4 tile rows the survivor slots bound the backlog first. The limit of 14 is never reached with `east_ready` high, where traffic can reach at most 12.
+- `gatesim` has not been run on the bench of `bench_1`, since it needs the final netlists; the gate-level results above come from the bench before it.
 - CI takes 37 to 60 minutes (37 minutes on 6e2446d beside a make run, 48 on cf42416 and ed5e873), since the top's synthesis needs the routed partition's views.
 
 ## Using the repository
