@@ -180,6 +180,27 @@ A patch that lets the backlog count fall while ``east_ready`` is low was caught 
 The likely reason, not traced, is that at ``TILE_ROWS`` = 4 the three survivor slots of each partition bound the backlog, so no beat passes 14 even then.
 The rule's hold on F while ``east_ready`` is low (DR-03) is therefore not shown by any run.
 
+Function checks
+---------------
+
+``signoff run signoff/tkx_part.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/part.function`` and the same for ``signoff/tkx_top.toml`` were run on commit d157b78, whose bench is that of 03211b9.
+Both end in ``SIGNOFF PARTIAL`` with every chosen check passing, in 399 s and 549 s.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 62 s
+   PASS  coverage     3 of 3 items passed, 62 s
+   PASS  mutants      2 of 2 items passed, 397 s
+   SIGNOFF PARTIAL tkx_part (not signed off): 5 passed; not run: gatesim, size, ...
+   PASS  bench        16 of 16 items passed, 70 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 548 s
+   SIGNOFF PARTIAL tkx_top (not signed off): 5 passed; not run: gatesim, size, ...
+
+Coverage is 99.4% of lines and branches at the partition and 99.5% and 99.4% at the top.
+Mutants caught are 27 of 30 and 14 of 20 at the partition, the second exactly at its bar, and 29 of 30 and 20 of 20 at the top.
+Over every run, ``bench_max_survivor_latency_cycles`` is 9 and ``bench_max_survivor_latency_peak_cycles`` is 12, and ``bench_max_drain_peak_cycles`` is 12,273.
+
 Not run
 -------
 
