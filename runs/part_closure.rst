@@ -549,3 +549,75 @@ Not checked: only the tree stage ran with the change, and it stopped after its r
 Routing, the ECO's response to the fanout and slew of ``net25069`` and the final figures are predictions from the routed trial and from ``part_final_8``.
 The trial moves the clock by an assigned delay, which the net derate scales (1.991 ns in place of 2.007 ns), and its hold figures come before any hold repair.
 A repeater on bit 41's last stage was not tried, and ``tile_valid`` was left out of the advance, since ``tile_valid[1]`` meets setup by only 0.13 ns at its own input.
+
+Hold repair on the global route (``estimates_1``, ``part_hold_trial_2``)
+-------------------------------------------------------------------------
+
+The tree stage repairs hold on an estimate of the wires, and the estimate decides where delay cells go.
+``estimates_1`` compares the two estimates that the stage can use with the routed extraction, on ``make_signoff_5``'s own databases: ``part_closure/compare_estimates.tcl`` times the tree database ``cts.odb`` with the placement estimate and with a global route, both at sign-off's capacitance scale as the stage times them, and the routed database ``route.odb`` with its extraction at sign-off's scale (for the top, extracted again from ``route.odb``, since the top's ``eco_before`` files come from the ECO's second pass).
+``part_closure/compare_estimates.py`` then takes each pin's estimate less its routed figure, for every register clock pin and for the register data pins and clock gate enables within 1 ns of failing once routed:
+
+.. code-block:: text
+
+   estimate minus routed, ns            pins    mean     sd     min     max  furthest from the mean
+   tkx_part placement, clock arrival    2802  +0.117  0.065  +0.039  +0.606  u_ingress/beat_crossing[20]$_DFF_P_/CLK
+   tkx_part placement, setup slack       875  -0.000  0.146  -0.481  +0.357  u_heap/held_value[219]$_DFFE_PN0P_/D
+   tkx_part placement, hold slack       5846  +0.009  0.051  -0.422  +0.393  u_ingress/beat_crossing[21]$_DFF_P_/D
+   tkx_part global_route, clock arrival 2802  +0.374  0.040  +0.282  +0.472  u_survivor_slots/east_done[2]$_DFF_PN0_/CLK
+   tkx_part global_route, setup slack    875  -0.320  0.259  -1.078  +0.332  u_heap/held_value[219]$_DFFE_PN0P_/D
+   tkx_part global_route, hold slack    5846  +0.012  0.025  -0.175  +0.155  u_heap/u_bank_b/g_words_256.u_sram/u_macro/A_DIN[2]
+   tkx_top placement, clock arrival     2205  +0.101  0.103  -0.036  +0.410  u_part2/clk
+   tkx_top placement, setup slack        332  +0.054  0.289  -0.345  +1.065  u_registers/read_data[30]$_DFFE_PN0P_/D
+   tkx_top placement, hold slack        5045  +0.006  0.042  -0.239  +0.741  east_ready_q$_DFF_PN0_/D
+   tkx_top global_route, clock arrival  2205  +0.490  0.179  +0.158  +0.896  u_east/spare_q[5]$_DFFE_PN0P_/CLK
+   tkx_top global_route, setup slack     332  -0.284  0.410  -0.870  +1.558  u_registers/read_data[26]$_DFFE_PN0P_/D
+   tkx_top global_route, hold slack     5045  -0.012  0.075  -0.388  +1.036  east_ready_q$_DFF_PN0_/D
+
+In the partition the global route puts every register clock pin within 0.19 ns of one offset from the routed arrival, where the placement estimate spreads them over 0.57 ns, most of it on the leaves below the long tree wire ``wire25069``: ``tile_valid[1]`` and ``[2]`` read 0.59 ns late by placement and 0.37 ns late by the global route, against offsets of 0.12 and 0.37 ns.
+Its hold slacks follow the routed ones twice as closely (standard deviation 0.025 against 0.051 ns).
+In the top it is the other way round: the global route spreads the clock arrivals over 0.74 ns, most of it on the trunk to ``u_east``, and its hold slacks are further off than placement's.
+The global route reads setup about 0.3 ns worse than routing at both levels, so setup repair stays on the placement estimate.
+
+The tree stage (``flow/scripts/cts.tcl``) therefore times hold repair on the wires that the level names in ``hold_estimate``: the partition takes the global route and the top keeps the placement estimate.
+After the repair the stage moves loads off the delay cells that they can do without, as the top needed (``top_route.rst``); in the partition it found none to move.
+``part_hold_trial_2`` ran the partition's tree, route, ECO and final stages by hand on ``make_signoff_5``'s placement with this flow, at eight threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 246 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   eco: before, setup 0.086 ns, hold 0.055 ns
+   eco: clock buffer for 1 loads of net25069, fed from clknet_5_0_0_clk_regs, arrival 1.793 ns, was 1.953 ns
+   eco: 1 clock buffers, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 0 delay cells, setup 0.088 ns, hold 0.055 ns
+
+.. list-table:: The partition before and after
+   :header-rows: 1
+
+   * - figure
+     - ``make_signoff_5``
+     - ``part_hold_trial_2``
+   * - hold delay cells from the tree stage
+     - 262
+     - 6
+   * - route stage, setup and hold at nominal extraction
+     - -0.207 ns, +0.099 ns
+     - +0.158 ns, +0.041 ns
+   * - before the ECO, setup at sign-off's scale
+     - -0.478 ns (tns -0.860 ns, 2 endpoints failing)
+     - +0.086 ns (none failing)
+   * - before the ECO, hold at sign-off's scale
+     - +0.101 ns (none failing)
+     - +0.055 ns (none failing)
+   * - ECO edits
+     - 1 clock buffer, 3 delay cells made smaller
+     - 1 clock buffer
+   * - final stage, setup and hold
+     - +0.035 ns, +0.105 ns
+     - +0.027 ns, +0.056 ns
+   * - design area
+     - 887,348 um2
+     - 885,046 um2
+
+The routed partition now meets setup and hold before its ECO, and the ECO's only edit is the clock buffer for the register that the long tree wire reaches slowly.
+The final figure is set by ``north_row_out[41]`` as before (next section).
+The trial's make_signoff_5 figures before the ECO with tns and failing endpoints come from ``compare_estimates.tcl`` on its routed database; the trial's come from the ECO's own line, which now gives them.

@@ -687,3 +687,97 @@ The SRAMs' inputs keep over 1 ns of setup and 0.19 ns of hold.
 The slow-corner hold, the fast-corner setup and the inputs' slacks were read with a session of their own on each ``6_final.odb`` and its scaled SPEFs.
 The picture is ``top_route/tkx_top_antenna_trial_1.png``.
 The trial has not been given to ``signoff``, and ``top_final_12`` stays the layout of record until the next ``make signoff``.
+
+Trace of the tree stage's hold cells on ``inserts_q``
+------------------------------------------------------
+
+``top_final_11``'s second ECO pass began on the carry chain from ``u_registers/heap_op_q[3]`` to ``inserts_q[126]`` behind two delay cells.
+``runs/top_route/trace_inserts_hold_cells.tcl`` (read-only) loaded ``make_signoff_5``'s tree database as the trace above did, found the delay cells on the worst setup path into ``inserts_q[126]`` and reported the worst hold path through each:
+
+.. code-block:: text
+
+   trace: setup into u_registers/inserts_q[126]$_DFF_PN0_/D at slow: 0.328 ns
+        0.123    3.335 ^ u_registers/heap_op_q[3]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+     1    0.587    4.320 ^ hold8199/X (sg13g2_dlygate4sd3_1)
+     3    0.744    5.064 ^ hold8188/X (sg13g2_dlygate4sd3_1)
+   trace: hold cells on it: hold8188 hold8199
+   trace: hold through hold8188 at fast
+   Startpoint: u_registers/heap_op_q[3]$_DFF_PN0_
+   Endpoint: merge_done_q$_DFF_PN0_
+      0.086    1.513 ^ u_registers/heap_op_q[3]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+      0.231    1.904 ^ hold8199/X (sg13g2_dlygate4sd3_1)
+      0.282    2.187 ^ hold8188/X (sg13g2_dlygate4sd3_1)
+      0.004    2.182 ^ merge_done_q$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+               0.217   slack (MET)
+
+``heap_op_q`` is clocked 0.6 ns ahead of the registers' mean for its counters' setup (``flow/tkx_top/clock.tcl``), so its short paths need delay.
+The worst path through the two cells is the scan hop into ``merge_done_q/SCD``, clocked 0.67 ns later at the fast corner, which needs about 0.5 ns, and both cells are needed for it: without ``hold8188`` it would have about -0.07 ns.
+Hold repair put them on the register's output, ahead of all three loads of ``hold8188``, so the carry chain into ``inserts_q`` carries 1.33 ns of delay at the slow corner.
+The chain's first gate needs most of it too: the worst hold path through ``u_registers/_1675_/A`` (setup +0.328 ns) goes to the counter's low bit ``inserts_q[97]`` with +0.362 ns, which would be about -0.15 ns without both cells (read on the same database with the scan inputs free).
+Unlike the ``read_data`` pair, neither cell is surplus and no load can move ahead of them.
+The cost is the useful skew's: ``inserts_q[126]`` met by +0.33 ns at the tree stage and missed by 0.05 ns once routed at sign-off's scale (``make_signoff_5``), within the 0.17 ns that the routed top may miss before its ECO.
+
+The tree stage's hold step at the top (``top_hold_trial_2``, ``top_hold_trial_3``)
+----------------------------------------------------------------------------------
+
+The tree stage (``flow/scripts/cts.tcl``) now ends its hold repair, at both levels, by moving each load within 1 ns of setup off the delay cells ahead of it, as many in a row as its hold slack allows at both corners (each cell's own delay counted a quarter high), and by removing the cells left without loads.
+It replaces ``top_surplus_trial_1``'s script, which removed whole cells only and has left the repository; a load-by-load move also covers a cell whose other loads still need it.
+The top keeps the placement estimate for hold (``estimates_1``, ``part_closure.rst``).
+On ``make_signoff_5``'s placement the step moved the same four loads as the trial and took out the same four cells.
+``top_hold_trial_2`` ran the top's tree, route and ECO stages by hand with it, at four threads, on ``make_signoff_5``'s placement and partition views:
+
+.. code-block:: text
+
+   cts: took out u_registers/hold8414
+   cts: moved u_registers/_2190_/A1 ahead of its delay cells, setup 0.463 ns
+   cts: hold repair finished; 4 loads within 1 ns of setup moved ahead of delay cells, 4 cells taken out
+   eco: before, setup -0.182 ns, hold 0.057 ns
+   eco: u_registers/wire7530 sg13g2_buf_8 to sg13g2_buf_16, u_registers/read_data[13]$_DFFE_PN0P_/D at -0.176 ns
+   eco: setup round 1, 4 misses, 6 edits, setup 0.060 ns
+
+Its worst path before the ECO starts at the readout buffer ``u_merge/u_readout1/u_macro``: 5.48 ns of access from a clock 0.64 ns ahead of the registers, then 2.9 ns through eleven cells along the north strip into ``u_registers/read_data[13]``.
+The tree stage's own estimate already had it at -0.106 ns, where setup repair stopped (RSZ-0062), and routing took 0.08 ns more.
+The readout buffers' inputs had 1.1 ns of setup to spare at sign-off's scale, so ``flow/tkx_top/clock.tcl`` now clocks them 0.8 ns ahead of the registers rather than the stock 0.5 ns.
+``top_hold_trial_3`` adds that to ``top_hold_trial_2``.
+No ``read_data`` path was left among the misses before its ECO, but the counters of the north strip came out worse in its route, and its worst figure is ``u_registers/drain_count_q[29]``:
+
+.. code-block:: text
+
+   eco: before, setup -0.222 ns, hold 0.059 ns
+   eco: u_registers/_2741_ sg13g2_nand2_1 to sg13g2_nand2_2, u_registers/drain_count_q[29]$_DFFE_PN0P_/D at -0.064 ns
+   eco: setup round 1, 7 misses, 5 edits, setup 0.066 ns
+   eco: 1 clock buffers, 1 delay cells made smaller, 4 gates sized up, 0 drive buffers, 0 delay cells, setup 0.066 ns, hold 0.020 ns
+
+.. list-table:: The top before its ECO, at sign-off's scale
+   :header-rows: 1
+
+   * - run
+     - route stage, nominal
+     - setup before the ECO
+     - hold before the ECO
+     - first pass's edits
+   * - ``make_signoff_5``
+     - -0.204 ns
+     - -0.722 ns (tns -2.308 ns, 13 failing)
+     - +0.058 ns
+     - 1 clock buffer, 8 delay cells made smaller, 15 size-ups, 2 drive buffers
+   * - ``top_antenna_trial_1`` (diodes only)
+     - +0.050 ns
+     - -0.159 ns
+     -
+     - (``top_route.rst`` above)
+   * - ``top_hold_trial_2``
+     - -0.030 ns
+     - -0.182 ns, 4 failing
+     - +0.057 ns
+     - 1 clock buffer, 4 size-ups, 2 drive buffers
+   * - ``top_hold_trial_3``
+     - +0.164 ns
+     - -0.222 ns, 7 failing
+     - +0.059 ns
+     - 1 clock buffer, 1 delay cell made smaller, 4 size-ups
+
+The top misses the 0.17 ns that its routed database may miss before the ECO in each run, by 0.01 to 0.05 ns.
+What remains is the north strip's: the ``u_registers`` read mux and its counters run 1.5 mm along a strip a few rows tall, their routed wires carry 19% more capacitance than the placement estimate gives (``u_registers``' nets, ``estimates_1``), and sign-off's 12% scale on top of that moves them 0.39 ns between the route stage's nominal figure and the ECO's (``top_hold_trial_3``).
+The tree stage's repair cannot see that capacitance, and the ECO mends the last few paths.
+``top_antenna_trial_1``'s route, with the old tree stage, shows how far the figure moves with the route alone.

@@ -18,6 +18,7 @@ set repair_max_transition {}
 set repair_slew_margin 10
 set setup_margin 0.0
 set hold_margin 0.05
+set hold_estimate placement
 set advance_by_master [dict create]
 set advance_by_instance [dict create]
 if {[file exists flow/$level/clock.tcl]} {
@@ -212,14 +213,8 @@ proc with_scan_free {script} {
   return -options $options $result
 }
 
-# Scale the estimated wire capacitance of each corner as sign-off scales its extraction (flow/scripts/load.tcl)
-foreach {corner factor} $::signoff_capacitance_scale {
-  set scene [sta::find_scene $corner]
-  set_wire_rc -signal -corner $corner -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
-    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]
-  set_wire_rc -clock -corner $corner -resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}] \
-    -capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * $factor}]
-}
+# Scale the estimated wires of each corner as sign-off scales its extraction
+scale_wire_estimates
 estimate_parasitics -placement
 
 # Repair slews, then setup, then hold at both corners. A level may repair to a slew below Liberty's and
@@ -236,6 +231,26 @@ repair_timing -setup -match_cell_footprint -repair_tns 100 -setup_margin $setup_
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering -setup_margin $setup_margin
+
+# Time hold on the wires that the level names. Against the routed extraction, the global route places the
+# partition's register clock pins within 0.19 ns of one offset where placement spreads them over 0.57 ns, and
+# the top's the other way round (estimates_1 in runs/part_closure.rst).
+if {$hold_estimate eq "global_route"} {
+  set_flow_routing
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Bring the timer up to date after the netlist changed under the chosen estimate
+proc update_estimate {} {
+  if {$::hold_estimate eq "global_route"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # A hold repair that reaches its buffer limit stops with an error; the stage goes on and reports it
 set hold_note "hold repair finished"
 with_scan_free {
@@ -244,6 +259,114 @@ with_scan_free {
     puts "cts: $hold_note"
   }
 }
+
+# Worst hold slack of the paths through a pin at one corner, with the scan inputs free
+proc hold_through {pin scene} {
+  set worst 1e3
+  with_scan_free {
+    foreach path [find_timing_paths -through $pin -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+
+# Delay of a buffering cell from A to X, the slower edge: early arrivals for the fast corner, late for the
+# slow. A cell without an arrival on either pin counts as 1 ns, so that it stays.
+proc cell_delay {name scene} {
+  set kind [expr {$scene eq "fast" ? "min" : "max"}]
+  set delay 0.0
+  with_scan_free {
+    foreach edge {rise fall} {
+      set output [get_property [sta::find_pin $name/X] arrival_${kind}_$edge]
+      set input [get_property [sta::find_pin $name/A] arrival_${kind}_$edge]
+      if {![string is double -strict $output] || ![string is double -strict $input] || abs($output) > 1e3 || abs($input) > 1e3} {
+        set delay 1.0
+      } else {
+        set delay [expr {max($delay, $output - $input)}]
+      }
+    }
+  }
+  return $delay
+}
+
+# Move loads off the delay cells that hold repair left, where their paths keep the margin without them and
+# are within 1 ns of setup. Repair pads a net for its worst load, and its other loads, often on long paths,
+# take the delay too: the top's u_registers/heap_op_q[3] got two cells on its output for the short path into
+# merge_done_q, and its carry chain into inserts_q behind them missed setup once routed; the read path into
+# u_registers/read_data[30] got a cell on each of two branches where the one on the shared net clears both
+# (runs/top_route.rst). A load moves to the net ahead of as many cells in a row as it can do without, and a
+# cell left without loads goes. The cells are edited in the database, since remove_buffers refuses them
+# (RSZ-0097).
+proc is_hold_cell {inst} {
+  return [regexp {(^|/)hold\d+$} [$inst getName]]
+}
+set block [ord::get_db_block]
+set surplus 0
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![is_hold_cell $inst]} continue
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [is_hold_cell [$iterm getInst]]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.0} {
+      lappend candidates [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $setup]
+    }
+  }
+}
+set moved 0
+foreach entry [lsort -real -index 2 $candidates] {
+  lassign $entry load_name mterm setup
+  set iterm [[$block findInst $load_name] findITerm $mterm]
+  set pin [sta::find_pin "$load_name/$mterm"]
+
+  # Walk up the delay cells ahead of the load while the hold slack allows
+  set target ""
+  set delay {fast 0.0 slow 0.0}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_hold_cell [$driver getInst]]} break
+    set cell [[$driver getInst] getName]
+    set keeps 1
+    foreach scene {fast slow} {
+      dict set delay $scene [expr {[dict get $delay $scene] + [cell_delay $cell $scene]}]
+      if {[hold_through $pin $scene] - 1.25 * [dict get $delay $scene] < $::hold_margin} {
+        set keeps 0
+      }
+    }
+    if {!$keeps} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set target $net
+  }
+  if {$target eq ""} continue
+
+  if {$hold_estimate eq "global_route"} {
+    global_route -start_incremental
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $target
+  incr moved
+
+  # Remove the cells that no longer drive anything
+  while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set driver [$old getFirstOutput]
+    if {$driver eq "NULL" || ![is_hold_cell [$driver getInst]]} break
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    puts "cts: took out [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+    set old $upstream
+    incr surplus
+  }
+  update_estimate
+  puts [format "cts: moved %s/%s ahead of its delay cells, setup %.3f ns" $load_name $mterm $setup]
+}
+set hold_note "$hold_note; $moved loads within 1 ns of setup moved ahead of delay cells, $surplus cells taken out"
+puts "cts: $hold_note"
 
 # Delay the reset port's late removal checks, which hold repair leaves, one delay cell at a time
 set padded 0

@@ -44,7 +44,9 @@ proc pin_slack {pin kind} {
   }
   return $worst
 }
-utl::report [format "eco: before, setup %.3f ns, hold %.3f ns" [worst_setup] [worst_hold]]
+utl::report [format "eco: before, setup %.3f ns (tns %.3f ns, %d endpoints failing), hold %.3f ns (tns %.3f ns, %d failing)" \
+  [worst_setup] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] [sta::endpoint_violation_count max] \
+  [worst_hold] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] [sta::endpoint_violation_count min]]
 
 # Find the registers that a long tree wire reaches slowly, where the level asks for it
 set slow_sinks [dict create]

@@ -13,6 +13,26 @@ source $build_dir/vars.tcl
 # the repair after the tree (flow/scripts/cts.tcl), the ECO and the final reports.
 set ::signoff_capacitance_scale {slow 1.12 fast 0.88}
 
+# Scale the estimated wires of each corner as sign-off scales its extraction: the wire RC of the placement
+# estimate, and the layer RC that an estimate from the global route takes
+proc scale_wire_estimates {} {
+  set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} \
+    [read [open $::env(PLATFORM_DIR)/setRC.tcl]]]
+  if {[llength $layers] == 0} {
+    utl::error FLW 3 "no layer RC found in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  foreach {corner factor} $::signoff_capacitance_scale {
+    set scene [sta::find_scene $corner]
+    set_wire_rc -signal -corner $corner -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+      -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]
+    set_wire_rc -clock -corner $corner -resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}] \
+      -capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * $factor}]
+    foreach {line layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+  }
+}
+
 # Write the extracted parasitics of the loaded block once for each corner at sign-off's scale, as
 # PREFIX_slow.spef and PREFIX_fast.spef; the extraction is left at the last corner's scale
 proc write_scaled_spefs {prefix} {
@@ -139,12 +159,14 @@ proc release_region_groups {} {
 }
 
 # Signal and clock routing on Metal2 to Metal5, with Metal2 kept light, since crowding it slowed detailed
-# routing most. A level may set other adjustments in routing_adjustments.
+# routing most. The top leaves more of Metal2 and Metal3 to the global route: with the partition's
+# adjustments its north strip overflowed by 2 between the readout buffers, and antenna repair then stopped
+# on the congestion (GRT-0232, run top_route_7).
 proc set_flow_routing {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-  if {[info exists ::routing_adjustments]} {
-    set adjustments [dict merge $adjustments $::routing_adjustments]
+  if {$::level eq "tkx_top"} {
+    set adjustments [dict merge $adjustments {Metal2 0.5 Metal3 0.3}]
   }
   dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

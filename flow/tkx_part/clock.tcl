@@ -14,3 +14,17 @@ set setup_margin 0.5
 # Hold repair at 0.08 ns left +0.029 ns at sign-off's fast corner on a scan shift path (run
 # part_signoff_5), below the 0.03 ns that the top keeps for itself
 set hold_margin 0.12
+
+# Time hold repair on the global route. The tree stage's placement estimate put the leaf buffers below the
+# long tree wire 0.48 ns later against the registers' mean than the routed extraction does, so hold repair
+# padded u_tile_store/tile_valid[1] and [2] for misses that routing never showed, and they missed setup by
+# 0.478 ns before the ECO (make_signoff_5). The global route's estimate of the same arrivals is within 0.19 ns
+# of one offset (runs/part_closure.rst, hold estimates).
+set hold_estimate global_route
+
+# Clock the column selects at the registers' mean. They launch every row output, and the tree hung them
+# below the long wire wire25069 at 2.333 ns, 0.33 ns after the port reference, which left north_row_out[41]
+# at +0.035 ns (part_signoff_13). The walk puts them on that wire's own net, past Liberty's fanout of 8,
+# and the ECO's clock mend splits it (part_hold_trial_3).
+dict set advance_by_instance {u_tile_store/m_column*} 0.0
+dict set advance_by_instance {u_tile_store/n_column*} 0.0

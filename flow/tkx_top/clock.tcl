@@ -331,3 +331,8 @@ set repair_slew_margin 25
 dict set advance_by_instance {u_registers/stall_event_q*} 0.6
 dict set advance_by_instance {u_registers/heap_op_q*} 0.6
 dict set advance_by_instance {u_registers/read_data*} -0.55
+
+# Clock the readout buffers 0.8 ns ahead of the registers. Their outputs start the top's longest read path,
+# 5.5 ns of access and 2.9 ns along the north strip into u_registers/read_data[13], which missed by 0.18 ns
+# before the ECO at the stock 0.5 ns; their inputs had 1.1 ns to spare (run top_hold_trial_2).
+dict set advance_by_master RM_IHPSG13_1P_256x64_c2_bm_bist 0.8

@@ -1,10 +1,5 @@
 # tkx_top routing settings
 
-# Leave more of Metal2 and Metal3 to the global route. With the partition's adjustments the north strip
-# overflowed by 2 between the readout buffers, and antenna repair then stopped on the congestion
-# (GRT-0232, run top_route_7).
-set ::routing_adjustments {Metal2 0.5 Metal3 0.3}
-
 # Put a diode beside each partition input and beside each top-level gate that a partition drives.
 # The partition's abstract carries no antenna areas, so the router's check passes nets whose gates or
 # drivers lie inside the partition, which the GDS then breaks.

@@ -6,13 +6,7 @@
 source flow/scripts/load.tcl
 load_stage build/tkx_top/cts.odb
 set_propagated_clock [all_clocks]
-foreach {corner factor} $::signoff_capacitance_scale {
-  set scene [sta::find_scene $corner]
-  set_wire_rc -signal -corner $corner -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
-    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]
-  set_wire_rc -clock -corner $corner -resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}] \
-    -capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * $factor}]
-}
+scale_wire_estimates
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
