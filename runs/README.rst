@@ -539,3 +539,53 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 83%
      - ``top_route.rst``
+   * - estimates_1
+     - both
+     - read-only on make_signoff_5's databases: the tree stage's placement estimate and a global route against the routed extraction, at sign-off's scale; hold repair of the partition moves to the global route
+     - -0.478 (part), -0.722 (top), routed
+     -
+     - +0.101, +0.058
+     -
+     -
+     -
+     - ``part_closure.rst``
+   * - part_hold_trial_2
+     - ``tkx_part``
+     - trial on make_signoff_5's placement: hold repair on the global route (6 delay cells, 262 before), loads moved off delay cells; tree, route, ECO, final; not signed off
+     - +0.027 (route +0.158, ECO start +0.086)
+     - 0.0
+     - +0.056
+     - 0
+     - 0
+     - 52%
+     - ``part_closure.rst``
+   * - part_hold_trial_3
+     - ``tkx_part``
+     - part_hold_trial_2 with the column selects clocked at the mean; the ECO splits the tree net that they join; not signed off
+     - +0.095 (route +0.205, ECO start +0.132)
+     - 0.0
+     - +0.039
+     - 0
+     - 0
+     - 52%
+     - ``part_closure.rst``
+   * - top_hold_trial_2
+     - ``tkx_top``
+     - trial on make_signoff_5's placement and partition views: loads moved off delay cells (4 cells out); tree, route, ECO; not signed off
+     - ECO start -0.182 (route -0.030)
+     -
+     - +0.057
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``
+   * - top_hold_trial_3
+     - ``tkx_top``
+     - top_hold_trial_2 with the readout buffers clocked 0.8 ns ahead; tree, route, ECO, final; not signed off
+     - +0.030 (route +0.164, ECO start -0.222)
+     - 0.0
+     - +0.052
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``

@@ -621,3 +621,47 @@ After the repair the stage moves loads off the delay cells that they can do with
 The routed partition now meets setup and hold before its ECO, and the ECO's only edit is the clock buffer for the register that the long tree wire reaches slowly.
 The final figure is set by ``north_row_out[41]`` as before (next section).
 The trial's make_signoff_5 figures before the ECO with tns and failing endpoints come from ``compare_estimates.tcl`` on its routed database; the trial's come from the ECO's own line, which now gives them.
+
+The column selects at the mean (``part_hold_trial_3``)
+-------------------------------------------------------
+
+The trace above puts the row outputs' thin margin in the tree: the column selects that launch every row output hang on leaves below ``wire25069``, 0.33 ns after the port reference, and bit 41 adds a weak last stage.
+The budget is not the cause, since the flat paths through the row outputs keep at least +1.122 ns, so the budget stays as specified and the selects are clocked at the registers' mean (``flow/tkx_part/clock.tcl``).
+``part_hold_trial_3`` ran the partition's tree, route, ECO and final stages by hand with ``part_hold_trial_2``'s flow and these two lines, at eight threads.
+The tree stage moved the four selects onto ``net25069``, which then had 11 loads, and the ECO's clock mend split it as it is meant to:
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns, hold 0.087 ns
+   eco: clock net net25069 drives 11 loads, 5 of them move to a new buffer
+   eco: clock buffer for 10 loads of net25069, fed from clknet_5_0_0_clk_regs, arrival 1.821 ns, was 2.045 ns
+   eco: sg13g2_dlygate4sd1_1 ahead of u_ingress/beat_crossing[6]$_DFF_P_/SCD, hold 0.037 ns, setup 7.475 ns
+   eco: sg13g2_dlygate4sd1_1 ahead of u_tile_store/tile_valid[3]$_DFFE_PN0P_/SCD, hold 0.039 ns, setup 7.470 ns
+   eco: 1 clock buffers, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 2 delay cells, setup 0.225 ns, hold 0.037 ns
+
+.. list-table:: The partition's final stage
+   :header-rows: 1
+
+   * - run
+     - setup, slow
+     - ``north_row_out[41]``
+     - next port
+     - hold, fast
+   * - ``part_final_9`` (``make_signoff_5``)
+     - +0.035 ns
+     - +0.035 ns
+     - +0.143 ns
+     - +0.105 ns
+   * - ``part_hold_trial_2``
+     - +0.027 ns
+     - +0.027 ns
+     - +0.14 ns
+     - +0.056 ns
+   * - ``part_hold_trial_3``
+     - +0.095 ns
+     - +0.10 ns
+     - +0.19 ns
+     - +0.039 ns
+
+Bit 41 is still the worst port, since its last stage is unchanged, but the partition's margin is about three times what it was, and the final stage's electrical and antenna checks are clean.
+The picture is ``part_closure/tkx_part_hold_trial_3.png``.

@@ -780,4 +780,6 @@ No ``read_data`` path was left among the misses before its ECO, but the counters
 The top misses the 0.17 ns that its routed database may miss before the ECO in each run, by 0.01 to 0.05 ns.
 What remains is the north strip's: the ``u_registers`` read mux and its counters run 1.5 mm along a strip a few rows tall, their routed wires carry 19% more capacitance than the placement estimate gives (``u_registers``' nets, ``estimates_1``), and sign-off's 12% scale on top of that moves them 0.39 ns between the route stage's nominal figure and the ECO's (``top_hold_trial_3``).
 The tree stage's repair cannot see that capacitance, and the ECO mends the last few paths.
-``top_antenna_trial_1``'s route, with the old tree stage, shows how far the figure moves with the route alone.
+``top_antenna_trial_1``'s route, with the old tree stage and the same delay cells as ``make_signoff_5``, began its ECO at -0.159 ns, so the figure moves by several tenths of a nanosecond with the route alone.
+``top_hold_trial_3``'s final stage read +0.030 ns at slow (``u_registers/drain_cycles_q[29]``) and +0.052 ns hold at fast; its ECO's second pass had read +0.056 ns before routing its two nets again.
+The picture is ``top_route/tkx_top_hold_trial_3.png``.
