@@ -201,8 +201,14 @@ Coverage is 99.4% of lines and branches at the partition and 99.5% and 99.4% at 
 Mutants caught are 27 of 30 and 14 of 20 at the partition, the second exactly at its bar, and 29 of 30 and 20 of 20 at the top.
 Over every run, ``bench_max_survivor_latency_cycles`` is 9 and ``bench_max_survivor_latency_peak_cycles`` is 12, and ``bench_max_drain_peak_cycles`` is 12,273.
 
-Not run
--------
+Gate-level runs
+---------------
 
-``gatesim`` was not run on this bench, because it needs the final netlists of both levels.
-The gate-level results in the README come from the bench before ``bench_1``.
+``signoff run signoff/tkx_top.toml --only gatesim -j 3`` and the same for ``signoff/tkx_part.toml`` ran this bench, at commit ed8c759, on ``make_signoff_5``'s final netlists, whose RTL is the same:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 251 s
+   SIGNOFF PARTIAL tkx_top (not signed off): 1 passed; ...
+   PASS  gatesim      24 of 24 items passed, 472 s
+   SIGNOFF PARTIAL tkx_part (not signed off): 1 passed; ...

@@ -664,4 +664,5 @@ The tree stage moved the four selects onto ``net25069``, which then had 11 loads
      - +0.039 ns
 
 Bit 41 is still the worst port, since its last stage is unchanged, but the partition's margin is about three times what it was, and the final stage's electrical and antenna checks are clean.
+``signoff run signoff/tkx_part.toml --only clocks,electrical,slack -j 4`` on the trial's final layout passed all three, with setup +0.0874 ns and hold +0.0378 ns, so the selects' new place on the tree leaves no clock pin over the slew limit; the trial was not given the rest of ``signoff``.
 The picture is ``part_closure/tkx_part_hold_trial_3.png``.
