@@ -1,6 +1,12 @@
 name,figure,value
+tkx_part,bench_balanced_drain_cycles,3174
+tkx_part,bench_bound_latency_cycles,12
+tkx_part,bench_bound_stall_cycles,238
+tkx_part,bench_drain_peak_cycles,5497
 tkx_part,bench_insert_interval_cycles,6
+tkx_part,bench_rst_n_sweep_cycles,9
 tkx_part,bench_survivor_latency_cycles,9
+tkx_part,bench_survivor_latency_peak_cycles,9
 tkx_part,bench_west_stall_cycles,0
 tkx_part,cell_area_um2,584239
 tkx_part,core_area_um2,1.69413e+06
@@ -14,8 +20,14 @@ tkx_part,setup_slack_ns,0.034737
 tkx_part,synth_cells,35410
 tkx_part,timed_endpoints,15230
 tkx_part,wire_length_um,2.75793e+06
+tkx_top,bench_balanced_drain_cycles,3174
+tkx_top,bench_bound_latency_cycles,12
+tkx_top,bench_bound_stall_cycles,238
+tkx_top,bench_drain_peak_cycles,5497
 tkx_top,bench_insert_interval_cycles,6
+tkx_top,bench_rst_n_sweep_cycles,9
 tkx_top,bench_survivor_latency_cycles,9
+tkx_top,bench_survivor_latency_peak_cycles,9
 tkx_top,bench_west_stall_cycles,0
 tkx_top,cell_area_um2,316288
 tkx_top,core_area_um2,8.92844e+06
