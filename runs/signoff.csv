@@ -8,18 +8,18 @@ tkx_part,bench_rst_n_sweep_cycles,9
 tkx_part,bench_survivor_latency_cycles,9
 tkx_part,bench_survivor_latency_peak_cycles,9
 tkx_part,bench_west_stall_cycles,0
-tkx_part,cell_area_um2,584239
+tkx_part,cell_area_um2,581769
 tkx_part,core_area_um2,1.69413e+06
 tkx_part,die_area_um2,1.72731e+06
 tkx_part,excepted_endpoints,0
 tkx_part,exceptions,4
-tkx_part,hold_slack_ns,0.103305
+tkx_part,hold_slack_ns,0.037786
 tkx_part,period_ns,8.474
-tkx_part,power_mw,19.9575
-tkx_part,setup_slack_ns,0.034737
+tkx_part,power_mw,19.9941
+tkx_part,setup_slack_ns,0.087387
 tkx_part,synth_cells,35410
 tkx_part,timed_endpoints,15230
-tkx_part,wire_length_um,2.75793e+06
+tkx_part,wire_length_um,2.75735e+06
 tkx_top,bench_balanced_drain_cycles,3174
 tkx_top,bench_bound_latency_cycles,12
 tkx_top,bench_bound_stall_cycles,238
