@@ -1,4 +1,4 @@
-# Trace of the hold cells on the path into u_registers/inserts_q[126]
+# Trace of the hold cells on the path into u_registers/inserts_q[126], or into the register TKX_REGISTER names
 # Read-only: loads build/tkx_top/cts.odb as the tree stage left it, with the stage's placement estimate at
 # sign-off's capacitance scale and the scan inputs free (as its hold repair ran).
 # Run from the checkout: TKX_LEVEL=tkx_top openroad -threads 4 -no_init -exit runs/top_route/trace_inserts_hold_cells.tcl
@@ -11,7 +11,11 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
 # Worst setup path into each endpoint, and the hold cells on it
-set endpoint [get_pins {u_registers/inserts_q\[126\]$_DFF_PN0_/D}]
+set register {u_registers/inserts_q\[126\]$_DFF_PN0_}
+if {[info exists ::env(TKX_REGISTER)]} {
+  set register $::env(TKX_REGISTER)
+}
+set endpoint [get_pins $register/D]
 sta::redirect_string_begin
 report_checks -path_delay max -to $endpoint -scenes slow -format full_clock_expanded -fields {fanout} -digits 3
 set report [sta::redirect_string_end]
