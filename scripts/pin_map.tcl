@@ -15,6 +15,16 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# Core, and the macros and hardened blocks with their places
+set core [$block getCoreArea]
+puts [format "core %.2f to %.2f by %.2f to %.2f um" [um [$core xMin]] [um [$core xMax]] [um [$core yMin]] [um [$core yMax]]]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts [format "macro %s %s %s x %.2f to %.2f, y %.2f to %.2f um" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+}
+
 # Sort each signal pin onto its nearest edge
 set edges [dict create west {} east {} south {} north {}]
 set shapes [dict create]

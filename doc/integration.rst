@@ -1,0 +1,789 @@
+Delaine-TKX chip integration
+============================
+
+The processor carries four Delaine-TKX blocks, one per beam, and takes each as the routed top ``tkx_top``, a hard block of 3,713.76 by 2,475.90 um.
+Each block has its west link from the beam's harmonic-sum engine, its east link to the sifting stage, and an AHB-Lite slave on the fabric clock.
+Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south to north, with the west stage in a west strip, the east stage in an east strip, and the merge, the two readout buffers, the registers and the AHB slave in a north strip.
+Behaviour at the ports is given in the interface document and the specification.
+
+Every figure names the run that made it.
+Run ``make_signoff_6`` is ``make signoff`` on commit 3b33f95, and ``make_signoff_5`` the run of record on commit 6e2446d (Runs, make signoff).
+Both have the same outline, pins and grid.
+The sign-off figures (power, static drop, clock skew, slack at sign-off) come from ``make_signoff_5``, because the sign-off runs of ``make_signoff_6`` had not ended when this was written.
+The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
+
+.. figure:: ../runs/top_route/tkx_top_final_12.png
+   :width: 100%
+
+   The routed block, run ``top_final_12``, which ``make_signoff_5`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers.
+
+Outline and placement
+---------------------
+
+Positions are in um from the block's south-west corner with the block in R0.
+
+.. list-table:: Outline (``make_signoff_6``)
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 3,713.76
+     - 0 to 2,475.90
+   * - core, where the block's cells lie
+     - 20.16 to 3,693.60
+     - 22.68 to 2,453.22
+   * - ``u_part0``
+     - 170.40 to 3,530.40
+     - 60.48 to 574.56
+   * - ``u_part1``
+     - 170.40 to 3,530.40
+     - 612.36 to 1,126.44
+   * - ``u_part2``
+     - 170.40 to 3,530.40
+     - 1,164.24 to 1,678.32
+   * - ``u_part3``
+     - 170.40 to 3,530.40
+     - 1,716.12 to 2,230.20
+   * - readout buffer 0 (``u_merge/u_readout0/u_macro``, MX)
+     - 1,090.02 to 1,874.50
+     - 2,252.88 to 2,371.66
+   * - readout buffer 1 (``u_merge/u_readout1/u_macro``, MX)
+     - 1,914.66 to 2,699.14
+     - 2,252.88 to 2,371.66
+
+Every pin touches the die edge.
+The west and east edges carry 216 and 212 pins at a pitch of about 9.9 um and the north edge 99 pins at about 16.9 um, so leave room beside these edges for the chip's wires to reach them.
+The south edge has no pin.
+The block was built and checked in R0 only.
+In another orientation the tables below turn with the block, and in R90, R270 and their mirrored forms the supply straps become vertical, which the chip's grid must then follow.
+
+Pins
+----
+
+The west and east pins are on Metal3 and the north pins on Metal2, each a rectangle of 0.72 by 0.20 um (0.20 by 0.72 um on the north edge) that touches the die edge.
+West and east positions are y and run south to north, north positions are x and run west to east.
+Lane k (``west_data[48k+47:48k]`` and ``east_data[48k+47:48k]``) and the scan ports of partition k's four chains lie within the height of partition k, which serves that lane.
+The clock, reset and test inputs and the west and east handshakes lie beside ``u_part0``.
+``west_ready`` sits between ``west_data[0]`` and ``west_last``, the two inputs it depends on within the cycle, so you should place the engine's logic for these three pins together.
+
+.. list-table:: West edge (216 pins)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - pins
+     - position (um)
+     - pitch (um)
+   * - ``clk``
+     - in
+     - 1
+     - 64.68
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - 73.50
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - 82.32
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - 91.14
+     -
+   * - ``scan_in[0:3]``
+     - in
+     - 4
+     - 99.54 to 126.00
+     - 8.82
+   * - ``west_valid``
+     - in
+     - 1
+     - 134.40
+     -
+   * - ``west_data[0]``
+     - in
+     - 1
+     - 143.22
+     -
+   * - ``west_ready``
+     - out
+     - 1
+     - 152.04
+     -
+   * - ``west_last``
+     - in
+     - 1
+     - 160.86
+     -
+   * - ``west_data[1:47]``
+     - in
+     - 47
+     - 169.26 to 570.36
+     - 8.72
+   * - ``scan_in[4:7]``
+     - in
+     - 4
+     - 617.40 to 646.80
+     - 9.80
+   * - ``west_data[48:95]``
+     - in
+     - 48
+     - 656.88 to 1,121.40
+     - 9.88
+   * - ``scan_in[8:11]``
+     - in
+     - 4
+     - 1,169.28 to 1,198.68
+     - 9.80
+   * - ``west_data[96:143]``
+     - in
+     - 48
+     - 1,208.76 to 1,673.28
+     - 9.88
+   * - ``scan_in[12:15]``
+     - in
+     - 4
+     - 1,721.16 to 1,750.56
+     - 9.80
+   * - ``west_data[144:191]``
+     - in
+     - 48
+     - 1,760.64 to 2,225.16
+     - 9.88
+   * - ``scan_in[16]``
+     - in
+     - 1
+     - 2,343.18
+     -
+
+.. list-table:: East edge (212 pins)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - pins
+     - position (um)
+     - pitch (um)
+   * - ``east_valid``
+     - out
+     - 1
+     - 65.10
+     -
+   * - ``east_last``
+     - out
+     - 1
+     - 74.34
+     -
+   * - ``east_ready``
+     - in
+     - 1
+     - 84.00
+     -
+   * - ``east_data[0:47]``
+     - out
+     - 48
+     - 93.24 to 532.56
+     - 9.35
+   * - ``scan_out[0:3]``
+     - out
+     - 4
+     - 541.80 to 569.94
+     - 9.38
+   * - ``east_data[48:95]``
+     - out
+     - 48
+     - 617.40 to 1,081.92
+     - 9.88
+   * - ``scan_out[4:7]``
+     - out
+     - 4
+     - 1,092.00 to 1,121.40
+     - 9.80
+   * - ``east_data[96:143]``
+     - out
+     - 48
+     - 1,169.28 to 1,633.80
+     - 9.88
+   * - ``scan_out[8:11]``
+     - out
+     - 4
+     - 1,643.88 to 1,673.28
+     - 9.80
+   * - ``east_data[144:191]``
+     - out
+     - 48
+     - 1,721.16 to 2,185.68
+     - 9.88
+   * - ``scan_out[12:15]``
+     - out
+     - 4
+     - 2,195.76 to 2,225.16
+     - 9.80
+   * - ``scan_out[16]``
+     - out
+     - 1
+     - 2,343.18
+     -
+
+.. list-table:: North edge (99 pins)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - pins
+     - position (um)
+     - pitch (um)
+   * - ``hclk``
+     - in
+     - 1
+     - 1,865.28
+     -
+   * - ``hresetn``
+     - in
+     - 1
+     - 1,882.08
+     -
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - 1,899.36
+     -
+   * - ``ahb_htrans[0:1]``
+     - in
+     - 2
+     - 1,916.16 to 1,932.96
+     - 16.80
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 1,949.76
+     -
+   * - ``ahb_hready``
+     - in
+     - 1
+     - 1,966.56
+     -
+   * - ``ahb_hsize[0:2]``
+     - in
+     - 3
+     - 1,983.84 to 2,017.44
+     - 16.80
+   * - ``ahb_hburst[0:2]``
+     - in
+     - 3
+     - 2,034.24 to 2,068.32
+     - 17.04
+   * - ``ahb_hprot[0:3]``
+     - in
+     - 4
+     - 2,085.12 to 2,136.00
+     - 16.96
+   * - ``ahb_haddr[0:12]``
+     - in
+     - 13
+     - 2,152.80 to 2,355.36
+     - 16.88
+   * - ``ahb_hwdata[0:31]``
+     - in
+     - 32
+     - 2,372.64 to 2,896.32
+     - 16.89
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - 2,913.12
+     -
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 2,930.40
+     -
+   * - ``ahb_hrdata[0:31]``
+     - out
+     - 32
+     - 2,947.20 to 3,471.36
+     - 16.91
+   * - ``ahb_irq``
+     - out
+     - 1
+     - 3,488.16
+     -
+   * - ``scan_in[17]``
+     - in
+     - 1
+     - 3,504.96
+     -
+   * - ``scan_out[17]``
+     - out
+     - 1
+     - 3,521.76
+     -
+
+Supplies
+--------
+
+The block has one pair of supply nets, VDD (1.2 V) and VSS, and no power domains.
+Its supply pins are its TopMetal2 straps, horizontal, 2.2 um wide and running the full width of the die, with VSS and VDD alternating every 37.8 um.
+
+.. list-table:: Supply straps on TopMetal2 (``make_signoff_6``)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centre y (um)
+     - x (um)
+   * - VSS
+     - 32
+     - 36.28 + 75.6k, k = 0 to 31 (36.28 to 2,379.88)
+     - 0 to 3,713.76
+   * - VDD
+     - 32
+     - 74.08 + 75.6k, k = 0 to 31 (74.08 to 2,417.68)
+     - 0 to 3,713.76
+   * - VDD
+     - 1
+     - 26.00
+     - 120.62 to 3,584.32, not reaching either edge
+
+Each full-width strap is one pin shape, with a further pin shape 2.0 um long at each end on the die edge.
+Below TopMetal2 the block's grid has Metal1 rails in the rows, vertical TopMetal1 straps 2.2 um wide with VDD and VSS alternating, and Metal5 straps over the SRAMs, which join their Metal4 supply pins.
+Each net's TopMetal1 straps repeat every 75.25 um in the west, east and north strips and every 75.6 um inside the partitions, and its Metal5 straps every 15 um.
+The partitions' own supply pins are their TopMetal1 straps, which the top joins from its TopMetal2 straps.
+
+TopMetal2 is the kit's top metal, so the chip cannot reach the straps from above.
+Your grid must join them at the block's west and east edges, either by running the chip's TopMetal2 straps at the same heights (pitch 75.6 um, VSS at 36.28 um and VDD at 74.08 um above the block's origin) into the pin shapes on each edge, or by continuing the block's straps a short way past its edges onto TopMetal1 straps of your own beside the block.
+Place the block so that its origin lies on the chip's strap grid, or the straps will not line up.
+Any chip wire on TopMetal2 over the block must keep clear of the straps, and one on TopMetal1 would short the block's own straps.
+
+Sign-off's static drop of 0.216% on VSS and 0.161% on VDD (``make_signoff_5``, ``top_signoff_12``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
+The drop along the straps from your feeds on the two edges is therefore not in that figure, and you must count it in the chip's analysis.
+As an estimate, not a run: the block draws 102 mW at typical on the workload (``make_signoff_5``, of which 80.0 mW in the 18 SRAMs), about 85 mA, and 32 straps of TopMetal2 at 0.0145 ohm per square, 1,688 squares each, fed at both ends under an even load, drop about 8 mV (0.7%) at the middle on each net.
+The current density of the block's grid is at most 45.2% of Metal1's DC limit (``make_signoff_5``).
+
+Routing layers
+--------------
+
+Signals of the block route on Metal2 to Metal5, and Metal1 is used only inside cells and for the rails.
+
+.. list-table:: Layer use inside the outline
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+     - signal wire (um, ``make_signoff_5``)
+   * - Metal1
+     - horizontal
+     - cells and rails
+     - 0
+   * - Metal2
+     - vertical
+     - signals, north pins
+     - 397,676
+   * - Metal3
+     - horizontal
+     - signals, west and east pins
+     - 596,182
+   * - Metal4
+     - vertical
+     - signals, SRAM supply pins
+     - 137,822
+   * - Metal5
+     - horizontal
+     - signals, straps over the SRAMs
+     - 382,433
+   * - TopMetal1
+     - vertical
+     - supply straps only
+     - 0
+   * - TopMetal2
+     - horizontal
+     - supply straps only, the supply pins
+     - 0
+
+The figures count the top's own wires in ``top_signoff_12``, and the partitions route on the same layers.
+Treat Metal1 to TopMetal1 as fully taken over the whole outline.
+TopMetal2 carries only the straps, which leave 35.6 um clear between neighbours, so the chip can pass horizontal wires across the block on TopMetal2 between the straps.
+No chip wire over the block has been tried, and none is in the block's timing, crosstalk or antenna checks.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - setup / hold uncertainty
+     - reaches
+   * - ``clk``
+     - 8.474 ns (118 MHz)
+     - 40 ns
+     - 250 / 50 ps
+     - the partitions, the west and east stages, the merge, the readout buffers and the core registers
+   * - ``hclk``
+     - 12.5 ns (80 MHz)
+     - 40 ns
+     - 375 / 50 ps
+     - the AHB slave and the fabric-side registers
+
+The two clocks are asynchronous, and the block synchronizes every crossing itself, so you can drive them from unrelated sources.
+Inside, ``clk`` runs up a trunk of ``sg13g2_buf_16`` in the west strip with a tap beside each partition's clock pin and one for each strip, and delay cells ahead of the taps bring the registers behind each tap close to the latest of them at the slow corner.
+
+The table gives the clock arrival at each corner from an ideal edge at the block's pin, midway between early and late with the 5% derates, as sign-off takes it.
+The top's own registers are timed on the routed extraction of the corner, and each partition's registers are its clock pin's arrival plus the insertion that the partition's view gives (``tkx_part_<corner>_insertion.tcl`` beside its Liberty).
+On ``make_signoff_5`` the same script gave sign-off's own means to the picosecond at slow and typical, and 0.03 ns less at fast, where sign-off times its own extraction.
+The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since their outputs start the top's longest read path.
+
+.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``make_signoff_6``)
+   :header-rows: 1
+
+   * - where
+     - slow
+     - typical
+     - fast
+   * - ``clk``, the top's 2,121 registers, mean
+     - 3.291
+     - 2.108
+     - 1.432
+   * - ``clk``, the top's registers, earliest to latest
+     - 2.593 to 3.997
+     - 1.629 to 2.554
+     - 1.101 to 1.726
+   * - ``clk``, the partitions' clock pins
+     - 1.212 to 1.515
+     - 0.804 to 0.952
+     - 0.550 to 0.643
+   * - partition's insertion from its clock pin, as its view gives it
+     - 1.753
+     - 1.155
+     - 0.797
+   * - ``clk``, the partitions' registers, mean of each
+     - 2.965 to 3.268
+     - 1.959 to 2.107
+     - 1.347 to 1.440
+   * - ``clk``, the readout buffers' clock pins
+     - 2.366 to 2.393
+     - 1.513 to 1.527
+     - 1.019 to 1.027
+   * - ``hclk``, the top's 78 registers, mean
+     - 0.351
+     - 0.250
+     - 0.182
+
+The port budgets below count from the top's ``clk`` register whose arrival is nearest the mean of the top's own registers (``hclk`` alike), so the block's pin insertion is that mean.
+Your tree should reach the ``clk`` pin of each block that much ahead of the registers of the engine and the sifting stage that face it, and the ``hclk`` pin that much ahead of the fabric's registers on the AHB bus.
+Balance at the slow corner, where setup closes, and check hold with the fast figures.
+The top's own registers spread over 1.404 ns at the slow corner (``make_signoff_6``).
+Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.335 ns in ``make_signoff_5``, which the budgets allow for.
+
+The ``clk`` pin drives one ``sg13g2_buf_16`` 71 um inside the west edge, 22.8 fF in all at the slow corner.
+The ``hclk`` pin drives two ``sg13g2_buf_16`` side by side about 1.2 mm away in the north strip, 174 fF in all, so it needs a strong driver.
+The SDC drives both pins with ``sg13g2_buf_4``, as sign-off times them, which puts the means 0.06 ns later on ``clk`` and 0.29 ns later on ``hclk`` at the slow corner than the ideal edge of the table (``make_signoff_6``).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain inside the block.
+You can drive them from any source, without timing against the clocks, as long as each low pulse lasts its minimum length.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - alone
+   * - ``rst_n``
+     - 100 ns
+     - Core state returns to reset and the 384-cycle heap sweep runs again, so results and counters are lost. ``west_ready`` and ``east_valid`` stay low until the sweep ends. A core-side AHB access ends with an ERROR response once the fabric sees the core in reset. Fabric-side registers keep their values and stay readable.
+   * - ``hresetn``
+     - 100 ns
+     - Fabric-side registers return to their reset values and a pending AHB access is abandoned. The core keeps its state and traffic continues. A request that the core has already seen completes as it was issued.
+   * - both
+     - 100 ns
+     - Both of the above.
+
+All four partitions and the top's core logic leave reset in the same cycle, so the block needs no reset sequencing of its own, and no block depends on another's state.
+While the fabric side is in reset, and for three ``hclk`` cycles after its synchronizer releases it, ``ahb_hreadyout`` stays low, so a transfer started at once waits in its address phase rather than being lost.
+With ``test_mode`` high the reset ports drive the internal resets directly, without the synchronizers.
+Inside the block each reset port is held to one period of its clock (``set_max_delay`` from the port, without clock latency) up to its synchronizer.
+
+Port budgets
+------------
+
+The block is timed with the budgets below outside it, counted from the register nearest the mean clock arrival (see Clocks), with a driver of ``sg13g2_buf_4`` at every input, a load of 10 fF at every output and 20 fF at the AHB outputs.
+Your side must meet them: an input budget is the time from the clock edge at the block's mean register to the signal's arrival at the pin, and an output budget is the time the signal may take from the pin to your register, its setup included.
+Minimum delays are 0 throughout. An input must therefore not change before the clock edge at the block's mean register, and an output may change right after that edge, so the registers that take the outputs must need no hold time beyond it.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ns)
+     - output (ns)
+     - what the block keeps
+   * - ``west_valid``, ``west_data``, ``west_last``
+     - ``clk``
+     - 3.8
+     -
+     - 8.474 - 3.8 - 0.25 = 4.42 ns to its west stage
+   * - ``west_ready``
+     - ``clk``
+     -
+     - 3.4
+     - the in-to-out path below
+   * - ``east_ready``
+     - ``clk``
+     - 3.8
+     -
+     - a register at the east edge
+   * - ``east_valid``, ``east_data``, ``east_last``
+     - ``clk``
+     -
+     - 3.4
+     - from flops of the east skid buffer
+   * - AHB inputs (``ahb_hsel`` to ``ahb_hready``)
+     - ``hclk``
+     - 6.3
+     -
+     - 12.5 - 6.3 - 0.375 = 5.8 ns
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``ahb_irq``
+     - ``hclk``
+     -
+     - 6.3
+     - 5.8 ns
+   * - ``test_mode``, ``scan_en``
+     - both
+     - 3.8 on ``clk``, 6.3 on ``hclk``
+     -
+     - static within a mode
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``clk``
+     - 3.8
+     - 3.4
+     -
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``hclk``
+     - 6.3
+     - 6.3
+     -
+   * - ``rst_n``, ``hresetn``
+     - none
+     -
+     -
+     - one period of its clock to the synchronizer
+
+The west link is the tight one.
+``west_ready`` follows ``west_data[0]`` and ``west_last`` through a few gates in the same cycle, so the engine's launch of those two inputs and its capture of ``west_ready`` form one path through the block, which leaves 8.474 - 3.8 - 3.4 - 0.25 = 1.02 ns inside.
+The block holds that path beside its pins with its own copy of the gates.
+
+.. list-table:: The ``west_ready`` path inside the block (``make_signoff_6``)
+   :header-rows: 1
+
+   * - corner
+     - longest in to out (ns)
+     - setup slack (ns)
+     - shortest in to out (ns)
+     - hold slack (ns)
+   * - slow
+     - 0.587
+     - +0.437
+     - 0.337
+     - +0.287
+   * - typical
+     - 0.365
+     - +0.659
+     - 0.208
+     - +0.158
+   * - fast
+     - 0.236
+     - +0.788
+     - 0.138
+     - +0.088
+
+Your engine must launch ``west_data[0]`` and ``west_last`` from flops, never make them depend on ``west_ready`` in the same cycle (that would close a loop through the block), and capture ``west_ready`` within 3.4 ns.
+``west_ready`` may be low for thousands of cycles at a segment end while the heaps drain and merge, about 3,100 cycles for balanced heaps and up to about 12,300 when one partition holds all the weakest entries, and the engine must hold its beat until then.
+
+Modes and test
+--------------
+
+The block has two timing modes, ``func`` with ``test_mode`` and ``scan_en`` low, and ``shift`` with both high and both clocks at 40 ns (25 MHz).
+Tie or drive ``test_mode`` and ``scan_en`` low in mission mode.
+While either is high every clock gate passes its clock, and with ``test_mode`` high the reset ports drive the internal resets directly, so shifting cannot clear the chains through a synchronizer.
+A capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own and has not been timed.
+
+Every flop of the block is on one of 18 chains, each on one clock, and no chain ends on a synchronizer's first stage.
+The shift enable of every flop comes from ``scan_en``.
+Each scan output is driven through a buffer beside its pin from the chain's last flop.
+
+.. list-table:: Scan chains (``make_signoff_6``)
+   :header-rows: 1
+
+   * - chains
+     - input
+     - output
+     - clock
+     - flops
+   * - 4k to 4k+3, partition k's chains 0 to 3
+     - ``scan_in[4k+3:4k]``, west edge beside partition k
+     - ``scan_out[4k+3:4k]``, east edge beside partition k
+     - ``clk``
+     - 700, 700, 700, 698
+   * - 16, the top's core chain
+     - ``scan_in[16]``, west edge at 2,343.18
+     - ``scan_out[16]``, east edge at 2,343.18
+     - ``clk``
+     - 2,121
+   * - 17, the top's fabric chain
+     - ``scan_in[17]``, north edge at 3,504.96
+     - ``scan_out[17]``, north edge at 3,521.76
+     - ``hclk``
+     - 78
+
+.. list-table:: Flops on chains (``make_signoff_6``)
+   :header-rows: 1
+
+   * - level
+     - flops
+     - on chains
+     - clock gates
+   * - ``tkx_part``, each of four
+     - 2,798
+     - 2,798 (100%)
+     - 6
+   * - ``tkx_top``, own
+     - 2,199
+     - 2,199 (100%)
+     - 1
+   * - whole block
+     - 13,391
+     - 13,391 (100%)
+     - 25
+
+The 25 clock gates (six in each partition and one in the top) are latches, not flops, and are not on the chains.
+The 18 SRAMs are on no chain and their BIST ports are tied low, so the block gives no access for memory test.
+``scripts/run_scan_shift.sh`` shifts a pattern through every chain of the routed block in a gate-level simulation, and passed on all 18 chains in ``make_signoff_5``.
+No ATPG patterns have been made.
+
+Fill
+----
+
+The block's rows are filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` cells and carry no decap cells, since these break the kit's rule M1.b.
+The channels between the partitions and the halos of 20 um around the SRAMs have no rows and hold no cells.
+The GDS has no metal, Activ or GatPoly fill.
+Sign-off's DRC ran the kit's main and extra rules on the block with the partitions and SRAMs as black boxes and left density out, and each partition's own DRC also left density out.
+
+.. list-table:: Fill cells (``make_signoff_6``)
+   :header-rows: 1
+
+   * - level
+     - ``sg13g2_fill_1``
+     - ``sg13g2_fill_2``
+     - rows, share of the outline
+   * - ``tkx_part``, each of four
+     - 13,471
+     - 198,542
+     - 76.8%
+   * - ``tkx_top``, own
+     - 5,666
+     - 231,220
+     - 12.7%
+
+You must therefore fill the whole block with the chip, with the kit's fillers (Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2), and run the kit's density deck on the chip.
+Fill over the block's signal layers adds capacitance that the block's timing does not include, and its setup margin is small (see Known limitations).
+
+Memory release
+--------------
+
+The block contains 18 of the kit's single-port SRAMs, all in shapes that the memory release keeps.
+Each partition has one ``RM_IHPSG13_1P_64x64_c2_bm_bist``, one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and two ``RM_IHPSG13_1P_512x32_c2_bm_bist``, and the top has two more ``RM_IHPSG13_1P_256x64_c2_bm_bist`` as readout buffers.
+The release withdraws the 512x64 shape.
+
+``scripts/release_platform.sh`` builds the platform copy that the flow reads, under ``build/platform/ihp-sg13g2``.
+It copies the OpenROAD-flow-scripts platform, removes every view of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and every line that names it, and takes the LEF, GDS, CDL, Verilog and the three Liberty corners of the released shapes from the kit.
+It stops if the withdrawn shape is still named anywhere or a released view differs from the kit's.
+It keeps the copy when neither its inputs nor the copy have changed, so the stages downstream rebuild only on a real change.
+The kit's Liberty is used because the platform's own 64x64 and 256x64 views give ``A_DOUT`` a maximum capacitance that no load meets.
+The SRAMs' fast Liberty is characterized at 1.32 V and -55 C, while the standard cells' is at 1.32 V and -40 C, and the fast corner pairs the two as shipped.
+``scripts/check_release_macros.sh`` elaborates the partition against the copy and fails if it uses a memory that the release does not have.
+
+The block's GDS already contains the SRAMs' layouts from the same kit views.
+If the chip uses the kit's SRAMs too, take them from the same release, so that the cells of the same name agree.
+
+Views
+-----
+
+.. list-table:: Views of the block and how to rebuild them
+   :header-rows: 1
+
+   * - view
+     - file under ``build/``
+     - command
+   * - final database, DEF, netlist and netlist with supplies
+     - ``tkx_top/6_final.odb``, ``.def``, ``.v``, ``_pg.v``
+     - ``make top-final``
+   * - GDS, with the partitions and SRAMs merged in
+     - ``tkx_top/6_final.gds``
+     - ``make top-final``
+   * - extraction, nominal and at sign-off's scale for slow (1.12) and fast (0.88)
+     - ``tkx_top/6_final.spef``, ``6_final_slow.spef``, ``6_final_fast.spef``
+     - ``make top-final``
+   * - partition's abstract LEF, with antenna areas on its pins
+     - ``tkx_part/abstract/tkx_part.lef``
+     - ``make part-abstract``
+   * - partition's Liberty at slow, typical and fast, with its insertion
+     - ``tkx_part/abstract/tkx_part_<corner>.lib``, ``tkx_part_<corner>_insertion.tcl``
+     - ``make part-abstract``
+   * - partition's final database, netlist, extraction and GDS
+     - ``tkx_part/6_final.*``
+     - ``make part-final``
+   * - everything above, with sign-off at both levels and the own checks
+     - all of the above
+     - ``make signoff``
+
+Make ``build/`` a link to a folder outside the checkout first.
+``make top-final`` builds the partition's views first when they are out of date, since the top's synthesis reads them, and every stage reruns only when the content of its inputs changes.
+``make signoff`` took 3 hours 3 minutes at eight threads in ``make_signoff_5``.
+
+The top has no abstract LEF and no Liberty model yet.
+Until it has, you can use:
+
+* the final DEF or database, or the tables above, for the outline, the pins and the straps
+* the GDS for the chip's merge, DRC and LVS, with ``6_final_pg.v`` as its netlist
+* the netlist ``6_final.v`` and the top's extraction for timing, either with the partition's Liberty, as the top is signed off, or flat with the partitions' own netlists and extraction, as ``scripts/flat_timing.sh`` times the two levels (+0.077 ns setup and +0.090 ns hold flat in ``make_signoff_5``)
+* the port budgets and the clock arrivals above in place of a timing model
+
+An abstract can be written from the final database the way ``flow/scripts/abstract.tcl`` writes the partition's, but none has been written or checked for the top.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limitation
+     - figure
+   * - The setup margin is small at both levels, so chip fill or wiring over the block can take it. The sign-off runs of ``make_signoff_6`` had not ended, and its figures here are the flow's final reports.
+     - at sign-off +0.035 ns in the partition on ``north_row_out[41]`` and +0.088 ns in the top (``make_signoff_5``), in the final reports +0.095 ns and +0.192 ns (``make_signoff_6``)
+   * - The tree stages' hold repair put delay cells on paths that then missed setup once routed, which the ECO mends. Commit 3b33f95 times that repair on a better estimate and takes out delay cells that a load can do without.
+     - before the ECO, -0.478 ns in the partition and -0.722 ns in the top (``make_signoff_5``), +0.132 ns and -0.675 ns (``make_signoff_6``)
+   * - The strict antenna deck tolerates gate fingers just over its limit in the readout buffer ``u_merge/u_readout0/u_macro`` by pin ``A_DIN[28]``. Commit 3b33f95 puts a diode beside each SRAM input pin that a logic cell drives (118), which cleared the item in a trial, but the deck's result on ``make_signoff_6`` is not yet in.
+     - ratio 202.0 to 202.3 against 200, 220 tolerated (``make_signoff_5``)
+   * - A drain whose heaps hold many empty entries is slow, since the merge breaks ties among empties toward the lowest partition, and ``west_ready`` stays low meanwhile.
+     - about 12,000 cycles, against about 3,100 for balanced heaps
+   * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.
+     - a read whose acknowledge is in the two-flop synchronizer when ``rst_n`` falls, about two ``hclk`` cycles
+   * - No bench run catches a backlog count that falls while ``east_ready`` is low, likely because at 4 tile rows the survivor slots bound the backlog first.
+     - limit of 14 cycles, with at most 12 reached while ``east_ready`` is high
+   * - The top has no abstract LEF or Liberty model (see Views).
+     -
+   * - Density, chip fill and chip wiring over the block are unchecked (see Fill and Routing layers).
+     -
