@@ -775,7 +775,7 @@ Known limitations
      - at sign-off +0.035 ns in the partition on ``north_row_out[41]`` and +0.088 ns in the top (``make_signoff_5``), in the final reports +0.095 ns and +0.192 ns (``make_signoff_6``)
    * - The tree stages' hold repair put delay cells on paths that then missed setup once routed, which the ECO mends. Commit 3b33f95 times that repair on a better estimate and takes out delay cells that a load can do without.
      - before the ECO, -0.478 ns in the partition and -0.722 ns in the top (``make_signoff_5``), +0.132 ns and -0.675 ns (``make_signoff_6``)
-   * - The strict antenna deck tolerates gate fingers just over its limit in the readout buffer ``u_merge/u_readout0/u_macro`` by pin ``A_DIN[28]``. Commit 3b33f95 puts a diode beside each SRAM input pin that a logic cell drives (118), which cleared the item in a trial, but the deck's result on ``make_signoff_6`` is not yet in.
+   * - The strict antenna deck tolerates gate fingers just over its limit in the readout buffer ``u_merge/u_readout0/u_macro`` by pin ``A_DIN[28]``. The flow of commit 3b33f95 puts a diode beside each SRAM input pin that a logic cell drives (118), which cleared the item in a trial, but the deck's result on ``make_signoff_6`` is not yet in.
      - ratio 202.0 to 202.3 against 200, 220 tolerated (``make_signoff_5``)
    * - A drain whose heaps hold many empty entries is slow, since the merge breaks ties among empties toward the lowest partition, and ``west_ready`` stays low meanwhile.
      - about 12,000 cycles, against about 3,100 for balanced heaps
@@ -784,6 +784,6 @@ Known limitations
    * - No bench run catches a backlog count that falls while ``east_ready`` is low, likely because at 4 tile rows the survivor slots bound the backlog first.
      - limit of 14 cycles, with at most 12 reached while ``east_ready`` is high
    * - The top has no abstract LEF or Liberty model (see Views).
-     -
+     - none written for the top, the partition's views only
    * - Density, chip fill and chip wiring over the block are unchecked (see Fill and Routing layers).
-     -
+     - density checked at neither level, no fill in the GDS
