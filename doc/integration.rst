@@ -520,6 +520,7 @@ Port budgets
 
 The block is timed with the budgets below outside it, counted from the register nearest the mean clock arrival (see Clocks), with a driver of ``sg13g2_buf_4`` at every input, a load of 10 fF at every output and 20 fF at the AHB outputs.
 Your side must meet them: an input budget is the time from the clock edge at the block's mean register to the signal's arrival at the pin, and an output budget is the time the signal may take from the pin to your register, its setup included.
+The SDC, the sign-off limits and the specification give the same figures.
 Minimum delays are 0 throughout. An input must therefore not change before the clock edge at the block's mean register, and an output may change right after that edge, so the registers that take the outputs must need no hold time beyond it.
 
 .. list-table:: Port budgets in ``func``
@@ -544,12 +545,12 @@ Minimum delays are 0 throughout. An input must therefore not change before the c
      - ``clk``
      - 3.8
      -
-     - a register at the east edge
+     - 4.42 ns to a register at the east edge
    * - ``east_valid``, ``east_data``, ``east_last``
      - ``clk``
      -
      - 3.4
-     - from flops of the east skid buffer
+     - 8.474 - 3.4 - 0.25 = 4.82 ns from the flops of the east skid buffer
    * - AHB inputs (``ahb_hsel`` to ``ahb_hready``)
      - ``hclk``
      - 6.3

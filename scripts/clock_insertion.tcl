@@ -2,10 +2,9 @@
 
 # Usage: TKX_BUILD=build TKX_CORNER=slow|typ|fast [TKX_IDEAL_EDGE=1] \
 #   openroad -no_init -exit -threads 2 scripts/clock_insertion.tcl
-# Reads the top's final database and the extraction of the corner, with the partition's Liberty of the same
-# corner, and prints the clock arrival at the top's registers, at the partitions' clock pins and, through the
-# partition's own insertion, at the partitions' registers. Arrivals are midway between early and late, as
-# sign-off takes them. TKX_IDEAL_EDGE=1 leaves the SDC's driving cell off the clock ports.
+# Arrivals are midway between early and late, as sign-off takes them. TKX_IDEAL_EDGE=1 leaves the SDC's driving
+# cell off the clock ports.
+
 set build $::env(TKX_BUILD)
 set corner $::env(TKX_CORNER)
 set platform build/platform/ihp-sg13g2/lib
@@ -50,7 +49,7 @@ foreach clock {clk hclk} {
     lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "clock_insertion: %s %s registers %d, mean %.3f ns, earliest %.3f ns, latest %.3f ns, sign-off's mean %.3f ns" \
+  puts [format "clock_insertion: %s %s registers %d, mean %.3f ns, earliest %.3f ns, latest %.3f ns, mean_clock_arrival %.3f ns" \
     $corner $clock [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [mean_clock_arrival $clock]]
 }
