@@ -409,7 +409,7 @@ Signals of the block route on Metal2 to Metal5, and Metal1 is used only inside c
 
 The figures count the top's own wires in ``top_signoff_12``, and the partitions route on the same layers.
 Treat Metal1 to TopMetal1 as fully taken over the whole outline.
-TopMetal2 carries only the straps, which leave 35.6 um clear between neighbours, so the chip can pass horizontal wires across the block on TopMetal2 between the straps.
+TopMetal2 carries only the straps, which leave 35.6 um clear between neighbours (8.1 um between the short VDD strap and the first VSS strap), so the chip can pass horizontal wires across the block on TopMetal2 between the straps.
 No chip wire over the block has been tried, and none is in the block's timing, crosstalk or antenna checks.
 
 Clocks
