@@ -91,8 +91,21 @@ if {$eco_clock_fanout_limit ne ""} {
   }
 }
 
+# Pins over their slew limit, each with its limit
+proc slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach {line name limit} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    dict set misses $name $limit
+  }
+  return $misses
+}
+
 # With no miss and no clock net to split, the routed database stands as it is
-if {[dict size $slow_sinks] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target} {
+if {[dict size $slow_sinks] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target
+    && [dict size [slew_misses]] == 0} {
   utl::report "eco: no miss and no clock net to split, the routed database stands"
   return
 }
@@ -146,6 +159,47 @@ dict for {net_name pins} $slow_sinks {
   utl::report [format "eco: clock buffer for %d loads of %s, fed from %s, arrival %.3f ns, was %.3f ns" \
     [llength $pins] $net_name [$parent getName] $after $arrival]
   incr clock_buffers
+}
+
+# Size up the driver of each pin over its slew limit, the smallest size that clears it with timing kept, or
+# else put a buffer beside the pin. The readout buffers' input diodes, placed by the route stage after the
+# tree stage's repair, left u_merge/u_readout0/u_macro/A_DIN[21] at 0.646 ns against its 0.595 ns
+# (top_signoff_13).
+set slew_edits 0
+set setup_floor [expr {min([worst_setup], $eco_setup_target)}]
+set hold_floor [expr {min([worst_hold], $eco_hold_target)}]
+dict for {name limit} [slew_misses] {
+  set pin [sta::find_pin $name]
+  set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set mended 0
+  if {[llength $output] == 1} {
+    set driver [get_cells -of_objects $output]
+    set master [get_property $driver ref_name]
+    if {[regexp {^(.+)_(\d+)$} $master -> family drive] && ![[sta::sta_to_db_inst $driver] isDoNotTouch]} {
+      set sizes [lsort -integer [lmap lib_cell [get_lib_cells */${family}_*] {
+        if {![regexp "^${family}_(\\d+)\$" [get_name $lib_cell] -> size] || $size <= $drive} continue
+        set size
+      }]]
+      foreach size $sizes {
+        replace_cell $driver [lindex [get_lib_cells */${family}_$size] 0]
+        if {[get_property $pin slew_max] <= $limit && [worst_setup] >= $setup_floor && [worst_hold] >= $hold_floor} {
+          utl::report [format "eco: %s %s to %s_%d, slew %.3f ns at %s" [get_full_name $driver] $master $family $size \
+            [get_property $pin slew_max] $name]
+          set mended 1
+          break
+        }
+        replace_cell $driver [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  if {!$mended} {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+      -buffer_name eco_slew_$slew_edits -net_name eco_slew_net_$slew_edits
+    utl::report [format "eco: buffer beside %s, slew %.3f ns" $name [get_property $pin slew_max]]
+  }
+  incr slew_edits
 }
 
 # Size up the gates on each setup miss, one gate at a time, where the miss shrinks and hold holds
@@ -286,12 +340,12 @@ foreach endpoint $endpoints {
     [pin_slack [get_pins $endpoint] max]]
   incr delayed
 }
-utl::report [format "eco: %d clock buffers, %d delay cells made smaller, %d gates sized up, %d drive buffers, %d delay cells, setup %.3f ns, hold %.3f ns" \
-  $clock_buffers $downsized $resized $buffered $delayed [worst_setup] [worst_hold]]
+utl::report [format "eco: %d clock buffers, %d slew mends, %d delay cells made smaller, %d gates sized up, %d drive buffers, %d delay cells, setup %.3f ns, hold %.3f ns" \
+  $clock_buffers $slew_edits $downsized $resized $buffered $delayed [worst_setup] [worst_hold]]
 
 # Legalize the new and resized cells alone, then route again every net on a cell that changed or moved, and
 # every net whose pins changed
-if {$clock_buffers + $downsized + $resized + $buffered + $delayed > 0} {
+if {$clock_buffers + $slew_edits + $downsized + $resized + $buffered + $delayed > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
