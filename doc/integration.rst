@@ -9,7 +9,7 @@ Behaviour at the ports is given in the interface document and the specification.
 Every figure names the run that made it.
 Run ``make_signoff_6`` is ``make signoff`` on commit 3b33f95, and ``make_signoff_5`` the run of record on commit 6e2446d (Runs, make signoff).
 Both have the same outline, pins and grid.
-The sign-off figures (power, static drop, clock skew, slack at sign-off) come from ``make_signoff_5``, because the sign-off runs of ``make_signoff_6`` had not ended when this was written, except for the partition's setup slack.
+The sign-off figures (power, static drop, clock skew, slack at sign-off) come from ``make_signoff_5``, except for the partition's setup slack; ``make_signoff_6``'s own (``runs/make_signoff.rst``) differ little from them: 102.2 mW, static drop 0.226%, setup +0.087 ns in the partition and +0.192 ns in the top.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
 .. figure:: ../runs/top_route/tkx_top_final_12.png
@@ -772,12 +772,10 @@ Known limitations
 
    * - limitation
      - figure
-   * - The setup margin is small at both levels, so chip fill or wiring over the block can take it. In ``make_signoff_6`` the partition's sign-off run had passed its ``slack`` check but not yet ended, and the top's sign-off run had not started, so the top's figure there is the flow's final report.
-     - at sign-off +0.035 ns in the partition on ``north_row_out[41]`` and +0.088 ns in the top (``make_signoff_5``), +0.087 ns in the partition on ``north_row_out[41]`` at sign-off and +0.192 ns in the top's final report (``make_signoff_6``)
-   * - The tree stages' hold repair put delay cells on paths that then missed setup once routed, which the ECO mends. Commit 3b33f95 times that repair on a better estimate and takes out delay cells that a load can do without.
+   * - The setup margin is small at both levels, so chip fill or wiring over the block can take it.
+     - at sign-off +0.087 ns in the partition on ``north_row_out[41]`` and +0.192 ns in the top (``make_signoff_6``)
+   * - The top's routed database misses setup before its ECO, on the counters and read mux of the north strip, which the ECO mends. The partition's meets it.
      - before the ECO, -0.478 ns in the partition and -0.722 ns in the top (``make_signoff_5``), +0.132 ns and -0.675 ns (``make_signoff_6``)
-   * - The strict antenna deck tolerates gate fingers just over its limit in the readout buffer ``u_merge/u_readout0/u_macro`` by pin ``A_DIN[28]``. The flow of commit 3b33f95 puts a diode beside each SRAM input pin that a logic cell drives (118), which cleared the item in a trial, but the deck's result on ``make_signoff_6`` is not yet in.
-     - ratio 202.0 to 202.3 against 200, 220 tolerated (``make_signoff_5``)
    * - A drain whose heaps hold many empty entries is slow, since the merge breaks ties among empties toward the lowest partition, and ``west_ready`` stays low meanwhile.
      - about 12,000 cycles, against about 3,100 for balanced heaps
    * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.

@@ -589,3 +589,23 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 83%
      - ``top_route.rst``
+   * - make_signoff_6, part_final_10, part_signoff_14, top_final_13, top_signoff_13
+     - both
+     - make signoff from a clean checkout of 3b33f95, unbroken: partition SIGNOFF PASS (31), top SIGNOFF FAIL on one readout-buffer input's slew (0.646 ns against 0.595 ns); own checks 19 of 20, every planted fault caught
+     - +0.087, +0.192 (ECO start +0.132, -0.675)
+     - 0.0
+     - +0.038, +0.041
+     - 0
+     - 0 (drc 6,147 s and 2,394 s)
+     - 52.4%, 83%
+     - ``make_signoff.rst``
+   * - top_final_14, top_signoff_14
+     - ``tkx_top``
+     - make top-final at 751b7cb on a copy of make_signoff_6's build: the ECO's slew mend sizes the readout buffer's driver up (0.339 ns); whole signoff run top_signoff_14: SIGNOFF PASS (32)
+     - +0.192
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     - 83%
+     - ``make_signoff.rst``

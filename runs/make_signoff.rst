@@ -144,3 +144,92 @@ Its signoff runs are ``part_signoff_13`` and ``top_signoff_12``, now the runs of
 
 The lines in parentheses are taken from the same run's reports (``ir`` in the top's ``report.json``, the current density tables); the rest are the run's own lines.
 The partition's ``drc`` took 5,839 s here against 8,475 s in ``part_signoff_12``, on a different machine of the same kind; the results are the same.
+
+make_signoff_6: commit 3b33f95, from a clean checkout, unbroken
+----------------------------------------------------------------
+
+A fresh clone of commit 3b33f95 on this machine, with an empty build folder, ``env -i``, an empty home folder and ``THREADS=8``, ran ``make signoff`` from start to end with no step by hand, from 15:19 to 18:31 UTC (3 hours 12 minutes), ending in ``make: *** [Makefile:33: signoff] Error 1``, under ``signoff`` 1.6d.
+Commit 3b33f95 holds the tree stage's new hold step, the column selects at the mean, the readout buffers 0.8 ns ahead and the readout buffers' diodes (``part_closure.rst``, ``top_route.rst``), and the bench of ``bench_1``.
+While it ran, its checkout was moved on to 48ced57 by ``git pull --ff-only`` at 15:27, and two ``--record`` runs in the same checkout then rewrote its ``runs/signoff.csv``, which ``record`` reads, as commits fb94a8e and ece7b0a did in the project.
+48ced57 adds the bench's new figures (``signoff run --only bench --record`` at both levels), since ``record`` fails on a figure that the file lacks.
+``signoff run signoff/tkx_part.toml --only size,placement,routing,power,slack,exceptions,constrained --record`` ran on the new partition while its whole run went on, and the same for the top once the partition's whole run had ended, since the top's power takes the partitions' from it.
+The commits after 3b33f95 up to ece7b0a change only ``runs/``, and of those files the run reads only ``runs/signoff.csv``.
+Stage times, in seconds: partition synthesis 44, placement 188, tree 537, route 678, ECO 247, final 88, GDS 7, the three views 19 to 22 each; top synthesis 26, placement 104, tree 211, route 780, ECO 146, final 46, GDS 9.
+The partition's ``6_final.odb`` (SHA-256 ``4d6d8266...``) is the same to the byte as ``part_hold_trial_3``'s; it is ``part_final_10``, and the top's (``d2da885d...``) is ``top_final_13``.
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns (tns 0.000 ns, 0 endpoints failing), hold 0.087 ns (tns 0.000 ns, 0 failing)      (tkx_part)
+   eco: 1 clock buffers, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 2 delay cells, setup 0.225 ns, hold 0.037 ns
+   eco: before, setup -0.675 ns (tns -3.667 ns, 9 endpoints failing), hold 0.037 ns (tns 0.000 ns, 0 failing)     (tkx_top)
+   eco: 2 clock buffers, 1 delay cells made smaller, 4 gates sized up, 2 drive buffers, 1 delay cells, setup 0.179 ns, hold 0.037 ns
+   eco: before, setup 0.192 ns (tns 0.000 ns, 0 endpoints failing), hold 0.050 ns (tns 0.000 ns, 0 failing)      (tkx_top, second pass)
+
+   PASS  drc          3 of 3 items passed, 6147 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... power_mw=19.994 period_ns=8.474 setup_slack_ns=0.087387 hold_slack_ns=0.037786 timed_endpoints=15230 ...
+   SIGNOFF PASS tkx_part: 31 passed; not applicable: frozen, rebuilt, levels
+
+   PASS  slack        39 of 39 items passed, 85 s
+   FAIL  electrical   17 of 19 items passed, 86 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_merge/u_readout0/u_macro/A_DIN[21] 0.646 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_merge/u_readout0/u_macro/A_DIN[21] 0.646 ns (at most 0.5952)
+   PASS  drc          3 of 3 items passed, 2394 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   figures: ... power_mw=102.19 period_ns=8.474 setup_slack_ns=0.19184 hold_slack_ns=0.041001 ...
+   SIGNOFF FAIL tkx_top: 31 passed; failed: electrical; not applicable: frozen, rebuilt
+
+   STRICT ANTENNA PASS: no violation, 0 tolerated (ratio up to 220 against 200)      (tkx_part and tkx_top)
+   func_slow   met                0.192      0.000     0.256      0.000      0.779      0.497      0      0
+   func_fast   met                0.785      0.000     0.038      0.000      3.501      0.159      0      0
+   shift_fast  met               31.632      0.000     0.038      0.000     35.027      0.159      0      1
+   FLAT TIMING PASS
+   CURRENT DENSITY PASS    (tkx_part: Metal1 at 19.57% of its limit; tkx_top: Metal1 at 42.21%)
+
+   FAIL  signoff-tkx_top (2452 s)
+   signoff_checks: 19 passed, 1 failed
+
+The partition's whole run ``part_signoff_14`` signs it off, and every own check passed with its planted fault caught, the strict antenna deck now with no item at either level.
+The top's whole run ``top_signoff_13`` failed ``electrical`` on one pin: the readout buffer's input ``A_DIN[21]`` of ``u_merge/u_readout0/u_macro`` reached 0.646 ns of slew at slow against its Liberty limit of 0.595 ns.
+Its net now carries the diode that the route stage puts beside each readout-buffer input, 21 um outside the macro, after the tree stage's repair of slews, and its driver ``u_merge/place5349`` is an ``sg13g2_buf_2``; the flow's final report listed it too.
+``top_antenna_trial_1``, which added the diodes, was not given to ``signoff``, so this was not seen before.
+The mend is in the next section.
+
+The two goals are the locked outline's ``die_area_um2``: 1,727,309 um2 in the partition and 9,194,898 um2 in the top.
+The pictures are ``part_closure/tkx_part_final_10.png`` and ``top_route/tkx_top_final_13.png``.
+
+Slew mend in the ECO and the top's layout of record (``top_final_14``)
+-----------------------------------------------------------------------
+
+Commit 751b7cb gives the shared mend (``flow/scripts/eco_mend.tcl``) a step for pins over their slew limit, ahead of its setup rounds: the driver is sized up to the smallest size that clears the pin with setup and hold kept, or else a buffer goes beside the pin.
+The diodes come after the tree stage's repair, so only the ECO sees the load they add.
+``make top-final`` then ran in a copy of the checkout with this mend, on a copy of ``make_signoff_6``'s build, at eight threads.
+The content hashes reran both levels' ECO stages, since the mend is their input.
+The partition's ECO found no pin over its limit and wrote the same ``eco.odb`` to the byte (SHA-256 ``4d6d8266...``), so its final stage did not run again and ``part_final_10`` and ``part_signoff_14`` stand.
+The top's ECO made the same edits as in ``make_signoff_6`` and one more:
+
+.. code-block:: text
+
+   eco: u_merge/place5349 sg13g2_buf_2 to sg13g2_buf_4, slew 0.339 ns at u_merge/u_readout0/u_macro/A_DIN[21]
+   eco: 2 clock buffers, 1 slew mends, 1 delay cells made smaller, 4 gates sized up, 2 drive buffers, 1 delay cells, setup 0.179 ns, hold 0.037 ns
+   eco: before, setup 0.192 ns (tns 0.000 ns, 0 endpoints failing), hold 0.050 ns (tns 0.000 ns, 0 failing)
+   eco: no miss and no clock net to split, the routed database stands
+
+The final stage read +0.192 ns setup and +0.050 ns hold, with no slew over its limit; this layout (``6_final.odb`` SHA-256 ``15a3871e...``) is ``top_final_14``.
+Its whole run ``top_signoff_14`` (``signoff run signoff/tkx_top.toml -j 8``, with the partition on ``part_signoff_14``) passed every check:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 75 s
+   PASS  slack        39 of 39 items passed, 76 s
+   PASS  lvs          11 of 11 items passed, 500 s
+   PASS  drc          3 of 3 items passed, 2583 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tkx_top: 32 passed; not applicable: frozen, rebuilt
+
+Setup +0.1921 ns at slow, hold +0.0411 ns, static drop 0.226%, 102.2 mW with the partitions.
+On the same layout the strict antenna deck found no item (``STRICT ANTENNA PASS: no violation, 0 tolerated``) and the scan shift passed all 18 chains; flat timing and the top's current density were not run again on it, so their figures are ``top_final_13``'s above, which differs from it by the one resized buffer.
+A ``make signoff`` from a clean checkout of 751b7cb or later has not been run.

@@ -666,3 +666,7 @@ The tree stage moved the four selects onto ``net25069``, which then had 11 loads
 Bit 41 is still the worst port, since its last stage is unchanged, but the partition's margin is about three times what it was, and the final stage's electrical and antenna checks are clean.
 ``signoff run signoff/tkx_part.toml --only clocks,electrical,slack -j 4`` on the trial's final layout passed all three, with setup +0.0874 ns and hold +0.0378 ns, so the selects' new place on the tree leaves no clock pin over the slew limit; the trial was not given the rest of ``signoff``.
 The picture is ``part_closure/tkx_part_hold_trial_3.png``.
+
+``make_signoff_6`` (``make_signoff.rst``) built the partition from a clean checkout of 3b33f95, whose flow is ``part_hold_trial_3``'s, and its ``6_final.odb`` is the same to the byte as the trial's (SHA-256 ``4d6d8266...``): this is ``part_final_10``, the partition's layout of record.
+Its whole run ``part_signoff_14`` (``signoff run signoff/tkx_part.toml -j 4``, started by ``make signoff``) ends in ``SIGNOFF PASS tkx_part: 31 passed``, with setup +0.0874 ns at slow on ``north_row_out[41]``, hold +0.0378 ns, the locked outline goal met and ``drc`` in 6,147 s.
+The picture is ``part_closure/tkx_part_final_10.png``.
