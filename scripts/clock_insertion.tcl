@@ -35,7 +35,6 @@ read_sdc constraints/tkx_top.func.sdc
 
 # Arrival midway between early and late at a pin
 proc midway {pin} {
-  set pin [get_pins $pin]
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
@@ -46,7 +45,7 @@ foreach clock {clk hclk} {
     set cell [get_cells -of_objects $pin]
     if {[get_property [get_lib_cells -of_objects $cell] name] eq "tkx_part"} continue
     if {[string match RM_IHPSG13* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    lappend arrivals [midway $pin]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "clock_insertion: %s %s registers %d, mean %.3f ns, earliest %.3f ns, latest %.3f ns, mean_clock_arrival %.3f ns" \
@@ -57,14 +56,14 @@ foreach clock {clk hclk} {
 # Partitions: the pin, and the registers behind it by the partition's own insertion
 source $build/tkx_part/abstract/tkx_part_${corner}_insertion.tcl
 foreach part {u_part0 u_part1 u_part2 u_part3} {
-  set pin_arrival [midway $part/clk]
+  set pin_arrival [midway [get_pins $part/clk]]
   puts [format "clock_insertion: %s %s/clk %.3f ns, its registers %.3f ns (insertion %.3f ns)" \
     $corner $part $pin_arrival [expr {$pin_arrival + $part_insertion_ns}] $part_insertion_ns]
 }
 
 # Readout buffers
 foreach macro {u_merge/u_readout0/u_macro u_merge/u_readout1/u_macro} {
-  puts [format "clock_insertion: %s %s/A_CLK %.3f ns" $corner $macro [midway $macro/A_CLK]]
+  puts [format "clock_insertion: %s %s/A_CLK %.3f ns" $corner $macro [midway [get_pins $macro/A_CLK]]]
 }
 
 # The west_ready path from its two inputs
