@@ -9,7 +9,7 @@ FLOW_SETTINGS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_GDS SLO
   DONT_USE_CELLS
 
 .PHONY: platform part-synth part-floorplan part-place part-cts part-route part-eco part-final part-abstract \
-  top-synth top-floorplan top-place top-cts top-route top-eco top-final FORCE
+  top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract views FORCE
 
 # Platform copy
 # The script keeps its stamp unless the kit or the script changed, so stages see a new date only then
@@ -114,12 +114,10 @@ build/tkx_part/6_final.gds: build/tkx_part/final.hash
 
 build/tkx_part/abstract.hash: FORCE build/tkx_part/6_final.gds
 	$(call hash_inputs,$@,build/tkx_part/6_final.odb build/tkx_part/6_final.gds \
-	  $(addprefix build/tkx_part/6_final,.spef _slow.spef _fast.spef) flow/scripts/abstract.tcl $(COMMON_SCRIPTS) $(PART_SDC))
+	  $(addprefix build/tkx_part/6_final,.spef _slow.spef _fast.spef) flow/scripts/abstract.tcl flow/scripts/model_arcs.tcl flow/scripts/views_sdc.tcl \
+	  $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/abstract/tkx_part.lef: build/tkx_part/abstract.hash
-	@rm -f build/tkx_part/abstract/*
-	$(call abstract_corner,fast)
-	$(call abstract_corner,typ)
-	$(call abstract_corner,slow)
+	$(call write_views,tkx_part)
 
 # Stream a level's GDS from its final DEF
 # $(1): level, $(2): GDS of hardened blocks inside it
@@ -130,14 +128,29 @@ define stream_gds
 	@tail -1 build/$(1)/logs/gds.log
 endef
 
-# Write each corner's view in a session of its own
-define abstract_corner
-	@echo "flow: tkx_part abstract, $(1) corner"
-	@mkdir -p build/tkx_part/logs
-	@TKX_LEVEL=tkx_part TKX_CORNER=$(1) $(STAGE_TIME) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-	  flow/scripts/abstract.tcl > build/tkx_part/logs/abstract_$(1).log 2>&1 \
-	  || { tail -30 build/tkx_part/logs/abstract_$(1).log; exit 1; }
-	@tail -1 build/tkx_part/logs/abstract_$(1).log
+# Write a level's views: each corner's timing model in a session of its own, since with several corners loaded
+# every model took the slow corner's clock-to-output, with the arcs that write_timing_model leaves out or takes
+# from the longest path, and each mode's SDC as read on the final layout
+# $(1): level
+define write_views
+	@rm -rf build/$(1)/abstract
+	$(call view_session,$(1),TKX_CORNER=fast,abstract,abstract_fast)
+	$(call view_session,$(1),TKX_CORNER=fast,model_arcs,model_arcs_fast)
+	$(call view_session,$(1),TKX_CORNER=typ,abstract,abstract_typ)
+	$(call view_session,$(1),TKX_CORNER=typ,model_arcs,model_arcs_typ)
+	$(call view_session,$(1),TKX_CORNER=slow,abstract,abstract_slow)
+	$(call view_session,$(1),TKX_CORNER=slow,model_arcs,model_arcs_slow)
+	$(call view_session,$(1),TKX_MODE=func,views_sdc,sdc_func)
+	$(call view_session,$(1),TKX_MODE=shift,views_sdc,sdc_shift)
+endef
+
+# $(1): level, $(2): setting, $(3): script, $(4): log
+define view_session
+	@echo "flow: $(1) views, $(3) $(2)"
+	@mkdir -p build/$(1)/logs
+	@TKX_LEVEL=$(1) $(2) $(STAGE_TIME) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  flow/scripts/$(3).tcl > build/$(1)/logs/$(4).log 2>&1 || { tail -30 build/$(1)/logs/$(4).log; exit 1; }
+	@tail -1 build/$(1)/logs/$(4).log
 endef
 
 part-synth: build/tkx_part/1_synth.odb
@@ -152,9 +165,10 @@ part-abstract: build/tkx_part/abstract/tkx_part.lef
 # Top
 TOP_SDC := constraints/tkx_top.func.sdc constraints/tkx_top.shift.sdc constraints/tkx_top.common.sdc
 TOP_RTL = $(shell grep -v '^\s*\(#\|$$\)' flow/tkx_top.files)
-PART_VIEWS := $(addprefix build/tkx_part/abstract/,tkx_part.lef tkx_part_slow.lib tkx_part_typ.lib tkx_part_fast.lib)
+# The top reads the partition's committed views, which the partition's sign-off holds equal to the built ones
+PART_VIEWS := $(addprefix views/tkx_part/,tkx_part.lef tkx_part_slow.lib tkx_part_typ.lib tkx_part_fast.lib)
 
-build/tkx_top/synth.hash: FORCE $(PLATFORM_STAMP) build/tkx_part/abstract/tkx_part.lef
+build/tkx_top/synth.hash: FORCE $(PLATFORM_STAMP)
 	$(call hash_inputs,$@,$(TOP_RTL) flow/tkx_top.files flow/tkx_top/config.mk $(TOP_SDC) $(PLATFORM_STAMP) $(PART_VIEWS))
 build/tkx_top/1_synth.odb: build/tkx_top/synth.hash
 	$(call synthesize,tkx_top)
@@ -183,7 +197,7 @@ build/tkx_top/place.odb: build/tkx_top/place.hash
 
 build/tkx_top/cts.hash: FORCE build/tkx_top/place.odb
 	$(call hash_inputs,$@,build/tkx_top/place.odb $(PART_VIEWS) flow/scripts/cts.tcl flow/tkx_top/clock.tcl \
-	  build/tkx_part/abstract/tkx_part_slow_insertion.tcl build/tkx_part/abstract/tkx_part_fast_insertion.tcl \
+	  views/tkx_part/tkx_part_slow_insertion.tcl views/tkx_part/tkx_part_fast_insertion.tcl \
 	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/cts.odb: build/tkx_top/cts.hash
 	$(call run_stage,tkx_top,cts)
@@ -214,3 +228,20 @@ top-cts: build/tkx_top/cts.odb
 top-route: build/tkx_top/route.odb
 top-eco: build/tkx_top/eco.odb
 top-final: build/tkx_top/6_final.gds
+
+build/tkx_top/abstract.hash: FORCE build/tkx_top/6_final.gds
+	$(call hash_inputs,$@,build/tkx_top/6_final.odb build/tkx_top/6_final.gds \
+	  $(addprefix build/tkx_top/6_final,.spef _slow.spef _fast.spef) $(PART_VIEWS) flow/scripts/abstract.tcl \
+	  flow/scripts/model_arcs.tcl flow/scripts/views_sdc.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+build/tkx_top/abstract/tkx_top.lef: build/tkx_top/abstract.hash
+	$(call write_views,tkx_top)
+
+top-abstract: build/tkx_top/abstract/tkx_top.lef
+
+# Hand-off views of both levels, with the checksums of the large ones that are not committed
+VIEW_FILES := $(foreach level,tkx_part tkx_top,$(addprefix build/$(level)/6_final,.odb .gds .def .v _pg.v _slow.spef _fast.spef))
+
+views: part-abstract top-abstract
+	@cd build && sha256sum $(patsubst build/%,%,$(VIEW_FILES)) $(foreach level,tkx_part tkx_top,$(level)/abstract/*) \
+	  > views.sha256
+	@echo "flow: views of both levels in build/tkx_part/abstract and build/tkx_top/abstract, checksums in build/views.sha256"

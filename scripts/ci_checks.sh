@@ -52,7 +52,7 @@ run_check signoff-top-function signoff_run build/ci/top.function signoff/tkx_top
 run_check part-place make --no-print-directory part-place
 run_check signoff-part-early signoff_run build/ci/part.early signoff/tkx_part.toml --early build/tkx_part/place.odb
 
-# The top's constraints on its synthesized netlist
+# The top's synthesis, which reads the partition's committed views, and its constraints on the netlist
 run_check top-synth make --no-print-directory top-synth
 run_check signoff-top-early signoff_run build/ci/top.early signoff/tkx_top.toml --early build/tkx_top/1_synth.v
 

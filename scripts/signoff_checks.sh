@@ -49,10 +49,11 @@ finish_check() {
   tail -3 "build/signoff_checks/$name.log"
 }
 
-# signoff's verdict line: only SIGNOFF PASS passes here, so that OPEN and PARTIAL stay visible as misses
+# signoff's verdict line under the release bars: only SIGNOFF PASS passes here, so that OPEN and PARTIAL stay
+# visible as misses
 signoff_level() {
   local level=$1 jobs=$2
-  signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" > "build/signoff/$level.log" 2>&1
+  signoff run "signoff/$level.toml" --release -j "$jobs" --out "build/signoff/$level" > "build/signoff/$level.log" 2>&1
   grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
 }
 
@@ -69,7 +70,8 @@ run_check build-part make --no-print-directory part-final part-abstract
 mkdir -p build/signoff
 start_check signoff-tkx_part signoff_level tkx_part 4
 
-run_check build-top make --no-print-directory top-final
+# The top, and the views of both levels with the checksums of the large ones
+run_check build-top make --no-print-directory views
 
 # Floorplan and scan targets of the routed partition, and outline and channels of the top
 run_check part-floorplan-targets env TKX_CHECK_ODB=build/tkx_part/6_final.odb TKX_CHECK_CONFIG=flow/tkx_part/config.mk \
@@ -86,6 +88,10 @@ run_check top-scan-shift-fails-on-bad-input bash scripts/run_scan_shift.sh --fau
 # Antenna ratios of the partition's GDS under a strict copy of the kit's deck, and the check's own failure on a bare gate
 run_check part-strict-antenna bash scripts/check_strict_antenna.sh build/tkx_part/6_final.gds tkx_part
 run_check strict-antenna-fails-on-bad-input bash scripts/check_strict_antenna.sh --fault
+
+# The top's slow and fast timing models against the routed top, and the check's own failure on a changed arc
+run_check top-timing-model bash scripts/check_timing_model.sh
+run_check timing-model-fails-on-bad-input bash scripts/check_timing_model.sh --fault
 
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh

@@ -53,6 +53,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# Hand-off views, committed for the top and for integration
+[[rebuilt]]
+committed = "views/tkx_part/*"
+built = "build/tkx_part/abstract/*"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

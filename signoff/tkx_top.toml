@@ -71,9 +71,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "tkx_part"
-lef = "build/tkx_part/abstract/tkx_part.lef"
+lef = "views/tkx_part/tkx_part.lef"
 gds = "build/tkx_part/6_final.gds"
-lib = { slow = "build/tkx_part/abstract/tkx_part_slow.lib", typical = "build/tkx_part/abstract/tkx_part_typ.lib", fast = "build/tkx_part/abstract/tkx_part_fast.lib" }
+lib = { slow = "views/tkx_part/tkx_part_slow.lib", typical = "views/tkx_part/tkx_part_typ.lib", fast = "views/tkx_part/tkx_part_fast.lib" }
+
+# Hand-off views, committed for integration
+[[rebuilt]]
+committed = "views/tkx_top/*"
+built = "build/tkx_top/abstract/*"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,8 +15,10 @@ if {$stage eq "cts"} {
   read_db $build_dir/6_final.odb
 }
 
-# Leave the drivers out, because write_timing_model counts the clock port's driver into every arc
+# Leave the drivers out, because write_timing_model counts the clock port's driver into every arc, and the
+# output loads, which it counts into the base of each output table that the top's load then adds to again
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_flow_sdc
 if {$stage eq "cts"} {

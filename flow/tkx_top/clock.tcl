@@ -2,9 +2,9 @@
 
 # The tree builder balances the registers against the insertion that the partitions' views give, and each
 # partition's pin moves up the tree by that insertion
-source build/tkx_part/abstract/tkx_part_fast_insertion.tcl
+source views/tkx_part/tkx_part_fast_insertion.tcl
 set ::part_insertion_fast $part_insertion_ns
-source build/tkx_part/abstract/tkx_part_slow_insertion.tcl
+source views/tkx_part/tkx_part_slow_insertion.tcl
 set ::part_insertion_slow $part_insertion_ns
 dict set advance_by_master tkx_part $part_insertion_ns
 

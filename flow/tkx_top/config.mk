@@ -2,7 +2,7 @@
 
 TKX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TKX_TOP_FILES ?= $(TKX_ROOT)/flow/tkx_top.files
-TKX_PART_VIEWS ?= $(TKX_ROOT)/build/tkx_part/abstract
+TKX_PART_VIEWS ?= $(TKX_ROOT)/views/tkx_part
 
 export DESIGN_NAME = tkx_top
 export PLATFORM = ihp-sg13g2
