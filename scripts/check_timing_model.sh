@@ -1,0 +1,287 @@
+#!/usr/bin/env bash
+# Timing model check of the top
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+usage() {
+  cat >&2 << 'EOF'
+usage: scripts/check_timing_model.sh [--out DIR] [SLOW_MODEL FAST_MODEL]
+       scripts/check_timing_model.sh --fault
+  SLOW_MODEL FAST_MODEL  the top's models (default views/tkx_top/tkx_top_{slow,fast}.lib if both
+                         exist, else build/tkx_top/abstract/tkx_top_{slow,fast}.lib)
+  --out DIR              output folder (default build/timing_model)
+  --fault                add 0.2 ns to the slow setup (rise) of west_data[7] in a copy of the slow
+                         model, and pass only if the check fails on that copy and names the port
+Exit status: 0 every figure within tolerance, 1 a figure outside it or an arc missing, 2 could not run.
+EOF
+  exit 2
+}
+
+# Figures of the model and of the routed top must agree within this many ps. The scalar arcs are
+# written to 0.01 ps, and with the output loads taken once (model unloaded, netlist loaded) every
+# table arc came within 0.3 ps of the netlist on layout top_final_14, which is the table's own
+# interpolation error at the port's load. 1 ps leaves three times that.
+tolerance_ps=1.0
+
+out=build/timing_model
+fault=0
+positional=()
+while [[ $# -gt 0 ]]; do
+  case $1 in
+    --fault) fault=1 ;;
+    --out) out=${2:-}; shift ;;
+    -*) usage ;;
+    *) positional+=("$1") ;;
+  esac
+  shift
+done
+[[ -n $out ]] || usage
+
+cannot_run() {
+  echo "check_timing_model: COULD NOT RUN: $*"
+  echo "check_timing_model: FAIL could not run"
+  exit 2
+}
+
+# Fault run: one setup arc raised in a copy of the slow model
+if ((fault)); then
+  [[ ${#positional[@]} -le 2 ]] || usage
+  work=build/timing_model/fault
+  rm -rf "$work"
+  mkdir -p "$work"
+  slow=${positional[0]:-}
+  fast=${positional[1]:-}
+  if [[ -z $slow ]]; then
+    slow=views/tkx_top/tkx_top_slow.lib
+    fast=views/tkx_top/tkx_top_fast.lib
+    [[ -f $slow && -f $fast ]] || { slow=build/tkx_top/abstract/tkx_top_slow.lib; fast=build/tkx_top/abstract/tkx_top_fast.lib; }
+  fi
+  [[ -f $slow ]] || cannot_run "missing $slow"
+  port='west_data[7]'
+  faulty=$work/tkx_top_slow_fault.lib
+
+  # Raise the rise constraint of the port's setup arc only
+  awk -v pin="pin(\"$port\") {" '
+    index($0, pin) { inside = 1 }
+    inside && /timing_type : setup_rising/ { setup = 1 }
+    inside && setup && /rise_constraint/ { rise = 1 }
+    inside && setup && rise && /values\("/ {
+      match($0, /"[-0-9.]+"/)
+      value = substr($0, RSTART + 1, RLENGTH - 2)
+      sub(/"[-0-9.]+"/, sprintf("\"%.5f\"", value + 0.2))
+      inside = 0; setup = 0; rise = 0; changed++
+    }
+    { print }
+    END { exit changed == 1 ? 0 : 1 }' "$slow" > "$faulty" || cannot_run "could not raise the setup of $port in $faulty"
+  echo "check_timing_model: fault: $faulty has the slow setup (rise) of $port 0.2 ns above $slow"
+  diff "$slow" "$faulty" | sed 's/^/check_timing_model: fault: /'
+
+  bash "$0" --out "$work/run" "$faulty" "$fast"
+  status=$?
+  if [[ $status -eq 1 ]] && grep -qE "^$(printf '%s' "$port" | sed 's/[][]/\\&/g') +slow +setup +rise .* FAIL" "$work/run/report.txt"; then
+    echo "check_timing_model: fault caught: the check fails and names $port slow setup rise"
+    exit 0
+  fi
+  echo "check_timing_model: FAULT NOT CAUGHT: exit $status, and $port slow setup rise is not listed as a failure"
+  exit 1
+fi
+
+if [[ ${#positional[@]} -eq 2 ]]; then
+  slow=${positional[0]}
+  fast=${positional[1]}
+elif [[ ${#positional[@]} -eq 0 ]]; then
+  slow=views/tkx_top/tkx_top_slow.lib
+  fast=views/tkx_top/tkx_top_fast.lib
+  if [[ ! -f $slow || ! -f $fast ]]; then
+    slow=build/tkx_top/abstract/tkx_top_slow.lib
+    fast=build/tkx_top/abstract/tkx_top_fast.lib
+  fi
+else
+  usage
+fi
+
+# Check the tools and inputs
+for tool in sta timeout awk; do
+  command -v $tool > /dev/null || cannot_run "$tool not found"
+done
+netlist=build/tkx_top/6_final.v
+vars=build/tkx_top/vars.tcl
+for file in "$slow" "$fast" "$netlist" "$vars" build/tkx_top/6_final_slow.spef build/tkx_top/6_final_fast.spef; do
+  [[ -s $file ]] || cannot_run "missing or empty $file"
+done
+rm -rf "$out"
+mkdir -p "$out"
+report=$out/report.txt
+
+# Take the top's libraries from its synthesis settings
+declare -A libraries
+for corner in slow fast; do
+  files=$(sed -n "s/^set ::env(${corner^^}_LIB_FILES) {\(.*\)}\$/\1/p" "$vars")
+  [[ -n $files ]] || cannot_run "$vars has no ${corner^^}_LIB_FILES"
+  for file in $files; do
+    [[ -f $file ]] || cannot_run "missing Liberty $file"
+  done
+  libraries[$corner]=$files
+done
+
+# Write a wrapper around the model cell with the netlist's own ports
+wrapper=$out/tkx_top_wrapper.v
+awk '/^module tkx_top[ (]/ { inside = 1 } inside && /^endmodule/ { exit } inside && /^ *(input|output) .*;$/ { print }' \
+  "$netlist" > "$out/ports.txt"
+[[ -s $out/ports.txt ]] || cannot_run "no port declarations of tkx_top in $netlist"
+{
+  echo "module tkx_top_wrapper ("
+  awk '{ name = $NF; sub(/;$/, "", name); print "  " name (NR > 1 ? "" : "") }' "$out/ports.txt" | paste -sd, | sed 's/,/,\n/g'
+  echo ");"
+  cat "$out/ports.txt"
+  echo "  tkx_top u_model ("
+  awk '{ name = $NF; sub(/;$/, "", name); printf "    .%s(%s)\n", name, name }' "$out/ports.txt" | paste -sd, | sed 's/),/),\n/g'
+  echo "  );"
+  echo "endmodule"
+} > "$wrapper"
+echo "check_timing_model: wrapper $wrapper with $(wc -l < "$out/ports.txt") port declarations"
+
+# Time one side at one corner in an sta session of its own
+session() {
+  local side=$1 corner=$2 name=$3 extra=${4:-}
+  local model=$slow
+  [[ $corner == fast ]] && model=$fast
+  if [[ $side == netlist ]]; then
+    TIMING_MODEL_LIBS=${libraries[$corner]} TIMING_MODEL_NETLIST=$netlist TIMING_MODEL_TOP=tkx_top \
+      TIMING_MODEL_SPEF=build/tkx_top/6_final_$corner.spef \
+      TIMING_MODEL_SIDE=$side TIMING_MODEL_CORNER=$corner TIMING_MODEL_RESULT=$out/$name.txt TIMING_MODEL_EXTRA_SDC=$extra \
+      timeout 600 sta -no_init -exit -threads 2 scripts/check_timing_model.tcl > "$out/$name.log" 2>&1
+  else
+    TIMING_MODEL_LIBS=$model TIMING_MODEL_NETLIST=$wrapper TIMING_MODEL_TOP=tkx_top_wrapper \
+      TIMING_MODEL_SIDE=$side TIMING_MODEL_CORNER=$corner TIMING_MODEL_RESULT=$out/$name.txt TIMING_MODEL_EXTRA_SDC=$extra \
+      timeout 600 sta -no_init -exit -threads 2 scripts/check_timing_model.tcl > "$out/$name.log" 2>&1
+  fi
+}
+
+# Run the sessions side by side
+echo "check_timing_model: slow model $slow, fast model $fast"
+echo "check_timing_model: netlist $netlist with build/tkx_top/6_final_{slow,fast}.spef"
+echo 'set_load 0 [all_outputs]' > "$out/unloaded.sdc"
+start=$SECONDS
+names=(netlist_slow netlist_fast model_slow model_fast model_slow_unloaded model_fast_unloaded)
+pids=()
+session netlist slow netlist_slow &
+pids+=($!)
+session netlist fast netlist_fast &
+pids+=($!)
+session model slow model_slow &
+pids+=($!)
+session model fast model_fast &
+pids+=($!)
+session model slow model_slow_unloaded "$out/unloaded.sdc" &
+pids+=($!)
+session model fast model_fast_unloaded "$out/unloaded.sdc" &
+pids+=($!)
+failed=0
+for index in "${!pids[@]}"; do
+  if ! wait "${pids[$index]}"; then
+    echo "check_timing_model: session ${names[$index]} failed, see $out/${names[$index]}.log"
+    grep -E 'ERROR|Error' "$out/${names[$index]}.log" | head -n 5 | sed 's/^/check_timing_model:   /'
+    failed=1
+  fi
+done
+((failed)) && cannot_run "an sta session failed"
+for name in "${names[@]}"; do
+  grep -h '^timing_model: ' "$out/$name.log" | grep -v ': wrote ' | sed 's/^timing_model/check_timing_model/'
+  [[ $(tail -n 1 "$out/$name.txt" 2> /dev/null) == done ]] || cannot_run "$out/$name.txt is incomplete"
+done
+echo "check_timing_model: six sessions in $((SECONDS - start)) s"
+
+# Compare the figures of each corner, both sides in the same order
+compare() {
+  local corner=$1 netlist_file=$2 model_file=$3 quantities=$4
+  paste -d ' ' "$netlist_file" "$model_file" | awk -v corner="$corner" -v quantities="$quantities" -v tolerance="$tolerance_ps" '
+    BEGIN { split(quantities, list, ","); for (i in list) wanted[list[i]] = 1 }
+    $1 == "done" { if ($2 != "done") bad = 1; next }
+    {
+      if (NF != 8 || $1 != $5 || $2 != $6 || $3 != $7) { bad = 1; exit }
+      if (!($1 in wanted)) next
+      if ($4 == "none" && $8 == "none") next
+      if ($4 == "none" || $8 == "none") {
+        printf "%-18s %-4s %-20s %-4s %10s %10s %10s FAIL\n", $2, corner, $1, $3, \
+          ($8 == "none" ? "no_arc" : $8), ($4 == "none" ? "no_path" : $4), "-"
+        next
+      }
+      if ($4 !~ /^-?[0-9.]+$/ || $8 !~ /^-?[0-9.]+$/) { bad = 1; exit }
+      difference = ($8 - $4) * 1000
+      magnitude = difference < 0 ? -difference : difference
+      printf "%-18s %-4s %-20s %-4s %10.5f %10.5f %10.2f %s\n", $2, corner, $1, $3, $8, $4, difference, \
+        (magnitude > tolerance ? "FAIL" : "ok")
+    }
+    END { if (bad) { print "UNPARSED"; exit 1 } }'
+}
+
+# Keep the worst difference of each quantity and corner
+summarize() {
+  awk '$NF == "FAIL" || $NF == "ok" {
+         key = $2 " " $3
+         count[key]++
+         if ($NF == "FAIL") failures[key]++
+         if ($7 == "-") { missing[key]++; next }
+         magnitude = $7 < 0 ? -$7 : $7
+         if (!(key in worst) || magnitude > worst[key]) { worst[key] = magnitude; where[key] = $1 " " $4 " (" $7 " ps)" }
+       }
+       END {
+         for (key in count) {
+           printf "%-26s %4d figures %4d outside %3d without arc or path   worst %s\n", key, count[key], \
+             failures[key] + 0, missing[key] + 0, (key in worst) ? where[key] : "-"
+         }
+       }' "$@" | sort
+}
+
+{
+  echo "Timing model of tkx_top against the routed netlist"
+  echo "slow model $slow"
+  echo "fast model $fast"
+  echo "netlist $netlist with build/tkx_top/6_final_slow.spef and 6_final_fast.spef"
+  echo "Both sides: clk 8.474 ns and hclk 12.5 ns on their ports, propagated; test_mode and scan_en at 0;"
+  echo "port delays 0 against the port's own clock; output loads of constraints/tkx_top.common.sdc; no driving cell,"
+  echo "clock uncertainty or derate. Inputs and outputs are timed in turns, and the paths from inputs to outputs"
+  echo "on a clock of their own (through). Difference = model - netlist."
+  echo "Tolerance ${tolerance_ps} ps: the scalar arcs are written to 0.01 ps, and with the loads taken once the table"
+  echo "arcs came within 0.3 ps of the netlist on top_final_14 (interpolation at the port's load); 1 ps leaves three times that."
+  echo
+  printf "%-18s %-4s %-20s %-4s %10s %10s %10s %s\n" port corner quantity edge model netlist "diff/ps" result
+} > "$report"
+compare slow "$out/netlist_slow.txt" "$out/model_slow.txt" setup,clock_to_output_max,through_max_to,through_max_from \
+  > "$out/slow.lines" || cannot_run "could not parse the slow figures"
+compare fast "$out/netlist_fast.txt" "$out/model_fast.txt" hold,clock_to_output_min,through_min_to,through_min_from \
+  > "$out/fast.lines" || cannot_run "could not parse the fast figures"
+cat "$out/slow.lines" "$out/fast.lines" >> "$report"
+
+# Compare once more with the loads taken once, to show what the output arcs already hold
+compare slow "$out/netlist_slow.txt" "$out/model_slow_unloaded.txt" clock_to_output_max,through_max_to,through_max_from \
+  > "$out/slow_unloaded.lines" || cannot_run "could not parse the unloaded slow figures"
+compare fast "$out/netlist_fast.txt" "$out/model_fast_unloaded.txt" clock_to_output_min,clock_to_output_max,through_min_to,through_max_to \
+  > "$out/fast_unloaded.lines" || cannot_run "could not parse the unloaded fast figures"
+{
+  echo
+  echo "Summary"
+  summarize "$out/slow.lines" "$out/fast.lines"
+  echo
+  echo "Not in the verdict: model with its outputs unloaded against the netlist with the loads"
+  summarize "$out/slow_unloaded.lines" "$out/fast_unloaded.lines"
+} >> "$report"
+
+# Verdict
+total=$(cat "$out/slow.lines" "$out/fast.lines" | wc -l)
+failures=$(cat "$out/slow.lines" "$out/fast.lines" | grep -c ' FAIL$')
+[[ $total -gt 0 ]] || cannot_run "no figures compared"
+sed -n '/^Summary/,$p' "$report" | sed 's/^/check_timing_model: /'
+if [[ $failures -gt 0 ]]; then
+  grep ' FAIL$' "$out/slow.lines" "$out/fast.lines" -h | head -n 10 | sed 's/^/check_timing_model: /'
+  verdict="check_timing_model: FAIL $failures of $total outside $tolerance_ps ps"
+  echo "$verdict" | tee -a "$report"
+  echo "check_timing_model: report $report"
+  exit 1
+fi
+verdict="check_timing_model: PASS $total comparisons"
+echo "$verdict" | tee -a "$report"
+echo "check_timing_model: report $report"
+exit 0

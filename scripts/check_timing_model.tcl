@@ -1,0 +1,197 @@
+# Timing model against the routed top
+
+set side $::env(TIMING_MODEL_SIDE)
+set corner $::env(TIMING_MODEL_CORNER)
+set result_file $::env(TIMING_MODEL_RESULT)
+file delete $result_file
+
+proc say {message} {
+  puts "timing_model: $::side $::corner: $message"
+  flush stdout
+}
+
+# Run a command and return what it printed, warnings included
+proc captured {script} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} message options]
+  set printed [sta::redirect_string_end]
+  if {$code} {
+    return -options $options "$message\n$printed"
+  }
+  return $printed
+}
+
+proc warnings_in {text} {
+  regexp -all -inline -line {^Warning.*$} $text
+}
+
+proc ns {value} {
+  format %.5f $value
+}
+
+# Each port's own clock and interface
+proc own_clock {port} {
+  expr {[string match ahb_* [get_name $port]] ? "hclk" : "clk"}
+}
+
+proc interface_ports {direction} {
+  set found {}
+  foreach port [get_ports {west_* east_* ahb_*}] {
+    if {[get_property $port direction] eq $direction} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+# Write one figure per port and edge, or none where no path is timed
+proc record {stream quantity port edge value} {
+  puts $stream "$quantity [get_name $port] $edge $value"
+}
+
+# Tell whether a port has a timing edge into the design. OpenSTA gives a slack of 0, not infinity, at a
+# port that nothing is connected to.
+proc connected {port} {
+  set vertex [lindex [[sta::find_pin [get_name $port]] vertices] 0]
+  set edges [expr {[get_property $port direction] eq "input" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+  set found [$edges has_next]
+  $edges finish
+  return $found
+}
+
+proc slack_of {port property} {
+  if {![connected $port]} {
+    return none
+  }
+  set slack [get_property $port $property]
+  if {![string is double -strict $slack]} {
+    error "[get_name $port] $property is '$slack'"
+  }
+  if {abs($slack) > 1e6} {
+    return none
+  }
+  return $slack
+}
+
+proc run {} {
+  global side corner result_file
+
+  # Read the libraries and the design
+  foreach lib $::env(TIMING_MODEL_LIBS) {
+    set printed [captured {read_liberty $lib}]
+    if {[regexp -line {^Error.*$} $printed line]} {
+      error "$lib: $line"
+    }
+  }
+  say "read [llength $::env(TIMING_MODEL_LIBS)] Liberty files"
+  read_verilog $::env(TIMING_MODEL_NETLIST)
+  link_design $::env(TIMING_MODEL_TOP)
+  say "linked $::env(TIMING_MODEL_TOP) from $::env(TIMING_MODEL_NETLIST)"
+
+  # Read the extraction and stop on any name that does not fit
+  if {$side eq "netlist"} {
+    set printed [captured {read_spef $::env(TIMING_MODEL_SPEF)}]
+    if {[llength [warnings_in $printed]]} {
+      error "$::env(TIMING_MODEL_SPEF) does not fit:\n[join [lrange [warnings_in $printed] 0 9] \n]"
+    }
+    say "read $::env(TIMING_MODEL_SPEF)"
+  }
+
+  # Clocks on their ports, through the routed tree
+  create_clock -name clk -period 8.474 [get_ports clk]
+  create_clock -name hclk -period 12.5 [get_ports hclk]
+  set_propagated_clock [all_clocks]
+  set period [dict create clk 8.474 hclk 12.5]
+
+  # Functional mode, as the model was written
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Output loads of the top's constraints
+  set_load 0.010 [all_outputs]
+  set_load 0.020 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+
+  # Probe settings, for runs that test what the model holds
+  if {[info exists ::env(TIMING_MODEL_EXTRA_SDC)] && $::env(TIMING_MODEL_EXTRA_SDC) ne ""} {
+    source $::env(TIMING_MODEL_EXTRA_SDC)
+    say "read $::env(TIMING_MODEL_EXTRA_SDC)"
+  }
+
+  set inputs [interface_ports input]
+  set outputs [interface_ports output]
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "no interface ports found"
+  }
+  set stream [open $result_file w]
+
+  # Time the inputs against the registers, with no output timed
+  foreach port $inputs {
+    set_input_delay 0.0 -clock [own_clock $port] $port
+  }
+  foreach port $inputs {
+    set own [dict get $period [own_clock $port]]
+    foreach edge {rise fall} {
+      set slack [slack_of $port slack_max_$edge]
+      record $stream setup $port $edge [expr {$slack eq "none" ? "none" : [ns [expr {$own - $slack}]]}]
+      set slack [slack_of $port slack_min_$edge]
+      record $stream hold $port $edge [expr {$slack eq "none" ? "none" : [ns [expr {-$slack}]]}]
+    }
+  }
+  say "timed [llength $inputs] inputs"
+
+  # Time the registers to the outputs, with no input timed
+  foreach port $inputs {
+    unset_input_delay -clock [own_clock $port] $port
+  }
+  foreach port $outputs {
+    set_output_delay 0.0 -clock [own_clock $port] $port
+  }
+  foreach port $outputs {
+    set own [dict get $period [own_clock $port]]
+    foreach edge {rise fall} {
+      set slack [slack_of $port slack_max_$edge]
+      record $stream clock_to_output_max $port $edge [expr {$slack eq "none" ? "none" : [ns [expr {$own - $slack}]]}]
+      set slack [slack_of $port slack_min_$edge]
+      record $stream clock_to_output_min $port $edge [expr {$slack eq "none" ? "none" : [ns $slack]}]
+    }
+  }
+  say "timed [llength $outputs] outputs"
+
+  # Time every path from an input to an output on a clock of its own, registers left out
+  foreach port $outputs {
+    unset_output_delay -clock [own_clock $port] $port
+  }
+  create_clock -name through -period 10.0
+  set_input_delay 0.0 -clock through $inputs
+  set_output_delay 0.0 -clock through $outputs
+  # Set the exceptions at global level, since OpenSTA's lookup of the SDC line fails inside a proc
+  uplevel #0 {set_false_path -from [get_clocks {clk hclk}] -to [get_clocks through]}
+  uplevel #0 {set_false_path -from [get_clocks through] -to [get_clocks {clk hclk}]}
+  foreach port $outputs {
+    foreach edge {rise fall} {
+      set slack [slack_of $port slack_max_$edge]
+      record $stream through_max_to $port $edge [expr {$slack eq "none" ? "none" : [ns [expr {10.0 - $slack}]]}]
+      set slack [slack_of $port slack_min_$edge]
+      record $stream through_min_to $port $edge [expr {$slack eq "none" ? "none" : [ns $slack]}]
+    }
+  }
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      set slack [slack_of $port slack_max_$edge]
+      record $stream through_max_from $port $edge [expr {$slack eq "none" ? "none" : [ns [expr {10.0 - $slack}]]}]
+      set slack [slack_of $port slack_min_$edge]
+      record $stream through_min_from $port $edge [expr {$slack eq "none" ? "none" : [ns $slack]}]
+    }
+  }
+  say "timed the paths from inputs to outputs"
+
+  puts $stream "done"
+  close $stream
+}
+
+if {[catch run message]} {
+  puts "timing_model: $side $corner: ERROR: $message"
+  exit 1
+}
+say "wrote $result_file"
+exit 0
