@@ -110,8 +110,9 @@ vars=build/tkx_top/vars.tcl
 for file in "$slow" "$fast" "$netlist" "$vars" build/tkx_top/6_final_slow.spef build/tkx_top/6_final_fast.spef; do
   [[ -s $file ]] || cannot_run "missing or empty $file"
 done
-rm -rf "$out"
+# Clear this run's own files only, since the fault run keeps its copy in a folder below
 mkdir -p "$out"
+rm -f "$out"/*.txt "$out"/*.log "$out"/*.lines "$out"/*.v "$out"/*.sdc
 report=$out/report.txt
 
 # Take the top's libraries from its synthesis settings
