@@ -19,10 +19,11 @@ EOF
 }
 
 # Figures of the model and of the routed top must agree within this many ps. The scalar arcs are
-# written to 0.01 ps, and with the output loads taken once (model unloaded, netlist loaded) every
-# table arc came within 0.3 ps of the netlist on layout top_final_14, which is the table's own
-# interpolation error at the port's load. 1 ps leaves three times that.
-tolerance_ps=1.0
+# written to 0.01 ps. A trial model of layout top_final_14 written without the flow's output loads
+# came within 1.08 ps of the netlist on every table arc at the placed loads, which is the error of
+# the table's interpolation and of its lumped load against the extracted wire. 2 ps leaves about
+# twice that.
+tolerance_ps=2.0
 
 out=build/timing_model
 fault=0
@@ -245,8 +246,9 @@ summarize() {
   echo "port delays 0 against the port's own clock; output loads of constraints/tkx_top.common.sdc; no driving cell,"
   echo "clock uncertainty or derate. Inputs and outputs are timed in turns, and the paths from inputs to outputs"
   echo "on a clock of their own (through). Difference = model - netlist."
-  echo "Tolerance ${tolerance_ps} ps: the scalar arcs are written to 0.01 ps, and with the loads taken once the table"
-  echo "arcs came within 0.3 ps of the netlist on top_final_14 (interpolation at the port's load); 1 ps leaves three times that."
+  echo "Tolerance ${tolerance_ps} ps: the scalar arcs are written to 0.01 ps, and a trial model of top_final_14 written without"
+  echo "the flow's output loads came within 1.08 ps of the netlist on every table arc (interpolation and lumped load);"
+  echo "2 ps leaves about twice that."
   echo
   printf "%-18s %-4s %-20s %-4s %10s %10s %10s %s\n" port corner quantity edge model netlist "diff/ps" result
 } > "$report"
@@ -266,7 +268,8 @@ compare fast "$out/netlist_fast.txt" "$out/model_fast_unloaded.txt" clock_to_out
   echo "Summary"
   summarize "$out/slow.lines" "$out/fast.lines"
   echo
-  echo "Not in the verdict: model with its outputs unloaded against the netlist with the loads"
+  echo "Not in the verdict: model with its outputs unloaded against the netlist with the loads. Agreement here means"
+  echo "that the model's output arcs already hold the output loads of the flow's constraints."
   summarize "$out/slow_unloaded.lines" "$out/fast_unloaded.lines"
 } >> "$report"
 

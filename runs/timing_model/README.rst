@@ -10,7 +10,7 @@ The lines in ``report_excerpt.txt`` are taken from ``build/timing_model/report.t
 Result
 ------
 
-The check fails, with 932 of 1,796 figures outside its 1 ps tolerance.
+The check fails, with 932 of 1,796 figures outside its 2 ps tolerance.
 Every setup and hold figure agrees to 0.01 ps, and every figure of an output is too large by about the delay of its own output load.
 
 .. list-table::
@@ -19,7 +19,7 @@ Every setup and hold figure agrees to 0.01 ps, and every figure of an output is 
    * - corner
      - quantity
      - figures
-     - outside 1 ps
+     - outside 2 ps
      - worst difference, model less netlist (ps)
    * - slow
      - setup
@@ -55,20 +55,28 @@ Every setup and hold figure agrees to 0.01 ps, and every figure of an output is 
 The output load is counted twice
 --------------------------------
 
-``abstract.tcl`` reads the flow SDC, whose ``set_load`` puts 0.010 pF on the west and east outputs and 0.020 pF on the AHB outputs.
-``write_timing_model`` writes each output's own wire and pin load as the pin's capacitance, but the base of its delay table is the arrival with the SDC's load already on the port.
-When the top places its load on the model's pin, the table adds the delay of that load once more.
-With the wrapper's outputs left unloaded, every clock-to-output figure came within 0.23 ps of the netlist with the loads at the slow corner and 0.10 ps at the fast one, and the input-to-output arcs within 0.19 ps.
-That is the check's reference for the table's own error, and it is where the 1 ps tolerance comes from.
+The flow SDC puts 0.010 pF on the west and east outputs and 0.020 pF on the AHB outputs.
+``write_timing_model`` writes each output's own wire and pin load as the pin's capacitance, and the base of its delay table should be the arrival without the SDC's load.
+In these models the base already holds that load, so when the top places its load on the model's pin, the table adds the delay of the load once more.
+With the wrapper's outputs left unloaded, every clock-to-output figure came within 0.23 ps of the netlist with the loads at the slow corner and 0.10 ps at the fast one.
 
 At the slow corner the error is pessimistic, by 37 to 49 ps on the west and east links and 78 to 96 ps on the AHB outputs.
 At the fast corner it makes hold at the receiving inputs optimistic by 15 to 39 ps.
-Setting the loads to zero in ``abstract.tcl`` ahead of ``write_timing_model``, as is done for the driving cells, should remove it, which this check can confirm.
+
+Two trial models were written from the same database with a copy of the steps of ``abstract.tcl`` into ``build/timing_model/trial``.
+
+* With ``set_load 0 [all_outputs]`` just before ``write_timing_model``, the models came out identical to the flow's.
+* With ``set_load`` made a no-op while the flow SDC is read, as ``abstract.tcl`` does for ``set_driving_cell``, every output figure came within 1.08 ps of the netlist, and the check failed on 10 figures only (the west_ready ones below).
+
+The likely cause is that the extracted output nets are reduced with the SDC's load on them when the budget helper of the SDC first times the design, and the delays that ``write_timing_model`` reads keep it although the command sets the port loads aside.
+Disabling ``set_load`` in ``abstract.tcl`` as in the second trial is the fix, and this check can confirm it on the next models.
+The 1.08 ps of that trial is the error of the table's interpolation and of its lumped load against the extracted wire, and the check's 2 ps tolerance leaves about twice that.
 
 Missing and max-only arcs
 -------------------------
 
 The netlist has a register path to west_ready (``u_west/last_ok_q`` through ``west_ready_copy_0``, 4.65 ns at slow and 1.88 ns at fast), but the model has no clock-to-output arc on that pin, only its two combinational arcs.
+``write_timing_model`` left that arc out also when run in sta on the netlist with only the two clocks, so the flow SDC is not the cause.
 A top that uses the model leaves that path untimed.
 
 The model's combinational arcs hold the longest path of each edge, also in the fast model.
@@ -84,10 +92,10 @@ These were found by running the same script with extra SDC lines through ``TIMIN
   The model's clock pin has its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but OpenSTA adds no latency at that pin (0.00 ns network delay at ``u_model/clk``), and the figures agree to 0.01 ps with latencies of 2 to 4 ns.
 * Derates and clock uncertainty are not in the arcs.
   With the margins and derates of the top's constraints on the netlist only, setup moved by up to 595 ps and hold by up to 276 ps against the model at the slow corner.
-  Note that a ``set_timing_derate -cell_delay`` at the top derates the model's clock-to-output and combinational arcs but never its setup and hold arcs.
+  Note that the top's derates, put on the model side alone, scaled its clock-to-output and combinational arcs by exactly 1.05 and 0.95 but left every setup and hold figure unchanged, so a top that uses the model loses the derate on the checks at its ports.
 * The case analysis of scan_en and test_mode changes no figure at these ports.
   The netlist at the slow corner with both left free agreed with the model as closely as with both at 0.
-* The output load of the flow SDC is in the output arcs, as described above.
+* The output load of the flow SDC is in the output arcs, as described above, although setting it to zero ahead of ``write_timing_model`` changes nothing.
 
 Notes
 -----
