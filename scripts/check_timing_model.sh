@@ -134,7 +134,7 @@ awk '/^module tkx_top[ (]/ { inside = 1 } inside && /^endmodule/ { exit } inside
 [[ -s $out/ports.txt ]] || cannot_run "no port declarations of tkx_top in $netlist"
 {
   echo "module tkx_top_wrapper ("
-  awk '{ name = $NF; sub(/;$/, "", name); print "  " name (NR > 1 ? "" : "") }' "$out/ports.txt" | paste -sd, | sed 's/,/,\n/g'
+  awk '{ name = $NF; sub(/;$/, "", name); print "  " name }' "$out/ports.txt" | paste -sd, | sed 's/,/,\n/g'
   echo ");"
   cat "$out/ports.txt"
   echo "  tkx_top u_model ("
