@@ -1,0 +1,110 @@
+Timing model of the top
+=======================
+
+Run of ``scripts/check_timing_model.sh`` on the build of commit 2e55abc, layout ``top_final_14``, with the models ``build/tkx_top/abstract/tkx_top_{slow,fast}.lib`` that ``flow/scripts/abstract.tcl`` wrote from it.
+The check times the routed netlist with its extraction at each corner, and a wrapper around the model cell, with one and the same small SDC: clk (8.474 ns) and hclk (12.5 ns) on their ports and propagated, test_mode and scan_en at 0, every port delay 0 against the port's own clock, and the output loads of the top's constraints.
+Neither side has a driving cell, clock uncertainty or derate.
+One run takes about 5 s (six sta sessions side by side, two threads each), and the fault run about as long.
+The lines in ``report_excerpt.txt`` are taken from ``build/timing_model/report.txt`` of this run.
+
+Result
+------
+
+The check fails, with 932 of 1,796 figures outside its 2 ps tolerance.
+Every setup and hold figure agrees to 0.01 ps, and every figure of an output is too large by about the delay of its own output load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - quantity
+     - figures
+     - outside 2 ps
+     - worst difference, model less netlist (ps)
+   * - slow
+     - setup
+     - 432
+     - 0
+     - 0.01 (west_valid)
+   * - fast
+     - hold
+     - 432
+     - 0
+     - 0.01 (west_data[187])
+   * - slow
+     - clock-to-output, max
+     - 460
+     - 460
+     - 96.12 (ahb_hrdata[28]), and no arc for west_ready
+   * - fast
+     - clock-to-output, min
+     - 460
+     - 460
+     - 39.19 (ahb_hrdata[28]), and no arc for west_ready
+   * - slow
+     - west_data[0], west_last to west_ready, max
+     - 6
+     - 6
+     - 45.57
+   * - fast
+     - west_data[0], west_last to west_ready, min
+     - 6
+     - 6
+     - 38.03
+
+The output load is counted twice
+--------------------------------
+
+The flow SDC puts 0.010 pF on the west and east outputs and 0.020 pF on the AHB outputs.
+``write_timing_model`` writes each output's own wire and pin load as the pin's capacitance, and the base of its delay table should be the arrival without the SDC's load.
+In these models the base already holds that load, so when the top places its load on the model's pin, the table adds the delay of the load once more.
+With the wrapper's outputs left unloaded, every clock-to-output figure came within 0.23 ps of the netlist with the loads at the slow corner and 0.10 ps at the fast one.
+
+At the slow corner the error is pessimistic, by 37 to 49 ps on the west and east links and 78 to 96 ps on the AHB outputs.
+At the fast corner it makes hold at the receiving inputs optimistic by 15 to 39 ps.
+
+Two trial models were written from the same database with a copy of the steps of ``abstract.tcl`` into ``build/timing_model/trial``.
+
+* With ``set_load 0 [all_outputs]`` just before ``write_timing_model``, the models came out identical to the flow's.
+* With ``set_load`` made a no-op while the flow SDC is read, as ``abstract.tcl`` does for ``set_driving_cell``, every output figure came within 1.08 ps of the netlist, and the check failed on 10 figures only (the west_ready ones below).
+
+The likely cause is that the extracted output nets are reduced with the SDC's load on them when the budget helper of the SDC first times the design, and the delays that ``write_timing_model`` reads keep it although the command sets the port loads aside.
+Disabling ``set_load`` in ``abstract.tcl`` as in the second trial is the fix, and this check can confirm it on the next models.
+The 1.08 ps of that trial is the error of the table's interpolation and of its lumped load against the extracted wire, and the check's 2 ps tolerance leaves about twice that.
+
+Missing and max-only arcs
+-------------------------
+
+The netlist has a register path to west_ready (``u_west/last_ok_q`` through ``west_ready_copy_0``, 4.65 ns at slow and 1.88 ns at fast), but the model has no clock-to-output arc on that pin, only its two combinational arcs.
+``write_timing_model`` left that arc out also when run in sta on the netlist with only the two clocks, so the flow SDC is not the cause.
+A top that uses the model leaves that path untimed.
+
+The model's combinational arcs hold the longest path of each edge, also in the fast model.
+west_last reaches west_ready by two paths, and the shorter one is 50 ps shorter at the slow corner and 19 ps at the fast one, so hold through west_ready is optimistic by up to that.
+Every other output has a single register behind it, so there the fast model's clock-to-output equals the netlist's minimum.
+
+What the model holds
+--------------------
+
+These were found by running the same script with extra SDC lines through ``TIMING_MODEL_EXTRA_SDC`` on one side.
+
+* Clock latency through the propagated tree is in the setup and hold arcs once.
+  The model's clock pin has its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, but OpenSTA adds no latency at that pin (0.00 ns network delay at ``u_model/clk``), and the figures agree to 0.01 ps with latencies of 2 to 4 ns.
+* Derates and clock uncertainty are not in the arcs.
+  With the margins and derates of the top's constraints on the netlist only, setup moved by up to 595 ps and hold by up to 276 ps against the model at the slow corner.
+  Note that the top's derates, put on the model side alone, scaled its clock-to-output and combinational arcs by exactly 1.05 and 0.95 but left every setup and hold figure unchanged, so a top that uses the model loses the derate on the checks at its ports.
+* The case analysis of scan_en and test_mode changes no figure at these ports.
+  The netlist at the slow corner with both left free agreed with the model as closely as with both at 0.
+* The output load of the flow SDC is in the output arcs, as described above, although setting it to zero ahead of ``write_timing_model`` changes nothing.
+
+Notes
+-----
+
+39 AHB inputs (ahb_haddr[1:0], ahb_hburst, ahb_hprot, ahb_htrans[0] and ahb_hwdata[31:3]) drive nothing in the netlist and have no arc in the model, so they are left out of the count.
+OpenSTA gives such a port a slack of 0, not infinity, and the script tests each port for a timing edge first.
+
+The fault run copies the slow model, raises the setup rise constraint of west_data[7] by 0.2 ns, and passes because the check then lists ``west_data[7] slow setup rise`` at 200.00 ps as a failure (933 of 1,796).
+Since the clean model already fails, the fault run looks for that port's line, not for the verdict alone.
+A missing model and a model that does not parse both stop the check with exit 2.
+
+The typical model is not checked.
