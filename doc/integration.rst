@@ -722,47 +722,54 @@ If the chip uses the kit's SRAMs too, take them from the same release, so that t
 Views
 -----
 
-.. list-table:: Views of the block and how to rebuild them
+``make views`` builds both levels from the sources and writes their views under ``build/``.
+The text views that you need without running the flow are committed in ``views/``, and each level's sign-off run holds them equal to the ones just built.
+The larger views are not committed, and the release record gives their SHA-256 from the release run.
+
+.. list-table:: Views of the block
    :header-rows: 1
 
    * - view
-     - file under ``build/``
-     - command
-   * - final database, DEF, netlist and netlist with supplies
-     - ``tkx_top/6_final.odb``, ``.def``, ``.v``, ``_pg.v``
-     - ``make top-final``
+     - file
+     - committed
+   * - abstract LEF, with the gate or diffusion area behind each signal pin
+     - ``views/tkx_top/tkx_top.lef``
+     - yes
+   * - timing model at slow, typical and fast
+     - ``views/tkx_top/tkx_top_<corner>.lib``
+     - yes
+   * - SDC of ``func`` and ``shift``, with each budget resolved to its reference register
+     - ``views/tkx_top/tkx_top.<mode>.sdc``
+     - yes
+   * - final database, DEF, netlist, and netlist with supplies
+     - ``build/tkx_top/6_final.odb``, ``.def``, ``.v``, ``_pg.v``
+     - no
    * - GDS, with the partitions and SRAMs merged in
-     - ``tkx_top/6_final.gds``
-     - ``make top-final``
-   * - extraction, nominal and at sign-off's scale for slow (1.12) and fast (0.88)
-     - ``tkx_top/6_final.spef``, ``6_final_slow.spef``, ``6_final_fast.spef``
-     - ``make top-final``
-   * - partition's abstract LEF, with antenna areas on its pins
-     - ``tkx_part/abstract/tkx_part.lef``
-     - ``make part-abstract``
-   * - partition's Liberty at slow, typical and fast, with its insertion
-     - ``tkx_part/abstract/tkx_part_<corner>.lib``, ``tkx_part_<corner>_insertion.tcl``
-     - ``make part-abstract``
-   * - partition's final database, netlist, extraction and GDS
-     - ``tkx_part/6_final.*``
-     - ``make part-final``
-   * - everything above, with sign-off at both levels and the own checks
-     - all of the above
-     - ``make signoff``
+     - ``build/tkx_top/6_final.gds``
+     - no
+   * - extraction at the slow corner's maximum (capacitance times 1.12) and the fast corner's minimum (0.88)
+     - ``build/tkx_top/6_final_slow.spef``, ``6_final_fast.spef``
+     - no
+   * - the partition's views of the same kinds
+     - ``views/tkx_part/``, ``build/tkx_part/6_final.*``
+     - as above
 
 Make ``build/`` a link to a folder outside the checkout first.
-``make top-final`` builds the partition's views first when they are out of date, since the top's synthesis reads them, and every stage reruns only when the content of its inputs changes.
-``make signoff`` took 3 hours 3 minutes at eight threads in ``make_signoff_5``.
+``make views`` takes about 50 minutes at eight threads, and each stage reruns only when the content of its inputs changes.
+The top is built on the partition's committed views, so a change inside the partition reaches the top only once its new views are committed.
 
-The top has no abstract LEF and no Liberty model yet.
-Until it has, you can use:
+Each timing model is written from the routed extraction of its corner, in an OpenROAD session of its own, with the flow's SDC but without its driving cells and output loads, which the model would otherwise count twice.
+The arcs hold the clock tree inside the block, but no derate and no clock uncertainty, so apply your own.
+``write_timing_model`` leaves out the clock arc of ``west_ready``, which also has combinational arcs from ``west_data[0]`` and ``west_last``, and takes combinational arcs from the longest path at every corner.
+``flow/scripts/model_arcs.tcl`` therefore adds that clock arc, and puts the shortest path into the fast model's combinational arcs.
+``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps.
 
-* the final DEF or database, or the tables above, for the outline, the pins and the straps
-* the GDS for the chip's merge, DRC and LVS, with ``6_final_pg.v`` as its netlist
-* the netlist ``6_final.v`` and the top's extraction for timing, either with the partition's Liberty, as the top is signed off, or flat with the partitions' own netlists and extraction, as ``scripts/flat_timing.sh`` times the two levels (+0.077 ns setup and +0.090 ns hold flat in ``make_signoff_5``)
-* the port budgets and the clock arrivals above in place of a timing model
+You can use:
 
-An abstract can be written from the final database the way ``flow/scripts/abstract.tcl`` writes the partition's, but none has been written or checked for the top.
+* the LEF for placement and routing, and the GDS for the chip's merge, DRC and LVS, with ``6_final_pg.v`` as its netlist
+* the timing models for chip-level timing, or the netlist ``6_final.v`` and its extraction with the partition's models, as the top is signed off
+* flat timing with the partitions' own netlists and extraction, as ``scripts/flat_timing.sh`` times the two levels
+* the SDC views to time the block alone as sign-off does
 
 Known limitations
 -----------------
@@ -782,7 +789,5 @@ Known limitations
      - a read whose acknowledge is in the two-flop synchronizer when ``rst_n`` falls, about two ``hclk`` cycles
    * - No bench run catches a backlog count that falls while ``east_ready`` is low, likely because at 4 tile rows the survivor slots bound the backlog first.
      - limit of 14 cycles, with at most 12 reached while ``east_ready`` is high
-   * - The top has no abstract LEF or Liberty model (see Views).
-     - none written for the top, the partition's views only
    * - Density, chip fill and chip wiring over the block are unchecked (see Fill and Routing layers).
      - density checked at neither level, no fill in the GDS

@@ -1,0 +1,1 @@
+set part_insertion_ns 0.797
