@@ -29,16 +29,16 @@ tkx_top,bench_rst_n_sweep_cycles,9
 tkx_top,bench_survivor_latency_cycles,9
 tkx_top,bench_survivor_latency_peak_cycles,9
 tkx_top,bench_west_stall_cycles,0
-tkx_top,cell_area_um2,316462
+tkx_top,cell_area_um2,317193
 tkx_top,core_area_um2,8.92844e+06
 tkx_top,die_area_um2,9.1949e+06
 tkx_top,excepted_endpoints,4732
 tkx_top,exceptions,16
-tkx_top,hold_slack_ns,0.041001
+tkx_top,hold_slack_ns,0.046593
 tkx_top,max_delays_ns,60.974
 tkx_top,period_ns,8.474
-tkx_top,power_mw,102.192
-tkx_top,setup_slack_ns,0.191843
+tkx_top,power_mw,102.35
+tkx_top,setup_slack_ns,0.060848
 tkx_top,synth_cells,12378
 tkx_top,timed_endpoints,15480
-tkx_top,wire_length_um,1.51947e+06
+tkx_top,wire_length_um,1.54341e+06
