@@ -7,15 +7,16 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
-Run ``make_signoff_6`` is ``make signoff`` on commit 3b33f95, and ``make_signoff_5`` the run of record on commit 6e2446d (Runs, make signoff).
-Both have the same outline, pins and grid.
-The sign-off figures (power, static drop, clock skew, slack at sign-off) come from ``make_signoff_5``, except for the partition's setup slack; ``make_signoff_6``'s own (``runs/make_signoff.rst``) differ little from them: 102.2 mW, static drop 0.226%, setup +0.087 ns in the partition and +0.192 ns in the top.
+Run ``make_signoff_7`` is ``make signoff`` on commit bdede7a, release 1.0, and earlier runs are listed in the project's run records (Runs, make signoff).
+All of them have the same outline, pins and grid, and ``make_signoff_7`` has the same partition as ``make_signoff_6``, to the byte.
+Its sign-off figures are in ``runs/make_signoff.rst``: 102.4 mW with the partitions, static drop 0.178% on VSS and 0.146% on VDD, setup +0.087 ns in the partition and +0.061 ns in the top.
+Figures that still name ``make_signoff_5`` or ``make_signoff_6`` were not measured again on the release.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
-.. figure:: ../runs/top_route/tkx_top_final_12.png
+.. figure:: ../runs/top_route/tkx_top_final_15.png
    :width: 100%
 
-   The routed block, run ``top_final_12``, which ``make_signoff_5`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers.
+   The routed block, run ``top_final_15``, which ``make_signoff_7`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers.
 
 Outline and placement
 ---------------------
@@ -361,10 +362,10 @@ Your grid must join them at the block's west and east edges, either by running t
 Place the block so that its origin lies on the chip's strap grid, or the straps will not line up.
 Any chip wire on TopMetal2 over the block must keep clear of the straps, and one on TopMetal1 would short the block's own straps.
 
-Sign-off's static drop of 0.216% on VSS and 0.161% on VDD (``make_signoff_5``, ``top_signoff_12``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
+Sign-off's static drop of 0.178% on VSS and 0.146% on VDD (``make_signoff_7``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
 The drop along the straps from your feeds on the two edges is therefore not in that figure, and you must count it in the chip's analysis.
 As an estimate, not a run: the block draws 102 mW at typical on the workload (``make_signoff_5``, of which 80.0 mW in the 18 SRAMs), about 85 mA, and 32 straps of TopMetal2 at 0.0145 ohm per square, 1,688 squares each, fed at both ends under an even load, drop about 8 mV (0.7%) at the middle on each net.
-The current density of the block's grid is at most 45.2% of Metal1's DC limit (``make_signoff_5``).
+The current density of the block's grid is at most 35.8% of Metal1's DC limit (``make_signoff_7``).
 
 Routing layers
 --------------
@@ -442,7 +443,7 @@ The top's own registers are timed on the routed extraction of the corner, and ea
 On ``make_signoff_5`` the same script gave sign-off's own means to the picosecond at slow and typical, and 0.03 ns less at fast, where sign-off times its own extraction.
 The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since their outputs start the top's longest read path.
 
-.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``make_signoff_6``)
+.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``make_signoff_7``)
    :header-rows: 1
 
    * - where
@@ -450,39 +451,42 @@ The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since 
      - typical
      - fast
    * - ``clk``, the top's 2,121 registers, mean
-     - 3.291
-     - 2.108
-     - 1.432
+     - 3.292
+     - 2.114
+     - 1.440
    * - ``clk``, the top's registers, earliest to latest
-     - 2.593 to 3.997
-     - 1.629 to 2.554
-     - 1.101 to 1.726
+     - 2.593 to 3.961
+     - 1.633 to 2.534
+     - 1.107 to 1.718
    * - ``clk``, the partitions' clock pins
-     - 1.212 to 1.515
-     - 0.804 to 0.952
-     - 0.550 to 0.643
+     - 1.198 to 1.517
+     - 0.794 to 0.953
+     - 0.549 to 0.644
    * - partition's insertion from its clock pin, as its view gives it
      - 1.753
      - 1.155
      - 0.797
    * - ``clk``, the partitions' registers, mean of each
-     - 2.965 to 3.268
-     - 1.959 to 2.107
-     - 1.347 to 1.440
+     - 2.951 to 3.270
+     - 1.949 to 2.108
+     - 1.346 to 1.441
    * - ``clk``, the readout buffers' clock pins
-     - 2.366 to 2.393
-     - 1.513 to 1.527
-     - 1.019 to 1.027
+     - 2.361 to 2.385
+     - 1.515 to 1.528
+     - 1.024 to 1.031
    * - ``hclk``, the top's 78 registers, mean
-     - 0.351
-     - 0.250
-     - 0.182
+     - 0.390
+     - 0.283
+     - 0.210
+
+The top's timing models give the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, the earliest and latest register at the late derate (``clk`` 2.361 to 3.961 ns at slow, 1.024 to 1.718 ns at fast; ``hclk`` 0.377 to 0.400 ns and 0.197 to 0.219 ns, rising edge).
+Their setup, hold and clock-to-output arcs already hold this insertion, so a chip timed with the models needs no latency of its own for the block's clock pins.
 
 The port budgets below count from the top's ``clk`` register whose arrival is nearest the mean of the top's own registers (``hclk`` alike), so the block's pin insertion is that mean.
 Your tree should reach the ``clk`` pin of each block that much ahead of the registers of the engine and the sifting stage that face it, and the ``hclk`` pin that much ahead of the fabric's registers on the AHB bus.
 Balance at the slow corner, where setup closes, and check hold with the fast figures.
-The top's own registers spread over 1.404 ns at the slow corner (``make_signoff_6``).
-Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.335 ns in ``make_signoff_5``, which the budgets allow for.
+The top's own registers spread over 1.368 ns at the slow corner (``make_signoff_7``).
+Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.352 ns in ``make_signoff_7``, which the budgets allow for.
 
 The ``clk`` pin drives one ``sg13g2_buf_16`` 71 um inside the west edge, 22.8 fF in all at the slow corner.
 The ``hclk`` pin drives two ``sg13g2_buf_16`` side by side about 1.2 mm away in the north strip, 174 fF in all, so it needs a strong driver.
@@ -625,7 +629,7 @@ Every flop of the block is on one of 18 chains, each on one clock, and no chain 
 The shift enable of every flop comes from ``scan_en``.
 Each scan output is driven through a buffer beside its pin from the chain's last flop.
 
-.. list-table:: Scan chains (``make_signoff_6``)
+.. list-table:: Scan chains (``make_signoff_6`` and ``make_signoff_7``, the same)
    :header-rows: 1
 
    * - chains
@@ -649,7 +653,7 @@ Each scan output is driven through a buffer beside its pin from the chain's last
      - ``hclk``
      - 78
 
-.. list-table:: Flops on chains (``make_signoff_6``)
+.. list-table:: Flops on chains (``make_signoff_6`` and ``make_signoff_7``, the same)
    :header-rows: 1
 
    * - level
@@ -671,7 +675,7 @@ Each scan output is driven through a buffer beside its pin from the chain's last
 
 The 25 clock gates (six in each partition and one in the top) are latches, not flops, and are not on the chains.
 The 18 SRAMs are on no chain and their BIST ports are tied low, so the block gives no access for memory test.
-``scripts/run_scan_shift.sh`` shifts a pattern through every chain of the routed block in a gate-level simulation, and passed on all 18 chains in ``make_signoff_5``.
+``scripts/run_scan_shift.sh`` shifts a pattern through every chain of the routed block in a gate-level simulation, and passed on all 18 chains in ``make_signoff_7``.
 No ATPG patterns have been made.
 
 Fill
@@ -682,7 +686,7 @@ The channels between the partitions and the halos of 20 um around the SRAMs have
 The GDS has no metal, Activ or GatPoly fill.
 Sign-off's DRC ran the kit's main and extra rules on the block with the partitions and SRAMs as black boxes and left density out, and each partition's own DRC also left density out.
 
-.. list-table:: Fill cells (``make_signoff_6``)
+.. list-table:: Fill cells (``make_signoff_7``)
    :header-rows: 1
 
    * - level
@@ -694,8 +698,8 @@ Sign-off's DRC ran the kit's main and extra rules on the block with the partitio
      - 198,542
      - 76.8%
    * - ``tkx_top``, own
-     - 5,666
-     - 231,220
+     - 5,637
+     - 231,033
      - 12.7%
 
 You must therefore fill the whole block with the chip, with the kit's fillers (Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2), and run the kit's density deck on the chip.
@@ -780,9 +784,11 @@ Known limitations
    * - limitation
      - figure
    * - The setup margin is small at both levels, so chip fill or wiring over the block can take it.
-     - at sign-off +0.087 ns in the partition on ``north_row_out[41]`` and +0.192 ns in the top (``make_signoff_6``)
-   * - The top's routed database misses setup before its ECO, on the counters and read mux of the north strip, which the ECO mends. The partition's meets it.
-     - before the ECO, -0.478 ns in the partition and -0.722 ns in the top (``make_signoff_5``), +0.132 ns and -0.675 ns (``make_signoff_6``)
+     - at sign-off +0.087 ns in the partition on ``north_row_out[41]`` and +0.061 ns in the top inside ``u_merge`` (``make_signoff_7``)
+   * - The top's routed database misses setup before its ECO, on the counters of the north strip, which the ECO mends. The partition's meets it.
+     - before the ECO, +0.132 ns in the partition and -0.161 ns in the top (``make_signoff_7``), against -0.675 ns in the top of ``make_signoff_6``
+   * - The timing models hold no derate and no clock uncertainty (see Views).
+     - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``)
    * - A drain whose heaps hold many empty entries is slow, since the merge breaks ties among empties toward the lowest partition, and ``west_ready`` stays low meanwhile.
      - about 12,000 cycles, against about 3,100 for balanced heaps
    * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.

@@ -609,3 +609,43 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 83%
      - ``make_signoff.rst``
+   * - views_1
+     - ``tkx_top``
+     - make views on a copy of top_final_14's build, the top rebuilt from synthesis on the committed partition views: the same ``6_final.odb`` to the byte as top_final_14
+     - +0.192
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     - 83%
+     - ``views.rst``
+   * - timing_model_1 to timing_model_3
+     - ``tkx_top``
+     - the top's slow and fast models against the routed netlist: 932 of 1,796 outside 2 ps on top_final_14 (output load counted twice, no clock arc on ``west_ready``); after the fixes, passes on top_final_14 and top_final_15 (worst 1.18 ps), planted fault caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_model/README.rst``
+   * - views_2, top_final_15, top_pre_15
+     - ``tkx_top``
+     - make views with the partition's models corrected (output loads out), the top rebuilt on them; signoff --only (11 checks, bench-based goals aside) passed
+     - +0.061 (ECO start -0.161)
+     - 0.0
+     - +0.047
+     - 0
+     - 0
+     - 83%
+     - ``views.rst``
+   * - make_signoff_7, part_final_10, part_signoff_15, top_final_15, top_signoff_15
+     - both
+     - release 1.0: make signoff from a clean checkout of bdede7a, unbroken, signoff --release at both levels: SIGNOFF PASS (32 and 33); own checks 22 of 22, every planted fault caught
+     - +0.087, +0.061 (ECO start +0.132, -0.161)
+     - 0.0
+     - +0.038, +0.047
+     - 0
+     - 0 (drc 667 s and 548 s, release rules)
+     - 52.4%, 83%
+     - ``make_signoff.rst``, ``release_1.0.rst``

@@ -233,3 +233,57 @@ Its whole run ``top_signoff_14`` (``signoff run signoff/tkx_top.toml -j 8``, wit
 Setup +0.1921 ns at slow, hold +0.0411 ns, static drop 0.226%, 102.2 mW with the partitions.
 On the same layout the strict antenna deck found no item (``STRICT ANTENNA PASS: no violation, 0 tolerated``) and the scan shift passed all 18 chains; flat timing and the top's current density were not run again on it, so their figures are ``top_final_13``'s above, which differs from it by the one resized buffer.
 A ``make signoff`` from a clean checkout of 751b7cb or later has not been run.
+
+make_signoff_7: release 1.0, commit bdede7a, from a clean checkout, unbroken
+-----------------------------------------------------------------------------
+
+A fresh clone of commit bdede7a on this machine, with an empty build folder, ``env -i``, an empty home folder and ``THREADS=8``, ran ``make signoff`` from start to end with no step by hand, from 20:55 to 22:29 UTC (1 hour 34 minutes), under ``signoff`` 1.6d.
+Commit bdede7a holds the views (``views.rst``): ``make views`` in place of ``make top-final``, the top built on the committed partition views, the timing models written without the SDC's output loads and with ``model_arcs.tcl``, the timing-model check, and ``signoff run --release`` at both levels.
+Stage times, in seconds: partition synthesis 32, placement 141, tree 409, route 612, ECO 211, final 68, GDS 6, views 16 to 18 a corner and 8 for each ``model_arcs`` session; top synthesis 18, placement 78, tree 194, route 634, ECO 242, final 41, GDS 9, views 10 to 12 a corner.
+The partition's ``6_final.odb`` (``4d6d8266...``) is ``make_signoff_6``'s to the byte, and its GDS differs only in the file's dates (``strmcmp`` finds no difference); the top's (``da7b8a86...``) is ``top_final_15`` of ``views_2`` to the byte.
+The views written equal the committed ones, so ``rebuilt`` passed at both levels.
+The whole runs are ``part_signoff_15`` and ``top_signoff_15``.
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns (tns 0.000 ns, 0 endpoints failing), hold 0.087 ns (tns 0.000 ns, 0 failing)      (tkx_part)
+   eco: 1 clock buffers, 0 slew mends, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 2 delay cells, setup 0.225 ns, hold 0.037 ns
+   eco: before, setup -0.161 ns (tns -0.190 ns, 2 endpoints failing), hold 0.036 ns (tns 0.000 ns, 0 failing)     (tkx_top)
+   eco: 2 clock buffers, 0 slew mends, 0 delay cells made smaller, 2 gates sized up, 0 drive buffers, 3 delay cells, setup 0.056 ns, hold 0.037 ns
+   eco: 0 clock buffers, 0 slew mends, 0 delay cells made smaller, 1 gates sized up, 1 drive buffers, 0 delay cells, setup 0.061 ns, hold 0.054 ns
+
+   PASS  rebuilt      9 of 9 items passed
+   PASS  drc          3 of 3 items passed, 667 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... power_mw=19.994 period_ns=8.474 setup_slack_ns=0.087387 hold_slack_ns=0.037786 timed_endpoints=15230 ...
+   SIGNOFF PASS tkx_part: 32 passed; not applicable: frozen, levels
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  lvs          11 of 11 items passed, 499 s
+   PASS  drc          3 of 3 items passed, 548 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   figures: ... power_mw=102.35 period_ns=8.474 setup_slack_ns=0.060848 hold_slack_ns=0.046593 timed_endpoints=15480 ...
+   SIGNOFF PASS tkx_top: 33 passed; not applicable: frozen
+
+   STRICT ANTENNA PASS: no violation, 0 tolerated (ratio up to 220 against 200)      (tkx_part and tkx_top)
+   check_timing_model: PASS 1796 comparisons
+   flat: func slow: setup wns 0.061 ns, hold wns 0.256 ns, crossing setup wns 0.687 ns
+   flat: func fast: setup wns 0.784 ns, hold wns 0.038 ns, crossing hold wns 0.163 ns
+   FLAT TIMING PASS
+   CURRENT DENSITY PASS    (tkx_part: Metal1 at 19.57% of its limit; tkx_top: Metal1 at 35.80%)
+
+   signoff_checks: 22 passed, 0 failed
+
+Both levels end in ``SIGNOFF PASS`` under the release bars, with no pending list, and every own check passed with its planted fault caught, the timing-model check among them.
+Static drop: 0.095% on VSS and 0.071% on VDD in the partition, 0.178% and 0.146% in the top.
+The gate-level runs (``gatesim``, 24 at each level, on the synthesized and the final netlist) gave the bench's figures on both netlists: insert interval 6.00 cycles and survivor latency 9 on the workload, and at most 12 over every run.
+
+With ``--release``, ``signoff`` leaves the kit's extra DRC rules out on a design of over 10,000 cells, which is why ``drc`` took 667 s and 548 s here against 6,147 s and 2,583 s before.
+The release runs ran 590 KLayout rules, against 862 otherwise.
+The partition's layout is ``make_signoff_6``'s, whose whole run ``part_signoff_14`` ran all 862 and passed.

@@ -52,6 +52,11 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
      - ``6_final.gds`` of ``part_final_3`` and of ``top_final_2``
      - partition: no item; top failed: 5 input buffers of the partitions over 220 (worst 287.3), 2 SRAM gates at 204.6 and 204.1 tolerated
      - a gate on a 400 um2 Metal1 plate without a diode, and the same gate with a diode that only Metal2 joins: both caught
+   * - the top's timing models against the routed top
+     - ``scripts/check_timing_model.sh``
+     - ``views/tkx_top/tkx_top_{slow,fast}.lib`` against ``build/tkx_top/6_final.v`` with its slow and fast extraction
+     - ``make_signoff_7``: 1,796 figures (setup, hold, clock-to-output, in-to-out at every west, east and AHB port) within 2 ps, worst 1.18 ps; ``timing_model_1`` on the older models failed 932 (``timing_model/README.rst``)
+     - the setup of ``west_data[7]`` raised by 0.2 ns in a copy of the slow model: caught
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
 The outline check's planted fault first crashed on ``odb::Rect_create`` before it judged anything; it now builds the spoiled die with ``odb::new_Rect`` and fails on both faults.

@@ -1,7 +1,8 @@
 Timing model of the top
 =======================
 
-Run of ``scripts/check_timing_model.sh`` on the build of commit 2e55abc, layout ``top_final_14``, with the models ``build/tkx_top/abstract/tkx_top_{slow,fast}.lib`` that ``flow/scripts/abstract.tcl`` wrote from it.
+Run ``timing_model_1``: ``scripts/check_timing_model.sh`` on the build of commit 2e55abc, layout ``top_final_14``, with the models ``build/tkx_top/abstract/tkx_top_{slow,fast}.lib`` that ``flow/scripts/abstract.tcl`` then wrote from it.
+The fixes that it led to, and the runs that pass, are at the end.
 The check times the routed netlist with its extraction at each corner, and a wrapper around the model cell, with one and the same small SDC: clk (8.474 ns) and hclk (12.5 ns) on their ports and propagated, test_mode and scan_en at 0, every port delay 0 against the port's own clock, and the output loads of the top's constraints.
 Neither side has a driving cell, clock uncertainty or derate.
 One run takes about 5 s (six sta sessions side by side, two threads each), and the fault run about as long.
@@ -108,3 +109,24 @@ Since the clean model already fails, the fault run looks for that port's line, n
 A missing model and a model that does not parse both stop the check with exit 2.
 
 The typical model is not checked.
+
+After the fixes
+---------------
+
+``abstract.tcl`` now disables ``set_load`` while it reads the SDC, and ``flow/scripts/model_arcs.tcl`` adds the clock arc of ``west_ready`` and puts the shortest path into the fast model's combinational arcs (``runs/views.rst``).
+On the models that these write from ``top_final_14`` the check passed 1,796 comparisons, with ``west_ready`` within 0.44 ps (``timing_model_2``).
+On ``top_final_15``, the top rebuilt on the partition's corrected models, whose views are the committed ones, it passed again (``timing_model_3``):
+
+.. code-block:: text
+
+   check_timing_model: fast clock_to_output_min    460 figures    0 outside   0 without arc or path   worst ahb_hrdata[21] rise (-1.18 ps)
+   check_timing_model: fast hold                   432 figures    0 outside   0 without arc or path   worst west_data[188] rise (-0.01 ps)
+   check_timing_model: fast through_min_from         4 figures    0 outside   0 without arc or path   worst west_data[0] fall (-0.19 ps)
+   check_timing_model: slow clock_to_output_max    460 figures    0 outside   0 without arc or path   worst east_data[96] rise (-1.16 ps)
+   check_timing_model: slow setup                  432 figures    0 outside   0 without arc or path   worst west_data[167] fall (0.01 ps)
+   check_timing_model: slow through_max_from         4 figures    0 outside   0 without arc or path   worst west_last rise (0.06 ps)
+   check_timing_model: PASS 1796 comparisons
+   check_timing_model: fault caught: the check fails and names west_data[7] slow setup rise
+
+The block in the report headed "Not in the verdict" now shows every output arc short by its load, as it should once the load is out of the table's base.
+Derates and clock uncertainty are still left out of the models, as above, and the integration notes say so.
