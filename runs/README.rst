@@ -649,3 +649,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (drc 667 s and 548 s, release rules)
      - 52.4%, 83%
      - ``make_signoff.rst``, ``release_1.0.rst``
+   * - top_drc_full
+     - ``tkx_top``
+     - signoff run --only drc without the release bars on make_signoff_7's top: all 862 KLayout rules, passed
+     -
+     -
+     -
+     -
+     - 0 (2,157 s)
+     -
+     - ``make_signoff.rst``

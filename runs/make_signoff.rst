@@ -287,3 +287,10 @@ The gate-level runs (``gatesim``, 24 at each level, on the synthesized and the f
 With ``--release``, ``signoff`` leaves the kit's extra DRC rules out on a design of over 10,000 cells, which is why ``drc`` took 667 s and 548 s here against 6,147 s and 2,583 s before.
 The release runs ran 590 KLayout rules, against 862 otherwise.
 The partition's layout is ``make_signoff_6``'s, whose whole run ``part_signoff_14`` ran all 862 and passed.
+On the top of this run, ``signoff run signoff/tkx_top.toml --only drc -j 8`` without the release bars (``top_drc_full``) ran all 862 and passed in 2,157 s, with the partitions black-boxed on ``part_signoff_15``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2157 s
+           note: density was not checked
+In this run the ECO's slew mend found no pin over its limit at either level, so its second branch, a buffer beside a pin that no size of its driver clears, has still not run on a layout; only the size-up branch has (``top_final_14``).

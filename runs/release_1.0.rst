@@ -68,4 +68,4 @@ Sign-off
 
 The own checks passed with each planted fault caught: scan shift at both levels, outline and floorplan targets, strict antenna deck at both levels, timing models against the routed top, four-state reset, flat timing and current density (``make_signoff.rst``, ``own_checks.rst``).
 Under the release bars ``signoff`` left the kit's extra DRC rules out at both levels, since each has over 10,000 cells, and ran 590 rules, against 862 without the release bars.
-The partition's layout, the same as ``make_signoff_6``'s, passed all 862 in ``part_signoff_14``; the top's run of all 862 is below.
+The partition's layout, the same as ``make_signoff_6``'s, passed all 862 in ``part_signoff_14``; and the top's layout passed all 862 in ``top_drc_full`` (``signoff run --only drc`` without the release bars, 2,157 s).

@@ -26,14 +26,14 @@ Every figure below comes from `make_signoff_7` unless its run is named.
 | west stall in the sustained window | 0 | 0 | 0 | bench `+test=workload` |
 | core clock, setup at slow | 8.474 ns | met, +0.087 ns | met, +0.061 ns | signoff `slack` |
 | hold, every corner | 0 | met, +0.038 ns | met, +0.047 ns | signoff `slack` |
-| routed database before the ECO, setup and hold at sign-off's scale | within 0.17 ns and 0.02 ns | met, +0.132 ns and +0.087 ns | met, -0.161 ns and +0.036 ns | the ECO stage's first line |
+| routed database before the ECO, setup and hold at sign-off's scale | within 0.17 ns and 0.02 ns | met: +0.132 ns and +0.087 ns | met: -0.161 ns (2 endpoints) and +0.036 ns | the ECO stage's first line |
 | slew, load, fanout, clock skew and slew | Liberty's, the SDC's, 500 ps, 150 ps | passed | passed | signoff `electrical`, `clocks` |
 | outline | 1,726,000 to 1,728,500 and 9,190,000 to 9,200,000 um2 | 3,360.00 x 514.08 um | 3,713.76 x 2,475.90 um | signoff `goals` |
 | partition utilization, channels | 52%, at most 40 um | 52.4% | 37.8 um | `flow/scripts/check_floorplan.tcl`, `check_outline.tcl` |
 | static IR drop | 1.5% each level | 0.095% | 0.178% | signoff `ir` |
 | power at typical on the workload | | 20.0 mW | 102.4 mW, partitions included | signoff `power` |
 | bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed | passed | signoff `bench`, `gatesim`, `coverage`, `mutants` |
-| routing, antennas, LVS, DRC | no error, no marker | passed (`drc` 667 s) | passed (`drc` 548 s, partitions black-boxed on their passing run) | signoff `routing`, `antenna`, `lvs`, `drc` |
+| routing, antennas, LVS, DRC | no error, no marker | passed (`drc` 667 s; the release bars leave the kit's extra rules out, and all 862 rules passed on this layout in `part_signoff_14`) | passed (`drc` 548 s, partitions black-boxed on their passing run; all 862 rules in `top_drc_full`, 2,157 s) | signoff `routing`, `antenna`, `lvs`, `drc` |
 | committed views equal the built ones | | 9 files | 9 files | signoff `rebuilt` |
 | top's timing models against the routed top | within 2 ps at every west, east and AHB port | | 1,796 figures, worst 1.18 ps | `scripts/check_timing_model.sh` |
 | strict antenna deck | ratio 200 | no item | no item | `scripts/check_strict_antenna.sh` |
@@ -59,6 +59,7 @@ Every figure below comes from `make_signoff_7` unless its run is named.
 - A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
 - No run shows DR-03's hold on the backlog while `east_ready` is low, and the latency bound of 14 is not reached (at most 12 at 4 tile rows).
 - Metal density and fill are checked at neither level.
+- The ECO's slew mend has run only its size-up branch (`top_final_14`); the branch that buffers a pin has not run on a layout.
 
 ## Using the repository
 
