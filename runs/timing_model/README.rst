@@ -69,7 +69,7 @@ Two trial models were written from the same database with a copy of the steps of
 * With ``set_load 0 [all_outputs]`` just before ``write_timing_model``, the models came out identical to the flow's.
 * With ``set_load`` made a no-op while the flow SDC is read, as ``abstract.tcl`` does for ``set_driving_cell``, every output figure came within 1.08 ps of the netlist, and the check failed on 10 figures only (the west_ready ones below).
 
-The likely cause is that the extracted output nets are reduced with the SDC's load on them when the budget helper of the SDC first times the design, and the delays that ``write_timing_model`` reads keep it although the command sets the port loads aside.
+The likely cause is that the extracted output nets are reduced with the SDC's load on them when the SDC's budget procedure first times the design, and the delays that ``write_timing_model`` reads keep it although the command sets the port loads aside.
 Disabling ``set_load`` in ``abstract.tcl`` as in the second trial is the fix, and this check can confirm it on the next models.
 The 1.08 ps of that trial is the error of the table's interpolation and of its lumped load against the extracted wire, and the check's 2 ps tolerance leaves about twice that.
 
