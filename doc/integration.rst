@@ -764,9 +764,10 @@ The top is built on the partition's committed views, so a change inside the part
 
 Each timing model is written from the routed extraction of its corner, in an OpenROAD session of its own, with the flow's SDC but without its driving cells and output loads, which the model would otherwise count twice.
 The arcs hold the clock tree inside the block, but no derate and no clock uncertainty, so apply your own.
+Note that OpenSTA scales a model's delay arcs by a cell-delay derate but leaves its setup and hold arcs as they are (``timing_model_1``), so cover the derate of the block's own paths at its inputs with uncertainty or a smaller budget.
 ``write_timing_model`` leaves out the clock arc of ``west_ready``, which also has combinational arcs from ``west_data[0]`` and ``west_last``, and takes combinational arcs from the longest path at every corner.
 ``flow/scripts/model_arcs.tcl`` therefore adds that clock arc, and puts the shortest path into the fast model's combinational arcs.
-``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps.
+``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps (worst 1.18 ps in ``make_signoff_7``).
 
 You can use:
 
