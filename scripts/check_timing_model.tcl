@@ -10,20 +10,7 @@ proc say {message} {
   flush stdout
 }
 
-# Run a command and return what it printed, warnings included
-proc captured {script} {
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $script} message options]
-  set printed [sta::redirect_string_end]
-  if {$code} {
-    return -options $options "$message\n$printed"
-  }
-  return $printed
-}
-
-proc warnings_in {text} {
-  regexp -all -inline -line {^Warning.*$} $text
-}
+source scripts/sta_capture.tcl
 
 proc ns {value} {
   format %.5f $value

@@ -29,12 +29,10 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     set pin_start $index
     set pin_depth $depth
     set direction ""
-    set pin_capacitance 0.0
     set groups {}
   }
   if {$pin ne ""} {
     regexp {^\s*direction : (\w+);} $line -> direction
-    regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
     if {[regexp {^\s*clock : true;} $line]} {
       lappend clock_pins $pin
     }
@@ -51,7 +49,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
   if {$pin ne "" && $depth == $pin_depth} {
     if {$direction eq "output"} {
-      dict set output_pins $pin [dict create start $pin_start end $index groups $groups capacitance $pin_capacitance]
+      dict set output_pins $pin [dict create start $pin_start end $index groups $groups]
     }
     set pin ""
   }
@@ -104,8 +102,8 @@ proc arrivals {port loads} {
   return $table
 }
 
-# Lines of a timing group built from a copied group, with new related pin, type and delays
-proc timing_group {copy related type table} {
+# Lines of a timing group built from a copied group, with new related pin, type and delays at the given loads
+proc timing_group {copy related type loads table} {
   set group {}
   set table_name ""
   foreach line $copy {
@@ -120,7 +118,7 @@ proc timing_group {copy related type table} {
     }
     regexp {^\s*(\w+)\(\S+\)\s*\{} $line -> table_name
     if {$table_name in {cell_rise cell_fall} && [regexp {^(\s*)index_1\(} $line -> indent]} {
-      lappend group "${indent}index_1(\"[join $::delay_loads ,]\");"
+      lappend group "${indent}index_1(\"[join $loads ,]\");"
       continue
     }
     if {$table_name in {cell_rise cell_fall} && [regexp {^(\s*)values\(} $line -> indent]} {
@@ -146,9 +144,10 @@ proc template_loads {copy} {
 set edits {}
 dict for {pin info} $output_pins {
   set groups [dict get $info groups]
-  set clocked [lsearch -all -inline -regexp [lmap group $groups {dict get $group related}] "^([join $clock_pins |])\$"]
-  set combinational [lsearch -all -inline -index 5 -exact $groups combinational]
-  if {[llength $clocked] > 0 || [llength $combinational] == 0} continue
+  set related_pins [lmap group $groups {dict get $group related}]
+  set types [lmap group $groups {dict get $group type}]
+  if {[llength [lsearch -all -inline -regexp $related_pins "^([join $clock_pins |])\$"]] > 0} continue
+  if {"combinational" ni $types} continue
 
   # Copy the first group as the pattern of the new ones
   set first [lindex $groups 0]
@@ -161,7 +160,6 @@ dict for {pin info} $output_pins {
     lappend loads [expr {$step * 0.0025}]
   }
   set loads [lsort -real -unique $loads]
-  set ::delay_loads $loads
   set port [get_ports $pin]
 
   # Add the clock arc of each clock that launches a path to the output
@@ -170,7 +168,7 @@ dict for {pin info} $output_pins {
     set table [arrivals $port $loads]
     unset_output_delay -clock [get_clocks $clock] $port
     if {[dict size $table] == 0} continue
-    lappend edits [list [dict get $info end] 0 [timing_group $copy $clock rising_edge $table]]
+    lappend edits [list [dict get $info end] 0 [timing_group $copy $clock rising_edge $loads $table]]
     utl::info FLW 24 "$pin: added the $clock arc, [lindex [dict get $table rise] 0] to [lindex [dict get $table rise] end] ns rising"
   }
 
@@ -195,7 +193,7 @@ dict for {pin info} $output_pins {
     if {[dict size $table] == 0} {
       utl::error FLW 25 "$pin: no path from $related at the fast corner"
     }
-    lappend edits [list $start [expr {$end - $start + 1}] [timing_group [lrange $lines $start $end] $related combinational $table]]
+    lappend edits [list $start [expr {$end - $start + 1}] [timing_group [lrange $lines $start $end] $related combinational $loads $table]]
     utl::info FLW 26 "$pin: arc from $related takes the shortest path, [lindex [dict get $table rise] 0] ns rising at the least load"
   }
 }
