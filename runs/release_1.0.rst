@@ -3,7 +3,9 @@ Release 1.0
 
 Release 1.0 of Delaine-TKX is commit bdede7a.
 Its sign-off run is ``make_signoff_7``: ``make signoff`` from a clean checkout of that commit (``make_signoff.rst``).
-The commits after it change only documents and records.
+The commits after it change documents and records, and one, de538d9, tidies ``flow/scripts/model_arcs.tcl`` and moves two procedures shared by ``scripts/flat_timing.tcl`` and ``scripts/check_timing_model.tcl`` into ``scripts/sta_capture.tcl``.
+On ``make_signoff_7``'s build that commit changed no output: ``make views`` wrote both levels' views equal to ``views/`` to the byte, the timing-model check wrote the same report, flat timing printed the same lines, and both checks still caught their faults.
+``make signoff`` was not run again on it.
 
 Contents
 --------

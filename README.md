@@ -15,6 +15,7 @@ One `make signoff` from a clean checkout of it (`make_signoff_7`, `runs/make_sig
 There is no pending list.
 The views are in `views/` and the checksums of the large ones in `runs/release_1.0.rst`; the integration notes are `doc/integration.rst`.
 Every figure below comes from `make_signoff_7` unless its run is named.
+Later commits change documents and records, and de538d9 tidies the views script and two own-check scripts with no change to their output on that run's build (`runs/release_1.0.rst`).
 
 ## Targets and results
 
