@@ -109,6 +109,10 @@ Both links follow the valid and ready rule: a beat moves in a cycle where valid 
 ``east_valid`` and ``east_data`` come from flops and do not depend on ``east_ready`` in the same cycle.
 During the core reset ``west_ready`` and ``east_valid`` are low.
 
+At a segment end ``west_ready`` stays low from the ``west_last`` acceptance until the merge ends, and ``DRAIN_CYCLES`` then gives that time.
+With :math:`e_k` empty entries and :math:`n_k` crossings in partition k's heap, it is at most :math:`108 + 6 (\max_k e_k + \sum_k n_k)` cycles when the previous results have been released (specification, Drain time).
+That is 3,174 cycles for a segment without crossings, 3,174 plus 6 for each crossing of a sparse segment, about 3,174 for balanced full heaps, and at most 12,372 when one partition holds all the weakest crossings.
+
 AHB-Lite slave
 --------------
 
@@ -173,13 +177,13 @@ Register map
      - core
      - RO
      - 0
-     - merges completed
+     - merges completed, counted one cycle after the merge ends
    * - 0x020
      - ``DRAIN_CYCLES``
      - core
      - RO
      - 0
-     - core cycles from the last ``west_last`` acceptance to the end of its merge
+     - core cycles from the last ``west_last`` acceptance to the end of its merge, set one cycle after the merge ends
    * - 0x040
      - ``SNAP_CYCLES``
      - core

@@ -323,17 +323,41 @@ Three entries are needed because after each take the merge waits for that partit
 
 The top merges the four ascending streams by their weakest head.
 It takes an entry only when every partition that has not yet delivered all 511 entries has a complete head, and writes the weakest into a 511-entry ring held in the two readout buffers (ring position p at buffer p / 256, address p mod 256).
+Among heads of equal rank it takes the one whose head buffer holds the most entries, and the lower partition among those.
+The fill count is a register that the previous cycle's take has set, so the preference adds no logic ahead of the compare.
+Heads of equal rank are either empty or equal crossings, since the rank holds every bit of a crossing, so the tie rule never changes a word in the ring.
+Release 1.0 took the lower partition at every tie, which sent the empty entries of one partition after another through the merge at one entry per heap slot (see Drain time).
 The ring position starts at 0 and wraps after 510.
 After all 2,044 entries the ring holds the best 511 of the segment in ascending order, with the weakest at position 0, and ``RESULTS_VALID`` is set.
 Empty entries are written as all zero.
 
 ``west_ready`` stays low from the ``west_last`` acceptance until the merge ends.
-This stall is the cost of the merge.
-It lasts about 3,100 cycles for balanced heaps and up to about 12,300 when one partition holds all the weakest entries, and it is counted in ``DRAIN_CYCLES``, not in the sustained window of the workload.
+This stall is the cost of the merge, and it is counted in ``DRAIN_CYCLES``, not in the sustained window of the workload.
 The buffers hold a segment's results until software writes ``CONTROL.RELEASE``.
 If the next segment ends first, its drain waits for the release.
 
 Software reads result n (n = 0 is the strongest) as two 32-bit words from ring position 510 - n.
+
+Drain time
+~~~~~~~~~~
+
+A partition delivers at most one entry per heap slot of six cycles, and the merge takes at most one entry per cycle, so four partitions that all have a head to give keep the merge busy for at most four cycles of every six.
+With three entries in each head buffer, a partition that is taken at least once per heap slot never finds its buffer full when its slot comes, and it pops in every slot.
+Let :math:`e_k` be the number of empty entries in partition k's heap when its drain starts and :math:`n_k = 511 - e_k` the number of crossings.
+
+* Balanced heaps, where the four streams interleave in the merged order, drain in :math:`6 \times 511` cycles of heap slots plus a fixed part of 108 cycles (the first pop's start, the last entry's six beats and the write), 3,174 cycles in all (``segments`` run of the bench).
+* Empty entries rank equal and come first in every stream. Because equal heads go to the fullest head buffer, every partition that still has empty entries is taken once per heap slot, and the empty entries of all partitions leave in parallel, in at most :math:`6 \max_k e_k` cycles.
+* A crossing can wait for its own partition's next entry, since the merge must see that entry before it can take any other head. In the worst case, where one partition holds all the weakest crossings, the merge takes one crossing per heap slot, :math:`6 \sum_k n_k` cycles.
+
+Every drain that waits for no release therefore meets
+
+.. math::
+
+   \mathrm{DRAIN\_CYCLES} \le 108 + 6 \left( \max_k e_k + \sum_k n_k \right)
+
+This gives 3,174 cycles for a segment with no crossings, :math:`3{,}174 + 6n` for a sparse segment with n crossings in all, and 12,372 for four full heaps in the worst order.
+The bench asserts the bound on every drain of every run.
+Release 1.0 took the lower partition at every tie, so a partition's empty entries waited for the lower partitions' empty entries, and the drains of its bench took 11,500 to 12,300 cycles where the heaps held empty entries (run ``bench_1`` of the top-level bench record).
 
 Clocks
 ------
@@ -693,3 +717,19 @@ A path between two partition registers across a channel has 8.474 - 0.25 = 8.22 
 At the slow corner the 512x32 read takes 6.38 ns from the clock and the 64x64 and 256x64 reads take 5.15 ns.
 With 5% derate, 250 ps of uncertainty and setup, about 1.3 ns remain for the 512x32 read path, so each output bit goes straight into a flop beside its pin.
 The west stage has 8.474 - 3.8 - 0.25 = 4.4 ns, the east register about 4.8 ns, and AHB paths 12.5 - 6.3 - 0.375 = 5.8 ns.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.1
+     - Equal heads in the merge go to the fullest head buffer instead of the lower partition (Segment end, drain and merge; Drain time).
+     - Drains with empty entries took 11,500 to 12,300 cycles in release 1.0's bench (run ``bench_1``), against 3,174 for balanced heaps, and ``west_ready`` is low for the whole drain.
+   * - 1.1
+     - ``SEGMENTS`` and ``DRAIN_CYCLES`` take their values one cycle after the merge ends, from registered copies of the segment end, the drain and the merge's end.
+     - The counters sit with the other core registers under the AHB pins, away from the merge, and the routed top's worst paths before its ECO were those counters.

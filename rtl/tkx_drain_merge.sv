@@ -58,7 +58,9 @@ module tkx_drain_merge
   logic [3:0] took_q;
   logic [3:0] final_take;
 
-  logic [3:0][RANK_BITS-1:0] head_key;
+  localparam int KEY_BITS = RANK_BITS + COUNT_BITS;
+
+  logic [3:0][KEY_BITS-1:0] head_key;
   logic [3:0] head_empty;
   logic [3:0][3:0] weaker;
   logic [3:0] winner;
@@ -95,11 +97,11 @@ module tkx_drain_merge
   endfunction
 
   // Compare two keys in a balanced tree
-  function automatic logic key_below(logic [RANK_BITS-1:0] a, logic [RANK_BITS-1:0] b);
+  function automatic logic key_below(logic [KEY_BITS-1:0] a, logic [KEY_BITS-1:0] b);
     logic [63:0] below;
     logic [63:0] equal;
-    below = {{(64 - RANK_BITS){1'b0}}, ~a & b};
-    equal = {{(64 - RANK_BITS){1'b1}}, ~(a ^ b)};
+    below = {{(64 - KEY_BITS){1'b0}}, ~a & b};
+    equal = {{(64 - KEY_BITS){1'b1}}, ~(a ^ b)};
     for (int span = 1; span < 64; span = span * 2) begin
       for (int i = 0; i < 64; i = i + 2 * span) begin
         below[i] = below[i+span] | (equal[i+span] & below[i]);
@@ -162,10 +164,15 @@ module tkx_drain_merge
   // Build the compare keys from the head flops
   // The rank's top bit is zero for every crossing, so it carries the partition's exhaustion
   // instead and a partition that has delivered all its entries never wins.
+  // Below the rank, equal heads go to the partition with the most entries in its head buffer, so
+  // that empty entries leave all partitions at once instead of one partition after another. The
+  // fill count is a register, set by the previous cycle's take, so the compare gains no logic ahead
+  // of it. Heads of equal rank that are not empty hold equal crossings, since the rank holds every
+  // bit of a crossing, so their order leaves the readout buffers' words unchanged.
   always_comb begin
     heads_ready = 1'b1;
     for (int k = 0; k < 4; k++) begin
-      head_key[k] = {~waiting_q[k], head_rank_q[k][RANK_BITS-2:0]};
+      head_key[k] = {~waiting_q[k], head_rank_q[k][RANK_BITS-2:0], ~reserved_q[k]};
       head_empty[k] = head_rank_q[k][CROSSING_BITS-1-:POWER_BITS] == '0;
       heads_ready = heads_ready & (!waiting_q[k] || head_valid_q[k]);
     end
@@ -181,7 +188,7 @@ module tkx_drain_merge
     end
   end
 
-  // Pick the weakest head, the lower partition at equal rank
+  // Pick the weakest head, the lower partition at equal key
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       winner[k] = 1'b1;

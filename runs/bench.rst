@@ -1,10 +1,14 @@
 Top-level bench
 ===============
 
-``bench_1`` is ``bash scripts/run_bench.sh`` (``make bench``) on commit 03211b9, with the RTL of the freeze unchanged.
+``bench_2`` is the run of record: ``bash scripts/run_bench.sh`` with the bench of this change on the working tree after c9e62fb, with the new tie rule (the merge's compare key holds ``~reserved_q[k]`` below the rank, and ``u_registers`` registers ``segment_end``, ``drain_busy`` and ``merge_done`` before its counters; uncommitted when it ran).
 All 12 runs pass.
-The command takes 27 to 31 s of wall time, of which the build is about 20 s.
-The runs take 8 to 11 s together, depending on the machine's load, against about 9 s for the bench before these changes; the ``latency``, ``segments`` and ``resets`` runs each grew by a few tenths of a second.
+The command takes about 27 s of wall time, of which the build is about 20 s, and the runs take 8 to 10 s together.
+The bench of this change adds the drain bound on every drain, directed drains of empty entries in ``segments`` and ``unbalanced``, and DR-03's backlog phase in ``burst``; it adds no run, so signoff still sees twelve.
+
+``bench_1`` is the same command on commit 03211b9, with the RTL of the freeze unchanged.
+All 12 runs passed, in 8 to 11 s together.
+Its figures are kept below where ``bench_2`` changed them.
 
 Survivor latency
 ----------------
@@ -12,9 +16,9 @@ Survivor latency
 Every east beat is checked against the limit of 14 cycles in every run.
 A beat whose column saw ``east_ready`` high from its close on is held to 14 as it stands.
 A beat whose column saw ``east_ready`` low is held to 14 after the cycles with ``east_ready`` low since the close are taken off, because the backlog holds in those cycles.
-Each run fails if any east beat goes unchecked, and prints its largest latency as ``FIGURE survivor_latency_peak_cycles`` and its longest drain that did not wait for a release as ``FIGURE drain_peak_cycles``.
+Each run fails if any east beat goes unchecked, and prints its largest latency as ``FIGURE survivor_latency_peak_cycles`` (drains under Drain at the segment end).
 
-.. list-table:: Largest latency per run, ``bench_1``
+.. list-table:: Largest latency per run, ``bench_2``
    :header-rows: 1
 
    * - run
@@ -22,80 +26,69 @@ Each run fails if any east beat goes unchecked, and prints its largest latency a
      - largest latency
      - beats after ``east_ready`` fell
      - largest, less the low cycles
-     - longest drain (cycles)
    * - ``workload``
      - 544
      - 9
      - 0
      -
-     - 5,497
    * - ``random +seed=1``
-     - 4
-     - 9
-     - 168
+     - 0
+     -
+     - 172
      - 10
-     - 11,531
    * - ``random +seed=2``
+     - 7
      - 9
-     - 9
-     - 159
-     - 11
-     - 11,545
+     - 161
+     - 10
    * - ``latency``
      - 92
      - 12
      - 0
      -
-     - 11,772
    * - ``segments``
-     - 699
+     - 711
      - 9
      - 0
      -
-     - 12,273
    * - ``burst``
-     - 464
+     - 517
      - 9
-     - 104
+     - 121
      - 9
-     - 10,092
    * - ``malformed``
      - 14
      - 9
      - 0
      -
-     - 12,261
    * - ``edges``
      - 81
      - 9
      - 0
      -
-     - 11,829
    * - ``registers``
      - 45
      - 9
      - 0
      -
-     - 12,100
    * - ``resets``
      - 244
      - 11
      - 0
      -
-     - 12,037
    * - ``unbalanced``
-     - 133
+     - 533
      - 12
      - 0
      -
-     - 10,865
    * - ``heavy``
      - 5,120
      - 9
      - 0
      -
-     - 8,106
 
+The shorter drains move the second segment of each ``random`` run against its ``east_ready`` stream, so their counts differ from ``bench_1`` (4 and 168, largest 9 and 10, for seed 1; 9 and 159, largest 9 and 11, for seed 2).
+``segments``, ``burst`` and ``unbalanced`` grew by their new phases (``bench_1``: 699, 464 and 104, 133 beats).
 The largest latency over every run is 12, against the limit of 14.
 The ``latency`` run ends with a backlog phase: two full columns, then four one-beat closes back to back, four times over.
 There the second full column waits behind the first, and its last survivor reaches the port at edge 12.
@@ -113,6 +106,7 @@ Resets across the clocks
 The ``resets`` run asserts each reset for 100 ns, 1.5 ns after an ``hclk`` edge, in each cycle of a core write (``CONTROL.SNAPSHOT``) and of a core read (``SNAP_CYCLES``).
 An undisturbed core access takes 7 ``hclk`` cycles, so the 9 positions run from its address phase to two cycles past its end.
 Because ``clk`` and ``hclk`` are asynchronous, the positions fall at different points of the core's side of the handshake.
+In ``bench_2`` the undisturbed write that sets the span took 8 cycles, the two clocks standing at another phase there after the shorter drains, so the ``hresetn`` write sweep had 10 positions and 7 took effect; the other three rows are as in ``bench_1``.
 
 .. list-table:: Reset sweep, ``bench_1``
    :header-rows: 1
@@ -148,15 +142,151 @@ Drain at the segment end
 ------------------------
 
 The ``segments`` run opens a snapshot window two columns before the end of its balanced segment and closes it after the next segment's second column, with west beats offered throughout the drain.
-The window saw ``west_ready`` low with ``west_valid`` high for 3,230 cycles.
+The window saw ``west_ready`` low with ``west_valid`` high for 3,229 cycles (3,230 in ``bench_1``).
 The drain took 3,174 of them (``FIGURE balanced_drain_cycles``), and ``SNAP_STALLS`` grew by 63, which the bench also counted outside the drain.
-The ``workload`` run now fails if its sustained window spans a segment end.
+The ``workload`` run fails if its sustained window spans a segment end.
+
+Drain bound.
+For a drain whose partitions hold e_k empty entries and n_k = 511 - e_k crossings when it starts, the bench requires
+
+.. code-block:: text
+
+   DRAIN_CYCLES <= 108 + 6 * (max_k e_k + sum_k n_k)
+
+where 108 is the fixed part of the balanced drain (3,174 - 6 * 511): empty entries leave all partitions side by side, crossings at worst one partition at a time.
+The bound is 3,174 for a segment without crossings and 12,372 for full heaps.
+The model counts n_k as the smaller of 511 and the survivors offered to partition k's heap, since every survivor is a crossing and beats an empty entry at the root (``tkx_segment::drain_bound`` in ``tb/tkx_model.sv``).
+Every drain of every run is held to it, and a drain over it is a ``BENCH FAIL`` that names the segment, the cycles, the bound and the e_k and n_k.
+Where ``DRAIN_CYCLES`` is read, the register is held to the bound.
+Every drain is also held to it at the port, as the cycles with ``west_ready`` low after ``west_last`` less 2: the port's count exceeded the register by exactly 2 on all 40 drains whose register was read in ``bench_2``, and the existing check keeps the two within 4 of each other.
+A drain that waited for the previous segment's release is counted from the end of the ``CONTROL.RELEASE`` write, by which the core has taken it, which undercounts it by the write's tail.
+Each run prints ``FIGURE drain_peak_cycles`` (its longest drain that did not wait, ``west_ready`` low as before), ``FIGURE drain_peak_bound_cycles`` (that drain's bound) and ``FIGURE drain_margin_min_cycles`` (the smallest bound less drain over all its drains).
+
+.. list-table:: Drains per run
+   :header-rows: 1
+
+   * - run
+     - longest drain, ``bench_1`` (before)
+     - longest drain, ``bench_2``
+     - its bound
+     - drains held to the bound
+     - smallest margin (drain)
+   * - ``workload``
+     - 5,497
+     - 5,497
+     - 12,372
+     - 1
+     - 6,877 (5,495)
+   * - ``random +seed=1``
+     - 11,531
+     - 3,413
+     - 4,230
+     - 2 (1 waited)
+     - 819 (3,411)
+   * - ``random +seed=2``
+     - 11,545
+     - 3,469
+     - 4,290
+     - 2 (1 waited)
+     - 823 (3,467)
+   * - ``latency``
+     - 11,772
+     - 3,356
+     - 4,110
+     - 2
+     - 578 (3,316)
+   * - ``segments``
+     - 12,273
+     - 3,644
+     - 4,974
+     - 9 (2 waited)
+     - 56 (3,148, sparse in partition 0)
+   * - ``burst``
+     - 10,092
+     - 5,051
+     - 10,446
+     - 5
+     - 196 (3,158)
+   * - ``malformed``
+     - 12,261
+     - 3,132
+     - 3,246
+     - 2
+     - 102 (3,114)
+   * - ``edges``
+     - 11,829
+     - 3,297
+     - 3,822
+     - 1
+     - 527 (3,295)
+   * - ``registers``
+     - 12,100
+     - 3,190
+     - 3,444
+     - 2 (1 waited)
+     - 256 (3,188)
+   * - ``resets``
+     - 12,037
+     - 3,370
+     - 4,086
+     - 6
+     - 106 (3,212)
+   * - ``unbalanced``
+     - 10,865
+     - 5,697
+     - 6,054
+     - 2
+     - 359 (5,695, uneven heaps)
+   * - ``heavy``
+     - 8,106
+     - 8,106
+     - 12,372
+     - 8 (7 waited)
+     - 4,264 (8,108 from the release)
+
+Drains are ``west_ready`` low in cycles, margins against ``DRAIN_CYCLES`` or the port's count less 2.
+``resets`` now takes its longest drain over the whole run, where ``bench_1`` took it after the last core reset only.
+``burst`` (5,051) and ``unbalanced`` (5,697) hold more than the 3,132 to 3,725 of the other runs because their heaps hold many crossings: 404 per partition in ``burst``'s first segment, and ``unbalanced``'s new uneven segment.
+The smallest margin of all is 56 cycles, on a sparse segment; the segment without crossings drains in 3,086 against 3,174.
+
+Directed drains.
+
+* ``segments``, after the balanced segment: a segment without crossings (three columns of empty beats, the last with ``west_last``), then two sparse segments with 5 crossings in partition 3 alone and then in partition 0 alone, every other heap empty.
+  Drains 3,086 (bound 3,174), 3,147 and 3,148 (bound 3,204); ``FIGURE empty_drain_cycles`` and ``FIGURE sparse_drain_cycles``.
+* ``unbalanced``, at its end: partition 1 holds 400 crossings of power 1 to 1,000, and partitions 0, 2 and 3 hold 40 of power 0x8000 or more each, so partition 1 holds every one of the weakest crossings and the fewest empty entries (e = 471, 111, 471, 471).
+  The ring takes the 120 strong crossings and partition 1's best 391.
+  Drain 5,695 (bound 6,054); ``FIGURE uneven_drain_cycles``.
+
+Each readout is compared word for word with the model, as in every segment, and the model checks each segment's survivor counts.
+
+Backlog with ``east_ready`` low (DR-03)
+---------------------------------------
+
+The ``burst`` run ends with three segments in which ``east_ready`` is held low while the west keeps offering columns; each starts with F at 0, since its first close judges nothing.
+
+* 8-beat columns with one survivor per partition, ``east_ready`` low for 24 cycles from the first close: 3 closes are judged while it is low (the phase requires 2 or more) and no east beat moves.
+* The same columns with ``east_ready`` low for 240 cycles: exactly 5 closes are judged, one per survivor slot (3) and per entry of the east stage's skid buffer (2), since a slot is held until its survivors have been sent east; then every closing beat is refused (186 cycles), and no beat that does not close is refused.
+* Full columns (4 survivors per partition) with ``east_ready`` low for 64 cycles: exactly 2 are judged, the most that max(6, F) + B - 1 <= 14 allows with F held and B = 4, though the slots have room for a third.
+
+Each phase then checks that every column's east beat arrived (10, 36 and 24 beats), compared with the model in order, and that each was held to the latency limit less its cycles with ``east_ready`` low; none is lost.
+``FIGURE dr03_short_hold_judged``, ``dr03_long_hold_judged``, ``dr03_long_hold_refused_cycles`` and ``dr03_full_hold_judged`` give 3, 5, 186 and 2.
+
+A copy of the RTL whose F falls while ``east_ready`` is low, in a scratch folder:
+
+.. code-block:: text
+
+   -  assign delay_decayed = (east_ready && delay_q != '0) ? delay_q - 1'b1 : delay_q;
+   +  assign delay_decayed = (delay_q != '0) ? delay_q - 1'b1 : delay_q;
+
+fails ``burst`` alone, with ``DR-03: 3 full columns judged with east_ready low for 64 cycles, the rule with F held allows 2``; the other 11 runs pass.
+The earlier patch of this kind was caught by no run, because the slots bound the backlog in every phase before this one.
+It is now the ``[[fault]]`` entry ``backlog_held_by_east_ready_ignored`` of ``signoff/tkx_top.toml``, which must fail ``burst``.
 
 Planted faults
 --------------
 
 Each check above was seen to fail on a patched copy of the RTL, first with ``run_bench.sh`` in a separate build folder and then as ``[[fault]]`` entries of ``signoff/tkx_top.toml``, each naming the run that it must turn from pass to fail.
-``signoff run signoff/tkx_top.toml --only faults -j 3`` on commit 03211b9 caught all five, the earlier ``scan_en_gate_ignored`` included:
+``signoff run signoff/tkx_top.toml --only faults -j 3`` on commit 03211b9 caught all five then listed, the earlier ``scan_en_gate_ignored`` included:
 
 .. code-block:: text
 
@@ -175,36 +305,75 @@ Each check above was seen to fail on a patched copy of the RTL, first with ``run
      - ``resets`` alone: an access ended with OKAY 5 ``hclk`` edges after ``rst_n``
    * - ``drain_counted_as_stall``
      - ``segments`` (``SNAP_STALLS`` grew by 3,236 across the segment end), both ``random`` runs and ``heavy``
+   * - ``merge_tie_lower_partition`` (``bench_2``)
+     - ``segments`` (its ``[[fault]]`` run) and 9 more; ``workload`` and ``heavy`` pass, their heaps being full
 
-A patch that lets the backlog count fall while ``east_ready`` is low was caught by no run.
-The likely reason, not traced, is that at ``TILE_ROWS`` = 4 the three survivor slots of each partition bound the backlog, so no beat passes 14 even then.
-The rule's hold on F while ``east_ready`` is low (DR-03) is therefore not shown by any run.
+``merge_tie_lower_partition`` restores release 1.0's tie rule: it puts zeros in place of ``~reserved_q[k]`` below the rank in the merge's compare key, so equal heads go to the lower partition alone and empty entries leave one partition after another.
+With ``run_bench.sh`` on a scratch copy of the working tree with the patch applied, ``segments`` fails on its first segment, ``drain over its bound: west_ready low less 2, 12270 > 108 + 6 * (max e + sum n) = 3198``, and every run whose heaps hold empty entries fails the same way (drains of 10,090 to 12,270).
+Started straight at the directed drains (a scratch-only change of the bench), each fails alone: the segment without crossings drains in 12,244 against 3,174, the sparse one in partition 3 in 12,285 against 3,204, and the uneven heaps of ``unbalanced`` in 11,963 against 6,054.
+Without the patch all 12 runs pass.
 
 Function checks
 ---------------
 
-``signoff run signoff/tkx_part.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/part.function`` and the same for ``signoff/tkx_top.toml`` were run on commit d157b78, whose bench is that of 03211b9.
-Both end in ``SIGNOFF PARTIAL`` with every chosen check passing, in 399 s and 549 s.
+On ``bench_2``'s working tree, ``signoff run signoff/tkx_top.toml --only lock,design,bench,coverage,mutants -j 3 --out /var/cache/tkx-S1/h1-func`` and the same for ``signoff/tkx_part.toml`` (``--out /var/cache/tkx-S1/h1-part-func``) both end in ``SIGNOFF PARTIAL`` with every chosen check passing:
 
 .. code-block:: text
 
-   PASS  bench        15 of 15 items passed, 62 s
-   PASS  coverage     3 of 3 items passed, 62 s
-   PASS  mutants      2 of 2 items passed, 397 s
-   SIGNOFF PARTIAL tkx_part (not signed off): 5 passed; not run: gatesim, size, ...
-   PASS  bench        16 of 16 items passed, 70 s
-   PASS  coverage     3 of 3 items passed, 74 s
-   PASS  mutants      2 of 2 items passed, 548 s
+   PASS  bench        16 of 16 items passed, 66 s
+   PASS  coverage     3 of 3 items passed, 66 s
+   PASS  mutants      2 of 2 items passed, 513 s
+         note: survivor 8 (all): rtl/tkx_part_judgement.sv:112: u_part1.u_judgement.m_suppressed is never reset
+         note: survivor 103 (control): rtl/tkx_core_registers.sv:190: u_registers.segment_end_q is never reset
    SIGNOFF PARTIAL tkx_top (not signed off): 5 passed; not run: gatesim, size, ...
+   PASS  coverage     3 of 3 items passed, 58 s
+   PASS  bench        15 of 15 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 369 s
+   SIGNOFF PARTIAL tkx_part (not signed off): 5 passed; not run: gatesim, size, ...
 
-Coverage is 99.4% of lines and branches at the partition and 99.5% and 99.4% at the top.
-Mutants caught are 27 of 30 and 14 of 20 at the partition, the second exactly at its bar, and 29 of 30 and 20 of 20 at the top.
-Over every run, ``bench_max_survivor_latency_cycles`` is 9 and ``bench_max_survivor_latency_peak_cycles`` is 12, and ``bench_max_drain_peak_cycles`` is 12,273.
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - level, draw
+     - release 1.0's bench, commit d157b78
+     - ``bench_2``
+   * - ``tkx_part``, all
+     - 27 of 30
+     - 27 of 30
+   * - ``tkx_part``, control
+     - 14 of 20 (the bar)
+     - 14 of 20
+   * - ``tkx_top``, all
+     - 29 of 30
+     - 29 of 30
+   * - ``tkx_top``, control
+     - 20 of 20
+     - 19 of 20
+
+The partition's draw is the same 52 mutants as before, each with the same verdict.
+At the top, six mutants were drawn anew because the RTL change moved their text; five are caught, among them ``u_merge.head_key[99]`` stuck at 1, the key's exhaustion bit.
+The sixth, ``u_registers.segment_end_q`` without its reset, is the new control survivor, and no bench can catch it.
+Without a reset the flop still takes ``segment_end`` at every ``clk`` edge, and ``segment_end`` is low during the core reset, so the flop differs from the design only until the first edge in a reset.
+At most, a reset with no edge in it (``test_mode`` bypasses the synchronizer) leaves ``drain_count_q`` at 1 instead of 0, and ``drain_count_q`` reaches ``DRAIN_CYCLES`` only at a merge's end, which comes after the next segment end has set it to 1 anyway.
+The harness's proof did not settle it within its time limit (``mutants/proofs/proof103.log``), so it counts as a survivor rather than as equivalent.
+The top's control score falls from 20 to 19 of 20 for this reason alone, still above the bar of 14.
+
+Coverage is 99.5% of lines and 99.4% of branches at the top and 99.4% of both at the partition, as before.
+Over every run, ``bench_max_drain_peak_cycles`` is 8,106 (12,273 before), ``bench_min_drain_margin_min_cycles`` is 56, ``bench_max_survivor_latency_peak_cycles`` is 12 and ``bench_max_survivor_latency_cycles`` is 9.
+``bench_min_survivor_latency_peak_cycles`` is 0, from ``random +seed=1``, where no east beat now has ``east_ready`` high since its close.
+
+``signoff run signoff/tkx_top.toml --only faults -j 3`` on the same tree caught all six planted faults, ``merge_tie_lower_partition`` included:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 149 s
+
+Release 1.0's function checks, on commit d157b78 with the bench of 03211b9, ended the same way (top: bench 70 s, coverage 74 s, mutants 548 s; partition: 62, 62 and 397 s), with ``bench_max_drain_peak_cycles`` 12,273.
 
 Gate-level runs
 ---------------
 
-``signoff run signoff/tkx_top.toml --only gatesim -j 3`` and the same for ``signoff/tkx_part.toml`` ran this bench, at commit ed8c759, on ``make_signoff_5``'s final netlists, whose RTL is the same:
+``signoff run signoff/tkx_top.toml --only gatesim -j 3`` and the same for ``signoff/tkx_part.toml`` ran ``bench_1``'s bench, at commit ed8c759, on ``make_signoff_5``'s final netlists, whose RTL is the same:
 
 .. code-block:: text
 
@@ -212,3 +381,5 @@ Gate-level runs
    SIGNOFF PARTIAL tkx_top (not signed off): 1 passed; ...
    PASS  gatesim      24 of 24 items passed, 472 s
    SIGNOFF PARTIAL tkx_part (not signed off): 1 passed; ...
+
+``bench_2``'s bench has not been run at gate level: the RTL change has no netlist yet.

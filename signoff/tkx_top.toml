@@ -170,3 +170,13 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/drain_counted_as_stall.patch"
 fails = "bench:run/test=segments"
+
+# Equal heads must go to the fullest head buffer: the release's lower-partition ties drain empty entries one partition at a time, over the drain bound
+[[fault]]
+patch = "tests/faults/merge_tie_lower_partition.patch"
+fails = "bench:run/test=segments"
+
+# F must hold while east_ready is low, or the backlog phases of DR-03 judge more closes than the latency limit allows
+[[fault]]
+patch = "tests/faults/backlog_held_by_east_ready_ignored.patch"
+fails = "bench:run/test=burst"

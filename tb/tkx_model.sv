@@ -11,6 +11,10 @@ package tkx_model;
   localparam int RESULT_COUNT = 511;
   localparam int MERGE_COUNT = PARTITIONS * RESULT_COUNT;
 
+  // Drain bound: the fixed part of a balanced drain (3,174 - 6 * 511) and one heap slot per entry
+  localparam int DRAIN_FIXED_CYCLES = 108;
+  localparam int DRAIN_SLOT_CYCLES = 6;
+
   // Crossing without the close bit: power 46:31, bin 30:11, drift 10:3, fold 2:0
   typedef logic [46:0] crossing_t;
   typedef logic [191:0] beat_t;
@@ -116,6 +120,39 @@ package tkx_model;
       int count = 0;
       foreach (ring[p]) if (power_of(ring[p]) != '0) count++;
       return count;
+    endfunction
+
+    // Entries of partition k's heap when the drain starts: every survivor offered to it is a crossing and
+    // beats an empty entry at the root, so the heap holds min(survivors, 511) crossings and the rest empty
+    function int nonempty_entries(int k);
+      return survivors[k] < RESULT_COUNT ? survivors[k] : RESULT_COUNT;
+    endfunction
+
+    function int empty_entries(int k);
+      return RESULT_COUNT - nonempty_entries(k);
+    endfunction
+
+    // DRAIN_CYCLES <= 108 + 6 * (max_k e_k + sum_k n_k): the empty entries of all partitions leave together,
+    // the crossings at worst one partition at a time
+    // (Verilator 5.046 miscompiles this loop when it also calls empty_entries, so the count is taken once.)
+    function int drain_bound();
+      int most_empty;
+      int crossings;
+      most_empty = 0;
+      crossings = 0;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        int entries;
+        entries = nonempty_entries(k);
+        crossings = crossings + entries;
+        if (RESULT_COUNT - entries > most_empty) most_empty = RESULT_COUNT - entries;
+      end
+      return DRAIN_FIXED_CYCLES + DRAIN_SLOT_CYCLES * (most_empty + crossings);
+    endfunction
+
+    function string heap_text();
+      return $sformatf("empty entries %0d %0d %0d %0d, crossings %0d %0d %0d %0d", empty_entries(0), empty_entries(1),
+                       empty_entries(2), empty_entries(3), nonempty_entries(0), nonempty_entries(1),
+                       nonempty_entries(2), nonempty_entries(3));
     endfunction
   endclass
 

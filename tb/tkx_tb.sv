@@ -5,6 +5,7 @@
 module tkx_tb;
 
   import tkx_pkg::TILE_ROWS;
+  import tkx_pkg::SLOTS;
   import tkx_model::*;
 
   // Register map
@@ -35,9 +36,12 @@ module tkx_tb;
   // The previous column ends by edge 14, so the final column starts by 15 and its virtual close by 9
   localparam int FINAL_CLOSE_LIMIT = LATENCY_LIMIT + 1 - EAST_DELAY;
 
-  // Drains are about 3,100 cycles for balanced heaps and at most about 12,300, given some margin here
+  // Drains are about 3,100 cycles for balanced heaps, given some margin here. Every drain is held to the bound of
+  // its segment, DRAIN_CYCLES <= 108 + 6 * (max_k e_k + sum_k n_k) (tkx_segment::drain_bound). Where DRAIN_CYCLES
+  // is not read, the bound holds the cycles with west_ready low less DRAIN_PORT_LAG, the two cycles by which the
+  // port's count exceeds the register on every drain whose register is read.
   localparam int BALANCED_DRAIN_LIMIT = 3400;
-  localparam int DRAIN_LIMIT = 12600;
+  localparam int DRAIN_PORT_LAG = 2;
 
   // Bench timing
   localparam int RESULT_WAIT_EDGES = 80000;
@@ -234,6 +238,14 @@ module tkx_tb;
   longint       last_accept_edge = 0;
   longint       drain_length[int unsigned];
   bit           drain_waited[int unsigned];
+  tkx_segment   drain_segment[int unsigned];
+  longint       release_done_edge = -1;
+  int           drains_bounded = 0;
+  longint       drain_peak = 0;
+  longint       drain_peak_bound = 0;
+  longint       drain_margin_min = -1;
+  int unsigned  drain_margin_segment = 0;
+  longint       drain_margin_cycles = 0;
   int unsigned  released_segments = 0;
   longint       stalls_total = 0;
   int           blocked_phases = 0;
@@ -264,6 +276,12 @@ module tkx_tb;
   longint       window_refusals = 0;
   int           window_segment_ends = 0;
   int           window_latency_max = -1;
+
+  bit           hold_open = 0;
+  int           hold_closes = 0;
+  int           hold_judged = 0;
+  int           hold_refusals = 0;
+  int           hold_east_beats = 0;
 
   bit           readout_auto = 1;
   bit           readout_active = 0;
@@ -336,10 +354,16 @@ module tkx_tb;
         if (blocked && drain_open) begin
           drain_length[model.segments] = edge_count - last_accept_edge;
           drain_open = 0;
+          check_drain_port(model.segments);
         end
         blocked = 0;
       end
       if (west_valid && !west_ready && window_open) window_refusals++;
+      if (hold_open && west_valid && !west_ready && !blocked && (west_data[0] || west_last)) hold_refusals++;
+      if (hold_open && west_valid && west_ready && (west_data[0] || west_last)) begin
+        hold_closes++;
+        if (model.closes > 0) hold_judged++;
+      end
       if (west_valid && !west_ready && !blocked) begin
         stalls_total++;
         if (window_open) window_stalls++;
@@ -358,6 +382,7 @@ module tkx_tb;
           blocked_phases++;
           drain_open = 1;
           drain_waited[model.segments] = released_segments + 1 < model.segments;
+          drain_segment[model.segments] = model.last_segment;
           last_accept_edge = edge_count;
           note($sformatf("segment %0d ends (%0d beats, %0d closes)", model.segments, model.accepted_beats,
                          model.accepted_closes));
@@ -379,6 +404,48 @@ module tkx_tb;
       east_held_data = east_data;
       east_held_last = east_last;
       if (east_valid && east_ready) check_east();
+      if (hold_open && east_valid && east_ready) hold_east_beats++;
+    endfunction
+
+    // Hold a drain to the bound of its segment. A drain that waited for the release is counted from the end of
+    // the release write, after the core has taken it, so the count is short of the drain by the write's tail.
+    function automatic void note_drain(int unsigned number, longint cycles, string what);
+      tkx_segment segment = drain_segment[number];
+      longint bound = segment.drain_bound();
+      if (cycles > bound) begin
+        fail($sformatf("segment %0d drain over its bound: %s %0d > 108 + 6 * (max e + sum n) = %0d (%s)", number,
+                       what, cycles, bound, segment.heap_text()));
+      end
+      if (drain_margin_min < 0 || bound - cycles < drain_margin_min) begin
+        drain_margin_min = bound - cycles;
+        drain_margin_segment = number;
+        drain_margin_cycles = cycles;
+      end
+    endfunction
+
+    function automatic void check_drain_port(int unsigned number);
+      longint start;
+      longint cycles;
+      string text;
+      if (!drain_segment.exists(number)) return;
+      if (!drain_waited[number]) begin
+        cycles = drain_length[number] - DRAIN_PORT_LAG;
+        note_drain(number, cycles, "west_ready low less 2,");
+        text = "";
+      end else begin
+        start = release_done_edge > last_accept_edge ? release_done_edge : last_accept_edge;
+        cycles = edge_count - start - DRAIN_PORT_LAG;
+        note_drain(number, cycles, "from its release, west_ready low less 2,");
+        text = " from the release";
+      end
+      note($sformatf("segment %0d: west_ready low %0d cycles, drain %0d cycles%s, bound %0d (%s)", number,
+                     drain_length[number], cycles, text, drain_segment[number].drain_bound(),
+                     drain_segment[number].heap_text()));
+      drains_bounded++;
+      if (!drain_waited[number] && drain_length[number] > drain_peak) begin
+        drain_peak = drain_length[number];
+        drain_peak_bound = drain_segment[number].drain_bound();
+      end
     endfunction
 
     function automatic void check_east();
@@ -464,6 +531,7 @@ module tkx_tb;
       drain_open = 0;
       drain_length.delete();
       drain_waited.delete();
+      drain_segment.delete();
       released_segments = 0;
     endtask
 
@@ -641,6 +709,7 @@ module tkx_tb;
       if (status != AHB_OKAY) fail($sformatf("write of 0x%03h ended with %s", address, status.name()));
       check_waits(address, waits);
       if (address == REG_CONTROL && data[2]) model.clear_sticky();
+      if (address == REG_CONTROL && data[0]) release_done_edge = edge_count;
     endtask
 
     task automatic expect_read(input logic [12:0] address, input logic [31:0] expected, input string what);
@@ -710,10 +779,7 @@ module tkx_tb;
         fail($sformatf("DRAIN_CYCLES %0d, west_ready was low for %0d cycles after west_last", value,
                        drain_length[segment.number]));
       end
-      if (!drain_waited[segment.number] && value > DRAIN_LIMIT) begin
-        fail($sformatf("segment %0d drain took %0d cycles without waiting for a release, limit %0d", segment.number,
-                       value, DRAIN_LIMIT));
-      end
+      if (!drain_waited[segment.number]) note_drain(segment.number, value, "DRAIN_CYCLES");
       note($sformatf("segment %0d: DRAIN_CYCLES %0d, west_ready low for %0d cycles", segment.number, value,
                      drain_length[segment.number]));
     endtask
@@ -1203,8 +1269,68 @@ module tkx_tb;
       note($sformatf("segments: window across the segment end refused beats for %0d cycles, drain %0d, SNAP_STALLS %0d",
                      window_refusals, drain_length[balanced_number], second.stalls - first.stalls));
       $display("FIGURE balanced_drain_cycles %0d", drain_length[balanced_number]);
+      empty_drains();
       check_counters();
       require_all_checked("segments");
+    endtask
+
+    // Check that a directed segment's drain was measured and held to its bound, and return its cycles
+    function automatic longint phase_drain(tkx_segment segment, string what);
+      longint cycles;
+      if (!drain_length.exists(segment.number) || drain_waited[segment.number]) begin
+        fail($sformatf("%s: drain of segment %0d not measured", what, segment.number));
+      end
+      cycles = drain_length[segment.number] - DRAIN_PORT_LAG;
+      note($sformatf("%s: drain %0d cycles, bound %0d (%s)", what, cycles, segment.drain_bound(), segment.heap_text()));
+      return cycles;
+    endfunction
+
+    // Drains of empty entries. A segment without crossings drains 511 empty entries from every heap, bound
+    // 108 + 6 * 511 = 3,174, the balanced figure. A sparse segment has a few crossings in one partition and every
+    // other heap empty, bound 108 + 6 * (511 + n). Each readout is compared with the model, and each drain held to
+    // its bound, as in every segment; a merge that lets one partition's empty entries out at a time takes about
+    // four times as long.
+    task automatic empty_drains();
+      localparam int SPARSE = 5;
+      localparam int SPARSE_PARTITIONS[2] = '{3, 0};
+      crossing_t items[$];
+      tkx_segment segment;
+      longint sparse_peak = 0;
+      note("segments: a segment without crossings");
+      send_column(items, 3);
+      send_column(items, 2, 1, 1);
+      wait_quiet();
+      segment = model.last_segment;
+      if (segment.count_nonempty() != 0 || segment.drain_bound() != 3174) begin
+        fail($sformatf("model check: segment without crossings holds %0d, bound %0d", segment.count_nonempty(),
+                       segment.drain_bound()));
+      end
+      $display("FIGURE empty_drain_cycles %0d", phase_drain(segment, "segments: no crossings"));
+
+      foreach (SPARSE_PARTITIONS[i]) begin
+        int lone = SPARSE_PARTITIONS[i];
+        longint cycles;
+        note($sformatf("segments: sparse segment, %0d crossings in partition %0d alone", SPARSE, lone));
+        items.delete();
+        for (int n = 0; n < SPARSE; n++) begin
+          items.push_back(tile_crossing(lone, n % TILE_ROWS, random_below(TILE_HEIGHT), 1 + random_below(16'hFFFE),
+                                        next_bin(), random_below(8)));
+          if (n % TILE_ROWS == TILE_ROWS - 1 || n == SPARSE - 1) begin
+            send_column(items, 2, 1, n == SPARSE - 1);
+            items.delete();
+          end
+        end
+        wait_quiet();
+        segment = model.last_segment;
+        for (int k = 0; k < PARTITIONS; k++) begin
+          if (segment.survivors[k] != (k == lone ? SPARSE : 0)) begin
+            fail($sformatf("model check: partition %0d has %0d survivors", k, segment.survivors[k]));
+          end
+        end
+        cycles = phase_drain(segment, $sformatf("segments: sparse in partition %0d", lone));
+        if (cycles > sparse_peak) sparse_peak = cycles;
+      end
+      $display("FIGURE sparse_drain_cycles %0d", sparse_peak);
     endtask
 
     // One crossing in every tile for a while, then closes on every beat
@@ -1244,7 +1370,123 @@ module tkx_tb;
       send_column(items, TILE_ROWS, 1, 1);
       wait_quiet();
       east_ready_mode = READY_HIGH;
+      backlog_held();
       check_counters();
+    endtask
+
+    // Hold east_ready low for a number of cycles from the next drive, counting the closes taken and refused
+    task automatic hold_east(int cycles);
+      @(posedge clk);
+      east_ready_mode = READY_LOW;
+      hold_closes = 0;
+      hold_judged = 0;
+      hold_refusals = 0;
+      hold_east_beats = 0;
+      hold_open = 1;
+      repeat (cycles) @(posedge clk);
+      hold_open = 0;
+      east_ready_mode = READY_HIGH;
+    endtask
+
+    // One survivor per partition in each column of the given beats
+    task automatic single_columns(int columns, int beats);
+      for (int c = 0; c < columns; c++) begin
+        crossing_t items[$];
+        for (int k = 0; k < PARTITIONS; k++) begin
+          items.push_back(tile_crossing(k, random_below(TILE_ROWS), random_below(TILE_HEIGHT), strong_power(),
+                                        next_bin(), random_below(8)));
+        end
+        send_column(items, beats, 1, c == columns - 1);
+      end
+    endtask
+
+    // Wait for the phase's segment to leave, and check that each of its columns gave its east beat
+    task automatic expect_columns(int east_before, int beats, string what);
+      wait_quiet();
+      if (model.east_queue.size() != 0 || east_seen - east_before != beats) begin
+        fail($sformatf("%s: %0d east beats, the model expects %0d", what, east_seen - east_before, beats));
+      end
+      if (latency_checked + slipped_checked != east_seen) begin
+        fail($sformatf("%s: latency checked on %0d of %0d east beats", what, latency_checked + slipped_checked,
+                       east_seen));
+      end
+    endtask
+
+    // DR-03: east_ready low while closes keep coming must lose no column. Each phase is a segment of its own, so the
+    // first close judges nothing and F starts at 0. Every east beat is compared with the model and held to the
+    // latency limit less its cycles with east_ready low, and each phase checks that all its columns arrived.
+    task automatic backlog_held();
+      localparam int COLUMN_BEATS = 8;
+      localparam int SHORT_HOLD = 24;
+      localparam int SHORT_COLUMNS = 10;
+      localparam int LONG_HOLD = 240;
+      localparam int LONG_COLUMNS = 36;
+      localparam int FULL_HOLD = 64;
+      localparam int FULL_COLUMNS = 6;
+      // With east_ready low, one-beat columns fill the east stage's two-entry skid buffer and then every survivor
+      // slot, since a slot is held until its survivors have been sent east, so room admits this many judged closes.
+      // The latency rule, with F held, would admit 14 - 6 + 1 of them, so room is what refuses the next.
+      localparam int EAST_SKID = 2;
+      localparam int HELD_ONE = SLOTS + EAST_SKID;
+      // With F held, max(6, F) + B - 1 <= 14 admits this many judged closes of B = TILE_ROWS beats
+      localparam int HELD_FULL = (LATENCY_LIMIT - EAST_DELAY + 1) / TILE_ROWS;
+      int east_before;
+      int closes_before;
+      crossing_t items[$];
+
+      // The review's case: 8-beat columns, one survivor per partition, east_ready low for 24 cycles from the
+      // first close, so the closes of the next columns come while it is low
+      wait_quiet();
+      note($sformatf("burst: DR-03, %0d-beat columns with one survivor per partition, east_ready low for %0d cycles",
+                     COLUMN_BEATS, SHORT_HOLD));
+      east_before = east_seen;
+      closes_before = model.accepted_closes;
+      single_columns(SHORT_COLUMNS, COLUMN_BEATS);
+      while (model.accepted_closes == closes_before) @(posedge clk);
+      hold_east(SHORT_HOLD);
+      note($sformatf("burst: DR-03, %0d closes judged and %0d close cycles refused with east_ready low", hold_judged,
+                     hold_refusals));
+      if (hold_judged < SHORT_HOLD / COLUMN_BEATS - 1 || hold_east_beats != 0) begin
+        fail($sformatf("DR-03: %0d closes judged and %0d east beats taken in %0d cycles with east_ready low",
+                       hold_judged, hold_east_beats, SHORT_HOLD));
+      end
+      expect_columns(east_before, SHORT_COLUMNS, "DR-03, 24 cycles low");
+      $display("FIGURE dr03_short_hold_judged %0d", hold_judged);
+
+      // Long enough to fill the backlog: closes must then be refused once the slots are full, and every column must
+      // still arrive
+      note($sformatf("burst: DR-03, the same columns with east_ready low for %0d cycles", LONG_HOLD));
+      east_before = east_seen;
+      single_columns(LONG_COLUMNS, COLUMN_BEATS);
+      hold_east(LONG_HOLD);
+      note($sformatf("burst: DR-03, %0d closes judged and %0d close cycles refused with east_ready low", hold_judged,
+                     hold_refusals));
+      if (hold_judged != HELD_ONE || hold_refusals == 0 || hold_east_beats != 0) begin
+        fail($sformatf("DR-03: %0d closes judged (room for %0d) and %0d close cycles refused in %0d cycles with east_ready low",
+                       hold_judged, HELD_ONE, hold_refusals, LONG_HOLD));
+      end
+      expect_columns(east_before, LONG_COLUMNS, "DR-03, backlog full");
+      $display("FIGURE dr03_long_hold_judged %0d", hold_judged);
+      $display("FIGURE dr03_long_hold_refused_cycles %0d", hold_refusals);
+
+      // Full columns: the slots have room for a third judged column, so only F, held while east_ready is low, can
+      // refuse it. A rule whose F fell in these cycles would take it.
+      note($sformatf("burst: DR-03, full columns with east_ready low for %0d cycles", FULL_HOLD));
+      east_before = east_seen;
+      for (int c = 0; c < FULL_COLUMNS; c++) begin
+        items.delete();
+        full_column(items);
+        send_column(items, TILE_ROWS, 1, c == FULL_COLUMNS - 1);
+      end
+      hold_east(FULL_HOLD);
+      note($sformatf("burst: DR-03, %0d full columns judged and %0d close cycles refused with east_ready low",
+                     hold_judged, hold_refusals));
+      if (hold_judged != HELD_FULL || hold_refusals == 0 || hold_east_beats != 0) begin
+        fail($sformatf("DR-03: %0d full columns judged with east_ready low for %0d cycles, the rule with F held allows %0d",
+                       hold_judged, FULL_HOLD, HELD_FULL));
+      end
+      expect_columns(east_before, FULL_COLUMNS * TILE_ROWS, "DR-03, full columns");
+      $display("FIGURE dr03_full_hold_judged %0d", hold_judged);
     endtask
 
     task automatic expect_sticky(logic [2:0] expected, string what);
@@ -2317,8 +2559,52 @@ module tkx_tb;
       end
       if (model.segment_suppressed.size() != 0) fail("model check: touching windows suppressed a crossing");
       send(set_close('0, 1), 1);
+      uneven_drain();
       check_counters();
       require_all_checked("unbalanced");
+    endtask
+
+    // Heaps filled unevenly: partition 1 holds WEAK crossings, every one weaker than any other partition's, and the
+    // others STRONG each. Partitions 0, 2 and 3 have the most empty entries, partition 1 the weakest crossings, so
+    // the drain is the others' empty entries side by side and then partition 1's crossings one heap slot apart.
+    task automatic uneven_drain();
+      localparam int WEAK = 400;
+      localparam int STRONG = 40;
+      localparam int COLUMNS = WEAK / TILE_ROWS;
+      localparam int STRONG_EVERY = COLUMNS / (STRONG / TILE_ROWS);
+      tkx_segment segment;
+      int from_weak = 0;
+      wait_quiet();
+      note($sformatf("unbalanced: uneven heaps, %0d weak crossings in partition 1, %0d strong in each other", WEAK,
+                     STRONG));
+      for (int c = 0; c < COLUMNS; c++) begin
+        crossing_t items[$];
+        for (int r = 0; r < TILE_ROWS; r++) begin
+          items.push_back(tile_crossing(1, r, random_below(TILE_HEIGHT), 1 + random_below(1000), next_bin(),
+                                        random_below(8)));
+        end
+        if (c % STRONG_EVERY == 0) begin
+          for (int k = 0; k < PARTITIONS; k += (k == 0) ? 2 : 1) begin
+            for (int r = 0; r < TILE_ROWS; r++) begin
+              items.push_back(tile_crossing(k, r, random_below(TILE_HEIGHT), strong_power(), next_bin(),
+                                            random_below(8)));
+            end
+          end
+        end
+        send_column(items, 1, 1, c == COLUMNS - 1);
+      end
+      wait_quiet();
+      segment = model.last_segment;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (segment.survivors[k] != (k == 1 ? WEAK : STRONG)) begin
+          fail($sformatf("model check: partition %0d has %0d survivors", k, segment.survivors[k]));
+        end
+      end
+      foreach (segment.ring[p]) if (partition_of(segment.ring[p]) == 1) from_weak++;
+      if (from_weak != RESULT_COUNT - 3 * STRONG) begin
+        fail($sformatf("model check: %0d results from partition 1", from_weak));
+      end
+      $display("FIGURE uneven_drain_cycles %0d", phase_drain(segment, "unbalanced: uneven heaps"));
     endtask
 
     // One column of the lead partition in a heavy segment, at the given power or, when mixed, mostly at 17 to 31
@@ -2496,7 +2782,6 @@ module tkx_tb;
 
   // Run selection
   initial begin
-    longint drain_peak = 0;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2533,10 +2818,16 @@ module tkx_tb;
                            latency_checked, latency_max));
     end
     $display("FIGURE survivor_latency_peak_cycles %0d", latency_max);
-    foreach (drain_length[number]) begin
-      if (!drain_waited[number] && drain_length[number] > drain_peak) drain_peak = drain_length[number];
+    if (drain_open) bench.fail("run ends during a drain");
+    if (drain_peak > 0) begin
+      $display("FIGURE drain_peak_cycles %0d", drain_peak);
+      $display("FIGURE drain_peak_bound_cycles %0d", drain_peak_bound);
     end
-    if (drain_peak > 0) $display("FIGURE drain_peak_cycles %0d", drain_peak);
+    if (drains_bounded > 0) begin
+      bench.note($sformatf("drain bound met on %0d drains, smallest margin %0d cycles (segment %0d, %0d cycles)",
+                           drains_bounded, drain_margin_min, drain_margin_segment, drain_margin_cycles));
+      $display("FIGURE drain_margin_min_cycles %0d", drain_margin_min);
+    end
     if (west_queue.size() != 0 || west_offering) bench.fail("west beats left over");
     bench.note($sformatf("%0d east beats compared, %0d segments read out", east_seen, results_read));
     $display("BENCH PASS");
