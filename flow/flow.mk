@@ -44,14 +44,21 @@ define synthesize
 	@cp build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_synth.odb $@
 endef
 
+# Replace the write time in the header of each SPEF that a stage writes with a fixed date, since write_spef has
+# no option to leave it out. The date is the placeholder of OpenROAD's other SPEF writers. The fix is made here
+# and not in the stage scripts, because a change to a script reruns its stage and every stage after it.
+SPEF_DATE := 11:11:11 Fri 11 11, 1111
+FIX_SPEF_DATE = sed -i '1,10s/^\*DATE .*/*DATE "$(SPEF_DATE)"/'
+
 # Run one OpenROAD stage of a level
-# $(1): level, $(2): stage
+# $(1): level, $(2): stage, $(3): SPEF files that it writes, in build/$(1)
 define run_stage
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
 	@rm -f $@
 	@TKX_LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(STAGE_TIME) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	  flow/scripts/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+	$(if $(3),@cd build/$(1) && $(FIX_SPEF_DATE) $(3))
 	@tail -1 build/$(1)/logs/$(2).log
 endef
 
@@ -98,18 +105,19 @@ build/tkx_part/route.hash: FORCE build/tkx_part/cts.odb
 	$(call hash_inputs,$@,build/tkx_part/cts.odb flow/scripts/route.tcl flow/tkx_part/route.tcl $(COMMON_SCRIPTS) \
 	  $(PART_SDC))
 build/tkx_part/route.odb: build/tkx_part/route.hash
-	$(call run_stage,tkx_part,route)
+	$(call run_stage,tkx_part,route,route.spef)
 
 build/tkx_part/eco.hash: FORCE build/tkx_part/route.odb
 	$(call hash_inputs,$@,build/tkx_part/route.odb flow/scripts/eco.tcl flow/scripts/eco_mend.tcl flow/tkx_part/eco.tcl \
 	  $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/eco.odb: build/tkx_part/eco.hash
-	$(call run_stage,tkx_part,eco)
+	$(call run_stage,tkx_part,eco,eco*.spef)
 
 build/tkx_part/final.hash: FORCE build/tkx_part/eco.odb
-	$(call hash_inputs,$@,build/tkx_part/eco.odb flow/scripts/final.tcl flow/scripts/gds.sh $(COMMON_SCRIPTS) $(PART_SDC))
+	$(call hash_inputs,$@,build/tkx_part/eco.odb flow/scripts/final.tcl flow/scripts/gds.sh flow/scripts/clear_gds_time.py \
+	  $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/6_final.gds: build/tkx_part/final.hash
-	$(call run_stage,tkx_part,final)
+	$(call run_stage,tkx_part,final,6_final*.spef)
 	$(call stream_gds,tkx_part,)
 
 build/tkx_part/abstract.hash: FORCE build/tkx_part/6_final.gds
@@ -206,19 +214,19 @@ build/tkx_top/route.hash: FORCE build/tkx_top/cts.odb
 	$(call hash_inputs,$@,build/tkx_top/cts.odb $(PART_VIEWS) flow/scripts/route.tcl flow/tkx_top/route.tcl \
 	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/route.odb: build/tkx_top/route.hash
-	$(call run_stage,tkx_top,route)
+	$(call run_stage,tkx_top,route,route.spef)
 
 build/tkx_top/eco.hash: FORCE build/tkx_top/route.odb
 	$(call hash_inputs,$@,build/tkx_top/route.odb $(PART_VIEWS) flow/scripts/eco.tcl flow/scripts/eco_mend.tcl flow/tkx_top/eco.tcl \
 	  $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/eco.odb: build/tkx_top/eco.hash
-	$(call run_stage,tkx_top,eco)
+	$(call run_stage,tkx_top,eco,eco*.spef)
 
 build/tkx_top/final.hash: FORCE build/tkx_top/eco.odb build/tkx_part/6_final.gds
 	$(call hash_inputs,$@,build/tkx_top/eco.odb build/tkx_part/6_final.gds flow/scripts/final.tcl flow/scripts/gds.sh \
-	  $(COMMON_SCRIPTS) $(TOP_SDC))
+	  flow/scripts/clear_gds_time.py $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/6_final.gds: build/tkx_top/final.hash
-	$(call run_stage,tkx_top,final)
+	$(call run_stage,tkx_top,final,6_final*.spef)
 	$(call stream_gds,tkx_top,build/tkx_part/6_final.gds)
 
 top-synth: build/tkx_top/1_synth.odb
