@@ -18,11 +18,12 @@ test: ci
 bench:
 	bash scripts/run_bench.sh
 
-# Unit benches of the heap, the partition and the AHB slave
+# Unit benches of the heap, the partition, the AHB slave and the split counter
 unit:
 	bash scripts/run_heap_unit.sh
 	bash scripts/run_part_unit.sh
 	bash scripts/run_ahb_unit.sh
+	bash scripts/run_counter_unit.sh
 
 # Slot-table proof of the heap
 formal:

@@ -22,6 +22,7 @@
     "rtl/tkx_west_stage.sv",
     "rtl/tkx_east_aligner.sv",
     "rtl/tkx_drain_merge.sv",
+    "rtl/tkx_counter.sv",
     "rtl/tkx_core_registers.sv",
     "rtl/tkx_ahb_slave.sv",
     "rtl/tkx_top.sv"

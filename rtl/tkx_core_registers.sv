@@ -72,6 +72,10 @@ module tkx_core_registers
   logic [31:0] segments_q;
   logic [31:0] drain_count_q;
   logic [31:0] drain_cycles_q;
+  logic        segment_end_q;
+  logic        drain_busy_q;
+  logic        merge_done_q;
+  logic        merge_done_late_q;
 
   logic snapshot_clk;
   logic [31:0] snap_cycles_q;
@@ -183,40 +187,90 @@ module tkx_core_registers
     end
   end
 
-  // Count events
+  // Register the events before counting them
+  // Stalls and heap operations arrive late in the cycle from the west strip and the partitions' edges. The
+  // segment end, the drain and the merge's end come from the merge and the west stage, and merge_done
+  // follows result_read within the cycle, so the drain and segment counts take their values a cycle late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycles_q <= '0;
-      stalls_q <= '0;
       heap_op_q <= '0;
       stall_event_q <= 1'b0;
-      inserts_q <= '0;
-      dropped_lanes_q <= '0;
-      segments_q <= '0;
-      drain_count_q <= '0;
+      segment_end_q <= 1'b0;
+      drain_busy_q <= 1'b0;
+      merge_done_q <= 1'b0;
+      merge_done_late_q <= 1'b0;
       drain_cycles_q <= '0;
     end else begin
-      cycles_q <= cycles_q + 32'd1;
-      // Register the stalls and the partitions' heap operations before counting them. They arrive late in the
-      // cycle from the west strip and the partitions' edges, which left no time for the increment.
-      stall_event_q <= stall_event;
-      stalls_q <= stalls_q + 32'(stall_event_q);
       heap_op_q <= heap_op;
-      for (int k = 0; k < 4; k++) begin
-        inserts_q[k] <= inserts_q[k] + 32'(heap_op_q[k]);
-      end
-      dropped_lanes_q <= dropped_lanes_q + 32'(dropped_lanes_event);
-      if (segment_end) begin
-        drain_count_q <= 32'd1;
-      end else if (drain_busy) begin
-        drain_count_q <= drain_count_q + 32'd1;
-      end
-      if (merge_done) begin
-        segments_q <= segments_q + 32'd1;
-        drain_cycles_q <= drain_count_q + 32'd1;
+      stall_event_q <= stall_event;
+      segment_end_q <= segment_end;
+      drain_busy_q <= drain_busy;
+      merge_done_q <= merge_done;
+      merge_done_late_q <= merge_done_q;
+
+      // The drain counted its last cycle on the edge after merge_done_q
+      if (merge_done_late_q) begin
+        drain_cycles_q <= drain_count_q;
       end
     end
   end
+
+  // Count events
+  tkx_counter u_cycles (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(1'b0),
+    .load_value('0),
+    .step(1'b1),
+    .count(cycles_q)
+  );
+
+  tkx_counter u_stalls (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(1'b0),
+    .load_value('0),
+    .step(stall_event_q),
+    .count(stalls_q)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_inserts
+    tkx_counter u_inserts (
+      .clk(clk),
+      .rst_n(rst_n),
+      .load(1'b0),
+      .load_value('0),
+      .step(heap_op_q[k]),
+      .count(inserts_q[k])
+    );
+  end
+
+  tkx_counter #(.STEP_BITS(3)) u_dropped_lanes (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(1'b0),
+    .load_value('0),
+    .step(dropped_lanes_event),
+    .count(dropped_lanes_q)
+  );
+
+  tkx_counter u_segments (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(1'b0),
+    .load_value('0),
+    .step(merge_done_q),
+    .count(segments_q)
+  );
+
+  tkx_counter u_drain_count (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(segment_end_q),
+    .load_value(32'd1),
+    .step(drain_busy_q),
+    .count(drain_count_q)
+  );
 
   // Copy the snapshot counters on a gated clock
   tkx_clock_gate u_snapshot_gate (

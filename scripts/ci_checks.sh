@@ -37,6 +37,8 @@ mkdir -p build/ci
 run_check heap-unit bash scripts/run_heap_unit.sh
 run_check part-unit bash scripts/run_part_unit.sh
 run_check ahb-unit bash scripts/run_ahb_unit.sh
+run_check counter-unit bash scripts/run_counter_unit.sh
+run_check counter-unit-fails-on-bad-input bash scripts/run_counter_unit.sh --fault
 run_check heap-formal bash scripts/run_heap_formal.sh
 run_check release-macros bash scripts/check_release_macros.sh
 

@@ -19,6 +19,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   rtl/tkx_reset_pipe.sv \
   rtl/tkx_clock_gate.sv \
   rtl/tkx_ahb_slave.sv \
+  rtl/tkx_counter.sv \
   rtl/tkx_core_registers.sv \
   tb/unit/tkx_ahb_tb.sv \
   -v "$cells/sg13g2_stdcell.v" \

@@ -323,13 +323,12 @@ set hold_margin 0.2
 set repair_max_transition 1.0
 set repair_slew_margin 25
 
-# Useful skew in u_registers. The event registers stall_event_q and heap_op_q sit in the west strip by their
-# sources, with 5 to 7.5 ns to spare on their inputs, and feed counters whose carry chains run 1.5 mm
-# along the north strip and missed setup by 0.18 ns. The read_data registers take the read mux with 6.6 ns
-# to spare after them and missed by 0.16 ns before them (run top_final_4), and by 0.12 ns at 0.35 ns of skew
-# (run top_final_7). The first are clocked 0.6 ns ahead of the registers' mean and the second 0.55 ns after it.
-dict set advance_by_instance {u_registers/stall_event_q*} 0.6
-dict set advance_by_instance {u_registers/heap_op_q*} 0.6
+# Useful skew in u_registers. The event registers stall_event_q and heap_op_q were once clocked 0.6 ns ahead
+# for counters whose 32-bit carry chains ran along the north strip (run top_final_4), and their short paths
+# then needed delay cells ahead of those chains. The counters now carry into their upper half a cycle late,
+# so the event registers take the registers' mean clock. The read_data registers take the read mux with
+# 6.6 ns to spare after them and missed by 0.16 ns before them (run top_final_4), and by 0.12 ns at 0.35 ns
+# of skew (run top_final_7); they are clocked 0.55 ns after the mean.
 dict set advance_by_instance {u_registers/read_data*} -0.55
 
 # Clock the readout buffers 0.8 ns ahead of the registers. Their outputs start the top's longest read path,

@@ -98,6 +98,30 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $merge_cells merge cells in the north-west region"
 
+# Keep the core registers' counters and their snapshot copies together east of the readout buffers. Left
+# to the placer they ran 1.5 mm along the band above the readout buffers, where their routed wires carried
+# 19% more capacitance than the placement estimate, and they crowded the band that the read data crosses.
+# The read mux, the read_data registers and the rest of u_registers stay free.
+set counters_west [expr {[tcl::mathfunc::max {*}[lmap name $readouts {
+  ord::dbu_to_microns [[[$block findInst $name] getBBox] xMax]
+}]] + $halo}]
+set counters_east [expr {$counters_west + 380.0}]
+set counters_region [odb::dbRegion_create $block counters_region]
+odb::dbBox_create $counters_region [ord::microns_to_dbu $counters_west] [ord::microns_to_dbu [expr {$stack_top + $halo}]] \
+  [ord::microns_to_dbu $counters_east] [ord::microns_to_dbu [expr {$die_height - $margin_y}]]
+$counters_region setRegionType EXCLUSIVE
+set counters_group [odb::dbGroup_create $counters_region u_registers_counters]
+set counters_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_registers/(u_cycles|u_stalls|g_inserts|u_dropped_lanes|u_segments|u_drain_count|snap_|heap_op_q|stall_event_q|segment_end_q|drain_busy_q|merge_done_q|merge_done_late_q|drain_cycles_q)} $name]} {
+    $counters_group addInst $inst
+    incr counters_cells
+  }
+}
+puts [format "floorplan: %d counter cells in the north-east region, x %.1f to %.1f um" $counters_cells \
+  $counters_west $counters_east]
+
 # West pins: each lane beside its partition, with clock, reset and scan inputs below it.
 # west_ready sits between west_data[0] and west_last, the two inputs it depends on within the cycle.
 set west_data [ports_in_order west_data*]
