@@ -94,7 +94,7 @@ if {$eco_clock_fanout_limit ne ""} {
 # Pins over their slew limit, each with its limit
 proc slew_misses {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -violators -digits 4
   set text [sta::redirect_string_end]
   set misses {}
   foreach {line name limit} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
@@ -193,9 +193,13 @@ dict for {name limit} [slew_misses] {
     }
   }
   if {!$mended} {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    # A driver's own pin can't be mended by a buffer at its loads
+    if {[get_property $pin direction] ne "input"} {
+      utl::error FLW 92 "$name is over its slew limit of $limit ns and no size of its driver clears it"
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
       -buffer_name eco_slew_$slew_edits -net_name eco_slew_net_$slew_edits
     utl::report [format "eco: buffer beside %s, slew %.3f ns" $name [get_property $pin slew_max]]
   }
