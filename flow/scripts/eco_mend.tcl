@@ -63,6 +63,14 @@ if {$eco_clock_slew_limit ne ""} {
 # its root in run top_final_9 (top_signoff_9: clkbuf_0_hclk/X fanout 16). A clock net with more loads than the
 # limit, besides the slow registers above, gives the half of them furthest from its driver to a new buffer in
 # the same way. Diodes count as load, not as fanout.
+# With eco_clock_fanout_groups set, such a net keeps the nearest loads up to the limit and gives the rest, in
+# groups of the limit by distance, each to a buffer of its own. Halving left 16 loads on each side of the
+# snapshot clock's root, whose 32 leaf buffers stood within 300 um (top_final_18). The partition keeps the
+# halving, which its release 1.0 database was built with.
+if {![info exists eco_clock_fanout_groups]} {
+  set eco_clock_fanout_groups 0
+}
+set clock_splits {}
 if {$eco_clock_fanout_limit ne ""} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -83,12 +91,43 @@ if {$eco_clock_fanout_limit ne ""} {
       lassign $load location name
       list [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}] $name
     }]]
-    set far [lrange $loads [expr {[llength $loads] - [llength $loads] / 2}] end]
-    utl::report "eco: clock net [$net getName] drives [llength $loads] loads, [llength $far] of them move to a new buffer"
-    foreach load $far {
-      dict lappend slow_sinks [$net getName] [lindex $load 1]
+    if {$eco_clock_fanout_groups} {
+      set far [lrange $loads $eco_clock_fanout_limit end]
+      set groups [expr {([llength $far] + $eco_clock_fanout_limit - 1) / $eco_clock_fanout_limit}]
+      utl::report "eco: clock net [$net getName] drives [llength $loads] loads, [llength $far] of them move to $groups new buffers"
+      for {set first 0} {$first < [llength $far]} {incr first $eco_clock_fanout_limit} {
+        set group [lrange $far $first [expr {$first + $eco_clock_fanout_limit - 1}]]
+        lappend clock_splits [list [$net getName] [lmap load $group {lindex $load 1}]]
+      }
+    } else {
+      set far [lrange $loads [expr {[llength $loads] - [llength $loads] / 2}] end]
+      utl::report "eco: clock net [$net getName] drives [llength $loads] loads, [llength $far] of them move to a new buffer"
+      foreach load $far {
+        dict lappend slow_sinks [$net getName] [lindex $load 1]
+      }
     }
   }
+}
+
+# Take each group of slow registers, and each split group, as one buffer's loads
+set clock_groups {}
+dict for {net_name pins} $slow_sinks {
+  lappend clock_groups [list $net_name $pins]
+}
+lappend clock_groups {*}$clock_splits
+
+# Look up pins one name at a time, since get_pins misreads a list of names that hold an escaped character
+# (u_tile_store/m_column\[0\]$_DFFE_PN0P_/CLK not found in the partition's release 1.0 ECO). The partition
+# keeps the list lookup, which its release 1.0 database was built with.
+proc pin_objects {names one_by_one} {
+  if {!$one_by_one} {
+    return [get_pins $names]
+  }
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins $name]
+  }
+  return $pins
 }
 
 # Pins over their slew limit, each with its limit
@@ -104,7 +143,7 @@ proc slew_misses {} {
 }
 
 # With no miss and no clock net to split, the routed database stands as it is
-if {[dict size $slow_sinks] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target
+if {[llength $clock_groups] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target
     && [dict size [slew_misses]] == 0} {
   utl::report "eco: no miss and no clock net to split, the routed database stands"
   return
@@ -124,7 +163,8 @@ set before [record_cells]
 # Give each group of those loads a clock buffer beside them, fed from the net one level up, so that they keep
 # their arrival
 set clock_buffers 0
-dict for {net_name pins} $slow_sinks {
+foreach clock_group $clock_groups {
+  lassign $clock_group net_name pins
   set x 0.0
   set y 0.0
   set arrival 0.0
@@ -136,7 +176,7 @@ dict for {net_name pins} $slow_sinks {
   }
   set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] \
     -filter "direction == output"]]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins [get_pins $pins] -location [list $x $y] \
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins [pin_objects $pins $eco_clock_fanout_groups] -location [list $x $y] \
     -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
   set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
     [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]]]

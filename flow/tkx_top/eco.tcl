@@ -16,6 +16,10 @@ set eco_clock_slew_limit 0.15
 # Liberty's fanout limit of 8 binds the tree's nets too: the tree builder made hclk two levels deep and hung all
 # 16 leaf buffers on its root (top_signoff_9 failed electrical on clkbuf_0_hclk/X). The mend splits such a net.
 set eco_clock_fanout_limit 8
+
+# Split an overloaded clock net into groups of the limit. The snapshot clock's root drove 32 leaf buffers once
+# its registers stood together (top_final_18), and halving leaves 16 on each side.
+set eco_clock_fanout_groups 1
 source flow/scripts/eco_mend.tcl
 
 # A second pass times the routed result of the first, since the first times its new nets without wires. In
