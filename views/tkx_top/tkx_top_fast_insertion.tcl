@@ -1,1 +1,1 @@
-set part_insertion_ns 1.510
+set part_insertion_ns 1.569

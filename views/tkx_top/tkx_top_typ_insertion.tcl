@@ -1,1 +1,1 @@
-set part_insertion_ns 2.217
+set part_insertion_ns 2.298
