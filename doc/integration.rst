@@ -615,7 +615,9 @@ The block holds that path beside its pins with its own copy of the gates.
      - +0.088
 
 Your engine must launch ``west_data[0]`` and ``west_last`` from flops, never make them depend on ``west_ready`` in the same cycle (that would close a loop through the block), and capture ``west_ready`` within 3.4 ns.
-``west_ready`` may be low for thousands of cycles at a segment end while the heaps drain and merge, about 3,100 cycles for balanced heaps and up to about 12,300 when one partition holds all the weakest entries, and the engine must hold its beat until then.
+``west_ready`` may be low for thousands of cycles at a segment end while the heaps drain and merge, and the engine must hold its beat until then.
+With :math:`e_k` empty entries and :math:`n_k` crossings in partition k's heap, the drain takes at most :math:`108 + 6 (\max_k e_k + \sum_k n_k)` cycles (specification, Drain time): 3,174 for a segment without crossings or for balanced full heaps, 3,174 plus 6 for each crossing of a sparse segment, and up to 12,372 when one partition holds all the weakest crossings.
+Release 1.0 took 11,500 to 12,300 cycles for any segment whose heaps held empty entries.
 
 Modes and test
 --------------
@@ -790,11 +792,9 @@ Known limitations
      - before the ECO, +0.132 ns in the partition and -0.161 ns in the top (``make_signoff_7``), against -0.675 ns in the top of ``make_signoff_6``
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``)
-   * - A drain whose heaps hold many empty entries is slow, since the merge breaks ties among empties toward the lowest partition, and ``west_ready`` stays low meanwhile.
-     - about 12,000 cycles, against about 3,100 for balanced heaps
+   * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.
+     - up to 12,372 cycles by the bound; 8,106 in the bench's ``heavy`` run and 5,695 in its uneven segment (``bench_2``), against 3,174 for balanced heaps
    * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.
      - a read whose acknowledge is in the two-flop synchronizer when ``rst_n`` falls, about two ``hclk`` cycles
-   * - No bench run catches a backlog count that falls while ``east_ready`` is low, likely because at 4 tile rows the survivor slots bound the backlog first.
-     - limit of 14 cycles, with at most 12 reached while ``east_ready`` is high
    * - Density, chip fill and chip wiring over the block are unchecked (see Fill and Routing layers).
      - density checked at neither level, no fill in the GDS

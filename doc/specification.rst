@@ -732,4 +732,4 @@ Revisions
      - Drains with empty entries took 11,500 to 12,300 cycles in release 1.0's bench (run ``bench_1``), against 3,174 for balanced heaps, and ``west_ready`` is low for the whole drain.
    * - 1.1
      - ``SEGMENTS`` and ``DRAIN_CYCLES`` take their values one cycle after the merge ends, from registered copies of the segment end, the drain and the merge's end.
-     - The counters sit with the other core registers under the AHB pins, away from the merge, and the routed top's worst paths before its ECO were those counters.
+     - The three signals come from the merge and the west stage, and ``merge_done`` follows ``result_read`` within the cycle. Registered, they keep those paths off the counters, whose carry chains were the routed top's worst paths before its ECO in release 1.0.

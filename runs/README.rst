@@ -659,3 +659,63 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (2,157 s)
      -
      - ``make_signoff.rst``
+   * - bench_2
+     - both
+     - the merge's new tie rule: every drain held to 108 + 6 (max e_k + sum n_k); empty, sparse and uneven segments; DR-03's backlog phases; 12 of 12 runs pass, the release's tie rule fails ``segments``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - repro_1, repro_2
+     - both
+     - final stage, GDS and views twice with the GDS time stamps off and the SPEF's fixed date: equal GDS and SPEF bytes, odb, DEF, netlists and views equal to release 1.0
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reproducible_views.rst``
+   * - eco_slew_trial_1, eco_slew_trial_2
+     - ``tkx_top``
+     - ECO's slew mend on release 1.0's routed top with a delay cell driving a readout-buffer input: the buffer branch ran, then again with the pin-placed buffer
+     - +0.061
+     -
+     - +0.054
+     -
+     - 0
+     -
+     - ``eco_slew_trial.rst``
+   * - top_final_16
+     - ``tkx_top``
+     - event registers without useful skew, the whole of ``u_registers`` in a region east of the readout buffers; stopped in detailed routing
+     - -0.078 (tree stage, ``inserts_q[31]``)
+     -
+     -
+     - 9,238
+     -
+     -
+     - ``top_route.rst``
+   * - top_final_17
+     - ``tkx_top``
+     - split counters, no region; stopped in the antenna repair's global route after 23 minutes
+     - +0.387 (tree stage)
+     - 0.0
+     -
+     - 17
+     -
+     -
+     - ``top_route.rst``
+   * - top_final_18
+     - ``tkx_top``
+     - split counters and their snapshot copies in a region east of the readout buffers; routed, ECO start +0.481 ns and +0.071 ns
+     - +0.481 (ECO start)
+     - 0.0
+     - +0.071
+     - 0
+     - 0
+     -
+     - ``top_route.rst``

@@ -21,6 +21,11 @@ Checksums
 SHA-256 of the views of ``make_signoff_7`` (``build/views.sha256``, paths under ``build/``).
 The text views are the committed ones, which the ``rebuilt`` check of each level found equal.
 
+The GDS and SPEF sums belong to the one build of ``make_signoff_7``.
+Both files then carried their write time, the GDS in its library and structure headers and each SPEF in its ``*DATE`` line, so no rebuild gives those bytes.
+A rebuild gives the databases, DEF and netlists of both levels and the committed views to the byte, and the same GDS shapes: a ``make signoff`` of c9e62fb on another machine gave the same sums for those files, and in runs ``repro_1`` and ``repro_2`` (``reproducible_views.rst``) KLayout's ``strmcmp`` and an XOR of every layer found no difference from ``make_signoff_7``'s GDS at either level.
+Since release 1.1 the flow writes the GDS with zero time stamps and the SPEF with a fixed date, so that a rebuild with the same tools gives the same bytes.
+
 .. code-block:: text
 
    4d6d826621c49d5bbf1b73d5645a27306d19b3631dd499ba8ab7b7bacdff0b92  tkx_part/6_final.odb
