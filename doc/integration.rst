@@ -7,16 +7,16 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
-Run ``make_signoff_7`` is ``make signoff`` on commit bdede7a, release 1.0, and earlier runs are listed in the project's run records (Runs, make signoff).
-All of them have the same outline, pins and grid, and ``make_signoff_7`` has the same partition as ``make_signoff_6``, to the byte.
-Its sign-off figures are in ``runs/make_signoff.rst``: 102.4 mW with the partitions, static drop 0.178% on VSS and 0.146% on VDD, setup +0.087 ns in the partition and +0.061 ns in the top.
-Figures that still name ``make_signoff_5`` or ``make_signoff_6`` were not measured again on the release.
+Run ``make_signoff_8`` is ``make signoff`` on commit 64795d4, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
+All of them have the same outline, pins and grid, and ``make_signoff_8`` has the same partition as ``make_signoff_7`` and ``make_signoff_6``, to the byte in its database, DEF and netlists.
+Its sign-off figures are in ``runs/make_signoff.rst``: MS8_POWER mW with the partitions, static drop MS8_DROP, setup +0.087 ns in the partition and MS8_TOP_SETUP ns in the top.
+Figures that still name ``make_signoff_5``, ``make_signoff_6`` or ``make_signoff_7`` were not measured again on release 1.1; those of the partition alone still hold, since it did not change.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
-.. figure:: ../runs/top_route/tkx_top_final_15.png
+.. figure:: ../runs/top_route/tkx_top_final_19.png
    :width: 100%
 
-   The routed block, run ``top_final_15``, which ``make_signoff_7`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers.
+   The routed block, run ``top_final_19``, which ``make_signoff_8`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
 
 Outline and placement
 ---------------------
@@ -443,53 +443,53 @@ The top's own registers are timed on the routed extraction of the corner, and ea
 On ``make_signoff_5`` the same script gave sign-off's own means to the picosecond at slow and typical, and 0.03 ns less at fast, where sign-off times its own extraction.
 The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since their outputs start the top's longest read path.
 
-.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``make_signoff_7``)
+.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``top_final_19``, rebuilt in ``make_signoff_8``)
    :header-rows: 1
 
    * - where
      - slow
      - typical
      - fast
-   * - ``clk``, the top's 2,121 registers, mean
-     - 3.292
-     - 2.114
-     - 1.440
+   * - ``clk``, the top's 2,134 registers, mean
+     - 3.419
+     - 2.192
+     - 1.496
    * - ``clk``, the top's registers, earliest to latest
-     - 2.593 to 3.961
-     - 1.633 to 2.534
-     - 1.107 to 1.718
+     - 3.204 to 4.017
+     - 2.041 to 2.584
+     - 1.394 to 1.753
    * - ``clk``, the partitions' clock pins
-     - 1.198 to 1.517
-     - 0.794 to 0.953
-     - 0.549 to 0.644
+     - 1.511 to 1.727
+     - 0.981 to 1.082
+     - 0.670 to 0.728
    * - partition's insertion from its clock pin, as its view gives it
      - 1.753
      - 1.155
      - 0.797
    * - ``clk``, the partitions' registers, mean of each
-     - 2.951 to 3.270
-     - 1.949 to 2.108
-     - 1.346 to 1.441
+     - 3.264 to 3.480
+     - 2.136 to 2.237
+     - 1.467 to 1.525
    * - ``clk``, the readout buffers' clock pins
-     - 2.361 to 2.385
-     - 1.515 to 1.528
-     - 1.024 to 1.031
+     - 2.422 to 2.425
+     - 1.548 to 1.551
+     - 1.049 to 1.051
    * - ``hclk``, the top's 78 registers, mean
-     - 0.390
-     - 0.283
-     - 0.210
+     - 0.645
+     - 0.422
+     - 0.293
 
-The top's timing models give the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, the earliest and latest register at the late derate (``clk`` 2.361 to 3.961 ns at slow, 1.024 to 1.718 ns at fast; ``hclk`` 0.377 to 0.400 ns and 0.197 to 0.219 ns, rising edge).
+The top's timing models give the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, the earliest and latest register at the late derate (``clk`` 2.422 to 4.017 ns at slow, 1.049 to 1.753 ns at fast; ``hclk`` 0.625 to 0.701 ns and 0.286 to 0.323 ns, rising edge).
 Their setup, hold and clock-to-output arcs already hold this insertion, so a chip timed with the models needs no latency of its own for the block's clock pins.
 
 The port budgets below count from the top's ``clk`` register whose arrival is nearest the mean of the top's own registers (``hclk`` alike), so the block's pin insertion is that mean.
 Your tree should reach the ``clk`` pin of each block that much ahead of the registers of the engine and the sifting stage that face it, and the ``hclk`` pin that much ahead of the fabric's registers on the AHB bus.
 Balance at the slow corner, where setup closes, and check hold with the fast figures.
-The top's own registers spread over 1.368 ns at the slow corner (``make_signoff_7``).
-Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.352 ns in ``make_signoff_7``, which the budgets allow for.
+The top's own registers spread over 0.813 ns at the slow corner (``top_final_19``), against 1.368 ns in release 1.0, whose event registers were clocked 0.6 ns early.
+Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.216 ns (``top_pre_19``, ``u_east`` at slow), which the budgets allow for.
 
 The ``clk`` pin drives one ``sg13g2_buf_16`` 71 um inside the west edge, 22.8 fF in all at the slow corner.
-The ``hclk`` pin drives two ``sg13g2_buf_16`` side by side about 1.2 mm away in the north strip, 174 fF in all, so it needs a strong driver.
+The ``hclk`` pin drives one ``sg13g2_buf_16`` about 0.77 mm away in the north strip, 110 fF in all at the slow corner (``top_final_19``), so it needs a strong driver.
 The SDC drives both pins with ``sg13g2_buf_4``, as sign-off times them, which puts the means 0.06 ns later on ``clk`` and 0.29 ns later on ``hclk`` at the slow corner than the ideal edge of the table (``make_signoff_6``).
 
 Resets
@@ -770,6 +770,7 @@ Note that OpenSTA scales a model's delay arcs by a cell-delay derate but leaves 
 ``write_timing_model`` leaves out the clock arc of ``west_ready``, which also has combinational arcs from ``west_data[0]`` and ``west_last``, and takes combinational arcs from the longest path at every corner.
 ``flow/scripts/model_arcs.tcl`` therefore adds that clock arc, and puts the shortest path into the fast model's combinational arcs.
 ``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps (worst 1.18 ps in ``make_signoff_7``).
+On release 1.1's top one figure is outside: the slow model's clock-to-output of ``ahb_hrdata[3]`` is 2.04 ps earlier than the netlist's (``top_final_19``), so take the models' AHB output arcs as good to about 2 ps.
 
 You can use:
 
@@ -786,10 +787,10 @@ Known limitations
 
    * - limitation
      - figure
-   * - The setup margin is small at both levels, so chip fill or wiring over the block can take it.
-     - at sign-off +0.087 ns in the partition on ``north_row_out[41]`` and +0.061 ns in the top inside ``u_merge`` (``make_signoff_7``)
-   * - The top's routed database misses setup before its ECO, on the counters of the north strip, which the ECO mends. The partition's meets it.
-     - before the ECO, +0.132 ns in the partition and -0.161 ns in the top (``make_signoff_7``), against -0.675 ns in the top of ``make_signoff_6``
+   * - The partition's setup margin is small, so chip fill or wiring over it can take it.
+     - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_8``, as in release 1.0); the top has +0.481 ns (``top_pre_19``)
+   * - The top's timing models are outside the 2 ps of their own check on one AHB output arc.
+     - 2.04 ps on ``ahb_hrdata[3]``, clock to output at slow (``top_final_19``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``)
    * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.

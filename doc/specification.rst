@@ -638,6 +638,7 @@ Floorplan
 
 The data flow runs west to east, so the partitions are four full-width stripes, stacked from ``u_part0`` in the south to ``u_part3`` in the north, all in R0, with channels of 37.8 um (ten rows, under the 40 um limit) between them and under ``u_part0``.
 A west strip of 150 um holds the west stage and the west pins in lane order, an east strip the aligner, the east pins in lane order and the scan outputs, and a north strip of 220 um the readout buffers, the merge, the crossings and the AHB registers, with the AHB pins on the north edge.
+The core registers' counters and their snapshot copies are held in a region 380 um wide east of the readout buffers, so that their carry chains stay short and the band above the buffers is left to the read data.
 
 The outline follows from the partition's area and the 3:2 shape.
 A partition of width :math:`W_p` holds its synthesized cells (399,567 um2), grown by 40% for scan, the clock tree and repair, and its macros (303,109 um2) at 52% of its core, so its height is

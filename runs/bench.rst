@@ -316,7 +316,7 @@ Without the patch all 12 runs pass.
 Function checks
 ---------------
 
-On ``bench_2``'s working tree, ``signoff run signoff/tkx_top.toml --only lock,design,bench,coverage,mutants -j 3 --out /var/cache/tkx-S1/h1-func`` and the same for ``signoff/tkx_part.toml`` (``--out /var/cache/tkx-S1/h1-part-func``) both end in ``SIGNOFF PARTIAL`` with every chosen check passing:
+On ``bench_2``'s working tree, ``signoff run signoff/tkx_top.toml --only lock,design,bench,coverage,mutants -j 3`` and the same for ``signoff/tkx_part.toml``, each with an output folder of its own, both end in ``SIGNOFF PARTIAL`` with every chosen check passing:
 
 .. code-block:: text
 
@@ -362,7 +362,20 @@ Coverage is 99.5% of lines and 99.4% of branches at the top and 99.4% of both at
 Over every run, ``bench_max_drain_peak_cycles`` is 8,106 (12,273 before), ``bench_min_drain_margin_min_cycles`` is 56, ``bench_max_survivor_latency_peak_cycles`` is 12 and ``bench_max_survivor_latency_cycles`` is 9.
 ``bench_min_survivor_latency_peak_cycles`` is 0, from ``random +seed=1``, where no east beat now has ``east_ready`` high since its close.
 
-``signoff run signoff/tkx_top.toml --only faults -j 3`` on the same tree caught all six planted faults, ``merge_tie_lower_partition`` included:
+The RTL then gained the split counters of the core registers (``rtl/tkx_counter.sv``, ``top_route.rst``), and ``signoff run signoff/tkx_top.toml --only lock,design,bench,coverage,mutants,faults -j 4`` on commit 75fff1e's RTL gave the scores of release 1.1 (``func_top_2``):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 415 s
+         note: survivor 19 (all): rtl/tkx_counter.sv:25: u_registers.u_segments.low_q[11] stuck at 0 in '{1'b0, low_q} + (LOW_BITS + 1)'(step)', ...
+         note: survivor 103 (control): rtl/tkx_core_registers.sv:194: u_registers.segment_end_q is never reset
+   PASS  faults       7 of 7 items passed, 113 s
+
+The top's draw caught 29 of 30 (26 failed runs and 3 hangs, 2 replaced as equivalent) and 19 of 20 in control logic, the same as ``bench_2``.
+The new survivor of the whole draw is bit 11 of the segment counter's low half stuck at 0, which shows only after 2,048 segments, far beyond the bench's forty seconds; ``scripts/run_counter_unit.sh`` compares both counter widths with a 32-bit reference in every cycle, after random loads that set every bit, but it is not one of ``signoff``'s benches, so the survivor stands there.
+The top's control score of 19 of 20 stays below release 1.0's 20 of 20, for the ``segment_end_q`` survivor above, and is listed as open.
+
+``signoff run signoff/tkx_top.toml --only faults -j 3`` on ``bench_2``'s tree caught all six planted faults then listed, ``merge_tie_lower_partition`` included:
 
 .. code-block:: text
 
