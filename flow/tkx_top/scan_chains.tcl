@@ -13,14 +13,15 @@ foreach inst [scan_flops] {
 }
 
 # Run the core chain from the west edge to the east edge and the fabric chain east and back under the
-# north edge, and never end either on a synchronizer's first stage
+# north edge, and never end either on a synchronizer's first stage, a tkx_sync's stage1 or a reset
+# synchronizer's stages[0] (top_signoff_16 failed crossings on u_fabric_reset_sync.stages[0] at scan_out[17])
 foreach clock {clk hclk} chain {16 17} {
   if {$clock eq "clk"} {
     set flops [meander [dict get $domains $clock] 100.0]
   } else {
     set flops [serpentine [dict get $domains $clock]]
   }
-  if {[string match *stage1* [[lindex $flops end] getName]]} {
+  if {[regexp {stage1|stages\\?\[0\\?\]} [[lindex $flops end] getName]]} {
     set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
   }
   stitch_chain $flops [lindex $scan_inputs $chain] [lindex $scan_outputs $chain]

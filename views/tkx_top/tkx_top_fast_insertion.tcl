@@ -1,1 +1,1 @@
-set part_insertion_ns 1.569
+set part_insertion_ns 1.571

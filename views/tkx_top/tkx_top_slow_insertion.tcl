@@ -1,1 +1,1 @@
-set part_insertion_ns 3.585
+set part_insertion_ns 3.586
