@@ -7,16 +7,16 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
-Run ``make_signoff_8`` is ``make signoff`` on commit 64795d4, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
-All of them have the same outline, pins and grid, and ``make_signoff_8`` has the same partition as ``make_signoff_7`` and ``make_signoff_6``, to the byte in its database, DEF and netlists.
-Its sign-off figures are in ``runs/make_signoff.rst``: MS8_POWER mW with the partitions, static drop MS8_DROP, setup +0.087 ns in the partition and MS8_TOP_SETUP ns in the top.
-Figures that still name ``make_signoff_5``, ``make_signoff_6`` or ``make_signoff_7`` were not measured again on release 1.1; those of the partition alone still hold, since it did not change.
+Run ``make_signoff_9`` is ``make signoff`` on commit 5f4b3b0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
+All of them have the same outline, pins and grid, and ``make_signoff_9`` has the same partition as ``make_signoff_7`` and ``make_signoff_6``, to the byte in its database, DEF and netlists.
+Its sign-off figures are in ``runs/make_signoff.rst``: 103.0 mW with the partitions, static drop MS8_DROP, setup +0.087 ns in the partition and +0.480 ns in the top.
+Figures that still name ``make_signoff_5``, ``make_signoff_6``, ``make_signoff_7`` or ``top_final_19`` were not measured again on release 1.1; those of the partition alone still hold, since it did not change.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
-.. figure:: ../runs/top_route/tkx_top_final_19.png
+.. figure:: ../runs/top_route/tkx_top_final_20.png
    :width: 100%
 
-   The routed block, run ``top_final_19``, which ``make_signoff_8`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
+   The routed block, run ``top_final_20``, which ``make_signoff_9`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
 
 Outline and placement
 ---------------------
@@ -443,7 +443,7 @@ The top's own registers are timed on the routed extraction of the corner, and ea
 On ``make_signoff_5`` the same script gave sign-off's own means to the picosecond at slow and typical, and 0.03 ns less at fast, where sign-off times its own extraction.
 The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since their outputs start the top's longest read path.
 
-.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``top_final_19``, rebuilt in ``make_signoff_8``)
+.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``top_final_20``, rebuilt in ``make_signoff_9``)
    :header-rows: 1
 
    * - where
@@ -451,45 +451,45 @@ The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since 
      - typical
      - fast
    * - ``clk``, the top's 2,134 registers, mean
-     - 3.419
-     - 2.192
-     - 1.496
+     - 3.420
+     - 2.194
+     - 1.498
    * - ``clk``, the top's registers, earliest to latest
-     - 3.204 to 4.017
-     - 2.041 to 2.584
-     - 1.394 to 1.753
+     - 3.203 to 3.991
+     - 2.041 to 2.562
+     - 1.392 to 1.733
    * - ``clk``, the partitions' clock pins
-     - 1.511 to 1.727
-     - 0.981 to 1.082
-     - 0.670 to 0.728
+     - 1.518 to 1.727
+     - 0.985 to 1.082
+     - 0.672 to 0.728
    * - partition's insertion from its clock pin, as its view gives it
      - 1.753
      - 1.155
      - 0.797
    * - ``clk``, the partitions' registers, mean of each
-     - 3.264 to 3.480
-     - 2.136 to 2.237
-     - 1.467 to 1.525
+     - 3.271 to 3.480
+     - 2.140 to 2.237
+     - 1.469 to 1.525
    * - ``clk``, the readout buffers' clock pins
-     - 2.422 to 2.425
-     - 1.548 to 1.551
-     - 1.049 to 1.051
+     - 2.433 to 2.434
+     - 1.556 to 1.558
+     - 1.054 to 1.055
    * - ``hclk``, the top's 78 registers, mean
-     - 0.645
-     - 0.422
-     - 0.293
+     - 0.635
+     - 0.414
+     - 0.287
 
-The top's timing models give the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, the earliest and latest register at the late derate (``clk`` 2.422 to 4.017 ns at slow, 1.049 to 1.753 ns at fast; ``hclk`` 0.625 to 0.701 ns and 0.286 to 0.323 ns, rising edge).
+The top's timing models give the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, the earliest and latest register at the late derate (``clk`` 2.433 to 3.991 ns at slow, 1.054 to 1.733 ns at fast; ``hclk`` 0.617 to 0.683 ns and 0.282 to 0.312 ns, rising edge).
 Their setup, hold and clock-to-output arcs already hold this insertion, so a chip timed with the models needs no latency of its own for the block's clock pins.
 
 The port budgets below count from the top's ``clk`` register whose arrival is nearest the mean of the top's own registers (``hclk`` alike), so the block's pin insertion is that mean.
 Your tree should reach the ``clk`` pin of each block that much ahead of the registers of the engine and the sifting stage that face it, and the ``hclk`` pin that much ahead of the fabric's registers on the AHB bus.
 Balance at the slow corner, where setup closes, and check hold with the fast figures.
-The top's own registers spread over 0.813 ns at the slow corner (``top_final_19``), against 1.368 ns in release 1.0, whose event registers were clocked 0.6 ns early.
-Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.216 ns (``top_pre_19``, ``u_east`` at slow), which the budgets allow for.
+The top's own registers spread over 0.788 ns at the slow corner (``top_final_20``), against 1.368 ns in release 1.0, whose event registers were clocked 0.6 ns early.
+Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.216 ns (``top_pre_20``, ``u_east`` at slow), which the budgets allow for.
 
 The ``clk`` pin drives one ``sg13g2_buf_16`` 71 um inside the west edge, 22.8 fF in all at the slow corner.
-The ``hclk`` pin drives one ``sg13g2_buf_16`` about 0.77 mm away in the north strip, 110 fF in all at the slow corner (``top_final_19``), so it needs a strong driver.
+The ``hclk`` pin drives one ``sg13g2_buf_16`` about 0.77 mm away in the north strip, 90 fF in all at the slow corner (``top_final_20``), so it needs a strong driver.
 The SDC drives both pins with ``sg13g2_buf_4``, as sign-off times them, which puts the means 0.06 ns later on ``clk`` and 0.29 ns later on ``hclk`` at the slow corner than the ideal edge of the table (``make_signoff_6``).
 
 Resets
@@ -770,7 +770,7 @@ Note that OpenSTA scales a model's delay arcs by a cell-delay derate but leaves 
 ``write_timing_model`` leaves out the clock arc of ``west_ready``, which also has combinational arcs from ``west_data[0]`` and ``west_last``, and takes combinational arcs from the longest path at every corner.
 ``flow/scripts/model_arcs.tcl`` therefore adds that clock arc, and puts the shortest path into the fast model's combinational arcs.
 ``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps (worst 1.18 ps in ``make_signoff_7``).
-On release 1.1's top one figure is outside: the slow model's clock-to-output of ``ahb_hrdata[3]`` is 2.04 ps earlier than the netlist's (``top_final_19``), so take the models' AHB output arcs as good to about 2 ps.
+On release 1.1's top one figure is outside: the slow model's clock-to-output of ``ahb_hrdata[3]`` is 2.00 ps earlier than the netlist's, just over the tolerance (``top_final_20``; 2.04 ps on ``top_final_19``), so take the models' AHB output arcs as good to about 2 ps.
 
 You can use:
 
@@ -788,9 +788,9 @@ Known limitations
    * - limitation
      - figure
    * - The partition's setup margin is small, so chip fill or wiring over it can take it.
-     - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_8``, as in release 1.0); the top has +0.481 ns (``top_pre_19``)
+     - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_9``, as in release 1.0); the top has +0.480 ns (``top_pre_20``)
    * - The top's timing models are outside the 2 ps of their own check on one AHB output arc.
-     - 2.04 ps on ``ahb_hrdata[3]``, clock to output at slow (``top_final_19``)
+     - 2.00 ps on ``ahb_hrdata[3]``, clock to output at slow (``top_final_20``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``)
    * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.

@@ -719,3 +719,33 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      -
      - ``top_route.rst``
+   * - top_final_19, top_pre_19
+     - ``tkx_top``
+     - top_final_18's route through the ECO with the grouped clock split, final stage and views; signoff --only slack, electrical, clocks, rebuilt passed; timing-model check 1 figure at 2.04 ps
+     - +0.481 (ECO start +0.481)
+     - 0.0
+     - +0.074
+     - 0
+     - 0
+     -
+     - ``top_route.rst``
+   * - make_signoff_8
+     - both
+     - make signoff from a clean checkout of 64795d4: partition SIGNOFF PASS (32); top SIGNOFF FAIL on crossings (hclk chain ending on the reset synchronizer's first stage); own checks 20 of 22 (the top's signoff run and the timing-model check)
+     - +0.087, +0.481
+     - 0.0
+     - +0.038, +0.074
+     - 0
+     - 0
+     -
+     - ``make_signoff.rst``
+   * - top_final_20, top_pre_20
+     - ``tkx_top``
+     - the top from placement with the reset synchronizer's first stage kept off the hclk chain's end; signoff --only crossings, slack, electrical, clocks, rebuilt passed
+     - +0.480 (ECO start +0.481)
+     - 0.0
+     - +0.071
+     - 0
+     - 0
+     -
+     - ``top_route.rst``

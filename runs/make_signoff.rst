@@ -294,3 +294,23 @@ On the top of this run, ``signoff run signoff/tkx_top.toml --only drc -j 8`` wit
    PASS  drc          3 of 3 items passed, 2157 s
            note: density was not checked
 In this run the ECO's slew mend found no pin over its limit at either level, so its second branch, a buffer beside a pin that no size of its driver clears, has still not run on a layout; only the size-up branch has (``top_final_14``).
+
+make_signoff_8: commit 64795d4, from a clean checkout
+-----------------------------------------------------
+
+A fresh clone of commit 64795d4 (release 1.1's sources, with ``top_final_19``'s views and figures recorded) ran ``make signoff`` from 04:56 to about 06:45 UTC, beside the CI run of the same commit and, for its first half hour, the strict antenna run of ``top_final_19``.
+Stage times, in seconds: partition synthesis 42, placement 216, tree 564, route 761, ECO 275, final 83, GDS 12; top synthesis 27, placement 99, tree 251, route 488, ECO 166, final 47, GDS 16; views 6 to 22 a session.
+Both levels came out as in the builds before it: the partition's database, DEF, netlists and views are release 1.0's, and every file of ``build/views.sha256``, GDS and SPEF included, equals the build of ``top_final_19``, so the GDS and SPEF of this flow reproduce.
+
+The partition passed (``SIGNOFF PASS tkx_part: 32 passed``), and the top failed one check:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 81 s
+           fail reset/hresetn: hresetn to u_fabric_reset_sync.stages[0]: stage 1 of 2 (u_fabric_reset_sync.stages[0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[17], u_fabric_reset_sync.stages[1]
+   SIGNOFF FAIL tkx_top (not signed off): 32 passed; failed: crossings; not applicable: frozen
+
+The ``hclk`` chain, stitched by place, now ended on the fabric reset synchronizer's first stage.
+``flow/tkx_top/scan_chains.tcl`` already moved a ``tkx_sync``'s ``stage1`` off a chain's end, but the reset synchronizer names its first stage ``stages[0]``, which the name test missed.
+The test now takes both, and the top was built again from placement (``top_final_20``).
+Among the own checks, the top's timing-model check failed on its one AHB arc (``top_route.rst``) and caught its planted fault; the others passed and caught theirs.
