@@ -9,7 +9,7 @@ Behaviour at the ports is given in the interface document and the specification.
 Every figure names the run that made it.
 Run ``make_signoff_9`` is ``make signoff`` on commit 5f4b3b0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
 All of them have the same outline, pins and grid, and ``make_signoff_9`` has the same partition as ``make_signoff_7`` and ``make_signoff_6``, to the byte in its database, DEF and netlists.
-Its sign-off figures are in ``runs/make_signoff.rst``: 103.0 mW with the partitions, static drop MS8_DROP, setup +0.087 ns in the partition and +0.480 ns in the top.
+Its sign-off figures are in ``runs/make_signoff.rst``: 103.0 mW with the partitions, static drop 0.298% on VSS and 0.201% on VDD, setup +0.087 ns in the partition and +0.480 ns in the top.
 Figures that still name ``make_signoff_5``, ``make_signoff_6``, ``make_signoff_7`` or ``top_final_19`` were not measured again on release 1.1; those of the partition alone still hold, since it did not change.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
@@ -362,10 +362,10 @@ Your grid must join them at the block's west and east edges, either by running t
 Place the block so that its origin lies on the chip's strap grid, or the straps will not line up.
 Any chip wire on TopMetal2 over the block must keep clear of the straps, and one on TopMetal1 would short the block's own straps.
 
-Sign-off's static drop of 0.178% on VSS and 0.146% on VDD (``make_signoff_7``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
+Sign-off's static drop of 0.298% on VSS and 0.201% on VDD (``make_signoff_9``; 0.178% and 0.146% in ``make_signoff_7``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
 The drop along the straps from your feeds on the two edges is therefore not in that figure, and you must count it in the chip's analysis.
 As an estimate, not a run: the block draws 102 mW at typical on the workload (``make_signoff_5``, of which 80.0 mW in the 18 SRAMs), about 85 mA, and 32 straps of TopMetal2 at 0.0145 ohm per square, 1,688 squares each, fed at both ends under an even load, drop about 8 mV (0.7%) at the middle on each net.
-The current density of the block's grid is at most 35.8% of Metal1's DC limit (``make_signoff_7``).
+The current density of the block's grid is at most 61.4% of Metal1's DC limit, on VSS in the band above the readout buffers (``make_signoff_9``; 35.8% in ``make_signoff_7``).
 
 Routing layers
 --------------

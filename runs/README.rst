@@ -729,7 +729,7 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      -
      - ``top_route.rst``
-   * - make_signoff_8
+   * - make_signoff_8, part_signoff_16, top_signoff_16, top_final_19
      - both
      - make signoff from a clean checkout of 64795d4: partition SIGNOFF PASS (32); top SIGNOFF FAIL on crossings (hclk chain ending on the reset synchronizer's first stage); own checks 20 of 22 (the top's signoff run and the timing-model check)
      - +0.087, +0.481
@@ -742,10 +742,20 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
    * - top_final_20, top_pre_20
      - ``tkx_top``
      - the top from placement with the reset synchronizer's first stage kept off the hclk chain's end; signoff --only crossings, slack, electrical, clocks, rebuilt passed
-     - +0.480 (ECO start +0.481)
+     - +0.480 (ECO start +0.480)
      - 0.0
-     - +0.071
+     - +0.071 (ECO start +0.076)
      - 0
      - 0
      -
      - ``top_route.rst``
+   * - make_signoff_9, part_signoff_17, top_signoff_17, top_final_20
+     - both
+     - release 1.1: make signoff from a clean checkout of 5f4b3b0, unbroken, signoff --release at both levels: SIGNOFF PASS (32 and 33); own checks 21 of 22, the top's timing-model check failed on one arc at 2.00 ps; every planted fault caught
+     - +0.087, +0.480 (ECO start +0.132, +0.480)
+     - 0.0
+     - +0.038, +0.071
+     - 0
+     - 0 (drc 667 s and 567 s, release rules)
+     - 52.4%, 83%
+     - ``make_signoff.rst``, ``release_1.1.rst``

@@ -302,7 +302,7 @@ A fresh clone of commit 64795d4 (release 1.1's sources, with ``top_final_19``'s 
 Stage times, in seconds: partition synthesis 42, placement 216, tree 564, route 761, ECO 275, final 83, GDS 12; top synthesis 27, placement 99, tree 251, route 488, ECO 166, final 47, GDS 16; views 6 to 22 a session.
 Both levels came out as in the builds before it: the partition's database, DEF, netlists and views are release 1.0's, and every file of ``build/views.sha256``, GDS and SPEF included, equals the build of ``top_final_19``, so the GDS and SPEF of this flow reproduce.
 
-The partition passed (``SIGNOFF PASS tkx_part: 32 passed``), and the top failed one check:
+The partition passed (``part_signoff_16``, ``SIGNOFF PASS tkx_part: 32 passed``), and the top failed one check (``top_signoff_16``):
 
 .. code-block:: text
 
@@ -314,3 +314,41 @@ The ``hclk`` chain, stitched by place, now ended on the fabric reset synchronize
 ``flow/tkx_top/scan_chains.tcl`` already moved a ``tkx_sync``'s ``stage1`` off a chain's end, but the reset synchronizer names its first stage ``stages[0]``, which the name test missed.
 The test now takes both, and the top was built again from placement (``top_final_20``).
 Among the own checks, the top's timing-model check failed on its one AHB arc (``top_route.rst``) and caught its planted fault; the others passed and caught theirs.
+
+make_signoff_9: release 1.1, commit 5f4b3b0, from a clean checkout, unbroken
+-----------------------------------------------------------------------------
+
+A fresh clone of commit 5f4b3b0 ran ``make signoff`` from 06:56 to 08:33 UTC (1 hour 37 minutes), with no step by hand, beside a CI run of the same commit for its first quarter hour (``nice`` 19).
+Stage times, in seconds: partition synthesis 38, placement 209, tree 542, route 662, ECO 234, final 78, GDS 11; top synthesis 19, placement 79, tree 223, route 563, ECO 142, final 45, GDS 15.
+The partition's database, DEF, netlists and views are release 1.0's to the byte, and every file of ``build/views.sha256``, GDS and SPEF included, equals the build of ``top_final_20`` that preceded it (``release_1.1.rst``).
+Its whole sign-off runs are ``part_signoff_17`` and ``top_signoff_17``.
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns (tns 0.000 ns, 0 endpoints failing), hold 0.087 ns (tns 0.000 ns, 0 failing)      (tkx_part)
+   eco: before, setup 0.480 ns (tns 0.000 ns, 0 endpoints failing), hold 0.076 ns (tns 0.000 ns, 0 failing)      (tkx_top)
+   eco: 3 clock buffers, 0 slew mends, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 0 delay cells, setup 0.480 ns, hold 0.076 ns
+
+   PASS  lvs          12 of 12 items passed, 513 s      (tkx_part)
+   PASS  drc          3 of 3 items passed, 667 s
+   PASS  gatesim      24 of 24 items passed, 865 s
+   SIGNOFF PASS tkx_part: 32 passed; not applicable: frozen, levels
+
+   PASS  crossings    8 of 8 items passed, 22 s         (tkx_top)
+   PASS  slack        39 of 39 items passed, 90 s
+   PASS  gatesim      24 of 24 items passed, 325 s
+   PASS  ir           2 of 2 items passed, 396 s
+   PASS  lvs          11 of 11 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 567 s
+   PASS  mutants      2 of 2 items passed, 691 s
+   PASS  faults       7 of 7 items passed, 63 s
+   PASS  record       33 of 33 items passed, 0 s
+   figures: ... power_mw=103.04 period_ns=8.474 setup_slack_ns=0.47991 hold_slack_ns=0.071141 ...
+   SIGNOFF PASS tkx_top: 33 passed; not applicable: frozen
+
+The own checks ended ``signoff_checks: 21 passed, 1 failed``: the partition's and the top's scan shift (4 and 18 chains), strict antenna deck (no item at either level), current density, floorplan and outline targets, reset simulation and flat timing passed, and every planted fault was caught.
+Flat timing read +0.325 ns setup and +0.187 ns hold at slow, +0.802 ns and +0.038 ns at fast, and +0.577 ns and +0.139 ns across the partitions' edges.
+
+Both levels end in ``SIGNOFF PASS`` under the release bars, with no pending list.
+The top's static drop is 0.298% on VSS and 0.201% on VDD, and its grid's current density at most 61.4% of Metal1's limit.
+The one own check that failed is the top's timing-model check, on ``ahb_hrdata[3]`` at 2.00 ps against its 2 ps (``top_route.rst``); its planted fault was caught.

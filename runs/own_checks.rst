@@ -409,3 +409,8 @@ The same checks ran again inside ``make_signoff_5`` (``make_signoff.rst``), on t
 ``make_signoff_6`` (``make_signoff.rst``) ran the checks again on the new layouts ``part_final_10`` and ``top_final_13``, with sign-off's files from ``part_signoff_14`` and ``top_signoff_13``.
 All of them passed, and every planted fault was caught: flat timing +0.192/+0.038 ns, through partition edges +0.779/+0.159 ns; the strict antenna deck found no item at either level, the top's readout buffers now having their diodes; current density 19.57% and 42.21% of Metal1's limit; scan shift through 4 and 18 chains.
 The one failed step of that run was the top's whole signoff run (``top_signoff_13``, ``electrical``).
+
+Release 1.1 added one check, the split counter's unit bench (``scripts/run_counter_unit.sh``, in CI), which compares both counter widths with a 32-bit reference over 200,000 cycles of random steps and loads and fails on a copy that leaves the waiting carry out of the count.
+``make_signoff_9`` ran every check of ``scripts/signoff_checks.sh`` on the partition of release 1.0 and the top ``top_final_20``: 21 passed and 1 failed, and every planted fault was caught.
+The failure is the top's timing-model check, on one of its 1,796 figures (``ahb_hrdata[3]``, slow clock to output, 2.00 ps against 2 ps; ``top_route.rst``).
+The strict antenna deck found no item at either level, the top's current density was at most 61.4% of Metal1's limit, and flat timing read +0.325 ns and +0.038 ns.
