@@ -65,15 +65,18 @@ Changes since release 1.0 (commit bdede7a):
 
 ## Open
 
+The first three items also stand as project rows in `signoff/pending`, added after the release commit; `make_signoff_9` ran without that file.
+
 - The timing-model check fails on one of 1,796 figures: the slow model's clock-to-output of `ahb_hrdata[3]` is 2.00 ps early, just over its tolerance of 2 ps (2.04 ps on `top_final_19`, `runs/top_route.rst`). The check was not changed.
 - The top's mutant score in control logic is 19 of 20, below release 1.0's 20 of 20. The survivor, `segment_end_q` without its reset, cannot change an output at the top, but the harness's proof timed out (`runs/bench.rst`).
+- Metal density and fill are checked at neither level.
 - The partition's setup margin at sign-off is small: +0.087 ns on `north_row_out[41]`, through a weak last stage.
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views).
 - A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
 - The latency bound of 14 is not reached (at most 12 at 4 tile rows).
-- Metal density and fill are checked at neither level.
 - The partition keeps release 1.0's ECO, whose clock split moved 8 of the 10 loads it chose, since two names with escaped brackets were not found; the net was left within its fanout limit. The mended split runs at the top only.
 - The slew mend's new stop on a driver's own pin has not fired on a layout.
+- The top's scan script keeps a synchronizer's first stage off a chain's end by its name (`stage1`, `stages[0]`) and moves it back one place only, and the partition's script has no such guard. A test by structure in the shared `stitch_chain` would serve both levels, but it reruns the partition from placement, so it waits for the next rebuild.
 
 ## Using the repository
 
