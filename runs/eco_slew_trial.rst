@@ -206,6 +206,7 @@ Not checked
 -----------
 
 * The final stage, ``make signoff``, DRC and LVS did not run on the trial's ``eco.odb``.
+* No layout picture was made of the trial; it differs from release 1.0's top (``top_route/tkx_top_final_15.png``) by one swapped cell and one buffer.
 * The ECO ran at three threads, not at the make rule's eight.
 * The case of a driver's own pin was tried only on the netlist in memory, not through the stage, and the proposed stop on it (FLW-0092) has not been hit.
 * No pin between 0.5952 and 0.60 ns was tried, so the change to ``-digits 4`` made no difference in ``eco_slew_trial_2``.
