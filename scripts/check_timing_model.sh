@@ -11,6 +11,8 @@ usage: scripts/check_timing_model.sh [--out DIR] [SLOW_MODEL FAST_MODEL]
   SLOW_MODEL FAST_MODEL  the top's models (default views/tkx_top/tkx_top_{slow,fast}.lib if both
                          exist, else build/tkx_top/abstract/tkx_top_{slow,fast}.lib)
   --out DIR              output folder (default build/timing_model)
+  --loads "L A"          a probe run: output loads of L pF, and A pF on the AHB outputs, on both sides,
+                         in place of the constraints' 0.010 and 0.020 (the report says so)
   --fault                add 0.2 ns to the slow setup (rise) of west_data[7] in a copy of the slow
                          model, and pass only if the check fails on that copy and names the port
 Exit status: 0 every figure within tolerance, 1 a figure outside it or an arc missing, 2 could not run.
@@ -26,18 +28,25 @@ EOF
 tolerance_ps=2.0
 
 out=build/timing_model
+probe_loads=""
 fault=0
 positional=()
 while [[ $# -gt 0 ]]; do
   case $1 in
     --fault) fault=1 ;;
     --out) out=${2:-}; shift ;;
+    --loads) probe_loads=${2:-}; shift ;;
     -*) usage ;;
     *) positional+=("$1") ;;
   esac
   shift
 done
 [[ -n $out ]] || usage
+if [[ -n $probe_loads ]]; then
+  [[ $probe_loads =~ ^[0-9.]+\ [0-9.]+$ ]] || usage
+  ((fault == 0)) || usage
+fi
+export TIMING_MODEL_LOADS=$probe_loads
 
 cannot_run() {
   echo "check_timing_model: COULD NOT RUN: $*"
@@ -243,6 +252,9 @@ summarize() {
   echo "fast model $fast"
   echo "netlist $netlist with build/tkx_top/6_final_slow.spef and 6_final_fast.spef"
   echo "Both sides: clk 8.474 ns and hclk 12.5 ns on their ports, propagated; test_mode and scan_en at 0;"
+  if [[ -n $probe_loads ]]; then
+    echo "PROBE RUN: output loads of ${probe_loads% *} pF and ${probe_loads#* } pF on the AHB outputs, not the constraints' loads."
+  fi
   echo "port delays 0 against the port's own clock; output loads of constraints/tkx_top.common.sdc; no driving cell,"
   echo "clock uncertainty or derate. Inputs and outputs are timed in turns, and the paths from inputs to outputs"
   echo "on a clock of their own (through). Difference = model - netlist."
@@ -280,12 +292,12 @@ failures=$(cat "$out/slow.lines" "$out/fast.lines" | grep -c ' FAIL$')
 sed -n '/^Summary/,$p' "$report" | sed 's/^/check_timing_model: /'
 if [[ $failures -gt 0 ]]; then
   grep ' FAIL$' "$out/slow.lines" "$out/fast.lines" -h | head -n 10 | sed 's/^/check_timing_model: /'
-  verdict="check_timing_model: FAIL $failures of $total outside $tolerance_ps ps"
+  verdict="check_timing_model: ${probe_loads:+PROBE at loads $probe_loads: }FAIL $failures of $total outside $tolerance_ps ps"
   echo "$verdict" | tee -a "$report"
   echo "check_timing_model: report $report"
   exit 1
 fi
-verdict="check_timing_model: PASS $total comparisons"
+verdict="check_timing_model: ${probe_loads:+PROBE at loads $probe_loads: }PASS $total comparisons"
 echo "$verdict" | tee -a "$report"
 echo "check_timing_model: report $report"
 exit 0

@@ -7,7 +7,14 @@ set model $build_dir/abstract/${level}_$corner.lib
 # write_timing_model leaves out the clock arc of an output that also has a combinational arc (west_ready at the
 # top), and takes each combinational arc from the longest path at every corner. This step adds the missing
 # clock arcs and, in the fast model, puts the shortest path into the combinational arcs, so that hold at the
-# neighbour's inputs is not read optimistically.
+# neighbour's inputs is not read optimistically. Where flow/LEVEL/views.tcl sets model_retime_clock_arcs, it
+# also times every clock arc again: write_timing_model lumps the output net at its driver and leaves out the
+# wire's resistance times the port's load, which put a top AHB output 2 ps early at 20 fF.
+
+# A reader adds the model pin's capacitance (the output net's) to the port's load, so each table point here
+# is that capacitance plus a port load. The extraction is read again after each change of the port loads,
+# since a net's reduced model kept the port load out up to the net's own capacitance (east_last at the top
+# had one arrival from 0 to 40 fF).
 
 # Read the model's pin groups: line span, timing groups and their related pins
 set channel [open $model]
@@ -17,22 +24,21 @@ set clock_pins {}
 set output_pins {}
 set depth 0
 set pin ""
-set templates [dict create]
 for {set index 0} {$index < [llength $lines]} {incr index} {
   set line [lindex $lines $index]
-  if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> template]} {
-    regexp {index_1\("([^"]+)"\)} [lindex $lines [expr {$index + 2}]] -> values
-    dict set templates $template [regexp -all -inline {[0-9.]+} $values]
-  }
   if {$pin eq "" && [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
     set pin $name
     set pin_start $index
     set pin_depth $depth
     set direction ""
+    set pin_capacitance 0.0
     set groups {}
   }
   if {$pin ne ""} {
     regexp {^\s*direction : (\w+);} $line -> direction
+    if {$depth == $pin_depth + 1} {
+      regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
+    }
     if {[regexp {^\s*clock : true;} $line]} {
       lappend clock_pins $pin
     }
@@ -49,7 +55,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
   if {$pin ne "" && $depth == $pin_depth} {
     if {$direction eq "output"} {
-      dict set output_pins $pin [dict create start $pin_start end $index groups $groups]
+      dict set output_pins $pin [dict create start $pin_start end $index groups $groups capacitance $pin_capacitance]
     }
     set pin ""
   }
@@ -64,7 +70,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $build_dir/6_final.odb
-read_spef $build_dir/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
+set spef $build_dir/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
 foreach clock $clock_pins {
   create_clock -name $clock -period 10.0 [get_ports $clock]
 }
@@ -82,25 +88,13 @@ foreach port {test_mode scan_en} {
   }
 }
 set side [expr {$corner eq "fast" ? "min" : "max"}]
-
-# Arrival of each edge at an output with a zero budget, for each load of the table
-proc arrivals {port loads} {
-  global side
-  set table {}
-  foreach load $loads {
-    set_load $load $port
-    foreach edge {rise fall} {
-      set slack [get_property $port slack_${side}_$edge]
-      if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        set_load 0.0 $port
-        return {}
-      }
-      dict lappend table $edge [format %.5f [expr {$side eq "max" ? 10.0 - $slack : $slack}]]
-    }
-  }
-  set_load 0.0 $port
-  return $table
+set ::model_retime_clock_arcs 0
+if {[file exists flow/$level/views.tcl]} {
+  source flow/$level/views.tcl
 }
+
+# Port loads of every table written here, above the pin's own capacitance
+set port_loads {0.0 0.0025 0.005 0.01 0.02 0.04 0.08 0.16 0.3}
 
 # Lines of a timing group built from a copied group, with new related pin, type and delays at the given loads
 proc timing_group {copy related type loads table} {
@@ -131,71 +125,146 @@ proc timing_group {copy related type loads table} {
   return $group
 }
 
-proc template_loads {copy} {
-  foreach line $copy {
-    if {[regexp {^\s*cell_rise\((\S+)\)} $line -> template]} {
-      return [dict get $::templates $template]
-    }
-  }
-  utl::error FLW 23 "no cell_rise table in the copied timing group"
+# Line span of a pin's timing group
+proc group_span {info group} {
+  set groups [dict get $info groups]
+  set start [dict get [lindex $groups $group] start]
+  set end [expr {$group + 1 < [llength $groups] ? [dict get [lindex $groups [expr {$group + 1}]] start] - 1 : [dict get $info end] - 1}]
+  return [list $start $end]
 }
 
-# Find the edits, from the end of the file backwards so that line numbers stay valid
-set edits {}
+# The tables to time. Each job: kind (add, through or clock), pin, group index (the pattern for add), and the
+# related clock or input.
+set jobs {}
 dict for {pin info} $output_pins {
   set groups [dict get $info groups]
   set related_pins [lmap group $groups {dict get $group related}]
   set types [lmap group $groups {dict get $group type}]
-  if {[llength [lsearch -all -inline -regexp $related_pins "^([join $clock_pins |])\$"]] > 0} continue
-  if {"combinational" ni $types} continue
-
-  # Copy the first group as the pattern of the new ones
-  set first [lindex $groups 0]
-  set copy_end [expr {[llength $groups] > 1 ? [dict get [lindex $groups 1] start] - 1 : [dict get $info end] - 1}]
-  set copy [lrange $lines [dict get $first start] $copy_end]
-  # The output wire bends the delay against load below about 25 fF, where the template's points lie 22 fF apart,
-  # so the delay tables get a point every 2.5 fF there
-  set loads [template_loads $copy]
-  for {set step 1} {$step < 10} {incr step} {
-    lappend loads [expr {$step * 0.0025}]
-  }
-  set loads [lsort -real -unique $loads]
-  set port [get_ports $pin]
-
-  # Add the clock arc of each clock that launches a path to the output
-  foreach clock $clock_pins {
-    set_output_delay 0.0 -clock [get_clocks $clock] $port
-    set table [arrivals $port $loads]
-    unset_output_delay -clock [get_clocks $clock] $port
-    if {[dict size $table] == 0} continue
-    lappend edits [list [dict get $info end] 0 [timing_group $copy $clock rising_edge $loads $table]]
-    utl::info FLW 24 "$pin: added the $clock arc, [lindex [dict get $table rise] 0] to [lindex [dict get $table rise] end] ns rising"
-  }
-
-  # Put the shortest path of each input into the fast model's combinational arcs
-  if {$side ne "min"} continue
-  for {set group 0} {$group < [llength $groups]} {incr group} {
-    set related [dict get [lindex $groups $group] related]
-    if {[dict get [lindex $groups $group] type] ne "combinational"} continue
-    set start [dict get [lindex $groups $group] start]
-    set end [expr {$group + 1 < [llength $groups] ? [dict get [lindex $groups [expr {$group + 1}]] start] - 1 : [dict get $info end] - 1}]
-    create_clock -name through -period 10.0
-    uplevel #0 [list set_false_path -from [get_clocks $clock_pins] -to [get_clocks through]]
-    uplevel #0 [list set_false_path -from [get_clocks through] -to [get_clocks $clock_pins]]
-    set_input_delay 0.0 -clock [get_clocks through] [get_ports $related]
-    set_output_delay 0.0 -clock [get_clocks through] $port
-    set table [arrivals $port $loads]
-    unset_input_delay -clock [get_clocks through] [get_ports $related]
-    unset_output_delay -clock [get_clocks through] $port
-    unset_path_exceptions -from [get_clocks $clock_pins] -to [get_clocks through]
-    unset_path_exceptions -from [get_clocks through] -to [get_clocks $clock_pins]
-    delete_clock [get_clocks through]
-    if {[dict size $table] == 0} {
-      utl::error FLW 25 "$pin: no path from $related at the fast corner"
+  set clocked [expr {[llength [lsearch -all -inline -regexp $related_pins "^([join $clock_pins |])\$"]] > 0}]
+  if {!$clocked && "combinational" in $types} {
+    foreach clock $clock_pins {
+      lappend jobs [list add $pin 0 $clock]
     }
-    lappend edits [list $start [expr {$end - $start + 1}] [timing_group [lrange $lines $start $end] $related combinational $loads $table]]
-    utl::info FLW 26 "$pin: arc from $related takes the shortest path, [lindex [dict get $table rise] 0] ns rising at the least load"
   }
+  if {$side eq "min" && "combinational" in $types} {
+    for {set group 0} {$group < [llength $groups]} {incr group} {
+      if {[dict get [lindex $groups $group] type] eq "combinational"} {
+        lappend jobs [list through $pin $group [dict get [lindex $groups $group] related]]
+      }
+    }
+  }
+  if {$::model_retime_clock_arcs} {
+    set clocks {}
+    for {set group 0} {$group < [llength $groups]} {incr group} {
+      set related [dict get [lindex $groups $group] related]
+      if {$related in $clock_pins && [dict get [lindex $groups $group] type] eq "rising_edge"} {
+        lappend jobs [list clock $pin $group $related]
+        lappend clocks $related
+      }
+    }
+    if {[llength $clocks] > 1} {
+      utl::error FLW 27 "$pin: clock arcs from [join $clocks {, }]; the clock arcs are timed all at once, one clock a port"
+    }
+  }
+}
+
+# Arrival at a port for one edge, or "" where no path is timed
+proc arrival {port edge} {
+  set slack [get_property $port slack_${::side}_$edge]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return ""
+  }
+  return [format %.5f [expr {$::side eq "max" ? 10.0 - $slack : $slack}]]
+}
+
+# Time every job at each port load: the clock arcs all at once, the others one at a time
+set table [dict create]
+if {[llength $jobs] > 0} {
+  foreach load $port_loads {
+    set_load $load [all_outputs]
+    read_spef $spef
+    set clock_jobs [lsearch -all -inline -index 0 $jobs clock]
+    foreach job $clock_jobs {
+      lassign $job kind pin group related
+      set_output_delay 0.0 -clock [get_clocks $related] [get_ports $pin]
+    }
+    foreach job $clock_jobs {
+      lassign $job kind pin group related
+      foreach edge {rise fall} {
+        dict lappend table [list $job $edge] [arrival [get_ports $pin] $edge]
+      }
+    }
+    foreach job $clock_jobs {
+      lassign $job kind pin group related
+      unset_output_delay -clock [get_clocks $related] [get_ports $pin]
+    }
+    foreach job $jobs {
+      lassign $job kind pin group related
+      set port [get_ports $pin]
+      if {$kind eq "add"} {
+        set_output_delay 0.0 -clock [get_clocks $related] $port
+        foreach edge {rise fall} {
+          dict lappend table [list $job $edge] [arrival $port $edge]
+        }
+        unset_output_delay -clock [get_clocks $related] $port
+      } elseif {$kind eq "through"} {
+        create_clock -name through -period 10.0
+        uplevel #0 [list set_false_path -from [get_clocks $clock_pins] -to [get_clocks through]]
+        uplevel #0 [list set_false_path -from [get_clocks through] -to [get_clocks $clock_pins]]
+        set_input_delay 0.0 -clock [get_clocks through] [get_ports $related]
+        set_output_delay 0.0 -clock [get_clocks through] $port
+        foreach edge {rise fall} {
+          dict lappend table [list $job $edge] [arrival $port $edge]
+        }
+        unset_input_delay -clock [get_clocks through] [get_ports $related]
+        unset_output_delay -clock [get_clocks through] $port
+        unset_path_exceptions -from [get_clocks $clock_pins] -to [get_clocks through]
+        unset_path_exceptions -from [get_clocks through] -to [get_clocks $clock_pins]
+        delete_clock [get_clocks through]
+      }
+    }
+  }
+  set_load 0.0 [all_outputs]
+}
+
+# Write each job's table into an edit, from the end of the file backwards so that line numbers stay valid
+set edits {}
+set counts [dict create add 0 through 0 clock 0]
+foreach job $jobs {
+  lassign $job kind pin group related
+  set info [dict get $output_pins $pin]
+  set delays [dict create rise [dict get $table [list $job rise]] fall [dict get $table [list $job fall]]]
+  set loads [lmap load $port_loads {format %.5f [expr {[dict get $info capacitance] + $load}]}]
+  set missing [expr {"" in [dict get $delays rise] || "" in [dict get $delays fall]}]
+  lassign [group_span $info $group] start end
+  switch $kind {
+    add {
+      # No path from this clock: no arc
+      if {[lsearch -exact -not [concat [dict get $delays rise] [dict get $delays fall]] ""] < 0} continue
+      if {$missing} {
+        utl::error FLW 29 "$pin: a path from $related at some port loads only"
+      }
+      lappend edits [list [dict get $info end] 0 [timing_group [lrange $lines $start $end] $related rising_edge $loads $delays]]
+      utl::info FLW 24 "$pin: added the $related arc, [lindex [dict get $delays rise] 0] to [lindex [dict get $delays rise] end] ns rising"
+    }
+    through {
+      if {$missing} {
+        utl::error FLW 25 "$pin: no path from $related at the fast corner"
+      }
+      lappend edits [list $start [expr {$end - $start + 1}] [timing_group [lrange $lines $start $end] $related combinational $loads $delays]]
+      utl::info FLW 26 "$pin: arc from $related takes the shortest path, [lindex [dict get $delays rise] 0] ns rising at the least load"
+    }
+    clock {
+      if {$missing} {
+        utl::error FLW 30 "$pin: no $side path from $related at some port loads"
+      }
+      lappend edits [list $start [expr {$end - $start + 1}] [timing_group [lrange $lines $start $end] $related rising_edge $loads $delays]]
+    }
+  }
+  dict incr counts $kind
+}
+if {$::model_retime_clock_arcs} {
+  utl::info FLW 28 "timed [dict get $counts clock] clock arc(s) again at [llength $port_loads] port loads above each pin's capacitance"
 }
 
 # Apply the edits and write the model again
