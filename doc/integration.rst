@@ -769,8 +769,11 @@ The arcs hold the clock tree inside the block, but no derate and no clock uncert
 Note that OpenSTA scales a model's delay arcs by a cell-delay derate but leaves its setup and hold arcs as they are (``timing_model_1``), so cover the derate of the block's own paths at its inputs with uncertainty or a smaller budget.
 ``write_timing_model`` leaves out the clock arc of ``west_ready``, which also has combinational arcs from ``west_data[0]`` and ``west_last``, and takes combinational arcs from the longest path at every corner.
 ``flow/scripts/model_arcs.tcl`` therefore adds that clock arc, and puts the shortest path into the fast model's combinational arcs.
-``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps (worst 1.18 ps in ``make_signoff_7``).
-On release 1.1's top one figure is outside: the slow model's clock-to-output of ``ahb_hrdata[3]`` is 2.00 ps earlier than the netlist's, just over the tolerance (``top_final_20``; 2.04 ps on ``top_final_19``), so take the models' AHB output arcs as good to about 2 ps.
+In the top's models it also times every clock-to-output arc again on the extracted layout, since ``write_timing_model`` lumps each output net at its driver and leaves out the wire's resistance times your load.
+Each of those tables has nine points, at the pin's capacitance plus 0 to 300 fF of port load, because your tool adds the pin's capacitance to the load that you set.
+``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps.
+On release 1.1's models every figure is within 0.27 ps (``make_signoff_10``), and probe runs at loads between the table points stay within 0.93 ps (``timing_model_4``).
+The partition's models keep ``write_timing_model``'s clock arcs, so that they stay release 1.0's, and no check compares them with the partition's netlist; the flat timing of both netlists (``scripts/flat_timing.sh``) times the top's paths through them without the models.
 
 You can use:
 
@@ -789,8 +792,6 @@ Known limitations
      - figure
    * - The partition's setup margin is small, so chip fill or wiring over it can take it.
      - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_9``, as in release 1.0); the top has +0.480 ns (``top_pre_20``)
-   * - The top's timing models are outside the 2 ps of their own check on one AHB output arc.
-     - 2.00 ps on ``ahb_hrdata[3]``, clock to output at slow (``top_final_20``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``)
    * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.

@@ -28,6 +28,7 @@ Fixes, all in ``make views``:
 
 The first version of ``model_arcs.tcl`` took the template's seven loads (1 to 300 fF) and missed ``west_ready``'s clock-to-output by 5.4 ps at 10 fF, since the output wire bends the delay between 1 and 23 fF.
 A second version, which loaded the port with each table load less the pin's capacitance, missed by 10.6 ps, so that premise was wrong.
+(``timing_model_4`` in ``timing_model/README.rst`` later found the premise right: the session had read the extraction before the loads were set, and its reduced nets left the port loads out, so the tables bent at their lowest loads. The arcs are now timed with the extraction read again after each load change.)
 The delay tables of the added arcs now have a point every 2.5 fF up to 25 fF beside the template's points, and on the same layout every figure came within 2 ps.
 
 views_2: the partition's models rewritten, the top rebuilt (``top_final_15``)

@@ -130,3 +130,65 @@ On ``top_final_15``, the top rebuilt on the partition's corrected models, whose 
 
 The block in the report headed "Not in the verdict" now shows every output arc short by its load, as it should once the load is out of the table's base.
 Derates and clock uncertainty are still left out of the models, as above, and the integration notes say so.
+
+timing_model_4: clock arcs timed on the extracted layout
+--------------------------------------------------------
+
+In ``make_signoff_9`` the check failed on one figure of 1,796: the slow clock-to-output of ``ahb_hrdata[3]`` rising, 1.40431 ns in the model against 1.40631 ns in the netlist, 2.00 ps early.
+The model reads that arc at 76.9 fF, the pin's capacitance of 56.9 fF (the output net's, which ``write_timing_model`` writes on the pin) plus the constraints' 20 fF, between the table's points at 64.8 and 108 fF.
+The table is nearly straight there (4.35 ps/fF on both sides), so interpolation is not the cause.
+``write_timing_model`` builds each clock arc from the driver cell's own table with the whole net as a lumped load at the driver, and so leaves out the output wire's resistance times the port's load.
+The AHB outputs have the longest output wires, so they came closest to the tolerance (2.04 ps on ``top_final_19``).
+
+``flow/scripts/model_arcs.tcl`` now times every clock arc of the top again on the extracted layout, in each corner's session, at nine port loads from 0 to 300 fF.
+Each table point is the pin's capacitance plus the port load, since a reader adds the one to the other.
+A first version gave tables that were flat up to 40 fF on ``east_last`` and failed 916 figures.
+An OpenROAD session that had read the extraction once kept the port load out of a net's reduced model up to the net's own capacitance, so ``set_load`` changed nothing there (0, 10, 20 and 40 fF all gave 3.97853 ns on ``east_last``).
+Reading the extraction again after each change of the port loads gave 3.97853, 4.02277 and 4.06684 ns at 0, 10 and 20 fF, and plain sta on the netlist gives 4.02277 ns at 10 fF.
+The same effect is the likely cause of the flat lowest points of the 2.5 fF trial recorded in ``runs/top_route.rst`` and of the earlier ``west_ready`` tables (``runs/views.rst``), whose clock arc was flat from 1 to 2.5 fF; neither was timed again to confirm it.
+The added ``west_ready`` arc and the fast model's shortest paths through ``west_ready`` are now timed the same way as the other clock arcs.
+
+The partition keeps the tables of ``write_timing_model``, because ``model_retime_clock_arcs`` is set in ``flow/tkx_top/views.tcl`` only, and its nine views came out equal to the committed ones.
+The top's LEF, SDCs and insertion files did not change, and a second build of the three models gave the same bytes.
+
+Results on ``top_final_20``'s layout (the build of commit a6259e0, in the layout that ``make_signoff_9`` rebuilt):
+
+.. code-block:: text
+
+   ahb_hrdata[3]      slow clock_to_output_max  rise    1.40631    1.40631       0.00 ok
+   east_last          slow clock_to_output_max  rise    4.02276    4.02277      -0.01 ok
+   fast clock_to_output_min    460 figures    0 outside   0 without arc or path   worst west_ready rise (0.00 ps)
+   slow clock_to_output_max    460 figures    0 outside   0 without arc or path   worst west_ready rise (-0.01 ps)
+   slow through_max_from         4 figures    0 outside   0 without arc or path   worst west_data[0] fall (-0.27 ps)
+   check_timing_model: PASS 1796 comparisons
+   check_timing_model: fault caught: the check fails and names west_data[7] slow setup rise
+
+Since 10 and 20 fF are now table points, the check alone no longer tests the interpolation between them.
+The new ``--loads`` option of ``scripts/check_timing_model.sh`` times both sides at other loads, as a probe that is not part of any verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe loads, west and east / AHB (fF)
+     - models
+     - figures outside 2 ps
+     - worst clock-to-output difference (ps)
+   * - 15 / 30
+     - release 1.1 (commit 5f4b3b0)
+     - 17 of 1,796
+     - -3.00 (``ahb_hrdata[3]``, slow)
+   * - 15 / 30
+     - a6259e0
+     - 0
+     - -0.93 (``east_data[74]``, slow)
+   * - 5 / 50
+     - a6259e0
+     - 0
+     - -0.34 (``ahb_hrdata[7]``, slow)
+   * - 30 / 100
+     - a6259e0
+     - 0
+     - -0.39 (``ahb_hrdata[5]``, slow)
+
+The slow model's combinational arcs into ``west_ready`` still hold ``write_timing_model``'s lumped tables, 0.27 ps from the netlist.
+The transition tables are ``write_timing_model``'s too, and no check compares them.
