@@ -40,6 +40,8 @@ run_check ahb-unit bash scripts/run_ahb_unit.sh
 run_check counter-unit bash scripts/run_counter_unit.sh
 run_check counter-unit-fails-on-bad-input bash scripts/run_counter_unit.sh --fault
 run_check heap-formal bash scripts/run_heap_formal.sh
+run_check segment-end-proof bash scripts/run_segment_end_proof.sh
+run_check segment-end-proof-fails-on-bad-input bash scripts/run_segment_end_proof.sh --fault
 run_check release-macros bash scripts/check_release_macros.sh
 
 # Four-state reset simulation, and its own failure on a register without reset
