@@ -375,6 +375,39 @@ The top's draw caught 29 of 30 (26 failed runs and 3 hangs, 2 replaced as equiva
 The new survivor of the whole draw is bit 11 of the segment counter's low half stuck at 0, which shows only after 2,048 segments, far beyond the bench's forty seconds; ``scripts/run_counter_unit.sh`` compares both counter widths with a 32-bit reference in every cycle, after random loads that set every bit, but it is not one of ``signoff``'s benches, so the survivor stands there.
 The top's control score of 19 of 20 stays below release 1.0's 20 of 20, for the ``segment_end_q`` survivor above, and is listed as open.
 
+Proof of the ``segment_end_q`` survivor (``segment_end_reset_1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/run_segment_end_proof.sh`` (in ``make formal`` and ``make ci``) proves with SymbiYosys that the mutant changes no output of ``u_registers``, as far as the top can drive its inputs.
+A miter holds the registers and a copy without the reset of ``segment_end_q``, written at run time from the RTL, with every input shared and free.
+It proves two such copies, since the text of the mutant does not say which flop the harness builds: one that holds its value through a reset (the reset line deleted, which Yosys reads as a flop enabled by ``rst_n``) and a plain flop that takes ``segment_end`` at every edge.
+Reset is modelled with ``multiclock``, so a reset pulse can fall between two clock edges, as it can in test mode where the synchronizer is bypassed.
+Two rules on the inputs are assumed in the miter, and each is proved on its own block with free inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - proved on
+     - result
+   * - ``segment_end`` is low while ``rst_n`` is low
+     - ``tkx_west_stage``
+     - PASS, under 1 s
+   * - ``merge_done`` rises only after a ``segment_end`` since the last reset
+     - ``tkx_drain_merge``, by k-induction with two lemmas on its merge state
+     - PASS, 3 s
+   * - every output of the registers equals the copy's, in every step
+     - the miter, both copies, by k-induction (depth 12) with lemmas on the state of both
+     - PASS, 2 s each
+
+A cover task shows that the two copies' drain counts do split after a reset and that a drain capture follows in the same reset period, so the lemmas are not vacuous there.
+The ``--fault`` mode proves a copy with ``segment_end_q`` stuck at 1 instead, and passes only because the proof fails and a bounded run fails on ``read_data_equal`` at step 11.
+The whole script takes 8 s, and the fault mode 3 s.
+
+What the proof leaves to reading: that ``u_west``, ``u_merge`` and ``u_registers`` share ``core_rst_n``, ``clk``, ``segment_end`` and ``merge_done`` in ``rtl/tkx_top.sv`` (read, not proved), that ``core_rst_n`` is asserted at power-up (assumed in the miter and the merge proof), and reset recovery and removal timing, which a stepped model cannot show.
+The merge's and the west stage's own assertions are left out of those two proofs, since free inputs break their stream rules.
+The proof stands beside ``signoff``'s mutant check and does not change its score: control mutant 103 is still a survivor there, and the top's control score stays 19 of 20, below release 1.0's 20 of 20.
+
 ``signoff run signoff/tkx_top.toml --only faults -j 3`` on ``bench_2``'s tree caught all six planted faults then listed, ``merge_tie_lower_partition`` included:
 
 .. code-block:: text
