@@ -7,8 +7,9 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
-Run ``make_signoff_9`` is ``make signoff`` on commit 5f4b3b0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
-All of them have the same outline, pins and grid, and ``make_signoff_9`` has the same partition as ``make_signoff_7`` and ``make_signoff_6``, to the byte in its database, DEF and netlists.
+Run ``make_signoff_10`` is ``make signoff`` on commit a6259e0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
+``make_signoff_9``, on commit 5f4b3b0, built the same layouts, netlists, SPEF and GDS as ``make_signoff_10``, with older timing models of the top, so figures that name it hold for release 1.1.
+All of them have the same outline, pins and grid, and release 1.1 has the same partition as ``make_signoff_7`` and ``make_signoff_6``, to the byte in its database, DEF and netlists.
 Its sign-off figures are in ``runs/make_signoff.rst``: 103.0 mW with the partitions, static drop 0.298% on VSS and 0.201% on VDD, setup +0.087 ns in the partition and +0.480 ns in the top.
 Figures that still name ``make_signoff_5``, ``make_signoff_6``, ``make_signoff_7`` or ``top_final_19`` were not measured again on release 1.1; those of the partition alone still hold, since it did not change.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).

@@ -751,11 +751,41 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - ``top_route.rst``
    * - make_signoff_9, part_signoff_17, top_signoff_17, top_final_20
      - both
-     - release 1.1: make signoff from a clean checkout of 5f4b3b0, unbroken, signoff --release at both levels: SIGNOFF PASS (32 and 33); own checks 21 of 22, the top's timing-model check failed on one arc at 2.00 ps; every planted fault caught
+     - first release 1.1 candidate, withdrawn: make signoff from a clean checkout of 5f4b3b0, unbroken, signoff --release at both levels: SIGNOFF PASS (32 and 33); own checks 21 of 22, the top's timing-model check failed on one arc at 2.00 ps; every planted fault caught
      - +0.087, +0.480 (ECO start +0.132, +0.480)
      - 0.0
      - +0.038, +0.071
      - 0
      - 0 (drc 667 s and 567 s, release rules)
+     - 52.4%, 83%
+     - ``make_signoff.rst``, ``release_1.1.rst``
+   * - timing_model_4
+     - ``tkx_top``
+     - the top's clock arcs timed again on the extracted layout, with the extraction read again after each port-load change; on top_final_20's layout the check passed 1,796 figures (worst 0.27 ps, clock-to-output 0.01 ps), probes at 15/30, 5/50 and 30/100 fF within 0.93 ps (release 1.1's first models: 17 outside at 15/30); partition views byte-equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_model/README.rst``
+   * - segment_end_reset_1
+     - ``tkx_top`` RTL
+     - own proof that control mutant 103 (``segment_end_q`` without reset) changes no output of ``u_registers``, in two forms of the mutant, under two input rules proved on the west stage and the merge: PASS in 8 s; a stuck-at-1 copy fails it
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - make_signoff_10, part_signoff_18, top_signoff_18, top_final_20
+     - both
+     - release 1.1: make signoff from a clean checkout of a6259e0, unbroken, signoff --release at both levels: SIGNOFF PASS (32 and 33); own checks 22 of 22, every planted fault caught; views equal make_signoff_9's but the top's three models
+     - +0.087, +0.480 (ECO start +0.132, +0.480)
+     - 0.0
+     - +0.038, +0.071
+     - 0
+     - 0 (drc 737 s and 694 s, release rules)
      - 52.4%, 83%
      - ``make_signoff.rst``, ``release_1.1.rst``

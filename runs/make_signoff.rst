@@ -352,3 +352,43 @@ Flat timing read +0.325 ns setup and +0.187 ns hold at slow, +0.802 ns and +0.03
 Both levels end in ``SIGNOFF PASS`` under the release bars, with no pending list.
 The top's static drop is 0.298% on VSS and 0.201% on VDD, and its grid's current density at most 61.4% of Metal1's limit.
 The one own check that failed is the top's timing-model check, on ``ahb_hrdata[3]`` at 2.00 ps against its 2 ps (``top_route.rst``); its planted fault was caught.
+
+make_signoff_10: release 1.1, commit a6259e0, from a clean checkout, unbroken
+-----------------------------------------------------------------------------
+
+Commit a6259e0 changes only the top's timing models since 5f4b3b0: ``flow/scripts/model_arcs.tcl`` times every clock arc of the top again on the extracted layout (``timing_model/README.rst``, ``timing_model_4``).
+A fresh clone of it ran ``make signoff`` from 09:29 to 11:19 UTC (1 hour 50 minutes), with no step by hand, beside a partition ``signoff run --release`` in another checkout for its first 10 minutes and a CI run for 15 minutes (``nice`` 10).
+Stage times, in seconds: partition placement 167, tree 476, route 655, ECO 228, final 77; top placement 90, tree 229, route 679, ECO 153, final 57.
+Every file of ``build/views.sha256`` equals ``make_signoff_9``'s but the top's three Liberty models, which are the committed ones.
+Its whole sign-off runs are ``part_signoff_18`` and ``top_signoff_18``.
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns (tns 0.000 ns, 0 endpoints failing), hold 0.087 ns (tns 0.000 ns, 0 failing)      (tkx_part)
+   eco: before, setup 0.480 ns (tns 0.000 ns, 0 endpoints failing), hold 0.076 ns (tns 0.000 ns, 0 failing)      (tkx_top)
+   eco: 3 clock buffers, 0 slew mends, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 0 delay cells, setup 0.480 ns, hold 0.076 ns
+
+   PASS  lvs          12 of 12 items passed, 716 s      (tkx_part)
+   PASS  drc          3 of 3 items passed, 737 s
+   PASS  gatesim      24 of 24 items passed, 960 s
+   SIGNOFF PASS tkx_part: 32 passed; not applicable: frozen, levels
+
+   PASS  rebuilt      9 of 9 items passed, 1 s          (tkx_top)
+   PASS  slack        39 of 39 items passed, 190 s
+   PASS  lvs          11 of 11 items passed, 633 s
+   PASS  drc          3 of 3 items passed, 694 s
+   PASS  mutants      2 of 2 items passed, 796 s
+         note: survivor 103 (control): rtl/tkx_core_registers.sv:194: u_registers.segment_end_q is never reset
+   PASS  record       33 of 33 items passed, 0 s
+   figures: ... power_mw=103.04 period_ns=8.474 setup_slack_ns=0.47991 hold_slack_ns=0.071141 ...
+   SIGNOFF PASS tkx_top: 33 passed; not applicable: frozen
+
+   pass  top-timing-model (6 s)
+   pass  timing-model-fails-on-bad-input (6 s)
+   signoff_checks: 22 passed, 0 failed
+
+Both levels end in ``SIGNOFF PASS`` under the release bars.
+``signoff/pending`` held two project rows (``mutants_control`` and ``metal_density``), which the release run accepted; a partition ``signoff run --release`` on ``make_signoff_9``'s build with the same file had ended in ``SIGNOFF PASS`` first.
+Every own check passed and caught its planted fault, the top's timing-model check with every figure within 0.27 ps (worst clock-to-output 0.01 ps).
+The figures are ``make_signoff_9``'s: setup +0.087 and +0.480 ns, hold +0.038 and +0.071 ns, flat timing +0.325 ns and +0.038 ns (+0.577 and +0.139 ns across the partitions' edges), 103.04 mW, and mutant scores 27 of 30 and 14 of 20 at the partition, 29 of 30 and 19 of 20 at the top.
+

@@ -55,7 +55,7 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
    * - the top's timing models against the routed top
      - ``scripts/check_timing_model.sh``
      - ``views/tkx_top/tkx_top_{slow,fast}.lib`` against ``build/tkx_top/6_final.v`` with its slow and fast extraction
-     - ``make_signoff_7``: 1,796 figures (setup, hold, clock-to-output, in-to-out at every west, east and AHB port) within 2 ps, worst 1.18 ps; ``timing_model_1`` on the older models failed 932 (``timing_model/README.rst``)
+     - ``make_signoff_10``: 1,796 figures (setup, hold, clock-to-output, in-to-out at every west, east and AHB port) within 2 ps, worst 0.27 ps; ``make_signoff_9`` failed 1 at 2.00 ps and ``timing_model_1`` on the older models 932 (``timing_model/README.rst``)
      - the setup of ``west_data[7]`` raised by 0.2 ns in a copy of the slow model: caught
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
@@ -414,3 +414,7 @@ Release 1.1 added one check, the split counter's unit bench (``scripts/run_count
 ``make_signoff_9`` ran every check of ``scripts/signoff_checks.sh`` on the partition of release 1.0 and the top ``top_final_20``: 21 passed and 1 failed, and every planted fault was caught.
 The failure is the top's timing-model check, on one of its 1,796 figures (``ahb_hrdata[3]``, slow clock to output, 2.00 ps against 2 ps; ``top_route.rst``).
 The strict antenna deck found no item at either level, the top's current density was at most 61.4% of Metal1's limit, and flat timing read +0.325 ns and +0.038 ns.
+
+After it, the top's models were timed again on the extracted layout (``timing_model_4``), and the proof that ``segment_end_q`` needs no reset was added (``scripts/run_segment_end_proof.sh``, in ``make formal`` and CI, with a planted non-equivalent copy that it must reject; ``bench.rst``).
+``make_signoff_10`` then ran every check of ``scripts/signoff_checks.sh`` on commit a6259e0: all 22 passed, and every planted fault was caught.
+The timing-model check passed with every figure within 0.27 ps, and the other figures are ``make_signoff_9``'s.

@@ -1,8 +1,10 @@
 Release 1.1
 ===========
 
-Release 1.1 of Delaine-TKX is commit 5f4b3b0.
-Its sign-off run is ``make_signoff_9``: ``make signoff`` from a clean checkout of that commit (``make_signoff.rst``).
+Release 1.1 of Delaine-TKX is commit a6259e0.
+Its sign-off run is ``make_signoff_10``: ``make signoff`` from a clean checkout of that commit (``make_signoff.rst``).
+Commit 5f4b3b0 was first named release 1.1 (``make_signoff_9``), but the top's timing-model check failed there on one figure, so it is withdrawn.
+The two commits give the same layouts, netlists, SPEF and GDS at both levels; only the top's three Liberty models differ, and a6259e0's pass the check with every figure within 0.27 ps.
 The partition is release 1.0's: its RTL, netlists, database, DEF and committed views are equal to release 1.0's to the byte, and its GDS has the same shapes.
 
 Changes since release 1.0
@@ -32,6 +34,9 @@ Changes since release 1.0
    * - The top's ``hclk`` scan chain keeps the fabric reset synchronizer's first stage off its end.
      - The new placement ended the chain there, and ``signoff``'s ``crossings`` failed the top in ``make_signoff_8``.
      - ``make_signoff.rst``, ``top_route.rst`` (``top_final_20``)
+   * - The top's timing models time every clock-to-output arc on the extracted layout, at the pin's capacitance plus nine port loads, in place of ``write_timing_model``'s lumped tables.
+     - The lumped tables leave out the output wire's resistance times the port load, which put ``ahb_hrdata[3]`` 2.00 ps early at 20 fF, against the check's 2 ps.
+     - ``timing_model/README.rst`` (``timing_model_4``)
    * - The GDS is written with zero time stamps and every SPEF with a fixed date.
      - Release 1.0's GDS and SPEF sums could not be reproduced.
      - ``reproducible_views.rst``
@@ -39,15 +44,15 @@ Changes since release 1.0
 Contents
 --------
 
-* The RTL, constraints, flow scripts, sign-off configurations with the locked limits, benches and own checks of the repository at 5f4b3b0.
+* The RTL, constraints, flow scripts, sign-off configurations with the locked limits, benches and own checks of the repository at a6259e0.
 * The committed views in ``views/``: the partition's, unchanged since release 1.0, and the top's, rebuilt from ``top_final_20``.
 * The larger views, not committed, which ``make views`` or ``make signoff`` rebuild under ``build/``. The flow is deterministic at eight threads, and since this release the GDS and SPEF carry no write time, so a rebuild with the same tools gives every file below to the byte.
 
 Checksums
 ---------
 
-SHA-256 of the views of ``make_signoff_9`` (``build/views.sha256``, paths under ``build/``).
-The build of ``top_final_20`` that preceded it gave the same sums for every file, GDS and SPEF included, as ``make_signoff_8`` and the build of ``top_final_19`` did for theirs.
+SHA-256 of the views of ``make_signoff_10`` (``build/views.sha256``, paths under ``build/``).
+``make_signoff_9`` and the build of ``top_final_20`` that preceded it gave the same sums for every file, GDS and SPEF included, but the top's three Liberty models, as ``make_signoff_8`` and the build of ``top_final_19`` did for theirs.
 The partition's odb, DEF, netlists and views equal release 1.0's (``release_1.0.rst``), and its GDS and SPEF differ from release 1.0's only in their time fields and the GDS's record order (``reproducible_views.rst``).
 The text views are the committed ones, which the ``rebuilt`` check of each level holds equal.
 
@@ -80,9 +85,9 @@ The text views are the committed ones, which the ``rebuilt`` check of each level
    7312f1e6605e786a535dec3b97643c2103790b3a7b7c81b14b6431cf5edb8f6e  tkx_top/abstract/tkx_top.func.sdc
    36f2652bc3b6e8b7bc7e49a6d8794cd256b46acb1ea6559526ef584da31211d9  tkx_top/abstract/tkx_top.lef
    3d48adb71879c0ba5154394d1f38a1b3cbc1ca0d1e07954bc66d49232c2e7a17  tkx_top/abstract/tkx_top.shift.sdc
-   856b685f73aedb8730d81524212bd0eb48b94c85f63e4aed06bacc5a07967856  tkx_top/abstract/tkx_top_fast.lib
+   fd9e318dec9834390142c145d00134efd45d5e21b8254e9c2c03b3835a39756d  tkx_top/abstract/tkx_top_fast.lib
    f71b3a00b00a31a6972652b4eac74e24c70182457c3de283d9673d1a0cfb4326  tkx_top/abstract/tkx_top_fast_insertion.tcl
-   7beb52377bc1e25029562971c22e40f9bd52301b18b6ce48025610d200efd8ac  tkx_top/abstract/tkx_top_slow.lib
+   bccf7d5eaf730e8a606d4baeaa62be4b3a76bd0fc9acf50edaa31f5676a6f06e  tkx_top/abstract/tkx_top_slow.lib
    5f7433c6301d00b517ac3e181f6d425ad697cf22f73c6a7893a60eb5cb78a012  tkx_top/abstract/tkx_top_slow_insertion.tcl
-   974e3f96e124cb82e63f65e5fb98b2f7e69f8acc26211d5166fc987183836025  tkx_top/abstract/tkx_top_typ.lib
+   3f9e758c52c47dbf1cf47d3d655d2c071499c609d064ea1cdcdcdad79b5b8742  tkx_top/abstract/tkx_top_typ.lib
    0eebb9447c366f4c23c69c22b38aa5c0518b5b7c9d3cca751d7e380a7e895af3  tkx_top/abstract/tkx_top_typ_insertion.tcl

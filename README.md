@@ -6,14 +6,15 @@ It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with fo
 
 ![Routed top](runs/top_route/tkx_top_final_20.png)
 
-The routed top `top_final_20`, which `make_signoff_9` rebuilt bit for bit: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
+The routed top `top_final_20`, which `make_signoff_9` and `make_signoff_10` rebuilt bit for bit: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
 
 ## Release 1.1
 
-Release 1.1 is commit 5f4b3b0.
-One `make signoff` from a clean checkout of it (`make_signoff_9`, `runs/make_signoff.rst`) built both levels and their views, ran `signoff run --release` on each, and ended in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`, with no pending list. Of the own checks, all but the top's timing-model check passed (see Open), and every planted fault was caught.
+Release 1.1 is commit a6259e0.
+One `make signoff` from a clean checkout of it (`make_signoff_10`, `runs/make_signoff.rst`) built both levels and their views, ran `signoff run --release` on each, and ended in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`. Every own check passed (22 of 22) and caught its planted fault.
+Commit 5f4b3b0 was first named release 1.1 (`make_signoff_9`), but the top's timing-model check failed there on one figure at 2.00 ps, so it is withdrawn. Its layouts, netlists, SPEF and GDS are the same as a6259e0's; only the top's three Liberty models differ.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.0 in `runs/release_1.1.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_9` unless its run is named.
+Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`) and records, and change no source of the design, flow or views.
 
 Changes since release 1.0 (commit bdede7a):
 
@@ -22,6 +23,7 @@ Changes since release 1.0 (commit bdede7a):
 - `SEGMENTS` and `DRAIN_CYCLES` take their values one cycle after the merge ends.
 - The core registers' counters carry into their upper half a cycle late and sit together east of the readout buffers, so the routed top meets setup before its ECO by +0.480 ns, where it missed by 0.161 ns, and at sign-off by +0.480 ns, against +0.061 ns.
 - The ECO splits an overloaded clock net into groups of the fanout limit, and its slew mend places a buffer at the pin and stops on a driver's own pin.
+- The top's timing models time every clock-to-output arc on the extracted layout, where `write_timing_model`'s lumped tables left out the output wire's resistance times the load.
 - The GDS and SPEF are written without a write time, so a rebuild gives the same bytes.
 - The top's `hclk` scan chain no longer ends on the fabric reset synchronizer's first stage, which failed `crossings` in `make_signoff_8`.
 - The partition is unchanged: its netlists, database, DEF and views are release 1.0's to the byte.
@@ -43,10 +45,10 @@ Changes since release 1.0 (commit bdede7a):
 | partition utilization, channels | 52%, at most 40 um | 52.4% | 37.8 um | `flow/scripts/check_floorplan.tcl`, `check_outline.tcl` |
 | static IR drop | 1.5% each level | 0.095% | 0.298% | signoff `ir` |
 | power at typical on the workload | | 20.0 mW | 103.0 mW, partitions included | signoff `power` |
-| bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed, mutants 27 of 30 and 14 of 20 | passed, mutants 29 of 30 and 19 of 20 (release 1.0: 20 of 20) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
-| routing, antennas, LVS, DRC | no error, no marker | passed (`drc` 667 s; the release bars leave the kit's extra rules out, and all 862 rules passed on this layout in `part_signoff_14`) | passed (`drc` 567 s, release rules, partitions black-boxed on their passing run) | signoff `routing`, `antenna`, `lvs`, `drc` |
+| bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed, mutants 27 of 30 and 14 of 20 | passed, mutants 29 of 30 and 19 of 20 (release 1.0: 20 of 20; the survivor is proved to change no output by `scripts/run_segment_end_proof.sh`) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| routing, antennas, LVS, DRC | no error, no marker | passed (`drc` 737 s; the release bars leave the kit's extra rules out, and all 862 rules passed on this layout in `part_signoff_14`) | passed (`drc` 694 s, release rules, partitions black-boxed on their passing run) | signoff `routing`, `antenna`, `lvs`, `drc` |
 | committed views equal the built ones | | 9 files, equal to release 1.0's | 9 files | signoff `rebuilt` |
-| top's timing models against the routed top | within 2 ps at every west, east and AHB port | | failed: 1 of 1,796 figures outside, `ahb_hrdata[3]` clock to output at 2.00 ps (open) | `scripts/check_timing_model.sh` |
+| top's timing models against the routed top | within 2 ps at every west, east and AHB port | | passed: 1,796 figures, worst 0.27 ps (`make_signoff_9`'s models: 1 outside at 2.00 ps) | `scripts/check_timing_model.sh` |
 | strict antenna deck | ratio 200 | no item | no item | `scripts/check_strict_antenna.sh` |
 | flat timing across the hierarchy | no negative slack | | met: +0.325 ns setup, +0.038 ns hold; across partition edges +0.577 ns and +0.139 ns | `scripts/flat_timing.sh` |
 | current density of the grid | DC limits of the technology LEF | 19.6% of Metal1's limit at worst | 61.4% of Metal1's limit at worst | `scripts/check_current_density.py` |
@@ -57,21 +59,22 @@ Changes since release 1.0 (commit bdede7a):
 - Specification, interface, review table with every serious finding's run, and integration notes (`doc/`).
 - Self-checking bench with a reference model at both levels and on both netlists, with coverage, mutants, the latency bound on every east beat, the drain bound on every drain, DR-03's backlog phases and the reset sweeps (`runs/bench.rst`).
 - Heap slot table proved by k-induction; memory release without the 512x64 shape, with its planted fault.
+- The top's timing models within 2 ps of the routed top at every port, with their clock arcs timed on the extracted layout (`runs/timing_model/README.rst`, `timing_model_4`).
 - Both levels from RTL to GDS in content-hashed Tcl stages, deterministic at eight threads, with a scripted ECO as the last stage; GDS and SPEF written without a write time (`runs/reproducible_views.rst`).
 - The north strip's counters mended at the cause: split counters in a region of their own and no useful skew on their events (`runs/top_route.rst`).
 - The ECO's slew-mend buffer branch run on a layout, and its two faults mended (`runs/eco_slew_trial.rst`).
 - Hand-off views of both levels from `make views`, the text views committed and held to the build.
-- Release 1.0 (bdede7a) and release 1.1 signed off at both levels, each by one `make signoff` from a clean checkout.
+- Release 1.0 (bdede7a) and release 1.1 (a6259e0) signed off at both levels, each by one `make signoff` from a clean checkout, release 1.1 with every own check passing.
 
 ## Open
 
-The first three items also stand as project rows in `signoff/pending`, added after the release commit; `make_signoff_9` ran without that file.
+The first two items also stand as project rows in `signoff/pending`, which `make_signoff_10`'s release runs read.
 
-- The timing-model check fails on one of 1,796 figures: the slow model's clock-to-output of `ahb_hrdata[3]` is 2.00 ps early, just over its tolerance of 2 ps (2.04 ps on `top_final_19`, `runs/top_route.rst`). The check was not changed.
-- The top's mutant score in control logic is 19 of 20, below release 1.0's 20 of 20. The survivor, `segment_end_q` without its reset, cannot change an output at the top, but the harness's proof timed out (`runs/bench.rst`).
+- The top's mutant score in control logic is 19 of 20, below release 1.0's 20 of 20. The survivor, `segment_end_q` without its reset, is not caught by any bench because it changes no output: `scripts/run_segment_end_proof.sh` proves that for `u_registers` under two rules on its inputs, each proved on the block that drives it, but `signoff`'s own proof of 20 s does not settle it, so it counts as a survivor there (`runs/bench.rst`). A bench cannot raise the score, and the design and the draw stay as they are.
 - Metal density and fill are checked at neither level.
 - The partition's setup margin at sign-off is small: +0.087 ns on `north_row_out[41]`, through a weak last stage.
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views).
+- The partition's models keep `write_timing_model`'s lumped clock arcs, so that its views stay release 1.0's, and no check compares them with the partition's netlist; the flat timing of both netlists covers the top's paths through them.
 - A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
 - The latency bound of 14 is not reached (at most 12 at 4 tile rows).
 - The partition keeps release 1.0's ECO, whose clock split moved 8 of the 10 loads it chose, since two names with escaped brackets were not found; the net was left within its fanout limit. The mended split runs at the top only.
@@ -85,8 +88,8 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 16 minutes for `.ci/run` on a clean clone of 64795d4 beside a `make signoff` run, since the partition is not routed for the top |
-| `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); about 1 hour 40 minutes at eight threads in `make_signoff_9` |
+| `make ci` | the test command: unit benches, heap proof, the proof that `segment_end_q` needs no reset with its planted fault, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 15 minutes for `.ci/run` on a clean clone of 57fcb6d beside a `make signoff` run, since the partition is not routed for the top |
+| `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); about 1 hour 50 minutes at eight threads in `make_signoff_10`, beside other runs |
 | `make views` | both levels to GDS, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
-| `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof |
+| `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the `segment_end_q` proof |
 | `make part-final`, `make top-final` and the stages before them | one level's flow up to a stage (`flow/flow.mk`) |
