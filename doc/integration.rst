@@ -706,6 +706,7 @@ Sign-off's DRC ran the kit's main and extra rules on the block with the partitio
      - 12.7%
 
 You must therefore fill the whole block with the chip, with the kit's fillers (Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2), and run the kit's density deck on the chip.
+The kit's density deck, run alone on release 1.1's GDS (``density_2`` in the project's run records, Density before fill), found the block below every global minimum but GatPoly's (Activ 27.3%, Metal1 22.7%, Metal2 12.1%, Metal3 16.9%, Metal4 9.8%, Metal5 12.8%, TopMetal1 5.2%, TopMetal2 5.8%) and broke no maximum density or slit rule.
 Fill over the block's signal layers adds capacitance that the block's timing does not include, and its setup margin is small (see Known limitations).
 
 Memory release
@@ -799,5 +800,5 @@ Known limitations
      - up to 12,372 cycles by the bound; 8,106 in the bench's ``heavy`` run and 5,695 in its uneven segment (``bench_2``), against 3,174 for balanced heaps
    * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.
      - a read whose acknowledge is in the two-flop synchronizer when ``rst_n`` falls, about two ``hclk`` cycles
-   * - Density, chip fill and chip wiring over the block are unchecked (see Fill and Routing layers).
-     - density checked at neither level, no fill in the GDS
+   * - The block holds no fill, so it is below the kit's minimum densities, and chip fill and wiring over it are unchecked (see Fill and Routing layers).
+     - every global minimum but GatPoly's broken, and the 25% window minimum of Metal2 to Metal5 in nearly every 800 um window; no maximum or slit rule broken (``density_2``)

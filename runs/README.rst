@@ -789,3 +789,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (drc 737 s and 694 s, release rules)
      - 52.4%, 83%
      - ``make_signoff.rst``, ``release_1.1.rst``
+   * - density_1, density_2
+     - both
+     - the kit's density deck alone (run_drc.py --density_only) on make_signoff_10's GDS: both fail on minimum densities only (no fill), every layer but GatPoly; no maximum, window maximum or slit rule broken
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``density.rst``

@@ -71,7 +71,7 @@ Changes since release 1.0 (commit bdede7a):
 The first two items also stand as project rows in `signoff/pending`, which `make_signoff_10`'s release runs read.
 
 - The top's mutant score in control logic is 19 of 20, below release 1.0's 20 of 20. The survivor, `segment_end_q` without its reset, is not caught by any bench because it changes no output: `scripts/run_segment_end_proof.sh` proves that for `u_registers` under two rules on its inputs, each proved on the block that drives it, but `signoff`'s own proof of 20 s does not settle it, so it counts as a survivor there (`runs/bench.rst`). A bench cannot raise the score, and the design and the draw stay as they are.
-- Metal density and fill are checked at neither level.
+- The block holds no fill, so it breaks the kit's minimum densities on every layer but GatPoly (the kit's density deck run alone, `runs/density.rst`); fill is left to the chip. No maximum or slit rule is broken. `signoff` itself does not check density.
 - The partition's setup margin at sign-off is small: +0.087 ns on `north_row_out[41]`, through a weak last stage.
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views).
 - The partition's models keep `write_timing_model`'s lumped clock arcs, so that its views stay release 1.0's, and no check compares them with the partition's netlist; the flat timing of both netlists covers the top's paths through them.
