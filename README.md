@@ -14,7 +14,7 @@ Release 1.1 is commit a6259e0.
 One `make signoff` from a clean checkout of it (`make_signoff_10`, `runs/make_signoff.rst`) built both levels and their views, ran `signoff run --release` on each, and ended in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`. Every own check passed (22 of 22) and caught its planted fault.
 Commit 5f4b3b0 was first named release 1.1 (`make_signoff_9`), but the top's timing-model check failed there on one figure at 2.00 ps, so it is withdrawn. Its layouts, netlists, SPEF and GDS are the same as a6259e0's; only the top's three Liberty models differ.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.0 in `runs/release_1.1.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`) and records, and change no source of the design, flow or views.
+Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`), records and new wording of the rows in `signoff/pending`, and change no source of the design, flow or views.
 
 Changes since release 1.0 (commit bdede7a):
 
@@ -88,7 +88,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proof that `segment_end_q` needs no reset with its planted fault, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 15 minutes for `.ci/run` on a clean clone of 57fcb6d beside a `make signoff` run, since the partition is not routed for the top |
+| `make ci` | the test command: unit benches, heap proof, the proof that `segment_end_q` needs no reset with its planted fault, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 18 minutes for `.ci/run` on a clean clone of a9ff5a4, since the partition is not routed for the top |
 | `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); about 1 hour 50 minutes at eight threads in `make_signoff_10`, beside other runs |
 | `make views` | both levels to GDS, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the `segment_end_q` proof |
