@@ -46,7 +46,6 @@ if [[ -n $probe_loads ]]; then
   [[ $probe_loads =~ ^[0-9.]+\ [0-9.]+$ ]] || usage
   ((fault == 0)) || usage
 fi
-export TIMING_MODEL_LOADS=$probe_loads
 
 cannot_run() {
   echo "check_timing_model: COULD NOT RUN: $*"
@@ -174,16 +173,22 @@ session() {
 echo "check_timing_model: slow model $slow, fast model $fast"
 echo "check_timing_model: netlist $netlist with build/tkx_top/6_final_{slow,fast}.spef"
 echo 'set_load 0 [all_outputs]' > "$out/unloaded.sdc"
+probe_sdc=""
+if [[ -n $probe_loads ]]; then
+  probe_sdc=$out/probe_loads.sdc
+  printf 'set_load %s [all_outputs]\nset_load %s [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]\n' \
+    ${probe_loads% *} ${probe_loads#* } > "$probe_sdc"
+fi
 start=$SECONDS
 names=(netlist_slow netlist_fast model_slow model_fast model_slow_unloaded model_fast_unloaded)
 pids=()
-session netlist slow netlist_slow &
+session netlist slow netlist_slow "$probe_sdc" &
 pids+=($!)
-session netlist fast netlist_fast &
+session netlist fast netlist_fast "$probe_sdc" &
 pids+=($!)
-session model slow model_slow &
+session model slow model_slow "$probe_sdc" &
 pids+=($!)
-session model fast model_fast &
+session model fast model_fast "$probe_sdc" &
 pids+=($!)
 session model slow model_slow_unloaded "$out/unloaded.sdc" &
 pids+=($!)
@@ -253,7 +258,8 @@ summarize() {
   echo "netlist $netlist with build/tkx_top/6_final_slow.spef and 6_final_fast.spef"
   echo "Both sides: clk 8.474 ns and hclk 12.5 ns on their ports, propagated; test_mode and scan_en at 0;"
   if [[ -n $probe_loads ]]; then
-    echo "PROBE RUN: output loads of ${probe_loads% *} pF and ${probe_loads#* } pF on the AHB outputs, not the constraints' loads."
+    echo "PROBE RUN: output loads of ${probe_loads% *} pF, and ${probe_loads#* } pF on the AHB outputs, in place of the"
+    echo "constraints' loads that the lines below name."
   fi
   echo "port delays 0 against the port's own clock; output loads of constraints/tkx_top.common.sdc; no driving cell,"
   echo "clock uncertainty or derate. Inputs and outputs are timed in turns, and the paths from inputs to outputs"

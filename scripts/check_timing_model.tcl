@@ -94,14 +94,9 @@ proc run {} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 
-  # Output loads of the top's constraints, or of a probe run (--loads)
-  set loads {0.010 0.020}
-  if {[info exists ::env(TIMING_MODEL_LOADS)] && $::env(TIMING_MODEL_LOADS) ne ""} {
-    set loads $::env(TIMING_MODEL_LOADS)
-    say "probe loads: [lindex $loads 0] pF, AHB outputs [lindex $loads 1] pF"
-  }
-  set_load [lindex $loads 0] [all_outputs]
-  set_load [lindex $loads 1] [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+  # Output loads of the top's constraints
+  set_load 0.010 [all_outputs]
+  set_load 0.020 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
 
   # Probe settings, for runs that test what the model holds
   if {[info exists ::env(TIMING_MODEL_EXTRA_SDC)] && $::env(TIMING_MODEL_EXTRA_SDC) ne ""} {
