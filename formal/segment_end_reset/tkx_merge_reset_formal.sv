@@ -21,7 +21,7 @@ module tkx_merge_reset_formal
   logic                     result_valid;
   logic [CROSSING_BITS-1:0] result_crossing;
 
-  logic started = 1'b0;
+  logic started;
   logic segment_seen_q;
 
   tkx_drain_merge u_merge (
@@ -41,25 +41,15 @@ module tkx_merge_reset_formal
     .result_crossing(result_crossing)
   );
 
-  // Hold reset until the first clock edge
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
-
-  // Note a segment end taken since the last reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      segment_seen_q <= 1'b0;
-    end else if (segment_end) begin
-      segment_seen_q <= 1'b1;
-    end
-  end
+  // Hold reset until the first edge, and note a segment end since the last reset
+  // The registers' proof assumes the rule on the same flag.
+  tkx_segment_seen_formal u_seen (
+    .clk(clk),
+    .rst_n(rst_n),
+    .segment_end(segment_end),
+    .started(started),
+    .segment_seen(segment_seen_q)
+  );
 
   // End a merge only after a segment end
   always_comb begin

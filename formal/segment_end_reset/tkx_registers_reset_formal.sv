@@ -39,7 +39,7 @@ module tkx_registers_reset_formal
   logic        result_read_mutant;
   logic [8:0]  result_position_mutant;
 
-  logic started = 1'b0;
+  logic started;
   logic segment_seen_q;
   logic segment_settled_q;
   logic drain_split_q;
@@ -98,25 +98,15 @@ module tkx_registers_reset_formal
     .result_crossing(result_crossing)
   );
 
-  // Hold reset until the first clock edge
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
-
-  // Note a segment end taken since the last reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      segment_seen_q <= 1'b0;
-    end else if (segment_end) begin
-      segment_seen_q <= 1'b1;
-    end
-  end
+  // Hold reset until the first edge, and note a segment end since the last reset
+  // The merge's proof takes the same flag, so the rule it proves is the one assumed here.
+  tkx_segment_seen_formal u_seen (
+    .clk(clk),
+    .rst_n(rst_n),
+    .segment_end(segment_end),
+    .started(started),
+    .segment_seen(segment_seen_q)
+  );
 
   // Note a clock edge after that segment end
   always_ff @(posedge clk or negedge rst_n) begin
