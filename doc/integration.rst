@@ -775,12 +775,19 @@ In the top's models it also times every clock-to-output arc again on the extract
 Each of those tables has nine points, at the pin's capacitance plus 0 to 300 fF of port load, because your tool adds the pin's capacitance to the load that you set.
 ``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps.
 On release 1.1's models every figure is within 0.27 ps (``make_signoff_10``), and probe runs at loads between the table points stay within 0.93 ps (``timing_model_4``).
-The partition's models keep ``write_timing_model``'s clock arcs, so that they stay release 1.0's, and no check compares them with the partition's netlist; the flat timing of both netlists (``scripts/flat_timing.sh``) times the top's paths through them without the models.
+The partition's models keep ``write_timing_model``'s clock arcs, so that they stay release 1.0's, and those arcs are wrong for hold at the edge rows.
+``write_timing_model`` writes one table an arc, from the longest path at the corner of its session, and a reader takes that table for the early arrival too.
+Each bit of ``north_row_out`` and ``south_row_out`` is a column multiplexer, whose shortest path, from a data register, is up to 0.70 ns shorter than its longest, through the column select.
+``scripts/check_timing_model.sh --level tkx_part`` therefore fails on release 1.1's partition views: 376 of 2,010 figures, every one the fast clock-to-output minimum of an edge-row bit, 395 to 696 ps late (``timing_model_5``).
+The top is signed off through these views, so its hold at the partitions' row inputs was read about 0.48 ns optimistically: +1.026 ns, where a trial with the partition's clock arcs timed again reads +0.542 ns (``timing_model_6``).
+The flat timing of both netlists (``scripts/flat_timing.sh``), which uses no model, read +0.139 ns hold across the partitions' edges, so no path misses hold.
+If you time the top with the partition's views, read hold at the row inputs with the flat netlists, or take 0.70 ns off the row outputs' fast clock-to-output.
+Every view, the top's included, holds one table an arc: the slow views the longest path, and the top's fast views the shortest. Read setup with the slow views and hold with the fast ones; hold at the slow corner through a slow view is optimistic where the two paths differ.
 
 You can use:
 
 * the LEF for placement and routing, and the GDS for the chip's merge, DRC and LVS, with ``6_final_pg.v`` as its netlist
-* the timing models for chip-level timing, or the netlist ``6_final.v`` and its extraction with the partition's models, as the top is signed off
+* the timing models for chip-level timing, or the netlist ``6_final.v`` and its extraction with the partition's models, as the top is signed off, minding the partition's edge rows above
 * flat timing with the partitions' own netlists and extraction, as ``scripts/flat_timing.sh`` times the two levels
 * the SDC views to time the block alone as sign-off does
 
@@ -794,6 +801,8 @@ Known limitations
      - figure
    * - The partition's setup margin is small, so chip fill or wiring over it can take it.
      - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_9``, as in release 1.0); the top has +0.480 ns (``top_pre_20``)
+   * - The partition's fast view gives the edge rows' clock-to-output from the longest path, so hold at a neighbour's row input read through it is optimistic (see Views).
+     - up to 696 ps at ``south_row_out[13]`` (``timing_model_5``); the top's hold at the row inputs reads +1.026 ns through the views and +0.542 ns with the arcs timed again (``timing_model_6``), and flat timing +0.139 ns across the edges (``make_signoff_10``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``)
    * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.

@@ -799,3 +799,23 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``density.rst``
+   * - timing_model_5
+     - ``tkx_part``
+     - the partition's committed (release 1.1) views against its routed netlist, ``check_timing_model.sh --level tkx_part``: FAIL, 376 of 2,010 figures outside 2 ps, all the edge rows' fast clock-to-output minimum, 395 to 696 ps late (longest-path tables of ``write_timing_model``); setup, hold and slow clock-to-output within 1.54 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_model/README.rst``
+   * - timing_model_6
+     - both
+     - trial in a scratch tree, ``trial_part_model_retime.sh``: the partition's clock arcs timed again as the top's are; check PASS 2,010 figures, worst 0.01 ps; top hold at the row inputs +0.542 ns against +1.026 ns through the committed view
+     -
+     -
+     - +0.542 (row inputs only)
+     -
+     -
+     -
+     - ``timing_model/README.rst``

@@ -57,6 +57,11 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
      - ``views/tkx_top/tkx_top_{slow,fast}.lib`` against ``build/tkx_top/6_final.v`` with its slow and fast extraction
      - ``make_signoff_10``: 1,796 figures (setup, hold, clock-to-output, in-to-out at every west, east and AHB port) within 2 ps, worst 0.27 ps; ``make_signoff_9`` failed 1 at 2.00 ps and ``timing_model_1`` on the older models 932 (``timing_model/README.rst``)
      - the setup of ``west_data[7]`` raised by 0.2 ns in a copy of the slow model: caught
+   * - the partition's timing models against the routed partition
+     - ``scripts/check_timing_model.sh --level tkx_part``
+     - ``views/tkx_part/tkx_part_{slow,fast}.lib`` against ``build/tkx_part/6_final.v`` with its slow and fast extraction
+     - ``timing_model_5``, after release 1.1 and on its partition: fail, 376 of 2,010 figures outside 2 ps, all the fast clock-to-output minimum of the edge rows, up to 696 ps late, since the partition's views keep ``write_timing_model``'s longest-path tables; a trial with the clock arcs timed again passes with every figure within 0.01 ps (``timing_model_6``, ``timing_model/README.rst``). It was added after ``make_signoff_10`` and is not among its 22 checks.
+     - the setup of ``in_data[7]`` raised by 0.2 ns in a copy of the slow model: caught on the committed views (377 outside) and on the trial models (that one figure alone)
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
 The outline check's planted fault first crashed on ``odb::Rect_create`` before it judged anything; it now builds the spoiled die with ``odb::new_Rect`` and fails on both faults.

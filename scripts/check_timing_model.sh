@@ -1,20 +1,24 @@
 #!/usr/bin/env bash
-# Timing model check of the top
+# Timing model check of the top, or with --level tkx_part of the partition
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 usage() {
   cat >&2 << 'EOF'
-usage: scripts/check_timing_model.sh [--out DIR] [SLOW_MODEL FAST_MODEL]
-       scripts/check_timing_model.sh --fault
-  SLOW_MODEL FAST_MODEL  the top's models (default views/tkx_top/tkx_top_{slow,fast}.lib if both
-                         exist, else build/tkx_top/abstract/tkx_top_{slow,fast}.lib)
-  --out DIR              output folder (default build/timing_model)
-  --loads "L A"          a probe run: output loads of L pF, and A pF on the AHB outputs, on both sides,
-                         in place of the constraints' 0.010 and 0.020 (the report says so)
-  --fault                add 0.2 ns to the slow setup (rise) of west_data[7] in a copy of the slow
-                         model, and pass only if the check fails on that copy and names the port
+usage: scripts/check_timing_model.sh [--level LEVEL] [--out DIR] [SLOW_MODEL FAST_MODEL]
+       scripts/check_timing_model.sh [--level LEVEL] --fault
+  --level LEVEL          tkx_top (default) or tkx_part, whose routed netlist and extraction are
+                         build/LEVEL/6_final.v and 6_final_{slow,fast}.spef
+  SLOW_MODEL FAST_MODEL  the level's models (default views/LEVEL/LEVEL_{slow,fast}.lib if both
+                         exist, else build/LEVEL/abstract/LEVEL_{slow,fast}.lib)
+  --out DIR              output folder (default build/timing_model, build/timing_model_part for
+                         the partition)
+  --loads "L A"          top only, a probe run: output loads of L pF, and A pF on the AHB outputs, on
+                         both sides, in place of the constraints' 0.010 and 0.020 (the report says so)
+  --fault                add 0.2 ns to the slow setup (rise) of west_data[7] (in_data[7] for the
+                         partition) in a copy of the slow model, and pass only if the check fails on
+                         that copy and names the port
 Exit status: 0 every figure within tolerance, 1 a figure outside it or an arc missing, 2 could not run.
 EOF
   exit 2
@@ -27,13 +31,15 @@ EOF
 # twice that.
 tolerance_ps=2.0
 
-out=build/timing_model
+level=tkx_top
+out=""
 probe_loads=""
 fault=0
 positional=()
 while [[ $# -gt 0 ]]; do
   case $1 in
     --fault) fault=1 ;;
+    --level) level=${2:-}; shift ;;
     --out) out=${2:-}; shift ;;
     --loads) probe_loads=${2:-}; shift ;;
     -*) usage ;;
@@ -41,9 +47,15 @@ while [[ $# -gt 0 ]]; do
   esac
   shift
 done
-[[ -n $out ]] || usage
+case $level in
+  tkx_top) default_out=build/timing_model; fault_port='west_data[7]' ;;
+  tkx_part) default_out=build/timing_model_part; fault_port='in_data[7]' ;;
+  *) usage ;;
+esac
+out=${out:-$default_out}
 if [[ -n $probe_loads ]]; then
   [[ $probe_loads =~ ^[0-9.]+\ [0-9.]+$ ]] || usage
+  [[ $level == tkx_top ]] || usage
   ((fault == 0)) || usage
 fi
 
@@ -56,19 +68,19 @@ cannot_run() {
 # Fault run: one setup arc raised in a copy of the slow model
 if ((fault)); then
   [[ ${#positional[@]} -le 2 ]] || usage
-  work=build/timing_model/fault
+  work=$default_out/fault
   rm -rf "$work"
   mkdir -p "$work"
   slow=${positional[0]:-}
   fast=${positional[1]:-}
   if [[ -z $slow ]]; then
-    slow=views/tkx_top/tkx_top_slow.lib
-    fast=views/tkx_top/tkx_top_fast.lib
-    [[ -f $slow && -f $fast ]] || { slow=build/tkx_top/abstract/tkx_top_slow.lib; fast=build/tkx_top/abstract/tkx_top_fast.lib; }
+    slow=views/$level/${level}_slow.lib
+    fast=views/$level/${level}_fast.lib
+    [[ -f $slow && -f $fast ]] || { slow=build/$level/abstract/${level}_slow.lib; fast=build/$level/abstract/${level}_fast.lib; }
   fi
   [[ -f $slow ]] || cannot_run "missing $slow"
-  port='west_data[7]'
-  faulty=$work/tkx_top_slow_fault.lib
+  port=$fault_port
+  faulty=$work/${level}_slow_fault.lib
 
   # Raise the rise constraint of the port's setup arc only
   awk -v pin="pin(\"$port\") {" '
@@ -86,7 +98,7 @@ if ((fault)); then
   echo "check_timing_model: fault: $faulty has the slow setup (rise) of $port 0.2 ns above $slow"
   diff "$slow" "$faulty" | sed 's/^/check_timing_model: fault: /'
 
-  bash "$0" --out "$work/run" "$faulty" "$fast"
+  bash "$0" --level "$level" --out "$work/run" "$faulty" "$fast"
   status=$?
   if [[ $status -eq 1 ]] && grep -qE "^$(printf '%s' "$port" | sed 's/[][]/\\&/g') +slow +setup +rise .* FAIL" "$work/run/report.txt"; then
     echo "check_timing_model: fault caught: the check fails and names $port slow setup rise"
@@ -100,11 +112,11 @@ if [[ ${#positional[@]} -eq 2 ]]; then
   slow=${positional[0]}
   fast=${positional[1]}
 elif [[ ${#positional[@]} -eq 0 ]]; then
-  slow=views/tkx_top/tkx_top_slow.lib
-  fast=views/tkx_top/tkx_top_fast.lib
+  slow=views/$level/${level}_slow.lib
+  fast=views/$level/${level}_fast.lib
   if [[ ! -f $slow || ! -f $fast ]]; then
-    slow=build/tkx_top/abstract/tkx_top_slow.lib
-    fast=build/tkx_top/abstract/tkx_top_fast.lib
+    slow=build/$level/abstract/${level}_slow.lib
+    fast=build/$level/abstract/${level}_fast.lib
   fi
 else
   usage
@@ -114,9 +126,9 @@ fi
 for tool in sta timeout awk; do
   command -v $tool > /dev/null || cannot_run "$tool not found"
 done
-netlist=build/tkx_top/6_final.v
-vars=build/tkx_top/vars.tcl
-for file in "$slow" "$fast" "$netlist" "$vars" build/tkx_top/6_final_slow.spef build/tkx_top/6_final_fast.spef; do
+netlist=build/$level/6_final.v
+vars=build/$level/vars.tcl
+for file in "$slow" "$fast" "$netlist" "$vars" build/$level/6_final_slow.spef build/$level/6_final_fast.spef; do
   [[ -s $file ]] || cannot_run "missing or empty $file"
 done
 # Clear this run's own files only, since the fault run keeps its copy in a folder below
@@ -124,7 +136,7 @@ mkdir -p "$out"
 rm -f "$out"/*.txt "$out"/*.log "$out"/*.lines "$out"/*.v "$out"/*.sdc
 report=$out/report.txt
 
-# Take the top's libraries from its synthesis settings
+# Take the level's libraries from its synthesis settings
 declare -A libraries
 for corner in slow fast; do
   files=$(sed -n "s/^set ::env(${corner^^}_LIB_FILES) {\(.*\)}\$/\1/p" "$vars")
@@ -136,16 +148,17 @@ for corner in slow fast; do
 done
 
 # Write a wrapper around the model cell with the netlist's own ports
-wrapper=$out/tkx_top_wrapper.v
-awk '/^module tkx_top[ (]/ { inside = 1 } inside && /^endmodule/ { exit } inside && /^ *(input|output) .*;$/ { print }' \
+wrapper=$out/${level}_wrapper.v
+awk -v level="$level" '$1 == "module" && ($2 == level || index($2, level "(") == 1) { inside = 1 }
+  inside && /^endmodule/ { exit } inside && /^ *(input|output) .*;$/ { print }' \
   "$netlist" > "$out/ports.txt"
-[[ -s $out/ports.txt ]] || cannot_run "no port declarations of tkx_top in $netlist"
+[[ -s $out/ports.txt ]] || cannot_run "no port declarations of $level in $netlist"
 {
-  echo "module tkx_top_wrapper ("
+  echo "module ${level}_wrapper ("
   awk '{ name = $NF; sub(/;$/, "", name); print "  " name }' "$out/ports.txt" | paste -sd, | sed 's/,/,\n/g'
   echo ");"
   cat "$out/ports.txt"
-  echo "  tkx_top u_model ("
+  echo "  $level u_model ("
   awk '{ name = $NF; sub(/;$/, "", name); printf "    .%s(%s)\n", name, name }' "$out/ports.txt" | paste -sd, | sed 's/),/),\n/g'
   echo "  );"
   echo "endmodule"
@@ -158,12 +171,12 @@ session() {
   local model=$slow
   [[ $corner == fast ]] && model=$fast
   if [[ $side == netlist ]]; then
-    TIMING_MODEL_LIBS=${libraries[$corner]} TIMING_MODEL_NETLIST=$netlist TIMING_MODEL_TOP=tkx_top \
-      TIMING_MODEL_SPEF=build/tkx_top/6_final_$corner.spef \
+    TIMING_MODEL_LIBS=${libraries[$corner]} TIMING_MODEL_NETLIST=$netlist TIMING_MODEL_TOP=$level \
+      TIMING_MODEL_SPEF=build/$level/6_final_$corner.spef TIMING_MODEL_LEVEL=$level \
       TIMING_MODEL_SIDE=$side TIMING_MODEL_CORNER=$corner TIMING_MODEL_RESULT=$out/$name.txt TIMING_MODEL_EXTRA_SDC=$extra \
       timeout 600 sta -no_init -exit -threads 2 scripts/check_timing_model.tcl > "$out/$name.log" 2>&1
   else
-    TIMING_MODEL_LIBS=$model TIMING_MODEL_NETLIST=$wrapper TIMING_MODEL_TOP=tkx_top_wrapper \
+    TIMING_MODEL_LIBS=$model TIMING_MODEL_NETLIST=$wrapper TIMING_MODEL_TOP=${level}_wrapper TIMING_MODEL_LEVEL=$level \
       TIMING_MODEL_SIDE=$side TIMING_MODEL_CORNER=$corner TIMING_MODEL_RESULT=$out/$name.txt TIMING_MODEL_EXTRA_SDC=$extra \
       timeout 600 sta -no_init -exit -threads 2 scripts/check_timing_model.tcl > "$out/$name.log" 2>&1
   fi
@@ -171,7 +184,7 @@ session() {
 
 # Run the sessions side by side
 echo "check_timing_model: slow model $slow, fast model $fast"
-echo "check_timing_model: netlist $netlist with build/tkx_top/6_final_{slow,fast}.spef"
+echo "check_timing_model: netlist $netlist with build/$level/6_final_{slow,fast}.spef"
 echo 'set_load 0 [all_outputs]' > "$out/unloaded.sdc"
 probe_sdc=""
 if [[ -n $probe_loads ]]; then
@@ -252,16 +265,20 @@ summarize() {
 }
 
 {
-  echo "Timing model of tkx_top against the routed netlist"
+  echo "Timing model of $level against the routed netlist"
   echo "slow model $slow"
   echo "fast model $fast"
-  echo "netlist $netlist with build/tkx_top/6_final_slow.spef and 6_final_fast.spef"
-  echo "Both sides: clk 8.474 ns and hclk 12.5 ns on their ports, propagated; test_mode and scan_en at 0;"
+  echo "netlist $netlist with build/$level/6_final_slow.spef and 6_final_fast.spef"
+  if [[ $level == tkx_top ]]; then
+    echo "Both sides: clk 8.474 ns and hclk 12.5 ns on their ports, propagated; test_mode and scan_en at 0;"
+  else
+    echo "Both sides: clk 8.474 ns on its port, propagated; test_mode and scan_en at 0; every other port timed;"
+  fi
   if [[ -n $probe_loads ]]; then
     echo "PROBE RUN: output loads of ${probe_loads% *} pF, and ${probe_loads#* } pF on the AHB outputs, in place of the"
     echo "constraints' loads that the lines below name."
   fi
-  echo "port delays 0 against the port's own clock; output loads of constraints/tkx_top.common.sdc; no driving cell,"
+  echo "port delays 0 against the port's own clock; output loads of constraints/$level.common.sdc; no driving cell,"
   echo "clock uncertainty or derate. Inputs and outputs are timed in turns, and the paths from inputs to outputs"
   echo "on a clock of their own (through). Difference = model - netlist."
   echo "Tolerance ${tolerance_ps} ps: the scalar arcs are written to 0.01 ps, and a trial model of top_final_14 written without"

@@ -1,8 +1,13 @@
-# Timing model against the routed top
+# Timing model against the routed netlist of the top or of the partition (TIMING_MODEL_LEVEL)
 
 set side $::env(TIMING_MODEL_SIDE)
 set corner $::env(TIMING_MODEL_CORNER)
 set result_file $::env(TIMING_MODEL_RESULT)
+set level [expr {[info exists ::env(TIMING_MODEL_LEVEL)] ? $::env(TIMING_MODEL_LEVEL) : "tkx_top"}]
+if {$level ni {tkx_top tkx_part}} {
+  puts "timing_model: unknown level '$level'"
+  exit 1
+}
 file delete $result_file
 
 proc say {message} {
@@ -16,14 +21,28 @@ proc ns {value} {
   format %.5f $value
 }
 
-# Each port's own clock and interface
+# Each port's own clock and interface. The partition has the core clock only, and every port but its clock
+# and the two scan controls that functional mode holds at 0 is timed, its reset and scan data included.
 proc own_clock {port} {
+  if {$::level eq "tkx_part"} {
+    return clk
+  }
   expr {[string match ahb_* [get_name $port]] ? "hclk" : "clk"}
 }
 
 proc interface_ports {direction} {
   set found {}
-  foreach port [get_ports {west_* east_* ahb_*}] {
+  if {$::level eq "tkx_part"} {
+    set candidates {}
+    foreach port [get_ports *] {
+      if {[get_name $port] ni {clk test_mode scan_en}} {
+        lappend candidates $port
+      }
+    }
+  } else {
+    set candidates [get_ports {west_* east_* ahb_*}]
+  }
+  foreach port $candidates {
     if {[get_property $port direction] eq $direction} {
       lappend found $port
     }
@@ -86,17 +105,22 @@ proc run {} {
 
   # Clocks on their ports, through the routed tree
   create_clock -name clk -period 8.474 [get_ports clk]
-  create_clock -name hclk -period 12.5 [get_ports hclk]
+  set period [dict create clk 8.474]
+  if {$::level eq "tkx_top"} {
+    create_clock -name hclk -period 12.5 [get_ports hclk]
+    dict set period hclk 12.5
+  }
   set_propagated_clock [all_clocks]
-  set period [dict create clk 8.474 hclk 12.5]
 
   # Functional mode, as the model was written
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 
-  # Output loads of the top's constraints
+  # Output loads of the level's constraints
   set_load 0.010 [all_outputs]
-  set_load 0.020 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+  if {$::level eq "tkx_top"} {
+    set_load 0.020 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+  }
 
   # Probe settings, for runs that test what the model holds
   if {[info exists ::env(TIMING_MODEL_EXTRA_SDC)] && $::env(TIMING_MODEL_EXTRA_SDC) ne ""} {
@@ -152,8 +176,9 @@ proc run {} {
   set_input_delay 0.0 -clock through $inputs
   set_output_delay 0.0 -clock through $outputs
   # Set the exceptions at global level, since OpenSTA's lookup of the SDC line fails inside a proc
-  uplevel #0 {set_false_path -from [get_clocks {clk hclk}] -to [get_clocks through]}
-  uplevel #0 {set_false_path -from [get_clocks through] -to [get_clocks {clk hclk}]}
+  set ::own_clocks [dict keys $period]
+  uplevel #0 {set_false_path -from [get_clocks $::own_clocks] -to [get_clocks through]}
+  uplevel #0 {set_false_path -from [get_clocks through] -to [get_clocks $::own_clocks]}
   foreach port $outputs {
     foreach edge {rise fall} {
       set slack [slack_of $port slack_max_$edge]

@@ -93,6 +93,10 @@ run_check strict-antenna-fails-on-bad-input bash scripts/check_strict_antenna.sh
 run_check top-timing-model bash scripts/check_timing_model.sh
 run_check timing-model-fails-on-bad-input bash scripts/check_timing_model.sh --fault
 
+# The partition's slow and fast timing models against the routed partition, and the same fault at its level
+run_check part-timing-model bash scripts/check_timing_model.sh --level tkx_part
+run_check part-timing-model-fails-on-bad-input bash scripts/check_timing_model.sh --level tkx_part --fault
+
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh
 run_check reset-x-fails-on-bad-input bash scripts/run_reset_x_sim.sh --fault

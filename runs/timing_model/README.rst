@@ -1,5 +1,7 @@
-Timing model of the top
-=======================
+Timing models
+=============
+
+Runs ``timing_model_1`` to ``timing_model_4`` are of the top's models, ``timing_model_5`` and ``timing_model_6`` of the partition's.
 
 Run ``timing_model_1``: ``scripts/check_timing_model.sh`` on the build of commit 2e55abc, layout ``top_final_14``, with the models ``build/tkx_top/abstract/tkx_top_{slow,fast}.lib`` that ``flow/scripts/abstract.tcl`` then wrote from it.
 The fixes that it led to, and the runs that pass, are at the end.
@@ -192,3 +194,104 @@ The new ``--loads`` option of ``scripts/check_timing_model.sh`` times both sides
 
 The slow model's combinational arcs into ``west_ready`` still hold ``write_timing_model``'s lumped tables, 0.27 ps from the netlist.
 The transition tables are ``write_timing_model``'s too, and no check compares them.
+
+timing_model_5: the partition's models against its routed netlist
+------------------------------------------------------------------
+
+``scripts/check_timing_model.sh --level tkx_part`` is the same check on the partition: the committed ``views/tkx_part/tkx_part_{slow,fast}.lib`` against ``build/tkx_part/6_final.v`` with its slow and fast extraction.
+Both sides have the clock ``clk`` (8.474 ns) on its port, propagated, ``test_mode`` and ``scan_en`` at 0, the partition's 10 fF output loads, and no driving cell, uncertainty or derate.
+Every other port is timed, ``rst_n`` and the scan data included, so the check has 2,010 figures.
+It ran after release 1.1, on the partition build whose database, netlist and extraction have release 1.1's SHA-256 (``runs/release_1.1.rst``), and the committed views are release 1.1's (and release 1.0's, to the byte).
+It took 12 s.
+
+The check fails, with 376 of 2,010 figures outside 2 ps.
+All 376 are the fast clock-to-output minimum of the edge rows, both edges of every bit of ``north_row_out`` and ``south_row_out``: the fast model gives them 395 to 696 ps later than the netlist's shortest path.
+Every setup and hold figure is within 0.01 ps.
+Every slow clock-to-output is within 1.54 ps, and every other fast one within 1.39 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - figures
+     - outside 2 ps
+     - worst (model - netlist)
+   * - slow setup
+     - 491
+     - 0
+     - 0.01 ps (``ctl_advance``)
+   * - fast hold
+     - 491
+     - 0
+     - 0.01 ps (``ctl_advance``)
+   * - slow clock to output, longest path
+     - 514
+     - 0
+     - -1.54 ps (``south_row_out[92]``)
+   * - fast clock to output, shortest path
+     - 514
+     - 376
+     - +696.24 ps (``south_row_out[13]``, 1.72245 ns against 1.02621 ns)
+
+The cause is read from the paths (``part_excerpt.txt``).
+Each edge-row bit is a column multiplexer in ``u_tile_store``.
+In the fast netlist with the 10 fF load, ``north_row_out[93]``'s shortest path starts at a data register, ``gen_column[2].data[187]``, and arrives at 1.120 ns; its longest starts at the column select ``n_column[0]`` and runs through the select's buffer tree to the same NOR gate, arriving at 1.719 ns.
+The fast model's table reads 1.718 ns at that load, the longest path.
+``write_timing_model`` writes one table for each arc, from the longest path at the corner of its session, and the partition's models keep those tables (``model_retime_clock_arcs`` is set for the top only).
+A reader takes the one table for both the late and the early arrival, so hold at a neighbour's row input, read through the partition's fast view, counts the edge rows' data as arriving up to 0.70 ns later than it does.
+On every other output the fast table is within 1.39 ps of the netlist's shortest path, so there the shortest and longest paths are nearly equal.
+The slow model has the same single table, so hold read at the slow corner through it errs the same way; the check compares only the slow setup and clock-to-output maximum and the fast hold and clock-to-output minimum, so it does not show that figure.
+
+What it means for release 1.1:
+
+- The top is signed off with these views, so its hold at the partitions' row inputs was read optimistically. ``timing_model_6`` below puts the error there at about 0.48 ns, and the hold slack of those paths read with correct tables at +0.542 ns.
+- Flat timing of release 1.1, which times both netlists with their extraction and no model (``make_signoff_10``), read +0.139 ns hold across the partitions' edges and +0.038 ns at fast over the whole design, so no path misses hold.
+- The views stay as they are in release 1.1, whose partition must stay release 1.0's to the byte.
+
+The fault run, ``--level tkx_part --fault``, raises the slow setup of ``in_data[7]`` by 0.2 ns in a copy of the slow model.
+On the committed views it fails with 377 figures, and names ``in_data[7]``.
+On ``timing_model_6``'s trial models, where nothing else fails, it fails on exactly that figure, so the fault is seen on its own.
+
+timing_model_6: trial, the partition's clock arcs timed again
+-------------------------------------------------------------
+
+``scripts/trial_part_model_retime.sh`` copies the partition's final database, extraction and committed views into a scratch tree under ``build/``, sets ``model_retime_clock_arcs`` for the partition there only, and runs ``flow/scripts/model_arcs.tcl`` once for each corner, as ``flow/tkx_top/views.tcl`` does for the top.
+Each clock arc is then timed on the extracted layout at nine port loads, from the shortest path in the fast session and the longest in the slow and typical ones.
+It then runs the check on the trial models, and times the top's hold at the fast corner in ``func`` mode (the top's netlist, fast extraction and ``constraints/tkx_top.func.sdc``, in sta) at the partitions' row inputs, once with the committed fast view and once with the trial's.
+The flow and the committed views are not changed.
+It took 2 min 12 s, on the same builds as ``timing_model_5``.
+A second run, with four threads in each model session instead of two, gave the same bytes for all three trial models.
+
+The check passes on the trial models: 2,010 figures, worst 0.01 ps.
+
+.. list-table:: Top hold at the partitions' row inputs, fast corner, ``func`` mode
+   :header-rows: 1
+
+   * - row inputs
+     - committed view (ns)
+     - trial view (ns)
+   * - ``u_part0/north_row_in``
+     - +1.0259
+     - +0.5422
+   * - ``u_part1/north_row_in``
+     - +1.0684
+     - +0.5847
+   * - ``u_part1/south_row_in``
+     - +1.1618
+     - +0.7165
+   * - ``u_part2/north_row_in``
+     - +1.1043
+     - +0.6206
+   * - ``u_part2/south_row_in``
+     - +1.1465
+     - +0.7011
+   * - ``u_part3/south_row_in``
+     - +1.1422
+     - +0.6968
+
+(``u_part0``'s south rows and ``u_part3``'s north rows face the channel edges and have no neighbour.)
+The worst path with the trial view is ``u_part1/south_row_out[46]`` to ``u_part0/north_row_in[46]``, whose arc reads 1.028 ns; with the committed view the worst is ``south_row_out[93]`` at 1.535 ns.
+These sessions leave out signoff's recovery and gated-clock checks and read the flow's extraction, not signoff's copy; an OpenROAD session on signoff's own layout and extraction of ``make_signoff_10`` gave +1.0311 and +0.5474 ns at ``u_part0/north_row_in``, within 6 ps of these.
+
+So switching the retiming on for the partition would mend its views, and the top's hold at the row inputs would read about 0.5 ns less and still pass.
+It changes the partition's three Liberty views, and through them the top's build and its sign-off, so it needs a release of its own, with the partition's other views and layout kept and shown equal.

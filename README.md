@@ -14,7 +14,8 @@ Release 1.1 is commit a6259e0.
 One `make signoff` from a clean checkout of it (`make_signoff_10`, `runs/make_signoff.rst`) built both levels and their views, ran `signoff run --release` on each, and ended in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`. Every own check passed (22 of 22) and caught its planted fault.
 Commit 5f4b3b0 was first named release 1.1 (`make_signoff_9`), but the top's timing-model check failed there on one figure at 2.00 ps, so it is withdrawn. Its layouts, netlists, SPEF and GDS are the same as a6259e0's; only the top's three Liberty models differ.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.0 in `runs/release_1.1.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`), records and new wording of the rows in `signoff/pending`, and change no source of the design, flow or views.
+Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`), the timing-model check at the partition's level with a trial of its fix (`timing_model_5` and `timing_model_6`), records and new wording of the rows in `signoff/pending`, and change no source of the design, flow or views.
+The partition's timing-model check, added after the release and not among `make_signoff_10`'s 22, fails on release 1.1's partition views (see Open).
 
 Changes since release 1.0 (commit bdede7a):
 
@@ -48,7 +49,7 @@ Changes since release 1.0 (commit bdede7a):
 | bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed, mutants 27 of 30 and 14 of 20 | passed, mutants 29 of 30 and 19 of 20 (release 1.0: 20 of 20; the survivor is proved to change no output by `scripts/run_segment_end_proof.sh`) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 | routing, antennas, LVS, DRC | no error, no marker | passed (`drc` 737 s; the release bars leave the kit's extra rules out, and all 862 rules passed on this layout in `part_signoff_14`) | passed (`drc` 694 s, release rules, partitions black-boxed on their passing run) | signoff `routing`, `antenna`, `lvs`, `drc` |
 | committed views equal the built ones | | 9 files, equal to release 1.0's | 9 files | signoff `rebuilt` |
-| top's timing models against the routed top | within 2 ps at every west, east and AHB port | | passed: 1,796 figures, worst 0.27 ps (`make_signoff_9`'s models: 1 outside at 2.00 ps) | `scripts/check_timing_model.sh` |
+| timing models against the routed level | within 2 ps at every port (the top: every west, east and AHB port) | failed: 376 of 2,010 figures, the edge rows' fast clock-to-output minimum up to 696 ps late (`timing_model_5`, after the release) | passed: 1,796 figures, worst 0.27 ps (`make_signoff_9`'s models: 1 outside at 2.00 ps) | `scripts/check_timing_model.sh [--level tkx_part]` |
 | strict antenna deck | ratio 200 | no item | no item | `scripts/check_strict_antenna.sh` |
 | flat timing across the hierarchy | no negative slack | | met: +0.325 ns setup, +0.038 ns hold; across partition edges +0.577 ns and +0.139 ns | `scripts/flat_timing.sh` |
 | current density of the grid | DC limits of the technology LEF | 19.6% of Metal1's limit at worst | 61.4% of Metal1's limit at worst | `scripts/check_current_density.py` |
@@ -68,13 +69,13 @@ Changes since release 1.0 (commit bdede7a):
 
 ## Open
 
-The first two items also stand as project rows in `signoff/pending`, which `make_signoff_10`'s release runs read.
+The first three items also stand as project rows in `signoff/pending`. `make_signoff_10`'s release runs read the first two; the third was added after it.
 
 - The top's mutant score in control logic is 19 of 20, below release 1.0's 20 of 20. The survivor, `segment_end_q` without its reset, is not caught by any bench because it changes no output: `scripts/run_segment_end_proof.sh` proves that for `u_registers` under two rules on its inputs, each proved on the block that drives it, but `signoff`'s own proof of 20 s does not settle it, so it counts as a survivor there (`runs/bench.rst`). A bench cannot raise the score, and the design and the draw stay as they are.
 - The block holds no fill, so it breaks the kit's minimum densities on every layer but GatPoly (the kit's density deck run alone, `runs/density.rst`); fill is left to the chip. No maximum or slit rule is broken. `signoff` itself does not check density.
+- The partition's timing views are wrong for hold at its edge rows. They keep `write_timing_model`'s clock arcs, one table an arc from the longest path, so that the views stay release 1.0's. Each edge-row bit is a column multiplexer whose shortest path, from a data register, arrives up to 0.70 ns before its longest, through the column select, so the fast view gives `north_row_out` and `south_row_out` up to 696 ps late, and the partition's timing-model check fails on 376 of 2,010 figures (`timing_model_5`, `runs/timing_model/README.rst`). The top was signed off through these views, so its hold at the partitions' row inputs was read about 0.48 ns optimistically: +1.026 ns where a trial of the fix, the top's retiming of every clock arc switched on for the partition in a scratch tree, reads +0.542 ns (`timing_model_6`, `scripts/trial_part_model_retime.sh`). No path misses hold: flat timing of release 1.1 read +0.139 ns across the partitions' edges. The fix changes the partition's views, and through them the top's build, so it waits for a release of its own. The slow views too hold one table an arc, so hold read at the slow corner through them is optimistic in the same way, and no check compares that figure.
 - The partition's setup margin at sign-off is small: +0.087 ns on `north_row_out[41]`, through a weak last stage.
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views).
-- The partition's models keep `write_timing_model`'s lumped clock arcs, so that its views stay release 1.0's, and no check compares them with the partition's netlist; the flat timing of both netlists covers the top's paths through them.
 - A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
 - The latency bound of 14 is not reached (at most 12 at 4 tile rows).
 - The partition keeps release 1.0's ECO, whose clock split moved 8 of the 10 loads it chose, since two names with escaped brackets were not found; the net was left within its fanout limit. The mended split runs at the top only.
