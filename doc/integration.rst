@@ -782,7 +782,10 @@ Each bit of ``north_row_out`` and ``south_row_out`` is a column multiplexer, who
 The top is signed off through these views, so its hold at the partitions' row inputs was read about 0.48 ns optimistically: +1.026 ns, where a trial with the partition's clock arcs timed again reads +0.542 ns (``timing_model_6``).
 The flat timing of both netlists (``scripts/flat_timing.sh``), which uses no model, read +0.139 ns hold across the partitions' edges, so no path misses hold.
 If you time the top with the partition's views, read hold at the row inputs with the flat netlists, or take 0.70 ns off the row outputs' fast clock-to-output.
-Every view, the top's included, holds one table an arc: the slow views the longest path, and the top's fast views the shortest. Read setup with the slow views and hold with the fast ones; hold at the slow corner through a slow view is optimistic where the two paths differ.
+Every view, the top's included, holds one table an arc: the slow views the longest path, and the top's fast views the shortest.
+Read setup with the slow views and hold with the fast ones.
+Hold at the slow corner read through a slow view is optimistic where the two paths differ: by up to 1.63 ns at the partition's edge rows and 291 ps at the top's ``west_ready``; and setup at the fast corner read through the top's fast view by up to 105 ps at ``west_ready`` (``timing_model_5``).
+Flat timing of release 1.1 read +0.187 ns hold at slow and +0.802 ns setup at fast.
 
 You can use:
 

@@ -298,6 +298,13 @@ compare slow "$out/netlist_slow.txt" "$out/model_slow_unloaded.txt" clock_to_out
   > "$out/slow_unloaded.lines" || cannot_run "could not parse the unloaded slow figures"
 compare fast "$out/netlist_fast.txt" "$out/model_fast_unloaded.txt" clock_to_output_min,clock_to_output_max,through_min_to,through_max_to \
   > "$out/fast_unloaded.lines" || cannot_run "could not parse the unloaded fast figures"
+# Compare the other side of each corner, which the verdict leaves out: hold and shortest paths at slow, setup
+# and longest paths at fast. A view holds one table an arc, so these show what a reader of the slow view for
+# hold, or of the fast view for setup, would miss.
+compare slow "$out/netlist_slow.txt" "$out/model_slow.txt" hold,clock_to_output_min,through_min_to,through_min_from \
+  > "$out/slow_other.lines" || cannot_run "could not parse the slow figures of the other side"
+compare fast "$out/netlist_fast.txt" "$out/model_fast.txt" setup,clock_to_output_max,through_max_to,through_max_from \
+  > "$out/fast_other.lines" || cannot_run "could not parse the fast figures of the other side"
 {
   echo
   echo "Summary"
@@ -306,6 +313,10 @@ compare fast "$out/netlist_fast.txt" "$out/model_fast_unloaded.txt" clock_to_out
   echo "Not in the verdict: model with its outputs unloaded against the netlist with the loads. Agreement here means"
   echo "that the model's output arcs already hold the output loads of the flow's constraints."
   summarize "$out/slow_unloaded.lines" "$out/fast_unloaded.lines"
+  echo
+  echo "Not in the verdict: the other side of each corner (slow hold and shortest paths, fast setup and longest"
+  echo "paths), with the loads. One table an arc cannot hold both sides where the shortest and longest paths differ."
+  summarize "$out/slow_other.lines" "$out/fast_other.lines"
 } >> "$report"
 
 # Verdict

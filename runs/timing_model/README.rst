@@ -240,7 +240,28 @@ The fast model's table reads 1.718 ns at that load, the longest path.
 ``write_timing_model`` writes one table for each arc, from the longest path at the corner of its session, and the partition's models keep those tables (``model_retime_clock_arcs`` is set for the top only).
 A reader takes the one table for both the late and the early arrival, so hold at a neighbour's row input, read through the partition's fast view, counts the edge rows' data as arriving up to 0.70 ns later than it does.
 On every other output the fast table is within 1.39 ps of the netlist's shortest path, so there the shortest and longest paths are nearly equal.
-The slow model has the same single table, so hold read at the slow corner through it errs the same way; the check compares only the slow setup and clock-to-output maximum and the fast hold and clock-to-output minimum, so it does not show that figure.
+The slow model has the same single table, so hold read at the slow corner through it errs the same way.
+The verdict compares only the slow setup and longest paths and the fast hold and shortest paths.
+The check's report now also gives the other side of each corner, outside the verdict (added after this run's first report, and run again on the same builds and views):
+
+.. code-block:: text
+
+   partition, committed views
+   fast clock_to_output_max    514 figures    0 outside   0 without arc or path   worst south_row_out[92] fall (-1.55 ps)
+   fast setup                  491 figures    0 outside   0 without arc or path   worst in_valid fall (0.01 ps)
+   slow clock_to_output_min    514 figures  376 outside   0 without arc or path   worst south_row_out[13] rise (1626.78 ps)
+   slow hold                   491 figures    0 outside   0 without arc or path   worst in_close fall (-0.01 ps)
+   top, release 1.1's views
+   fast clock_to_output_max    460 figures    2 outside   0 without arc or path   worst west_ready fall (-104.65 ps)
+   fast through_max_from         4 figures    4 outside   0 without arc or path   worst west_last fall (-19.48 ps)
+   slow clock_to_output_min    460 figures    2 outside   0 without arc or path   worst west_ready rise (290.60 ps)
+   slow through_min_from         4 figures    4 outside   0 without arc or path   worst west_last fall (51.38 ps)
+
+So hold at the slow corner read through the partition's slow view counts the edge rows' data up to 1.63 ns late, and through the top's slow view ``west_ready`` up to 291 ps late.
+Setup at the fast corner read through the top's fast view counts ``west_ready`` up to 105 ps early.
+No table of one arc can hold both sides where the paths differ, so these stand whatever the tables are: on ``timing_model_6``'s trial models the same section reads 376 figures outside at each of fast clock-to-output maximum (-696.73 ps) and slow minimum (+1,627.22 ps).
+``signoff`` times the top through the views at both corners for setup and hold, and its help on levels says that it judges neither a block's Liberty against its layout nor flat timing.
+Flat timing of release 1.1, with no model, read +0.187 ns hold at slow and +0.802 ns setup at fast (``make_signoff_10``).
 
 What it means for release 1.1:
 
