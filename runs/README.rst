@@ -811,7 +811,7 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - ``timing_model/README.rst``
    * - timing_model_6
      - both
-     - trial in a scratch tree, ``trial_part_model_retime.sh``: the partition's clock arcs timed again as the top's are; check PASS 2,010 figures, worst 0.01 ps; top hold at the row inputs +0.542 ns against +1.026 ns through the committed view
+     - trial in a scratch tree, ``trial_part_model_retime.sh``: the partition's clock arcs timed again as the top's are; check PASS 2,010 figures, worst 0.01 ps; top hold at the row inputs +0.542 ns against +1.026 ns through the committed view; signoff --only timing on the release top with the trial views: 8 groups passed, +0.480 / +0.071 ns as at release
      -
      -
      - +0.542 (row inputs only)

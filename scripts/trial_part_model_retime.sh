@@ -8,15 +8,18 @@
 #   2. one model_arcs session a corner there, on copies of the committed views;
 #   3. the partition's timing-model check on the trial models;
 #   4. the top's hold at the fast corner in functional mode, at the partitions' row inputs, once with the
-#      committed fast view of the partition and once with the trial's.
+#      committed fast view of the partition and once with the trial's;
+#   5. with --signoff, signoff's timing groups on the built top with the trial views in place of the committed
+#      ones, in a scratch checkout of HEAD whose build/ is this one's.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 usage() {
   cat >&2 << 'EOF'
-usage: scripts/trial_part_model_retime.sh [--work DIR]
+usage: scripts/trial_part_model_retime.sh [--work DIR] [--signoff]
   --work DIR   scratch folder (default build/trial_part_retime), emptied first
+  --signoff    also run 'signoff run signoff/tkx_top.toml --only timing' with the trial views
 Needs build/tkx_part (6_final.odb, 6_final.v, 6_final{,_slow,_fast}.spef, vars.tcl) and build/tkx_top
 (6_final.v, 6_final_fast.spef, vars.tcl) of the same commit as views/tkx_part.
 Exit status: 0 every step ran, 2 a step could not run.
@@ -25,9 +28,11 @@ EOF
 }
 
 work=build/trial_part_retime
+with_signoff=0
 while [[ $# -gt 0 ]]; do
   case $1 in
     --work) work=${2:-}; shift ;;
+    --signoff) with_signoff=1 ;;
     *) usage ;;
   esac
   shift
@@ -149,5 +154,22 @@ for side in committed trial; do
   grep -q '^row_hold: done' "$work/row_hold_$side.log" || cannot_run "$work/row_hold_$side.log is incomplete"
   grep '^row_hold: u_part' "$work/row_hold_$side.log" | sed "s/^row_hold:/trial_part_model_retime: top hold, $side view:/"
 done
+
+# 5. signoff's timing groups with the trial views
+if ((with_signoff)); then
+  command -v signoff > /dev/null || cannot_run "signoff not found"
+  command -v git > /dev/null || cannot_run "git not found"
+  checkout=$work/checkout
+  mkdir -p "$checkout"
+  git archive HEAD | tar -x -C "$checkout" || cannot_run "could not write a checkout of HEAD"
+  ln -s "$(realpath build)" "$checkout/build"
+  cp "$root/build/tkx_part/abstract/tkx_part_slow.lib" "$root/build/tkx_part/abstract/tkx_part_typ.lib" \
+    "$root/build/tkx_part/abstract/tkx_part_fast.lib" "$checkout/views/tkx_part/" || cannot_run "could not place the trial views"
+  signoff_out=$(realpath -m "$work/signoff")
+  (cd "$checkout" && timeout 3600 signoff run signoff/tkx_top.toml --only timing -j 2 --out "$signoff_out") \
+    > "$work/signoff.log" 2>&1
+  grep -q '^SIGNOFF ' "$work/signoff.log" || cannot_run "signoff gave no verdict, see $work/signoff.log"
+  grep -E '^(PASS |FAIL |figures: |SIGNOFF )' "$work/signoff.log" | sed 's/^/trial_part_model_retime: signoff with the trial views: /'
+fi
 echo "trial_part_model_retime: done, in $work"
 exit 0

@@ -314,5 +314,9 @@ The check passes on the trial models: 2,010 figures, worst 0.01 ps.
 The worst path with the trial view is ``u_part1/south_row_out[46]`` to ``u_part0/north_row_in[46]``, whose arc reads 1.028 ns; with the committed view the worst is ``south_row_out[93]`` at 1.535 ns.
 These sessions leave out signoff's recovery and gated-clock checks and read the flow's extraction, not signoff's copy; an OpenROAD session on signoff's own layout and extraction of ``make_signoff_10`` gave +1.0311 and +0.5474 ns at ``u_part0/north_row_in``, within 6 ps of these.
 
-So switching the retiming on for the partition would mend its views, and the top's hold at the row inputs would read about 0.5 ns less and still pass.
+With ``--signoff`` the script also runs ``signoff run signoff/tkx_top.toml --only timing`` in a scratch checkout whose ``views/tkx_part`` holds the trial views and whose ``build/`` is the release build.
+All eight timing groups passed (parasitics, electrical, slack, corners, clocks, constrained, exceptions, sdc), with setup +0.480 ns and hold +0.071 ns, the release's figures, since the top's worst paths do not pass through the row inputs.
+The whole script took about 5 min with this step.
+
+So switching the retiming on for the partition would mend its views, and on the present top layout signoff's timing would stay as it is, with the hold at the row inputs about 0.5 ns less and still passing.
 It changes the partition's three Liberty views, and through them the top's build and its sign-off, so it needs a release of its own, with the partition's other views and layout kept and shown equal.

@@ -73,7 +73,7 @@ The first three items also stand as project rows in `signoff/pending`. `make_sig
 
 - The top's mutant score in control logic is 19 of 20, below release 1.0's 20 of 20. The survivor, `segment_end_q` without its reset, is not caught by any bench because it changes no output: `scripts/run_segment_end_proof.sh` proves that for `u_registers` under two rules on its inputs, each proved on the block that drives it, but `signoff`'s own proof of 20 s does not settle it, so it counts as a survivor there (`runs/bench.rst`). A bench cannot raise the score, and the design and the draw stay as they are.
 - The block holds no fill, so it breaks the kit's minimum densities on every layer but GatPoly (the kit's density deck run alone, `runs/density.rst`); fill is left to the chip. No maximum or slit rule is broken. `signoff` itself does not check density.
-- The partition's timing views are wrong for hold at its edge rows. They keep `write_timing_model`'s clock arcs, one table an arc from the longest path, so that the views stay release 1.0's. Each edge-row bit is a column multiplexer whose shortest path, from a data register, arrives up to 0.70 ns before its longest, through the column select, so the fast view gives `north_row_out` and `south_row_out` up to 696 ps late, and the partition's timing-model check fails on 376 of 2,010 figures (`timing_model_5`, `runs/timing_model/README.rst`). The top was signed off through these views, so its hold at the partitions' row inputs was read about 0.48 ns optimistically: +1.026 ns where a trial of the fix, the top's retiming of every clock arc switched on for the partition in a scratch tree, reads +0.542 ns (`timing_model_6`, `scripts/trial_part_model_retime.sh`). No path misses hold: flat timing of release 1.1 read +0.139 ns across the partitions' edges. The fix changes the partition's views, and through them the top's build, so it waits for a release of its own. Every view holds one table an arc, so hold read at the slow corner through a slow view is optimistic where the paths differ, by up to 1.63 ns at the partition's edge rows and 291 ps at the top's `west_ready`, whatever the tables; the check's report shows those figures outside its verdict, and flat timing read +0.187 ns hold at slow.
+- The partition's timing views are wrong for hold at its edge rows. They keep `write_timing_model`'s clock arcs, one table an arc from the longest path, so that the views stay release 1.0's. Each edge-row bit is a column multiplexer whose shortest path, from a data register, arrives up to 0.70 ns before its longest, through the column select, so the fast view gives `north_row_out` and `south_row_out` up to 696 ps late, and the partition's timing-model check fails on 376 of 2,010 figures (`timing_model_5`, `runs/timing_model/README.rst`). The top was signed off through these views, so its hold at the partitions' row inputs was read about 0.48 ns optimistically: +1.026 ns where a trial of the fix, the top's retiming of every clock arc switched on for the partition in a scratch tree, reads +0.542 ns (`timing_model_6`, `scripts/trial_part_model_retime.sh`). No path misses hold: flat timing of release 1.1 read +0.139 ns across the partitions' edges. With the trial views in place, `signoff run --only timing` on the release top passed its eight groups with the release's figures. The fix changes the partition's views, and through them the top's build, so it waits for a release of its own. Every view holds one table an arc, so hold read at the slow corner through a slow view is optimistic where the paths differ, by up to 1.63 ns at the partition's edge rows and 291 ps at the top's `west_ready`, whatever the tables; the check's report shows those figures outside its verdict, and flat timing read +0.187 ns hold at slow.
 - The partition's setup margin at sign-off is small: +0.087 ns on `north_row_out[41]`, through a weak last stage.
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views).
 - A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
