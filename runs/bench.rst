@@ -428,4 +428,4 @@ Gate-level runs
    PASS  gatesim      24 of 24 items passed, 472 s
    SIGNOFF PARTIAL tkx_part (not signed off): 1 passed; ...
 
-``bench_2``'s bench has not been run at gate level: the RTL change has no netlist yet.
+When ``bench_2`` ran, its RTL change had no netlist yet. The release's bench has since run at gate level in the ``gatesim`` group of ``make_signoff_8``, ``make_signoff_9`` and ``make_signoff_10``: 24 of 24 at each level, its twelve runs on the synthesized and on the final netlist (``make_signoff.rst``).
