@@ -819,3 +819,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``timing_model/README.rst``
+   * - eco_slew_trial_3
+     - ``tkx_top``
+     - ECO stage on release 1.1's routed top with ``u_registers/wire8022`` swapped for a one-size delay cell on a 0.838 pF net: the stage stopped with FLW-0092 on the driver's own pin, after buffering one of its loads, and wrote no ECO database
+     - -2.610 (spoiled, before the ECO)
+     -
+     - +0.076
+     -
+     - 0
+     -
+     - ``eco_slew_trial.rst``

@@ -202,13 +202,41 @@ The legalizer moved the buffer 28.9 um, to the first free row above the pin:
    check: setup 0.061 ns (tns 0.000 ns), hold 0.054 ns (tns 0.000 ns)
    check: slew violators 0
 
+The stop on a driver's own pin (``eco_slew_trial_3``)
+-----------------------------------------------------
+
+``eco_slew_trial/run_driver_trial.sh`` runs the ECO stage on a routed top whose miss is on a driver's own output pin.
+``eco_slew_trial/make_driver_miss.tcl`` loads release 1.1's routed top (``route.odb`` of ``top_final_20``, the database whose ECO ``make_signoff_10`` ran), guides every net as the ECO does, and swaps ``u_registers/wire8022``, an ``sg13g2_buf_8`` that drives the net with the largest load in the top (0.838 pF at slow, read with sta on the final netlist and extraction), for ``sg13g2_dlygate4sd3_1``.
+That cell's family has one size, and at 0.3 pF its output transition is already 1.89 ns at slow, so its output pin goes over the 2.5074 ns limit and no size can clear it.
+The script routes the cell's two nets again with the ECO's own steps (no violation) and the ECO stage then runs as in ``eco_slew_trial_1``, at three threads.
+The run is ``eco_slew_trial_3`` (``sh runs/eco_slew_trial/run_driver_trial.sh build build/slew_trial/driver1``, on the build of release 1.1, at commit 7a17137 with these files added); it took about 4 min for the miss and 27 s for the stage.
+
+.. code-block:: text
+
+   trial: u_registers/wire8022 sg13g2_buf_8 to sg13g2_dlygate4sd3_1
+   trial: routing again u_registers/net8023, u_registers/net8022
+   trial: detailed route violations 0
+   eco: before, setup -2.610 ns (tns -2.610 ns, 1 endpoints failing), hold 0.076 ns (tns 0.000 ns, 0 failing)
+   eco: clock net clknet_0_u_registers\/snapshot_clk drives 32 loads, 24 of them move to 3 new buffers
+   ...
+   eco: buffer beside u_registers/wire8021/A, slew 0.214 ns
+   [ERROR FLW-0092] u_registers/wire8022/X is over its slew limit of 2.5074 ns and no size of its driver clears it
+   Error: eco.tcl, 69 FLW-0092
+   trial: the ECO stage stopped on the driver's own pin (exit 1)
+
+The stage stopped on the driver's pin, with exit status 1, and wrote no ``eco.odb``, as the stop intends.
+The script passes only when the stage fails and its log names FLW-0092 on ``u_registers/wire8022/X``.
+Before the stop, the mend put a buffer beside ``u_registers/wire8021/A``, one of the driver's loads, which came earlier in the report's list.
+That shows a weakness: the mend takes the list of misses once and times no pin again before it acts on it, so after a load has been buffered the driver's pin is judged on its first figure, and a load can be buffered on a net whose real fault is its driver.
+The stop is right here, since the output pin stays far over its limit with one load fewer, but the mend would stop the same way on a pin that the earlier buffers had brought under it.
+
 Not checked
 -----------
 
 * The final stage, ``make signoff``, DRC and LVS did not run on the trial's ``eco.odb``.
 * No layout picture was made of the trial; it differs from release 1.0's top (``top_route/tkx_top_final_15.png``) by one swapped cell and one buffer.
 * The ECO ran at three threads, not at the make rule's eight.
-* The case of a driver's own pin was tried only on the netlist in memory, not through the stage, and the proposed stop on it (FLW-0092) has not been hit.
+* The stop on a driver's own pin (FLW-0092) was hit through the stage in ``eco_slew_trial_3``; the slew of that pin in the spoiled layout was not printed, only the stage's own judgement of it.
 * No pin between 0.5952 and 0.60 ns was tried, so the change to ``-digits 4`` made no difference in ``eco_slew_trial_2``.
 * A miss on a top-level port, a second miss in the same pass, and the partition's ECO were not tried.
 * Sizing to a dont-use cell was not tried.

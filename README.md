@@ -14,7 +14,7 @@ Release 1.1 is commit a6259e0.
 One `make signoff` from a clean checkout of it (`make_signoff_10`, `runs/make_signoff.rst`) built both levels and their views, ran `signoff run --release` on each, and ended in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`. Every own check passed (22 of 22) and caught its planted fault.
 Commit 5f4b3b0 was first named release 1.1 (`make_signoff_9`), but the top's timing-model check failed there on one figure at 2.00 ps, so it is withdrawn. Its layouts, netlists, SPEF and GDS are the same as a6259e0's; only the top's three Liberty models differ.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.0 in `runs/release_1.1.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`), the timing-model check at the partition's level with a trial of its fix (`timing_model_5` and `timing_model_6`), records and new wording of the rows in `signoff/pending`, and change no source of the design, flow or views.
+Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`), the timing-model check at the partition's level with a trial of its fix (`timing_model_5` and `timing_model_6`), a trial of the ECO's stop on a driver's own pin (`eco_slew_trial_3`), records and new wording of the rows in `signoff/pending`, and change no source of the design, flow or views.
 The partition's timing-model check, added after the release and not among `make_signoff_10`'s 22, fails on release 1.1's partition views (see Open).
 
 Changes since release 1.0 (commit bdede7a):
@@ -63,7 +63,7 @@ Changes since release 1.0 (commit bdede7a):
 - The top's timing models within 2 ps of the routed top at every port, with their clock arcs timed on the extracted layout (`runs/timing_model/README.rst`, `timing_model_4`).
 - Both levels from RTL to GDS in content-hashed Tcl stages, deterministic at eight threads, with a scripted ECO as the last stage; GDS and SPEF written without a write time (`runs/reproducible_views.rst`).
 - The north strip's counters mended at the cause: split counters in a region of their own and no useful skew on their events (`runs/top_route.rst`).
-- The ECO's slew-mend buffer branch run on a layout, and its two faults mended (`runs/eco_slew_trial.rst`).
+- The ECO's slew-mend buffer branch run on a layout, and its two faults mended; its stop on a driver's own pin fired through the ECO stage on a spoiled routed top (`runs/eco_slew_trial.rst`, `eco_slew_trial_1` and `eco_slew_trial_3`).
 - Hand-off views of both levels from `make views`, the text views committed and held to the build.
 - Release 1.0 (bdede7a) and release 1.1 (a6259e0) signed off at both levels, each by one `make signoff` from a clean checkout, release 1.1 with every own check passing.
 
@@ -79,7 +79,7 @@ The first three items also stand as project rows in `signoff/pending`. `make_sig
 - A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
 - The latency bound of 14 is not reached (at most 12 at 4 tile rows).
 - The partition keeps release 1.0's ECO, whose clock split moved 8 of the 10 loads it chose, since two names with escaped brackets were not found; the net was left within its fanout limit. The mended split runs at the top only.
-- The slew mend's new stop on a driver's own pin has not fired on a layout.
+- The slew mend takes its list of misses once and times no pin again before acting, so after buffering a load it can stop on a driver's pin that is no longer over its limit (`eco_slew_trial_3`, `runs/eco_slew_trial.rst`).
 - The top's scan script keeps a synchronizer's first stage off a chain's end by its name (`stage1`, `stages[0]`) and moves it back one place only, and the partition's script has no such guard. A test by structure in the shared `stitch_chain` would serve both levels, but it reruns the partition from placement, so it waits for the next rebuild.
 
 ## Using the repository
