@@ -209,7 +209,7 @@ The stop on a driver's own pin (``eco_slew_trial_3``)
 ``eco_slew_trial/make_driver_miss.tcl`` loads release 1.1's routed top (``route.odb`` of ``top_final_20``, the database whose ECO ``make_signoff_10`` ran), guides every net as the ECO does, and swaps ``u_registers/wire8022``, an ``sg13g2_buf_8`` that drives the net with the largest load in the top (0.838 pF at slow, read with sta on the final netlist and extraction), for ``sg13g2_dlygate4sd3_1``.
 That cell's family has one size, and at 0.3 pF its output transition is already 1.89 ns at slow, so its output pin goes over the 2.5074 ns limit and no size can clear it.
 The script routes the cell's two nets again with the ECO's own steps (no violation) and the ECO stage then runs as in ``eco_slew_trial_1``, at three threads.
-The run is ``eco_slew_trial_3`` (``sh runs/eco_slew_trial/run_driver_trial.sh build build/slew_trial/driver1``, on the build of release 1.1, at commit 7a17137 with these files added); it took about 4 min for the miss and 27 s for the stage.
+The run is ``eco_slew_trial_3`` (``sh runs/eco_slew_trial/run_driver_trial.sh build build/slew_trial/driver1``, on the build of release 1.1, at commit 584a1f1 with these files added); it took about 4 min for the miss and 27 s for the stage.
 
 .. code-block:: text
 
