@@ -25,10 +25,12 @@ unit:
 	bash scripts/run_ahb_unit.sh
 	bash scripts/run_counter_unit.sh
 
-# Slot-table proof of the heap, and the proof that segment_end_q needs no reset
+# Slot-table proof of the heap, and the proofs behind mutants that no run can catch
 formal:
 	bash scripts/run_heap_formal.sh
 	bash scripts/run_segment_end_proof.sh
+	bash scripts/run_survivor_slots_proof.sh
+	bash scripts/run_heap_mutant_proof.sh
 
 # Both levels rebuilt, signoff in full and the project's own checks
 signoff:

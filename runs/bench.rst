@@ -416,6 +416,135 @@ The proof stands beside ``signoff``'s mutant check and does not change its score
 
 Release 1.0's function checks, on commit d157b78 with the bench of 03211b9, ended the same way (top: bench 70 s, coverage 74 s, mutants 548 s; partition: 62, 62 and 397 s), with ``bench_max_drain_peak_cycles`` 12,273.
 
+Partition survivors (``survivors_1``)
+-------------------------------------
+
+Release 1.1's partition draw left nine survivors in ``u_part0``: three of the whole draw and six in control logic, where the score of 14 of 20 stood exactly at the bar.
+Each was read against the specification and the interface.
+Two change what the specification fixes and are now caught by new checks in existing runs.
+Seven change no output that the top can drive, and five of those are shown by proofs.
+
+``signoff run signoff/tkx_part.toml --only lock,design,bench,mutants,faults -j 3`` on the working tree after commit 3c47a55 with the new checks (``survivors_1``) passed every run and gave 28 of 30 for the whole draw and 15 of 20 in control logic, against 27 and 14 on release 1.1.
+``signoff run signoff/tkx_top.toml --only lock,design,bench,coverage,mutants,faults -j 3`` on the same tree passed every run, with 99.52% of lines and 99.42% of branches, mutants 29 of 30 and 19 of 20 as before, and all seven planted faults caught.
+``signoff``'s figure ``rtl_simulation_s`` for the twelve runs read 11.5 s at the partition and 9.2 s at the top, against 8.3 s and 10.5 s in ``make_signoff_10``, whose machine load differed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+   * - all 10
+     - the partition's reset pipeline takes ``rst_n`` straight with ``test_mode`` low and its flop with it high
+     - caught by ``resets``: ``west_ready rises 2 cycles sooner after rst_n with test_mode high, not 4 (388, 390)``
+   * - control 102
+     - slot 1 applies every later column's judgement to its east mask
+     - caught by ``burst``: ``east beat 648 of column 367: expected ...02c4 last 0, seen ...02c5 last 0``
+   * - all 2
+     - the level 2 hand-over of the heap also fires at phase 1
+     - no output moves; proved (``run_heap_mutant_proof.sh``)
+   * - all 8
+     - bit 10 of the right child's rank stuck at 1 in the level 2 compare
+     - no output moves in ``u_part0``; proved
+   * - control 93
+     - the heap loses its first slot after the sweep
+     - no output moves; argued
+   * - control 94
+     - ``surv_valid`` takes ``load_valid`` while its token waits
+     - no output moves; proved (``run_survivor_slots_proof.sh``)
+   * - control 103
+     - ``scan_en`` left out of the partition's clock-gate test enable
+     - shows only with ``scan_en`` high and ``test_mode`` low, which is no mode; argued
+   * - control 106
+     - ``held_index[7]`` of the heap loads at every active cycle
+     - no output moves; proved
+   * - control 109
+     - ``!op_valid`` dropped from the drain's start condition
+     - no output moves; proved
+
+New checks
+~~~~~~~~~~
+
+*Release depth* (``resets``).
+The run already timed ``west_ready``'s rise after ``rst_n`` with ``test_mode`` low and high, but only required the second to be at least two cycles sooner.
+The specification (Clocks and resets) puts the two-flop synchronizer and one reset pipeline flop in the top and one in each partition on the release, and ``test_mode`` drives the internal resets from ``rst_n``, so the difference must be exactly four cycles.
+The design gives 391 and 387.
+With mutant 10, ``u_part0`` leaves reset one cycle early without ``test_mode``, which the other partitions' sweeps hide, and one cycle late with it, which moves ``west_ready``.
+
+*Owed survivors* (``burst``, a segment of its own after the backlog phases).
+A full column waits in its slot with ``east_ready`` held low, while the next column is judged with its top tile suppressed by the column after it, one bin away and stronger.
+A slot that took that judgement as well would drop its own top survivor.
+Each of three rounds judges four columns, so the full column passes through all three slots.
+The phase checks every outcome against the model, the column count (23 beats) and that no east beat moved while ``east_ready`` was low, so the waiting is checked, not assumed.
+No earlier phase had survivors owed east while the next column lost a tile in the same row.
+
+Mutants that no run can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output moves
+   * - all 2
+     - At phase 1 (cycle s+7 of the operation that entered at s) the level 2 registers still hold that operation, and the children it compared at s+5 are unchanged: bank A's output flops load again only at the ends of s+7 and s+8, and ``held_index[3]``, which sets the forward match, is written at phase 3. The drain mode changes only while the heap is idle, and an operation keeps the heap busy for 27 cycles from its slot. The reload therefore writes the values that the registers already hold.
+   * - all 8
+     - Rank bit 10 is ``~drift[7]``. The west stage clears the power of every lane whose drift row lies outside its quarter, so every crossing in ``u_part0``'s heap has ``drift[7:6] = 0`` and bit 10 set, and every other entry has power 0 and ranks 0 or all ones. A right child of rank 0 would need a pushed entry ranked 1 to 1,024 to change the compare, and no entry ranks there.
+   * - control 93
+     - Only the first heap slot after a core reset is lost, and ``phase`` runs on unchanged. In that cycle ``stat_sweep`` is still high, so the top has accepted no beat since the reset, and an operation needs a judged column or a segment end, at least four flops behind ``in_close`` and ``in_last``. ``op_valid`` is therefore low in that slot, with or without the mutant.
+   * - control 94
+     - The slot being read east stays ready and not done east until ``ctl_column_done`` moves ``east_slot`` on, so it can be neither released nor copied into, and ``load_valid`` is high whenever ``surv_valid`` is.
+   * - control 103
+     - The test enable differs only with ``scan_en`` high and ``test_mode`` low. ``func`` holds both low and ``shift`` both high, and the integration notes tie both low in mission mode. The enable reaches only the six clock gates, whose registers have no reset, and after ``scan_en`` falls the interface defines nothing until both resets, which clear every reset flop and sweep every SRAM word.
+   * - control 106
+     - ``held_index[7]`` is read only at phase 2, by bank C's write of level 7 and by the forward match of level 6, whose flops are used only by the phase 3 decision. ``op_index[7]`` changes at the end of phase 3, so from the end of phase 1 to the end of phase 3 both copies hold the same index.
+   * - control 109
+     - In ``RUN`` a pop is impossible, so ``op_valid`` is the insert, and an insert needs a candidate from a ready, hence occupied, slot, which ``slots_empty`` already rules out.
+
+``scripts/run_heap_mutant_proof.sh`` (in ``make formal`` and ``make ci``) proves all 2 and control 106 on the heap, on top of the slot proof with its lemmas and bank models, and all 8 on ``tkx_heap_select`` against a copy written at run time from the RTL:
+
+* The heap proof adds one rule on the inputs: ``draining`` and ``epoch`` change only after a cycle with the heap idle and no operation, as ``tkx_part_drain_control`` changes them. For all 2 it asserts at every phase 1 that the three registers equal what the reload would write. For control 106 it keeps a copy of the index that loads in every active cycle and asserts that it equals ``held_index[7]`` whenever the index is read. Both close by k-induction at depth 36.
+* The select proof compares the unit with the mutant copy for every input whose right child has power 0 or a drift row in partition 0's quarter.
+
+``scripts/run_survivor_slots_proof.sh`` (also in both targets) proves on ``tkx_part_survivor_slots``, with every input free and resets at any time (multiclock, with the bench's clock-gate model), ``!surv_valid || load_valid`` (control 94) and ``!(slots_empty && insert_valid)`` (control 109), by k-induction with helper invariants.
+It assumes that the top never copies into a busy slot, the specification's room rule, which the partition's own assertions check in every bench run; without it the first assertion fails at step 7, so at the partition's bare inputs control 94 is not equivalent, which is why ``signoff``'s own proof, with free inputs, could not settle it.
+A cover task reaches a waiting token, an insert and emptied slots.
+
+Each proof has a ``--fault`` mode that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - change
+     - result
+   * - ``fault_reload``
+     - the level 2 reload at phase 4, before bank A's right child has arrived
+     - induction fails on the ``op_active[3]`` and ``op_value[3]`` checks
+   * - ``trace_reload``
+     - the same, as a bounded run of 396 steps from reset
+     - fails on the same two checks at step 389, four cycles after the first slot
+   * - ``fault_held``
+     - the free-running index at level 6, whose bank write at phase 1 comes after the next operation's hand-over at phase 5
+     - induction fails on the held index check
+   * - ``select_fault``
+     - a right child outside partition 0's quarter
+     - fails on ``descend`` and ``keep`` at once
+   * - ``fault_east``, ``fault_heap``
+     - a slot released without ``east_done``, and without ``heap_done``
+     - ``surv_valid_loadable`` fails at step 9, ``empty_without_insert`` at step 11
+
+``run_heap_mutant_proof.sh`` passed in 49 s and its ``--fault`` mode in about 8 minutes, 399 s of it the bounded run; ``run_survivor_slots_proof.sh`` and its ``--fault`` mode took 2 s and 3 s.
+
+What is left to reading, not proved: that ``held_index[7]`` and the level 6 forward flops have no other readers, that the west stage clears out-of-quarter lanes (the ``malformed`` run checks it through ``DROPPED_LANES`` and the readout), the top's room rule, and the whole of controls 93 and 103.
+The bounded run of ``fault_reload`` runs on the slot proof's bank models, which return any value from a word that they do not track, so it shows a failing path of that model rather than of the real banks.
+A bounded run of ``fault_held`` to 416 steps stopped without a result after 17 minutes at step 402, and is not part of the script.
+
+These seven stay survivors in ``signoff``'s count, since its draw is in ``u_part0`` alone and its proofs did not settle them.
+Two of them are real faults in other instances: all 8 in ``u_part2`` and ``u_part3``, whose crossings all have ``drift[7]`` set, and the change of control 106 at levels 4 and 6 of the heap, where the next operation's hand-over comes before the bank write.
+No run checks whether the bench would catch those copies.
+``signoff`` sets aside a mutant that shows only when a clock gate's test pin rises where ``[[inserted]]`` holds that input at 0, and ``signoff/tkx_part.toml`` holds ``scan_en`` at 0 there, but control 103 was not set aside, and its proof log reads ``Networks are not equivalent``; why was not looked into.
+
 Gate-level runs
 ---------------
 

@@ -42,6 +42,10 @@ run_check counter-unit-fails-on-bad-input bash scripts/run_counter_unit.sh --fau
 run_check heap-formal bash scripts/run_heap_formal.sh
 run_check segment-end-proof bash scripts/run_segment_end_proof.sh
 run_check segment-end-proof-fails-on-bad-input bash scripts/run_segment_end_proof.sh --fault
+run_check survivor-slots-proof bash scripts/run_survivor_slots_proof.sh
+run_check survivor-slots-proof-fails-on-bad-input bash scripts/run_survivor_slots_proof.sh --fault
+run_check heap-mutant-proof bash scripts/run_heap_mutant_proof.sh
+run_check heap-mutant-proof-fails-on-bad-input bash scripts/run_heap_mutant_proof.sh --fault
 run_check release-macros bash scripts/check_release_macros.sh
 
 # Four-state reset simulation, and its own failure on a register without reset

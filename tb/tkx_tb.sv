@@ -1371,6 +1371,7 @@ module tkx_tb;
       wait_quiet();
       east_ready_mode = READY_HIGH;
       backlog_held();
+      owed_survivors_kept();
       check_counters();
     endtask
 
@@ -1487,6 +1488,64 @@ module tkx_tb;
       end
       expect_columns(east_before, FULL_COLUMNS * TILE_ROWS, "DR-03, full columns");
       $display("FIGURE dr03_full_hold_judged %0d", hold_judged);
+    endtask
+
+    // Owed survivors across later judgements
+    // A full column waits in its slot with east_ready low while the next column is judged with its top tile
+    // suppressed, so a slot that took that judgement as well would lose its own top survivor. Each round judges
+    // four columns, which moves the full column through all three slots. The phase is a segment of its own.
+    task automatic owed_survivors_kept();
+      crossing_t kept[$];
+      crossing_t lost[$];
+      crossing_t none[$];
+      int east_before;
+      wait_quiet();
+      note("burst: full columns owed east while the next column loses its top tile");
+      east_before = east_seen;
+      send_column(none);
+      for (int round = 0; round < SLOTS; round++) begin
+        crossing_t owed[$];
+        crossing_t loser[$];
+        crossing_t winner[$];
+        int unsigned closes;
+        int held_east;
+        full_column(owed);
+        kept = {kept, owed};
+
+        // Pair the tiles of the top row one bin apart, with a free bin span after the pair
+        for (int k = 0; k < PARTITIONS; k++) begin
+          int bin = next_bin();
+          void'(next_bin());
+          loser.push_back(tile_crossing(k, TILE_ROWS - 1, random_below(TILE_HEIGHT), 1 + random_below(16'h7FFF), bin));
+          winner.push_back(tile_crossing(k, TILE_ROWS - 1, random_below(TILE_HEIGHT), strong_power(), bin + 1));
+        end
+        kept = {kept, winner};
+        lost = {lost, loser};
+
+        // Hold the east port until the column after the full one is judged
+        wait_east_idle();
+        east_ready_mode = READY_LOW;
+        held_east = east_seen;
+        closes = model.accepted_closes + 3;
+        send_column(owed, TILE_ROWS);
+        send_column(loser);
+        send_column(winner);
+        send_column(none);
+        while (model.accepted_closes < closes) @(posedge clk);
+        repeat (8) @(posedge clk);
+        if (east_seen != held_east) begin
+          fail($sformatf("owed survivors: %0d east beats moved while east_ready was held low", east_seen - held_east));
+        end
+        east_ready_mode = READY_HIGH;
+      end
+      send_column(none, 1, 1, 1);
+
+      // Check the outcomes and that every column arrived, the opening and the final column with a beat each
+      expect_columns(east_before, SLOTS * (TILE_ROWS + 3) + 2, "owed survivors");
+      foreach (kept[i]) expect_outcome(kept[i], 1, $sformatf("owed phase crossing %0d", i));
+      foreach (lost[i]) expect_outcome(lost[i], 0, $sformatf("owed phase top tile %0d", i));
+      note($sformatf("burst: %0d owed columns kept every survivor, %0d top tiles suppressed behind them", SLOTS,
+                     lost.size()));
     endtask
 
     task automatic expect_sticky(logic [2:0] expected, string what);
@@ -2407,6 +2466,21 @@ module tkx_tb;
       note($sformatf("resets: west_ready rises %0d cycles after rst_n with test_mode high, %0d with it low",
                      test_core_cycles, core_cycles));
       if (test_core_cycles + 2 > core_cycles) fail("rst_n release with test_mode high still waits for the synchronizer");
+
+      // Compare the release depth with and without test_mode
+      // Every part leaves reset in the same cycle, after the two-flop synchronizer and two reset pipeline flops with
+      // test_mode low and with rst_n itself with it high. A part that keeps one flop in test_mode, or loses one
+      // without it, moves west_ready by a cycle only on the side where it leaves reset last.
+      begin : release_depth
+        localparam int SYNC_FLOPS = 2;
+        localparam int PIPE_FLOPS = 2;
+        if (core_cycles - test_core_cycles != SYNC_FLOPS + PIPE_FLOPS) begin
+          fail($sformatf("west_ready rises %0d cycles sooner after rst_n with test_mode high, not %0d (%0d, %0d)",
+                         core_cycles - test_core_cycles, SYNC_FLOPS + PIPE_FLOPS, test_core_cycles, core_cycles));
+        end
+        note($sformatf("resets: test_mode takes %0d cycles off the release, the synchronizer and reset pipelines",
+                       core_cycles - test_core_cycles));
+      end
 
       // hresetn with test_mode high
       note("resets: hresetn with test_mode high");
