@@ -829,3 +829,23 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      -
      - ``eco_slew_trial.rst``
+   * - survivors_1
+     - ``tkx_part`` RTL
+     - the partition's nine mutant survivors: release depth exactly 4 cycles in ``resets`` and an owed-survivors phase in ``burst`` catch all 10 and control 102 (28 of 30, 15 of 20); five more proved to change no output of ``u_part0``, two argued; top bench, coverage, mutants and faults unchanged; gatesim 24 of 24 on both levels' release netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - make_signoff_11, part_signoff_19, top_signoff_19
+     - both
+     - make signoff from a clean checkout of 06731bd (release 1.1 with the partition's timing-model check): SIGNOFF PASS (32 and 33), every view equal to make_signoff_10's; own checks 23 of 24, the partition's timing-model check failing (376 of 2,010)
+     - +0.087, +0.480 (ECO start +0.132, +0.480)
+     - 0.0
+     - +0.038, +0.071
+     - 0
+     - 0 (drc 616 s and 631 s, release rules)
+     - 52.4%, 83%
+     - ``make_signoff.rst``

@@ -392,3 +392,26 @@ Both levels end in ``SIGNOFF PASS`` under the release bars.
 Every own check passed and caught its planted fault, the top's timing-model check with every figure within 0.27 ps (worst clock-to-output 0.01 ps).
 The figures are ``make_signoff_9``'s: setup +0.087 and +0.480 ns, hold +0.038 and +0.071 ns, flat timing +0.325 ns and +0.038 ns (+0.577 and +0.139 ns across the partitions' edges), 103.04 mW, and mutant scores 27 of 30 and 14 of 20 at the partition, 29 of 30 and 19 of 20 at the top.
 
+
+make_signoff_11: commit 06731bd, from a clean checkout, unbroken
+----------------------------------------------------------------
+
+Commit 06731bd adds the timing-model check at the partition's level (``timing_model/README.rst``, ``timing_model_5``) to the own checks, and a third project row (``partition_timing_views``) to ``signoff/pending``; the design, flow, bench and views are release 1.1's.
+A fresh clone of it ran ``make signoff`` from 13:37 to 15:29 UTC (1 hour 52 minutes), with no step by hand, beside the CI run of the same commit, the trials ``timing_model_6`` and ``eco_slew_trial_3``, and for its last hour function runs of other checkouts at three threads.
+Every file of ``build/views.sha256``, GDS and SPEF included, equals ``make_signoff_10``'s. Its whole sign-off runs are ``part_signoff_19`` and ``top_signoff_19``.
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns (tns 0.000 ns, 0 endpoints failing), hold 0.087 ns (tns 0.000 ns, 0 failing)      (tkx_part)
+   eco: before, setup 0.480 ns (tns 0.000 ns, 0 endpoints failing), hold 0.076 ns (tns 0.000 ns, 0 failing)      (tkx_top)
+   SIGNOFF PASS tkx_part: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS tkx_top: 33 passed; not applicable: frozen
+
+   FAIL  part-timing-model (12 s)
+   pass  part-timing-model-fails-on-bad-input (12 s)
+   signoff_checks: 23 passed, 1 failed
+   make: *** [Makefile:35: signoff] Error 1
+
+Both levels end in ``SIGNOFF PASS`` under the release bars with the three project rows in ``signoff/pending``, so ``make signoff`` fails only on the new own check, which fails as in ``timing_model_5`` (376 of 2,010 figures, the partition's committed views) and catches its planted fault.
+The figures are ``make_signoff_10``'s: setup +0.087 and +0.480 ns, hold +0.038 and +0.071 ns, 20.0 and 103.04 mW, flat timing +0.325 ns and +0.038 ns (+0.577 and +0.139 ns across the partitions' edges), and mutant scores 27 of 30 and 14 of 20 at the partition, 29 of 30 and 19 of 20 at the top.
+The bench checks and proofs of ``survivors_1`` (``bench.rst``) came after this commit, so this run does not include them.

@@ -14,8 +14,8 @@ Release 1.1 is commit a6259e0.
 One `make signoff` from a clean checkout of it (`make_signoff_10`, `runs/make_signoff.rst`) built both levels and their views, ran `signoff run --release` on each, and ended in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`. Every own check passed (22 of 22) and caught its planted fault.
 Commit 5f4b3b0 was first named release 1.1 (`make_signoff_9`), but the top's timing-model check failed there on one figure at 2.00 ps, so it is withdrawn. Its layouts, netlists, SPEF and GDS are the same as a6259e0's; only the top's three Liberty models differ.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.0 in `runs/release_1.1.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`), the timing-model check at the partition's level with a trial of its fix (`timing_model_5` and `timing_model_6`), a trial of the ECO's stop on a driver's own pin (`eco_slew_trial_3`), records and new wording of the rows in `signoff/pending`, and change no source of the design, flow or views.
-The partition's timing-model check, added after the release and not among `make_signoff_10`'s 22, fails on release 1.1's partition views (see Open).
+Every figure below comes from `make_signoff_10` unless its run is named. The commits after a6259e0 add the own proof of the `segment_end_q` survivor (`scripts/run_segment_end_proof.sh`), the timing-model check at the partition's level with a trial of its fix (`timing_model_5` and `timing_model_6`), a trial of the ECO's stop on a driver's own pin (`eco_slew_trial_3`), two bench checks and two proofs that answer the partition's mutant survivors (`survivors_1`), records and new wording of the rows in `signoff/pending`, and change no source of the design, flow or views.
+The partition's timing-model check, added after the release and not among `make_signoff_10`'s 22, fails on release 1.1's partition views (see Open). `make_signoff_11`, from a clean checkout of 06731bd, rebuilt every view of `make_signoff_10` to the byte, ended in `SIGNOFF PASS` at both levels and passed 23 of its 24 own checks, the partition's timing-model check failing as expected.
 
 Changes since release 1.0 (commit bdede7a):
 
@@ -46,7 +46,7 @@ Changes since release 1.0 (commit bdede7a):
 | partition utilization, channels | 52%, at most 40 um | 52.4% | 37.8 um | `flow/scripts/check_floorplan.tcl`, `check_outline.tcl` |
 | static IR drop | 1.5% each level | 0.095% | 0.298% | signoff `ir` |
 | power at typical on the workload | | 20.0 mW | 103.0 mW, partitions included | signoff `power` |
-| bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed, mutants 27 of 30 and 14 of 20 | passed, mutants 29 of 30 and 19 of 20 (release 1.0: 20 of 20; the survivor is proved to change no output by `scripts/run_segment_end_proof.sh`) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| bench, gate-level runs, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | passed, mutants 27 of 30 and 14 of 20 (with the bench's two checks added after the release, 28 of 30 and 15 of 20, `survivors_1`) | passed, mutants 29 of 30 and 19 of 20 (release 1.0: 20 of 20; the survivor is proved to change no output by `scripts/run_segment_end_proof.sh`) | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 | routing, antennas, LVS, DRC | no error, no marker | passed (`drc` 737 s; the release bars leave the kit's extra rules out, and all 862 rules passed on this layout in `part_signoff_14`) | passed (`drc` 694 s, release rules, partitions black-boxed on their passing run) | signoff `routing`, `antenna`, `lvs`, `drc` |
 | committed views equal the built ones | | 9 files, equal to release 1.0's | 9 files | signoff `rebuilt` |
 | timing models against the routed level | within 2 ps at every port (the top: every west, east and AHB port) | failed: 376 of 2,010 figures, the edge rows' fast clock-to-output minimum up to 696 ps late (`timing_model_5`, after the release) | passed: 1,796 figures, worst 0.27 ps (`make_signoff_9`'s models: 1 outside at 2.00 ps) | `scripts/check_timing_model.sh [--level tkx_part]` |
@@ -60,6 +60,7 @@ Changes since release 1.0 (commit bdede7a):
 - Specification, interface, review table with every serious finding's run, and integration notes (`doc/`).
 - Self-checking bench with a reference model at both levels and on both netlists, with coverage, mutants, the latency bound on every east beat, the drain bound on every drain, DR-03's backlog phases and the reset sweeps (`runs/bench.rst`).
 - Heap slot table proved by k-induction; memory release without the 512x64 shape, with its planted fault.
+- Every survivor of the partition's mutant draw answered: two caught by new checks in the `resets` and `burst` runs, five shown by proofs to change no output of `u_part0` and two argued (`runs/bench.rst`, `survivors_1`).
 - The top's timing models within 2 ps of the routed top at every port, with their clock arcs timed on the extracted layout (`runs/timing_model/README.rst`, `timing_model_4`).
 - Both levels from RTL to GDS in content-hashed Tcl stages, deterministic at eight threads, with a scripted ECO as the last stage; GDS and SPEF written without a write time (`runs/reproducible_views.rst`).
 - The north strip's counters mended at the cause: split counters in a region of their own and no useful skew on their events (`runs/top_route.rst`).
