@@ -849,3 +849,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (drc 616 s and 631 s, release rules)
      - 52.4%, 83%
      - ``make_signoff.rst``
+   * - survivors_2
+     - ``tkx_part`` RTL, scratch
+     - the two survivors that are real faults in other instances, put in every instance of scratch copies: rank bit 10 in every level's ``right_below``, and the held registers of heap level 4, and of level 6, loaded in every cycle; the bench fails in each (2, 12 and 12 runs)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``

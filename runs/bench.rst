@@ -542,7 +542,25 @@ A bounded run of ``fault_held`` to 416 steps stopped without a result after 17 m
 
 These seven stay survivors in ``signoff``'s count, since its draw is in ``u_part0`` alone and its proofs did not settle them.
 Two of them are real faults in other instances: all 8 in ``u_part2`` and ``u_part3``, whose crossings all have ``drift[7]`` set, and the change of control 106 at levels 4 and 6 of the heap, where the next operation's hand-over comes before the bank write.
-No run checks whether the bench would catch those copies.
+The bench catches those copies (``survivors_2``): ``bash scripts/run_bench.sh`` on three scratch copies of the tree at commit a034680, each with one change in every instance, failed in every case, with no run passing where the change is real.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change, in every instance
+     - runs failing
+     - first failure
+   * - ``right_below`` compares ``right_rank | 48'h400``, at every level
+     - ``edges`` and ``heavy``
+     - ``edges``: ``segment 1 result 105 word 0: expected 0x115cb001, read 0x115cb006``
+   * - ``held_*[4]`` loaded in every cycle (level 4 only)
+     - all 12
+     - ``workload``: ``segment 1 result 0 word 0: expected 0xfff84405, read 0x00000000``
+   * - ``held_*[6]`` loaded in every cycle (level 6 only)
+     - all 12
+     - ``workload``: the same word
+
+Since the rank change is proved equivalent in ``u_part0``, and by the same argument in ``u_part1``, whose crossings all have ``drift[7]`` low too, the failures of the first copy come from ``u_part2`` and ``u_part3``.
 ``signoff`` sets aside a mutant that shows only when a clock gate's test pin rises where ``[[inserted]]`` holds that input at 0, and ``signoff/tkx_part.toml`` holds ``scan_en`` at 0 there, but control 103 was not set aside, and its proof log reads ``Networks are not equivalent``; why was not looked into.
 
 Gate-level runs

@@ -79,7 +79,7 @@ The first three items also stand as project rows in `signoff/pending`. `make_sig
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views).
 - A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
 - The latency bound of 14 is not reached (at most 12 at 4 tile rows).
-- The partition's draw keeps seven survivors that change no output of `u_part0`, so its scores stay 28 of 30 and 15 of 20. Two of them would be real faults in other instances (rank bit 10 in `u_part2` and `u_part3`, the held index at heap levels 4 and 6), where `signoff` draws none, and no run checks whether the bench catches those copies (`runs/bench.rst`, `survivors_1`).
+- The partition's draw keeps seven survivors that change no output of `u_part0`, so its scores stay 28 of 30 and 15 of 20. Two of them would be real faults in other instances (rank bit 10 in `u_part2` and `u_part3`, the held index at heap levels 4 and 6), where `signoff` draws none; with the change put in every instance the bench fails (`runs/bench.rst`, `survivors_1` and `survivors_2`).
 - The partition keeps release 1.0's ECO, whose clock split moved 8 of the 10 loads it chose, since two names with escaped brackets were not found; the net was left within its fanout limit. The mended split runs at the top only.
 - The slew mend takes its list of misses once and times no pin again before acting, so after buffering a load it can stop on a driver's pin that is no longer over its limit (`eco_slew_trial_3`, `runs/eco_slew_trial.rst`).
 - The top's scan script keeps a synchronizer's first stage off a chain's end by its name (`stage1`, `stages[0]`) and moves it back one place only, and the partition's script has no such guard. A test by structure in the shared `stitch_chain` would serve both levels, but it reruns the partition from placement, so it waits for the next rebuild.
