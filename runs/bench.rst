@@ -536,6 +536,9 @@ Each proof has a ``--fault`` mode that must fail:
 
 ``run_heap_mutant_proof.sh`` passed in 49 s and its ``--fault`` mode in about 8 minutes, 399 s of it the bounded run; ``run_survivor_slots_proof.sh`` and its ``--fault`` mode took 2 s and 3 s.
 
+The top's own clock gates are checked in that state: ``resets`` reads ``SNAP_CYCLES`` after 64 cycles with ``scan_en`` alone high, and the planted fault ``scan_en_gate_ignored``, the top's copy of control 103, fails it.
+No such check was written for the partition's gates, since what the partition holds after ``scan_en`` alone is not specified, and the top's check itself reads a register that the interface defines only after both resets; it rests on the RTL's scan outputs being tied low.
+
 What is left to reading, not proved: that ``held_index[7]`` and the level 6 forward flops have no other readers, that the west stage clears out-of-quarter lanes (the ``malformed`` run checks it through ``DROPPED_LANES`` and the readout), the top's room rule, and the whole of controls 93 and 103.
 The bounded run of ``fault_reload`` runs on the slot proof's bank models, which return any value from a word that they do not track, so it shows a failing path of that model rather than of the real banks.
 A bounded run of ``fault_held`` to 416 steps stopped without a result after 17 minutes at step 402, and is not part of the script.
