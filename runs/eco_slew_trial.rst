@@ -206,7 +206,7 @@ The stop on a driver's own pin (``eco_slew_trial_3``)
 -----------------------------------------------------
 
 ``eco_slew_trial/run_driver_trial.sh`` runs the ECO stage on a routed top whose miss is on a driver's own output pin.
-``eco_slew_trial/make_driver_miss.tcl`` loads release 1.1's routed top (``route.odb`` of ``top_final_20``, the database whose ECO ``make_signoff_10`` ran), guides every net as the ECO does, and swaps ``u_registers/wire8022``, an ``sg13g2_buf_8`` that drives the net with the largest load in the top (0.838 pF at slow, read with sta on the final netlist and extraction), for ``sg13g2_dlygate4sd3_1``.
+``eco_slew_trial/make_slew_miss.tcl``, with ``DRIVER`` and ``MISS`` set, loads release 1.1's routed top (``route.odb`` of ``top_final_20``, the database whose ECO ``make_signoff_10`` ran), guides every net as the ECO does, and swaps ``u_registers/wire8022``, an ``sg13g2_buf_8`` that drives the net with the largest load in the top (0.838 pF at slow, read with sta on the final netlist and extraction), for ``sg13g2_dlygate4sd3_1``.
 That cell's family has one size, and at 0.3 pF its output transition is already 1.89 ns at slow, so its output pin goes over the 2.5074 ns limit and no size can clear it.
 The script routes the cell's two nets again with the ECO's own steps (no violation) and the ECO stage then runs as in ``eco_slew_trial_1``, at three threads.
 The run is ``eco_slew_trial_3`` (``sh runs/eco_slew_trial/run_driver_trial.sh build build/slew_trial/driver1``, on the build of release 1.1, at commit 584a1f1 with these files added); it took about 4 min for the miss and 27 s for the stage.
@@ -226,6 +226,7 @@ The run is ``eco_slew_trial_3`` (``sh runs/eco_slew_trial/run_driver_trial.sh bu
 
 The stage stopped on the driver's pin, with exit status 1, and wrote no ``eco.odb``, as the stop intends.
 The script passes only when the stage fails and its log names FLW-0092 on ``u_registers/wire8022/X``.
+The run was made with a copy of ``make_slew_miss.tcl`` of its own, since merged into it; the merged script gave the same ``driver_miss.odb``, to the byte, and the same log lines.
 Before the stop, the mend put a buffer beside ``u_registers/wire8021/A``, one of the driver's loads, which came earlier in the report's list.
 That shows a weakness: the mend takes the list of misses once and times no pin again before it acts on it, so after a load has been buffered the driver's pin is judged on its first figure, and a load can be buffered on a net whose real fault is its driver.
 The stop is right here, since the output pin stays far over its limit with one load fewer, but the mend would stop the same way on a pin that the earlier buffers had brought under it.

@@ -1,11 +1,15 @@
-# Slew miss at a readout RAM input
+# Slew miss at a readout RAM input, or with DRIVER and MISS set, at another driver's pins
 
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/route.odb
 set block [ord::get_db_block]
-set driver [$block findInst u_merge/u_readout1/place5344]
-set pin u_merge/u_readout1/u_macro/A_DIN[8]
+set name [expr {[info exists ::env(DRIVER)] ? $::env(DRIVER) : "u_merge/u_readout1/place5344"}]
+set miss [expr {[info exists ::env(MISS)] ? $::env(MISS) : "slew_miss"}]
+set driver [$block findInst $name]
+if {$driver eq "NULL"} {
+  utl::error FLW 93 "no instance $name"
+}
 
 # Guide every net, as the ECO does before its edits
 set_flow_routing
@@ -14,9 +18,9 @@ global_route -start_incremental
 global_route -end_incremental
 global_route -start_incremental
 
-# Swap the buffer ahead of the pin for the slowest hold delay cell. Its family has one size, so the ECO can
-# only buffer the pin.
-puts "trial: [$driver getName] [[$driver getMaster] getName] to sg13g2_dlygate4sd3_1, drives $pin over 600 um"
+# Swap the driver for the slowest hold delay cell. Its family has one size, so no size of it mends a pin: ahead
+# of the readout RAM's A_DIN[8], 600 um away, the ECO can only buffer that pin, and on its own output it must stop.
+puts "trial: $name [[$driver getMaster] getName] to sg13g2_dlygate4sd3_1"
 $driver swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
 # Route the driver's nets again
@@ -31,11 +35,11 @@ foreach iterm [$driver getITerms] {
 }
 puts "trial: routing again [join $nets {, }]"
 global_route -end_incremental
-set violations [route_in_detail $report_dir/slew_miss_drc.rpt 64 3]
+set violations [route_in_detail $report_dir/${miss}_drc.rpt 64 3]
 puts "trial: detailed route violations $violations"
 if {$violations > 0} {
   utl::error FLW 91 "the trial's detailed route left $violations violations"
 }
 
-write_db $build_dir/slew_miss.odb
-puts "trial: wrote $build_dir/slew_miss.odb"
+write_db $build_dir/$miss.odb
+puts "trial: wrote $build_dir/$miss.odb"

@@ -26,7 +26,7 @@ make_tree() {
 
 run_openroad() {
   env -i PATH=/usr/local/bin:/usr/bin:/bin:/opt/eda/bin HOME="${HOME:-/tmp}" PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow \
-    TKX_LEVEL=tkx_top QT_QPA_PLATFORM=offscreen DRIVER="$driver" \
+    TKX_LEVEL=tkx_top QT_QPA_PLATFORM=offscreen DRIVER="$driver" MISS=driver_miss \
     /usr/bin/time -f 'flow: %e s, peak memory %M kB' openroad -no_init -exit -threads 3 "$@"
 }
 
@@ -34,7 +34,7 @@ run_openroad() {
 echo "trial: driver miss on $build/tkx_top/route.odb"
 make_tree "$trial/make"
 ln -sfn "$build/tkx_top/route.odb" "$trial/make/build/tkx_top/route.odb"
-(cd "$trial/make" && run_openroad runs/eco_slew_trial/make_driver_miss.tcl > "$trial/make_driver_miss.log" 2>&1)
+(cd "$trial/make" && run_openroad runs/eco_slew_trial/make_slew_miss.tcl > "$trial/make_driver_miss.log" 2>&1)
 grep '^trial: ' "$trial/make_driver_miss.log"
 
 # Run the ECO stage on it as make top-eco does; it must stop with FLW 92 on the driver's pin
