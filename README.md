@@ -91,7 +91,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots and the heap at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 22 minutes for `.ci/run` on a clean clone of f8838bd (25 of 25 passed; only documents changed after it), since the partition is not routed for the top |
+| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots and the heap at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 23 minutes for `.ci/run` on a clean clone of e1c5cd6 (25 of 25 passed; only documents changed after it), since the partition is not routed for the top |
 | `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); about 1 hour 50 minutes at eight threads in `make_signoff_10` and `make_signoff_11`, beside other runs; it fails at head on the partition's timing-model check (see Open) |
 | `make views` | both levels to GDS, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the mutant proofs |
