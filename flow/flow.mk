@@ -240,7 +240,7 @@ top-final: build/tkx_top/6_final.gds
 build/tkx_top/abstract.hash: FORCE build/tkx_top/6_final.gds
 	$(call hash_inputs,$@,build/tkx_top/6_final.odb build/tkx_top/6_final.gds \
 	  $(addprefix build/tkx_top/6_final,.spef _slow.spef _fast.spef) $(PART_VIEWS) flow/scripts/abstract.tcl \
-	  flow/scripts/model_arcs.tcl flow/scripts/views_sdc.tcl flow/tkx_top/views.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	  flow/scripts/model_arcs.tcl flow/scripts/views_sdc.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/abstract/tkx_top.lef: build/tkx_top/abstract.hash
 	$(call write_views,tkx_top)
 

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 usage() {
   cat >&2 << 'EOF'
 usage: scripts/check_timing_model.sh [--level LEVEL] [--out DIR] [SLOW_MODEL FAST_MODEL]
-       scripts/check_timing_model.sh [--level LEVEL] --fault
+       scripts/check_timing_model.sh [--level LEVEL] --fault [SLOW_MODEL FAST_MODEL]
   --level LEVEL          tkx_top (default) or tkx_part, whose routed netlist and extraction are
                          build/LEVEL/6_final.v and 6_final_{slow,fast}.spef
   SLOW_MODEL FAST_MODEL  the level's models (default views/LEVEL/LEVEL_{slow,fast}.lib if both
@@ -16,9 +16,10 @@ usage: scripts/check_timing_model.sh [--level LEVEL] [--out DIR] [SLOW_MODEL FAS
                          the partition)
   --loads "L A"          top only, a probe run: output loads of L pF, and A pF on the AHB outputs, on
                          both sides, in place of the constraints' 0.010 and 0.020 (the report says so)
-  --fault                add 0.2 ns to the slow setup (rise) of west_data[7] (in_data[7] for the
-                         partition) in a copy of the slow model, and pass only if the check fails on
-                         that copy and names the port
+  --fault                two planted faults, each in a copy of one model, and pass only if the check
+                         fails on each copy with the planted figure as its only failure: 0.2 ns added
+                         to the slow setup (rise) of the level's setup port, and the fast shortest-path
+                         rise table of the level's early port given its longest path's values
 Exit status: 0 every figure within tolerance, 1 a figure outside it or an arc missing, 2 could not run.
 EOF
   exit 2
@@ -47,9 +48,21 @@ while [[ $# -gt 0 ]]; do
   esac
   shift
 done
+# Settings of each level: output folder, clocks as the report gives them, the input of the setup fault and the
+# output of the early fault
 case $level in
-  tkx_top) default_out=build/timing_model; fault_port='west_data[7]' ;;
-  tkx_part) default_out=build/timing_model_part; fault_port='in_data[7]' ;;
+  tkx_top)
+    default_out=build/timing_model
+    clocks_text="clk 8.474 ns and hclk 12.5 ns on their ports, propagated; test_mode and scan_en at 0;"
+    setup_port='west_data[7]'
+    early_port='west_ready'
+    ;;
+  tkx_part)
+    default_out=build/timing_model_part
+    clocks_text="clk 8.474 ns on its port, propagated; test_mode and scan_en at 0; every other port timed;"
+    setup_port='in_data[7]'
+    early_port='north_row_out[93]'
+    ;;
   *) usage ;;
 esac
 out=${out:-$default_out}
@@ -65,7 +78,22 @@ cannot_run() {
   exit 2
 }
 
-# Fault run: one setup arc raised in a copy of the slow model
+# Tell whether a fault run failed on the planted figure and on nothing else
+fault_caught() {
+  local name=$1 status=$2 port=$3 corner=$4 quantity=$5 pattern planted others
+  pattern="^$(printf '%s' "$port" | sed 's/[][]/\\&/g') +$corner +$quantity +rise .* FAIL\$"
+  planted=$(grep -cE "$pattern" "$work/$name/report.txt" 2> /dev/null)
+  others=$(grep ' FAIL$' "$work/$name/report.txt" 2> /dev/null | grep -cvE "$pattern")
+  if [[ $status -eq 1 && $planted -eq 1 && $others -eq 0 ]]; then
+    echo "check_timing_model: fault $name caught: the check fails on $port $corner $quantity rise alone"
+    return 0
+  fi
+  echo "check_timing_model: FAULT $name NOT CAUGHT ALONE: exit $status, $port $corner $quantity rise failing" \
+    "${planted:-0} time(s), other failures ${others:-0}"
+  return 1
+}
+
+# Fault runs, each on a copy of one model
 if ((fault)); then
   [[ ${#positional[@]} -le 2 ]] || usage
   work=$default_out/fault
@@ -78,12 +106,11 @@ if ((fault)); then
     fast=views/$level/${level}_fast.lib
     [[ -f $slow && -f $fast ]] || { slow=build/$level/abstract/${level}_slow.lib; fast=build/$level/abstract/${level}_fast.lib; }
   fi
-  [[ -f $slow ]] || cannot_run "missing $slow"
-  port=$fault_port
-  faulty=$work/${level}_slow_fault.lib
+  [[ -f $slow && -f $fast ]] || cannot_run "missing $slow or $fast"
 
-  # Raise the rise constraint of the port's setup arc only
-  awk -v pin="pin(\"$port\") {" '
+  # Raise the rise constraint of the setup port's setup arc
+  faulty_slow=$work/${level}_slow_setup.lib
+  awk -v pin="pin(\"$setup_port\") {" '
     index($0, pin) { inside = 1 }
     inside && /timing_type : setup_rising/ { setup = 1 }
     inside && setup && /rise_constraint/ { rise = 1 }
@@ -94,17 +121,41 @@ if ((fault)); then
       inside = 0; setup = 0; rise = 0; changed++
     }
     { print }
-    END { exit changed == 1 ? 0 : 1 }' "$slow" > "$faulty" || cannot_run "could not raise the setup of $port in $faulty"
-  echo "check_timing_model: fault: $faulty has the slow setup (rise) of $port 0.2 ns above $slow"
-  diff "$slow" "$faulty" | sed 's/^/check_timing_model: fault: /'
+    END { exit changed == 1 ? 0 : 1 }' "$slow" > "$faulty_slow" || cannot_run "could not raise the setup of $setup_port in $faulty_slow"
+  echo "check_timing_model: fault setup: $faulty_slow has the slow setup (rise) of $setup_port 0.2 ns above $slow"
+  diff "$slow" "$faulty_slow" | sed 's/^/check_timing_model: fault setup: /'
 
-  bash "$0" --level "$level" --out "$work/run" "$faulty" "$fast"
-  status=$?
-  if [[ $status -eq 1 ]] && grep -qE "^$(printf '%s' "$port" | sed 's/[][]/\\&/g') +slow +setup +rise .* FAIL" "$work/run/report.txt"; then
-    echo "check_timing_model: fault caught: the check fails and names $port slow setup rise"
+  # Give the early port's shortest-path rise table its longest path's values, as a view of one table an arc does
+  faulty_fast=$work/${level}_fast_early.lib
+  awk -v pin="pin(\"$early_port\") {" '
+    index($0, pin) { inside = 1 }
+    inside && /timing_type : rising_edge/ { groups++ }
+    inside && /cell_rise\(/ { rise = 1 }
+    inside && rise && /values\("/ {
+      if (groups == 1) late = $0
+      if (groups == 2) { if ($0 != late) changed++; $0 = late; inside = 0 }
+      rise = 0
+    }
+    { print }
+    END { exit changed == 1 ? 0 : 1 }' "$fast" > "$faulty_fast" \
+    || cannot_run "could not give the shortest-path rise table of $early_port its longest path's values in $faulty_fast"
+  echo "check_timing_model: fault early: $faulty_fast has the fast shortest-path rise table of $early_port equal to its longest"
+  diff "$fast" "$faulty_fast" | sed 's/^/check_timing_model: fault early: /'
+
+  # Check each copy
+  bash "$0" --level "$level" --out "$work/setup" "$faulty_slow" "$fast"
+  setup_status=$?
+  bash "$0" --level "$level" --out "$work/early" "$slow" "$faulty_fast"
+  early_status=$?
+  ((setup_status == 2 || early_status == 2)) && cannot_run "a fault run could not run"
+  caught=0
+  fault_caught setup $setup_status "$setup_port" slow setup && caught=$((caught + 1))
+  fault_caught early $early_status "$early_port" fast clock_to_output_min && caught=$((caught + 1))
+  if ((caught == 2)); then
+    echo "check_timing_model: both faults caught"
     exit 0
   fi
-  echo "check_timing_model: FAULT NOT CAUGHT: exit $status, and $port slow setup rise is not listed as a failure"
+  echo "check_timing_model: FAIL: $((2 - caught)) of 2 faults not caught alone"
   exit 1
 fi
 
@@ -269,42 +320,34 @@ summarize() {
   echo "slow model $slow"
   echo "fast model $fast"
   echo "netlist $netlist with build/$level/6_final_slow.spef and 6_final_fast.spef"
-  if [[ $level == tkx_top ]]; then
-    echo "Both sides: clk 8.474 ns and hclk 12.5 ns on their ports, propagated; test_mode and scan_en at 0;"
-  else
-    echo "Both sides: clk 8.474 ns on its port, propagated; test_mode and scan_en at 0; every other port timed;"
-  fi
+  echo "Both sides: $clocks_text"
   if [[ -n $probe_loads ]]; then
     echo "PROBE RUN: output loads of ${probe_loads% *} pF, and ${probe_loads#* } pF on the AHB outputs, in place of the"
     echo "constraints' loads that the lines below name."
   fi
   echo "port delays 0 against the port's own clock; output loads of constraints/$level.common.sdc; no driving cell,"
   echo "clock uncertainty or derate. Inputs and outputs are timed in turns, and the paths from inputs to outputs"
-  echo "on a clock of their own (through). Difference = model - netlist."
+  echo "on a clock of their own (through). Both sides of each corner are compared: setup, hold, the longest and"
+  echo "the shortest path to each output. Difference = model - netlist."
   echo "Tolerance ${tolerance_ps} ps: the scalar arcs are written to 0.01 ps, and a trial model of top_final_14 written without"
   echo "the flow's output loads came within 1.08 ps of the netlist on every table arc (interpolation and lumped load);"
   echo "2 ps leaves about twice that."
   echo
   printf "%-18s %-4s %-20s %-4s %10s %10s %10s %s\n" port corner quantity edge model netlist "diff/ps" result
 } > "$report"
-compare slow "$out/netlist_slow.txt" "$out/model_slow.txt" setup,clock_to_output_max,through_max_to,through_max_from \
-  > "$out/slow.lines" || cannot_run "could not parse the slow figures"
-compare fast "$out/netlist_fast.txt" "$out/model_fast.txt" hold,clock_to_output_min,through_min_to,through_min_from \
-  > "$out/fast.lines" || cannot_run "could not parse the fast figures"
+both_sides=setup,hold,clock_to_output_max,clock_to_output_min,through_max_to,through_min_to,through_max_from,through_min_from
+compare slow "$out/netlist_slow.txt" "$out/model_slow.txt" $both_sides > "$out/slow.lines" \
+  || cannot_run "could not parse the slow figures"
+compare fast "$out/netlist_fast.txt" "$out/model_fast.txt" $both_sides > "$out/fast.lines" \
+  || cannot_run "could not parse the fast figures"
 cat "$out/slow.lines" "$out/fast.lines" >> "$report"
 
 # Compare once more with the loads taken once, to show what the output arcs already hold
-compare slow "$out/netlist_slow.txt" "$out/model_slow_unloaded.txt" clock_to_output_max,through_max_to,through_max_from \
-  > "$out/slow_unloaded.lines" || cannot_run "could not parse the unloaded slow figures"
-compare fast "$out/netlist_fast.txt" "$out/model_fast_unloaded.txt" clock_to_output_min,clock_to_output_max,through_min_to,through_max_to \
-  > "$out/fast_unloaded.lines" || cannot_run "could not parse the unloaded fast figures"
-# Compare the other side of each corner, which the verdict leaves out: hold and shortest paths at slow, setup
-# and longest paths at fast. A view holds one table an arc, so these show what a reader of the slow view for
-# hold, or of the fast view for setup, would miss.
-compare slow "$out/netlist_slow.txt" "$out/model_slow.txt" hold,clock_to_output_min,through_min_to,through_min_from \
-  > "$out/slow_other.lines" || cannot_run "could not parse the slow figures of the other side"
-compare fast "$out/netlist_fast.txt" "$out/model_fast.txt" setup,clock_to_output_max,through_max_to,through_max_from \
-  > "$out/fast_other.lines" || cannot_run "could not parse the fast figures of the other side"
+unloaded=clock_to_output_max,clock_to_output_min,through_max_to,through_min_to
+compare slow "$out/netlist_slow.txt" "$out/model_slow_unloaded.txt" $unloaded > "$out/slow_unloaded.lines" \
+  || cannot_run "could not parse the unloaded slow figures"
+compare fast "$out/netlist_fast.txt" "$out/model_fast_unloaded.txt" $unloaded > "$out/fast_unloaded.lines" \
+  || cannot_run "could not parse the unloaded fast figures"
 {
   echo
   echo "Summary"
@@ -313,10 +356,6 @@ compare fast "$out/netlist_fast.txt" "$out/model_fast.txt" setup,clock_to_output
   echo "Not in the verdict: model with its outputs unloaded against the netlist with the loads. Agreement here means"
   echo "that the model's output arcs already hold the output loads of the flow's constraints."
   summarize "$out/slow_unloaded.lines" "$out/fast_unloaded.lines"
-  echo
-  echo "Not in the verdict: the other side of each corner (slow hold and shortest paths, fast setup and longest"
-  echo "paths), with the loads. One table an arc cannot hold both sides where the shortest and longest paths differ."
-  summarize "$out/slow_other.lines" "$out/fast_other.lines"
 } >> "$report"
 
 # Verdict

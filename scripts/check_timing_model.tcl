@@ -4,10 +4,30 @@ set side $::env(TIMING_MODEL_SIDE)
 set corner $::env(TIMING_MODEL_CORNER)
 set result_file $::env(TIMING_MODEL_RESULT)
 set level [expr {[info exists ::env(TIMING_MODEL_LEVEL)] ? $::env(TIMING_MODEL_LEVEL) : "tkx_top"}]
-if {$level ni {tkx_top tkx_part}} {
+
+# Settings of each level: clocks and periods, the ports timed (every port but those left out), each port's
+# clock by its first matching pattern, and output loads, later entries overriding earlier ones
+set settings {
+  tkx_top {
+    clocks {clk 8.474 hclk 12.5}
+    ports {west_* east_* ahb_*}
+    left_out {}
+    port_clocks {ahb_* hclk * clk}
+    loads {{*} 0.010 {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq} 0.020}
+  }
+  tkx_part {
+    clocks {clk 8.474}
+    ports {*}
+    left_out {clk test_mode scan_en}
+    port_clocks {* clk}
+    loads {{*} 0.010}
+  }
+}
+if {![dict exists $settings $level]} {
   puts "timing_model: unknown level '$level'"
   exit 1
 }
+set setting [dict get $settings $level]
 file delete $result_file
 
 proc say {message} {
@@ -21,29 +41,19 @@ proc ns {value} {
   format %.5f $value
 }
 
-# Each port's own clock and interface. The partition has the core clock only, and every port but its clock
-# and the two scan controls that functional mode holds at 0 is timed, its reset and scan data included.
 proc own_clock {port} {
-  if {$::level eq "tkx_part"} {
-    return clk
+  foreach {pattern clock} [dict get $::setting port_clocks] {
+    if {[string match $pattern [get_name $port]]} {
+      return $clock
+    }
   }
-  expr {[string match ahb_* [get_name $port]] ? "hclk" : "clk"}
+  error "no clock for [get_name $port]"
 }
 
 proc interface_ports {direction} {
   set found {}
-  if {$::level eq "tkx_part"} {
-    set candidates {}
-    foreach port [get_ports *] {
-      if {[get_name $port] ni {clk test_mode scan_en}} {
-        lappend candidates $port
-      }
-    }
-  } else {
-    set candidates [get_ports {west_* east_* ahb_*}]
-  }
-  foreach port $candidates {
-    if {[get_property $port direction] eq $direction} {
+  foreach port [get_ports [dict get $::setting ports]] {
+    if {[get_name $port] ni [dict get $::setting left_out] && [get_property $port direction] eq $direction} {
       lappend found $port
     }
   }
@@ -104,11 +114,9 @@ proc run {} {
   }
 
   # Clocks on their ports, through the routed tree
-  create_clock -name clk -period 8.474 [get_ports clk]
-  set period [dict create clk 8.474]
-  if {$::level eq "tkx_top"} {
-    create_clock -name hclk -period 12.5 [get_ports hclk]
-    dict set period hclk 12.5
+  set period [dict get $::setting clocks]
+  dict for {clock value} $period {
+    create_clock -name $clock -period $value [get_ports $clock]
   }
   set_propagated_clock [all_clocks]
 
@@ -117,9 +125,8 @@ proc run {} {
   set_case_analysis 0 [get_ports scan_en]
 
   # Output loads of the level's constraints
-  set_load 0.010 [all_outputs]
-  if {$::level eq "tkx_top"} {
-    set_load 0.020 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+  foreach {pattern load} [dict get $::setting loads] {
+    set_load $load [get_ports $pattern -filter "direction == output"]
   }
 
   # Probe settings, for runs that test what the model holds

@@ -4,12 +4,16 @@ source flow/scripts/load.tcl
 set corner $::env(TKX_CORNER)
 set model $build_dir/abstract/${level}_$corner.lib
 
-# write_timing_model leaves out the clock arc of an output that also has a combinational arc (west_ready at the
-# top), and takes each combinational arc from the longest path at every corner. This step adds the missing
-# clock arcs and, in the fast model, puts the shortest path into the combinational arcs, so that hold at the
-# neighbour's inputs is not read optimistically. Where flow/LEVEL/views.tcl sets model_retime_clock_arcs, it
-# also times every clock arc again: write_timing_model lumps the output net at its driver and leaves out the
-# wire's resistance times the port's load, which put a top AHB output 2 ps early at 20 fF.
+# write_timing_model writes one table for each arc, from the longest path, at every corner, and leaves out the
+# clock arc of an output that also has a combinational arc (west_ready at the top). A reader then takes that
+# table for the early arrival too, so hold at a neighbour's inputs is read optimistically where the shortest
+# path is shorter (the partition's edge rows, whose column multiplexers have a shortest path from a data
+# register 0.70 ns before the longest, through the column select). This step times every output arc again on
+# the extracted layout, at both sides of the model's corner, with the output wire's resistance that the lumped
+# tables leave out, and writes three timing groups for each: the longest path's, then the shortest path's rise
+# and fall tables in a group each. OpenSTA keeps groups of one pin pair and type apart only where their edges
+# differ (it drops a repeated group), and takes the latest arrival over them for setup and the earliest for
+# hold, so each corner's view is right for both.
 
 # A reader adds the model pin's capacitance (the output net's) to the port's load, so each table point here
 # is that capacitance plus a port load. The extraction is read again after each change of the port loads,
@@ -87,20 +91,33 @@ foreach port {test_mode scan_en} {
     set_case_analysis 0 [get_ports $port]
   }
 }
-set side [expr {$corner eq "fast" ? "min" : "max"}]
-set ::model_retime_clock_arcs 0
-if {[file exists flow/$level/views.tcl]} {
-  source flow/$level/views.tcl
-}
 
 # Port loads of every table written here, above the pin's own capacitance
 set port_loads {0.0 0.0025 0.005 0.01 0.02 0.04 0.08 0.16 0.3}
 
-# Lines of a timing group built from a copied group, with new related pin, type and delays at the given loads
-proc timing_group {copy related type loads table} {
+# Lines of a timing group built from a copied group, with new related pin, type and delays at the given loads,
+# keeping the tables of the given edges only (rise, fall or both)
+proc timing_group {copy related type loads table edges} {
   set group {}
   set table_name ""
+  set skip 0
   foreach line $copy {
+    set change [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$skip > 0} {
+      incr skip $change
+      continue
+    }
+    if {[regexp {^\s*(\w+)\(\S+\)\s*\{} $line -> table_name]} {
+      set edges_of {cell_rise rise rise_transition rise cell_fall fall fall_transition fall}
+      if {![dict exists $edges_of $table_name]} {
+        utl::error FLW 32 "a timing group holds a $table_name table, which this step does not copy"
+      }
+      set edge [dict get $edges_of $table_name]
+      if {$edge ni $edges} {
+        set skip $change
+        continue
+      }
+    }
     if {[regexp {^(\s*)related_pin : } $line -> indent]} {
       lappend group "${indent}related_pin : \"$related\";"
       continue
@@ -110,7 +127,6 @@ proc timing_group {copy related type loads table} {
       lappend group "${indent}timing_type : $type;"
       continue
     }
-    regexp {^\s*(\w+)\(\S+\)\s*\{} $line -> table_name
     if {$table_name in {cell_rise cell_fall} && [regexp {^(\s*)index_1\(} $line -> indent]} {
       lappend group "${indent}index_1(\"[join $loads ,]\");"
       continue
@@ -134,7 +150,7 @@ proc group_span {info group} {
 }
 
 # The tables to time. Each job: kind (add, through or clock), pin, group index (the pattern for add), and the
-# related clock or input.
+# related clock or input. Every job is timed at both sides.
 set jobs {}
 dict for {pin info} $output_pins {
   set groups [dict get $info groups]
@@ -146,35 +162,40 @@ dict for {pin info} $output_pins {
       lappend jobs [list add $pin 0 $clock]
     }
   }
-  if {$side eq "min" && "combinational" in $types} {
-    for {set group 0} {$group < [llength $groups]} {incr group} {
-      if {[dict get [lindex $groups $group] type] eq "combinational"} {
-        lappend jobs [list through $pin $group [dict get [lindex $groups $group] related]]
-      }
+  set clocks {}
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    set related [dict get [lindex $groups $group] related]
+    set type [dict get [lindex $groups $group] type]
+    if {$type eq "combinational"} {
+      lappend jobs [list through $pin $group $related]
+    } elseif {$related in $clock_pins && $type eq "rising_edge"} {
+      lappend jobs [list clock $pin $group $related]
+      lappend clocks $related
+    } else {
+      utl::error FLW 31 "$pin: a timing group of type $type from $related, which this step does not time"
     }
   }
-  if {$::model_retime_clock_arcs} {
-    set clocks {}
-    for {set group 0} {$group < [llength $groups]} {incr group} {
-      set related [dict get [lindex $groups $group] related]
-      if {$related in $clock_pins && [dict get [lindex $groups $group] type] eq "rising_edge"} {
-        lappend jobs [list clock $pin $group $related]
-        lappend clocks $related
-      }
-    }
-    if {[llength $clocks] > 1} {
-      utl::error FLW 27 "$pin: clock arcs from [join $clocks {, }]; the clock arcs are timed all at once, one clock a port"
-    }
+  if {[llength $clocks] > 1} {
+    utl::error FLW 27 "$pin: clock arcs from [join $clocks {, }]; the clock arcs are timed all at once, one clock a port"
   }
 }
 
-# Arrival at a port for one edge, or "" where no path is timed
-proc arrival {port edge} {
-  set slack [get_property $port slack_${::side}_$edge]
+# Arrival at a port for one side (max or min) and edge, or "" where no path is timed
+proc arrival {port side edge} {
+  set slack [get_property $port slack_${side}_$edge]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
     return ""
   }
-  return [format %.5f [expr {$::side eq "max" ? 10.0 - $slack : $slack}]]
+  return [format %.5f [expr {$side eq "max" ? 10.0 - $slack : $slack}]]
+}
+
+# Record both sides of one job at the present load
+proc record_sides {job port} {
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      dict lappend ::table [list $job $side $edge] [arrival $port $side $edge]
+    }
+  }
 }
 
 # Time every job at each port load: the clock arcs all at once, the others one at a time
@@ -190,9 +211,7 @@ if {[llength $jobs] > 0} {
     }
     foreach job $clock_jobs {
       lassign $job kind pin group related
-      foreach edge {rise fall} {
-        dict lappend table [list $job $edge] [arrival [get_ports $pin] $edge]
-      }
+      record_sides $job [get_ports $pin]
     }
     foreach job $clock_jobs {
       lassign $job kind pin group related
@@ -203,9 +222,7 @@ if {[llength $jobs] > 0} {
       set port [get_ports $pin]
       if {$kind eq "add"} {
         set_output_delay 0.0 -clock [get_clocks $related] $port
-        foreach edge {rise fall} {
-          dict lappend table [list $job $edge] [arrival $port $edge]
-        }
+        record_sides $job $port
         unset_output_delay -clock [get_clocks $related] $port
       } elseif {$kind eq "through"} {
         create_clock -name through -period 10.0
@@ -213,9 +230,7 @@ if {[llength $jobs] > 0} {
         uplevel #0 [list set_false_path -from [get_clocks through] -to [get_clocks $clock_pins]]
         set_input_delay 0.0 -clock [get_clocks through] [get_ports $related]
         set_output_delay 0.0 -clock [get_clocks through] $port
-        foreach edge {rise fall} {
-          dict lappend table [list $job $edge] [arrival $port $edge]
-        }
+        record_sides $job $port
         unset_input_delay -clock [get_clocks through] [get_ports $related]
         unset_output_delay -clock [get_clocks through] $port
         unset_path_exceptions -from [get_clocks $clock_pins] -to [get_clocks through]
@@ -227,45 +242,41 @@ if {[llength $jobs] > 0} {
   set_load 0.0 [all_outputs]
 }
 
-# Write each job's table into an edit, from the end of the file backwards so that line numbers stay valid
+# Write each job's groups into an edit, from the end of the file backwards so that line numbers stay valid
 set edits {}
 set counts [dict create add 0 through 0 clock 0]
 foreach job $jobs {
   lassign $job kind pin group related
   set info [dict get $output_pins $pin]
-  set delays [dict create rise [dict get $table [list $job rise]] fall [dict get $table [list $job fall]]]
   set loads [lmap load $port_loads {format %.5f [expr {[dict get $info capacitance] + $load}]}]
-  set missing [expr {"" in [dict get $delays rise] || "" in [dict get $delays fall]}]
+  set all {}
+  set missing 0
+  foreach side {max min} {
+    set delays($side) [dict create rise [dict get $table [list $job $side rise]] fall [dict get $table [list $job $side fall]]]
+    set all [concat $all [dict get $delays($side) rise] [dict get $delays($side) fall]]
+  }
+  set missing [expr {"" in $all}]
   lassign [group_span $info $group] start end
-  switch $kind {
-    add {
-      # No path from this clock: no arc
-      if {[lsearch -exact -not [concat [dict get $delays rise] [dict get $delays fall]] ""] < 0} continue
-      if {$missing} {
-        utl::error FLW 29 "$pin: a path from $related at some port loads only"
-      }
-      lappend edits [list [dict get $info end] 0 [timing_group [lrange $lines $start $end] $related rising_edge $loads $delays]]
-      utl::info FLW 24 "$pin: added the $related arc, [lindex [dict get $delays rise] 0] to [lindex [dict get $delays rise] end] ns rising"
-    }
-    through {
-      if {$missing} {
-        utl::error FLW 25 "$pin: no path from $related at the fast corner"
-      }
-      lappend edits [list $start [expr {$end - $start + 1}] [timing_group [lrange $lines $start $end] $related combinational $loads $delays]]
-      utl::info FLW 26 "$pin: arc from $related takes the shortest path, [lindex [dict get $delays rise] 0] ns rising at the least load"
-    }
-    clock {
-      if {$missing} {
-        utl::error FLW 30 "$pin: no $side path from $related at some port loads"
-      }
-      lappend edits [list $start [expr {$end - $start + 1}] [timing_group [lrange $lines $start $end] $related rising_edge $loads $delays]]
-    }
+  set copy [lrange $lines $start $end]
+  set type [expr {$kind eq "through" ? "combinational" : "rising_edge"}]
+  if {$kind eq "add" && [lsearch -exact -not $all ""] < 0} {
+    # No path from this clock: no arc
+    continue
+  }
+  if {$missing} {
+    utl::error FLW 30 "$pin: no path from $related at some port loads or on one side"
+  }
+  set pair [concat [timing_group $copy $related $type $loads $delays(max) {rise fall}] \
+    [timing_group $copy $related $type $loads $delays(min) rise] [timing_group $copy $related $type $loads $delays(min) fall]]
+  if {$kind eq "add"} {
+    lappend edits [list [dict get $info end] 0 $pair]
+    utl::info FLW 24 "$pin: added the $related arcs, [lindex [dict get $delays(min) rise] 0] to [lindex [dict get $delays(max) rise] 0] ns rising at the least load"
+  } else {
+    lappend edits [list $start [expr {$end - $start + 1}] $pair]
   }
   dict incr counts $kind
 }
-if {$::model_retime_clock_arcs} {
-  utl::info FLW 28 "timed [dict get $counts clock] clock arc(s) again at [llength $port_loads] port loads above each pin's capacitance"
-}
+utl::info FLW 28 "timed [dict get $counts clock] clock arc(s), [dict get $counts add] added clock arc(s) and [dict get $counts through] combinational arc(s) at [llength $port_loads] port loads above each pin's capacitance, each from its longest and its shortest path"
 
 # Apply the edits and write the model again
 foreach edit [lsort -integer -decreasing -index 0 $edits] {
@@ -275,4 +286,4 @@ foreach edit [lsort -integer -decreasing -index 0 $edits] {
 set channel [open $model w]
 puts -nonewline $channel [join $lines "\n"]
 close $channel
-puts "model_arcs: [llength $edits] arc(s) written into $model"
+puts "model_arcs: [llength $edits] arc(s) written into $model, each as three timing groups (longest path, then the shortest path rising and falling)"
