@@ -31,6 +31,7 @@ formal:
 	bash scripts/run_segment_end_proof.sh
 	bash scripts/run_survivor_slots_proof.sh
 	bash scripts/run_heap_mutant_proof.sh
+	bash scripts/run_control_mutant_proof.sh
 
 # Both levels rebuilt, signoff in full and the project's own checks
 signoff:

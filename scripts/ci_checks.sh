@@ -46,6 +46,8 @@ run_check survivor-slots-proof bash scripts/run_survivor_slots_proof.sh
 run_check survivor-slots-proof-fails-on-bad-input bash scripts/run_survivor_slots_proof.sh --fault
 run_check heap-mutant-proof bash scripts/run_heap_mutant_proof.sh
 run_check heap-mutant-proof-fails-on-bad-input bash scripts/run_heap_mutant_proof.sh --fault
+run_check control-mutant-proof bash scripts/run_control_mutant_proof.sh
+run_check control-mutant-proof-fails-on-bad-input bash scripts/run_control_mutant_proof.sh --fault
 run_check release-macros bash scripts/check_release_macros.sh
 
 # Four-state reset simulation, and its own failure on a register without reset
