@@ -422,7 +422,7 @@ Partition survivors (``survivors_1``)
 Release 1.1's partition draw left nine survivors in ``u_part0``: three of the whole draw and six in control logic, where the score of 14 of 20 stood exactly at the bar.
 Each was read against the specification and the interface.
 Two change what the specification fixes and are now caught by new checks in existing runs.
-Seven change no output that the top can drive, and five of those are shown by proofs.
+Seven change no output that the top can drive, and all seven are shown by proofs, the last two (controls 93 and 103) written after the run below.
 
 ``signoff run signoff/tkx_part.toml --only lock,design,bench,mutants,faults -j 3`` on the working tree after commit 3c47a55 with the new checks (``survivors_1``) passed every run and gave 28 of 30 for the whole draw and 15 of 20 in control logic, against 27 and 14 on release 1.1.
 ``signoff run signoff/tkx_top.toml --only lock,design,bench,coverage,mutants,faults -j 3`` on the same tree passed every run, with 99.52% of lines and 99.42% of branches, mutants 29 of 30 and 19 of 20 as before, and all seven planted faults caught.
@@ -447,14 +447,14 @@ Seven change no output that the top can drive, and five of those are shown by pr
      - bit 10 of the right child's rank stuck at 1 in the level 2 compare
      - no output moves in ``u_part0``; proved
    * - control 93
-     - the heap loses its first slot after the sweep
-     - no output moves; argued
+     - the heap's slot flop takes its inverted value through the sweep, so the slot is high at every second sweep cycle and low in the first slot after it
+     - no output moves; proved (``run_control_mutant_proof.sh``)
    * - control 94
      - ``surv_valid`` takes ``load_valid`` while its token waits
      - no output moves; proved (``run_survivor_slots_proof.sh``)
    * - control 103
      - ``scan_en`` left out of the partition's clock-gate test enable
-     - shows only with ``scan_en`` high and ``test_mode`` low, which is no mode; argued
+     - shows only with ``scan_en`` high and ``test_mode`` low, which is no mode; proved (``run_control_mutant_proof.sh``)
    * - control 106
      - ``held_index[7]`` of the heap loads at every active cycle
      - no output moves; proved
@@ -491,7 +491,7 @@ Mutants that no run can catch
    * - all 8
      - Rank bit 10 is ``~drift[7]``. The west stage clears the power of every lane whose drift row lies outside its quarter, so every crossing in ``u_part0``'s heap has ``drift[7:6] = 0`` and bit 10 set, and every other entry has power 0 and ranks 0 or all ones. A right child of rank 0 would need a pushed entry ranked 1 to 1,024 to change the compare, and no entry ranks there.
    * - control 93
-     - Only the first heap slot after a core reset is lost, and ``phase`` runs on unchanged. In that cycle ``stat_sweep`` is still high, so the top has accepted no beat since the reset, and an operation needs a judged column or a segment end, at least four flops behind ``in_close`` and ``in_last``. ``op_valid`` is therefore low in that slot, with or without the mutant.
+     - The slot differs only while ``stat_sweep`` is high: at every second cycle of the sweep and in the first slot after it, and ``phase`` runs on unchanged. The top has then accepted no beat since the reset, so no survivor slot is occupied, ``candidate_valid`` is low and the drain control is in ``RUN``. An insert needs a candidate from a judged column, five flops behind ``in_valid``, and a pop needs ``DRAIN``, so no operation enters in either kind of slot, with or without the mutant.
    * - control 94
      - The slot being read east stays ready and not done east until ``ctl_column_done`` moves ``east_slot`` on, so it can be neither released nor copied into, and ``load_valid`` is high whenever ``surv_valid`` is.
    * - control 103
@@ -536,10 +536,34 @@ Each proof has a ``--fault`` mode that must fail:
 
 ``run_heap_mutant_proof.sh`` passed in 49 s and its ``--fault`` mode in about 8 minutes, 399 s of it the bounded run; ``run_survivor_slots_proof.sh`` and its ``--fault`` mode took 2 s and 3 s.
 
+``scripts/run_control_mutant_proof.sh`` (also in both targets) proves controls 93 and 103 on ``tkx_part``, with its inputs free apart from the two rules below, resets at any time and the bench's clock-gate model:
+
+* For control 93 it writes the mutant heap from the RTL, in the form that ``signoff``'s mutated netlist gives (the slot takes the inverse of ``slot || sweep_address == SWEEP_LAST`` while ``sweep_busy`` is high), and runs it beside the partition's own heap on the same reset and inputs. It asserts ``slot_blind``: wherever the two slots differ, the drain control is in ``RUN``, ``candidate_valid`` is low and ``op_active[1]`` is low, so neither the insert, the pop nor the heap's level 1 process reads the slot. Helper invariants tie the two sweeps together and keep the beat chain empty while ``stat_sweep`` is high, and the proof closes by k-induction at depth 8. A cover task reaches a slot that the mutant adds inside the sweep.
+* The control 93 proof assumes that ``in_valid`` is low in every cycle with ``stat_sweep`` high. The west stage gives more than that, since ``ready_q`` follows a registered copy of every partition's ``stat_sweep``, and ``in_valid`` is registered after ``ready_q``.
+* For control 103 it writes the mutant partition from the RTL with ``test_mode || 1'b0`` as the test enable and runs it beside the original on the same inputs. It asserts that the ``SCE`` pin of each of the six clock gates is the same in both, under the assumption that ``scan_en`` is high only with ``test_mode`` high. The rest of the copy is the original's text, so equal pins give equal behaviour. A run without the assumption, not part of the script, fails at step 0 with ``scan_en`` high and ``test_mode`` low.
+
+Each has a ``--fault`` mode that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - change
+     - result
+   * - ``sweep_fault``
+     - ``stat_sweep`` low from the reset, so the top may send beats during the sweep
+     - ``slot_blind`` fails at step 15, with a candidate in a slot that the mutant adds inside the sweep
+   * - ``enable_fault``
+     - the test enable takes ``scan_en`` alone, which drops it in capture
+     - ``column_0_equal`` fails at step 0, with ``test_mode`` high and ``scan_en`` low
+
+``run_control_mutant_proof.sh`` passed in 12 s and its ``--fault`` mode in 12 s.
+The mutant's form was read from ``signoff``'s mutated netlist of the partition and seen in an Icarus Verilog run of that netlist with mutant 93 selected and no beats: the slot is high at every second cycle of the sweep and low at its end. That run is not part of any script.
+
 The top's own clock gates are checked in that state: ``resets`` reads ``SNAP_CYCLES`` after 64 cycles with ``scan_en`` alone high, and the planted fault ``scan_en_gate_ignored``, the top's copy of control 103, fails it.
 No such check was written for the partition's gates, since what the partition holds after ``scan_en`` alone is not specified, and the top's check itself reads a register that the interface defines only after both resets; it rests on the RTL's scan outputs being tied low.
 
-What is left to reading, not proved: that ``held_index[7]`` and the level 6 forward flops have no other readers, that the west stage clears out-of-quarter lanes (the ``malformed`` run checks it through ``DROPPED_LANES`` and the readout), the top's room rule, and the whole of controls 93 and 103.
+What is left to reading, not proved: that ``held_index[7]`` and the level 6 forward flops have no other readers, that the west stage clears out-of-quarter lanes (the ``malformed`` run checks it through ``DROPPED_LANES`` and the readout), the top's room rule, that the west stage holds ``in_valid`` low while any ``stat_sweep`` is high (read from the RTL), that ``scan_en`` rises only with ``test_mode`` high (the integration notes, Modes and test, and the chip's pins reach the partitions directly), and that ``heap_slot`` has no readers beyond the insert, the pop and the heap's slot, flight and level 1 processes.
 The bounded run of ``fault_reload`` runs on the slot proof's bank models, which return any value from a word that they do not track, so it shows a failing path of that model rather than of the real banks.
 A bounded run of ``fault_held`` to 416 steps stopped without a result after 17 minutes at step 402, and is not part of the script.
 
