@@ -60,7 +60,7 @@ Changes since release 1.0 (commit bdede7a):
 - Specification, interface, review table with every serious finding's run, and integration notes (`doc/`).
 - Self-checking bench with a reference model at both levels and on both netlists, with coverage, mutants, the latency bound on every east beat, the drain bound on every drain, DR-03's backlog phases and the reset sweeps (`runs/bench.rst`).
 - Heap slot table proved by k-induction; memory release without the 512x64 shape, with its planted fault.
-- Every survivor of the partition's mutant draw answered: two caught by new checks in the `resets` and `burst` runs, five proved on their own modules not to change an output, under input rules that the bench's assertions check or that were read, and two argued (`runs/bench.rst`, `survivors_1`).
+- Every survivor of the partition's mutant draw answered: two caught by new checks in the `resets` and `burst` runs, seven proved on their own modules not to change an output, under input rules that the bench's assertions check or that were read, the last two (controls 93 and 103) by `scripts/run_control_mutant_proof.sh` (`runs/bench.rst`, `survivors_1`).
 - The top's timing models within 2 ps of the routed top at every port, with their clock arcs timed on the extracted layout (`runs/timing_model/README.rst`, `timing_model_4`).
 - Both levels from RTL to GDS in content-hashed Tcl stages, deterministic at eight threads, with a scripted ECO as the last stage; GDS and SPEF written without a write time (`runs/reproducible_views.rst`).
 - The north strip's counters mended at the cause: split counters in a region of their own and no useful skew on their events (`runs/top_route.rst`).
@@ -91,7 +91,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots and the heap at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 23 minutes for `.ci/run` on a clean clone of e1c5cd6 (25 of 25 passed; only documents changed after it), since the partition is not routed for the top |
+| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 23 minutes for `.ci/run` on a clean clone of e1c5cd6 (25 of 25 passed; only documents changed after it), since the partition is not routed for the top |
 | `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); about 1 hour 50 minutes at eight threads in `make_signoff_10` and `make_signoff_11`, beside other runs; it fails at head on the partition's timing-model check (see Open) |
 | `make views` | both levels to GDS, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the mutant proofs |
