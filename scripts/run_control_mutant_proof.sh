@@ -47,7 +47,7 @@ if [[ $mode == proof ]]; then
     failures=$((failures + 1))
   fi
 
-  # Prove mutant 103's clock-gate test enables equal in every mode
+  # Prove mutant 103's clock-gate test enables equal in func, shift and capture
   make_part test_enable "$enable" "assign test_enable = test_mode || 1'b0;" tkx_part_mutant \
     || { echo "control mutant proof: FAIL"; exit 1; }
   proof_run enable_proof pass test_enable.sby proof

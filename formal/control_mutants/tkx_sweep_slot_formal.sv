@@ -97,7 +97,7 @@ module tkx_sweep_slot_formal
     assume (!(stat_sweep && in_valid));
   end
 
-  // Keep every term that the heap slot gates low wherever the two slots differ
+  // Leave the slot nothing to gate wherever the two slots differ
   logic slots_differ;
 
   assign slots_differ = mutant_slot != u_part.heap_slot;
