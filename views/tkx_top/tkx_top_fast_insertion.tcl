@@ -1,1 +1,1 @@
-set part_insertion_ns 1.571
+set part_insertion_ns 1.568

@@ -1,1 +1,1 @@
-set part_insertion_ns 3.586
+set part_insertion_ns 3.592
