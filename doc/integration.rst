@@ -444,7 +444,7 @@ The top's own registers are timed on the routed extraction of the corner, and ea
 On ``make_signoff_5`` the same script gave sign-off's own means to the picosecond at slow and typical, and 0.03 ns less at fast, where sign-off times its own extraction.
 The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since their outputs start the top's longest read path.
 
-.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``top_final_20``, rebuilt in ``make_signoff_9``)
+.. list-table:: Clock arrival from an ideal edge at the pin (ns, ``top_final_21``)
    :header-rows: 1
 
    * - where
@@ -452,45 +452,45 @@ The readout buffers are clocked 0.8 ns ahead of the registers on purpose, since 
      - typical
      - fast
    * - ``clk``, the top's 2,134 registers, mean
-     - 3.420
-     - 2.194
-     - 1.498
+     - 3.426
+     - 2.195
+     - 1.496
    * - ``clk``, the top's registers, earliest to latest
-     - 3.203 to 3.991
-     - 2.041 to 2.562
-     - 1.392 to 1.733
+     - 3.221 to 4.023
+     - 2.032 to 2.586
+     - 1.381 to 1.761
    * - ``clk``, the partitions' clock pins
-     - 1.518 to 1.727
-     - 0.985 to 1.082
-     - 0.672 to 0.728
+     - 1.412 to 1.728
+     - 0.917 to 1.082
+     - 0.624 to 0.728
    * - partition's insertion from its clock pin, as its view gives it
      - 1.753
      - 1.155
      - 0.797
    * - ``clk``, the partitions' registers, mean of each
-     - 3.271 to 3.480
-     - 2.140 to 2.237
-     - 1.469 to 1.525
+     - 3.165 to 3.481
+     - 2.072 to 2.237
+     - 1.421 to 1.525
    * - ``clk``, the readout buffers' clock pins
-     - 2.433 to 2.434
-     - 1.556 to 1.558
-     - 1.054 to 1.055
+     - 2.460 to 2.466
+     - 1.572 to 1.577
+     - 1.062 to 1.066
    * - ``hclk``, the top's 78 registers, mean
-     - 0.635
-     - 0.414
-     - 0.287
+     - 0.657
+     - 0.432
+     - 0.300
 
-The top's timing models give the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, the earliest and latest register at the late derate (``clk`` 2.433 to 3.991 ns at slow, 1.054 to 1.733 ns at fast; ``hclk`` 0.617 to 0.683 ns and 0.282 to 0.312 ns, rising edge).
+The top's timing models give the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, the earliest and latest register at the late derate (``clk`` 2.460 to 4.023 ns at slow, 1.062 to 1.761 ns at fast; ``hclk`` 0.638 to 0.724 ns and 0.289 to 0.338 ns, rising edge).
 Their setup, hold and clock-to-output arcs already hold this insertion, so a chip timed with the models needs no latency of its own for the block's clock pins.
 
 The port budgets below count from the top's ``clk`` register whose arrival is nearest the mean of the top's own registers (``hclk`` alike), so the block's pin insertion is that mean.
 Your tree should reach the ``clk`` pin of each block that much ahead of the registers of the engine and the sifting stage that face it, and the ``hclk`` pin that much ahead of the fabric's registers on the AHB bus.
 Balance at the slow corner, where setup closes, and check hold with the fast figures.
-The top's own registers spread over 0.788 ns at the slow corner (``top_final_20``), against 1.368 ns in release 1.0, whose event registers were clocked 0.6 ns early.
+The top's own registers spread over 0.802 ns at the slow corner (``top_final_21``; 0.788 ns in release 1.1), against 1.368 ns in release 1.0, whose event registers were clocked 0.6 ns early.
 Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.216 ns (``top_pre_20``, ``u_east`` at slow), which the budgets allow for.
 
 The ``clk`` pin drives one ``sg13g2_buf_16`` 71 um inside the west edge, 22.8 fF in all at the slow corner.
-The ``hclk`` pin drives one ``sg13g2_buf_16`` about 0.77 mm away in the north strip, 90 fF in all at the slow corner (``top_final_20``), so it needs a strong driver.
+The ``hclk`` pin drives one ``sg13g2_buf_16`` about 0.77 mm away in the north strip, 90 fF in all at the slow corner (``top_final_20``, not measured again on ``top_final_21``, whose floorplan and clock trunk are the same), so it needs a strong driver.
 The SDC drives both pins with ``sg13g2_buf_4``, as sign-off times them, which puts the means 0.06 ns later on ``clk`` and 0.29 ns later on ``hclk`` at the slow corner than the ideal edge of the table (``make_signoff_6``).
 
 Resets
@@ -769,28 +769,43 @@ The top is built on the partition's committed views, so a change inside the part
 Each timing model is written from the routed extraction of its corner, in an OpenROAD session of its own, with the flow's SDC but without its driving cells and output loads, which the model would otherwise count twice.
 The arcs hold the clock tree inside the block, but no derate and no clock uncertainty, so apply your own.
 Note that OpenSTA scales a model's delay arcs by a cell-delay derate but leaves its setup and hold arcs as they are (``timing_model_1``), so cover the derate of the block's own paths at its inputs with uncertainty or a smaller budget.
-``write_timing_model`` leaves out the clock arc of ``west_ready``, which also has combinational arcs from ``west_data[0]`` and ``west_last``, and takes combinational arcs from the longest path at every corner.
-``flow/scripts/model_arcs.tcl`` therefore adds that clock arc, and puts the shortest path into the fast model's combinational arcs.
-In the top's models it also times every clock-to-output arc again on the extracted layout, since ``write_timing_model`` lumps each output net at its driver and leaves out the wire's resistance times your load.
-Each of those tables has nine points, at the pin's capacitance plus 0 to 300 fF of port load, because your tool adds the pin's capacitance to the load that you set.
-``scripts/check_timing_model.sh`` times the slow and fast models against the final netlist and its extraction at every west, east and AHB port, with the SDC's loads, and holds every setup, hold, clock-to-output and in-to-out figure within 2 ps.
-On release 1.1's models every figure is within 0.27 ps (``make_signoff_10``), and probe runs at loads between the table points stay within 0.93 ps (``timing_model_4``).
-The partition's models keep ``write_timing_model``'s clock arcs, so that they stay release 1.0's, and those arcs are wrong for hold at the edge rows.
-``write_timing_model`` writes one table an arc, from the longest path at the corner of its session, and a reader takes that table for the early arrival too.
-Each bit of ``north_row_out`` and ``south_row_out`` is a column multiplexer, whose shortest path, from a data register, is up to 0.70 ns shorter than its longest, through the column select.
-``scripts/check_timing_model.sh --level tkx_part`` therefore fails on release 1.1's partition views: 376 of 2,010 figures, every one the fast clock-to-output minimum of an edge-row bit, 395 to 696 ps late (``timing_model_5``).
-The top is signed off through these views, so its hold at the partitions' row inputs was read about 0.48 ns optimistically: +1.026 ns, where a trial with the partition's clock arcs timed again reads +0.542 ns (``timing_model_6``).
-The flat timing of both netlists (``scripts/flat_timing.sh``), which uses no model, read +0.139 ns hold across the partitions' edges, so no path misses hold.
-If you time the top with the partition's views, read hold at the row inputs with the flat netlists, or take 0.70 ns off the row outputs' fast clock-to-output.
-Every view, the top's included, holds one table an arc: the slow views the longest path, and the top's fast views the shortest.
-Read setup with the slow views and hold with the fast ones.
-Hold at the slow corner read through a slow view is optimistic where the two paths differ: by up to 1.63 ns at the partition's edge rows and 291 ps at the top's ``west_ready``; and setup at the fast corner read through the top's fast view by up to 105 ps at ``west_ready`` (``timing_model_5``).
-Flat timing of release 1.1 read +0.187 ns hold at slow and +0.802 ns setup at fast.
+
+Every view is right for both setup and hold at its corner.
+Each output has three timing groups for each related pin: the first holds the longest path's rise and fall tables, the second the shortest path's rise table, and the third its fall table.
+Your timer must keep all three and take the latest arrival over them for setup and maximum clock-to-output, and the earliest for hold and minimum clock-to-output.
+OpenSTA does so, as the ``read_liberty`` of OpenROAD and ``sta`` on this project's machine, since the groups differ in their edges.
+A reader that keeps one group of a pin pair, or merges repeated groups, takes the wrong side, so check yours against the table below before you use the views.
+The input arcs (setup and hold) are single tables, written by ``write_timing_model`` from the longest data path for setup and the shortest for hold.
+
+``flow/scripts/model_arcs.tcl`` writes the output groups.
+It times each clock-to-output arc and each combinational arc again on the extracted layout, at both sides of the corner, with the output wire's resistance times your load, which ``write_timing_model``'s lumped tables leave out.
+It also adds the clock arc of ``west_ready``, which ``write_timing_model`` leaves out because ``west_ready`` also has combinational arcs from ``west_data[0]`` and ``west_last``.
+Each table has nine points, at the pin's capacitance plus 0 to 300 fF of port load, because your tool adds the pin's capacitance to the load that you set.
+The transition tables are ``write_timing_model``'s, from the longest path, in all three groups.
+
+``scripts/check_timing_model.sh`` times the slow and fast views of each level against its final netlist and extraction at every port, with the SDC's loads, and holds every setup, hold, longest-path and shortest-path figure of both corners within 2 ps.
+The paths that differ most between the two sides are these, so a view of one table an arc misreads them:
+
+.. list-table:: Shortest against longest path, fast corner, 10 fF (the partition in ``timing_model_7``, the top in ``timing_model_9``)
+   :header-rows: 1
+
+   * - output
+     - shortest path (ns)
+     - longest path (ns)
+     - cause
+   * - ``tkx_part`` ``north_row_out[93]`` rising
+     - 1.127
+     - 1.719
+     - each edge-row bit is a column multiplexer, whose data register is nearer than its column select
+   * - ``tkx_top`` ``west_ready``
+     - 1.768
+     - 1.920
+     - ``u_west/close_ok_q`` reaches it through one gate fewer than ``u_west/ready_q``, which also drives a long wire
 
 You can use:
 
 * the LEF for placement and routing, and the GDS for the chip's merge, DRC and LVS, with ``6_final_pg.v`` as its netlist
-* the timing models for chip-level timing, or the netlist ``6_final.v`` and its extraction with the partition's models, as the top is signed off, minding the partition's edge rows above
+* the timing models for chip-level timing, or the netlist ``6_final.v`` and its extraction with the partition's models, as the top is signed off
 * flat timing with the partitions' own netlists and extraction, as ``scripts/flat_timing.sh`` times the two levels
 * the SDC views to time the block alone as sign-off does
 
@@ -804,10 +819,10 @@ Known limitations
      - figure
    * - The partition's setup margin is small, so chip fill or wiring over it can take it.
      - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_9``, as in release 1.0); the top has +0.480 ns (``top_pre_20``)
-   * - The partition's fast view gives the edge rows' clock-to-output from the longest path, so hold at a neighbour's row input read through it is optimistic (see Views).
-     - up to 696 ps at ``south_row_out[13]`` (``timing_model_5``); the top's hold at the row inputs reads +1.026 ns through the views and +0.542 ns with the arcs timed again (``timing_model_6``), and flat timing +0.139 ns across the edges (``make_signoff_10``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
-     - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``)
+     - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``); the top's hold at the partitions' row inputs reads 44 to 91 ps higher through the partition's views than flat at fast (``timing_model_9``)
+   * - Each output's early arrival is in timing groups of its own, which a reader must keep apart from the late one (see Views).
+     - OpenSTA keeps them; a reader that keeps one group of a pin pair reads the late table for both sides, so the early arrival comes up to 0.70 ns late at fast and 1.60 ns at slow at the partition's edge rows, and about 0.1 ns and 0.29 ns at ``west_ready`` (``timing_model_7``, ``timing_model_8``)
    * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.
      - up to 12,372 cycles by the bound; 8,106 in the bench's ``heavy`` run and 5,695 in its uneven segment (``bench_2``), against 3,174 for balanced heaps
    * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.

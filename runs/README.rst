@@ -859,3 +859,53 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``bench.rst``
+   * - control_mutants_1
+     - ``tkx_part`` RTL
+     - SymbiYosys proofs of the partition's controls 93 and 103 (``run_control_mutant_proof.sh``): control 93's slot toggling and lost slot gate no insert, pop or level 1 write (k-induction, depth 8); control 103 leaves the six clock gates' test enables equal while ``scan_en`` rises only with ``test_mode``; PASS in 13 s, each fault mode fails (13 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - timing_model_7
+     - ``tkx_part``
+     - views in three groups an output (longest path, shortest rise, shortest fall) from ``model_arcs.tcl``, after two groups of one pin pair failed (OpenSTA keeps the first: 376 of 2,010); check with both sides of each corner in its verdict: new views PASS 4,020 figures, worst 0.01 ps; release 1.1's views FAIL 752; both planted faults caught alone; LEF, SDC and insertion files equal to release 1.1's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_model/README.rst``
+   * - timing_model_8
+     - ``tkx_top``
+     - the top's views in the new form on release 1.1's layout (``top_final_20``): PASS 3,592 figures, worst 0.01 ps; release 1.1's top views FAIL 16, all ``west_ready`` and the paths into it (105 ps early at fast, 291 ps late at slow)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``timing_model/README.rst``
+   * - top_final_21, top_record_21
+     - ``tkx_top``
+     - the top from synthesis on the partition's new views: 3 clock buffers and 1 slew size-up in the ECO, no timing edit; signoff --only size, placement, routing, power, slack, exceptions, constrained --record passed (102.89 mW)
+     - +0.476 (ECO start +0.476)
+     - 0.0
+     - +0.083 (ECO start +0.084)
+     - 0
+     - 0
+     -
+     - ``top_route.rst``
+   * - timing_model_9, row_hold_1
+     - both
+     - on ``top_final_21``: timing-model check PASS at both levels (3,592 and 4,020 figures, worst 0.01 ps), both faults caught alone at each; hold at the partitions' row inputs through the views and flat, at slow and fast, on release 1.1's and the rebuilt top (``row_input_hold.sh``); flat timing +0.325 / +0.220 ns at slow, +0.801 / +0.038 ns at fast, +0.126 ns hold across the partitions' edges
+     -
+     -
+     - +0.541 (row inputs, views, fast), +0.478 flat
+     -
+     -
+     -
+     - ``timing_model/README.rst``

@@ -407,6 +407,7 @@ The whole script takes 8 s, and the fault mode 3 s.
 What the proof leaves to reading: that ``u_west``, ``u_merge`` and ``u_registers`` share ``core_rst_n``, ``clk``, ``segment_end`` and ``merge_done`` in ``rtl/tkx_top.sv`` (read, not proved), that ``core_rst_n`` is asserted at power-up (assumed in the miter and the merge proof), and reset recovery and removal timing, which a stepped model cannot show.
 The merge's and the west stage's own assertions are left out of those two proofs, since free inputs break their stream rules.
 The proof stands beside ``signoff``'s mutant check and does not change its score: control mutant 103 is still a survivor there, and the top's control score stays 19 of 20, below release 1.0's 20 of 20.
+From release 1.2 the project's bar on mutants reads: every survivor is caught by a test, or proved to change no output by a proof that runs in CI with a fault mode that must fail. The top's 19 of 20 meets it with this proof, so the pending row that listed the score is gone.
 
 ``signoff run signoff/tkx_top.toml --only faults -j 3`` on ``bench_2``'s tree caught all six planted faults then listed, ``merge_tie_lower_partition`` included:
 

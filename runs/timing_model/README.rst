@@ -1,7 +1,7 @@
 Timing models
 =============
 
-Runs ``timing_model_1`` to ``timing_model_4`` are of the top's models, ``timing_model_5`` and ``timing_model_6`` of the partition's.
+Runs ``timing_model_1`` to ``timing_model_4`` are of the top's models, ``timing_model_5`` and ``timing_model_6`` of the partition's, and ``timing_model_7`` to ``timing_model_9`` of release 1.2's views of both levels.
 
 Run ``timing_model_1``: ``scripts/check_timing_model.sh`` on the build of commit 2e55abc, layout ``top_final_14``, with the models ``build/tkx_top/abstract/tkx_top_{slow,fast}.lib`` that ``flow/scripts/abstract.tcl`` then wrote from it.
 The fixes that it led to, and the runs that pass, are at the end.
@@ -276,7 +276,7 @@ On ``timing_model_6``'s trial models, where nothing else fails, it fails on exac
 timing_model_6: trial, the partition's clock arcs timed again
 -------------------------------------------------------------
 
-``scripts/trial_part_model_retime.sh`` copies the partition's final database, extraction and committed views into a scratch tree under ``build/``, sets ``model_retime_clock_arcs`` for the partition there only, and runs ``flow/scripts/model_arcs.tcl`` once for each corner, as ``flow/tkx_top/views.tcl`` does for the top.
+``scripts/trial_part_model_retime.sh`` (removed in release 1.2, whose flow does what it tried; commit 400cd8d holds it) copies the partition's final database, extraction and committed views into a scratch tree under ``build/``, sets ``model_retime_clock_arcs`` for the partition there only, and runs ``flow/scripts/model_arcs.tcl`` once for each corner, as ``flow/tkx_top/views.tcl`` does for the top.
 Each clock arc is then timed on the extracted layout at nine port loads, from the shortest path in the fast session and the longest in the slow and typical ones.
 It then runs the check on the trial models, and times the top's hold at the fast corner in ``func`` mode (the top's netlist, fast extraction and ``constraints/tkx_top.func.sdc``, in sta) at the partitions' row inputs, once with the committed fast view and once with the trial's.
 The flow and the committed views are not changed.
@@ -320,3 +320,152 @@ The whole script took about 5 min with this step.
 
 So switching the retiming on for the partition would mend its views, and on the present top layout signoff's timing would stay as it is, with the hold at the row inputs about 0.5 ns less and still passing.
 It changes the partition's three Liberty views, and through them the top's build and its sign-off, so it needs a release of its own, with the partition's other views and layout kept and shown equal.
+
+timing_model_7: views right on both sides
+-----------------------------------------
+
+A reader times setup and maximum clock-to-output from the latest arrival at a model's output, and hold and minimum clock-to-output from the earliest, at every corner.
+A view with one table an arc gives both from the same table, so it can be right on one side only where the shortest and longest paths differ.
+``timing_model_5`` showed how far apart they are at the partition's edge rows.
+
+Three forms were considered.
+
+- A pair of views per corner, one read with ``read_liberty -min`` and one with ``-max``. OpenSTA takes that pair, but ``signoff`` reads each corner's view of a macro with a plain ``read_liberty`` (its ``sta.tcl`` under ``build/signoff/tkx_top/timing``), and its ``[[macro]]`` ``lib`` key maps one file to each corner, so sign-off could not be given the pair.
+- Two timing groups per output, with the same related pin and type, one tabled from the longest path and one from the shortest. The partition's views were written this way and checked: the check failed 376 of 2,010 figures, every one the fast shortest path of an edge-row bit, with the longest path's value (``north_row_out[93]`` rising, 1.71864 ns in the model against 1.12721 ns in the netlist). OpenSTA's Liberty reader keeps one group of a pin pair, type, condition and set of edges, and drops any repeat (``LibertyCell::makeTimingArcMap``), so the second group was never read.
+- Three groups per output: the longest path's rise and fall tables in one, then the shortest path's rise table and its fall table in a group each. The groups then differ in their edges, so OpenSTA keeps all three as arcs of their own, and takes the latest arrival over them for setup and the earliest for hold. This is the form now written.
+
+``flow/scripts/model_arcs.tcl`` writes it for both levels at every corner.
+It times each clock-to-output arc and each combinational arc again on the extracted layout, at nine port loads, once from the longest path and once from the shortest, in the session of the model's corner.
+The partition's clock arcs are now timed again as the top's have been since ``timing_model_4``, so ``scripts/trial_part_model_retime.sh`` was removed.
+The transition tables are still ``write_timing_model``'s, from the longest path, in all three groups.
+
+The check now puts both sides of each corner into its verdict: setup, hold and the longest and shortest path to each output, at slow and at fast, so 4,020 figures at the partition and 3,592 at the top.
+Its planted faults are two, each in a copy of one model, and each must be the only failure of its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - partition
+     - top
+   * - setup
+     - slow setup (rise) of an input 0.2 ns higher
+     - ``in_data[7]``, caught alone
+     - ``west_data[7]``, caught alone
+   * - early
+     - fast shortest-path rise table of an output given its longest path's values, as a view of one table an arc has it
+     - ``north_row_out[93]``, caught alone (591.43 ps)
+     - ``west_ready``, caught alone
+
+``west_ready`` is the only output of the top whose shortest and longest fast paths differ by more than 0.01 ps (97 ps at the least load), so it carries the top's early fault.
+
+The partition's views were written from the build of release 1.1's partition (its database, netlist and extraction have release 1.1's SHA-256), with the new step.
+Only the three Liberty views changed; the LEF, the two SDC views and the insertion files came out equal to the committed ones.
+
+.. list-table:: The partition's check, both sides of each corner in the verdict
+   :header-rows: 1
+
+   * - views
+     - figures
+     - outside 2 ps
+     - worst
+   * - release 1.1 (committed until now)
+     - 4,020
+     - 752: the fast and slow shortest paths of every edge-row bit
+     - +1,602.80 ps, ``south_row_out[13]`` slow shortest path
+   * - new
+     - 4,020
+     - 0
+     - 0.01 ps
+
+timing_model_8: the top's views in the new form, on release 1.1's layout
+------------------------------------------------------------------------
+
+``make top-abstract`` with the new step, on the build of release 1.1's top (``top_final_20``), before the top was built again.
+The check passed 3,592 figures, worst 0.01 ps, and on release 1.1's committed top views it fails 16: ``west_ready``'s fast longest path (105 ps early) and slow shortest path (291 ps late), and the paths from ``west_last`` and ``west_data[0]`` into it, fast longest (19 ps early) and slow shortest (51 ps late).
+
+timing_model_9: the rebuilt top and its views
+---------------------------------------------
+
+The top was built again from synthesis on the partition's new views (``top_final_21``, ``top_route.rst``), and ``make top-abstract`` wrote its views in the new form.
+On that build the check passed at both levels, 3,592 figures at the top and 4,020 at the partition, each within 0.01 ps, and ``--fault`` caught both planted faults alone at both levels.
+
+Hold at the partitions' row inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/row_input_hold.sh`` times the top in ``func`` mode with its SDC (derates and uncertainty included) and the flow's extraction, once through the partition's views and once flat, with the partition's netlist and extraction at each instance, at slow and at fast.
+It reports the worst hold slack of the paths through each row-input bus.
+The table gives it for release 1.1's top (``top_final_20``) with release 1.1's views and with the new ones, and for the rebuilt top (``top_final_21``) with the new ones; the flat figures use no view.
+
+.. list-table:: Hold at the row inputs (ns)
+   :header-rows: 1
+
+   * - row inputs
+     - release 1.1 views, fast
+     - new views, fast (``top_final_20``)
+     - flat, fast (``top_final_20``)
+     - new views, fast (``top_final_21``)
+     - flat, fast (``top_final_21``)
+     - new views, slow (``top_final_21``)
+     - flat, slow (``top_final_21``)
+   * - ``u_part0/north_row_in``
+     - +1.0259
+     - +0.5422
+     - +0.4986
+     - +0.5413
+     - +0.4978
+     - +1.5760
+     - +1.4766
+   * - ``u_part1/north_row_in``
+     - +1.0684
+     - +0.5847
+     - +0.5278
+     - +0.5402
+     - +0.4776
+     - +1.6179
+     - +1.4770
+   * - ``u_part1/south_row_in``
+     - +1.1618
+     - +0.7165
+     - +0.6260
+     - +0.7174
+     - +0.6269
+     - +2.1880
+     - +1.9849
+   * - ``u_part2/north_row_in``
+     - +1.1043
+     - +0.6206
+     - +0.5313
+     - +0.6774
+     - +0.5926
+     - +1.9953
+     - +1.8085
+   * - ``u_part2/south_row_in``
+     - +1.1465
+     - +0.7011
+     - +0.6209
+     - +0.7504
+     - +0.6764
+     - +2.2282
+     - +2.0614
+   * - ``u_part3/south_row_in``
+     - +1.1422
+     - +0.6968
+     - +0.6502
+     - +0.6437
+     - +0.5934
+     - +1.9209
+     - +1.8030
+
+At slow, release 1.1's views read +2.6876 ns at ``u_part0/north_row_in`` on ``top_final_20``, against +1.5799 ns with the new views and +1.4804 ns flat.
+The new fast views give ``timing_model_6``'s figures on release 1.1's layout to 0.1 ps, since the trial's fast tables were the shortest paths too.
+On ``top_final_21`` at fast, the worst path of each bus starts through the views at the neighbour's ``south_row_out[46]`` or ``north_row_out[93]``, and flat at that bit's data register in the neighbour's ``u_tile_store``, and ends at ``n_suppressed`` or ``m_suppressed`` in ``u_judgement``.
+
+On ``top_final_21``, hold through the new views still reads 44 to 91 ps above flat at fast and 99 to 203 ps at slow.
+That is the derate: the views hold none, and flat timing derates the partition's own cells and wires too.
+With the derates and uncertainty taken out of both sessions (``unset_timing_derate`` and zero uncertainty after the SDC, a scratch copy of the script), the fast figures of ``top_final_21`` agree within 26 ps, +0.7064 against +0.7327 ns at ``u_part0/north_row_in``.
+The integration notes tell the user to apply derates to the views.
+
+Between the two layouts the figures through the new views differ by up to 0.057 ns (``u_part2/north_row_in``), because the rebuilt top placed and buffered its row channels again, and the flat figures follow them.
+Flat timing of ``top_final_21`` (``scripts/flat_timing.sh`` on the signoff folders of the record run) passed with +0.325 ns setup and +0.220 ns hold at slow, +0.801 ns setup and +0.038 ns hold at fast, and +0.126 ns hold across the partitions' edges at fast (release 1.1: +0.139 ns).
