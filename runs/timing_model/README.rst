@@ -396,70 +396,102 @@ Hold at the partitions' row inputs
 
 ``scripts/row_input_hold.sh`` times the top in ``func`` mode with its SDC (derates and uncertainty included) and the flow's extraction, once through the partition's views and once flat, with the partition's netlist and extraction at each instance, at slow and at fast.
 It reports the worst hold slack of the paths through each row-input bus.
-The table gives it for release 1.1's top (``top_final_20``) with release 1.1's views and with the new ones, and for the rebuilt top (``top_final_21``) with the new ones; the flat figures use no view.
+The tables give it for release 1.1's top (``top_final_20``) with release 1.1's views and with the new ones, and for the rebuilt top (``top_final_21``) with the new ones. The flat figures use no view.
 
-.. list-table:: Hold at the row inputs (ns)
+.. list-table:: Hold at the row inputs, fast corner (ns)
    :header-rows: 1
 
    * - row inputs
-     - release 1.1 views, fast
-     - new views, fast (``top_final_20``)
-     - flat, fast (``top_final_20``)
-     - new views, fast (``top_final_21``)
-     - flat, fast (``top_final_21``)
-     - new views, slow (``top_final_21``)
-     - flat, slow (``top_final_21``)
+     - ``top_final_20``, release 1.1 views
+     - ``top_final_20``, new views (``timing_model_6``'s at fast)
+     - ``top_final_20``, flat
+     - ``top_final_21``, new views
+     - ``top_final_21``, flat
    * - ``u_part0/north_row_in``
      - +1.0259
      - +0.5422
      - +0.4986
      - +0.5413
      - +0.4978
-     - +1.5760
-     - +1.4766
    * - ``u_part1/north_row_in``
      - +1.0684
      - +0.5847
      - +0.5278
      - +0.5402
      - +0.4776
-     - +1.6179
-     - +1.4770
    * - ``u_part1/south_row_in``
      - +1.1618
      - +0.7165
      - +0.6260
      - +0.7174
      - +0.6269
-     - +2.1880
-     - +1.9849
    * - ``u_part2/north_row_in``
      - +1.1043
      - +0.6206
      - +0.5313
      - +0.6774
      - +0.5926
-     - +1.9953
-     - +1.8085
    * - ``u_part2/south_row_in``
      - +1.1465
      - +0.7011
      - +0.6209
      - +0.7504
      - +0.6764
-     - +2.2282
-     - +2.0614
    * - ``u_part3/south_row_in``
      - +1.1422
      - +0.6968
      - +0.6502
      - +0.6437
      - +0.5934
+
+.. list-table:: Hold at the row inputs, slow corner (ns)
+   :header-rows: 1
+
+   * - row inputs
+     - ``top_final_20``, release 1.1 views
+     - ``top_final_20``, new views (slow views of the new form, which ``timing_model_6`` did not time)
+     - ``top_final_20``, flat
+     - ``top_final_21``, new views
+     - ``top_final_21``, flat
+   * - ``u_part0/north_row_in``
+     - +2.6876
+     - +1.5799
+     - +1.4804
+     - +1.5760
+     - +1.4766
+   * - ``u_part1/north_row_in``
+     - +2.8233
+     - +1.7157
+     - +1.5916
+     - +1.6179
+     - +1.4770
+   * - ``u_part1/south_row_in``
+     - +3.0693
+     - +2.1837
+     - +1.9808
+     - +2.1880
+     - +1.9849
+   * - ``u_part2/north_row_in``
+     - +2.9725
+     - +1.8649
+     - +1.6630
+     - +1.9953
+     - +1.8085
+   * - ``u_part2/south_row_in``
+     - +3.0053
+     - +2.1198
+     - +1.9344
+     - +2.2282
+     - +2.0614
+   * - ``u_part3/south_row_in``
+     - +2.9286
+     - +2.0431
+     - +1.9383
      - +1.9209
      - +1.8030
 
-At slow, release 1.1's views read +2.6876 ns at ``u_part0/north_row_in`` on ``top_final_20``, against +1.5799 ns with the new views and +1.4804 ns flat.
 The new fast views give ``timing_model_6``'s figures on release 1.1's layout to 0.1 ps, since the trial's fast tables were the shortest paths too.
+An OpenROAD session, which reads the views as ``signoff``'s timing does (``read_liberty``, then the final database of ``top_final_21`` with its fast extraction and the same SDC), gave +0.5413 ns at ``u_part0/north_row_in`` and +0.7174 ns at ``u_part1/south_row_in``, the same as ``sta``.
 On ``top_final_21`` at fast, the worst path of each bus starts through the views at the neighbour's ``south_row_out[46]`` or ``north_row_out[93]``, and flat at that bit's data register in the neighbour's ``u_tile_store``, and ends at ``n_suppressed`` or ``m_suppressed`` in ``u_judgement``.
 
 On ``top_final_21``, hold through the new views still reads 44 to 91 ps above flat at fast and 99 to 203 ps at slow.
