@@ -7,17 +7,17 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
-Run ``make_signoff_10`` is ``make signoff`` on commit a6259e0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
-``make_signoff_9``, on commit 5f4b3b0, built the same layouts, netlists, SPEF and GDS as ``make_signoff_10``, with older timing models of the top, so figures that name it hold for release 1.1.
-All of them have the same outline, pins and grid, and release 1.1 has the same partition as ``make_signoff_7`` and ``make_signoff_6``, to the byte in its database, DEF and netlists.
-Its sign-off figures are in ``runs/make_signoff.rst``: 103.0 mW with the partitions, static drop 0.298% on VSS and 0.201% on VDD, setup +0.087 ns in the partition and +0.480 ns in the top.
-Figures that still name ``make_signoff_5``, ``make_signoff_6``, ``make_signoff_7`` or ``top_final_19`` were not measured again on release 1.1; those of the partition alone still hold, since it did not change.
+Run ``make_signoff_12`` is ``make signoff`` on commit 9388c7a, release 1.2, ``make_signoff_10`` on commit a6259e0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
+All of them have the same outline, pins and grid.
+Release 1.2 has release 1.1's partition, to the byte in its database, DEF, netlists, GDS and extraction, with new Liberty views, and a top built again on those views (``top_final_21``).
+Its sign-off figures are in ``runs/make_signoff.rst``: 102.9 mW with the partitions, static drop 0.203% on VSS and 0.180% on VDD, setup +0.087 ns in the partition and +0.476 ns in the top.
+Figures of the top that name ``make_signoff_9``, ``make_signoff_10``, ``top_final_20`` or earlier runs were not measured again on release 1.2's top; those of the partition alone still hold, since its layout did not change.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
-.. figure:: ../runs/top_route/tkx_top_final_20.png
+.. figure:: ../runs/top_route/tkx_top_final_21.png
    :width: 100%
 
-   The routed block, run ``top_final_20``, which ``make_signoff_9`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
+   The routed block, run ``top_final_21``, which ``make_signoff_12`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
 
 Outline and placement
 ---------------------
@@ -363,10 +363,10 @@ Your grid must join them at the block's west and east edges, either by running t
 Place the block so that its origin lies on the chip's strap grid, or the straps will not line up.
 Any chip wire on TopMetal2 over the block must keep clear of the straps, and one on TopMetal1 would short the block's own straps.
 
-Sign-off's static drop of 0.298% on VSS and 0.201% on VDD (``make_signoff_9``; 0.178% and 0.146% in ``make_signoff_7``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
+Sign-off's static drop of 0.203% on VSS and 0.180% on VDD (``make_signoff_12``; 0.298% and 0.201% in ``make_signoff_9``, 0.178% and 0.146% in ``make_signoff_7``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
 The drop along the straps from your feeds on the two edges is therefore not in that figure, and you must count it in the chip's analysis.
 As an estimate, not a run: the block draws 102 mW at typical on the workload (``make_signoff_5``, of which 80.0 mW in the 18 SRAMs), about 85 mA, and 32 straps of TopMetal2 at 0.0145 ohm per square, 1,688 squares each, fed at both ends under an even load, drop about 8 mV (0.7%) at the middle on each net.
-The current density of the block's grid is at most 61.4% of Metal1's DC limit, on VSS in the band above the readout buffers (``make_signoff_9``; 35.8% in ``make_signoff_7``).
+The current density of the block's grid is at most 54.5% of Metal1's DC limit, on VDD in the north strip (``make_signoff_12``; 61.4% in ``make_signoff_9``, 35.8% in ``make_signoff_7``).
 
 Routing layers
 --------------
@@ -487,7 +487,7 @@ The port budgets below count from the top's ``clk`` register whose arrival is ne
 Your tree should reach the ``clk`` pin of each block that much ahead of the registers of the engine and the sifting stage that face it, and the ``hclk`` pin that much ahead of the fabric's registers on the AHB bus.
 Balance at the slow corner, where setup closes, and check hold with the fast figures.
 The top's own registers spread over 0.802 ns at the slow corner (``top_final_21``; 0.788 ns in release 1.1), against 1.368 ns in release 1.0, whose event registers were clocked 0.6 ns early.
-Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.216 ns (``top_pre_20``, ``u_east`` at slow), which the budgets allow for.
+Sign-off holds every register on a port path within 0.5 ns of the mean, and the worst was 0.205 ns (``make_signoff_12``, ``u_east`` at slow; 0.216 ns in release 1.1), which the budgets allow for.
 
 The ``clk`` pin drives one ``sg13g2_buf_16`` 71 um inside the west edge, 22.8 fF in all at the slow corner.
 The ``hclk`` pin drives one ``sg13g2_buf_16`` about 0.77 mm away in the north strip, 90 fF in all at the slow corner (``top_final_20``, not measured again on ``top_final_21``, whose floorplan and clock trunk are the same), so it needs a strong driver.
@@ -818,7 +818,7 @@ Known limitations
    * - limitation
      - figure
    * - The partition's setup margin is small, so chip fill or wiring over it can take it.
-     - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_9``, as in release 1.0); the top has +0.480 ns (``top_pre_20``)
+     - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_12``, as in release 1.0); the top has +0.476 ns
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``); the top's hold at the partitions' row inputs reads 44 to 91 ps higher through the partition's views than flat at fast (``timing_model_9``)
    * - Each output's early arrival is in timing groups of its own, which a reader must keep apart from the late one (see Views).

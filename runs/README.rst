@@ -904,8 +904,28 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - on ``top_final_21``: timing-model check PASS at both levels (3,592 and 4,020 figures, worst 0.01 ps), both faults caught alone at each; hold at the partitions' row inputs through the views and flat, at slow and fast, on release 1.1's and the rebuilt top (``row_input_hold.sh``); flat timing +0.325 / +0.220 ns at slow, +0.801 / +0.038 ns at fast, +0.126 ns hold across the partitions' edges
      -
      -
-     - +0.541 (row inputs, views, fast), +0.478 flat
+     - +0.540 (row inputs, views, fast), +0.478 flat
      -
      -
      -
      - ``timing_model/README.rst``
+   * - counter_mutant_1
+     - ``tkx_top`` RTL, scratch
+     - the top draw's survivor 19 (``u_segments.low_q[11]`` stuck at 0 in the low half's adder) put in a scratch copy of ``tkx_counter.sv``: the counter unit bench fails (``UNIT FAIL``, first at cycle 42)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - make_signoff_12, part_signoff_20, top_signoff_20, top_final_21
+     - both
+     - release 1.2: make signoff from a clean checkout of 9388c7a, unbroken (1 h 38 min), signoff --release at both levels: SIGNOFF PASS (32 and 33); own checks 24 of 24, every planted fault caught, the timing-model checks with both sides of each corner; the partition's layout and non-Liberty views equal release 1.1's, the top's files equal top_final_21's
+     - +0.087, +0.476 (ECO start +0.132, +0.476)
+     - 0.0
+     - +0.038, +0.083
+     - 0
+     - 0 (drc 734 s and 542 s, release rules)
+     - 52.4%
+     - ``make_signoff.rst``, ``release_1.2.rst``

@@ -373,6 +373,9 @@ The RTL then gained the split counters of the core registers (``rtl/tkx_counter.
 
 The top's draw caught 29 of 30 (26 failed runs and 3 hangs, 2 replaced as equivalent) and 19 of 20 in control logic, the same as ``bench_2``.
 The new survivor of the whole draw is bit 11 of the segment counter's low half stuck at 0, which shows only after 2,048 segments, far beyond the bench's forty seconds; ``scripts/run_counter_unit.sh`` compares both counter widths with a 32-bit reference in every cycle, after random loads that set every bit, but it is not one of ``signoff``'s benches, so the survivor stands there.
+Run ``counter_mutant_1`` (release 1.2) shows that the unit bench catches it: a scratch copy of ``rtl/tkx_counter.sv`` with line 25 changed to ``assign low_sum = {1'b0, low_q[LOW_BITS-1:12], 1'b0, low_q[10:0]} + (LOW_BITS + 1)'(step);``, built and run with ``tb/unit/tkx_counter_tb.sv`` as ``scripts/run_counter_unit.sh`` builds it, ended in ``UNIT FAIL`` (``step 3 count 4935f01e, expected 4936001e at cycle 42``).
+The change is in every instance of the unit bench's counters, where ``signoff``'s draw puts it in ``u_registers.u_segments`` alone, with the same parameters.
+The unit bench runs in CI, so this survivor is caught by a test under release 1.2's bar, although ``signoff`` still counts it.
 The top's control score of 19 of 20 stays below release 1.0's 20 of 20, for the ``segment_end_q`` survivor above, and is listed as open.
 
 Proof of the ``segment_end_q`` survivor (``segment_end_reset_1``)

@@ -415,3 +415,34 @@ Every file of ``build/views.sha256``, GDS and SPEF included, equals ``make_signo
 Both levels end in ``SIGNOFF PASS`` under the release bars with the three project rows in ``signoff/pending``, so ``make signoff`` fails only on the new own check, which fails as in ``timing_model_5`` (376 of 2,010 figures, the partition's committed views) and catches its planted fault.
 The figures are ``make_signoff_10``'s: setup +0.087 and +0.480 ns, hold +0.038 and +0.071 ns, 20.0 and 103.04 mW, flat timing +0.325 ns and +0.038 ns (+0.577 and +0.139 ns across the partitions' edges), and mutant scores 27 of 30 and 14 of 20 at the partition, 29 of 30 and 19 of 20 at the top.
 The bench checks and proofs of ``survivors_1`` (``bench.rst``) came after this commit, so this run does not include them.
+
+
+make_signoff_12: commit 9388c7a, release 1.2, from a clean checkout, unbroken
+------------------------------------------------------------------------------
+
+A fresh clone of commit 9388c7a, with an empty build folder, ``env -i``, an empty home folder and ``THREADS=8``, ran ``make signoff`` from 17:53 to 19:31 UTC (1 hour 38 minutes), with no step by hand, beside the CI run of the same commit for its first half hour and a few ``sta`` sessions of records.
+The partition's database, DEF, netlists, GDS, extraction, LEF, SDC views and insertion files have release 1.1's SHA-256, and its three Liberty views equal the committed ones.
+The top's files all have the SHA-256 of the build of ``top_final_21`` (``top_route.rst``), whose views are the committed ones.
+Its whole sign-off runs are ``part_signoff_20`` and ``top_signoff_20``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tkx_part: 32 passed; not applicable: frozen, levels
+   PASS  mutants      2 of 2 items passed, 670 s
+         note: survivor 19 (all): rtl/tkx_counter.sv:25: u_registers.u_segments.low_q[11] stuck at 0 in ...
+         note: survivor 103 (control): rtl/tkx_core_registers.sv:194: u_registers.segment_end_q is never reset
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS tkx_top: 33 passed; not applicable: frozen
+
+   pass  top-timing-model (5 s)
+   pass  timing-model-fails-on-bad-input (11 s)
+   pass  part-timing-model (11 s)
+   pass  part-timing-model-fails-on-bad-input (21 s)
+   pass  top-strict-antenna (1057 s)
+   pass  flat-timing (238 s)
+   signoff_checks: 24 passed, 0 failed
+
+Both levels end in ``SIGNOFF PASS`` under the release bars with one project row (``metal_density``) in ``signoff/pending``.
+Every own check passed and caught its planted faults; each timing-model check caught both of its faults alone.
+The top's strict antenna deck found no violation and tolerated one net at three points of ratio 200.2, against the limit of 200 and the 220 that the check allows; release 1.1's top had none.
+The figures are setup +0.087 and +0.476 ns, hold +0.038 and +0.083 ns, 20.0 and 102.9 mW, static drop 0.095% and 0.203%, flat timing +0.325 ns setup and +0.038 ns hold (+0.126 ns hold across the partitions' edges at fast), and mutant scores 28 of 30 and 15 of 20 at the partition, 29 of 30 and 19 of 20 at the top.
