@@ -33,7 +33,7 @@ Changes since release 1.1
      - reason
      - record
    * - Each output of both levels' Liberty views has three timing groups for each related pin: the longest path's rise and fall tables, then the shortest path's rise table and its fall table. Every group is timed on the extracted layout at nine port loads, at both sides of the view's corner. The partition's clock arcs are now timed again as the top's were.
-     - ``write_timing_model`` writes one table an arc, from the longest path, so the partition's fast view gave the edge rows' earliest arrival up to 0.70 ns late and hid that much hold at a neighbour's row inputs; every slow view did the same for hold at slow, and the top's fast view gave ``west_ready`` 105 ps early for setup. OpenSTA drops a second group of one pin pair, type and set of edges, so the early tables are split by edge.
+     - ``write_timing_model`` writes one table an arc, from the longest path, so the partition's fast view gave the edge rows' earliest arrival up to 0.70 ns late and hid that much hold at a neighbour's row inputs; the slow views did the same for hold at slow, and the top's fast view gave ``west_ready`` 105 ps early for setup. OpenSTA drops a second group of one pin pair, type and set of edges, so the early tables are split by edge.
      - ``timing_model/README.rst`` (``timing_model_5``, ``timing_model_7``, ``timing_model_8``)
    * - The top is built again from synthesis on the partition's new views (``top_final_21``).
      - The top's flow reads the partition's views. Its setup is +0.476 ns before the ECO and at sign-off (+0.480 ns in release 1.1), and its hold +0.083 ns (+0.071 ns).
