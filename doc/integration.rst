@@ -784,6 +784,7 @@ Each table has nine points, at the pin's capacitance plus 0 to 300 fF of port lo
 The transition tables are ``write_timing_model``'s, from the longest path, in all three groups.
 
 ``scripts/check_timing_model.sh`` times the slow and fast views of each level against its final netlist and extraction at every port, with the SDC's loads, and holds every setup, hold, longest-path and shortest-path figure of both corners within 2 ps.
+The typical views are written the same way, and no check compares them.
 The paths that differ most between the two sides are these, so a view of one table an arc misreads them:
 
 .. list-table:: Shortest against longest path, fast corner, 10 fF (the partition in ``timing_model_7``, the top in ``timing_model_9``)
