@@ -34,15 +34,6 @@ proc result {key value} {
   close $stream
 }
 
-# Read a SPEF and stop on any name it does not find. The reader maps the SPEF's divider onto the
-# netlist's escaped names by itself, so the session's divider stays '/'.
-proc read_parasitics {file args} {
-  set printed [captured {read_spef {*}$args $file}]
-  if {[llength [warnings_in $printed]]} {
-    error "$file does not fit the netlist [join $args]:\n[join [lrange [warnings_in $printed] 0 9] \n]"
-  }
-}
-
 proc ns {seconds} {
   format %.3f [sta::time_sta_ui $seconds]
 }

@@ -23,16 +23,10 @@ proc run {} {
   }
 
   # Read the parasitics, the top's first, then each partition's at its instance
-  set printed [captured {read_spef build/tkx_top/6_final_$::corner.spef}]
-  if {[llength [warnings_in $printed]]} {
-    error "the top's extraction does not fit:\n[join [lrange [warnings_in $printed] 0 9] \n]"
-  }
+  read_parasitics build/tkx_top/6_final_$::corner.spef
   if {$::side eq "flat"} {
     foreach instance {u_part0 u_part1 u_part2 u_part3} {
-      set printed [captured {read_spef -path $instance build/tkx_part/6_final_$::corner.spef}]
-      if {[llength [warnings_in $printed]]} {
-        error "the partition's extraction does not fit $instance:\n[join [lrange [warnings_in $printed] 0 9] \n]"
-      }
+      read_parasitics build/tkx_part/6_final_$::corner.spef -path $instance
     }
   }
   say "read the extraction"
