@@ -1,5 +1,24 @@
 # Formal proof script steps
-# Sourced by the run_*_proof.sh scripts after they set proof_label and work.
+
+# Read the mode (proof, or --fault), enter the proof's formal folder and make its work folder
+proof_start() {
+  proof_label=$1
+  local folder=$2 work_folder=$3
+  shift 3
+  case "${1:-}" in
+    "") mode=proof ;;
+    --fault) mode=fault ;;
+    *)
+      echo "usage: $0 [--fault]" >&2
+      exit 1
+      ;;
+  esac
+  cd "$(dirname "$0")/../formal/$folder"
+  work=../../build/$work_folder
+  mkdir -p "$work"
+  start=$SECONDS
+  proof_require_tools
+}
 
 # Stop on a missing tool
 proof_require_tools() {

@@ -2,22 +2,8 @@
 # Control mutant proofs
 set -uo pipefail
 
-case "${1:-}" in
-  "") mode=proof ;;
-  --fault) mode=fault ;;
-  *)
-    echo "usage: $0 [--fault]" >&2
-    exit 1
-    ;;
-esac
-
 source "$(dirname "$0")/proof_common.sh"
-cd "$(dirname "$0")/../formal/control_mutants"
-proof_label="control mutant proof"
-work=../../build/control_mutant_proof
-mkdir -p "$work"
-start=$SECONDS
-proof_require_tools
+proof_start "control mutant proof" control_mutants control_mutant_proof "$@"
 
 # Write mutant 93, whose sweep inverts the slot's next value: the slot toggles through the sweep and stays low
 # after its last address

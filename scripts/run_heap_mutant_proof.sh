@@ -2,22 +2,8 @@
 # Heap mutant proofs
 set -uo pipefail
 
-case "${1:-}" in
-  "") mode=proof ;;
-  --fault) mode=fault ;;
-  *)
-    echo "usage: $0 [--fault]" >&2
-    exit 1
-    ;;
-esac
-
 source "$(dirname "$0")/proof_common.sh"
-cd "$(dirname "$0")/../formal/heap_mutants"
-proof_label="heap mutant proof"
-work=../../build/heap_mutants
-mkdir -p "$work"
-start=$SECONDS
-proof_require_tools
+proof_start "heap mutant proof" heap_mutants heap_mutants "$@"
 
 # Write the select unit with bit 10 of the right child's rank stuck at 1 in its own compare
 echo "heap mutant proof: writing the select mutant"

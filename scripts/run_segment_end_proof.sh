@@ -2,23 +2,9 @@
 # Segment end reset proof
 set -uo pipefail
 
-case "${1:-}" in
-  "") mode=proof ;;
-  --fault) mode=fault ;;
-  *)
-    echo "usage: $0 [--fault]" >&2
-    exit 1
-    ;;
-esac
-
 source "$(dirname "$0")/proof_common.sh"
-cd "$(dirname "$0")/../formal/segment_end_reset"
-proof_label="segment end proof"
-work=../../build/segment_end_proof
+proof_start "segment end proof" segment_end_reset segment_end_proof "$@"
 source=../../rtl/tkx_core_registers.sv
-mkdir -p "$work"
-start=$SECONDS
-proof_require_tools
 
 # Write a renamed copy of the registers with one line replaced or dropped
 make_mutant() {

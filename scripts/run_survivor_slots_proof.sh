@@ -2,23 +2,9 @@
 # Survivor slot proof
 set -uo pipefail
 
-case "${1:-}" in
-  "") mode=proof ;;
-  --fault) mode=fault ;;
-  *)
-    echo "usage: $0 [--fault]" >&2
-    exit 1
-    ;;
-esac
-
 source "$(dirname "$0")/proof_common.sh"
-cd "$(dirname "$0")/../formal/survivor_slots"
-proof_label="survivor slots proof"
-work=../../build/survivor_slots_proof
+proof_start "survivor slots proof" survivor_slots survivor_slots_proof "$@"
 source=../../rtl/tkx_part_survivor_slots.sv
-mkdir -p "$work"
-start=$SECONDS
-proof_require_tools
 
 # Write a copy of the slots with one line replaced
 make_fault() {
