@@ -98,6 +98,7 @@ set port_loads {0.0 0.0025 0.005 0.01 0.02 0.04 0.08 0.16 0.3}
 # Lines of a timing group built from a copied group, with new related pin, type and delays at the given loads,
 # keeping the tables of the given edges only (rise, fall or both)
 proc timing_group {copy related type loads table edges} {
+  set edges_of {cell_rise rise rise_transition rise cell_fall fall fall_transition fall}
   set group {}
   set table_name ""
   set skip 0
@@ -108,7 +109,6 @@ proc timing_group {copy related type loads table edges} {
       continue
     }
     if {[regexp {^\s*(\w+)\(\S+\)\s*\{} $line -> table_name]} {
-      set edges_of {cell_rise rise rise_transition rise cell_fall fall fall_transition fall}
       if {![dict exists $edges_of $table_name]} {
         utl::error FLW 32 "a timing group holds a $table_name table, which this step does not copy"
       }
@@ -250,7 +250,6 @@ foreach job $jobs {
   set info [dict get $output_pins $pin]
   set loads [lmap load $port_loads {format %.5f [expr {[dict get $info capacitance] + $load}]}]
   set all {}
-  set missing 0
   foreach side {max min} {
     set delays($side) [dict create rise [dict get $table [list $job $side rise]] fall [dict get $table [list $job $side fall]]]
     set all [concat $all [dict get $delays($side) rise] [dict get $delays($side) fall]]
@@ -266,13 +265,13 @@ foreach job $jobs {
   if {$missing} {
     utl::error FLW 30 "$pin: no path from $related at some port loads or on one side"
   }
-  set pair [concat [timing_group $copy $related $type $loads $delays(max) {rise fall}] \
+  set written [concat [timing_group $copy $related $type $loads $delays(max) {rise fall}] \
     [timing_group $copy $related $type $loads $delays(min) rise] [timing_group $copy $related $type $loads $delays(min) fall]]
   if {$kind eq "add"} {
-    lappend edits [list [dict get $info end] 0 $pair]
+    lappend edits [list [dict get $info end] 0 $written]
     utl::info FLW 24 "$pin: added the $related arcs, [lindex [dict get $delays(min) rise] 0] to [lindex [dict get $delays(max) rise] 0] ns rising at the least load"
   } else {
-    lappend edits [list $start [expr {$end - $start + 1}] $pair]
+    lappend edits [list $start [expr {$end - $start + 1}] $written]
   }
   dict incr counts $kind
 }
