@@ -13,7 +13,7 @@ The routed top `top_final_21`, which `make_signoff_12` rebuilt bit for bit: the 
 Release 1.2 is commit 9388c7a.
 One `make signoff` from a clean checkout of it (`make_signoff_12`, `runs/make_signoff.rst`) built both levels and their views, ran `signoff run --release` on each, and ended in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`. Every own check passed (24 of 24) and caught its planted faults.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.1 in `runs/release_1.2.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_12` unless its run is named. The commits after 9388c7a change records and documents only.
+Every figure below comes from `make_signoff_12` unless its run is named. The commits after 9388c7a change records and documents, and three clean-ups of scripts with the same results: the proof scripts share their opening steps (`proof_start`), the STA scripts share `read_parasitics`, and `model_arcs.tcl` lost a dead line, with both levels' views written again equal to the committed ones to the byte.
 
 Changes since release 1.1 (commit a6259e0):
 
