@@ -89,7 +89,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 23 minutes for `.ci/run` on clean clones of 9388c7a, release 1.2, and of 914d99d (27 of 27 passed in each; only documents changed after them), since the partition is not routed for the top |
+| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; about 23 minutes for `.ci/run` on clean clones of 9388c7a, release 1.2, of 914d99d and of d183d5c, after the script clean-ups (27 of 27 passed in each; only documents changed after d183d5c), since the partition is not routed for the top |
 | `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); 1 hour 38 minutes at eight threads in `make_signoff_12`, beside a CI run for its first half hour |
 | `make views` | both levels to GDS, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the mutant proofs |
