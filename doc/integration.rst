@@ -684,30 +684,95 @@ No ATPG patterns have been made.
 Fill
 ----
 
-The block's rows are filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` cells and carry no decap cells, since these break the kit's rule M1.b.
-The channels between the partitions and the halos of 20 um around the SRAMs have no rows and hold no cells.
-The GDS has no metal, Activ or GatPoly fill.
-Sign-off's DRC ran the kit's main and extra rules on the block with the partitions and SRAMs as black boxes and left density out, and each partition's own DRC also left density out.
+The block is filled, and you must add no fill over it.
+Its rows are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells first and with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` where these do not fit, before detailed routing.
+Its GDS holds metal, Activ and GatPoly fill on datatype 22 of each layer, drawn by ``flow/scripts/fill.py`` in each level's top cell.
+Each partition holds its own fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1.
+The top cell holds the fill of the strips, the channels and the SRAM halos on those layers and on TopMetal2, which it also fills over the partitions between its supply straps, since the partitions draw no TopMetal2.
+Metal5 to TopMetal2 fill also lies over the top's two SRAMs, which draw nothing above Metal4.
+No Activ or GatPoly fill lies over a cell, an SRAM or a partition.
+The fill floats.
 
-.. list-table:: Fill cells (``make_signoff_7``)
+.. list-table:: Row fill cells (``part_final_10``, ``top_final_22``)
    :header-rows: 1
 
    * - level
-     - ``sg13g2_fill_1``
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
      - ``sg13g2_fill_2``
-     - rows, share of the outline
+     - ``sg13g2_fill_1``
    * - ``tkx_part``, each of four
-     - 13,471
-     - 198,542
-     - 76.8%
+     - 48,515
+     - 9,118
+     - 11,201
+     - 12,057
    * - ``tkx_top``, own
-     - 5,637
-     - 231,033
-     - 12.7%
+     - 61,715
+     - 3,492
+     - 4,670
+     - 5,000
 
-You must therefore fill the whole block with the chip, with the kit's fillers (Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2), and run the kit's density deck on the chip.
-The kit's density deck, run alone on release 1.1's GDS (``density_2`` in the project's run records, Density before fill), found the block below every global minimum but GatPoly's (Activ 27.3%, Metal1 22.7%, Metal2 12.1%, Metal3 16.9%, Metal4 9.8%, Metal5 12.8%, TopMetal1 5.2%, TopMetal2 5.8%) and broke no maximum density or slit rule.
-Fill over the block's signal layers adds capacitance that the block's timing does not include, and its setup margin is small (see Known limitations).
+.. list-table:: Density of the filled block, by the kit's density deck (``density_5``, ``density_6``)
+   :header-rows: 1
+
+   * - layer
+     - kit minimum
+     - kit maximum
+     - ``tkx_part`` alone
+     - ``tkx_top``
+   * - Activ
+     - 35
+     - 55
+     - 41.28
+     - 42.35
+   * - GatPoly
+     - 15
+     -
+     - 25.33
+     - 23.92
+   * - Metal1
+     - 35
+     - 60
+     - 42.37
+     - 44.50
+   * - Metal2
+     - 35
+     - 60
+     - 39.94
+     - 44.21
+   * - Metal3
+     - 35
+     - 60
+     - 38.36
+     - 43.86
+   * - Metal4
+     - 35
+     - 60
+     - 49.01
+     - 50.99
+   * - Metal5
+     - 35
+     - 60
+     - 44.81
+     - 48.39
+   * - TopMetal1
+     - 25
+     - 70
+     - 34.74
+     - 34.59
+   * - TopMetal2
+     - 25
+     - 70
+     - 0.00
+     - 35.32
+
+The partition alone breaks TM2.c, since it draws no TopMetal2, and every other global rule holds at both levels.
+At the top, which ``signoff``'s drc judges with the partitions' fill inside, no global or window rule is broken.
+
+Your chip's fill must stay out of the block's outline.
+The block's fill keeps 0.44 um (Metal3) or 0.5 um (Metal1, Metal2, Metal4, Metal5) inside the outline, 4.9 um on TopMetal1 and TopMetal2, 1.0 um on Activ and 10 um on GatPoly, and the block's pins and supply straps reach the outline.
+Keep your fill 1.0 um from the outline on Activ, GatPoly and Metal1 to Metal5, and 5 um on TopMetal1 and TopMetal2, which holds the kit's fill spaces to the block's shapes.
+The block's sign-off timing holds the fill's capacitance as a bound (see Views, and the project's run records, Density and fill).
 
 Memory release
 --------------
@@ -782,6 +847,14 @@ It times each clock-to-output arc and each combinational arc again on the extrac
 It also adds the clock arc of ``west_ready``, which ``write_timing_model`` leaves out because ``west_ready`` also has combinational arcs from ``west_data[0]`` and ``west_last``.
 Each table has nine points, at the pin's capacitance plus 0 to 300 fF of port load, because your tool adds the pin's capacitance to the load that you set.
 The transition tables are ``write_timing_model``'s, from the longest path, in all three groups.
+
+The cell's area in each timing view is the block's footprint, taken from the die outline, so it equals the LEF's ``SIZE``.
+The supplies ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and ``primary_ground``) with a ``voltage_map`` at the corner's voltage, and every signal pin and bus names them as its related power and ground pins.
+``write_timing_model`` makes signal inputs of the two supply pins, and these are removed.
+``cell_leakage_power`` is the leakage of the final layout at the view's corner, in the library's unit (1 pW), as ``report_power`` gives it in the same session with the SRAMs included and ``test_mode`` and ``scan_en`` at 0.
+The top's figure counts each partition at the leakage of the partition's committed view, so write the partition's views and commit them before the top's.
+``flow/scripts/view_supply.tcl`` writes these items at the end of each corner's ``model_arcs.tcl`` session.
+``scripts/check_view_supply.sh`` holds the views of both levels against their LEFs and a fresh power report of each layout, and reads every view with ``sta``.
 
 ``scripts/check_timing_model.sh`` times the slow and fast views of each level against its final netlist and extraction at every port, with the SDC's loads, and holds every setup, hold, longest-path and shortest-path figure of both corners within 2 ps.
 The typical views are written the same way, and no check compares them.

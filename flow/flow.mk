@@ -9,7 +9,8 @@ FLOW_SETTINGS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_GDS SLO
   DONT_USE_CELLS
 
 .PHONY: platform part-synth part-floorplan part-place part-cts part-route part-eco part-final part-abstract \
-  top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract views FORCE
+  top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract views FORCE \
+  part-fill-parasitics top-fill-parasitics
 
 # Platform copy
 # The script keeps its stamp unless the kit or the script changed, so stages see a new date only then
@@ -116,14 +117,19 @@ build/tkx_part/eco.odb: build/tkx_part/eco.hash
 build/tkx_part/final.hash: FORCE build/tkx_part/eco.odb
 	$(call hash_inputs,$@,build/tkx_part/eco.odb flow/scripts/final.tcl flow/scripts/gds.sh flow/scripts/clear_gds_time.py \
 	  $(COMMON_SCRIPTS) $(PART_SDC))
-build/tkx_part/6_final.gds: build/tkx_part/final.hash
+build/tkx_part/6_nofill.gds: build/tkx_part/final.hash
 	$(call run_stage,tkx_part,final,6_final*.spef)
 	$(call stream_gds,tkx_part,)
 
+build/tkx_part/fill.hash: FORCE build/tkx_part/6_nofill.gds
+	$(call hash_inputs,$@,build/tkx_part/6_nofill.gds flow/scripts/fill.py)
+build/tkx_part/6_final.gds: build/tkx_part/fill.hash
+	$(call fill_gds,tkx_part,)
+
 build/tkx_part/abstract.hash: FORCE build/tkx_part/6_final.gds
 	$(call hash_inputs,$@,build/tkx_part/6_final.odb build/tkx_part/6_final.gds \
-	  $(addprefix build/tkx_part/6_final,.spef _slow.spef _fast.spef) flow/scripts/abstract.tcl flow/scripts/model_arcs.tcl flow/scripts/views_sdc.tcl \
-	  $(COMMON_SCRIPTS) $(PART_SDC))
+	  $(addprefix build/tkx_part/6_final,.spef _slow.spef _fast.spef) flow/scripts/abstract.tcl flow/scripts/model_arcs.tcl \
+	  flow/scripts/view_supply.tcl flow/scripts/views_sdc.tcl $(COMMON_SCRIPTS) $(PART_SDC))
 build/tkx_part/abstract/tkx_part.lef: build/tkx_part/abstract.hash
 	$(call write_views,tkx_part)
 
@@ -134,6 +140,16 @@ define stream_gds
 	@$(STAGE_TIME) bash flow/scripts/gds.sh $(1) $(2) > build/$(1)/logs/gds.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/gds.log; exit 1; }
 	@tail -1 build/$(1)/logs/gds.log
+endef
+
+# Fill a level's GDS, in the top cell only, around the blocks placed in it
+# $(1): level, $(2): names of the hardened blocks inside it
+define fill_gds
+	@echo "flow: $(1) fill"
+	@$(STAGE_TIME) klayout -zz -rd level=$(1) -rd block_names="$(2)" -rd in_file=build/$(1)/6_nofill.gds \
+	  -rd out_file=build/$(1)/6_final.gds -r flow/scripts/fill.py > build/$(1)/logs/fill.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/fill.log; exit 1; }
+	@tail -1 build/$(1)/logs/fill.log
 endef
 
 # Write a level's views: each corner's timing model in a session of its own, since with several corners loaded
@@ -225,9 +241,14 @@ build/tkx_top/eco.odb: build/tkx_top/eco.hash
 build/tkx_top/final.hash: FORCE build/tkx_top/eco.odb build/tkx_part/6_final.gds
 	$(call hash_inputs,$@,build/tkx_top/eco.odb build/tkx_part/6_final.gds flow/scripts/final.tcl flow/scripts/gds.sh \
 	  flow/scripts/clear_gds_time.py $(COMMON_SCRIPTS) $(TOP_SDC))
-build/tkx_top/6_final.gds: build/tkx_top/final.hash
+build/tkx_top/6_nofill.gds: build/tkx_top/final.hash
 	$(call run_stage,tkx_top,final,6_final*.spef)
 	$(call stream_gds,tkx_top,build/tkx_part/6_final.gds)
+
+build/tkx_top/fill.hash: FORCE build/tkx_top/6_nofill.gds
+	$(call hash_inputs,$@,build/tkx_top/6_nofill.gds flow/scripts/fill.py)
+build/tkx_top/6_final.gds: build/tkx_top/fill.hash
+	$(call fill_gds,tkx_top,tkx_part)
 
 top-synth: build/tkx_top/1_synth.odb
 top-floorplan: build/tkx_top/floorplan.odb
@@ -240,7 +261,7 @@ top-final: build/tkx_top/6_final.gds
 build/tkx_top/abstract.hash: FORCE build/tkx_top/6_final.gds
 	$(call hash_inputs,$@,build/tkx_top/6_final.odb build/tkx_top/6_final.gds \
 	  $(addprefix build/tkx_top/6_final,.spef _slow.spef _fast.spef) $(PART_VIEWS) flow/scripts/abstract.tcl \
-	  flow/scripts/model_arcs.tcl flow/scripts/views_sdc.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
+	  flow/scripts/model_arcs.tcl flow/scripts/view_supply.tcl flow/scripts/views_sdc.tcl $(COMMON_SCRIPTS) $(TOP_SDC))
 build/tkx_top/abstract/tkx_top.lef: build/tkx_top/abstract.hash
 	$(call write_views,tkx_top)
 
@@ -253,3 +274,11 @@ views: part-abstract top-abstract
 	@cd build && sha256sum $(patsubst build/%,%,$(VIEW_FILES)) $(foreach level,tkx_part tkx_top,$(level)/abstract/*) \
 	  > views.sha256
 	@echo "flow: views of both levels in build/tkx_part/abstract and build/tkx_top/abstract, checksums in build/views.sha256"
+
+# Parasitics of a level with the metal fill of its GDS (TKX_FILL_GDS, by default build/LEVEL/6_final.gds), for
+# timing with fill. No stage reads them, so they are written on request only.
+part-fill-parasitics:
+	$(call run_stage,tkx_part,fill_parasitics,6_fill*.spef)
+
+top-fill-parasitics:
+	$(call run_stage,tkx_top,fill_parasitics,6_fill*.spef)

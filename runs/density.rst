@@ -1,7 +1,10 @@
-Density before fill
-===================
+Density and fill
+================
 
-The block carries no metal, Activ or GatPoly fill, and ``signoff``'s DRC leaves density out, so the kit's density deck was run on its own on release 1.1's GDS of each level, built by ``make_signoff_10``.
+Density before fill
+-------------------
+
+Up to release 1.2 the block carried no metal, Activ or GatPoly fill, and ``signoff``'s DRC left density out, so the kit's density deck was run on its own on release 1.1's GDS of each level, built by ``make_signoff_10``.
 The runs are ``density_1`` (``tkx_part``) and ``density_2`` (``tkx_top``, with the partitions and SRAMs merged).
 Each is one command of the kit's runner, with no deck copied or changed:
 
@@ -69,8 +72,137 @@ The lines of the runner's log are in ``density/part_excerpt.txt`` and ``density/
 
 Both runs fail, on the minimum densities only.
 At the top the deck flagged the global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (AFil.g, M1.j to M5.j, TM1.c, TM2.c), and the minimum coverage of 25% in 800 x 800 um windows: Metal2 to Metal5 in 53 or 54 windows each, that is nearly all, Metal1 in 40 and Activ in 3 (M1Fil.h to M5Fil.h, AFil.g2).
-The partition broke the same global rules; no window rule was flagged there, although its height (514 um) is less than the window's, and this was not looked into further.
+The partition broke the same global rules, and no window rule was flagged there.
+That follows from the deck, read after ``density_1``: where the layout is lower than a window (514 um against 800 um), the deck lays one row of windows from the bottom edge, each 800 um tall, and keeps only the windows that lie inside the layout's bounding box, so no window is left to judge on the partition alone.
+At the top, 2,476 um tall, the windows cover the partitions too.
 No maximum density, window maximum or slit rule (Slt.i, metal plates over 35 x 35 um) was broken at either level, and GatPoly meets its minimum.
 
-Fill is left to the chip, as the integration notes say (Fill): every layer from Activ to TopMetal2 but GatPoly needs it, Metal2 to Metal5 by a factor of two to nearly four, and the fill adds capacitance that the block's sign-off timing does not hold.
-No fill was tried here, since fill in the partition would change its GDS, which release 1.1 keeps as release 1.0's.
+Every layer from Activ to TopMetal2 but GatPoly needed fill, Metal2 to Metal5 by a factor of two to nearly four.
+Release 1.3 fills both levels (next section).
+
+Fill
+----
+
+Both levels are filled on their GDS by ``flow/scripts/fill.py``, a KLayout stage that runs after each level's GDS is streamed (``6_nofill.gds`` to ``6_final.gds``).
+The fill is written into the GDS alone, in each level's top cell, so the database, netlists and SPEF of a level are those of its routed layout.
+OpenROAD's ``density_fill`` was not used: it writes the fill into the database as ``dbFill`` shapes, which OpenRCX drops (``fill_timing_1``), so its extraction would not see the fill either, and the database is what sign-off holds the GDS to.
+The kit's own filler script was not used: it fills only inside a seal ring, its fixed tiles at 1.5 to 2 um from the drawn metal leave the routed lanes empty, and its Activ step did not end in 27 minutes on a 3 mm die (the ihp-sg13g2 notes of ``signoff help closing``).
+
+The stage finds every placed master by what it draws: a master that draws the SRAM layer is an SRAM, a master named as a block is a partition, and any other master that draws Activ, GatPoly, Cont, NWell or an implant is a cell.
+Metal fill goes over a macro only on the layers that the macro leaves free, so SRAMs take Metal5 and TopMetal1 fill and the partitions take the top's TopMetal2 fill, while Metal1 to TopMetal1 over a partition are the partition's own.
+Activ and GatPoly fill go over no cell, SRAM or partition, as ``signoff help decks`` requires, and keep the kit's spaces to the cells' shapes (AFil.c, c1, d, e and i, GFil.d, e and f).
+Each layer's free area is cut on a fixed grid from the outline's corner, so that the narrow lanes between wires take fill as well as open ground, and what is narrower than the smallest width is dropped.
+
+.. list-table:: Fill of each layer
+   :header-rows: 1
+
+   * - layer
+     - largest piece (um)
+     - space between pieces (um)
+     - space to drawn shapes (um)
+     - smallest width (um)
+   * - Metal1, Metal5
+     - 3.4 x 3.4
+     - 0.8
+     - 0.5
+     - 1.0
+   * - Metal2
+     - 3.8 x 3.8
+     - 0.6
+     - 0.5
+     - 1.0
+   * - Metal3
+     - 4.4 x 4.4
+     - 0.6
+     - 0.44
+     - 1.0
+   * - Metal4
+     - 3.0 x 3.0
+     - 0.8
+     - 0.5
+     - 1.0
+   * - TopMetal1
+     - 10 x 5
+     - 3.0
+     - 4.9
+     - 5.0
+   * - TopMetal2
+     - 5 x 10
+     - 3.0
+     - 4.9
+     - 5.0
+   * - Activ
+     - 4.6 x 4.6
+     - 1.0
+     - by rule, 0.42 to 1.5
+     - 1.0
+   * - GatPoly
+     - 5.0 x 1.4
+     - 10.0
+     - 1.1
+     - 1.4
+
+The deck holds metal fill to 0.42 um from drawn metal (MnFil.c) and to a width of 5 um (MnFil.a2), and TopMetal1 fill to 3 um (TM1Fil.c) and 10 um (TM1Fil.a1).
+
+Trials on release 1.2's partition
+---------------------------------
+
+The first fills ran on the partition of release 1.2 (``make_signoff_12``'s layout), whose rows hold plain fill cells.
+The stage's own figures are the fill's share of the outline, and the kit's deck judged the third (``density_3``, 168 s).
+
+.. list-table:: Fill trials on the partition (%, drawn and fill)
+   :header-rows: 1
+
+   * - run
+     - fill
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - Activ
+   * - ``density_1``
+     - none
+     - 25.77
+     - 13.76
+     - 19.49
+     - 11.41
+     - 15.31
+     - 30.66
+   * - ``fill_1``
+     - the platform's tiles (2 x 5 um at 1.0 um from metal, 1.2 um apart), the kit's Activ tiles (3.4 um, 1.6 um apart) 1.5 um off every cell
+     - 27.10
+     - 16.45
+     - 20.63
+     - 25.79
+     - 24.34
+     - 31.75
+   * - ``fill_2``
+     - pieces of up to 3.8 um on a grid, 0.5 um from metal, Activ pieces of up to 3.4 um off every cell at the kit's spaces
+     - 45.5
+     - 39.9
+     - 34.27
+     - 57.2
+     - 48.8
+     - 32.95
+   * - ``fill_3`` (``density_3``)
+     - the sizes of the table above, Activ pieces of up to 4.6 um 1.0 um apart
+     - 42.81
+     - 39.95
+     - 38.37
+     - 49.01
+     - 44.81
+     - 33.17
+
+``fill_1`` left the routed area almost empty: a 2 um tile with 1 um to each side needs a lane of four free tracks, which Metal2 and Metal3 rarely have.
+``fill_2`` met every metal minimum but Metal3's (34.27%), and took Metal4 to within 3 points of its 60% maximum, so ``fill_3`` gives Metal3 larger pieces at 0.44 um and Metal4 smaller ones.
+``density_3`` then broke only AFil.g (Activ 33.17%) and TM2.c (TopMetal2 0%), and GatPoly stood at 18.95%.
+
+Activ stayed short in all three, since the rows take 94.5% of the partition's outline and no device fill may go over a cell.
+The gain from tiles to pieces and from smaller to larger pieces, 2.5 points in all, was what the halos, channels and core margin could give.
+The rows themselves were the cause: they were filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2``, which hold 24% and 30% Activ, where ``sg13g2_decap_4`` and ``sg13g2_decap_8`` hold 49% and 50%.
+The rows are now filled with decap cells first (``flow/scripts/load.tcl``, ``route_in_detail``), before detailed routing, so that the router sees their Metal1.
+That reroutes both levels from the routing stage on, and leaves placement and the clock tree as they were.
+The flow had left decap cells out on the warning that they can break M1.b.
+The kit's Metal1, Activ, GatPoly, Cont and filler rule tables, run alone on the new partition's filled GDS with the SRAMs' insides drawn, found 201 M1.b markers (361 s), every one on the seam where bank C's two SRAMs abut, inside the kit's macros, which ``signoff``'s drc takes as black boxes.
+None lies at a decap cell.

@@ -23,10 +23,11 @@ proc run {} {
   }
 
   # Read the parasitics, the top's first, then each partition's at its instance
-  read_parasitics build/tkx_top/6_final_$::corner.spef
+  set prefix [expr {[info exists ::env(ROW_HOLD_SPEF_PREFIX)] ? $::env(ROW_HOLD_SPEF_PREFIX) : "6_final"}]
+  read_parasitics build/tkx_top/${prefix}_$::corner.spef
   if {$::side eq "flat"} {
     foreach instance {u_part0 u_part1 u_part2 u_part3} {
-      read_parasitics build/tkx_part/6_final_$::corner.spef -path $instance
+      read_parasitics build/tkx_part/${prefix}_$::corner.spef -path $instance
     }
   }
   say "read the extraction"

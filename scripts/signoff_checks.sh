@@ -57,6 +57,16 @@ signoff_level() {
   grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
 }
 
+# Pass only where the command ran and found a fault (exit status 1, not 2 for a check that could not run)
+expect_failure() {
+  "$@"
+  local status=$?
+  if [ "$status" -ne 1 ]; then
+    echo "signoff_checks: $* ended with status $status on a bad input, not 1"
+    return 1
+  fi
+}
+
 outline_check_fails_on_bad_input() {
   if TKX_CHECK_ODB=build/tkx_top/6_final.odb TKX_SPOIL=1 openroad -no_init -exit flow/scripts/check_outline.tcl; then
     echo "signoff_checks: the outline check passed a spoiled top"
@@ -96,6 +106,18 @@ run_check timing-model-fails-on-bad-input bash scripts/check_timing_model.sh --f
 # The partition's slow and fast timing models against the routed partition, and the same fault at its level
 run_check part-timing-model bash scripts/check_timing_model.sh --level tkx_part
 run_check part-timing-model-fails-on-bad-input bash scripts/check_timing_model.sh --level tkx_part --fault
+
+# Setup and hold of both levels and flat with the metal fill held at ground in the extraction, and the
+# check's own failure when the fill extraction adds nothing
+run_check fill-parasitics make --no-print-directory part-fill-parasitics top-fill-parasitics
+run_check fill-timing bash scripts/fill_timing.sh
+run_check fill-timing-fails-on-bad-input expect_failure bash scripts/fill_timing.sh --fault --part-only
+
+# Supply pins, footprint area and leakage of both levels' views, and the check's own failure on release 1.2's
+# views, which have none of them
+run_check view-supply bash scripts/check_view_supply.sh
+run_check view-supply-fails-on-bad-input expect_failure bash scripts/check_view_supply.sh --commit 9388c7a \
+  --out build/view_supply_release_1.2
 
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh

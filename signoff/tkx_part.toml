@@ -8,6 +8,11 @@ synth = "build/tkx_part/1_synth.v"
 odb = "build/tkx_part/6_final.odb"
 gds = "build/tkx_part/6_final.gds"
 
+# The kit's density rules are judged at the top, whose drc runs them on the merged GDS with the partitions and
+# their fill inside. On the partition alone they break TM2.c, since the partition draws no TopMetal2: the top
+# owns that layer over the whole die for its supply straps and fills it there. A failed drc here would also
+# leave the partition unverified as a black box at the top.
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tkx_part.func.sdc"]

@@ -8,6 +8,10 @@ synth = "build/tkx_top/1_synth.v"
 odb = "build/tkx_top/6_final.odb"
 gds = "build/tkx_top/6_final.gds"
 
+# The kit's density rules, on the filled GDS
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tkx_top.func.sdc"]

@@ -26,7 +26,7 @@ if {$stage eq "cts"} {
   estimate_parasitics -placement
 } else {
   # Take the corner's own extraction, as sign-off scales it
-  read_spef $build_dir/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
+  read_spef $build_dir/[expr {[info exists ::env(TKX_SPEF_PREFIX)] ? $::env(TKX_SPEF_PREFIX) : "6_final"}][dict get {slow _slow.spef typ .spef fast _fast.spef} $corner]
   # Read the SDC again on the extracted wires, since its port budgets count from the register whose clock
   # arrival is nearest the mean there, as sign-off's do (flow/scripts/final.tcl)
   read_flow_sdc

@@ -142,9 +142,31 @@ proc slew_misses {} {
   return $misses
 }
 
+# Gates that drive an output port's buffer with more than eco_port_drive_slew (ns), if the level sets it
+proc slow_port_drivers {} {
+  if {![info exists ::eco_port_drive_slew]} {
+    return {}
+  }
+  set drivers {}
+  # A port's net is found by its name, since get_nets takes no port, and a port on a net of another name (the
+  # scan outputs) is passed over
+  foreach port [get_ports -filter "direction == output"] {
+    set port_net [get_nets -quiet [get_full_name $port]]
+    if {[llength $port_net] != 1} continue
+    set buffer_output [get_pins -quiet -of_objects $port_net -filter "direction == output"]
+    if {[llength $buffer_output] != 1} continue
+    foreach input [get_pins -of_objects [get_cells -of_objects $buffer_output] -filter "direction == input"] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {[llength $driver] != 1 || [get_property $driver slew_max] < $::eco_port_drive_slew} continue
+      dict set drivers [get_full_name $driver] [get_full_name $port]
+    }
+  }
+  return $drivers
+}
+
 # With no miss and no clock net to split, the routed database stands as it is
 if {[llength $clock_groups] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target
-    && [dict size [slew_misses]] == 0} {
+    && [dict size [slew_misses]] == 0 && [dict size [slow_port_drivers]] == 0} {
   utl::report "eco: no miss and no clock net to split, the routed database stands"
   return
 }
@@ -244,6 +266,21 @@ dict for {name limit} [slew_misses] {
     utl::report [format "eco: buffer beside %s, slew %.3f ns" $name [get_property $pin slew_max]]
   }
   incr slew_edits
+}
+
+# Put a buffer beside each gate that drives a port's buffer over a slow wire, since fill over that wire
+# takes the most from the port's margin
+set port_buffers 0
+dict for {name port} [slow_port_drivers] {
+  set driver [get_pins $name]
+  set slew [get_property $driver slew_max]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -location $location \
+    -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  utl::report [format "eco: buffer beside %s toward %s, slew %.3f ns, now %.3f ns, setup at the port %.3f ns" \
+    $name $port $slew [get_property $driver slew_max] [pin_slack [get_ports $port] max]]
+  incr port_buffers
 }
 
 # Size up the gates on each setup miss, one gate at a time, where the miss shrinks and hold holds
@@ -384,8 +421,8 @@ foreach endpoint $endpoints {
     [pin_slack [get_pins $endpoint] max]]
   incr delayed
 }
-utl::report [format "eco: %d clock buffers, %d slew mends, %d delay cells made smaller, %d gates sized up, %d drive buffers, %d delay cells, setup %.3f ns, hold %.3f ns" \
-  $clock_buffers $slew_edits $downsized $resized $buffered $delayed [worst_setup] [worst_hold]]
+utl::report [format "eco: %d clock buffers, %d slew mends, %d port buffers, %d delay cells made smaller, %d gates sized up, %d drive buffers, %d delay cells, setup %.3f ns, hold %.3f ns" \
+  $clock_buffers $slew_edits $port_buffers $downsized $resized $buffered $delayed [worst_setup] [worst_hold]]
 
 # Legalize the new and resized cells alone, then route again every net on a cell that changed or moved, and
 # every net whose pins changed
@@ -412,6 +449,6 @@ if {$clock_buffers + $slew_edits + $downsized + $resized + $buffered + $delayed 
   }
 } else {
   global_route -end_incremental
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $::row_fill_cells
   global_connect
 }

@@ -32,7 +32,7 @@ cp "$tech_lef" "$build/klayout/tech.lef"
 
 # Merge the cells', the macros' and the blocks' GDS under the DEF
 echo "gds: merging $level"
-rm -f "$build/6_final.gds"
+rm -f "$build/6_nofill.gds"
 merged=$build/klayout/$level.gds
 GDS_ALLOW_EMPTY=$allow_empty klayout -zz -rd design_name="$level" \
   -rd in_def="$build/6_final.def" \
@@ -50,10 +50,10 @@ fi
 # Write the merged layout again with the GDS time stamps off (zero). def2stream.py puts the write time in the
 # library and structure headers and takes no writer options, and a rebuild must give the same bytes.
 echo "gds: clearing the write times"
-klayout -zz -rd in_file="$merged" -rd out_file="$build/6_final.gds" -r flow/scripts/clear_gds_time.py
+klayout -zz -rd in_file="$merged" -rd out_file="$build/6_nofill.gds" -r flow/scripts/clear_gds_time.py
 rm -f "$merged"
-if [[ ! -s $build/6_final.gds ]]; then
-  echo "gds: $build/6_final.gds was not written" >&2
+if [[ ! -s $build/6_nofill.gds ]]; then
+  echo "gds: $build/6_nofill.gds was not written" >&2
   exit 1
 fi
-echo "gds: wrote $build/6_final.gds"
+echo "gds: wrote $build/6_nofill.gds"

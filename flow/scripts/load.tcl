@@ -162,6 +162,8 @@ proc release_region_groups {} {
 # routing most. The top leaves more of Metal2 and Metal3 to the global route: with the partition's
 # adjustments its north strip overflowed by 2 between the readout buffers, and antenna repair then stopped
 # on the congestion (GRT-0232, run top_route_7).
+set ::row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
 proc set_flow_routing {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -173,18 +175,19 @@ proc set_flow_routing {} {
   }
 }
 
-# Fill the rows and route in detail, then repair the antennas that the routed wires still break and route
-# again, for at most the given rounds. Decap cells are left out of the fill, since they break rule M1.b.
-# Returns the router's violation count.
+# Fill the rows, decap cells first, and route in detail, then repair the antennas that the routed wires still
+# break and route again, for at most the given rounds. Returns the router's violation count.
+# Plain fill cells hold 24 to 30% Activ and decap cells 49 to 50%. The rows take 94% of the die and no Activ fill
+# may go over a cell, so only decap cells in the rows bring Activ to its 35% minimum.
 proc route_in_detail {drc_report iterations rounds} {
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $::row_fill_cells
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -or_seed 1 -verbose 1
   for {set round 0} {$round < $rounds && [check_antennas] > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
     detailed_placement
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    filler_placement $::row_fill_cells
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -or_seed 1 -verbose 1
   }

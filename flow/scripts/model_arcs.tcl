@@ -74,7 +74,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $build_dir/6_final.odb
-set spef $build_dir/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
+set spef $build_dir/[expr {[info exists ::env(TKX_SPEF_PREFIX)] ? $::env(TKX_SPEF_PREFIX) : "6_final"}][dict get {slow _slow.spef typ .spef fast _fast.spef} $corner]
 foreach clock $clock_pins {
   create_clock -name $clock -period 10.0 [get_ports $clock]
 }
@@ -286,3 +286,6 @@ set channel [open $model w]
 puts -nonewline $channel [join $lines "\n"]
 close $channel
 puts "model_arcs: [llength $edits] arc(s) written into $model, each as three timing groups (longest path, then the shortest path rising and falling)"
+
+# Add supplies, footprint and leakage
+source flow/scripts/view_supply.tcl

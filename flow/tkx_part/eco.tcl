@@ -17,6 +17,11 @@ set eco_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g
 # (run part_signoff_10); no other register's clock pin was over 120 ps at slow.
 set eco_clock_slew_limit 0.15
 
+# A row output's last gate drives the port's buffer over up to 130 um of wire. Fill over that wire, held at
+# ground, took 0.121 ns from north_row_out[41], whose sg13g2_a21oi_2 drove it with 0.45 ns of slew at slow
+# (fill_timing_1), so such a gate gets a buffer beside it.
+set eco_port_drive_slew 0.3
+
 # Liberty's fanout limit of 8 binds the tree's nets too; the mend splits a clock net with more loads
 set eco_clock_fanout_limit 8
 source flow/scripts/eco_mend.tcl

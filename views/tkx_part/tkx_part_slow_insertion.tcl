@@ -1,1 +1,1 @@
-set part_insertion_ns 1.753
+set part_insertion_ns 1.752

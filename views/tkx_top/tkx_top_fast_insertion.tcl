@@ -1,1 +1,1 @@
-set part_insertion_ns 1.568
+set part_insertion_ns 1.587

@@ -1,1 +1,1 @@
-set part_insertion_ns 2.301
+set part_insertion_ns 2.330
