@@ -7,17 +7,17 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
-Run ``make_signoff_12`` is ``make signoff`` on commit 9388c7a, release 1.2, ``make_signoff_10`` on commit a6259e0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
+Run ``make_signoff_13`` is ``make signoff`` on commit 847ce09, release 1.3, ``make_signoff_12`` on commit 9388c7a, release 1.2, ``make_signoff_10`` on commit a6259e0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
 All of them have the same outline, pins and grid.
-Release 1.2 has release 1.1's partition, to the byte in its database, DEF, netlists, GDS and extraction, with new Liberty views, and a top built again on those views (``top_final_21``).
-Its sign-off figures are in ``runs/make_signoff.rst``: 102.9 mW with the partitions, static drop 0.203% on VSS and 0.180% on VDD, setup +0.087 ns in the partition and +0.476 ns in the top.
-Figures of the top that name ``make_signoff_9``, ``make_signoff_10``, ``top_final_20`` or earlier runs were not measured again on release 1.2's top; those of the partition alone still hold, since its layout did not change.
+Release 1.3 is filled and its rows hold decap cells; the partition was routed again on release 1.2's placement and clock tree (``part_final_11``), and the top built again on its views (``top_final_22``).
+Its partition is signed off under the release bars (``make_signoff_13``, setup +0.187 ns, hold +0.018 ns, 20.0 mW, static drop 0.141%), and the top's release run passed every check that it reached (static drop 0.20% on VSS and 0.18% on VDD) but did not finish its ``drc``, so the top is not yet signed off (``runs/make_signoff.rst``).
+Figures that name ``make_signoff_12`` or earlier runs were not measured again on release 1.3's layouts, which differ in their routing.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
-.. figure:: ../runs/top_route/tkx_top_final_21.png
+.. figure:: ../runs/top_route/tkx_top_final_22.png
    :width: 100%
 
-   The routed block, run ``top_final_21``, which ``make_signoff_12`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
+   The routed block, run ``top_final_22``, which ``make_signoff_13`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
 
 Outline and placement
 ---------------------
@@ -361,7 +361,7 @@ The partitions' own supply pins are their TopMetal1 straps, which the top joins 
 TopMetal2 is the kit's top metal, so the chip cannot reach the straps from above.
 Your grid must join them at the block's west and east edges, either by running the chip's TopMetal2 straps at the same heights (pitch 75.6 um, VSS at 36.28 um and VDD at 74.08 um above the block's origin) into the pin shapes on each edge, or by continuing the block's straps a short way past its edges onto TopMetal1 straps of your own beside the block.
 Place the block so that its origin lies on the chip's strap grid, or the straps will not line up.
-Any chip wire on TopMetal2 over the block must keep clear of the straps, and one on TopMetal1 would short the block's own straps.
+TopMetal2 between the straps holds the block's fill, so no chip wire may run over the block on TopMetal2, and one on TopMetal1 would short the block's own straps.
 
 Sign-off's static drop of 0.203% on VSS and 0.180% on VDD (``make_signoff_12``; 0.298% and 0.201% in ``make_signoff_9``, 0.178% and 0.146% in ``make_signoff_7``) takes every strap as an ideal supply along its whole length, since each strap is a pin.
 The drop along the straps from your feeds on the two edges is therefore not in that figure, and you must count it in the chip's analysis.
@@ -411,8 +411,8 @@ Signals of the block route on Metal2 to Metal5, and Metal1 is used only inside c
 
 The figures count the top's own wires in ``top_signoff_12``, and the partitions route on the same layers.
 Treat Metal1 to TopMetal1 as fully taken over the whole outline.
-TopMetal2 carries only the straps, which leave 35.6 um clear between neighbours (8.1 um between the short VDD strap and the first VSS strap), so the chip can pass horizontal wires across the block on TopMetal2 between the straps.
-No chip wire over the block has been tried, and none is in the block's timing, crosstalk or antenna checks.
+TopMetal2 carries the straps and, between them, the block's fill (see Fill), so treat it as fully taken too.
+Up to release 1.2 the chip could pass wires across the block on TopMetal2 between the straps; the fill now takes that room.
 
 Clocks
 ------
@@ -693,7 +693,7 @@ Metal5 to TopMetal2 fill also lies over the top's two SRAMs, which draw nothing 
 No Activ or GatPoly fill lies over a cell, an SRAM or a partition.
 The fill floats.
 
-.. list-table:: Row fill cells (``part_final_10``, ``top_final_22``)
+.. list-table:: Row fill cells (``part_final_11``, ``top_final_22``)
    :header-rows: 1
 
    * - level
@@ -772,7 +772,7 @@ At the top, which ``signoff``'s drc judges with the partitions' fill inside, no 
 Your chip's fill must stay out of the block's outline.
 The block's fill keeps 0.44 um (Metal3) or 0.5 um (Metal1, Metal2, Metal4, Metal5) inside the outline, 4.9 um on TopMetal1 and TopMetal2, 1.0 um on Activ and 10 um on GatPoly, and the block's pins and supply straps reach the outline.
 Keep your fill 1.0 um from the outline on Activ, GatPoly and Metal1 to Metal5, and 5 um on TopMetal1 and TopMetal2, which holds the kit's fill spaces to the block's shapes.
-The block's sign-off timing holds the fill's capacitance as a bound (see Views, and the project's run records, Density and fill).
+The block's timing is met with the fill's capacitance held as a bound by the project's own check, not by ``signoff``'s extraction (see Views, and the project's run records, Timing with fill).
 
 Memory release
 --------------
@@ -817,7 +817,7 @@ The larger views are not committed, and the release record gives their SHA-256 f
    * - final database, DEF, netlist, and netlist with supplies
      - ``build/tkx_top/6_final.odb``, ``.def``, ``.v``, ``_pg.v``
      - no
-   * - GDS, with the partitions and SRAMs merged in
+   * - GDS, with the partitions and SRAMs merged in, and filled (see Fill)
      - ``build/tkx_top/6_final.gds``
      - no
    * - extraction at the slow corner's maximum (capacitance times 1.12) and the fast corner's minimum (0.88)
@@ -853,8 +853,13 @@ The supplies ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and ``
 ``write_timing_model`` makes signal inputs of the two supply pins, and these are removed.
 ``cell_leakage_power`` is the leakage of the final layout at the view's corner, in the library's unit (1 pW), as ``report_power`` gives it in the same session with the SRAMs included and ``test_mode`` and ``scan_en`` at 0.
 The top's figure counts each partition at the leakage of the partition's committed view, so write the partition's views and commit them before the top's.
+
 ``flow/scripts/view_supply.tcl`` writes these items at the end of each corner's ``model_arcs.tcl`` session.
 ``scripts/check_view_supply.sh`` holds the views of both levels against their LEFs and a fresh power report of each layout, and reads every view with ``sta``.
+
+The views and the SPEF come from the extraction without fill, as ``signoff``'s timing does, since neither extraction sees fill that lies in the GDS alone.
+``scripts/fill_timing.sh`` times the block with its fill held at ground in the extraction, which bounds each net's capacitance with fill from above, and meets setup and hold at every corner in both modes and flat (``fill_timing_2``).
+With that bound the top's worst setup at slow falls from +0.476 to +0.342 ns, the partition's from +0.186 to +0.099 ns, and the worst hold, at fast, from +0.020 to +0.011 ns, inside the partition.
 
 ``scripts/check_timing_model.sh`` times the slow and fast views of each level against its final netlist and extraction at every port, with the SDC's loads, and holds every setup, hold, longest-path and shortest-path figure of both corners within 2 ps.
 The typical views are written the same way, and no check compares them.
@@ -891,8 +896,8 @@ Known limitations
 
    * - limitation
      - figure
-   * - The partition's setup margin is small, so chip fill or wiring over it can take it.
-     - at sign-off +0.087 ns on ``north_row_out[41]`` (``make_signoff_12``, as in release 1.0); the top has +0.476 ns
+   * - The partition's hold margin at fast is small, and no extraction of the block sees its fill, which a grounded-fill bound stands in for (see Views).
+     - hold at fast +0.018 ns at sign-off (``make_signoff_13``) and +0.011 ns with the bound; setup at slow +0.186 and +0.099 ns in the partition, +0.476 and +0.342 ns in the top, without and with the bound (``fill_timing_2``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``); the top's hold at the partitions' row inputs reads 44 to 91 ps higher through the partition's views than flat at fast (``timing_model_9``)
    * - Each output's early arrival is in timing groups of its own, which a reader must keep apart from the late one (see Views).
@@ -901,5 +906,5 @@ Known limitations
      - up to 12,372 cycles by the bound; 8,106 in the bench's ``heavy`` run and 5,695 in its uneven segment (``bench_2``), against 3,174 for balanced heaps
    * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.
      - a read whose acknowledge is in the two-flop synchronizer when ``rst_n`` falls, about two ``hclk`` cycles
-   * - The block holds no fill, so it is below the kit's minimum densities, and chip fill and wiring over it are unchecked (see Fill and Routing layers).
-     - every global minimum but GatPoly's broken, and the 25% window minimum of Metal2 to Metal5 in nearly every 800 um window; no maximum or slit rule broken (``density_2``)
+   * - The partition alone breaks the kit's TopMetal2 density minimum, since the top owns TopMetal2 over it (see Fill).
+     - TopMetal2 0.00% in the partition alone, 35.32% at the top with the partitions inside (``density_5``, ``density_6``)

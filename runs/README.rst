@@ -929,3 +929,83 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0 (drc 734 s and 542 s, release rules)
      - 52.4%
      - ``make_signoff.rst``, ``release_1.2.rst``
+   * - fill_1, fill_2, fill_3, density_3
+     - ``tkx_part``
+     - fill trials on release 1.2's partition GDS (``flow/scripts/fill.py``): the platform's tiles left Metal2 at 16.45%; grid pieces at 0.5 um met every metal minimum but Metal3's (34.27%); the final sizes met every metal minimum, and the kit's deck alone broke AFil.g (Activ 33.17%, every free spot outside the cells filled) and TM2.c (168 s)
+     -
+     -
+     -
+     -
+     - density rules only
+     -
+     - ``density.rst``
+   * - density_4
+     - ``tkx_top``
+     - the top of release 1.2 filled, with TopMetal2 over the partitions: the kit's deck alone broke AFil.g alone (Activ 34.45%), every metal minimum and every window rule met (459 s)
+     -
+     -
+     -
+     -
+     - density rules only
+     -
+     - ``density.rst``
+   * - fill_timing_1
+     - both
+     - release 1.2's levels with ``fill_3``'s fill as grounded wires in OpenRCX (dbFill is ignored): capacitance +12.08% and +13.93%; FAIL, the partition's setup at slow -0.034 ns on ``north_row_out[41]`` (+0.087 ns without fill), every other slack met
+     - -0.034 with fill (partition), +0.356 (top), +0.117 flat
+     -
+     - +0.031 with fill (fast)
+     -
+     -
+     -
+     - ``fill_timing.rst``
+   * - part_final_11
+     - ``tkx_part``
+     - release 1.2's placement and tree, rows filled with decap cells before detailed routing, two port buffers in the ECO (bits 41 and 11), filled GDS
+     - +0.195 (final stage)
+     - 0.0
+     - +0.020 (final stage)
+     - 0
+     - 0
+     - 52.4%
+     - ``part_closure.rst``, ``density.rst``
+   * - top_final_22
+     - ``tkx_top``
+     - the top from synthesis on part_final_11's views, decap cells in its rows, filled GDS with TopMetal2 over the partitions; ECO 3 clock buffers and 1 slew size-up, as top_final_21
+     - +0.476 (ECO start +0.476)
+     - 0.0
+     - +0.065 (final stage; ECO start +0.081)
+     - 0
+     - 0
+     -
+     - ``top_route.rst``, ``density.rst``
+   * - density_5, density_6
+     - both
+     - the kit's deck alone on part_final_11's and top_final_22's GDS: the partition breaks TM2.c alone (it draws no TopMetal2; 216 s), the top no rule at all (595 s); Activ 41.28% and 42.35%
+     -
+     -
+     -
+     -
+     - density rules only
+     -
+     - ``density.rst``
+   * - fill_timing_2
+     - both
+     - part_final_11 and top_final_22 with their fill as grounded wires: capacitance +11.35% and +13.16%; PASS, setup with fill +0.099 ns (partition, slow), +0.342 ns (top), +0.140 ns flat, hold +0.011 ns (fast); ``--fault`` fails on the capacitance test
+     - +0.099 with fill (partition), +0.342 (top), +0.140 flat
+     -
+     - +0.011 with fill (fast)
+     -
+     -
+     -
+     - ``fill_timing.rst``
+   * - make_signoff_13, part_signoff_21, top_signoff_21
+     - both
+     - release 1.3: make signoff from a clean checkout of 847ce09, not finished: both levels bit for bit as part_final_11 and top_final_22; SIGNOFF PASS tkx_part: 32 passed; the top's run passed 28 checks and was in its drc's density deck when the session ended; every own check that ran passed with its faults caught; flat timing and the top's current density not reached
+     - +0.187 (partition), +0.476 (top, fill_timing_2)
+     - 0.0
+     - +0.018, +0.075 (top, fill_timing_2)
+     - 0
+     - partition 0 (drc 1,133 s); top not finished
+     - 52.4%
+     - ``make_signoff.rst``, ``release_1.3.rst``

@@ -206,3 +206,99 @@ That reroutes both levels from the routing stage on, and leaves placement and th
 The flow had left decap cells out on the warning that they can break M1.b.
 The kit's Metal1, Activ, GatPoly, Cont and filler rule tables, run alone on the new partition's filled GDS with the SRAMs' insides drawn, found 201 M1.b markers (361 s), every one on the seam where bank C's two SRAMs abut, inside the kit's macros, which ``signoff``'s drc takes as black boxes.
 None lies at a decap cell.
+
+The final fill (``density_5``, ``density_6``)
+---------------------------------------------
+
+``part_final_11`` and ``top_final_22`` are the levels rebuilt with decap cells in the rows, filled by the stage above.
+The kit's deck ran alone on each filled GDS, as in ``density_1`` and ``density_2`` (``--density_thr`` of 4 and 6).
+
+.. list-table:: Global density before and after fill (%)
+   :header-rows: 1
+
+   * - layer
+     - kit minimum
+     - kit maximum
+     - ``tkx_part`` before (``density_1``)
+     - ``tkx_part`` after (``density_5``)
+     - ``tkx_top`` before (``density_2``)
+     - ``tkx_top`` after (``density_6``)
+   * - Activ
+     - 35
+     - 55
+     - 30.66
+     - 41.28
+     - 27.32
+     - 42.35
+   * - GatPoly
+     - 15
+     -
+     - 18.84
+     - 25.33
+     - 17.28
+     - 23.92
+   * - Metal1
+     - 35
+     - 60
+     - 25.77
+     - 42.37
+     - 22.73
+     - 44.50
+   * - Metal2
+     - 35
+     - 60
+     - 13.76
+     - 39.94
+     - 12.06
+     - 44.21
+   * - Metal3
+     - 35
+     - 60
+     - 19.49
+     - 38.36
+     - 16.86
+     - 43.86
+   * - Metal4
+     - 35
+     - 60
+     - 11.41
+     - 49.01
+     - 9.82
+     - 50.99
+   * - Metal5
+     - 35
+     - 60
+     - 15.31
+     - 44.81
+     - 12.83
+     - 48.39
+   * - TopMetal1
+     - 25
+     - 70
+     - 5.83
+     - 34.74
+     - 5.23
+     - 34.59
+   * - TopMetal2
+     - 25
+     - 70
+     - 0.00
+     - 0.00
+     - 5.77
+     - 35.32
+
+The partition's run took 216 s and broke TM2.c alone.
+The top's run took 595 s and broke no rule: no global minimum or maximum, no window rule of any layer and no slit rule.
+``density_2`` had taken 3,326 s on the unfilled top and ``density_4`` 459 s on the first filled one; why the filled top runs faster was not looked into.
+
+The partition draws no TopMetal2, since the top owns that layer over the whole die for its supply straps, 2.2 um wide every 37.8 um.
+The four partitions sit 551.88 um apart, which is 14.6 strap pitches, so the straps cross each partition at a different place, and a partition's own TopMetal2 fill would have to keep clear of all four sets of straps, which leaves no room.
+The top fills TopMetal2 over the partitions instead, between its straps.
+
+What the top's density run reads
+--------------------------------
+
+``signoff``'s drc runs the kit's main deck on a copy of the GDS in which the partitions and SRAMs are black boxes, and the density deck on ``files.gds`` itself, which the flow merges with the partition's filled GDS.
+So the top's density run reads the partitions' cells with all their fill inside, as ``density_6`` did.
+This was read in ``signoff``'s source and seen in ``make_signoff_13``: the layout that its top drc wrote for the density deck (``drc/density.gds``) holds four instances of ``tkx_part``, whose cell holds 61,971 Metal2 fill pieces, the count of the partition's fill stage, beside the top cell's own 101,736.
+That is why density is judged at the top, with ``[decks] density = true`` in ``signoff/tkx_top.toml``, and left out of the partition's own sign-off: there it would break TM2.c, and a partition whose drc fails is no longer a verified black box at the top.

@@ -446,3 +446,20 @@ Both levels end in ``SIGNOFF PASS`` under the release bars with one project row 
 Every own check passed and caught its planted faults; each timing-model check caught both of its faults alone.
 The top's strict antenna deck found no violation and tolerated one net at three points of ratio 200.2, against the limit of 200 and the 220 that the check allows; release 1.1's top had none.
 The figures are setup +0.087 and +0.476 ns, hold +0.038 and +0.083 ns, 20.0 and 102.9 mW, static drop 0.095% and 0.203%, flat timing +0.325 ns setup and +0.038 ns hold (+0.126 ns hold across the partitions' edges at fast), and mutant scores 28 of 30 and 15 of 20 at the partition, 29 of 30 and 19 of 20 at the top.
+
+make_signoff_13: commit 847ce09, release 1.3, from a clean checkout, not finished
+--------------------------------------------------------------------------------
+
+A fresh clone of commit 847ce09, with an empty build folder, ``env -i``, an empty home folder and ``THREADS=8``, ran ``make signoff`` from 23:51 UTC, beside the CI run of the same commit for its first 27 minutes, until the session ended at about 03:06 UTC.
+Both levels were built bit for bit as the working build's ``part_final_11`` and ``top_final_22`` (``release_1.3.rst``, Checksums), and the committed views equal the built ones.
+The partition's whole run ``part_signoff_21`` ended in ``SIGNOFF PASS tkx_part: 32 passed`` (5,122 s), with setup +0.187 ns at slow, hold +0.018 ns at fast, 20.0 mW, static drop 0.141% on VDD and 0.071% on VSS, and ``drc`` in 1,133 s with density left out.
+The top's run ``top_signoff_21`` passed 28 checks, among them ``slack``, ``lvs`` (the partition black-boxed on its passing run), ``ir`` (0.20% on VSS, 0.18% on VDD) and ``mutants``, and its ``drc`` was still in the kit's density deck, at the window rule M2Fil.h after 21 minutes, when the session ended.
+Each window rule took about 8 minutes there, on one core, where the whole deck alone took 595 s on the same GDS (``density_6``); why was not looked into.
+
+Every own check that ran passed and caught its planted faults: the floorplan and outline checks, scan shift at both levels, the strict antenna deck at both levels (no violation at the top, where release 1.2 tolerated one net at ratio 200.2), both timing-model checks (3,592 and 4,020 figures, each fault caught alone), ``fill_timing.sh`` (the same table as ``fill_timing_2``), ``check_view_supply.sh`` (release 1.2's views fail 12 items at each level), the reset simulation and the partition's current density (27.5% of Metal1's limit, 19.6% in release 1.2).
+``flat_timing.sh`` and the top's current density were not reached.
+
+The partition's static drop moved from 0.095% on VSS and 0.071% on VDD to 0.071% and 0.141%, at clock buffers in both runs, and its leakage at typical from 9.3 to 51.3 uW, which the decap cells draw; the grid and the power (20.0 mW) are unchanged, and the fill floats and has no part in it.
+Where exactly the VDD drop grew by 0.83 mV was not traced.
+The partition's Metal1 current density rose with it.
+LVS and the antenna checks passed at both levels with the fill in the GDS, as in release 1.2.

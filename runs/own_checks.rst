@@ -62,6 +62,16 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
      - ``views/tkx_part/tkx_part_{slow,fast}.lib`` against ``build/tkx_part/6_final.v`` with its slow and fast extraction
      - ``timing_model_5``, after release 1.1 and on its partition: fail, 376 of 2,010 figures outside 2 ps, all the fast clock-to-output minimum of the edge rows, up to 696 ps late, since the partition's views keep ``write_timing_model``'s longest-path tables; a trial with the clock arcs timed again passes with every figure within 0.01 ps (``timing_model_6``, ``timing_model/README.rst``). It was added after ``make_signoff_10`` and is not among its 22 checks.
      - the setup of ``in_data[7]`` raised by 0.2 ns in a copy of the slow model: caught on the committed views (377 outside) and on the trial models (that one figure alone)
+   * - supplies, footprint and leakage of the timing views
+     - ``scripts/check_view_supply.sh``
+     - ``views/LEVEL/LEVEL_{slow,typ,fast}.lib`` of both levels against their LEF's ``SIZE``, their supply pins and a fresh ``report_power`` of each final database, and each view read by ``sta``
+     - on ``part_final_11`` and ``top_final_22``: PASS at every corner of both levels, area 1,727,308.8 and 9,194,898.4 um2, leakage within 0.1% of the layout's
+     - release 1.2's views (``--commit 9388c7a``): every item fails at every corner (no ``pg_pin``, area below the footprint, no leakage, ``VDD`` and ``VSS`` read as signal inputs)
+   * - timing with the fill's capacitance
+     - ``scripts/fill_timing.sh``, after ``make part-fill-parasitics top-fill-parasitics``
+     - each level's netlist with its extraction without fill and with its top cell's metal fill as grounded wires, at slow, typical and fast in both modes, flat at slow and fast, and the row inputs
+     - ``fill_timing_2``: PASS, worst setup with fill +0.099 ns (partition, slow) and hold +0.011 ns (partition and flat, fast); ``fill_timing_1`` on release 1.2's partition failed at -0.034 ns on ``north_row_out[41]`` (``fill_timing.rst``)
+     - ``--fault --part-only``, the extraction without fill given as the fill extraction: fails on the 1% capacitance test
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
 The outline check's planted fault first crashed on ``odb::Rect_create`` before it judged anything; it now builds the spoiled die with ``odb::new_Rect`` and fails on both faults.

@@ -670,3 +670,47 @@ The picture is ``part_closure/tkx_part_hold_trial_3.png``.
 ``make_signoff_6`` (``make_signoff.rst``) built the partition from a clean checkout of 3b33f95, whose flow is ``part_hold_trial_3``'s, and its ``6_final.odb`` is the same to the byte as the trial's (SHA-256 ``4d6d8266...``): this is ``part_final_10``, the partition's layout of record.
 Its whole run ``part_signoff_14`` (``signoff run signoff/tkx_part.toml -j 4``, started by ``make signoff``) ends in ``SIGNOFF PASS tkx_part: 31 passed``, with setup +0.0874 ns at slow on ``north_row_out[41]``, hold +0.0378 ns, the locked outline goal met and ``drc`` in 6,147 s.
 The picture is ``part_closure/tkx_part_final_10.png``.
+
+Fill and the weak last stage (``part_final_11``)
+------------------------------------------------
+
+Release 1.3 fills the block, and the fill's extraction, with the fill held at ground, took 0.121 ns from ``north_row_out[41]`` and left it at -0.034 ns at slow (``fill_timing_1``, ``fill_timing.rst``).
+The loss sits in the last stage traced above: the ``sg13g2_a21oi_2`` that drives about 130 um of wire into the port's buffer with 0.46 ns of slew, whose wire gained 6.8 fF of the fill.
+The ECO now puts an ``sg13g2_buf_4`` beside each gate that drives an output port's buffer with more than 0.3 ns of slew at slow (``eco_port_drive_slew``), and found the gates of bits 41 and 11.
+The budget is unchanged.
+
+``part_final_11`` is the partition built with that ECO and with decap cells in its rows, from release 1.2's placement and tree (``density.rst``):
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns (tns 0.000 ns, 0 endpoints failing), hold 0.087 ns (tns 0.000 ns, 0 failing)
+   eco: buffer beside u_tile_store/_6275_/Y toward north_row_out[41], slew 0.464 ns, now 0.464 ns, setup at the port 0.122 ns
+   eco: buffer beside u_tile_store/_6376_/Y toward north_row_out[11], slew 0.442 ns, now 0.442 ns, setup at the port 0.240 ns
+   eco: 1 clock buffers, 0 slew mends, 2 port buffers, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 2 delay cells, setup 0.122 ns, hold 0.037 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup, slow
+     - ``north_row_out[41]``
+     - with fill
+     - hold, fast
+     - with fill
+   * - release 1.2 (``part_hold_trial_3``'s flow)
+     - +0.087 ns
+     - +0.087 ns
+     - -0.034 ns
+     - +0.039 ns
+     - +0.031 ns
+   * - ``part_final_11``
+     - +0.186 ns
+     - +0.258 ns
+     - +0.174 ns
+     - +0.020 ns
+     - +0.011 ns
+
+The figures are ``scripts/fill_timing.sh``'s (``fill_timing_1`` and ``fill_timing_2``), whose figures without fill read release 1.2's sign-off within 3 ps.
+Bit 41 is no longer the worst port.
+The hold margin fell from +0.039 to +0.020 ns on the rerouted layout, which the ECO accepts at its 0.02 ns target.
+The picture is ``part_closure/tkx_part_final_11.png``.
