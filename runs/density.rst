@@ -302,3 +302,5 @@ What the top's density run reads
 So the top's density run reads the partitions' cells with all their fill inside, as ``density_6`` did.
 This was read in ``signoff``'s source and seen in ``make_signoff_13``: the layout that its top drc wrote for the density deck (``drc/density.gds``) holds four instances of ``tkx_part``, whose cell holds 61,971 Metal2 fill pieces, the count of the partition's fill stage, beside the top cell's own 101,736.
 That is why density is judged at the top, with ``[decks] density = true`` in ``signoff/tkx_top.toml``, and left out of the partition's own sign-off: there it would break TM2.c, and a partition whose drc fails is no longer a verified black box at the top.
+
+The picture ``density/tkx_part_fill_window.png``, drawn by ``density/fill_picture.py`` from ``part_final_11``'s GDS, shows a window of 120 by 80 um above bank C: drawn Metal3 and Metal4 in full colour, their fill pale, and the SRAM's Metal4 supply pins at the bottom.
