@@ -14,21 +14,8 @@ proc say {message} {
 
 source scripts/sta_capture.tcl
 
-proc result {key value} {
-  set stream [open $::result_file a]
-  puts $stream "$key $value"
-  close $stream
-}
-
 proc ns {seconds} {
   format %.3f [sta::time_sta_ui $seconds]
-}
-
-proc report_append {title script} {
-  set text [uplevel 1 [list captured $script]]
-  set stream [open $::report_file a]
-  puts $stream "== $title\n$text\n"
-  close $stream
 }
 
 proc run {} {

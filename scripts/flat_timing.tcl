@@ -16,24 +16,6 @@ proc say {message} {
 
 source scripts/sta_capture.tcl
 
-proc report_text {title text} {
-  set stream [open $::report_file a]
-  puts $stream "== $title\n$text\n"
-  close $stream
-}
-
-proc report_append {title script} {
-  set text [uplevel 1 [list captured $script]]
-  report_text $title $text
-  return $text
-}
-
-proc result {key value} {
-  set stream [open $::result_file a]
-  puts $stream "$key $value"
-  close $stream
-}
-
 proc ns {seconds} {
   format %.3f [sta::time_sta_ui $seconds]
 }

@@ -23,3 +23,23 @@ proc read_parasitics {file args} {
     error "$file does not fit the netlist [join $args]:\n[join [lrange [warnings_in $printed] 0 9] \n]"
   }
 }
+
+# Append a titled section to the report file named by ::report_file; report_append returns the captured text
+proc report_text {title text} {
+  set stream [open $::report_file a]
+  puts $stream "== $title\n$text\n"
+  close $stream
+}
+
+proc report_append {title script} {
+  set text [uplevel 1 [list captured $script]]
+  report_text $title $text
+  return $text
+}
+
+# Append a key and value to the result file named by ::result_file
+proc result {key value} {
+  set stream [open $::result_file a]
+  puts $stream "$key $value"
+  close $stream
+}
