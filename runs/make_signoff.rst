@@ -457,7 +457,7 @@ The top's run ``top_signoff_21`` passed 28 checks, among them ``slack``, ``lvs``
 Each window rule took about 8 minutes there, on one core, where the whole deck alone took 595 s on the same GDS (``density_6``); why was not looked into.
 
 Every own check that ran passed and caught its planted faults: the floorplan and outline checks, scan shift at both levels, the strict antenna deck at both levels (no violation at the top, where release 1.2 tolerated one net at ratio 200.2), both timing-model checks (3,592 and 4,020 figures, each fault caught alone), ``fill_timing.sh`` (the same table as ``fill_timing_2``), ``check_view_supply.sh`` (release 1.2's views fail 12 items at each level), the reset simulation and the partition's current density (27.5% of Metal1's limit, 19.6% in release 1.2).
-``flat_timing.sh`` and the top's current density were not reached.
+``flat_timing.sh`` and the top's current density were not reached by the run. ``flat_timing.sh`` was then run by hand on its build, with the shared report procedures of the next commit (``flat_timing_9``): ``FLAT TIMING PASS``, setup +0.336 ns and hold +0.223 ns at slow, +0.801 ns and +0.018 ns at fast, +0.127 ns hold across the partitions' edges.
 
 The partition's static drop moved from 0.095% on VSS and 0.071% on VDD to 0.071% and 0.141%, at clock buffers in both runs, and its leakage at typical from 9.3 to 51.3 uW, which the decap cells draw; the grid and the power (20.0 mW) are unchanged, and the fill floats and has no part in it.
 Where exactly the VDD drop grew by 0.83 mV was not traced.

@@ -12,7 +12,7 @@ The routed top `top_final_22`, which `make_signoff_13` rebuilt bit for bit: the 
 
 Release 1.3 is commit 847ce09, and it is not yet signed off at the top.
 One `make signoff` from a clean checkout of it (`make_signoff_13`, `runs/make_signoff.rst`) built both levels and their views bit for bit as `part_final_11` and `top_final_22`, and ended the partition's `signoff run --release` in `SIGNOFF PASS tkx_part: 32 passed`.
-The top's `signoff run --release` had passed 28 checks, `lvs`, `slack`, `ir` and `mutants` among them, when the session ended with its `drc` still in the kit's density deck (at M2Fil.h after 21 minutes, where the deck alone on the same GDS took 595 s in all, `density_6`), so the top's verdict, `flat_timing.sh` and the top's current density check were not reached.
+The top's `signoff run --release` had passed 28 checks, `lvs`, `slack`, `ir` and `mutants` among them, when the session ended with its `drc` still in the kit's density deck (at M2Fil.h after 21 minutes, where the deck alone on the same GDS took 595 s in all, `density_6`), so the top's verdict and the top's current density check were not reached; `flat_timing.sh` passed on its build when run by hand afterwards (`flat_timing_9`).
 Every own check that ran passed and caught its planted faults: scan shift, floorplan and outline, strict antenna at both levels (no violation at the top), timing models at both levels, fill timing, view supplies, reset simulation.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.2 in `runs/release_1.3.rst`, and the integration notes in `doc/integration.rst`.
 Every figure below comes from `make_signoff_13` unless its run is named; the top's figures that its unfinished sign-off would give come from `fill_timing_2`, whose figures without fill read sign-off within 3 ps. The commits after 847ce09 change records and documents only.
@@ -51,7 +51,7 @@ Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10
 | committed views equal the built ones | | 9 files | 9 files | signoff `rebuilt` |
 | timing views against the routed level, both sides of each corner | within 2 ps at every port | passed: 4,020 figures, worst 0.01 ps | passed: 3,592 figures, worst 0.01 ps | `scripts/check_timing_model.sh [--level tkx_part]` |
 | strict antenna deck | ratio 200 | no item | no item (release 1.2: one net at ratio 200.2) | `scripts/check_strict_antenna.sh` |
-| flat timing across the hierarchy | no negative slack | | not run in `make_signoff_13`; met in `fill_timing_2` on the same layouts: +0.336 ns setup at slow, +0.020 ns hold at fast, and +0.140 ns and +0.011 ns with the fill bound | `scripts/flat_timing.sh`, `scripts/fill_timing.sh` |
+| flat timing across the hierarchy | no negative slack | | met on `make_signoff_13`'s netlists and extraction, run by hand after it (`flat_timing_9`): +0.336 ns setup and +0.223 ns hold at slow, +0.801 ns and +0.018 ns at fast, +0.127 ns hold across the partitions' edges; with the fill bound +0.140 ns and +0.011 ns (`fill_timing_2`) | `scripts/flat_timing.sh`, `scripts/fill_timing.sh` |
 | current density of the grid | DC limits of the technology LEF | 27.5% of Metal1's limit at worst (release 1.2: 19.6%) | not run in `make_signoff_13` (release 1.2: 54.5% of Metal1's limit) | `scripts/check_current_density.py` |
 | scan shift through every chain | every chain | 4 chains | 18 chains | `scripts/run_scan_shift.sh` |
 | the kit's density rules, filled GDS | every global and 800 um window rule | every rule but TM2.c alone (the partition draws no TopMetal2); Activ 41.28% (`density_5`) | every rule met, in `signoff`'s drc (Activ 42.35%, TopMetal2 35.32%, `density_6`) | signoff `drc` at the top, `runs/density.rst` |
