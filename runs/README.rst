@@ -1009,3 +1009,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - partition 0 (drc 1,133 s); top not finished
      - 52.4%
      - ``make_signoff.rst``, ``release_1.3.rst``
+   * - flat_timing_9
+     - both
+     - ``scripts/flat_timing.sh`` by hand on make_signoff_13's sign-off netlists and extraction (the shared report procedures of aee9c63): FLAT TIMING PASS; +0.127 ns hold across the partitions' edges at fast
+     - +0.336 (slow)
+     - 0.0
+     - +0.018 (fast)
+     -
+     -
+     -
+     - ``make_signoff.rst``

@@ -15,7 +15,7 @@ One `make signoff` from a clean checkout of it (`make_signoff_13`, `runs/make_si
 The top's `signoff run --release` had passed 28 checks, `lvs`, `slack`, `ir` and `mutants` among them, when the session ended with its `drc` still in the kit's density deck (at M2Fil.h after 21 minutes, where the deck alone on the same GDS took 595 s in all, `density_6`), so the top's verdict and the top's current density check were not reached; `flat_timing.sh` passed on its build when run by hand afterwards (`flat_timing_9`).
 Every own check that ran passed and caught its planted faults: scan shift, floorplan and outline, strict antenna at both levels (no violation at the top), timing models at both levels, fill timing, view supplies, reset simulation.
 The views are in `views/`, the checksums of the large ones and the changes since release 1.2 in `runs/release_1.3.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_13` unless its run is named; the top's figures that its unfinished sign-off would give come from `fill_timing_2`, whose figures without fill read sign-off within 3 ps. The commits after 847ce09 change records and documents only.
+Every figure below comes from `make_signoff_13` unless its run is named; the top's figures that its unfinished sign-off would give come from `fill_timing_2`, whose figures without fill read sign-off within 3 ps. The commits after 847ce09 change records and documents, and one clean-up of scripts with the same results (aee9c63: the STA scripts share their report procedures in `sta_capture.tcl`).
 
 Changes since release 1.2 (commit 9388c7a):
 
