@@ -124,9 +124,6 @@ module tkx_tb;
   logic [17:0]  scan_in = '0;
   logic [17:0]  scan_out;
 
-  // The block is the only slave on its bus
-  assign ahb_hready = ahb_hreadyout;
-
   // Bench procedures set these and trigger pins_changed. Verilator can miss a write to a
   // module signal made inside a class method, so only module code drives the ports.
   logic        drive_rst_n = 1'b0;
@@ -140,11 +137,27 @@ module tkx_tb;
   logic        drive_test_mode = 1'b0;
   logic        drive_scan_en = 1'b0;
   logic [17:0] drive_scan_in = '0;
+  bit          drive_shared_bus = 0;
   event        pins_changed;
 
-  logic        sampled_hreadyout = 1'b0;
+  logic        sampled_hready = 1'b0;
+  logic        sampled_request = 1'b0;
   logic        sampled_hresp = 1'b0;
   logic [31:0] sampled_hrdata = '0;
+
+  // The block is the only slave on its bus unless drive_shared_bus is set. On a shared bus the block owns the data
+  // phase only after an edge with ahb_hready high took an address phase to it, and another slave or none
+  // holds ahb_hready high otherwise. The bus logic works on the values sampled before the edge, so that a
+  // netlist's outputs changing at the edge cannot race it.
+  bit          shared_bus = 0;
+  logic        bus_data_phase = 1'b0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) bus_data_phase <= 1'b0;
+    else if (sampled_hready) bus_data_phase <= sampled_request;
+  end
+
+  assign ahb_hready = (shared_bus && !bus_data_phase) ? 1'b1 : ahb_hreadyout;
 
   // Start the resets high and drop them at 1 ns, so that the asynchronous resets see an edge even where a
   // netlist's flops start at ones
@@ -177,6 +190,7 @@ module tkx_tb;
       test_mode = drive_test_mode;
       scan_en = drive_scan_en;
       scan_in = drive_scan_in;
+      shared_bus = drive_shared_bus;
     end
   end
 
@@ -601,7 +615,7 @@ module tkx_tb;
           status = AHB_ABORTED;
           break;
         end
-        if (sampled_hreadyout) break;
+        if (sampled_hready) break;
       end
       #(AHB_DRIVE_NS);
       drive_hsel = 1'b0;
@@ -621,7 +635,7 @@ module tkx_tb;
           status = AHB_ABORTED;
           break;
         end
-        if (!sampled_hreadyout) begin
+        if (!sampled_hready) begin
           waits++;
           if (sampled_hresp) error_first = 1;
           if (waits > AHB_WAIT_LIMIT) fail($sformatf("AHB transfer to 0x%03h never completes", address));
@@ -666,7 +680,7 @@ module tkx_tb;
         forever begin
           @(posedge hclk);
           if (sampled_hresp) fail($sformatf("ERROR response in a pipelined sequence at transfer %0d", i - 1));
-          if (sampled_hreadyout) break;
+          if (sampled_hready) break;
         end
         if (i > 0) rdata.push_back(sampled_hrdata);
         #(AHB_DRIVE_NS);
@@ -2269,6 +2283,190 @@ module tkx_tb;
       note($sformatf("resets: %0d of the top's scan outputs pass the marker%s", passed, lengths));
     endtask
 
+    // One transfer on a shared bus in the first cycles after hresetn. The address phase is driven 1 ns after the
+    // edge that starts cycle delay. Cycle 0 is the release cycle when hresetn rises 1 ns after an edge, as an AHB
+    // reset controller releases it, and the first full cycle when hresetn rises in mid-cycle.
+    task automatic early_transfer(input bit mid_cycle, input int delay, input logic [12:0] address, input bit write,
+                                  output ahb_status_t status, output logic [31:0] rdata, output int waits);
+      localparam real MID_CYCLE_NS = 6.0;
+      fabric_reset_assert();
+      #(RESET_NS);
+      @(posedge hclk);
+      #(mid_cycle ? MID_CYCLE_NS : AHB_DRIVE_NS);
+      drive_hresetn = 1'b1;
+      -> pins_changed;
+      if (mid_cycle) begin
+        @(posedge hclk);
+        #(AHB_DRIVE_NS);
+      end
+      repeat (delay) begin
+        @(posedge hclk);
+        #(AHB_DRIVE_NS);
+      end
+      ahb_transfer(address, write, 32'h1, 3'd2, 1, rdata, status, waits);
+    endtask
+
+    // Count wrong cases instead of failing at the first, so that the whole sweep is printed
+    task automatic early_transfers(output int wrong);
+      localparam int LAST_DELAY = 6;
+      logic [12:0] addresses[4] = '{REG_ID, REG_FABRIC_STATUS, REG_STATUS, REG_IRQ_ENABLE};
+      string names[4] = '{"read ID", "read FABRIC_STATUS", "read STATUS", "write IRQ_ENABLE = 1"};
+      logic [31:0] expected[4];
+      logic [31:0] value;
+      ahb_status_t status;
+      beat_t beat;
+      int waits;
+      wrong = 0;
+      note("resets: transfers in the first cycles after hresetn on a shared bus");
+
+      // Set CLOSE_MISMATCH, so that STATUS differs from the slave's reset read data
+      beat = '0;
+      beat[48] = 1'b1;
+      send(beat);
+      wait_west_idle();
+      repeat (8) @(posedge clk);
+
+      // Expected values
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      expected[0] = ID_VALUE;
+      expected[1] = 32'h0;
+      ahb_read(REG_STATUS, expected[2]);
+      expected[3] = 32'h1;
+      if (expected[2] == 32'h0 || expected[2][5:3] != model.sticky()) begin
+        fail($sformatf("STATUS 0x%02h with CLOSE_MISMATCH set, model's sticky bits 0x%0h", expected[2],
+                       model.sticky()));
+      end
+
+      drive_shared_bus = 1;
+      -> pins_changed;
+      for (int mid_cycle = 0; mid_cycle < 2; mid_cycle++) begin
+        string alignment = mid_cycle ? "in mid-cycle" : "1 ns after an edge";
+        for (int delay = 0; delay <= LAST_DELAY; delay++) begin
+          foreach (addresses[i]) begin
+            bit write = addresses[i] == REG_IRQ_ENABLE;
+            string outcome;
+            early_transfer(mid_cycle, delay, addresses[i], write, status, value, waits);
+            outcome = $sformatf("%s 0x%08h after %0d wait states", status.name(), value, waits);
+
+            // Read the write back
+            if (write) begin
+              ahb_read(REG_IRQ_ENABLE, value);
+              outcome = $sformatf("%s after %0d wait states, IRQ_ENABLE reads 0x%08h", status.name(), waits, value);
+            end
+            if (status != AHB_OKAY || value != expected[i]) begin
+              wrong++;
+              outcome = $sformatf("%s, WRONG, expected AHB_OKAY 0x%08h", outcome, expected[i]);
+            end
+            note($sformatf("resets: hresetn released %s, address phase %0d cycles on, %s: %s", alignment, delay,
+                           names[i], outcome));
+            if (ahb_irq) fail("ahb_irq high without results");
+
+            // Settled slave, no wait states
+            expect_read(REG_ID, ID_VALUE, "ID after a transfer in the first cycles after hresetn");
+          end
+        end
+      end
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      drive_shared_bus = 0;
+      -> pins_changed;
+    endtask
+
+    // Drop one crossing in the west stage
+    task automatic drop_one_lane();
+      send(put_lane('0, 0, make_crossing(16'd50, 20'(next_bin()), 8'd70, 3'd1)));
+      wait_west_idle();
+      repeat (8) @(posedge clk);
+      if (model.dropped_lanes != 1) fail($sformatf("model check: %0d lanes dropped", model.dropped_lanes));
+      expect_read(REG_DROPPED_LANES, 32'h1, "DROPPED_LANES before a read cut by rst_n");
+    endtask
+
+    // Read driven 1 ns after an edge, with the times of its address-phase edge and of its last edge
+    task automatic timed_read(input logic [12:0] address, output ahb_status_t status, output logic [31:0] rdata,
+                              output realtime address_edge, output realtime end_time);
+      int waits;
+      @(posedge hclk);
+      #(AHB_DRIVE_NS);
+      if (!ahb_hready) fail("ahb_hready low with the bus idle");
+      address_edge = $realtime + HCLK_PERIOD_NS - AHB_DRIVE_NS;
+      ahb_transfer(address, 0, '0, 3'd2, 1, rdata, status, waits);
+      end_time = $realtime;
+    endtask
+
+    // A cut read ends with ERROR or with the value the core read. An OKAY more than four hclk cycles after rst_n
+    // is wrong as well, because by then the fabric sees the reset and has dropped the request.
+    task automatic reads_cut_by_core_reset(output int wrong);
+      localparam real OFFSET_STEP_NS = 2.5;
+      localparam real CORE_SEEN_NS = 4 * HCLK_PERIOD_NS;
+      logic [31:0] value;
+      ahb_status_t status;
+      realtime address_edge;
+      realtime end_time;
+      realtime reset_time;
+      realtime span_ns;
+      bit cut = 0;
+      int kept = 0;
+      int errors = 0;
+      wrong = 0;
+      note("resets: rst_n at every point of a core read's crossing");
+
+      // Undisturbed read
+      drop_one_lane();
+      timed_read(REG_DROPPED_LANES, status, value, address_edge, end_time);
+      if (status != AHB_OKAY || value != 32'h1) begin
+        fail($sformatf("undisturbed read of DROPPED_LANES: %s 0x%08h", status.name(), value));
+      end
+      span_ns = end_time - address_edge;
+      note($sformatf("resets: read of DROPPED_LANES takes %0.1f ns from its address phase", span_ns));
+
+      // The crossing can take a cycle longer with another phase of the two clocks, so the sweep goes on past the
+      // measured span until a read ends before rst_n.
+      for (int step = 0; step * OFFSET_STEP_NS < span_ns || cut; step++) begin
+        realtime offset = step * OFFSET_STEP_NS;
+        string outcome;
+        bit right;
+        if (step > 0) drop_one_lane();
+        fork
+          timed_read(REG_DROPPED_LANES, status, value, address_edge, end_time);
+          begin
+            @(posedge hclk);
+            #(HCLK_PERIOD_NS + offset);
+            reset_time = $realtime;
+            core_reset(RESET_NS);
+          end
+        join
+
+        // Classify the outcome
+        cut = reset_time < end_time;
+        outcome = $sformatf("%s 0x%08h", status.name(), value);
+        if (cut) begin
+          outcome = $sformatf("%s, data phase ends %0.1f ns after rst_n", outcome, end_time - reset_time);
+          if (status == AHB_ERROR) begin
+            errors++;
+            right = 1;
+          end else begin
+            right = status == AHB_OKAY && value == 32'h1 && end_time - reset_time <= CORE_SEEN_NS;
+            if (right) kept++;
+          end
+        end else begin
+          outcome = {outcome, ", data phase ended before rst_n"};
+          right = status == AHB_OKAY && value == 32'h1;
+        end
+        if (!right) begin
+          wrong++;
+          outcome = {outcome, ", WRONG"};
+        end
+        note($sformatf("resets: rst_n %0.1f ns after the address phase, read DROPPED_LANES: %s", offset, outcome));
+        wait_sweep();
+      end
+
+      // Both outcomes seen
+      note($sformatf("resets: %0d reads cut by rst_n ended with ERROR, %0d with OKAY and 1", errors, kept));
+      if (errors == 0 || kept == 0) begin
+        wrong++;
+        note("resets: WRONG, the cut reads need both ERROR and OKAY with 1, or the sweep missed the crossing");
+      end
+    endtask
+
     task automatic run_resets();
       logic [31:0] value;
       logic [31:0] known;
@@ -2282,6 +2480,8 @@ module tkx_tb;
       int test_core_cycles;
       int test_fabric_cycles;
       int scan_chains;
+      int early_wrong;
+      int cut_wrong;
       longint issued;
       beat_t beat;
       crossing_t items[$];
@@ -2546,9 +2746,8 @@ module tkx_tb;
       items.delete();
       wait_quiet();
 
-      // rst_n in every cycle of a core access. Each access ends with ERROR or OKAY, and the fabric keeps its
-      // registers while the core comes back from reset. A read whose acknowledge is already in its synchronizer
-      // ends with OKAY after rst_n has cleared the core's read data, so it may return the reset value 0.
+      // rst_n in every cycle of a core access. Each access ends with ERROR or OKAY, a read that ends with OKAY
+      // returns the value read, and the fabric keeps its registers while the core comes back from reset.
       note("resets: rst_n in every cycle of a core access");
       ahb_write(REG_IRQ_ENABLE, 32'h1);
       ahb_write(REG_CONTROL, CONTROL_SNAPSHOT);
@@ -2556,7 +2755,6 @@ module tkx_tb;
       span = waits + 2;
       for (int write = 1; write >= 0; write--) begin
         int errors = 0;
-        int zeros = 0;
         for (int delay = 0; delay <= span + 1; delay++) begin
           ahb_write(REG_CONTROL, CONTROL_SNAPSHOT);
           ahb_read(REG_SNAP_CYCLES, known);
@@ -2564,8 +2762,7 @@ module tkx_tb;
                                   value);
           if (status == AHB_ABORTED) fail($sformatf("access cut by rst_n %0d cycles in was abandoned", delay));
           if (status == AHB_ERROR) errors++;
-          if (!write && status == AHB_OKAY && value == 0) zeros++;
-          if (!write && status == AHB_OKAY && value != known && value != 0) begin
+          if (!write && status == AHB_OKAY && value != known) begin
             fail($sformatf("read cut by rst_n %0d cycles in returned 0x%08h, SNAP_CYCLES was 0x%08h", delay, value,
                            known));
           end
@@ -2580,12 +2777,21 @@ module tkx_tb;
           note($sformatf("resets: %0d of %0d writes cut by rst_n ended with ERROR, the others with OKAY", errors,
                          span + 2));
         end else begin
-          note($sformatf("resets: %0d of %0d reads cut by rst_n ended with ERROR, the others with OKAY, %0d of them reading 0",
-                         errors, span + 2, zeros));
+          note($sformatf("resets: %0d of %0d reads cut by rst_n ended with ERROR, the others with OKAY", errors,
+                         span + 2));
         end
       end
       $display("FIGURE rst_n_sweep_cycles %0d", span + 2);
       ahb_write(REG_IRQ_ENABLE, 32'h0);
+
+      // Transfers in the first cycles after hresetn, then core reads cut by rst_n. Both sweeps run before the
+      // verdict, so that every wrong case of either is printed.
+      early_transfers(early_wrong);
+      reads_cut_by_core_reset(cut_wrong);
+      if (early_wrong + cut_wrong > 0) begin
+        fail($sformatf("%0d transfers in the first cycles after hresetn and %0d reads cut by rst_n went wrong",
+                       early_wrong, cut_wrong));
+      end
 
       // A full segment after the last reset
       note("resets: full segment after the resets");
@@ -2834,7 +3040,8 @@ module tkx_tb;
       @(posedge hclk);
       if (hclk_edges_since_core_reset >= 0) hclk_edges_since_core_reset++;
       #(HCLK_PERIOD_NS - 0.5);
-      sampled_hreadyout = ahb_hreadyout;
+      sampled_hready = ahb_hready;
+      sampled_request = ahb_hsel && ahb_htrans[1];
       sampled_hresp = ahb_hresp;
       sampled_hrdata = ahb_hrdata;
     end
