@@ -98,8 +98,9 @@ set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to $fab
 # The synchronizers' first stages may go metastable, so they have no hold requirement
 set_false_path -hold -from [get_clocks clk] -to $fabric_syncs
 set read_fields [get_cells u_registers/read_data*]
-# The core's read data (read_data_q, named after its port by synthesis) is held in flops while the acknowledge
-# is up and is read only after it has passed the synchronizer: bound it by one hclk period
+# The core's read data (read_data_q, named after its port by synthesis) is held in flops without reset until the
+# fabric has taken it, and is read only after the acknowledge has passed the synchronizer: bound it by one hclk
+# period
 set_max_delay $hclk_period -ignore_clock_latency -from $read_fields -to [get_clocks hclk]
 # It is stable by the time the fabric samples it, so it has no hold requirement
 set_false_path -hold -from $read_fields -to [get_clocks hclk]

@@ -507,7 +507,7 @@ You can drive them from any source, without timing against the clocks, as long a
      - alone
    * - ``rst_n``
      - 100 ns
-     - Core state returns to reset and the 384-cycle heap sweep runs again, so results and counters are lost. ``west_ready`` and ``east_valid`` stay low until the sweep ends. A core-side AHB access ends with an ERROR response once the fabric sees the core in reset. Fabric-side registers keep their values and stay readable.
+     - Core state returns to reset and the 384-cycle heap sweep runs again, so results and counters are lost. ``west_ready`` and ``east_valid`` stay low until the sweep ends. A core-side AHB access ends with an ERROR response once the fabric sees the core in reset, or OKAY with the value read if the core had already answered it. Fabric-side registers keep their values and stay readable.
    * - ``hresetn``
      - 100 ns
      - Fabric-side registers return to their reset values and a pending AHB access is abandoned. The core keeps its state and traffic continues. A request that the core has already seen completes as it was issued.
@@ -516,7 +516,9 @@ You can drive them from any source, without timing against the clocks, as long a
      - Both of the above.
 
 All four partitions and the top's core logic leave reset in the same cycle, so the block needs no reset sequencing of its own, and no block depends on another's state.
-While the fabric side is in reset, and for three ``hclk`` cycles after its synchronizer releases it, ``ahb_hreadyout`` stays low, so a transfer started at once waits in its address phase rather than being lost.
+While the fabric side is in reset, and for three ``hclk`` cycles after its synchronizer releases it, ``ahb_hreadyout`` stays low.
+On a bus with several slaves, where ``ahb_hready`` can be high in those cycles, the slave registers each address phase that the bus completes after ``hresetn`` rises and serves it as issued once it has settled, with ``ahb_hreadyout`` low until then.
+At slower clocks each minimum length grows by the larger of the ratios of the ``clk`` period to 8.474 ns and of the ``hclk`` period to 12.5 ns.
 With ``test_mode`` high the reset ports drive the internal resets directly, without the synchronizers.
 Inside the block each reset port is held to one period of its clock (``set_max_delay`` from the port, without clock latency) up to its synchronizer.
 
@@ -904,7 +906,5 @@ Known limitations
      - OpenSTA keeps them; a reader that keeps one group of a pin pair reads the late table for both sides, so the early arrival comes up to 0.70 ns late at fast and 1.60 ns at slow at the partition's edge rows, and about 0.1 ns and 0.29 ns at ``west_ready`` (``timing_model_7``, ``timing_model_8``)
    * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.
      - up to 12,372 cycles by the bound; 8,106 in the bench's ``heavy`` run and 5,695 in its uneven segment (``bench_2``), against 3,174 for balanced heaps
-   * - A core read cut by ``rst_n`` while its acknowledge is in the fabric's synchronizer ends with OKAY and returns 0. In silicon the fabric takes a word that is being cleared asynchronously, so it can mix old bits and zeros.
-     - a read whose acknowledge is in the two-flop synchronizer when ``rst_n`` falls, about two ``hclk`` cycles
    * - The partition alone breaks the kit's TopMetal2 density minimum, since the top owns TopMetal2 over it (see Fill).
      - TopMetal2 0.00% in the partition alone, 35.32% at the top with the partitions inside (``density_5``, ``density_6``)

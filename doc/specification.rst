@@ -383,7 +383,8 @@ Clocks
 
 The clocks are asynchronous.
 Only the register interface crosses, through one request and acknowledge handshake with two-flop synchronizers (wrapper ``tkx_sync``).
-The request's address, write data and direction are held stable in flops while the request is up, and the core's read data is held stable while the acknowledge is up.
+The request's address, write data and direction are held stable in flops while the request is up, and the core's read data is held stable until the fabric has taken it.
+These flops have no reset, so that a reset of the sending side cannot change a word that the other side may be taking.
 The level ``RESULTS_VALID`` and the core reset state cross to the fabric through their own synchronizers.
 Clock gates are one wrapper, ``tkx_clock_gate``, around ``sg13g2_slgcp_1``, with its test enable driven by ``test_mode`` or ``scan_en``.
 
@@ -404,7 +405,7 @@ In ``test_mode`` the reset wrappers drive the internal resets from the reset por
      - outcome
    * - ``rst_n`` alone
      - 100 ns
-     - Core state returns to reset, the sweep runs again, results and counters are lost, ``west_ready`` and ``east_valid`` are low until the sweep ends. A core-side AHB access ends with an ERROR response while the fabric sees the core in reset. Fabric-side registers keep their values and stay readable.
+     - Core state returns to reset, the sweep runs again, results and counters are lost, ``west_ready`` and ``east_valid`` are low until the sweep ends. A core-side AHB access ends with an ERROR response while the fabric sees the core in reset. A core-side read whose acknowledge is already on its way to the fabric when ``rst_n`` falls may instead end OKAY, with the value that the core read. Fabric-side registers keep their values and stay readable.
    * - ``hresetn`` alone
      - 100 ns
      - Fabric-side registers return to their reset values and a pending AHB access is abandoned. The core keeps its state and traffic continues. A request that the core has already seen completes as it was issued, because its address, data and direction sit in flops that the fabric reset does not clear. The fabric's copy of the acknowledge resets to busy, and no new request starts until the acknowledge has been seen low.
@@ -415,7 +416,11 @@ In ``test_mode`` the reset wrappers drive the internal resets from the reset por
 The minimum lengths cover the worst round trip.
 For ``rst_n``: the fabric sees the core reset within three ``hclk`` cycles and drops a pending request in the next, so 4 x 12.5 = 50 ns, doubled for margin.
 For ``hresetn``: a request launched just before the reset is seen by the core within three ``clk`` cycles and acknowledged in the next, and the acknowledge reaches the fabric's synchronizer output within two ``hclk`` cycles, so 4 x 8.474 + 2 x 12.5 = 58.9 ns.
-While its internal reset is asserted, and for three ``hclk`` cycles after it, until its synchronized view of the core reset is valid, the AHB slave holds ``ahb_hreadyout`` low, so a transfer started in the first cycles after ``hresetn`` rises waits in its address phase and is neither lost nor wrongly refused.
+While its internal reset is asserted, and for three ``hclk`` cycles after it, until its synchronized view of the core reset is valid, the AHB slave holds ``ahb_hreadyout`` low.
+Where ``ahb_hready`` is the slave's own ``ahb_hreadyout``, a transfer started in the first cycles after ``hresetn`` rises therefore waits in its address phase.
+On a bus with several slaves ``ahb_hready`` can be high in those cycles and complete the address phase.
+The slave registers every address phase that the bus completes after ``hresetn`` rises, also in the two cycles in which its synchronizer still holds it in reset, and serves it as issued once it has settled, with ``ahb_hreadyout`` low until then.
+A read returns its register's value and a write takes effect, and ERROR comes only for a size other than a word or a core-side transfer while the core is in reset.
 This differs from the AHB-Lite recommendation of ``ahb_hreadyout`` high during reset, which does not matter because the master is in reset too.
 
 Modes and scan

@@ -50,13 +50,22 @@ module tkx_ahb_slave (
   logic results_seen;
   logic ack_seen;
 
-  logic [12:0] address;
   logic address_phase;
+  logic window_phase;
+  logic decode_phase;
+  logic [12:0] address;
+  logic write;
   logic size_ok;
   logic fabric_side;
   logic core_side;
   logic [31:0] fabric_value;
   logic request_start;
+
+  logic [1:0] phase_seen_q;
+  logic [12:2] phase_address_q;
+  logic phase_write_q;
+  logic [2:0] phase_size_q;
+  logic held_q;
 
   state_t state_q;
   logic [1:0] settle_q;
@@ -95,10 +104,27 @@ module tkx_ahb_slave (
     .data_out(ack_seen)
   );
 
-  // Decode the address phase
-  assign address = {ahb_haddr[12:2], 2'b00};
+  // Register every address phase without reset
+  // The bus can complete an address phase in the two cycles in which the fabric reset synchronizer still holds
+  // this slave in reset. These flops take it all the same, and the first cycle out of reset looks back at them.
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign size_ok = ahb_hsize == 3'b010;
+
+  always_ff @(posedge hclk) begin
+    phase_seen_q <= {phase_seen_q[0], address_phase};
+    if (address_phase) begin
+      phase_address_q <= ahb_haddr[12:2];
+      phase_write_q <= ahb_hwrite;
+      phase_size_q <= ahb_hsize;
+    end
+  end
+
+  assign window_phase = !settle_q[0] && phase_seen_q != 2'b00;
+
+  // Decode the bus's address phase, or the one held while the slave settled
+  assign decode_phase = settle_q[1] && (held_q || address_phase);
+  assign address = held_q ? {phase_address_q, 2'b00} : {ahb_haddr[12:2], 2'b00};
+  assign write = held_q ? phase_write_q : ahb_hwrite;
+  assign size_ok = (held_q ? phase_size_q : ahb_hsize) == 3'b010;
   assign fabric_side = address == ID_ADDRESS || address == FABRIC_STATUS_ADDRESS || address == IRQ_ENABLE_ADDRESS;
   assign core_side = (address >= CONTROL_ADDRESS && address <= DRAIN_CYCLES_ADDRESS)
                      || (address >= SNAP_FIRST_ADDRESS && address <= SNAP_LAST_ADDRESS)
@@ -107,7 +133,7 @@ module tkx_ahb_slave (
   // Read the fabric-side registers, forwarding a write still in its data phase
   always_comb begin
     fabric_value = '0;
-    if (!ahb_hwrite) begin
+    if (!write) begin
       case (address)
         ID_ADDRESS: fabric_value = ID_VALUE;
         FABRIC_STATUS_ADDRESS: fabric_value[1:0] = {results_seen, ~core_running};
@@ -120,6 +146,7 @@ module tkx_ahb_slave (
   assign request_start = state_q == CORE && core_running && !req_q && !ack_seen;
 
   // Step the transfer, holding hreadyout low after reset until the synchronized core state is valid
+  // An address phase that comes before then is held and decoded once the slave has settled.
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -133,6 +160,7 @@ module tkx_ahb_slave (
       req_q <= 1'b0;
       transfer_address_q <= '0;
       transfer_write_q <= 1'b0;
+      held_q <= 1'b0;
     end else begin
       irq_q <= irq_enable_q & results_seen;
       settle_q <= {settle_q[0], 1'b1};
@@ -144,7 +172,11 @@ module tkx_ahb_slave (
           if (irq_write_q) begin
             irq_enable_q <= ahb_hwdata[0];
           end
-          if (address_phase) begin
+          if (!settle_q[1] && (address_phase || window_phase)) begin
+            held_q <= 1'b1;
+          end
+          if (decode_phase) begin
+            held_q <= 1'b0;
             if (!size_ok || (core_side && !core_running)) begin
               state_q <= ERROR;
               hreadyout_q <= 1'b0;
@@ -152,11 +184,11 @@ module tkx_ahb_slave (
             end else if (core_side) begin
               state_q <= CORE;
               hreadyout_q <= 1'b0;
-              transfer_address_q <= ahb_haddr[12:2];
-              transfer_write_q <= ahb_hwrite;
+              transfer_address_q <= address[12:2];
+              transfer_write_q <= write;
             end else begin
               hrdata_q <= fabric_value;
-              irq_write_q <= ahb_hwrite && fabric_side && address == IRQ_ENABLE_ADDRESS;
+              irq_write_q <= write && fabric_side && address == IRQ_ENABLE_ADDRESS;
             end
           end
         end

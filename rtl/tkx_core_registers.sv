@@ -125,7 +125,6 @@ module tkx_core_registers
       result_read_q <= 1'b0;
       result_position_q <= '0;
       result_word_q <= 1'b0;
-      read_data_q <= '0;
       release_q <= 1'b0;
       snapshot_q <= 1'b0;
       clear_q <= 1'b0;
@@ -148,22 +147,31 @@ module tkx_core_registers
           result_word_q <= req_address[2];
           result_busy_q <= 1'b1;
         end else begin
-          read_data_q <= register_value;
           ack_q <= 1'b1;
         end
       end
-      // Format the result word, word 0 holds power, drift row and fold, word 1 the bin
       if (result_busy_q && result_valid) begin
-        if (result_word_q) begin
-          read_data_q <= {{(32 - BIN_BITS){1'b0}}, result_entry.bin};
-        end else begin
-          read_data_q <= {result_entry.power, result_entry.drift, {(16 - DRIFT_BITS - FOLD_BITS){1'b0}}, result_entry.fold};
-        end
         result_busy_q <= 1'b0;
         ack_q <= 1'b1;
       end
       if (ack_q && !req_seen) begin
         ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // Load the read data without reset, so that a core reset cannot change a word that the fabric may be taking
+  always_ff @(posedge clk) begin
+    if (start && !req_write && !result_access) begin
+      read_data_q <= register_value;
+    end
+
+    // Format the result word, word 0 holds power, drift row and fold, word 1 the bin
+    if (result_busy_q && result_valid) begin
+      if (result_word_q) begin
+        read_data_q <= {{(32 - BIN_BITS){1'b0}}, result_entry.bin};
+      end else begin
+        read_data_q <= {result_entry.power, result_entry.drift, {(16 - DRIFT_BITS - FOLD_BITS){1'b0}}, result_entry.fold};
       end
     end
   end

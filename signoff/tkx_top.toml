@@ -148,7 +148,7 @@ reason = "request fields held stable in flops while the request is up, read by t
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.read_data"]
-reason = "read data held stable while the acknowledge is up, taken by the fabric only after the acknowledge has passed its synchronizer"
+reason = "read data in flops without reset, held stable until the fabric has taken it, taken by the fabric only after the acknowledge has passed its synchronizer"
 
 # The resets run must catch a clock gate that ignores scan_en
 [[fault]]
@@ -168,6 +168,17 @@ fails = "bench:run/test=latency"
 # A core access cut by rst_n must end with ERROR once the fabric sees the reset
 [[fault]]
 patch = "tests/faults/core_reset_access_okay.patch"
+fails = "bench:run/test=resets"
+
+# An address phase that a shared bus completes while the fabric reset synchronizer still holds the slave must be
+# served as issued
+[[fault]]
+patch = "tests/faults/fabric_reset_phase_dropped.patch"
+fails = "bench:run/test=resets"
+
+# A core read cut by rst_n while its acknowledge crosses must end OKAY with the value read, or ERROR
+[[fault]]
+patch = "tests/faults/read_data_core_reset.patch"
 fails = "bench:run/test=resets"
 
 # SNAP_STALLS across a segment end must leave the drain out

@@ -86,7 +86,6 @@ Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views). Through the partition's views the top reads hold at the row inputs 44 to 91 ps above flat timing at fast, which is that derate (`timing_model_9`).
 - The views keep each output's early arrival in timing groups of their own. OpenSTA, which `signoff` and the flow use, keeps them apart; another reader may not, and no other reader was tried.
 - The views' transition tables are `write_timing_model`'s, from the longest path, and no check compares them.
-- A core read cut by `rst_n` while its acknowledge is in the fabric's synchronizer returns 0, from a register being cleared asynchronously (`runs/bench.rst`).
 - `signoff`'s own mutant check still counts the proved survivors, so its scores stay 28 of 30 and 15 of 20 at the partition and 29 of 30 and 19 of 20 at the top. Two of the partition's survivors would be real faults in other instances (rank bit 10 in `u_part2` and `u_part3`, the held index at heap levels 4 and 6), where `signoff` draws none; with the change put in every instance the bench fails (`runs/bench.rst`, `survivors_2`). Why `signoff` did not set aside control 103, whose change `[[inserted]]` holds off, was not looked into.
 - The partition's ECO keeps release 1.0's clock split, which moves 8 of the 10 loads it chooses, since two names with escaped brackets are not found; the net is left within its fanout limit. The partition was rerouted in release 1.3 but not placed again, and the mended split runs at the top only.
 - The slew mend takes its list of misses once and times no pin again before acting, so after buffering a load it can stop on a driver's pin that is no longer over its limit (`eco_slew_trial_3`, `runs/eco_slew_trial.rst`). The port-drive buffers of release 1.3 likewise print the driver's slew and the port's slack from before the new nets are routed.
