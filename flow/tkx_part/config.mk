@@ -27,7 +27,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 
-# Delay-driven ABC script, which mapped this kit faster than the default
+# ABC area script (abc_area.script) for the mapping of logic to cells, in place of the default speed script
 export ABC_AREA = 1
 
 # The floorplan stage strips ABC's buffers before sizing
