@@ -619,7 +619,7 @@ The block holds that path beside its pins with its own copy of the gates.
 
 Your engine must launch ``west_data[0]`` and ``west_last`` from flops, never make them depend on ``west_ready`` in the same cycle (that would close a loop through the block), and capture ``west_ready`` within 3.4 ns.
 ``west_ready`` may be low for thousands of cycles at a segment end while the heaps drain and merge, and the engine must hold its beat until then.
-With :math:`e_k` empty entries and :math:`n_k` crossings in partition k's heap, the drain takes at most :math:`108 + 6 (\max_k e_k + \sum_k n_k)` cycles (specification, Drain time): 3,174 for a segment without crossings or for balanced full heaps, 3,174 plus 6 for each crossing of a sparse segment, and up to 12,372 when one partition holds all the weakest crossings.
+With :math:`e_k` empty entries and :math:`n_k` crossings in partition k's heap, the drain takes at most :math:`108 + 6 (b + \max_k e_k + \sum_k n_k)` cycles, where b (at most 3 x ``TILE_ROWS``) is the largest number of survivors that a partition still has to offer to its heap when ``west_last`` is accepted (specification, Drain time): 3,174 for a segment without crossings or for balanced full heaps, 3,174 plus 6 for each crossing and each such survivor of a sparse segment, and up to 12,444 at 4 tile rows when one partition holds all the weakest crossings.
 Release 1.0 took 11,500 to 12,300 cycles for any segment whose heaps held empty entries.
 
 Modes and test
@@ -905,6 +905,6 @@ Known limitations
    * - Each output's early arrival is in timing groups of its own, which a reader must keep apart from the late one (see Views).
      - OpenSTA keeps them; a reader that keeps one group of a pin pair reads the late table for both sides, so the early arrival comes up to 0.70 ns late at fast and 1.60 ns at slow at the partition's edge rows, and about 0.1 ns and 0.29 ns at ``west_ready`` (``timing_model_7``, ``timing_model_8``)
    * - A drain in which one partition holds most of the weakest crossings is slow, since the merge then takes one crossing per heap slot of that partition, and ``west_ready`` stays low meanwhile.
-     - up to 12,372 cycles by the bound; 8,106 in the bench's ``heavy`` run and 5,695 in its uneven segment (``bench_2``), against 3,174 for balanced heaps
+     - up to 12,444 cycles by the bound at 4 tile rows; 8,106 in the bench's ``heavy`` run and 5,695 in its uneven segment (``bench_2``), against 3,174 for balanced heaps
    * - The partition alone breaks the kit's TopMetal2 density minimum, since the top owns TopMetal2 over it (see Fill).
      - TopMetal2 0.00% in the partition alone, 35.32% at the top with the partitions inside (``density_5``, ``density_6``)

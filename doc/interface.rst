@@ -109,9 +109,9 @@ Both links follow the valid and ready rule: a beat moves in a cycle where valid 
 ``east_valid`` and ``east_data`` come from flops and do not depend on ``east_ready`` in the same cycle.
 During the core reset ``west_ready`` and ``east_valid`` are low.
 
-At a segment end ``west_ready`` stays low from the ``west_last`` acceptance until the merge ends, and ``DRAIN_CYCLES`` then gives that time.
-With :math:`e_k` empty entries and :math:`n_k` crossings in partition k's heap, it is at most :math:`108 + 6 (\max_k e_k + \sum_k n_k)` cycles when the previous results have been released (specification, Drain time).
-That is 3,174 cycles for a segment without crossings, 3,174 plus 6 for each crossing of a sparse segment, about 3,174 for balanced full heaps, and at most 12,372 when one partition holds all the weakest crossings.
+At a segment end ``west_ready`` stays low from the ``west_last`` acceptance until the merge ends, and ``DRAIN_CYCLES`` then gives that time less one cycle.
+With :math:`e_k` empty entries and :math:`n_k` crossings in partition k's heap, and b survivors (at most 3 x ``TILE_ROWS``) that a partition still has to offer to its heap when ``west_last`` is accepted, it is at most :math:`108 + 6 (b + \max_k e_k + \sum_k n_k)` cycles when the previous results have been released, plus one for each cycle with ``east_ready`` low before the segment's ``east_last`` (specification, Drain time).
+That is 3,174 cycles for a segment without crossings, 3,174 plus 6 for each crossing and each such survivor of a sparse segment, about 3,174 for balanced full heaps, and at most 12,444 at 4 tile rows when one partition holds all the weakest crossings.
 
 AHB-Lite slave
 --------------
@@ -123,6 +123,7 @@ Fabric-side registers answer with no wait state.
 Core-side registers and results take a handshake across the clocks and answer after several wait states.
 A core-side transfer while the core is in reset (``FABRIC_STATUS.CORE_IN_RESET``) gets a two-cycle ERROR response and has no effect.
 Writes to read-only registers and to unmapped addresses are ignored with OKAY, and reads of unmapped addresses return 0.
+Unmapped addresses are fabric-side: OKAY with no wait state, reads 0, whatever the core's state.
 
 Register map
 ------------
@@ -215,6 +216,7 @@ Register map
      - undefined
      - bits 19:0 frequency bin
 
+Bits without a field read 0 and ignore writes.
 Counters are 32 bits and wrap.
 While ``scan_en`` or ``test_mode`` is high every clock gate passes the clock.
 With ``test_mode`` high and ``scan_en`` low the snapshot registers then follow the counters in every cycle.

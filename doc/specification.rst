@@ -92,6 +92,7 @@ Each partition keeps, for each of its ``TILE_ROWS`` tile rows, the strongest cro
 Tile row r of partition k covers drift rows 64k + r*h to 64k + r*h + h - 1.
 Every beat's crossing replaces the open column's maximum of its tile when it is stronger.
 Tile columns are counted by closes.
+A closing beat's crossings belong to the column that it closes.
 Frequency bins are used only in the window tests.
 
 Windows and suppression
@@ -102,7 +103,7 @@ Intervals are closed at the low end and open at the high end, as in the survey "
 Windows that only touch do not intersect.
 Two windows therefore intersect exactly when the bins differ by less than 48 and the drift rows by less than h.
 
-A tile maximum survives unless a stronger crossing in one of its eight neighbouring tiles has a window that intersects its own.
+A tile maximum survives unless a stronger tile maximum in one of its eight neighbouring tiles has a window that intersects its own.
 Every neighbour takes part, whether or not it survives itself.
 Above and below the partition's quarter the neighbours are the adjacent partition's edge tile row.
 Beyond drift rows 0 and 255 there are none.
@@ -153,11 +154,13 @@ The in-to-out path from ``west_data[0]`` and ``west_last`` to ``west_ready`` has
 This is the reason lane 0's close bit alone defines the close: the OR of four close bits spread over the 192-bit bus would not fit that path.
 
 ``close_ok_q`` and ``last_ok_q`` combine two conditions, room and latency.
+``close_ok_q`` and ``last_ok_q`` in cycle t hold the rule's result for F and the free slots of cycle t and for B of cycle t - 1.
 
 Room.
 Each judged column needs one survivor slot in every partition.
 The top keeps, for each partition, a count of free slots.
 It takes one slot at each accepted close that judges a column and two at a ``west_last`` that also judges the middle column, and adds one for each ``stat_slot_free`` pulse.
+Slots are freed oldest first.
 A close is allowed while every partition has at least one free slot, and a ``west_last`` while every partition has two.
 Nothing is dropped for lack of room, whatever the pattern of ``east_ready``.
 
@@ -167,7 +170,7 @@ F falls by one in the cycle after each cycle with ``east_ready`` high, and holds
 B is the bound on the beats of the column that the next close judges, which is the most recently closed column: the largest count of its non-empty tiles over the four partitions (``stat_middle_count``), at least 1.
 Within three cycles of an accepted close the counts are not yet current, and B is taken as ``TILE_ROWS``.
 A close that judges a column is allowed when max(6, F) + B - 1 <= 14.
-At acceptance F becomes max(6, F) + B.
+At acceptance F becomes max(6, F) + B, with F as it stands before that cycle's fall.
 A ``west_last`` also counts the final column, with B = ``TILE_ROWS``, behind it.
 A close that judges nothing (the first of a segment) leaves F unchanged.
 
@@ -303,6 +306,7 @@ Sweep
 
 The macros are not reset.
 After every core reset the three banks are written with empty entries in parallel (24, 96 and 384 words), which takes 384 cycles, while ``west_ready`` stays low.
+``west_ready`` rises 392 ``clk`` cycles after ``rst_n`` rises, 388 with ``test_mode`` high.
 The flop levels reset to empty entries.
 
 Segment end, drain and merge
@@ -353,9 +357,11 @@ Every drain that waits for no release therefore meets
 
 .. math::
 
-   \mathrm{DRAIN\_CYCLES} \le 108 + 6 \left( \max_k e_k + \sum_k n_k \right)
+   \mathrm{DRAIN\_CYCLES} \le 108 + 6 \left( b + \max_k e_k + \sum_k n_k \right)
 
-This gives 3,174 cycles for a segment with no crossings, :math:`3{,}174 + 6n` for a sparse segment with n crossings in all, and 12,372 for four full heaps in the worst order.
+where b, at most 3 x ``TILE_ROWS``, is the largest number of survivors that a partition still has to offer to its heap when ``west_last`` is accepted.
+Each cycle with ``east_ready`` low between the ``west_last`` acceptance and the segment's ``east_last`` adds one.
+This gives 3,174 cycles for a segment with no crossings, :math:`3{,}174 + 6 (b + n)` for a sparse segment with n crossings in all, and :math:`12{,}372 + 6b` for four full heaps in the worst order, at most 12,444 at 4 tile rows.
 The bench asserts the bound on every drain of every run.
 Release 1.0 took the lower partition at every tie, so a partition's empty entries waited for the lower partitions' empty entries, and the drains of its bench took 11,500 to 12,300 cycles where the heaps held empty entries (run ``bench_1`` of the top-level bench record).
 
@@ -414,6 +420,7 @@ In ``test_mode`` the reset wrappers drive the internal resets from the reset por
      - Both of the above.
 
 The minimum lengths cover the worst round trip.
+At slower clocks each minimum length grows by the larger of the ratios of the ``clk`` period to 8.474 ns and of the ``hclk`` period to 12.5 ns.
 For ``rst_n``: the fabric sees the core reset within three ``hclk`` cycles and drops a pending request in the next, so 4 x 12.5 = 50 ns, doubled for margin.
 For ``hresetn``: a request launched just before the reset is seen by the core within three ``clk`` cycles and acknowledged in the next, and the acknowledge reaches the fabric's synchronizer output within two ``hclk`` cycles, so 4 x 8.474 + 2 x 12.5 = 58.9 ns.
 While its internal reset is asserted, and for three ``hclk`` cycles after it, until its synchronized view of the core reset is valid, the AHB slave holds ``ahb_hreadyout`` low.

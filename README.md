@@ -36,7 +36,7 @@ Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10
 | survivor latency | at most 14 cycles | 9 | 9 | bench `+test=workload`, RTL and both netlists |
 | survivor latency, largest over every run | at most 14 cycles | 12 | 12 | every bench run, RTL and both netlists (`runs/bench.rst`) |
 | west stall in the sustained window | 0 | 0 | 0 | bench `+test=workload` |
-| drain at a segment end | 108 + 6 (max e_k + sum n_k) cycles, every drain | met in every run, smallest margin 56 cycles | the same | every bench run (`bench_2`, `runs/bench.rst`) |
+| drain at a segment end | 108 + 6 (b + max e_k + sum n_k) cycles, every drain | met in every run, smallest margin 56 cycles | the same | every bench run (`bench_2`, `runs/bench.rst`) |
 | core clock, setup at slow | 8.474 ns | met, +0.187 ns (release 1.2: +0.087 ns) | met, +0.476 ns (`fill_timing_2`) | signoff `slack` |
 | hold, every corner | 0 | met, +0.018 ns (release 1.2: +0.038 ns) | met, +0.075 ns (`fill_timing_2`) | signoff `slack` |
 | routed database before the ECO, setup and hold at sign-off's scale | within 0.10 ns and 0.02 ns, no counter failing | met: +0.132 ns and +0.087 ns | met: +0.476 ns and +0.081 ns, nothing failing | the ECO stage's first line |
