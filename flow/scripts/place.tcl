@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 set density [format %.2f [expr {min(0.85, $cell_area / $free + 0.10)}]]
 set macro_output_buffers {}
 set repair_slew_margin 10
+set ties_beside_loads 0
 if {[file exists flow/$level/place.tcl]} {
   source flow/$level/place.tcl
 }
@@ -43,6 +44,31 @@ with_test_mode_free {
   buffer_ports
 }
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+
+# Move each tie cell whose load lies in a region onto the load's pin, where a level asks for it, for
+# legalization to put it beside the load. The floorplan makes the ties after its groups, so such a tie is
+# placed outside the region.
+if {$ties_beside_loads} {
+  set moved_ties 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $inst && [[$load getInst] getGroup] ne "NULL"} {
+          lassign [$load getAvgXY] found x y
+          if {!$found} {
+            lassign [[$load getInst] getLocation] x y
+          }
+          $inst setLocation $x $y
+          incr moved_ties
+          break
+        }
+      }
+    }
+  }
+  puts "place: $moved_ties tie cells moved onto the pins of their loads in regions"
+}
 release_region_groups
 
 # Buffer each output of the macros whose masters a level names, beside the pin. The buffers are kept

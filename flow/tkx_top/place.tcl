@@ -10,3 +10,8 @@ set macro_output_buffers {RM_IHPSG13_1P_*}
 
 # Keep repair a quarter below every slew limit, as after the tree
 set repair_slew_margin 25
+
+# Put the tie cells of loads in regions beside them after global placement. The counters' 594 ties were
+# left out of their region, and in run top_final_23 they landed up to 800 um east of their loads, where their
+# wires overflowed global routing in the north strip.
+set ties_beside_loads 1
