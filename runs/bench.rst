@@ -6,6 +6,8 @@ All 12 runs pass.
 The command takes about 27 s of wall time, of which the build is about 20 s, and the runs take 8 to 10 s together.
 The bench of this change adds the drain bound on every drain, directed drains of empty entries in ``segments`` and ``unbalanced``, and DR-03's backlog phase in ``burst``; it adds no run, so signoff still sees twelve.
 
+``bench_3`` is the same command on commit 0a9bf77, release 1.4's RTL and bench, where the ``resets`` run adds the two sweeps of Transfers at the fabric reset's end and Reads cut by the core reset below; all 12 runs pass, in 12 to 15 s together with the machine loaded by layout runs.
+
 ``bench_1`` is the same command on commit 03211b9, with the RTL of the freeze unchanged.
 All 12 runs passed, in 8 to 11 s together.
 Its figures are kept below where ``bench_2`` changed them.
@@ -131,12 +133,40 @@ For ``rst_n`` the bench checks the outcome in the specification (Resets).
 An access that ends more than four ``hclk`` edges after ``rst_n`` falls must end with ERROR.
 ``IRQ_ENABLE`` and ``ID`` keep their values, and after the sweep ``STATUS``, ``SNAP_CYCLES`` and ``SEGMENTS`` read 0.
 
-Two reads returned 0 with OKAY.
-Their acknowledge was already in the fabric's synchronizer when ``rst_n`` fell, and ``rst_n`` had cleared the core's read data register before the fabric took it.
-The bench accepts either the register's value or its reset value 0.
-In silicon the fabric takes a word that ``rst_n`` is clearing asynchronously, so it can hold a mix of old bits and zeros.
-The crossing is declared as qualified by the acknowledge, which does not cover this case.
-This is open, and the RTL was not changed.
+In ``bench_1`` and ``bench_2`` two reads returned 0 with OKAY, which the bench then accepted: their acknowledge was already in the fabric's synchronizer when ``rst_n`` fell, and ``rst_n`` had cleared the core's read data before the fabric took it.
+Since release 1.4 the read data has no reset, and a read that ends with OKAY must return the register's value; in ``bench_3`` 4 of 9 reads ended with ERROR and 5 with OKAY and the value read.
+
+Transfers at the fabric reset's end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block may sit on a bus with other slaves, where ``ahb_hready`` is high outside its own data phase.
+In a shared-bus mode of the bench, which only this sweep sets, ``ahb_hready`` follows ``ahb_hreadyout`` only while the block owns the data phase, and the master waits on ``ahb_hready``.
+For each delay d of 0 to 6 ``hclk`` cycles after ``hresetn`` rises, with ``hresetn`` released 1 ns after an edge and in mid-cycle, the master starts a read of ``ID``, of ``FABRIC_STATUS`` and of ``STATUS`` and a write of ``IRQ_ENABLE``, 56 cases in all.
+Every transfer must end with OKAY and the register's value (``STATUS`` holds ``CLOSE_MISMATCH``, so that a lost read shows), the write must take effect, and the next read of ``ID`` must take no wait state.
+
+.. list-table:: Early transfers, wrong cases out of 56
+   :header-rows: 1
+
+   * - RTL
+     - wrong
+     - first failures
+   * - release 1.3 (bench written against it)
+     - 17
+     - mid-cycle release, d = 0: ``ID`` reads 0x00000000 with OKAY, the ``IRQ_ENABLE`` write is lost; d = 1 and 2: ``FABRIC_STATUS`` reads 0x00000001, ``STATUS`` ends with ERROR. Release 1 ns after an edge: the same one cycle later
+   * - release 1.4 (``bench_3``)
+     - 0
+     - ``STATUS`` after 8 to 9 wait states, fabric-side registers after up to 4
+
+Reads cut by the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``DROPPED_LANES`` at 1, a read of it has ``rst_n`` fall 2.5 ns later at each step, from its address phase until a read ends before ``rst_n`` falls, and after each release the sweep and the dropped lane are set up again.
+A read cut by ``rst_n`` must end with ERROR, or with OKAY and 1 within four ``hclk`` cycles of ``rst_n`` falling, and the sweep must see both outcomes.
+On release 1.3's RTL 12 of 35 offsets (42.5 to 70.0 ns) ended with OKAY and 0; in ``bench_3`` 17 ended with ERROR and 13 with OKAY and 1.
+
+Both sweeps run in the ``resets`` run and add about 11% to its simulated time.
+``tests/faults/fabric_reset_phase_dropped.patch`` (the slave drops an address phase taken while its synchronizer holds it) and ``tests/faults/read_data_core_reset.patch`` (the core reset clears the read data) each fail the ``resets`` run: 9 early transfers wrong with the first, and the read sweep of Resets across the clocks stops at a read that returned 0 with the second.
+Both are ``[[fault]]`` entries of ``signoff/tkx_top.toml``.
 
 Drain at the segment end
 ------------------------

@@ -714,3 +714,28 @@ The figures are ``scripts/fill_timing.sh``'s (``fill_timing_1`` and ``fill_timin
 Bit 41 is no longer the worst port.
 The hold margin fell from +0.039 to +0.020 ns on the rerouted layout, which the ECO accepts at its 0.02 ns target.
 The picture is ``part_closure/tkx_part_final_11.png``.
+
+Release 1.4: the partition rebuilt unchanged (``part_signoff_22``)
+------------------------------------------------------------------
+
+Release 1.4 changes no partition source, but the comment above ``ABC_AREA`` in ``flow/tkx_part/config.mk``, which the partition's synthesis hashes, so the partition was built again from synthesis in an empty build folder at eight threads.
+Its database, DEF, netlists, GDS and extraction have the SHA-256 of release 1.3's (``release_1.3.rst``, Checksums), and its views equal the committed ones.
+The ECO made the same edits as in ``part_final_11``:
+
+.. code-block:: text
+
+   eco: before, setup 0.132 ns (tns 0.000 ns, 0 endpoints failing), hold 0.087 ns (tns 0.000 ns, 0 failing)
+   eco: 1 clock buffers, 0 slew mends, 2 port buffers, 0 delay cells made smaller, 0 gates sized up, 0 drive buffers, 2 delay cells, setup 0.122 ns, hold 0.037 ns
+
+The new switch of ``flow/scripts/place.tcl`` (``ties_beside_loads``, ``top_route.rst``) is off at the partition, and the partition's placement database from the changed script is byte-equal to the one before it.
+``part_signoff_22`` is ``signoff run signoff/tkx_part.toml --release -j 4`` on that build, with the same command line as ``scripts/signoff_checks.sh``, from 12:06 to 12:41 UTC:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 286 s
+   PASS  drc          3 of 3 items passed, 1229 s
+   PASS  ir           2 of 2 items passed, 1727 s
+   PASS  mutants      2 of 2 items passed, 2095 s
+   SIGNOFF PASS tkx_part: 32 passed; not applicable: frozen, levels
+
+Setup is +0.187 ns at slow, hold +0.018 ns at fast, power 20.04 mW, static drop 0.141% on VDD and 0.071% on VSS, and the mutant scores 28 of 30 and 15 of 20, as in ``part_signoff_21``.

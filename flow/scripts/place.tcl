@@ -45,9 +45,9 @@ with_test_mode_free {
 }
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 
-# Move each tie cell whose load lies in a region onto the load's pin, where a level asks for it, for
-# legalization to put it beside the load. The floorplan makes the ties after its groups, so such a tie is
-# placed outside the region.
+# Move each tie cell onto its load's pin, where a level asks for it, for legalization to put it beside the
+# load. The floorplan makes the ties after its groups, so global placement keeps a tie out of any exclusive
+# region, also where its load lies in one or is a macro pin under one.
 if {$ties_beside_loads} {
   set moved_ties 0
   foreach inst [$block getInsts] {
@@ -55,7 +55,7 @@ if {$ties_beside_loads} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] ne $inst && [[$load getInst] getGroup] ne "NULL"} {
+        if {[$load getInst] ne $inst} {
           lassign [$load getAvgXY] found x y
           if {!$found} {
             lassign [[$load getInst] getLocation] x y
@@ -67,7 +67,7 @@ if {$ties_beside_loads} {
       }
     }
   }
-  puts "place: $moved_ties tie cells moved onto the pins of their loads in regions"
+  puts "place: $moved_ties tie cells moved onto the pins of their loads"
 }
 release_region_groups
 

@@ -11,7 +11,9 @@ set macro_output_buffers {RM_IHPSG13_1P_*}
 # Keep repair a quarter below every slew limit, as after the tree
 set repair_slew_margin 25
 
-# Put the tie cells of loads in regions beside them after global placement. The counters' 594 ties were
-# left out of their region, and in run top_final_23 they landed up to 800 um east of their loads, where their
-# wires overflowed global routing in the north strip.
+# Put the tie cells beside their loads after global placement. Kept out of the exclusive regions, the
+# counters' 594 ties landed up to 800 um east of their loads in run top_final_23, and global routing overflowed
+# in the north strip. In run top_final_24, with the ties of region loads alone moved, the 94 ties of u_part3's
+# north_row_in pins, which lie under the merge's region, stood in the strip's north-west corner, and global
+# routing still overflowed there.
 set ties_beside_loads 1
