@@ -5,6 +5,9 @@
 # pins) and eco_clock_fanout_limit (loads, or empty to split no clock net). A level may source it again for a
 # second pass on the routed result of the first, saved in the database named by eco_source, which is the
 # route stage's otherwise.
+if {![info exists eco_capacitance_mend]} {
+  set eco_capacitance_mend 0
+}
 if {![info exists eco_source]} {
   set eco_source $build_dir/route.odb
 }
@@ -142,6 +145,21 @@ proc slew_misses {} {
   return $misses
 }
 
+# Driver pins over their capacitance limit, each with its limit and load (pF), if the level asks for them
+proc capacitance_misses {} {
+  if {!$::eco_capacitance_mend} {
+    return {}
+  }
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach {line name limit load} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text] {
+    dict set misses $name [list $limit $load]
+  }
+  return $misses
+}
+
 # Gates that drive an output port's buffer with more than eco_port_drive_slew (ns), if the level sets it
 proc slow_port_drivers {} {
   if {![info exists ::eco_port_drive_slew]} {
@@ -166,7 +184,8 @@ proc slow_port_drivers {} {
 
 # With no miss and no clock net to split, the routed database stands as it is
 if {[llength $clock_groups] == 0 && [worst_setup] >= $eco_setup_target && [worst_hold] >= $eco_hold_target
-    && [dict size [slew_misses]] == 0 && [dict size [slow_port_drivers]] == 0} {
+    && [dict size [slew_misses]] == 0 && [dict size [slow_port_drivers]] == 0
+    && [dict size [capacitance_misses]] == 0} {
   utl::report "eco: no miss and no clock net to split, the routed database stands"
   return
 }
@@ -266,6 +285,22 @@ dict for {name limit} [slew_misses] {
     utl::report [format "eco: buffer beside %s, slew %.3f ns" $name [get_property $pin slew_max]]
   }
   incr slew_edits
+}
+
+# Put a buffer beside each driver over its capacitance limit, where the level asks for it. The readout
+# buffers' write strobe drove 374.7 fF from a sg13g2_nor2_2 with a limit of 300 fF in run top_final_25, with
+# its slew within limit (top_signoff_22).
+set capacitance_buffers 0
+dict for {name figures} [capacitance_misses] {
+  lassign $figures limit load
+  set driver [get_pins $name]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -location $location \
+    -buffer_name eco_capacitance_$capacitance_buffers -net_name eco_capacitance_net_$capacitance_buffers
+  utl::report [format "eco: buffer beside %s, load %.1f fF against its limit of %.1f fF" $name [expr {$load * 1000}] \
+    [expr {$limit * 1000}]]
+  incr capacitance_buffers
 }
 
 # Put a buffer beside each gate that drives a port's buffer over a slow wire, since fill over that wire
@@ -421,12 +456,12 @@ foreach endpoint $endpoints {
     [pin_slack [get_pins $endpoint] max]]
   incr delayed
 }
-utl::report [format "eco: %d clock buffers, %d slew mends, %d port buffers, %d delay cells made smaller, %d gates sized up, %d drive buffers, %d delay cells, setup %.3f ns, hold %.3f ns" \
-  $clock_buffers $slew_edits $port_buffers $downsized $resized $buffered $delayed [worst_setup] [worst_hold]]
+utl::report [format "eco: %d clock buffers, %d slew mends, %d capacitance buffers, %d port buffers, %d delay cells made smaller, %d gates sized up, %d drive buffers, %d delay cells, setup %.3f ns, hold %.3f ns" \
+  $clock_buffers $slew_edits $capacitance_buffers $port_buffers $downsized $resized $buffered $delayed [worst_setup] [worst_hold]]
 
 # Legalize the new and resized cells alone, then route again every net on a cell that changed or moved, and
 # every net whose pins changed
-if {$clock_buffers + $slew_edits + $downsized + $resized + $buffered + $delayed > 0} {
+if {$clock_buffers + $slew_edits + $capacitance_buffers + $downsized + $resized + $buffered + $delayed > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

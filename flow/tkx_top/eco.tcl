@@ -20,6 +20,9 @@ set eco_clock_fanout_limit 8
 # Split an overloaded clock net into groups of the limit. The snapshot clock's root drove 32 leaf buffers once
 # its registers stood together (top_final_18), and halving leaves 16 on each side.
 set eco_clock_fanout_groups 1
+
+# Buffer each driver over its capacitance limit, which the slew mend passes where the slew is within limit
+set eco_capacitance_mend 1
 source flow/scripts/eco_mend.tcl
 
 # A second pass times the routed result of the first, since the first times its new nets without wires. In
