@@ -117,6 +117,13 @@ module tkx_registers_reset_formal
     end
   end
 
+  // Start both copies' read data, which has no reset, from one value, as one design starts from one state
+  always_comb begin
+    if (!started) begin
+      assume (u_original.read_data_q == u_mutant.read_data_q);
+    end
+  end
+
   // Constrain segment_end and merge_done as the west stage and the merge drive them
   // Both rules are proved on those blocks by their own harnesses in this folder.
   always_comb begin
