@@ -11,7 +11,8 @@ Run ``make_signoff_13`` is ``make signoff`` on commit 847ce09, release 1.3, ``ma
 All of them have the same outline, pins and grid.
 Release 1.3 is filled and its rows hold decap cells; the partition was routed again on release 1.2's placement and clock tree (``part_final_11``), and the top built again on its views (``top_final_22``).
 Its partition is signed off under the release bars (``make_signoff_13``, setup +0.187 ns, hold +0.018 ns, 20.0 mW, static drop 0.141%), and the top's release run passed every check that it reached (static drop 0.20% on VSS and 0.18% on VDD) but did not finish its ``drc``, so the top is not yet signed off (``runs/make_signoff.rst``).
-Figures that name ``make_signoff_12`` or earlier runs were not measured again on release 1.3's layouts, which differ in their routing.
+Release 1.4 changes the top's AHB slave and core read data and keeps the partition to the byte (``part_signoff_22`` passed under the release bars); its top is laid out again and not yet signed off, and its timing margins are smaller (``top_final_25``: setup +0.035 ns, hold +0.031 ns at sign-off, ``runs/release_1.4.rst``).
+Figures that name ``make_signoff_12`` or earlier runs were not measured again on the later layouts, which differ in their routing, and figures of release 1.3's top were not measured again on release 1.4's.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
 .. figure:: ../runs/top_route/tkx_top_final_22.png

@@ -1019,3 +1019,63 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``make_signoff.rst``
+   * - bench_3
+     - top
+     - release 1.4's RTL and bench: 12 of 12 runs pass; the ``resets`` run's new sweeps: 0 of 56 early transfers on a shared bus wrong (17 on release 1.3's RTL), cut reads 17 ERROR and 13 OKAY with the value read (12 of 35 OKAY with 0 on release 1.3's RTL)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - part_signoff_22
+     - ``tkx_part``
+     - release 1.4: the partition rebuilt from synthesis byte-equal to part_final_11; SIGNOFF PASS tkx_part: 32 passed (drc 1,229 s); every partition own check passed with its fault caught
+     - +0.187
+     - 0.0
+     - +0.018
+     - 0
+     - 0
+     - 52.4%
+     - ``part_closure.rst``
+   * - top_final_23
+     - ``tkx_top``
+     - release 1.4's top from synthesis: the counters' 594 ties up to 800 um from their loads; global route overflow 12,252, antenna repair's incremental route stopped after 40 minutes
+     - +0.097 (tree)
+     -
+     -
+     - 12,252
+     -
+     -
+     - ``top_route.rst``
+   * - top_final_24
+     - ``tkx_top``
+     - ties of region loads moved onto their pins; u_part3's 94 north_row_in ties in the north-west corner; global route overflow 1, refused by the detailed router (DRT-0352)
+     - +0.097 (tree)
+     -
+     -
+     - 1
+     -
+     -
+     - ``top_route.rst``
+   * - top_final_25
+     - ``tkx_top``
+     - every tie moved onto its load's pin; no overflow, no routing violation; ECO from -0.709 ns (22 failing) to +0.054 ns in two passes; final +0.035 ns, hold +0.024 ns
+     - +0.035
+     - 0.0
+     - +0.024
+     - 0
+     - 0
+     - 83% (design area 7,431,879 um2)
+     - ``top_route.rst``
+   * - top_signoff_22
+     - ``tkx_top``
+     - ``signoff run signoff/tkx_top.toml --release -j 8`` on top_final_25: FAIL on ``electrical`` (u_merge/u_readout1/_09_/Y 374.7 fF against 300 fF); slack, bench, gatesim (the new tests on both netlists), lvs, routing, antenna, mutants and the rest that finished passed; 103.72 mW
+     - +0.035
+     - 0.0
+     - +0.031
+     -
+     -
+     -
+     - ``release_1.4.rst``

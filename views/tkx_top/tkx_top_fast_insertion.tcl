@@ -1,1 +1,1 @@
-set part_insertion_ns 1.587
+set part_insertion_ns 1.563

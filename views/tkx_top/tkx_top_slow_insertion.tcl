@@ -1,1 +1,1 @@
-set part_insertion_ns 3.632
+set part_insertion_ns 3.571

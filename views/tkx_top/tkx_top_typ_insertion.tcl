@@ -1,1 +1,1 @@
-set part_insertion_ns 2.330
+set part_insertion_ns 2.296
