@@ -1079,3 +1079,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``release_1.4.rst``
+   * - top_final_26, top_signoff_23
+     - ``tkx_top``
+     - top_final_25's ECO again with the capacitance mend (one buffer at u_merge/u_readout1/_09_/Y); final +0.041 ns, hold +0.024 ns; SIGNOFF PASS tkx_top: 33 passed (drc with density 2,048 s, static drop 0.33% and 0.28%, mutants 29 of 30 and 19 of 20); own checks: fill_timing.sh FAIL (-0.280 ns at slow with the fill bound), current density could not run, strict antenna not finished, the rest passed
+     - +0.041
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 83%
+     - ``release_1.4.rst``, ``top_route.rst``

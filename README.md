@@ -4,31 +4,32 @@ Delaine-TKX is the top-k candidate extractor of one beam of a radio-telescope ac
 It takes four lanes of threshold crossings per cycle from the harmonic-sum engine, keeps the strongest crossing of every tile of the frequency-drift plane, suppresses tile maxima that a stronger neighbour's window overlaps, passes every survivor east to the sifting stage, and keeps the best 511 of each segment in a pipelined heap for software to read over AHB-Lite.
 It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with four instances of one hardened partition `tkx_part`, and 18 SRAM macros of the new memory release, which withdraws the 512x64 shape.
 
-![Routed top](runs/top_route/tkx_top_final_22.png)
+![Routed top](runs/top_route/tkx_top_final_26.png)
 
-The routed top `top_final_22`, which `make_signoff_13` rebuilt bit for bit: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
+The routed top `top_final_26` of release 1.4: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
 
-## Release 1.3
+## Release 1.4, in progress
 
-Release 1.3 is commit 847ce09, and it is not yet signed off at the top.
-One `make signoff` from a clean checkout of it (`make_signoff_13`, `runs/make_signoff.rst`) built both levels and their views bit for bit as `part_final_11` and `top_final_22`, and ended the partition's `signoff run --release` in `SIGNOFF PASS tkx_part: 32 passed`.
-The top's `signoff run --release` had passed 28 checks, `lvs`, `slack`, `ir` and `mutants` among them, when the session ended with its `drc` still in the kit's density deck (at M2Fil.h after 21 minutes, where the deck alone on the same GDS took 595 s in all, `density_6`), so the top's verdict and the top's current density check were not reached; `flat_timing.sh` passed on its build when run by hand afterwards (`flat_timing_9`).
-Every own check that ran passed and caught its planted faults: scan shift, floorplan and outline, strict antenna at both levels (no violation at the top), timing models at both levels, fill timing, view supplies, reset simulation.
-The views are in `views/`, the checksums of the large ones and the changes since release 1.2 in `runs/release_1.3.rst`, and the integration notes in `doc/integration.rst`.
-Every figure below comes from `make_signoff_13` unless its run is named; the top's figures that its unfinished sign-off would give come from `fill_timing_2`, whose figures without fill read sign-off within 3 ps. The commits after 847ce09 change records and documents, and one clean-up of scripts with the same results (aee9c63: the STA scripts share their report procedures in `sta_capture.tcl`).
+Release 1.4 is in progress at the commit that this README lands with. Both levels end in `SIGNOFF PASS`, but two of the top's own checks do not pass, so it is not released.
+It mends two faults of the top's register interface, with the partition unchanged:
 
-Changes since release 1.2 (commit 9388c7a):
+- The AHB slave registers every address phase that the bus completes after `hresetn` rises, also in the two cycles in which its reset synchronizer still holds it, and serves a phase that comes before it has settled as issued. On a bus with other slaves such a transfer was lost or wrongly refused.
+- The core's read data has no reset, so a core read cut by `rst_n` while its acknowledge crosses ends with OKAY and the value read, or with ERROR. It ended with OKAY and 0.
 
-- Both levels are filled on their GDS by a flow stage (`flow/scripts/fill.py`): Activ, GatPoly, Metal1 to Metal5 and TopMetal1 in each partition, and the same with TopMetal2 in the top cell, which also fills TopMetal2 over the partitions between its straps (`runs/density.rst`).
-- The rows are filled with decap cells first, which brought Activ from 33.2% and 34.5% with every free spot outside the cells filled to 41.3% and 42.4%. Both levels are rerouted from the routing stage; placement and the clock tree are release 1.2's.
-- The kit's density rules are judged by `signoff` at the top, on the merged GDS with the partitions and their fill inside (`[decks] density = true`), and every global and window rule holds. The partition's own sign-off leaves density out, since on its own it breaks TM2.c (it draws no TopMetal2, which the top owns), and a partition whose drc fails would not be a verified black box at the top.
-- The block's timing holds the fill as a bound, since no extraction sees fill that lies in the GDS alone: `scripts/fill_timing.sh` times both levels at every corner and flat with the fill held at ground in OpenRCX, which bounds each net's capacitance from above, and meets setup and hold everywhere (`runs/fill_timing.rst`, `fill_timing_2`). That bound stands in for an extraction that sees the fill.
-- The partition's ECO buffers each gate that drives an output port's buffer with over 0.3 ns of slew, since the fill bound had taken `north_row_out[41]` to -0.034 ns (`fill_timing_1`); the port now reads +0.258 ns, and +0.174 ns with the fill bound.
-- Each Liberty view's area is the LEF's footprint, each has `pg_pin` VDD and VSS with every signal pin's related supplies, and each carries the layout's leakage at its corner. `scripts/check_view_supply.sh` holds this and fails every item on release 1.2's views.
+The bench's `resets` run has a test of each, on a shared bus for the first; both fail on release 1.3's RTL and pass on release 1.4's (`bench_3`, `runs/bench.rst`), and two planted faults in `signoff/tkx_top.toml` put each defect back.
+Where things stand, from the working build of this commit's sources (an empty build folder at eight threads, `env -i`, the steps of `scripts/signoff_checks.sh` one by one):
 
-Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10`) and release 1.0 (bdede7a, `make_signoff_7`) are described in `runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`.
+- The partition was rebuilt from synthesis byte-equal to release 1.3, and its `signoff run --release` ended in `SIGNOFF PASS tkx_part: 32 passed` (`part_signoff_22`, `runs/part_closure.rst`). Every partition own check passed and caught its planted fault.
+- The top was laid out again from synthesis on the unchanged partition views. The first two placements overflowed global routing in the north strip, because the floorplan's exclusive regions kept tie cells far from their loads; placement now moves every tie onto its load's pin (`top_final_23` to `top_final_25`, `runs/top_route.rst`).
+- The top's release run on `top_final_25` (`top_signoff_22`) failed `electrical` on one pin over its capacitance limit, which the ECO now buffers. On the rebuilt `top_final_26` it ended in `SIGNOFF PASS tkx_top: 33 passed` (`top_signoff_23`, `runs/release_1.4.rst`): setup +0.041 ns, hold +0.031 ns, 103.72 mW, static drop 0.33% on VSS and 0.28% on VDD, mutants 29 of 30 and 19 of 20, `drc` with the density deck in 2,048 s.
+- The top's own checks passed and caught their planted faults, but for `scripts/fill_timing.sh`: with the fill held at ground, the top's setup at slow falls from +0.041 ns to -0.280 ns, on the merge's write data to a readout buffer through three `sg13g2_buf_1` over long wires (release 1.3: +0.476 ns to +0.342 ns). `scripts/check_current_density.py` could not run on the top (94,955 of its Metal1 segments lie on no shape of their net in the database it reads), and the top's strict antenna deck had not finished when this landed. Flat timing passed (+0.041 ns setup at slow, +0.018 ns hold at fast, +0.145 ns hold across the partitions' edges).
+- `.ci/run` passed 27 of 27 on a clean clone of 5339c3d, whose code is this commit's. No `make signoff` from a clean checkout has run on release 1.4.
+
+Release 1.3 (847ce09, `make_signoff_13`) signed off the partition only; its top's run never finished its `drc` (`runs/release_1.3.rst`). Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10`) and release 1.0 (bdede7a, `make_signoff_7`) are signed off at both levels and described in `runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
 ## Targets and results
+
+The table gives release 1.3's figures (`make_signoff_13`), which release 1.4's partition repeats to the byte; the top's figures of release 1.4 so far are in the table after it.
 
 | target | limit | `tkx_part` | `tkx_top` | run |
 |---|---|---|---|---|
@@ -58,6 +59,22 @@ Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10
 | setup and hold with the fill's capacitance as a bound | no negative slack, fill adding at least 1% | met: +0.099 ns setup at slow, +0.011 ns hold at fast | met: +0.342 ns and +0.092 ns; flat +0.140 ns and +0.011 ns | `scripts/fill_timing.sh` (`fill_timing_2`) |
 | supplies, footprint and leakage in the Liberty views | the LEF's area, `pg_pin` VDD and VSS, the layout's leakage | passed at every corner | passed at every corner | `scripts/check_view_supply.sh` |
 
+Release 1.4's top, `top_signoff_23` (`signoff run signoff/tkx_top.toml --release -j 8` on `top_final_26`):
+
+| target | limit | `tkx_top`, release 1.4 | run |
+|---|---|---|---|
+| core clock, setup at slow | 8.474 ns | met, +0.041 ns (release 1.3: +0.476 ns) | signoff `slack` |
+| hold, every corner | 0 | met, +0.031 ns | signoff `slack` |
+| setup with the fill's capacitance as a bound | no negative slack | missed: -0.280 ns at slow, top and flat | `scripts/fill_timing.sh` |
+| routed database before the ECO, setup and hold at sign-off's scale | within 0.10 ns and 0.02 ns, no counter failing | missed: -0.709 ns, 22 endpoints failing, which the ECO mended | the ECO stage's first line |
+| slew, load, fanout, clock skew and slew | Liberty's, the SDC's, 500 ps, 150 ps | passed; `top_final_25` failed on one pin at 374.7 fF against 300 fF, which the ECO now buffers | signoff `electrical`, `clocks` |
+| power at typical on the workload | | 103.72 mW, partitions included | signoff `power` |
+| bench, gate-level runs, coverage | every run, 90% | passed, the new tests on both netlists | signoff `bench`, `gatesim`, `coverage` |
+| routing, antennas, LVS, mutants | no error, no marker, 26 of 30 and 14 of 20 | passed (partitions black-boxed on `part_signoff_22`) | signoff `routing`, `antenna`, `lvs`, `mutants` |
+| IR drop, DRC with density, mutants | 1.5%, no marker, 26 of 30 and 14 of 20 | 0.33% (VSS), 0.28% (VDD); passed in 2,048 s; 29 of 30 and 19 of 20 | signoff `ir`, `drc`, `mutants` |
+| flat timing across the hierarchy | no negative slack | met: +0.041 ns setup at slow, +0.018 ns hold at fast, +0.145 ns hold across the partitions' edges | `scripts/flat_timing.sh` |
+| current density of the grid | DC limits of the technology LEF | could not run: the check finds 94,955 of 938,568 Metal1 segments on no shape of their net | `scripts/check_current_density.py` |
+
 ## Closed
 
 - Specification, interface, review table with every serious finding's run, and integration notes (`doc/`).
@@ -71,13 +88,19 @@ Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10
 - Hand-off views of both levels from `make views`, the text views committed and held to the build. Each Liberty view has the footprint as its area, the supply pins and the layout's leakage (`scripts/check_view_supply.sh`).
 - Both levels filled on their GDS by a flow stage, with decap cells in the rows, and the kit's density rules met on the whole block: every global and window rule at the top (`runs/density.rst`, `density_6`).
 - Setup and hold of both levels at every corner and flat met with the fill's capacitance held as a bound (`runs/fill_timing.rst`, `fill_timing_2`), after the partition's weak port stage was buffered at the cause.
-- Release 1.0 (bdede7a), release 1.1 (a6259e0) and release 1.2 (9388c7a) signed off at both levels, each by one `make signoff` from a clean checkout. Release 1.3's partition (847ce09) is signed off under the release bars by `make_signoff_13`.
+- Release 1.0 (bdede7a), release 1.1 (a6259e0) and release 1.2 (9388c7a) signed off at both levels, each by one `make signoff` from a clean checkout. Release 1.3's partition (847ce09) is signed off under the release bars by `make_signoff_13`, and release 1.4's partition, the same to the byte, by `part_signoff_22`.
+- The AHB slave serves every address phase that the bus completes after `hresetn` rises, also on a bus with other slaves, and the core's read data stays stable for the fabric through a core reset. Each has a bench test that fails on release 1.3's RTL, passes on the RTL and on the top's synthesized and final netlists of `top_final_25` (`gatesim` of `top_signoff_22`), and a planted fault (`runs/bench.rst`, `bench_3`).
+- The drain bound counts the survivors still owed to a heap at `west_last`, and the specification and interface state eleven behaviours at the ports and registers that they had left open.
+- Tie cells are placed beside their loads at the top, which the exclusive regions had kept away from them (`runs/top_route.rst`).
 
 ## Open
 
 `signoff/pending` holds no row.
 
-- Release 1.3 is not signed off at the top: `make_signoff_13`'s top run had passed 28 checks when the session ended inside its `drc`, in the kit's density deck, which runs about 8 minutes a window rule there, and flat timing and the top's current density were not reached. The next step is to run `make signoff` again on 847ce09 (or `signoff run signoff/tkx_top.toml --release` and the remaining own checks on its build) with time for the density deck.
+- Release 1.4 is not released, although both levels end in SIGNOFF PASS under the release bars (`part_signoff_22`, `top_signoff_23`), since two own checks of the top do not pass. The top's timing with the fill bound fails (-0.280 ns at slow), so the top needs more setup margin on the merge's long wires to the readout buffers before a release, and the top's current density check must be made to read the top's layout again (it last ran on release 1.2). Then one `make signoff` from a clean checkout (`runs/release_1.4.rst`).
+- Release 1.4's top has much smaller timing margins than release 1.3's (setup +0.035 ns against +0.476 ns, and -0.709 ns before the ECO), since its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
+- The ECO legalizes and routes again only where an edit other than a port buffer was made, so a port buffer alone would be left unlegalized and unrouted. Both levels' ECOs so far made other edits with them. This was found by reading the script and is not mended.
+- The bench holds every drain to 108 + 6 (max e_k + sum n_k), the specification's bound with b = 0, which is tighter; a drain with survivors still owed to a heap at `west_last` can meet the specification and fail the bench. No bench run has had one.
 
 - No extraction of the block sees its fill, which lies in the GDS alone. A bound stands in: the fill held at ground in an extraction of the project's own (`scripts/fill_timing.sh`), with which every slack is met. Activ and GatPoly fill are not extracted, and each level's extraction holds only its own top cell's fill.
 - The partition's own sign-off leaves the kit's density rules out, since it draws no TopMetal2 and breaks TM2.c alone; the top's sign-off judges them on the whole block (`runs/density.rst`, `density_5`, `density_6`).
@@ -98,7 +121,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; 27 minutes for `.ci/run` on a clean clone of 847ce09, release 1.3, beside `make signoff` (27 of 27 passed), since the partition is not routed for the top |
+| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; 24 minutes for `.ci/run` on a clean clone of 5339c3d beside layout and sign-off runs (27 of 27 passed), since the partition is not routed for the top |
 | `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); 1 hour 38 minutes at eight threads in `make_signoff_12`; `make_signoff_13` ran 3 hours 14 minutes and stopped in the top's density deck, unfinished |
 | `make views` | both levels to GDS with fill, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the mutant proofs |
