@@ -95,11 +95,12 @@ Release 1.4's top, `top_signoff_23` (`signoff run signoff/tkx_top.toml --release
 
 ## Open
 
-`signoff/pending` holds no row.
+`signoff/pending` holds three rows, the misses of release 1.4's top own checks: `fill_timing_top`, `top_current_density` and `top_strict_antenna`.
 
 - Release 1.4 is not released, although both levels end in SIGNOFF PASS under the release bars (`part_signoff_22`, `top_signoff_23`), since two own checks of the top do not pass. The top's timing with the fill bound fails (-0.280 ns at slow), so the top needs more setup margin on the merge's long wires to the readout buffers before a release, and the top's current density check must be made to read the top's layout again (it last ran on release 1.2). Then one `make signoff` from a clean checkout (`runs/release_1.4.rst`).
 - Release 1.4's top has much smaller timing margins than release 1.3's (setup +0.035 ns against +0.476 ns, and -0.709 ns before the ECO), since its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
 - The ECO legalizes and routes again only where an edit other than a port buffer was made, so a port buffer alone would be left unlegalized and unrouted. Both levels' ECOs so far made other edits with them. This was found by reading the script and is not mended.
+- The ECO's capacitance mend is switched on by the top alone (`eco_capacitance_mend`), though the partition has no capacitance miss and the mend would change nothing there; making it unconditional, and sharing one violator parser with `slew_misses` and one buffer-beside-a-driver step with the port buffers, would rerun both levels' ECO stages, which was not done.
 - The bench holds every drain to 108 + 6 (max e_k + sum n_k), the specification's bound with b = 0, which is tighter; a drain with survivors still owed to a heap at `west_last` can meet the specification and fail the bench. No bench run has had one.
 
 - No extraction of the block sees its fill, which lies in the GDS alone. A bound stands in: the fill held at ground in an extraction of the project's own (`scripts/fill_timing.sh`), with which every slack is met. Activ and GatPoly fill are not extracted, and each level's extraction holds only its own top cell's fill.
