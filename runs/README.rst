@@ -1089,3 +1089,33 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 83%
      - ``release_1.4.rst``, ``top_route.rst``
+   * - top_final_27
+     - ``tkx_top``
+     - top_final_26's ECO again with setup mended to 0.35 ns in up to six rounds (flow/tkx_top/eco.tcl): 39 size-ups, 3 smaller delay cells and one drive buffer in the first pass, one size-up and 4 delay cells in the second; final +0.365 ns, hold +0.024 ns; signoff's slack (--record run) +0.365 ns and +0.031 ns
+     - +0.365
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 83%
+     - ``top_route.rst``
+   * - fill_timing_3
+     - both
+     - scripts/fill_timing.sh on part_final_11's layout and top_final_27: FILL TIMING PASS; top at slow +0.365 ns without fill, +0.037 ns with it, flat +0.336 ns and +0.037 ns; on top_final_26 the same check had failed at -0.280 ns
+     - +0.037 (fill)
+     - 0.0
+     - +0.011 (fill)
+     -
+     -
+     -
+     - ``fill_timing.rst``
+   * - current_density_1
+     - both
+     - scripts/check_current_density.py with stray segments (an end on no shape of the net) in place of segments off any one shape: top on top_signoff_23's currents CURRENT DENSITY PASS, 95.69% of Metal1's limit at a pin-to-rail link, 63.62% on drawn shapes; fault run 3 of 3 caught on part_signoff_22's currents
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``own_checks.rst``

@@ -148,6 +148,28 @@ Shift mode keeps more than 28 ns of setup and the same hold at every corner.
 
 The partition's worst hold at fast, +0.020 ns without fill and +0.011 ns with it, is below release 1.2's +0.038 ns; it comes from the rerouted layout, since the ECO's hold target is 0.02 ns.
 
+Release 1.4's top (``fill_timing_3``)
+-------------------------------------
+
+On ``top_final_26`` (``top_route.rst``) the check failed: the top's setup at slow fell from +0.041 ns to -0.280 ns with fill, and flat the same, on 21 endpoints of the merge reached through weak drivers on long wires (``release_1.4.rst``).
+With the top's ECO mending setup to 0.35 ns, ``fill_timing_3`` ran on ``top_final_27`` and the unchanged partition (``part_final_11``'s layout, rebuilt byte-equal) and passed, with 40 timing sessions in 504 s, four at a time:
+
+.. code-block:: text
+
+   level                corner mode     setup     fill     diff     hold     fill     diff
+   tkx_part             slow  func     0.186    0.099   -0.087    0.255    0.297   +0.042
+   tkx_part             fast  func     1.454    1.440   -0.014    0.020    0.011   -0.009
+   tkx_top              slow  func     0.365    0.037   -0.328    0.136    0.127   -0.009
+   tkx_top              typ   func     0.683    0.665   -0.018    0.064    0.059   -0.005
+   tkx_top              fast  func     0.802    0.794   -0.008    0.024    0.020   -0.004
+   flat                 slow  func     0.336    0.037   -0.299    0.136    0.127   -0.009
+   flat                 fast  func     0.802    0.794   -0.008    0.020    0.011   -0.009
+   row inputs, flat     fast  func         -        -        -    0.465    0.489   +0.024
+   FILL TIMING PASS: every slack with fill met; fill adds at least 1.0% to each level's total net capacitance
+
+The fill adds 11.353% to the partition's total net capacitance and 12.288% to the top's.
+The top keeps +0.037 ns at slow with fill, on the merge, whose wires the fill takes most from; release 1.3's top kept +0.342 ns.
+
 Not seen
 --------
 

@@ -433,3 +433,24 @@ The strict antenna deck found no item at either level, the top's current density
 After it, the top's models were timed again on the extracted layout (``timing_model_4``), and the proof that ``segment_end_q`` needs no reset was added (``scripts/run_segment_end_proof.sh``, in ``make formal`` and CI, with a planted non-equivalent copy that it must reject; ``bench.rst``).
 ``make_signoff_10`` then ran every check of ``scripts/signoff_checks.sh`` on commit a6259e0: all 22 passed, and every planted fault was caught.
 The timing-model check passed with every figure within 0.27 ps, and the other figures are ``make_signoff_9``'s.
+
+Release 1.4: the current density check at the top (``current_density_1``)
+------------------------------------------------------------------------
+
+On ``top_signoff_23``'s current files the check could not run: 94,955 of the top's 938,568 Metal1 segments lay on no one shape of their net, above the 10% that it took as the sign of a layout other than the one solved.
+Every one of them had each end on a shape of its net, and 94,876 of them run on a slant: they are the solver's links from a cell's supply pin to its rail, which the dump of pins and special wires holds at both ends but no single box holds whole.
+The partition has as many: 110,961 of its 1,112,185 (10.0%), so it passed by a hair.
+The check now calls a segment stray when an end lies on no shape of its net, and stops when strays pass 1% of a layer's segments; a segment that no one shape holds is still judged as the layer's narrowest wire or as one cut, as before.
+Its fault run gained a third copy, every node moved 1.26 um up, which must end in COULD NOT RUN on strays; it does (921,879 of 1,112,185 Metal1 segments stray), and the two old faults are caught as before (``CURRENT DENSITY FAULTS: 3 of 3 caught``).
+On ``top_signoff_23``'s files the top then passes with no stray segment:
+
+.. code-block:: text
+
+   layer       segments  assumed   stray      worst    limit   use %      shaped %  where
+   Metal1        938568    94955       0     0.9569        1   95.69 ok      63.62  mA/um, VSS (1891.21, 2397.01) to (1891.42, 2396.03), judged as the narrowest wire or one cut
+   TopVia2         2986        1       1     0.3068       10    3.07 ok       3.07  mA/cut, VSS (535.6, 2379.88) to (535, 2379.88)
+   CURRENT DENSITY PASS
+
+The worst Metal1 figure, 95.69% of the limit, is a pin-to-rail link judged at Metal1's narrowest width; the worst segment on a drawn shape uses 63.62%.
+Release 1.2's top read 54.5% at worst, before the decap rows and the fill cells.
+The partition reads 27.46% (18.10% on drawn shapes), with no stray segment.

@@ -47,16 +47,16 @@ tkx_top,bench_survivor_latency_cycles,9
 tkx_top,bench_survivor_latency_peak_cycles,9
 tkx_top,bench_uneven_drain_cycles,5695
 tkx_top,bench_west_stall_cycles,0
-tkx_top,cell_area_um2,336297
+tkx_top,cell_area_um2,336624
 tkx_top,core_area_um2,8.92844e+06
 tkx_top,die_area_um2,9.1949e+06
 tkx_top,excepted_endpoints,4696
 tkx_top,exceptions,16
-tkx_top,hold_slack_ns,0.030705
+tkx_top,hold_slack_ns,0.030794
 tkx_top,max_delays_ns,60.974
 tkx_top,period_ns,8.474
-tkx_top,power_mw,103.718
-tkx_top,setup_slack_ns,0.041197
+tkx_top,power_mw,103.725
+tkx_top,setup_slack_ns,0.365411
 tkx_top,synth_cells,13428
 tkx_top,timed_endpoints,15568
-tkx_top,wire_length_um,1.72101e+06
+tkx_top,wire_length_um,1.72072e+06

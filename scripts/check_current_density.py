@@ -17,9 +17,13 @@ COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 GRID_UM = 5.0
 VIA_REACH_UM = 2.0
 FAULT_EXCESS = 2.0
-# On the routed partition 3% of the Metal1 segments, the links from cell pins to the rails, and none
-# on other layers lie off the net's shapes. Far more means that the layout is not the one solved.
-MOST_ASSUMED = 0.10
+FAULT_SHIFT_UM = 1.26
+# A segment that no one shape of its net holds is judged as the layer's narrowest wire or as one cut. On
+# Metal1 most such segments are links from a cell's supply pin to its rail, with each end on a shape of the
+# net: 10.0% of the partition's Metal1 segments and 10.1% of the top's (part_signoff_22, top_signoff_23).
+# A segment with an end on no shape of its net is stray; more than a few mean that the layout is not the one
+# solved. Neither level had one, and the fault run's layout moved by 1.26 um had 83% on Metal1.
+MOST_STRAY = 0.01
 
 
 class CannotRun(Exception):
@@ -315,6 +319,7 @@ class Worst:
         self.segments = 0
         self.on_shape = 0
         self.assumed = 0
+        self.stray = 0
         self.ratio = -1.0
         self.shaped_ratio = 0.0
         self.density = 0.0
@@ -337,6 +342,12 @@ def wire_width(shapes, net, layer, start, end):
             width = min(x1 - x0, y1 - y0)
         widest = width if widest is None else max(widest, width)
     return widest
+
+
+def on_some_shape(shapes, net, layer, point):
+    """Whether a shape of the net on the layer holds the point."""
+    return any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1
+               for x0, y0, x1, y1 in shapes.wires[(net, layer)].get(shapes.cell(point), ()))
 
 
 def via_cuts(shapes, net, layer, start, end):
@@ -388,6 +399,7 @@ def check_file(path, net, layers, shapes, results, units):
                 layer = layers[lower]
                 width = wire_width(shapes, net, lower, start, end)
                 on_shape = width is not None
+                stray = not on_shape and not all(on_some_shape(shapes, net, lower, point) for point in (start, end))
                 size = width / units if on_shape else layer.width
                 if size is None or size <= 0:
                     raise CannotRun(f"{lower} has no width in the technology LEF")
@@ -396,6 +408,7 @@ def check_file(path, net, layers, shapes, results, units):
                 layer = cut_between(layers, lower, upper)
                 via = via_cuts(shapes, net, layer.name, start, end)
                 on_shape = via is not None
+                stray = not on_shape
                 count, size = via if on_shape else (1, (layer.width or 0) ** 2)
                 density = milliamperes / count
             if layer.limit is None and layer.table is None:
@@ -409,6 +422,7 @@ def check_file(path, net, layers, shapes, results, units):
             worst.segments += 1
             worst.on_shape += on_shape
             worst.assumed += not on_shape
+            worst.stray += stray
             if on_shape:
                 worst.shaped_ratio = max(worst.shaped_ratio, ratio)
             if ratio > worst.ratio:
@@ -443,23 +457,23 @@ def check(args):
         rows = check_file(path, net, layers, shapes, results, shapes.dbu)
         say(f"{path}: {rows} segments")
 
-    print(f"{'layer':<10} {'segments':>9} {'assumed':>8} {'worst':>10} {'limit':>8} {'use %':>7} {'':<4} "
-          f"{'shaped %':>8}  where")
+    print(f"{'layer':<10} {'segments':>9} {'assumed':>8} {'stray':>7} {'worst':>10} {'limit':>8} {'use %':>7} "
+          f"{'':<4} {'shaped %':>8}  where")
     failed = []
     for name in sorted(results, key=lambda name: layers[name].order):
         worst = results[name]
         unit = "mA/um" if layers[name].kind == "ROUTING" else "mA/cut"
         verdict = "OVER" if worst.ratio > 1 else "ok"
-        print(f"{name:<10} {worst.segments:>9} {worst.assumed:>8} {worst.density:>10.4g} {worst.limit:>8g} "
+        print(f"{name:<10} {worst.segments:>9} {worst.assumed:>8} {worst.stray:>7} {worst.density:>10.4g} {worst.limit:>8g} "
               f"{100 * worst.ratio:>7.2f} {verdict:<4} {100 * worst.shaped_ratio:>8.2f}  {unit}, {worst.where}")
         if worst.ratio > 1:
             failed.append(name)
     for name, worst in results.items():
-        if worst.assumed > MOST_ASSUMED * worst.segments:
-            raise CannotRun(f"{worst.assumed} of {worst.segments} segments on {name} lie on no shape of their net, "
+        if worst.stray > MOST_STRAY * worst.segments:
+            raise CannotRun(f"{worst.stray} of {worst.segments} segments on {name} have an end on no shape of their net, "
                             f"so {args.odb} is not the layout of {args.ir}")
-    say("assumed: segments on no shape of their net, judged as the layer's narrowest wire or as one cut; "
-        "shaped: the worst use among the others")
+    say("assumed: segments that no one shape of their net holds, judged as the layer's narrowest wire or as one "
+        "cut; stray: those of them with an end on no shape of their net; shaped: the worst use among the others")
     return failed, results
 
 
@@ -478,7 +492,12 @@ def main():
         args.odb = os.path.join(os.path.dirname(os.path.normpath(args.ir)), "layout", "final.odb")
 
     if args.fault:
-        sys.exit(fault(args))
+        try:
+            sys.exit(fault(args))
+        except CannotRun as error:
+            say(f"COULD NOT RUN: {error}")
+            print("CURRENT DENSITY FAULTS: could not run")
+            sys.exit(2)
     try:
         failed, _ = check(args)
     except CannotRun as error:
@@ -492,7 +511,7 @@ def main():
 
 
 def fault(args):
-    """Check two doctored copies of the ir folder. Both must be caught."""
+    """Check three doctored copies of the ir folder. All must be caught."""
     try:
         _, results = check(args)
     except CannotRun as error:
@@ -524,8 +543,27 @@ def fault(args):
     else:
         say(f"fault 2 MISSED (exit {code})")
 
-    print(f"CURRENT DENSITY FAULTS: {caught} of 2 caught")
-    return 0 if caught == 2 else 1
+    # Move every node off the layout by a third of a row (1.26 um) upward, as currents solved on another layout
+    say(f"fault 3: every node moved {FAULT_SHIFT_UM} um up, expecting COULD NOT RUN on stray segments")
+    with tempfile.TemporaryDirectory(dir=args.work) as folder:
+        copy_ir(args.ir, folder, shifted)
+        code, output = rerun(args, folder)
+    if code == 2 and "is not the layout of" in output:
+        say("fault 3 caught")
+        caught += 1
+    else:
+        say(f"fault 3 MISSED (exit {code})")
+
+    print(f"CURRENT DENSITY FAULTS: {caught} of 3 caught")
+    return 0 if caught == 3 else 1
+
+
+def shifted(row):
+    """The row with both nodes moved FAULT_SHIFT_UM up; the columns are in signoff's order (COLUMNS)."""
+    row = list(row)
+    for position in (COLUMNS.index("Node0 Y location"), COLUMNS.index("Node1 Y location")):
+        row[position] = f"{float(row[position]) + FAULT_SHIFT_UM:.4f}"
+    return row
 
 
 def copy_ir(source, target, change, cut_row=None):
@@ -536,7 +574,10 @@ def copy_ir(source, target, change, cut_row=None):
                 open(os.path.join(target, name), "w", newline="") as copy:
             reader = csv.reader(stream)
             writer = csv.writer(copy, lineterminator="\n")
-            writer.writerow(next(reader))
+            header = next(reader)
+            if [name.strip() for name in header] != COLUMNS:
+                raise CannotRun(f"{name} has the columns {','.join(header)}, not {','.join(COLUMNS)}")
+            writer.writerow(header)
             for number, row in enumerate(reader, 1):
                 row = change(row)
                 if number == cut_row:

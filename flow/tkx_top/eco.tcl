@@ -4,7 +4,12 @@
 # where the tree stage read -0.25 ns, and its setup repair then crashed (signal 11 after GRT-0304, run
 # top_eco_5). The last misses are mended one at a time (flow/scripts/eco_mend.tcl), timed on the routed wires.
 set eco_repair 0
-set eco_setup_target 0.05
+# Setup is mended to 0.35 ns at slow, since the fill takes up to 0.32 ns there: with the fill held at ground
+# (scripts/fill_timing.sh on top_final_26, mended to 0.05 ns), 21 endpoints of the merge, its head keys and
+# u_readout1's write data, fell below zero, the worst from +0.041 ns to -0.280 ns through weak drivers on long
+# wires. All 50 endpoints below 0.40 ns lay in the merge, so six rounds of 20 misses reach them.
+set eco_setup_target 0.35
+set eco_setup_rounds 6
 set eco_hold_target 0.02
 set eco_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

@@ -4,13 +4,13 @@ Delaine-TKX is the top-k candidate extractor of one beam of a radio-telescope ac
 It takes four lanes of threshold crossings per cycle from the harmonic-sum engine, keeps the strongest crossing of every tile of the frequency-drift plane, suppresses tile maxima that a stronger neighbour's window overlaps, passes every survivor east to the sifting stage, and keeps the best 511 of each segment in a pipelined heap for software to read over AHB-Lite.
 It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with four instances of one hardened partition `tkx_part`, and 18 SRAM macros of the new memory release, which withdraws the 512x64 shape.
 
-![Routed top](runs/top_route/tkx_top_final_26.png)
+![Routed top](runs/top_route/tkx_top_final_27.png)
 
-The routed top `top_final_26` of release 1.4: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
+The routed top `top_final_27` of release 1.4: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
 
 ## Release 1.4, in progress
 
-Release 1.4 is in progress at the commit that this README lands with. Both levels end in `SIGNOFF PASS`, but two of the top's own checks do not pass, so it is not released.
+Release 1.4 is in progress at the commit that this README lands with: its layouts and checks pass in the working build, and no `make signoff` from a clean checkout has run on them yet, so it is not released.
 It mends two faults of the top's register interface, with the partition unchanged:
 
 - The AHB slave registers every address phase that the bus completes after `hresetn` rises, also in the two cycles in which its reset synchronizer still holds it, and serves a phase that comes before it has settled as issued. On a bus with other slaves such a transfer was lost or wrongly refused.
@@ -21,9 +21,11 @@ Where things stand, from the working build of this commit's sources (an empty bu
 
 - The partition was rebuilt from synthesis byte-equal to release 1.3, and its `signoff run --release` ended in `SIGNOFF PASS tkx_part: 32 passed` (`part_signoff_22`, `runs/part_closure.rst`). Every partition own check passed and caught its planted fault.
 - The top was laid out again from synthesis on the unchanged partition views. The first two placements overflowed global routing in the north strip, because the floorplan's exclusive regions kept tie cells far from their loads; placement now moves every tie onto its load's pin (`top_final_23` to `top_final_25`, `runs/top_route.rst`).
-- The top's release run on `top_final_25` (`top_signoff_22`) failed `electrical` on one pin over its capacitance limit, which the ECO now buffers. On the rebuilt `top_final_26` it ended in `SIGNOFF PASS tkx_top: 33 passed` (`top_signoff_23`, `runs/release_1.4.rst`): setup +0.041 ns, hold +0.031 ns, 103.72 mW, static drop 0.33% on VSS and 0.28% on VDD, mutants 29 of 30 and 19 of 20, `drc` with the density deck in 2,048 s.
-- The top's own checks passed and caught their planted faults, but for `scripts/fill_timing.sh`: with the fill held at ground, the top's setup at slow falls from +0.041 ns to -0.280 ns, on the merge's write data to a readout buffer through three `sg13g2_buf_1` over long wires (release 1.3: +0.476 ns to +0.342 ns). `scripts/check_current_density.py` could not run on the top (94,955 of its Metal1 segments lie on no shape of their net in the database it reads), and the top's strict antenna deck had not finished when this landed. Flat timing passed (+0.041 ns setup at slow, +0.018 ns hold at fast, +0.145 ns hold across the partitions' edges).
-- `.ci/run` passed 27 of 27 on a clean clone of 5339c3d, whose code is this commit's. No `make signoff` from a clean checkout has run on release 1.4.
+- The top's release run on `top_final_25` (`top_signoff_22`) failed `electrical` on one pin over its capacitance limit, which the ECO now buffers. On the rebuilt `top_final_26` it ended in `SIGNOFF PASS tkx_top: 33 passed` (`top_signoff_23`, `runs/release_1.4.rst`), but `scripts/fill_timing.sh` failed on it: with the fill held at ground, setup at slow fell from +0.041 ns to -0.280 ns on 21 endpoints of the merge, behind weak drivers on long wires.
+- The top's ECO now mends setup to 0.35 ns at slow, which covers the fill's worst cost of 0.32 ns (`top_final_27`, `runs/top_route.rst`). Its final stage reads +0.365 ns setup and +0.024 ns hold, and `signoff`'s `slack` +0.365 ns and +0.031 ns (the top's `--record` run). `scripts/fill_timing.sh` passes on it: +0.037 ns at slow with the fill bound, top and flat (`fill_timing_3`, `runs/fill_timing.rst`).
+- `scripts/check_current_density.py` could not run on the top, since it took the solver's 94,955 links from cell pins to rails for segments off the layout. It now stops only on segments with an end on no shape of their net, and has a planted fault for them; on `top_signoff_23`'s currents the top passes at 95.69% of Metal1's limit, on a link judged at the narrowest width (63.62% on drawn shapes; `current_density_1`, `runs/own_checks.rst`).
+- The strict antenna deck found no item on `top_final_26`'s GDS (1,230 s at four threads).
+- `.ci/run` passed 27 of 27 on a clean clone of 5339c3d. No `make signoff` from a clean checkout has run on release 1.4's `top_final_27`.
 
 Release 1.3 (847ce09, `make_signoff_13`) signed off the partition only; its top's run never finished its `drc` (`runs/release_1.3.rst`). Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10`) and release 1.0 (bdede7a, `make_signoff_7`) are signed off at both levels and described in `runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
@@ -59,13 +61,13 @@ The table gives release 1.3's figures (`make_signoff_13`), which release 1.4's p
 | setup and hold with the fill's capacitance as a bound | no negative slack, fill adding at least 1% | met: +0.099 ns setup at slow, +0.011 ns hold at fast | met: +0.342 ns and +0.092 ns; flat +0.140 ns and +0.011 ns | `scripts/fill_timing.sh` (`fill_timing_2`) |
 | supplies, footprint and leakage in the Liberty views | the LEF's area, `pg_pin` VDD and VSS, the layout's leakage | passed at every corner | passed at every corner | `scripts/check_view_supply.sh` |
 
-Release 1.4's top, `top_signoff_23` (`signoff run signoff/tkx_top.toml --release -j 8` on `top_final_26`):
+Release 1.4's top: setup, hold and the fill bound on `top_final_27` (the top's `signoff run --only size,placement,routing,power,slack,exceptions,constrained --record` and `fill_timing_3`); the rest from `top_signoff_23` (`signoff run signoff/tkx_top.toml --release -j 8` on `top_final_26`), whose layout differs from `top_final_27` by the ECO's cells alone:
 
 | target | limit | `tkx_top`, release 1.4 | run |
 |---|---|---|---|
-| core clock, setup at slow | 8.474 ns | met, +0.041 ns (release 1.3: +0.476 ns) | signoff `slack` |
+| core clock, setup at slow | 8.474 ns | met, +0.365 ns (`top_final_26`: +0.041 ns; release 1.3: +0.476 ns) | signoff `slack` |
 | hold, every corner | 0 | met, +0.031 ns | signoff `slack` |
-| setup with the fill's capacitance as a bound | no negative slack | missed: -0.280 ns at slow, top and flat | `scripts/fill_timing.sh` |
+| setup with the fill's capacitance as a bound | no negative slack | met: +0.037 ns at slow, top and flat (`top_final_26`: -0.280 ns) | `scripts/fill_timing.sh` (`fill_timing_3`) |
 | routed database before the ECO, setup and hold at sign-off's scale | within 0.10 ns and 0.02 ns, no counter failing | missed: -0.709 ns, 22 endpoints failing, which the ECO mended | the ECO stage's first line |
 | slew, load, fanout, clock skew and slew | Liberty's, the SDC's, 500 ps, 150 ps | passed; `top_final_25` failed on one pin at 374.7 fF against 300 fF, which the ECO now buffers | signoff `electrical`, `clocks` |
 | power at typical on the workload | | 103.72 mW, partitions included | signoff `power` |
@@ -73,7 +75,8 @@ Release 1.4's top, `top_signoff_23` (`signoff run signoff/tkx_top.toml --release
 | routing, antennas, LVS, mutants | no error, no marker, 26 of 30 and 14 of 20 | passed (partitions black-boxed on `part_signoff_22`) | signoff `routing`, `antenna`, `lvs`, `mutants` |
 | IR drop, DRC with density, mutants | 1.5%, no marker, 26 of 30 and 14 of 20 | 0.33% (VSS), 0.28% (VDD); passed in 2,048 s; 29 of 30 and 19 of 20 | signoff `ir`, `drc`, `mutants` |
 | flat timing across the hierarchy | no negative slack | met: +0.041 ns setup at slow, +0.018 ns hold at fast, +0.145 ns hold across the partitions' edges | `scripts/flat_timing.sh` |
-| current density of the grid | DC limits of the technology LEF | could not run: the check finds 94,955 of 938,568 Metal1 segments on no shape of their net | `scripts/check_current_density.py` |
+| current density of the grid | DC limits of the technology LEF | 95.69% of Metal1's limit at worst, on a pin-to-rail link judged at the narrowest width; 63.62% on drawn shapes (`top_signoff_23`'s currents) | `scripts/check_current_density.py` (`current_density_1`) |
+| strict antenna deck | ratio 200 | no item on `top_final_26`'s GDS | `scripts/check_strict_antenna.sh` |
 
 ## Closed
 
@@ -95,10 +98,11 @@ Release 1.4's top, `top_signoff_23` (`signoff run signoff/tkx_top.toml --release
 
 ## Open
 
-`signoff/pending` holds three rows, the misses of release 1.4's top own checks: `fill_timing_top`, `top_current_density` and `top_strict_antenna`.
+`signoff/pending` holds no row.
 
-- Release 1.4 is not released, although both levels end in SIGNOFF PASS under the release bars (`part_signoff_22`, `top_signoff_23`), since two own checks of the top do not pass. The top's timing with the fill bound fails (-0.280 ns at slow), so the top needs more setup margin on the merge's long wires to the readout buffers before a release, and the top's current density check must be made to read the top's layout again (it last ran on release 1.2). Then one `make signoff` from a clean checkout (`runs/release_1.4.rst`).
-- Release 1.4's top has much smaller timing margins than release 1.3's (setup +0.035 ns against +0.476 ns, and -0.709 ns before the ECO), since its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
+- Release 1.4 is not released until one `make signoff` from a clean checkout passes on `top_final_27` (`runs/release_1.4.rst`).
+- The top's setup margin with the fill bound is small: +0.037 ns at slow, on the merge, where release 1.3's top kept +0.342 ns. The top's current density reads 95.69% of Metal1's limit at a pin-to-rail link judged at Metal1's narrowest width, which overstates that link's width.
+- Release 1.4's routed top misses setup by -0.709 ns before the ECO (release 1.3: +0.476 ns), outside the project's 0.10 ns target for the routed database, and the ECO's 46 size-ups and one buffer bring it to +0.365 ns; its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
 - The ECO legalizes and routes again only where an edit other than a port buffer was made, so a port buffer alone would be left unlegalized and unrouted. Both levels' ECOs so far made other edits with them. This was found by reading the script and is not mended.
 - The ECO's capacitance mend is switched on by the top alone (`eco_capacitance_mend`), though the partition has no capacitance miss and the mend would change nothing there; making it unconditional, and sharing one violator parser with `slew_misses` and one buffer-beside-a-driver step with the port buffers, would rerun both levels' ECO stages, which was not done.
 - The bench holds every drain to 108 + 6 (max e_k + sum n_k), the specification's bound with b = 0, which is tighter; a drain with survivors still owed to a heap at `west_last` can meet the specification and fail the bench. No bench run has had one.
