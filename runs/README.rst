@@ -1119,3 +1119,23 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``own_checks.rst``
+   * - top_signoff_24
+     - ``tkx_top``
+     - ``signoff run signoff/tkx_top.toml --release -j 4`` on top_final_27 in the working build: SIGNOFF PASS tkx_top: 33 passed (drc with density 1,923 s); 103.72 mW, static drop 0.33% (VDD) and 0.28% (VSS); own checks on it: outline, timing model (3,592 figures), view supply, strict antenna (no item, 1,223 s), flat timing (+0.336 ns, +0.018 ns, +0.145 ns across the edges) and current density (95.56% of Metal1's limit) passed
+     - +0.365
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 83%
+     - ``release_1.4.rst``
+   * - make_signoff_14
+     - both
+     - release 1.4: ``make signoff`` on a clean clone of 175b590, both levels built to the byte as part_final_11 and top_final_27; part_signoff_23 and top_signoff_25 SIGNOFF PASS (32 and 33 passed); signoff_checks: 29 passed, 0 failed
+     - +0.187, +0.365
+     - 0.0
+     - +0.018, +0.031
+     - 0
+     - 0
+     - 52.4%, 83%
+     - ``make_signoff.rst``, ``release_1.4.rst``

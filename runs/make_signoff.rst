@@ -293,6 +293,7 @@ On the top of this run, ``signoff run signoff/tkx_top.toml --only drc -j 8`` wit
 
    PASS  drc          3 of 3 items passed, 2157 s
            note: density was not checked
+
 In this run the ECO's slew mend found no pin over its limit at either level, so its second branch, a buffer beside a pin that no size of its driver clears, has still not run on a layout; only the size-up branch has (``top_final_14``).
 
 make_signoff_8: commit 64795d4, from a clean checkout
@@ -448,7 +449,7 @@ The top's strict antenna deck found no violation and tolerated one net at three 
 The figures are setup +0.087 and +0.476 ns, hold +0.038 and +0.083 ns, 20.0 and 102.9 mW, static drop 0.095% and 0.203%, flat timing +0.325 ns setup and +0.038 ns hold (+0.126 ns hold across the partitions' edges at fast), and mutant scores 28 of 30 and 15 of 20 at the partition, 29 of 30 and 19 of 20 at the top.
 
 make_signoff_13: commit 847ce09, release 1.3, from a clean checkout, not finished
---------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 A fresh clone of commit 847ce09, with an empty build folder, ``env -i``, an empty home folder and ``THREADS=8``, ran ``make signoff`` from 23:51 UTC, beside the CI run of the same commit for its first 27 minutes, until the session ended at about 03:06 UTC.
 Both levels were built bit for bit as the working build's ``part_final_11`` and ``top_final_22`` (``release_1.3.rst``, Checksums), and the committed views equal the built ones.
@@ -463,3 +464,12 @@ The partition's static drop moved from 0.095% on VSS and 0.071% on VDD to 0.071%
 Where exactly the VDD drop grew by 0.83 mV was not traced.
 The partition's Metal1 current density rose with it.
 LVS and the antenna checks passed at both levels with the fill in the GDS, as in release 1.2.
+
+make_signoff_14: commit 175b590, release 1.4, from a clean checkout
+-------------------------------------------------------------------
+
+A fresh clone of commit 175b590, with an empty build folder, ``env -i``, an empty home folder and ``THREADS=8``, ran ``make signoff`` from 17:59 to 21:00 UTC (3 hours 1 minute), with no step by hand, under ``signoff`` 1.6d.
+For its first hour the working build's top sign-off run ``top_signoff_24`` (four jobs) ran beside it, and for 20 minutes the CI run of the same commit (``.ci/run``: 27 passed).
+Both levels were built from synthesis to the byte as the working build's ``part_final_11`` and ``top_final_27``: the partition's files have release 1.3's SHA-256, and the top's database, GDS, netlists and extractions those of ``top_final_27`` (``release_1.4.rst``, Checksums).
+Its whole sign-off runs are ``part_signoff_23`` (``SIGNOFF PASS tkx_part: 32 passed``, 5,005 s) and ``top_signoff_25`` (``SIGNOFF PASS tkx_top: 33 passed``, 1,922 s, ``drc`` with the density deck in 1,827 s), and ``signoff_checks: 29 passed, 0 failed``; every planted fault of the own checks was caught.
+The figures are in ``release_1.4.rst``.

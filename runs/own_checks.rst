@@ -435,7 +435,7 @@ After it, the top's models were timed again on the extracted layout (``timing_mo
 The timing-model check passed with every figure within 0.27 ps, and the other figures are ``make_signoff_9``'s.
 
 Release 1.4: the current density check at the top (``current_density_1``)
-------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 On ``top_signoff_23``'s current files the check could not run: 94,955 of the top's 938,568 Metal1 segments lay on no one shape of their net, above the 10% that it took as the sign of a layout other than the one solved.
 Every one of them had each end on a shape of its net, and 94,876 of them run on a slant: they are the solver's links from a cell's supply pin to its rail, which the dump of pins and special wires holds at both ends but no single box holds whole.

@@ -8,30 +8,29 @@ It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with fo
 
 The routed top `top_final_27` of release 1.4: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 is in progress at the commit that this README lands with: its layouts and checks pass in the working build, and no `make signoff` from a clean checkout has run on them yet, so it is not released.
+Release 1.4 is commit 175b590, signed off by `make_signoff_14`: one `make signoff` from a clean checkout of it, in which `signoff run --release` ends in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`, and all 29 steps of `scripts/signoff_checks.sh` pass, every planted fault caught (`runs/release_1.4.rst`, `runs/make_signoff.rst`). The figures of this README come from that run unless a row names another; the commit that this README lands with changes only records and this file after 175b590.
 It mends two faults of the top's register interface, with the partition unchanged:
 
 - The AHB slave registers every address phase that the bus completes after `hresetn` rises, also in the two cycles in which its reset synchronizer still holds it, and serves a phase that comes before it has settled as issued. On a bus with other slaves such a transfer was lost or wrongly refused.
 - The core's read data has no reset, so a core read cut by `rst_n` while its acknowledge crosses ends with OKAY and the value read, or with ERROR. It ended with OKAY and 0.
 
 The bench's `resets` run has a test of each, on a shared bus for the first; both fail on release 1.3's RTL and pass on release 1.4's (`bench_3`, `runs/bench.rst`), and two planted faults in `signoff/tkx_top.toml` put each defect back.
-Where things stand, from the working build of this commit's sources (an empty build folder at eight threads, `env -i`, the steps of `scripts/signoff_checks.sh` one by one):
+How it got there, in the working build (`runs/release_1.4.rst`):
 
-- The partition was rebuilt from synthesis byte-equal to release 1.3, and its `signoff run --release` ended in `SIGNOFF PASS tkx_part: 32 passed` (`part_signoff_22`, `runs/part_closure.rst`). Every partition own check passed and caught its planted fault.
+- The partition was rebuilt from synthesis byte-equal to release 1.3 (`part_signoff_22`, `runs/part_closure.rst`).
 - The top was laid out again from synthesis on the unchanged partition views. The first two placements overflowed global routing in the north strip, because the floorplan's exclusive regions kept tie cells far from their loads; placement now moves every tie onto its load's pin (`top_final_23` to `top_final_25`, `runs/top_route.rst`).
-- The top's release run on `top_final_25` (`top_signoff_22`) failed `electrical` on one pin over its capacitance limit, which the ECO now buffers. On the rebuilt `top_final_26` it ended in `SIGNOFF PASS tkx_top: 33 passed` (`top_signoff_23`, `runs/release_1.4.rst`), but `scripts/fill_timing.sh` failed on it: with the fill held at ground, setup at slow fell from +0.041 ns to -0.280 ns on 21 endpoints of the merge, behind weak drivers on long wires.
-- The top's ECO now mends setup to 0.35 ns at slow, which covers the fill's worst cost of 0.32 ns (`top_final_27`, `runs/top_route.rst`). Its final stage reads +0.365 ns setup and +0.024 ns hold, and `signoff`'s `slack` +0.365 ns and +0.031 ns (the top's `--record` run). `scripts/fill_timing.sh` passes on it: +0.037 ns at slow with the fill bound, top and flat (`fill_timing_3`, `runs/fill_timing.rst`).
-- `scripts/check_current_density.py` could not run on the top, since it took the solver's 94,955 links from cell pins to rails for segments off the layout. It now stops only on segments with an end on no shape of their net, and has a planted fault for them; on `top_signoff_23`'s currents the top passes at 95.69% of Metal1's limit, on a link judged at the narrowest width (63.62% on drawn shapes; `current_density_1`, `runs/own_checks.rst`).
-- The strict antenna deck found no item on `top_final_26`'s GDS (1,230 s at four threads).
-- `.ci/run` passed 27 of 27 on a clean clone of 5339c3d. No `make signoff` from a clean checkout has run on release 1.4's `top_final_27`.
+- The top's release run on `top_final_25` (`top_signoff_22`) failed `electrical` on one pin over its capacitance limit, which the ECO now buffers. `top_final_26` then ended in `SIGNOFF PASS` (`top_signoff_23`), but `scripts/fill_timing.sh` failed on it: with the fill held at ground, setup at slow fell from +0.041 ns to -0.280 ns on 21 endpoints of the merge, behind weak drivers on long wires.
+- The top's ECO now mends setup to 0.35 ns at slow, which covers the fill's worst cost of 0.32 ns there (`top_final_27`). The top then meets +0.365 ns setup at slow, and +0.037 ns with the fill bound (`fill_timing_3`, `runs/fill_timing.rst`).
+- `scripts/check_current_density.py` could not run on the top, since it took the solver's 94,955 links from cell pins to rails for segments off the layout. It now stops on stray segments, with an end on no shape of their net, and has a planted fault for them (`current_density_1`, `runs/own_checks.rst`).
+- `.ci/run` passed 27 of 27 on a clean clone of 175b590 (20 minutes).
 
 Release 1.3 (847ce09, `make_signoff_13`) signed off the partition only; its top's run never finished its `drc` (`runs/release_1.3.rst`). Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10`) and release 1.0 (bdede7a, `make_signoff_7`) are signed off at both levels and described in `runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
 ## Targets and results
 
-The table gives release 1.3's figures (`make_signoff_13`), which release 1.4's partition repeats to the byte; the top's figures of release 1.4 so far are in the table after it.
+The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 (`runs/release_1.4.rst`); the partition repeats release 1.3's to the byte.
 
 | target | limit | `tkx_part` | `tkx_top` | run |
 |---|---|---|---|---|
@@ -39,44 +38,27 @@ The table gives release 1.3's figures (`make_signoff_13`), which release 1.4's p
 | survivor latency | at most 14 cycles | 9 | 9 | bench `+test=workload`, RTL and both netlists |
 | survivor latency, largest over every run | at most 14 cycles | 12 | 12 | every bench run, RTL and both netlists (`runs/bench.rst`) |
 | west stall in the sustained window | 0 | 0 | 0 | bench `+test=workload` |
-| drain at a segment end | 108 + 6 (b + max e_k + sum n_k) cycles, every drain | met in every run, smallest margin 56 cycles | the same | every bench run (`bench_2`, `runs/bench.rst`) |
-| core clock, setup at slow | 8.474 ns | met, +0.187 ns (release 1.2: +0.087 ns) | met, +0.476 ns (`fill_timing_2`) | signoff `slack` |
-| hold, every corner | 0 | met, +0.018 ns (release 1.2: +0.038 ns) | met, +0.075 ns (`fill_timing_2`) | signoff `slack` |
-| routed database before the ECO, setup and hold at sign-off's scale | within 0.10 ns and 0.02 ns, no counter failing | met: +0.132 ns and +0.087 ns | met: +0.476 ns and +0.081 ns, nothing failing | the ECO stage's first line |
+| drain at a segment end | 108 + 6 (b + max e_k + sum n_k) cycles, every drain | met in every run, smallest margin 56 cycles, with b taken as 0 | the same | every bench run (`bench_2`, `runs/bench.rst`) |
+| core clock, setup at slow | 8.474 ns | met, +0.187 ns | met, +0.365 ns (release 1.3: +0.476 ns) | signoff `slack` |
+| hold, every corner | 0 | met, +0.018 ns | met, +0.031 ns | signoff `slack` |
+| routed database before the ECO, setup and hold at sign-off's scale | within 0.10 ns and 0.02 ns, no counter failing | met: +0.132 ns and +0.087 ns | missed: -0.709 ns, 22 endpoints failing, which the ECO mended to +0.365 ns | the ECO stage's first line |
 | slew, load, fanout, clock skew and slew | Liberty's, the SDC's, 500 ps, 150 ps | passed | passed | signoff `electrical`, `clocks` |
 | outline | 1,726,000 to 1,728,500 and 9,190,000 to 9,200,000 um2 | 3,360.00 x 514.08 um | 3,713.76 x 2,475.90 um | signoff `goals` |
 | partition utilization, channels | 52%, at most 40 um | 52.4% | 37.8 um | `flow/scripts/check_floorplan.tcl`, `check_outline.tcl` |
-| static IR drop | 1.5% each level | 0.141% (VDD), 0.071% (VSS) | 0.20% (VSS), 0.18% (VDD), from the `ir` check's log | signoff `ir` |
-| power at typical on the workload | | 20.0 mW | not recorded (the top's run did not finish), partitions included | signoff `power` |
-| bench, gate-level runs, coverage | every run, 90% | passed | passed, 99.52% of lines and 99.42% of branches | signoff `bench`, `gatesim`, `coverage` |
+| static IR drop | 1.5% each level | 0.141% (VDD), 0.071% (VSS) | 0.33% (VDD), 0.28% (VSS), from the `ir` check's logs | signoff `ir` |
+| power at typical on the workload | | 20.0 mW | 103.72 mW, partitions included | signoff `power` |
+| bench, gate-level runs, coverage | every run, 90% | passed | passed, 99.53% of lines and 99.44% of branches | signoff `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30 and 14 of 20, and every survivor caught by a test or proved in CI with a fault mode | 28 of 30 and 15 of 20; the seven survivors proved (`runs/bench.rst`) | 29 of 30 and 19 of 20 (release 1.0: 20 of 20); `segment_end_q` without its reset proved by `scripts/run_segment_end_proof.sh`, the segment counter's bit 11 caught by the counter unit bench (`counter_mutant_1`) | signoff `mutants`, `make ci` |
-| routing, antennas, LVS, DRC | no error, no marker | passed (`drc` 1,133 s, release rules, density left out) | `routing`, `antenna` and `lvs` passed (partitions black-boxed on their passing run); `drc` did not finish | signoff `routing`, `antenna`, `lvs`, `drc` |
+| routing, antennas, LVS, DRC | no error, no marker | passed (`drc` with release rules, density left out) | passed (partitions black-boxed on their passing run; `drc` with the density deck) | signoff `routing`, `antenna`, `lvs`, `drc` |
 | committed views equal the built ones | | 9 files | 9 files | signoff `rebuilt` |
 | timing views against the routed level, both sides of each corner | within 2 ps at every port | passed: 4,020 figures, worst 0.01 ps | passed: 3,592 figures, worst 0.01 ps | `scripts/check_timing_model.sh [--level tkx_part]` |
-| strict antenna deck | ratio 200 | no item | no item (release 1.2: one net at ratio 200.2) | `scripts/check_strict_antenna.sh` |
-| flat timing across the hierarchy | no negative slack | | met on `make_signoff_13`'s netlists and extraction, run by hand after it (`flat_timing_9`): +0.336 ns setup and +0.223 ns hold at slow, +0.801 ns and +0.018 ns at fast, +0.127 ns hold across the partitions' edges; with the fill bound +0.140 ns and +0.011 ns (`fill_timing_2`) | `scripts/flat_timing.sh`, `scripts/fill_timing.sh` |
-| current density of the grid | DC limits of the technology LEF | 27.5% of Metal1's limit at worst (release 1.2: 19.6%) | not run in `make_signoff_13` (release 1.2: 54.5% of Metal1's limit) | `scripts/check_current_density.py` |
+| strict antenna deck | ratio 200 | no item | no item | `scripts/check_strict_antenna.sh` |
+| flat timing across the hierarchy | no negative slack | | met: +0.336 ns setup at slow, +0.018 ns hold at fast, +0.145 ns hold across the partitions' edges | `scripts/flat_timing.sh` |
+| current density of the grid | DC limits of the technology LEF | 27.46% of Metal1's limit at worst | 95.56% of Metal1's limit at worst, a pin-to-rail link judged at Metal1's narrowest width; 63.69% on drawn shapes | `scripts/check_current_density.py` |
 | scan shift through every chain | every chain | 4 chains | 18 chains | `scripts/run_scan_shift.sh` |
-| the kit's density rules, filled GDS | every global and 800 um window rule | every rule but TM2.c alone (the partition draws no TopMetal2); Activ 41.28% (`density_5`) | every rule met, in `signoff`'s drc (Activ 42.35%, TopMetal2 35.32%, `density_6`) | signoff `drc` at the top, `runs/density.rst` |
-| setup and hold with the fill's capacitance as a bound | no negative slack, fill adding at least 1% | met: +0.099 ns setup at slow, +0.011 ns hold at fast | met: +0.342 ns and +0.092 ns; flat +0.140 ns and +0.011 ns | `scripts/fill_timing.sh` (`fill_timing_2`) |
+| the kit's density rules, filled GDS | every global and 800 um window rule | every rule but TM2.c alone (the partition draws no TopMetal2); Activ 41.28% (`density_5`) | every rule met, in `signoff`'s drc | signoff `drc` at the top, `runs/density.rst` |
+| setup and hold with the fill's capacitance as a bound | no negative slack, fill adding at least 1% | met: +0.099 ns setup at slow, +0.011 ns hold at fast | met: +0.037 ns and +0.020 ns; flat +0.037 ns and +0.011 ns | `scripts/fill_timing.sh` |
 | supplies, footprint and leakage in the Liberty views | the LEF's area, `pg_pin` VDD and VSS, the layout's leakage | passed at every corner | passed at every corner | `scripts/check_view_supply.sh` |
-
-Release 1.4's top: setup, hold and the fill bound on `top_final_27` (the top's `signoff run --only size,placement,routing,power,slack,exceptions,constrained --record` and `fill_timing_3`); the rest from `top_signoff_23` (`signoff run signoff/tkx_top.toml --release -j 8` on `top_final_26`), whose layout differs from `top_final_27` by the ECO's cells alone:
-
-| target | limit | `tkx_top`, release 1.4 | run |
-|---|---|---|---|
-| core clock, setup at slow | 8.474 ns | met, +0.365 ns (`top_final_26`: +0.041 ns; release 1.3: +0.476 ns) | signoff `slack` |
-| hold, every corner | 0 | met, +0.031 ns | signoff `slack` |
-| setup with the fill's capacitance as a bound | no negative slack | met: +0.037 ns at slow, top and flat (`top_final_26`: -0.280 ns) | `scripts/fill_timing.sh` (`fill_timing_3`) |
-| routed database before the ECO, setup and hold at sign-off's scale | within 0.10 ns and 0.02 ns, no counter failing | missed: -0.709 ns, 22 endpoints failing, which the ECO mended | the ECO stage's first line |
-| slew, load, fanout, clock skew and slew | Liberty's, the SDC's, 500 ps, 150 ps | passed; `top_final_25` failed on one pin at 374.7 fF against 300 fF, which the ECO now buffers | signoff `electrical`, `clocks` |
-| power at typical on the workload | | 103.72 mW, partitions included | signoff `power` |
-| bench, gate-level runs, coverage | every run, 90% | passed, the new tests on both netlists | signoff `bench`, `gatesim`, `coverage` |
-| routing, antennas, LVS, mutants | no error, no marker, 26 of 30 and 14 of 20 | passed (partitions black-boxed on `part_signoff_22`) | signoff `routing`, `antenna`, `lvs`, `mutants` |
-| IR drop, DRC with density, mutants | 1.5%, no marker, 26 of 30 and 14 of 20 | 0.33% (VSS), 0.28% (VDD); passed in 2,048 s; 29 of 30 and 19 of 20 | signoff `ir`, `drc`, `mutants` |
-| flat timing across the hierarchy | no negative slack | met: +0.041 ns setup at slow, +0.018 ns hold at fast, +0.145 ns hold across the partitions' edges | `scripts/flat_timing.sh` |
-| current density of the grid | DC limits of the technology LEF | 95.69% of Metal1's limit at worst, on a pin-to-rail link judged at the narrowest width; 63.62% on drawn shapes (`top_signoff_23`'s currents) | `scripts/check_current_density.py` (`current_density_1`) |
-| strict antenna deck | ratio 200 | no item on `top_final_26`'s GDS | `scripts/check_strict_antenna.sh` |
 
 ## Closed
 
@@ -90,18 +72,19 @@ Release 1.4's top: setup, hold and the fill bound on `top_final_27` (the top's `
 - The ECO's slew-mend buffer branch run on a layout, and its two faults mended; its stop on a driver's own pin fired through the ECO stage on a spoiled routed top (`runs/eco_slew_trial.rst`, `eco_slew_trial_1` and `eco_slew_trial_3`).
 - Hand-off views of both levels from `make views`, the text views committed and held to the build. Each Liberty view has the footprint as its area, the supply pins and the layout's leakage (`scripts/check_view_supply.sh`).
 - Both levels filled on their GDS by a flow stage, with decap cells in the rows, and the kit's density rules met on the whole block: every global and window rule at the top (`runs/density.rst`, `density_6`).
-- Setup and hold of both levels at every corner and flat met with the fill's capacitance held as a bound (`runs/fill_timing.rst`, `fill_timing_2`), after the partition's weak port stage was buffered at the cause.
-- Release 1.0 (bdede7a), release 1.1 (a6259e0) and release 1.2 (9388c7a) signed off at both levels, each by one `make signoff` from a clean checkout. Release 1.3's partition (847ce09) is signed off under the release bars by `make_signoff_13`, and release 1.4's partition, the same to the byte, by `part_signoff_22`.
-- The AHB slave serves every address phase that the bus completes after `hresetn` rises, also on a bus with other slaves, and the core's read data stays stable for the fabric through a core reset. Each has a bench test that fails on release 1.3's RTL, passes on the RTL and on the top's synthesized and final netlists of `top_final_25` (`gatesim` of `top_signoff_22`), and a planted fault (`runs/bench.rst`, `bench_3`).
+- Setup and hold of both levels at every corner and flat met with the fill's capacitance held as a bound (`runs/fill_timing.rst`, `fill_timing_2`, `fill_timing_3`), after the partition's weak port stage was buffered at the cause and the top's ECO given a setup target that covers the fill.
+- Release 1.0 (bdede7a), release 1.1 (a6259e0), release 1.2 (9388c7a) and release 1.4 (175b590) signed off at both levels, each by one `make signoff` from a clean checkout (`make_signoff_14` for release 1.4). Release 1.3's partition (847ce09) is signed off under the release bars by `make_signoff_13`; its top never finished its `drc`.
+- The AHB slave serves every address phase that the bus completes after `hresetn` rises, also on a bus with other slaves, and the core's read data stays stable for the fabric through a core reset. Each has a bench test that fails on release 1.3's RTL, passes on the RTL and on the top's synthesized and final netlists (`gatesim` of `top_signoff_25`), and a planted fault (`runs/bench.rst`, `bench_3`).
 - The drain bound counts the survivors still owed to a heap at `west_last`, and the specification and interface state eleven behaviours at the ports and registers that they had left open.
 - Tie cells are placed beside their loads at the top, which the exclusive regions had kept away from them (`runs/top_route.rst`).
+- The grid's current density check reads both levels' layouts again, telling the solver's pin-to-rail links from stray segments, with a planted fault of a moved layout (`runs/own_checks.rst`, `current_density_1`).
 
 ## Open
 
 `signoff/pending` holds no row.
 
-- Release 1.4 is not released until one `make signoff` from a clean checkout passes on `top_final_27` (`runs/release_1.4.rst`).
-- The top's setup margin with the fill bound is small: +0.037 ns at slow, on the merge, where release 1.3's top kept +0.342 ns. The top's current density reads 95.69% of Metal1's limit at a pin-to-rail link judged at Metal1's narrowest width, which overstates that link's width.
+- The top's setup margin with the fill bound is small: +0.037 ns at slow, on the merge, where release 1.3's top kept +0.342 ns.
+- The top's current density reads 95.56% of Metal1's limit at the pin-to-rail link of a `sg13g2_buf_16` that the ECO sized up, judged at Metal1's narrowest width; the link's own metal is the cell's and was not measured, so the true figure is not known, and 63.69% is the worst on drawn shapes.
 - Release 1.4's routed top misses setup by -0.709 ns before the ECO (release 1.3: +0.476 ns), outside the project's 0.10 ns target for the routed database, and the ECO's 46 size-ups and one buffer bring it to +0.365 ns; its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
 - The ECO legalizes and routes again only where an edit other than a port buffer was made, so a port buffer alone would be left unlegalized and unrouted. Both levels' ECOs so far made other edits with them. This was found by reading the script and is not mended.
 - The ECO's capacitance mend is switched on by the top alone (`eco_capacitance_mend`), though the partition has no capacitance miss and the mend would change nothing there; making it unconditional, and sharing one violator parser with `slew_misses` and one buffer-beside-a-driver step with the port buffers, would rerun both levels' ECO stages, which was not done.
@@ -109,7 +92,7 @@ Release 1.4's top: setup, hold and the fill bound on `top_final_27` (the top's `
 
 - No extraction of the block sees its fill, which lies in the GDS alone. A bound stands in: the fill held at ground in an extraction of the project's own (`scripts/fill_timing.sh`), with which every slack is met. Activ and GatPoly fill are not extracted, and each level's extraction holds only its own top cell's fill.
 - The partition's own sign-off leaves the kit's density rules out, since it draws no TopMetal2 and breaks TM2.c alone; the top's sign-off judges them on the whole block (`runs/density.rst`, `density_5`, `density_6`).
-- The partition's hold margin at fast is small: +0.018 ns at sign-off and +0.011 ns with the fill bound (`fill_timing_2`), where release 1.2 had +0.038 ns.
+- The partition's hold margin at fast is small: +0.018 ns at sign-off and +0.011 ns with the fill bound (`fill_timing_3`), where release 1.2 had +0.038 ns.
 - The top's fill takes TopMetal2 between the straps over the whole block, so the chip can no longer pass wires across it on TopMetal2 (`doc/integration.rst`, Routing layers).
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views). Through the partition's views the top reads hold at the row inputs 44 to 91 ps above flat timing at fast, which is that derate (`timing_model_9`).
 - The views keep each output's early arrival in timing groups of their own. OpenSTA, which `signoff` and the flow use, keeps them apart; another reader may not, and no other reader was tried.
@@ -126,8 +109,8 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; 24 minutes for `.ci/run` on a clean clone of 5339c3d beside layout and sign-off runs (27 of 27 passed), since the partition is not routed for the top |
-| `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); 1 hour 38 minutes at eight threads in `make_signoff_12`; `make_signoff_13` ran 3 hours 14 minutes and stopped in the top's density deck, unfinished |
+| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; 20 minutes for `.ci/run` on a clean clone of 175b590 beside a `make signoff` run (27 of 27 passed), since the partition is not routed for the top |
+| `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); 3 hours 1 minute at eight threads in `make_signoff_14` (release 1.4), of which the top's `drc` with the density deck takes 30 minutes; 1 hour 38 minutes in `make_signoff_12`, before the fill |
 | `make views` | both levels to GDS with fill, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the mutant proofs |
 | `make part-final`, `make top-final` and the stages before them | one level's flow up to a stage (`flow/flow.mk`) |
