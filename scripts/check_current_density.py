@@ -519,43 +519,33 @@ def fault(args):
         return 1
     worst = max(results, key=lambda name: results[name].ratio)
     factor = FAULT_EXCESS / results[worst].ratio
+    faults = [
+        # Scale every current so that the worst layer is twice over its limit
+        (f"currents scaled by {factor:.4g}, expecting a FAIL on {worst}",
+         lambda row: row[:-1] + [f"{float(row[-1]) * factor:.6e}"], None,
+         lambda code, output: code == 1 and re.search(rf"CURRENT DENSITY FAIL: over the limit on .*\b{worst}\b",
+                                                      output)),
+        # Drop the current column of one row
+        ("one row without its current, expecting COULD NOT RUN", lambda row: row, 5,
+         lambda code, output: code == 2 and "line 6: 6 fields" in output),
+        # Move every node off the layout by a third of a row (1.26 um) upward, as currents solved on another layout
+        (f"every node moved {FAULT_SHIFT_UM} um up, expecting COULD NOT RUN on stray segments", shifted, None,
+         lambda code, output: code == 2 and "is not the layout of" in output),
+    ]
     caught = 0
+    for number, (description, change, cut_row, is_caught) in enumerate(faults, 1):
+        say(f"fault {number}: {description}")
+        with tempfile.TemporaryDirectory(dir=args.work) as folder:
+            copy_ir(args.ir, folder, change, cut_row=cut_row)
+            code, output = rerun(args, folder)
+        if is_caught(code, output):
+            say(f"fault {number} caught")
+            caught += 1
+        else:
+            say(f"fault {number} MISSED (exit {code})")
 
-    # Scale every current so that the worst layer is twice over its limit
-    say(f"fault 1: currents scaled by {factor:.4g}, expecting a FAIL on {worst}")
-    with tempfile.TemporaryDirectory(dir=args.work) as folder:
-        copy_ir(args.ir, folder, lambda row: row[:-1] + [f"{float(row[-1]) * factor:.6e}"])
-        code, output = rerun(args, folder)
-    if code == 1 and re.search(rf"CURRENT DENSITY FAIL: over the limit on .*\b{worst}\b", output):
-        say("fault 1 caught")
-        caught += 1
-    else:
-        say(f"fault 1 MISSED (exit {code})")
-
-    # Drop the current column of one row
-    say("fault 2: one row without its current, expecting COULD NOT RUN")
-    with tempfile.TemporaryDirectory(dir=args.work) as folder:
-        copy_ir(args.ir, folder, lambda row: row, cut_row=5)
-        code, output = rerun(args, folder)
-    if code == 2 and "line 6: 6 fields" in output:
-        say("fault 2 caught")
-        caught += 1
-    else:
-        say(f"fault 2 MISSED (exit {code})")
-
-    # Move every node off the layout by a third of a row (1.26 um) upward, as currents solved on another layout
-    say(f"fault 3: every node moved {FAULT_SHIFT_UM} um up, expecting COULD NOT RUN on stray segments")
-    with tempfile.TemporaryDirectory(dir=args.work) as folder:
-        copy_ir(args.ir, folder, shifted)
-        code, output = rerun(args, folder)
-    if code == 2 and "is not the layout of" in output:
-        say("fault 3 caught")
-        caught += 1
-    else:
-        say(f"fault 3 MISSED (exit {code})")
-
-    print(f"CURRENT DENSITY FAULTS: {caught} of 3 caught")
-    return 0 if caught == 3 else 1
+    print(f"CURRENT DENSITY FAULTS: {caught} of {len(faults)} caught")
+    return 0 if caught == len(faults) else 1
 
 
 def shifted(row):
@@ -575,7 +565,7 @@ def copy_ir(source, target, change, cut_row=None):
             reader = csv.reader(stream)
             writer = csv.writer(copy, lineterminator="\n")
             header = next(reader)
-            if [name.strip() for name in header] != COLUMNS:
+            if [column.strip() for column in header] != COLUMNS:
                 raise CannotRun(f"{name} has the columns {','.join(header)}, not {','.join(COLUMNS)}")
             writer.writerow(header)
             for number, row in enumerate(reader, 1):
