@@ -7,18 +7,20 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
+Run ``make_signoff_14`` is ``make signoff`` on commit 175b590, release 1.4, which is signed off at both levels (``top_final_27``: setup +0.365 ns, hold +0.031 ns).
 Run ``make_signoff_13`` is ``make signoff`` on commit 847ce09, release 1.3, ``make_signoff_12`` on commit 9388c7a, release 1.2, ``make_signoff_10`` on commit a6259e0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
 All of them have the same outline, pins and grid.
 Release 1.3 is filled and its rows hold decap cells; the partition was routed again on release 1.2's placement and clock tree (``part_final_11``), and the top built again on its views (``top_final_22``).
 Its partition is signed off under the release bars (``make_signoff_13``, setup +0.187 ns, hold +0.018 ns, 20.0 mW, static drop 0.141%), and the top's release run passed every check that it reached (static drop 0.20% on VSS and 0.18% on VDD) but did not finish its ``drc``, so the top is not yet signed off (``runs/make_signoff.rst``).
-Release 1.4 changes the top's AHB slave and core read data and keeps the partition to the byte (``part_signoff_22`` passed under the release bars); its top is laid out again and not yet signed off, and its timing margins are smaller (``top_final_25``: setup +0.035 ns, hold +0.031 ns at sign-off, ``runs/release_1.4.rst``).
-Figures that name ``make_signoff_12`` or earlier runs were not measured again on the later layouts, which differ in their routing, and figures of release 1.3's top were not measured again on release 1.4's.
+Release 1.4 changes the top's AHB slave and core read data and keeps the partition to the byte (``part_signoff_22`` passed under the release bars), and its top is placed and routed anew.
+Figures that name ``make_signoff_12`` or earlier runs were not measured again on the later layouts, which differ in their routing, and figures of earlier tops were not taken again from release 1.4's top.
+The exceptions are these figures of release 1.4's top, which its runs measured: setup and hold at sign-off and with the fill bound (see Views), the static drop, 0.33% on VDD and 0.28% on VSS, and the grid's current density, at most 95.56% of Metal1's limit at a pin-to-rail link judged at Metal1's narrowest width, 63.69% on drawn shapes (both ``make_signoff_14``).
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
-.. figure:: ../runs/top_route/tkx_top_final_22.png
+.. figure:: ../runs/top_route/tkx_top_final_27.png
    :width: 100%
 
-   The routed block, run ``top_final_22``, which ``make_signoff_13`` rebuilt bit for bit: the partitions in the middle, the west strip with the clock trunk, the east strip, and the north strip with the two readout buffers and, east of them, the core registers' counters.
+   The routed block of release 1.4, run ``top_final_27``, which ``make_signoff_14`` rebuilt bit for bit: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
 
 Outline and placement
 ---------------------
@@ -861,8 +863,8 @@ The top's figure counts each partition at the leakage of the partition's committ
 ``scripts/check_view_supply.sh`` holds the views of both levels against their LEFs and a fresh power report of each layout, and reads every view with ``sta``.
 
 The views and the SPEF come from the extraction without fill, as ``signoff``'s timing does, since neither extraction sees fill that lies in the GDS alone.
-``scripts/fill_timing.sh`` times the block with its fill held at ground in the extraction, which bounds each net's capacitance with fill from above, and meets setup and hold at every corner in both modes and flat (``fill_timing_2``).
-With that bound the top's worst setup at slow falls from +0.476 to +0.342 ns, the partition's from +0.186 to +0.099 ns, and the worst hold, at fast, from +0.020 to +0.011 ns, inside the partition.
+``scripts/fill_timing.sh`` times the block with its fill held at ground in the extraction, which bounds each net's capacitance with fill from above, and meets setup and hold at every corner in both modes and flat (``fill_timing_3``).
+With that bound the top's worst setup at slow falls from +0.365 to +0.037 ns, the partition's from +0.186 to +0.099 ns, and the worst hold, at fast, from +0.020 to +0.011 ns, inside the partition.
 
 ``scripts/check_timing_model.sh`` times the slow and fast views of each level against its final netlist and extraction at every port, with the SDC's loads, and holds every setup, hold, longest-path and shortest-path figure of both corners within 2 ps.
 The typical views are written the same way, and no check compares them.
@@ -900,7 +902,7 @@ Known limitations
    * - limitation
      - figure
    * - The partition's hold margin at fast is small, and no extraction of the block sees its fill, which a grounded-fill bound stands in for (see Views).
-     - hold at fast +0.018 ns at sign-off (``make_signoff_13``) and +0.011 ns with the bound; setup at slow +0.186 and +0.099 ns in the partition, +0.476 and +0.342 ns in the top, without and with the bound (``fill_timing_2``)
+     - hold at fast +0.018 ns at sign-off (``make_signoff_13``) and +0.011 ns with the bound; setup at slow +0.186 and +0.099 ns in the partition, +0.365 and +0.037 ns in the top, without and with the bound (``fill_timing_3``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``); the top's hold at the partitions' row inputs reads 44 to 91 ps higher through the partition's views than flat at fast (``timing_model_9``)
    * - Each output's early arrival is in timing groups of its own, which a reader must keep apart from the late one (see Views).
