@@ -10,7 +10,7 @@ The routed top `top_final_27` of release 1.4: the four partitions stacked in the
 
 ## Release 1.4
 
-Release 1.4 is commit 175b590, signed off by `make_signoff_14`: one `make signoff` from a clean checkout of it, in which `signoff run --release` ends in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`, and all 29 steps of `scripts/signoff_checks.sh` pass, every planted fault caught (`runs/release_1.4.rst`, `runs/make_signoff.rst`). The figures of this README come from that run unless a row names another; after 175b590 the commits change records and this file, and c05cf3a folds the current density check's three planted faults into one loop, whose fault run and top check, run by hand on `make_signoff_14`'s build, gave the same lines (3 of 3 caught; PASS at 95.56%).
+Release 1.4 is commit 175b590, signed off by `make_signoff_14`: one `make signoff` from a clean checkout of it, in which `signoff run --release` ends in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`, and all 29 steps of `scripts/signoff_checks.sh` pass, every planted fault caught (`runs/release_1.4.rst`, `runs/make_signoff.rst`). The figures of this README come from that run unless a row names another; after 175b590 the commits change records, the integration notes and this file, and c05cf3a folds the current density check's three planted faults into one loop, whose fault run and top check, run by hand on `make_signoff_14`'s build, gave the same lines (3 of 3 caught; PASS at 95.56%).
 It mends two faults of the top's register interface, with the partition unchanged:
 
 - The AHB slave registers every address phase that the bus completes after `hresetn` rises, also in the two cycles in which its reset synchronizer still holds it, and serves a phase that comes before it has settled as issued. On a bus with other slaves such a transfer was lost or wrongly refused.
