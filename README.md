@@ -87,7 +87,7 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 - The top ECO's setup target of 0.35 ns was chosen from `scripts/fill_timing.sh`'s result on `top_final_26` (the fill's cost of up to 0.32 ns), and the same check then judged `top_final_27`; no other layout was tried with it.
 - The current density check finds a layout other than the one solved by segments with an end off every shape of their net. A layout moved along the rows, whose links and rail segments would mostly still end on the long Metal1 rails, would not be found so; its planted fault moves the layout across the rows.
 - The top's current density reads 95.56% of Metal1's limit at the pin-to-rail link of a `sg13g2_buf_16` that the ECO sized up, judged at Metal1's narrowest width; the link's own metal is the cell's and was not measured, so the true figure is not known, and 63.69% is the worst on drawn shapes.
-- Release 1.4's routed top misses setup by -0.709 ns before the ECO (release 1.3: +0.476 ns), outside the project's 0.10 ns target for the routed database, and the ECO's 46 size-ups and one buffer bring it to +0.365 ns; its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
+- Release 1.4's routed top misses setup by -0.709 ns before the ECO (release 1.3: +0.476 ns), outside the project's 0.10 ns target for the routed database, and the ECO's two passes, with 40 gates sized up, one slew mend, three delay cells made smaller and one drive buffer, bring it to +0.365 ns; its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
 - The ECO legalizes and routes again only where an edit other than a port buffer was made, so a port buffer alone would be left unlegalized and unrouted. Both levels' ECOs so far made other edits with them. This was found by reading the script and is not mended.
 - The ECO's capacitance mend is switched on by the top alone (`eco_capacitance_mend`), though the partition has no capacitance miss and the mend would change nothing there; making it unconditional, and sharing one violator parser with `slew_misses` and one buffer-beside-a-driver step with the port buffers, would rerun both levels' ECO stages, which was not done.
 - The bench holds every drain to 108 + 6 (max e_k + sum n_k), the specification's bound with b = 0, which is tighter; a drain with survivors still owed to a heap at `west_last` can meet the specification and fail the bench. No bench run has had one.
