@@ -195,3 +195,8 @@ fails = "bench:run/test=segments"
 [[fault]]
 patch = "tests/faults/backlog_held_by_east_ready_ignored.patch"
 fails = "bench:run/test=burst"
+
+# A close that meets the latency limit exactly must still be taken while east_ready is low
+[[fault]]
+patch = "tests/faults/latency_limit_one_short.patch"
+fails = "bench:run/test=burst"

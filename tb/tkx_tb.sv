@@ -1403,14 +1403,19 @@ module tkx_tb;
       east_ready_mode = READY_HIGH;
     endtask
 
+    // One surviving crossing in a random tile of every partition
+    function automatic void single_survivors(ref crossing_t items[$]);
+      for (int k = 0; k < PARTITIONS; k++) begin
+        items.push_back(tile_crossing(k, random_below(TILE_ROWS), random_below(TILE_HEIGHT), strong_power(),
+                                      next_bin(), random_below(8)));
+      end
+    endfunction
+
     // One survivor per partition in each column of the given beats
     task automatic single_columns(int columns, int beats);
       for (int c = 0; c < columns; c++) begin
         crossing_t items[$];
-        for (int k = 0; k < PARTITIONS; k++) begin
-          items.push_back(tile_crossing(k, random_below(TILE_ROWS), random_below(TILE_HEIGHT), strong_power(),
-                                        next_bin(), random_below(8)));
-        end
+        single_survivors(items);
         send_column(items, beats, 1, c == columns - 1);
       end
     endtask
@@ -1445,6 +1450,12 @@ module tkx_tb;
       localparam int HELD_ONE = SLOTS + EAST_SKID;
       // With F held, max(6, F) + B - 1 <= 14 admits this many judged closes of B = TILE_ROWS beats
       localparam int HELD_FULL = (LATENCY_LIMIT - EAST_DELAY + 1) / TILE_ROWS;
+      // A one-survivor column judged first leaves F at 6 + 1, and each full column judged after it adds TILE_ROWS.
+      // The last of them is judged at max(6, F) + B - 1 = 14 exactly, because TILE_ROWS divides 14 - 6.
+      localparam int BOUND_HOLD = 64;
+      localparam int BOUND_FULL = (LATENCY_LIMIT - EAST_DELAY) / TILE_ROWS;
+      localparam int HELD_BOUND = 1 + BOUND_FULL;
+      localparam int BOUND_COLUMNS = HELD_BOUND + 3;
       int east_before;
       int closes_before;
       crossing_t items[$];
@@ -1502,6 +1513,30 @@ module tkx_tb;
       end
       expect_columns(east_before, FULL_COLUMNS * TILE_ROWS, "DR-03, full columns");
       $display("FIGURE dr03_full_hold_judged %0d", hold_judged);
+
+      // The latency limit at its exact bound, with east_ready low from before the first close. The first judged
+      // column gives one east beat, which the skid buffer takes, so its slot is free again when the one-survivor
+      // close after the full columns comes at max(6, F) + B - 1 = 15. Only the latency rule refuses that close, and
+      // a rule one cycle tighter refuses the last full column instead.
+      note($sformatf("burst: DR-03, one-survivor columns around %0d full columns, east_ready low for %0d cycles",
+                     BOUND_FULL, BOUND_HOLD));
+      east_before = east_seen;
+      for (int c = 0; c < BOUND_COLUMNS; c++) begin
+        items.delete();
+        if (c >= 1 && c <= BOUND_FULL) full_column(items);
+        else single_survivors(items);
+        send_column(items, COLUMN_BEATS, 1, c == BOUND_COLUMNS - 1);
+      end
+      hold_east(BOUND_HOLD);
+      note($sformatf("burst: DR-03, %0d of %0d closes judged and %0d close cycles refused with east_ready low",
+                     hold_judged, hold_closes, hold_refusals));
+      if (hold_judged != HELD_BOUND || hold_closes != HELD_BOUND + 1 || hold_refusals == 0
+          || hold_east_beats != 0) begin
+        fail($sformatf("DR-03: %0d of %0d closes judged and %0d close cycles refused with east_ready low for %0d cycles, the latency limit of %0d with F held allows %0d judged",
+                       hold_judged, hold_closes, hold_refusals, BOUND_HOLD, LATENCY_LIMIT, HELD_BOUND));
+      end
+      expect_columns(east_before, BOUND_COLUMNS - BOUND_FULL + BOUND_FULL * TILE_ROWS, "DR-03, latency bound");
+      $display("FIGURE dr03_bound_hold_judged %0d", hold_judged);
     endtask
 
     // Owed survivors across later judgements
