@@ -19,7 +19,7 @@ Runs are the ``+test=`` runs of ``tb/tkx_tb.sv``.
      - Two 8-beat columns of 8 survivors each, then a one-beat column, bring the second column's survivors to the east port 20 cycles after their close.
      - serious
      - The acceptance rule holds a close until max(6, F) + B - 1 <= 14. The final column is counted from its virtual close.
-     - ``latency`` (assertion on every survivor, and a backlog phase that reaches 12 of the 14 cycles)
+     - ``latency`` (assertion on every survivor, and a backlog phase that reaches 12 of the 14 cycles); ``burst``, whose bound phase has a close judged at exactly 14 and the next refused at 15 with ``east_ready`` low (``bench_4``)
    * - DR-02
      - Closes one cycle apart recycle a tile column while its survivors are still being sent.
      - serious
@@ -29,7 +29,7 @@ Runs are the ``+test=`` runs of ``tb/tkx_tb.sv``.
      - ``east_ready`` low for 24 cycles while closes keep being accepted loses a column.
      - serious
      - Slots are held until sent, room is counted in slots, F holds while ``east_ready`` is low, and the east stage is a skid buffer.
-     - ``burst``, backlog phase (``bench_2``): 8-beat columns with one survivor per partition and ``east_ready`` low for 24 cycles from a close (3 closes judged while low); the same columns with it low for 240 cycles, where exactly 5 closes are judged (3 slots and the 2-entry skid buffer) and then closes are refused; full columns with it low for 64 cycles, where exactly 2 are judged, the most that max(6, F) + B - 1 <= 14 allows with F held. Each phase checks that every column's east beat arrives and matches the model, and holds every beat to the limit less its cycles with ``east_ready`` low. A copy of the RTL whose F falls while ``east_ready`` is low judges 3 there and fails ``burst`` alone (``runs/bench.rst``). Also ``random`` (random ``east_ready``)
+     - ``burst``, backlog phase (``bench_2``): 8-beat columns with one survivor per partition and ``east_ready`` low for 24 cycles from a close (3 closes judged while low); the same columns with it low for 240 cycles, where exactly 5 closes are judged (3 slots and the 2-entry skid buffer) and then closes are refused; full columns with it low for 64 cycles, where exactly 2 are judged, the most that max(6, F) + B - 1 <= 14 allows with F held; one-survivor columns around two full ones with it low for 64 cycles, where the last full column is judged at exactly 14 and the close after it is refused at 15 with a slot free (``bench_4``). Each phase checks that every column's east beat arrives and matches the model, and holds every beat to the limit less its cycles with ``east_ready`` low. A copy of the RTL whose F falls while ``east_ready`` is low judges 3 there and fails ``burst`` alone (``runs/bench.rst``). Also ``random`` (random ``east_ready``)
    * - DR-04
      - A pop that writes an empty or a strongest entry at the root either repeats empties or blocks the next segment.
      - serious

@@ -1139,3 +1139,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      - 52.4%, 83%
      - ``make_signoff.rst``, ``release_1.4.rst``
+   * - bench_4
+     - top
+     - ``burst``'s bound phase: 3 of 4 closes judged with ``east_ready`` low, the last full column at exactly 14 and the next close refused at 15; 12 of 12 runs pass on the RTL; ``LATENCY_LIMIT`` at 13 and at 15 fail ``burst`` (they passed every run before)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``

@@ -292,14 +292,58 @@ Each readout is compared word for word with the model, as in every segment, and 
 Backlog with ``east_ready`` low (DR-03)
 ---------------------------------------
 
-The ``burst`` run ends with three segments in which ``east_ready`` is held low while the west keeps offering columns; each starts with F at 0, since its first close judges nothing.
+The ``burst`` run ends with four segments in which ``east_ready`` is held low while the west keeps offering columns; each starts with F at 0, since its first close judges nothing.
 
 * 8-beat columns with one survivor per partition, ``east_ready`` low for 24 cycles from the first close: 3 closes are judged while it is low (the phase requires 2 or more) and no east beat moves.
 * The same columns with ``east_ready`` low for 240 cycles: exactly 5 closes are judged, one per survivor slot (3) and per entry of the east stage's skid buffer (2), since a slot is held until its survivors have been sent east; then every closing beat is refused (186 cycles), and no beat that does not close is refused.
 * Full columns (4 survivors per partition) with ``east_ready`` low for 64 cycles: exactly 2 are judged, the most that max(6, F) + B - 1 <= 14 allows with F held and B = 4, though the slots have room for a third.
+* The rule at its exact bound (``bench_4``): six 8-beat columns, one survivor per partition in the first and the last three and full columns between, with ``east_ready`` low for 64 cycles from before the first close.
+  Exactly 3 of the 4 closes taken while it is low are judged, and the fifth close is refused, with a slot free.
 
-Each phase then checks that every column's east beat arrived (10, 36 and 24 beats), compared with the model in order, and that each was held to the latency limit less its cycles with ``east_ready`` low; none is lost.
-``FIGURE dr03_short_hold_judged``, ``dr03_long_hold_judged``, ``dr03_long_hold_refused_cycles`` and ``dr03_full_hold_judged`` give 3, 5, 186 and 2.
+Each phase then checks that every column's east beat arrived (10, 36, 24 and 12 beats), compared with the model in order, and that each was held to the latency limit less its cycles with ``east_ready`` low; none is lost.
+``FIGURE dr03_short_hold_judged``, ``dr03_long_hold_judged``, ``dr03_long_hold_refused_cycles``, ``dr03_full_hold_judged`` and ``dr03_bound_hold_judged`` give 3, 5, 186, 2 and 3.
+
+The last phase is the one that holds the limit itself.
+Its closes run as below, the bound B being current at each, since the closes are 8 cycles apart.
+
+.. list-table:: Closes of the bound phase, F held
+   :header-rows: 1
+
+   * - close
+     - judges
+     - max(6, F) + B - 1
+     - F after
+   * - 1
+     - nothing
+     -
+     - 0
+   * - 2
+     - one survivor, B = 1
+     - 6, taken
+     - 7
+   * - 3
+     - full, B = 4
+     - 10, taken
+     - 11
+   * - 4
+     - full, B = 4
+     - 14, taken
+     - 15
+   * - 5
+     - one survivor, B = 1
+     - 15, refused
+     -
+
+The first judged column sends a single east beat, which the skid buffer takes, so its slot is free again when the fifth close comes, and only the latency rule refuses it.
+With the west stage's ``LATENCY_LIMIT`` at 13 or at 15 in a scratch copy, every other run passes, and so did ``burst`` before this phase; with it, ``burst`` fails:
+
+.. code-block:: text
+
+   LATENCY_LIMIT = 13: DR-03: 2 of 3 closes judged and 34 close cycles refused with east_ready low for 64 cycles, the latency limit of 14 with F held allows 3 judged
+   LATENCY_LIMIT = 15: DR-03: 4 of 5 closes judged and 18 close cycles refused with east_ready low for 64 cycles, the latency limit of 14 with F held allows 3 judged
+
+The 13 is the ``[[fault]]`` entry ``latency_limit_one_short`` of ``signoff/tkx_top.toml``, which must fail ``burst``.
+The phase adds about 0.2 s to ``burst`` (1.1 s in all) and 158 us of simulated time, most of it the drain of its segment.
 
 A copy of the RTL whose F falls while ``east_ready`` is low, in a scratch folder:
 
