@@ -304,3 +304,68 @@ This was read in ``signoff``'s source and seen in ``make_signoff_13``: the layou
 That is why density is judged at the top, with ``[decks] density = true`` in ``signoff/tkx_top.toml``, and left out of the partition's own sign-off: there it would break TM2.c, and a partition whose drc fails is no longer a verified black box at the top.
 
 The picture ``density/tkx_part_fill_window.png``, drawn by ``density/fill_picture.py`` from ``part_final_11``'s GDS, shows a window of 120 by 80 um above bank C: drawn Metal3 and Metal4 in full colour, their fill pale, and the SRAM's Metal4 supply pins at the bottom.
+
+Filler width and space (``fill_4``, ``filler_rules_1``)
+-------------------------------------------------------
+
+The kit's filler width and space rules (MnFil.a1 and MnFil.b on Metal1 to Metal5, TMnFil.a and b, AFil.a1 and b, GFil.b and c) are among its extra rules, which ``signoff``'s drc leaves out at a release of over 10,000 cells.
+The layouts were filled after the last run that had the extra rules, so no run had judged the fill by them, and the fill broke them at both levels.
+
+Each layer's pieces are its free area cut on a grid and opened by a square of half the smallest width less one database unit.
+A square opening keeps a neck between two corners of the free area that face each other across a diagonal, where the Euclidean width that the deck measures is below 1 um, and where two corners of the drawn metal's keep-out nearly meet, it leaves two fill corners closer than 0.42 um.
+The fill stage now measures each layer's pieces as the deck does, with KLayout's width and space checks (Euclidean, touching corners counted), cuts out each place flagged, enlarged by the space rule, opens the rest again, and repeats.
+It stops with an error if anything is still flagged after 8 rounds.
+On the layouts of ``part_final_11`` and ``top_final_27`` (``fill_4``) one or two rounds clear every layer:
+
+.. code-block:: text
+
+   fill: Metal2: round 1 cuts 424 width and 280 space misses (46 s)        (tkx_part)
+   fill: Metal3: round 1 cuts 384 width and 143 space misses (53 s)
+   fill: Metal3: round 2 cuts 4 width and 2 space misses (54 s)
+   fill: Metal2: round 1 cuts 226 width and 148 space misses (60 s)        (tkx_top)
+   fill: Metal2: round 2 cuts 4 width and 0 space misses (63 s)
+
+The kit's extra rules (``sg13g2_maximal.drc``, deep mode) ran on the filler layers and TRANS cut out of each level's filled GDS, flattened, with release 1.4's fill and with the new one (``filler_rules_1``, 8 s and 25 s).
+The top's cut holds the four partitions' fill beside its own, since its drc in ``signoff`` takes the partitions as black boxes.
+
+.. list-table:: Filler rule markers, release 1.4's fill and the new fill
+   :header-rows: 1
+
+   * - rule
+     - ``tkx_part``, release 1.4
+     - ``tkx_part``, new
+     - ``tkx_top`` cell, release 1.4
+     - ``tkx_top`` with partitions, new
+   * - M2Fil.a1, M2Fil.b
+     - 424, 280
+     - 0, 0
+     - 226, 148
+     - 0, 0
+   * - M3Fil.a1, M3Fil.b
+     - 384, 143
+     - 0, 0
+     - 124, 55
+     - 0, 0
+   * - M4Fil.a1, M4Fil.b
+     - 50, 16
+     - 0, 0
+     - 26, 9
+     - 0, 0
+   * - M5Fil.a1, M5Fil.b
+     - 10, 2
+     - 0, 0
+     - 4, 0
+     - 0, 0
+   * - every other filler rule of the deck
+     - 0
+     - 0
+     - 0
+     - 0
+
+The partition's release 1.4 column is its GDS to the byte (SHA-256 ``29a427c7...``, filled again here by release 1.4's stage), and the new one is ``1a9e115c...``.
+The release 1.4 column of the top holds the top cell's own fill only, since its cut was made on the new partitions.
+Release 1.4's partitions thus hold 1,309 markers each and its top cell 592.
+The cuts took 0.07 points of the partition's outline off Metal2 and 0.06 off Metal3, and less elsewhere (Metal2 450,929 against 452,193 um2, Metal3 324,984 against 325,866 um2); Metal1, TopMetal1, TopMetal2, Activ and GatPoly lost nothing.
+
+``scripts/check_fill_rules.sh`` runs the fill stage on a routed-like test layout of 300 by 300 um, with wires on every track pitch of Metal1 to Metal5, cut straps on the top metals and placed cells, and then the kit's extra rules and the filler tables of its main deck on it, in 15 s.
+It is in CI, with a planted fault, the fill without its cut rounds, which breaks 10 filler rules there (``own_checks.rst``).
