@@ -5,26 +5,26 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat >&2 << 'USAGE'
-usage: scripts/check_fill_rules.sh [--fault] [--out DIR]
-  --fault    fill with a copy of flow/scripts/fill.py under tests/faults/fill_opening_only.patch, which must fail
-  --out DIR  output folder (default build/fill_rules, or build/fill_rules_fault)
+usage: scripts/check_fill_rules.sh [--fault PATCH] [--out DIR]
+  --fault PATCH  fill with a copy of flow/scripts/fill.py under PATCH, which must fail
+  --out DIR      output folder (default build/fill_rules, or build/fill_rules_fault)
 Exit status: 0 no filler rule broken (with --fault: the faulty fill was caught), 1 a rule broken (with --fault:
 the faulty fill passed), 2 could not run.
 USAGE
   exit 2
 }
 
-fault=0
+fault=""
 out=""
 while [[ $# -gt 0 ]]; do
   case $1 in
-    --fault) fault=1 ;;
+    --fault) fault=${2:-}; shift ;;
     --out) out=${2:-}; shift ;;
     *) usage ;;
   esac
   shift
 done
-[[ -n $out ]] || out=build/fill_rules$([[ $fault -eq 1 ]] && echo _fault)
+[[ -n $out ]] || out=build/fill_rules$([[ -n $fault ]] && echo _fault)
 
 cannot_run() {
   echo "check_fill_rules: COULD NOT RUN: $*"
@@ -45,11 +45,11 @@ out=$(realpath "$out")
 
 # Take the fill script, or its faulty copy
 fill=flow/scripts/fill.py
-if [[ $fault -eq 1 ]]; then
+if [[ -n $fault ]]; then
   fill=$out/fill.py
   cp flow/scripts/fill.py "$fill"
-  patch -s "$fill" tests/faults/fill_opening_only.patch || cannot_run "the fault patch does not apply"
-  echo "check_fill_rules: filling with $fill, under tests/faults/fill_opening_only.patch"
+  patch -s "$fill" "$fault" || cannot_run "$fault does not apply"
+  echo "check_fill_rules: filling with $fill, under $fault"
 fi
 
 # Draw the test layout and fill it
@@ -68,14 +68,17 @@ for layer in "${layers[@]}"; do
   [[ -n $pieces && $pieces -gt 0 ]] || cannot_run "no $layer fill in $out/fill.log"
 done
 
-# Run the kit's extra rules, which hold the filler width and space, and the filler tables of its main deck
+# Run the kit's extra rules, which hold the filler width and space, and the filler and grid tables of its main
+# deck, which exits with status 1 on any marker
 echo "check_fill_rules: the kit's extra rules"
 klayout -b -r "$decks/rule_decks/sg13g2_maximal.drc" -rd input="$out/filled.gds" -rd topcell=tkx_fill_test \
   -rd report="$out/extra.lyrdb" -rd run_mode=flat > "$out/extra.log" 2>&1 || cannot_run "the extra rules failed, see $out/extra.log"
-echo "check_fill_rules: the filler tables of the kit's main deck"
+echo "check_fill_rules: the filler and grid tables of the kit's main deck"
 python3 "$decks/run_drc.py" --path="$out/filled.gds" --topcell=tkx_fill_test --run_dir="$out/main" --run_mode=flat \
   --table=metalnfiller --table=topmetal1filler --table=topmetal2filler --table=activfiller --table=gatpolyfiller \
-  > "$out/main.log" 2>&1 || cannot_run "the main deck's filler tables failed, see $out/main.log"
+  --table=offgrid \
+  > "$out/main.log" 2>&1
+grep -q "completed in" "$out/main.log" || cannot_run "the main deck's filler tables did not finish, see $out/main.log"
 main_report=$(ls "$out"/main/*.lyrdb 2> /dev/null | head -1)
 [[ -n $main_report ]] || cannot_run "no report of the main deck in $out/main"
 
@@ -88,6 +91,8 @@ import xml.etree.ElementTree as tree
 required = [f"M{n}Fil.{rule}" for n in range(1, 6) for rule in ("a1", "b", "c", "d")]
 required += [f"TM{n}Fil.{rule}" for n in (1, 2) for rule in ("a", "b", "c", "d")]
 required += ["AFil.a1", "AFil.b", "AFil.c", "GFil.b", "GFil.c", "GFil.d"]
+required += [f"{layer}_filler_Offgrid" for layer in ("activ", "gatpoly", "metal1", "metal2", "metal3", "metal4", "metal5",
+                                                     "topmetal1", "topmetal2")]
 judged = set()
 counts = {}
 for report in sys.argv[1:]:
@@ -96,7 +101,7 @@ for report in sys.argv[1:]:
         judged.add(category.findtext("name", "").strip())
     for item in root.iter("item"):
         name = item.findtext("category", "").strip().strip("'").split("'.'")[-1]
-        if re.search(r"Fil\.", name):
+        if re.search(r"Fil\.|_filler_", name):
             counts[name] = counts.get(name, 0) + 1
 missing = [name for name in required if name not in judged]
 if missing:
@@ -117,7 +122,7 @@ else
 fi
 
 # A faulty fill must fail
-if [[ $fault -eq 1 ]]; then
+if [[ -n $fault ]]; then
   if [[ $verdict -eq 1 ]]; then
     echo "check_fill_rules: the faulty fill failed, as it must"
     exit 0

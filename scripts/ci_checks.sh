@@ -50,9 +50,10 @@ run_check control-mutant-proof bash scripts/run_control_mutant_proof.sh
 run_check control-mutant-proof-fails-on-bad-input bash scripts/run_control_mutant_proof.sh --fault
 run_check release-macros bash scripts/check_release_macros.sh
 
-# The fill stage on a routed-like test layout against the kit's filler rules, and a faulty fill caught
+# The fill stage on a routed-like test layout against the kit's filler rules, and two faulty fills caught
 run_check fill-rules bash scripts/check_fill_rules.sh
-run_check fill-rules-fails-on-bad-input bash scripts/check_fill_rules.sh --fault
+run_check fill-rules-fails-on-bad-input bash scripts/check_fill_rules.sh --fault tests/faults/fill_opening_only.patch
+run_check fill-grid-fails-on-bad-input bash scripts/check_fill_rules.sh --fault tests/faults/fill_cut_off_grid.patch
 
 # Four-state reset simulation, and its own failure on a register without reset
 run_check reset-x bash scripts/run_reset_x_sim.sh

@@ -57,6 +57,16 @@ signoff_level() {
   grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
 }
 
+# signoff's drc without the release bars, which runs the kit's extra rules that a release of this size leaves
+# out, the filler width and space among them; the run is PARTIAL, so its drc line decides
+signoff_drc_extra() {
+  local level=$1 jobs=$2
+  signoff run "signoff/$level.toml" --only drc -j "$jobs" --out "build/signoff/$level.drc_extra" \
+    > "build/signoff/$level.drc_extra.log" 2>&1
+  grep -A3 '^[A-Z/]* *drc ' "build/signoff/$level.drc_extra.log"
+  grep -q '^PASS  drc ' "build/signoff/$level.drc_extra.log"
+}
+
 # Pass only where the command ran and found a fault (exit status 1, not 2 for a check that could not run)
 expect_failure() {
   "$@"
@@ -75,10 +85,12 @@ outline_check_fails_on_bad_input() {
 }
 
 # The partition first. Its signoff run, which drc makes about two hours long, then runs beside the top's build
-# and the checks that need no signoff result. Its drc uses one thread for most of that time, so it gets four.
+# and the checks that need no signoff result. Its drc uses one thread for most of that time, so it gets four, and
+# its drc with the extra rules goes beside it on two.
 run_check build-part make --no-print-directory part-final part-abstract
 mkdir -p build/signoff
 start_check signoff-tkx_part signoff_level tkx_part 4
+start_check drc-extra-tkx_part signoff_drc_extra tkx_part 2
 
 # The top, and the views of both levels with the checksums of the large ones
 run_check build-top make --no-print-directory views
@@ -119,6 +131,11 @@ run_check view-supply bash scripts/check_view_supply.sh
 run_check view-supply-fails-on-bad-input expect_failure bash scripts/check_view_supply.sh --commit 9388c7a \
   --out build/view_supply_release_1.2
 
+# The fill stage on a test layout against the kit's filler rules, and its two planted faults
+run_check fill-rules bash scripts/check_fill_rules.sh
+run_check fill-rules-fails-on-bad-input bash scripts/check_fill_rules.sh --fault tests/faults/fill_opening_only.patch
+run_check fill-grid-fails-on-bad-input bash scripts/check_fill_rules.sh --fault tests/faults/fill_cut_off_grid.patch
+
 # Reset to known control outputs in a four-state simulation
 run_check reset-x bash scripts/run_reset_x_sim.sh
 run_check reset-x-fails-on-bad-input bash scripts/run_reset_x_sim.sh --fault
@@ -128,9 +145,12 @@ run_check current-density-fails-on-bad-input python3 scripts/check_current_densi
 # half an hour on four threads, goes beside it.
 finish_check signoff-tkx_part
 start_check signoff-tkx_top signoff_level tkx_top "$THREADS"
+start_check drc-extra-tkx_top signoff_drc_extra tkx_top 4
 run_check part-current-density python3 scripts/check_current_density.py --ir build/signoff/tkx_part/ir
 run_check top-strict-antenna bash scripts/check_strict_antenna.sh build/tkx_top/6_final.gds tkx_top
 finish_check signoff-tkx_top
+finish_check drc-extra-tkx_part
+finish_check drc-extra-tkx_top
 
 # Flat timing of the whole design at the slow and fast corners, from signoff's netlists and parasitics, and the
 # top's current density

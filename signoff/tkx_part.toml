@@ -8,10 +8,6 @@ synth = "build/tkx_part/1_synth.v"
 odb = "build/tkx_part/6_final.odb"
 gds = "build/tkx_part/6_final.gds"
 
-# The kit's filler width and space rules are among its extra rules, which a release of this size leaves out
-[decks]
-extra_rules = true
-
 # The kit's density rules are judged at the top, whose drc runs them on the merged GDS with the partitions and
 # their fill inside. On the partition alone they break TM2.c, since the partition draws no TopMetal2: the top
 # owns that layer over the whole die for its supply straps and fills it there. A failed drc here would also
@@ -82,8 +78,14 @@ patch = "tests/faults/withdrawn_512x64.patch"
 command = "bash scripts/check_release_macros.sh"
 says = "the release does not have"
 
-# The fill must meet the kit's filler width and space rules, which the square opening alone does not
+# The fill must meet the kit's filler width and space rules, which the square opening alone does not, and its cuts
+# must stay on the drawing grid
 [[fault]]
 patch = "tests/faults/fill_opening_only.patch"
 command = "bash scripts/check_fill_rules.sh"
 says = "filler rules broken"
+
+[[fault]]
+patch = "tests/faults/fill_cut_off_grid.patch"
+command = "bash scripts/check_fill_rules.sh"
+says = "filler_Offgrid"

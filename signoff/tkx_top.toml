@@ -8,11 +8,9 @@ synth = "build/tkx_top/1_synth.v"
 odb = "build/tkx_top/6_final.odb"
 gds = "build/tkx_top/6_final.gds"
 
-# The kit's density rules, on the filled GDS, and its extra rules, which hold the filler width and space and
-# which a release of this size leaves out
+# The kit's density rules, on the filled GDS
 [decks]
 density = true
-extra_rules = true
 
 [[mode]]
 name = "func"

@@ -29,6 +29,7 @@ FILL = {
 ACTIV_PIECE, ACTIV_GAP, ACTIV_WIDTH, ACTIV_SPACE = (4.6, 4.6), 1.0, 1.0, 0.42
 GATPOLY_PIECE, GATPOLY_GAP, GATPOLY_WIDTH, GATPOLY_SPACE = (5.0, 1.4), 10.0, 1.4, 0.8
 LEGAL_ROUNDS = 8
+DRAWING_GRID = 0.005
 
 # Keep-outs of the device fill: each drawn layer and its space (AFil.c, c1, d, e, i; GFil.d, e, f)
 ACTIV_RULES = {(1, 0): 0.42, (5, 0): 1.1, (6, 0): 1.1, (31, 0): 1.0, (26, 0): 1.0, (46, 21): 1.5, (1, 23): 0.0}
@@ -140,10 +141,12 @@ def grid_fill(name, free, piece, gap, width, space, target):
         for y in range(box.bottom, box.top, step_y):
             grid.insert(pya.Box(x, y, x + units(piece[0]), y + units(piece[1])))
     pieces = opened(free & grid, width)
+    snap = units(DRAWING_GRID)
 
     # Cut out each place that is still too narrow or too close and open the rest again. The square opening
     # keeps diagonal necks between two corners of the free area, and two corners of it that nearly meet leave
-    # fill corners closer than the space.
+    # fill corners closer than the space. The checks place a corner's marker off the drawing grid, so the cut is
+    # snapped to it.
     for rounds in range(LEGAL_ROUNDS + 1):
         narrow, close = rule_misses(pieces, width, space)
         if narrow.is_empty() and close.is_empty():
@@ -152,7 +155,7 @@ def grid_fill(name, free, piece, gap, width, space, target):
             raise RuntimeError(f"{name}: {narrow.count()} width and {close.count()} space misses of the fill "
                                f"left after {LEGAL_ROUNDS} rounds")
         report(f"{name}: round {rounds + 1} cuts {narrow.count()} width and {close.count()} space misses")
-        cut = (narrow.extents(units(space)) + close.extents(units(space))).merged()
+        cut = (narrow.extents(units(space)) + close.extents(units(space))).snapped(snap, snap).merged()
         pieces = opened(pieces - cut, width)
     top.shapes(layer_index(target)).insert(pieces)
     return pieces

@@ -12,7 +12,7 @@ size = 300.0
 
 
 def units(value):
-    return round(value / layout.dbu)
+    return 5 * round(value / 0.005)
 
 
 # Mark the outline, which the fill takes from the top cell's box
