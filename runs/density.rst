@@ -315,6 +315,7 @@ Each layer's pieces are its free area cut on a grid and opened by a square of ha
 A square opening keeps a neck between two corners of the free area that face each other across a diagonal, where the Euclidean width that the deck measures is below 1 um, and where two corners of the drawn metal's keep-out nearly meet, it leaves two fill corners closer than 0.42 um.
 The fill stage now measures each layer's pieces as the deck does, with KLayout's width and space checks (Euclidean, touching corners counted), cuts out each place flagged, enlarged by the space rule, opens the rest again, and repeats.
 It stops with an error if anything is still flagged after 8 rounds.
+The checks put a corner's marker off the 5 nm drawing grid, so each cut is snapped to the grid; the first version of the stage left 746 Metal2 and 308 Metal3 filler pieces off it, which ``signoff``'s release drc flagged on the partition (``metal2_filler_Offgrid``, ``metal3_filler_Offgrid``).
 On the layouts of ``part_final_11`` and ``top_final_27`` (``fill_4``) one or two rounds clear every layer:
 
 .. code-block:: text
@@ -324,6 +325,13 @@ On the layouts of ``part_final_11`` and ``top_final_27`` (``fill_4``) one or two
    fill: Metal3: round 2 cuts 4 width and 2 space misses (54 s)
    fill: Metal2: round 1 cuts 226 width and 148 space misses (60 s)        (tkx_top)
    fill: Metal2: round 2 cuts 4 width and 0 space misses (63 s)
+
+The picture ``density/tkx_part_filler_cut.png``, drawn by ``density/fill_picture.py`` (``-rd layers=10``) over the window from (1790, 250) to (1803, 261) um of the partition, shows drawn Metal2 in full colour and its fill pale, with release 1.4's fill on the left and the new fill on the right.
+In the middle, two pieces joined at a step of 0.175 um, whose neck measures 0.83 um from corner to corner, an M2Fil.a1 marker at (1796.3, 255.5); the cut round took out the upper piece, whose remainder was then narrower than 1 um, and trimmed the lower one.
+
+.. figure:: density/tkx_part_filler_cut.png
+
+   Metal2 and its fill of ``part_final_11`` at (1790, 250) to (1803, 261) um, filled by release 1.4's stage (left) and by ``fill_4`` (right).
 
 The kit's extra rules (``sg13g2_maximal.drc``, deep mode) ran on the filler layers and TRANS cut out of each level's filled GDS, flattened, with release 1.4's fill and with the new one (``filler_rules_1``, 8 s and 25 s).
 The top's cut holds the four partitions' fill beside its own, since its drc in ``signoff`` takes the partitions as black boxes.
@@ -362,10 +370,14 @@ The top's cut holds the four partitions' fill beside its own, since its drc in `
      - 0
      - 0
 
-The partition's release 1.4 column is its GDS to the byte (SHA-256 ``29a427c7...``, filled again here by release 1.4's stage), and the new one is ``1a9e115c...``.
+The partition's release 1.4 column is its GDS to the byte (SHA-256 ``29a427c7...``, filled again here by release 1.4's stage).
+The new column is the stage before the cuts were snapped to the grid; the snapped fill (``4d2fa1f0...``) gives the same counts of cuts and pieces, and no marker of the extra rules or of the main deck's grid table on its filler layers.
 The release 1.4 column of the top holds the top cell's own fill only, since its cut was made on the new partitions.
 Release 1.4's partitions thus hold 1,309 markers each and its top cell 592.
 The cuts took 0.07 points of the partition's outline off Metal2 and 0.06 off Metal3, and less elsewhere (Metal2 450,929 against 452,193 um2, Metal3 324,984 against 325,866 um2); Metal1, TopMetal1, TopMetal2, Activ and GatPoly lost nothing.
 
-``scripts/check_fill_rules.sh`` runs the fill stage on a routed-like test layout of 300 by 300 um, with wires on every track pitch of Metal1 to Metal5, cut straps on the top metals and placed cells, and then the kit's extra rules and the filler tables of its main deck on it, in 15 s.
-It is in CI, with a planted fault, the fill without its cut rounds, which breaks 10 filler rules there (``own_checks.rst``).
+``scripts/check_fill_rules.sh`` runs the fill stage on a routed-like test layout of 300 by 300 um, with wires on the Metal1 to Metal5 tracks, cut straps on the top metals and placed cells, and then the kit's extra rules and the filler and grid tables of its main deck on it, in 15 s.
+It is in CI with two planted faults, the fill without its cut rounds (10 filler rules broken) and the cuts left off the grid (5 filler layers off the grid) (``own_checks.rst``).
+
+``signoff``'s release run leaves the extra rules out at a level of over 10,000 cells whatever ``[decks] extra_rules`` says (its drc notes ``the kit's extra rules were not run: this is a release of over 10,000 cells``), and a run without the release bars runs them.
+``make signoff`` therefore also runs ``signoff run --only drc`` at each level, and passes only on its ``PASS  drc`` line.

@@ -72,6 +72,11 @@ These are the project's own checks of what ``signoff`` does not measure, run on 
      - each level's netlist with its extraction without fill and with its top cell's metal fill as grounded wires, at slow, typical and fast in both modes, flat at slow and fast, and the row inputs
      - ``fill_timing_2``: PASS, worst setup with fill +0.099 ns (partition, slow) and hold +0.011 ns (partition and flat, fast); ``fill_timing_1`` on release 1.2's partition failed at -0.034 ns on ``north_row_out[41]`` (``fill_timing.rst``)
      - ``--fault --part-only``, the extraction without fill given as the fill extraction: fails on the 1% capacitance test
+   * - the fill stage against the kit's filler rules
+     - ``scripts/check_fill_rules.sh``, in CI
+     - ``flow/scripts/fill.py`` on a routed-like test layout drawn by ``tests/fill/make_layout.py`` (300 by 300 um, 29,150 fill pieces on 9 layers), judged by the kit's extra rules and the filler tables of its main deck
+     - ``fill_rules_1``: PASS, no filler rule broken; release 1.4's fill on the same layout breaks M1Fil.a1 to M5Fil.b (10 rules, 234 markers)
+     - ``--fault PATCH``, each also a ``[[fault]]`` of ``signoff/tkx_part.toml``: the fill without its cut rounds (``fill_opening_only``), caught with 10 rules broken, and the cuts off the drawing grid (``fill_cut_off_grid``), caught with 286 off-grid markers on Metal1 to Metal5
 
 The check of the routed partition's scan chains first stopped at the first hold delay cell on a chain (``chains {0 0 0 0}``), because it followed only buffers; it now follows any tree of buffers and delay cells to the next scan input.
 The outline check's planted fault first crashed on ``odb::Rect_create`` before it judged anything; it now builds the spoiled die with ``odb::new_Rect`` and fails on both faults.

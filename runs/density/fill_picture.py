@@ -2,13 +2,18 @@
 
 import pya
 
-# Show drawn metal and fill of Metal3 and Metal4 in a window (klayout -zz -rd gds=
-# -rd window=x1,y1,x2,y2 -rd png=)
+# Show drawn metal and fill of Metal3 and Metal4, or of the layers given, in a window (klayout -zz -rd gds=
+# -rd window=x1,y1,x2,y2 -rd png= [-rd layers=10,30])
 view = pya.LayoutView()
 view.load_layout(gds, True)
 view.max_hier()
 view.clear_layers()
-colors = {(30, 0): 0x2060ff, (30, 22): 0x90b0ff, (50, 0): 0xd02020, (50, 22): 0xf0a0a0}
+shades = [(0x2060ff, 0x90b0ff), (0xd02020, 0xf0a0a0)]
+chosen = [int(layer) for layer in globals().get("layers", "30,50").split(",")]
+colors = {}
+for layer, (drawn, fill) in zip(chosen, shades):
+    colors[(layer, 0)] = drawn
+    colors[(layer, 22)] = fill
 for (layer, datatype), color in colors.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layer}/{datatype}@1"
