@@ -2,6 +2,7 @@ name,figure,value
 tkx_part,bench_balanced_drain_cycles,3174
 tkx_part,bench_bound_latency_cycles,12
 tkx_part,bench_bound_stall_cycles,238
+tkx_part,bench_dr03_bound_hold_judged,3
 tkx_part,bench_dr03_full_hold_judged,2
 tkx_part,bench_dr03_long_hold_judged,5
 tkx_part,bench_dr03_long_hold_refused_cycles,186
@@ -32,6 +33,7 @@ tkx_part,wire_length_um,2.75735e+06
 tkx_top,bench_balanced_drain_cycles,3174
 tkx_top,bench_bound_latency_cycles,12
 tkx_top,bench_bound_stall_cycles,238
+tkx_top,bench_dr03_bound_hold_judged,3
 tkx_top,bench_dr03_full_hold_judged,2
 tkx_top,bench_dr03_long_hold_judged,5
 tkx_top,bench_dr03_long_hold_refused_cycles,186
