@@ -698,6 +698,10 @@ Metal5 to TopMetal2 fill also lies over the top's two SRAMs, which draw nothing 
 No Activ or GatPoly fill lies over a cell, an SRAM or a partition.
 The fill floats.
 
+Every fill piece is at least 1 um wide and 0.42 um from the next one on Activ and Metal1 to Metal5, 5 um and 3 um on TopMetal1 and TopMetal2, and 1.4 um and 0.8 um on GatPoly, measured as the kit's filler rules measure them, corner to corner included.
+These rules (MnFil.a1 and MnFil.b among them) are in the kit's extra rule deck, which you must run on the block's GDS, since a sign-off run of a design this large leaves it out by default.
+The GDS of release 1.4 breaks MnFil.a1 and MnFil.b on Metal2 to Metal5, at 1,309 places in each partition and 592 in the top cell (``filler_rules_1``), so take the GDS built from commit 66153ac or later, whose cells, wires and views are release 1.4's and whose fill alone differs; its drc with the extra rules passed at both levels (``part_drc_extra_1``, ``top_drc_extra_1``), and the top's release run has not yet run on it.
+
 .. list-table:: Row fill cells (``part_final_11``, ``top_final_22``)
    :header-rows: 1
 

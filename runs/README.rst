@@ -1149,3 +1149,23 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      -
      -
      - ``bench.rst``
+   * - fill_4, filler_rules_1, fill_rules_1
+     - both
+     - the fill stage's cut rounds on part_final_11 and top_final_27; the kit's extra rules on the filler layers: release 1.4's fill 1,309 markers (partition) and 592 (top cell), the new fill none; ``check_fill_rules.sh`` on its test layout PASS, its two faults caught
+     -
+     -
+     -
+     -
+     - 0 filler markers
+     -
+     - ``density.rst``, ``own_checks.rst``
+   * - part_signoff_24 to part_signoff_26, part_drc_extra_1, top_drc_extra_1, fill_timing_4
+     - both
+     - the new fill: 24 FAIL drc (cuts off the grid), 25 FAIL record alone, 26 SIGNOFF PASS tkx_part: 32 passed; drc with the extra rules PASS at both levels; fill timing PASS (+0.100, +0.037 ns setup at slow); the top's release run not run on the new GDS
+     - +0.187, +0.365
+     -
+     - +0.018
+     -
+     - 0
+     -
+     - ``density.rst``, ``fill_timing.rst``

@@ -381,3 +381,21 @@ It is in CI with two planted faults, the fill without its cut rounds (10 filler 
 
 ``signoff``'s release run leaves the extra rules out at a level of over 10,000 cells whatever ``[decks] extra_rules`` says (its drc notes ``the kit's extra rules were not run: this is a release of over 10,000 cells``), and a run without the release bars runs them.
 ``make signoff`` therefore also runs ``signoff run --only drc`` at each level, and passes only on its ``PASS  drc`` line.
+
+Sign-off of the new fill
+------------------------
+
+The working build of commit 66153ac, built from an empty folder on this machine, holds the layouts of ``part_final_11`` and ``top_final_27`` to the byte (the partition's and top's databases, netlists and extractions have ``make_signoff_14``'s SHA-256, and every view equals the committed one); only the GDS differ.
+
+.. code-block:: text
+
+   part_signoff_24   release run, first version of the cuts: FAIL drc, 746 metal2_filler_Offgrid and 308 metal3_filler_Offgrid
+   part_signoff_25   release run on 66153ac's fill:  SIGNOFF FAIL, record alone (drc PASS, 1,166 s)
+   part_signoff_26   release run on 66153ac's fill:  SIGNOFF PASS tkx_part: 32 passed (drc 638 s, faults 3 of 3)
+   part_drc_extra_1  signoff run --only drc, extra rules run:  PASS drc 3 of 3 items, 3,209 s (extra deck 2,983 s, 30 filler rules, no marker)
+   top_drc_extra_1   signoff run --only drc, extra rules and density deck:  PASS drc 3 of 3 items, 1,722 s
+
+``part_signoff_25`` failed ``record`` alone, on the new bench figure ``bench_dr03_bound_hold_judged``, which ``signoff run --only bench --record`` then wrote into ``runs/signoff.csv`` at both levels.
+``top_drc_extra_1`` took the partitions as black boxes on ``part_signoff_25``, whose drc and lvs passed on the same partition GDS.
+The top's release run was not run on the new GDS, so the top is not signed off with it; its layout is ``top_final_27``'s and only its fill changed.
+The project's own checks that ``make signoff`` runs before the top's release run passed, 23 of 23 with their planted faults (``fill_timing_4`` among them); the top's strict antenna deck, both levels' current density and flat timing were not run on the new GDS.

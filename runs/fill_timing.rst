@@ -170,6 +170,24 @@ With the top's ECO mending setup to 0.35 ns, ``fill_timing_3`` ran on ``top_fina
 The fill adds 11.353% to the partition's total net capacitance and 12.288% to the top's.
 The top keeps +0.037 ns at slow with fill, on the merge, whose wires the fill takes most from; release 1.3's top kept +0.342 ns.
 
+The fill with its cut rounds (``fill_timing_4``)
+------------------------------------------------
+
+The fill stage now cuts out the places that broke the kit's filler width and space rules (``density.rst``, ``fill_4``), which takes a little fill off Metal2 to Metal5.
+``fill_timing_4`` ran on the same layouts with the new fill, 40 sessions in 553 s, and passed with the figures of ``fill_timing_3`` within 1 ps:
+
+.. code-block:: text
+
+   level                corner mode     setup     fill     diff     hold     fill     diff
+   tkx_part             slow  func     0.186    0.100   -0.086    0.255    0.297   +0.042
+   tkx_part             fast  func     1.454    1.440   -0.014    0.020    0.011   -0.009
+   tkx_top              slow  func     0.365    0.037   -0.328    0.136    0.127   -0.009
+   flat                 slow  func     0.336    0.037   -0.299    0.136    0.127   -0.009
+   flat                 fast  func     0.802    0.794   -0.008    0.020    0.011   -0.009
+   FILL TIMING PASS: every slack with fill met; fill adds at least 1.0% to each level's total net capacitance
+
+The fill now adds 11.340% to the partition's total net capacitance (11.353% before) and 12.280% to the top's (12.288%).
+
 Not seen
 --------
 

@@ -28,6 +28,15 @@ How it got there, in the working build (`runs/release_1.4.rst`):
 
 Release 1.3 (847ce09, `make_signoff_13`) signed off the partition only; its top's run never finished its `drc` (`runs/release_1.3.rst`). Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10`) and release 1.0 (bdede7a, `make_signoff_7`) are signed off at both levels and described in `runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`.
 
+## After release 1.4
+
+Release 1.4's GDS breaks the kit's filler width and space rules (MnFil.a1, MnFil.b on Metal2 to Metal5): 1,309 markers in each partition and 592 in the top cell (`filler_rules_1`, `runs/density.rst`). `signoff`'s release run leaves these extra rules out at a level of over 10,000 cells, whatever `[decks]` says. Commit 66153ac mends the fill stage, which now cuts out every place the kit's width or space check flags, snapped to the drawing grid. Cells, wires, netlists, extractions and views stay release 1.4's to the byte, and only the GDS changes.
+
+- `make signoff` now also runs `signoff run --only drc` at both levels, which runs the extra rules: `part_drc_extra_1` and `top_drc_extra_1` passed on the new GDS. `part_signoff_26` is `SIGNOFF PASS tkx_part: 32 passed` on it. `fill_timing_4` passed (+0.100 and +0.037 ns setup at slow with the fill bound).
+- `scripts/check_fill_rules.sh` runs the fill stage on a test layout and the kit's extra rules and filler and grid tables on it, in CI with two planted faults. These faults are also `[[fault]]` entries of `signoff/tkx_part.toml`.
+- The bench's `burst` run holds the acceptance rule at its exact latency bound (`bench_4`). The west stage's `LATENCY_LIMIT` at 13 or 15, which passed every test before, now fails `burst`, and the 13 is a `[[fault]]` of `signoff/tkx_top.toml`.
+- Open: the top's release run was not run on the new GDS, and no `make signoff` ran from a clean checkout of these commits. The figures of the table below stay `make_signoff_14`'s unless a row names a later run. `.ci/run` passed 30 of 30 on a clean clone of 45b394d.
+
 ## Targets and results
 
 The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 (`runs/release_1.4.rst`); the partition repeats release 1.3's to the byte.
@@ -50,6 +59,7 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 | bench, gate-level runs, coverage | every run, 90% | passed | passed, 99.53% of lines and 99.44% of branches | signoff `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30 and 14 of 20, and every survivor caught by a test or proved in CI with a fault mode | 28 of 30 and 15 of 20; the seven survivors proved (`runs/bench.rst`) | 29 of 30 and 19 of 20 (release 1.0: 20 of 20); `segment_end_q` without its reset proved by `scripts/run_segment_end_proof.sh`, the segment counter's bit 11 caught by the counter unit bench (`counter_mutant_1`) | signoff `mutants`, `make ci` |
 | routing, antennas, LVS, DRC | no error, no marker | passed (`drc` with release rules, density left out) | passed (partitions black-boxed on their passing run; `drc` with the density deck) | signoff `routing`, `antenna`, `lvs`, `drc` |
+| the kit's extra DRC rules, the filler width and space among them | no marker | passed on the new fill (`part_drc_extra_1`); release 1.4's GDS: 1,309 filler markers | passed on the new fill (`top_drc_extra_1`); release 1.4's top cell: 592 | `signoff run --only drc`, `runs/density.rst` |
 | committed views equal the built ones | | 9 files | 9 files | signoff `rebuilt` |
 | timing views against the routed level, both sides of each corner | within 2 ps at every port | passed: 4,020 figures, worst 0.01 ps | passed: 3,592 figures, worst 0.01 ps | `scripts/check_timing_model.sh [--level tkx_part]` |
 | strict antenna deck | ratio 200 | no item | no item | `scripts/check_strict_antenna.sh` |
@@ -83,6 +93,9 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 
 `signoff/pending` holds no row.
 
+- The top's release run has not run on the new fill's GDS. Its layout is `top_final_27`'s, and its drc with the extra rules and density deck passed (`top_drc_extra_1`). The top's strict antenna deck was not run again on the new GDS.
+- The top's drc takes the partitions as black boxes, so `signoff` does not judge the filler space between the top cell's fill and the partitions' fill. The fill keeps at least 1 um there by construction, and `filler_rules_1` on the flattened top found no marker.
+
 - The top's setup margin with the fill bound is small: +0.037 ns at slow, on the merge, where release 1.3's top kept +0.342 ns.
 - The top ECO's setup target of 0.35 ns was chosen from `scripts/fill_timing.sh`'s result on `top_final_26` (the fill's cost of up to 0.32 ns), and the same check then judged `top_final_27`; no other layout was tried with it.
 - The current density check finds a layout other than the one solved by segments with an end off every shape of their net. A layout moved along the rows, whose links and rail segments would mostly still end on the long Metal1 rails, would not be found so; its planted fault moves the layout across the rows.
@@ -111,7 +124,7 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; 20 minutes for `.ci/run` on a clean clone of 175b590 beside a `make signoff` run (27 of 27 passed), since the partition is not routed for the top |
+| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; 20 minutes for `.ci/run` on a clean clone of 175b590 beside a `make signoff` run (27 of 27 passed); with the fill rules check and its two faults, 30 of 30 on a clean clone of 45b394d, since the partition is not routed for the top |
 | `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); 3 hours 1 minute at eight threads in `make_signoff_14` (release 1.4), of which the top's `drc` with the density deck takes 30 minutes; 1 hour 38 minutes in `make_signoff_12`, before the fill |
 | `make views` | both levels to GDS with fill, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the mutant proofs |
