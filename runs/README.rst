@@ -1161,8 +1161,8 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - ``density.rst``, ``own_checks.rst``
    * - part_signoff_24 to part_signoff_26, part_drc_extra_1, top_drc_extra_1, fill_timing_4
      - both
-     - the new fill: 24 FAIL drc (cuts off the grid), 25 FAIL record alone, 26 SIGNOFF PASS tkx_part: 32 passed; drc with the extra rules PASS at both levels; fill timing PASS (+0.100, +0.037 ns setup at slow); the top's release run not run on the new GDS
-     - +0.187, +0.365
+     - the new fill: 24 FAIL drc (cuts off the grid), 25 FAIL record alone, 26 SIGNOFF PASS tkx_part: 32 passed; drc with the extra rules PASS at both levels; fill timing PASS (+0.100, +0.037 ns setup at slow); the top's release run not run on the new GDS, so no top figure of its own
+     - +0.187 (partition)
      -
      - +0.018
      -

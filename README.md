@@ -32,7 +32,7 @@ Release 1.3 (847ce09, `make_signoff_13`) signed off the partition only; its top'
 
 Release 1.4's GDS breaks the kit's filler width and space rules (MnFil.a1, MnFil.b on Metal2 to Metal5): 1,309 markers in each partition and 592 in the top cell (`filler_rules_1`, `runs/density.rst`). `signoff`'s release run leaves these extra rules out at a level of over 10,000 cells, whatever `[decks]` says. Commit 66153ac mends the fill stage, which now cuts out every place the kit's width or space check flags, snapped to the drawing grid. Cells, wires, netlists, extractions and views stay release 1.4's to the byte, and only the GDS changes.
 
-- `make signoff` now also runs `signoff run --only drc` at both levels, which runs the extra rules: `part_drc_extra_1` and `top_drc_extra_1` passed on the new GDS. `part_signoff_26` is `SIGNOFF PASS tkx_part: 32 passed` on it. `fill_timing_4` passed (+0.100 and +0.037 ns setup at slow with the fill bound).
+- `make signoff` now also runs `signoff run --only drc` at both levels, which runs the extra rules. The same command, run by hand in the working build of 66153ac, passed on the new GDS (`part_drc_extra_1`, `top_drc_extra_1`). `part_signoff_26` is `SIGNOFF PASS tkx_part: 32 passed` on it. `fill_timing_4` passed (+0.100 and +0.037 ns setup at slow with the fill bound).
 - `scripts/check_fill_rules.sh` runs the fill stage on a test layout and the kit's extra rules and filler and grid tables on it, in CI with two planted faults. These faults are also `[[fault]]` entries of `signoff/tkx_part.toml`.
 - The bench's `burst` run holds the acceptance rule at its exact latency bound (`bench_4`). The west stage's `LATENCY_LIMIT` at 13 or 15, which passed every test before, now fails `burst`, and the 13 is a `[[fault]]` of `signoff/tkx_top.toml`.
 - Open: the top's release run was not run on the new GDS, and no `make signoff` ran from a clean checkout of these commits. The figures of the table below stay `make_signoff_14`'s unless a row names a later run. `.ci/run` passed 30 of 30 on a clean clone of 45b394d.
@@ -59,7 +59,7 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 | bench, gate-level runs, coverage | every run, 90% | passed | passed, 99.53% of lines and 99.44% of branches | signoff `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30 and 14 of 20, and every survivor caught by a test or proved in CI with a fault mode | 28 of 30 and 15 of 20; the seven survivors proved (`runs/bench.rst`) | 29 of 30 and 19 of 20 (release 1.0: 20 of 20); `segment_end_q` without its reset proved by `scripts/run_segment_end_proof.sh`, the segment counter's bit 11 caught by the counter unit bench (`counter_mutant_1`) | signoff `mutants`, `make ci` |
 | routing, antennas, LVS, DRC | no error, no marker | passed (`drc` with release rules, density left out) | passed (partitions black-boxed on their passing run; `drc` with the density deck) | signoff `routing`, `antenna`, `lvs`, `drc` |
-| the kit's extra DRC rules, the filler width and space among them | no marker | passed on the new fill (`part_drc_extra_1`); release 1.4's GDS: 1,309 filler markers | passed on the new fill (`top_drc_extra_1`); release 1.4's top cell: 592 | `signoff run --only drc`, `runs/density.rst` |
+| the kit's extra DRC rules, the filler width and space among them | no marker | passed on 66153ac's fill (`part_drc_extra_1`); release 1.4's GDS: 1,309 filler markers | passed on 66153ac's fill (`top_drc_extra_1`); release 1.4's top cell: 592 | `signoff run --only drc`, `runs/density.rst` |
 | committed views equal the built ones | | 9 files | 9 files | signoff `rebuilt` |
 | timing views against the routed level, both sides of each corner | within 2 ps at every port | passed: 4,020 figures, worst 0.01 ps | passed: 3,592 figures, worst 0.01 ps | `scripts/check_timing_model.sh [--level tkx_part]` |
 | strict antenna deck | ratio 200 | no item | no item | `scripts/check_strict_antenna.sh` |
