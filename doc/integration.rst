@@ -7,20 +7,21 @@ Inside it, the four partitions ``u_part0`` to ``u_part3`` are stacked from south
 Behaviour at the ports is given in the interface document and the specification.
 
 Every figure names the run that made it.
-Run ``make_signoff_14`` is ``make signoff`` on commit 175b590, release 1.4, which is signed off at both levels (``top_final_27``: setup +0.365 ns, hold +0.031 ns).
+Take release 1.5, commit 93fa6c0, signed off at both levels by run ``make_signoff_15``, ``make signoff`` on that commit (setup +0.365 ns, hold +0.031 ns at the top), with its GDS (see Fill).
+Release 1.5 has release 1.4's cells, wires, netlists, extractions and views to the byte, and only the fill in its GDS differs; release 1.4's GDS (``make_signoff_14``, commit 175b590) breaks the kit's filler width and space rules.
 Run ``make_signoff_13`` is ``make signoff`` on commit 847ce09, release 1.3, ``make_signoff_12`` on commit 9388c7a, release 1.2, ``make_signoff_10`` on commit a6259e0, release 1.1, and ``make_signoff_7`` on commit bdede7a, release 1.0; earlier runs are listed in the project's run records (Runs, make signoff).
 All of them have the same outline, pins and grid.
 Release 1.3 is filled and its rows hold decap cells; the partition was routed again on release 1.2's placement and clock tree (``part_final_11``), and the top built again on its views (``top_final_22``).
-Its partition is signed off under the release bars (``make_signoff_13``, setup +0.187 ns, hold +0.018 ns, 20.0 mW, static drop 0.141%), and the top's release run passed every check that it reached (static drop 0.20% on VSS and 0.18% on VDD) but did not finish its ``drc``, so the top is not yet signed off (``runs/make_signoff.rst``).
+Its partition is signed off under the release bars (``make_signoff_13``, setup +0.187 ns, hold +0.018 ns, 20.0 mW, static drop 0.141%), and the top's release run passed every check that it reached (static drop 0.20% on VSS and 0.18% on VDD) but did not finish its ``drc``, so its top is not signed off (``runs/make_signoff.rst``).
 Release 1.4 changes the top's AHB slave and core read data and keeps the partition to the byte (``part_signoff_22`` passed under the release bars), and its top is placed and routed anew.
 Figures that name ``make_signoff_12`` or earlier runs were not measured again on the later layouts, which differ in their routing, and figures of earlier tops were not taken again from release 1.4's top.
-The exceptions are these figures of release 1.4's top, which its runs measured: setup and hold at sign-off and with the fill bound (see Views), the static drop, 0.33% on VDD and 0.28% on VSS, and the grid's current density, at most 95.56% of Metal1's limit at a pin-to-rail link judged at Metal1's narrowest width, 63.69% on drawn shapes (both ``make_signoff_14``).
+The exceptions are these figures of the top of releases 1.4 and 1.5, which ``make_signoff_15`` measured: setup and hold at sign-off and with the fill bound (see Views), the static drop, 0.33% on VDD and 0.28% on VSS, and the grid's current density, at most 95.56% of Metal1's limit at a pin-to-rail link judged at Metal1's narrowest width, 63.69% on drawn shapes.
 The pin and strap tables are printed by ``scripts/pin_map.tcl``, the chains by ``scripts/scan_census.tcl`` and the clock arrivals by ``scripts/clock_insertion.tcl``, each from the final database of a run (see Views).
 
 .. figure:: ../runs/top_route/tkx_top_final_27.png
    :width: 100%
 
-   The routed block of release 1.4, run ``top_final_27``, which ``make_signoff_14`` rebuilt bit for bit: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
+   The routed block of releases 1.4 and 1.5, run ``top_final_27``, which ``make_signoff_15`` rebuilt bit for bit: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
 
 Outline and placement
 ---------------------
@@ -700,7 +701,8 @@ The fill floats.
 
 Every fill piece is at least 1 um wide and 0.42 um from the next one on Activ and Metal1 to Metal5, 5 um and 3 um on TopMetal1 and TopMetal2, and 1.4 um and 0.8 um on GatPoly, measured as the kit's filler rules measure them, corner to corner included.
 These rules (MnFil.a1 and MnFil.b among them) are in the kit's extra rule deck, which you must run on the block's GDS, since a sign-off run of a design this large leaves it out by default.
-The GDS of release 1.4 breaks MnFil.a1 and MnFil.b on Metal2 to Metal5, at 1,309 places in each partition and 592 in the top cell (``filler_rules_1``), so take the GDS built from commit 66153ac or later, whose cells, wires and views are release 1.4's and whose fill alone differs; its drc with the extra rules passed at both levels (``part_drc_extra_1``, ``top_drc_extra_1``), and the top's release run has not yet run on it.
+Release 1.5's GDS meets them: the kit's drc with the extra rules found no marker in the partition or in the top cell, with the partitions taken as black boxes there (``make_signoff_15``).
+Take release 1.5's GDS, ``build/tkx_top/6_final.gds`` of commit 93fa6c0, whose SHA-256 the release record gives; release 1.4's breaks MnFil.a1 and MnFil.b.
 
 .. list-table:: Row fill cells (``part_final_11``, ``top_final_22``)
    :header-rows: 1
@@ -867,8 +869,8 @@ The top's figure counts each partition at the leakage of the partition's committ
 ``scripts/check_view_supply.sh`` holds the views of both levels against their LEFs and a fresh power report of each layout, and reads every view with ``sta``.
 
 The views and the SPEF come from the extraction without fill, as ``signoff``'s timing does, since neither extraction sees fill that lies in the GDS alone.
-``scripts/fill_timing.sh`` times the block with its fill held at ground in the extraction, which bounds each net's capacitance with fill from above, and meets setup and hold at every corner in both modes and flat (``fill_timing_3``).
-With that bound the top's worst setup at slow falls from +0.365 to +0.037 ns, the partition's from +0.186 to +0.099 ns, and the worst hold, at fast, from +0.020 to +0.011 ns, inside the partition.
+``scripts/fill_timing.sh`` times the block with its fill held at ground in the extraction, which bounds each net's capacitance with fill from above, and meets setup and hold at every corner in both modes and flat (``make_signoff_15``).
+With that bound the top's worst setup at slow falls from +0.365 to +0.037 ns, the partition's from +0.186 to +0.100 ns, and the worst hold, at fast, from +0.020 to +0.011 ns, inside the partition.
 
 ``scripts/check_timing_model.sh`` times the slow and fast views of each level against its final netlist and extraction at every port, with the SDC's loads, and holds every setup, hold, longest-path and shortest-path figure of both corners within 2 ps.
 The typical views are written the same way, and no check compares them.
@@ -906,7 +908,7 @@ Known limitations
    * - limitation
      - figure
    * - The partition's hold margin at fast is small, and no extraction of the block sees its fill, which a grounded-fill bound stands in for (see Views).
-     - hold at fast +0.018 ns at sign-off (``make_signoff_13``) and +0.011 ns with the bound; setup at slow +0.186 and +0.099 ns in the partition, +0.365 and +0.037 ns in the top, without and with the bound (``fill_timing_3``)
+     - hold at fast +0.018 ns at sign-off (``make_signoff_13``) and +0.011 ns with the bound; setup at slow +0.186 and +0.100 ns in the partition, +0.365 and +0.037 ns in the top, without and with the bound (``make_signoff_15``)
    * - The timing models hold no derate and no clock uncertainty (see Views).
      - the top's derates and uncertainty, put on the netlist alone, moved setup by up to 0.595 ns and hold by up to 0.276 ns at its ports (``timing_model_1``); the top's hold at the partitions' row inputs reads 44 to 91 ps higher through the partition's views than flat at fast (``timing_model_9``)
    * - Each output's early arrival is in timing groups of its own, which a reader must keep apart from the late one (see Views).

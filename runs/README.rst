@@ -1169,3 +1169,13 @@ From the clock tree on the clocks are propagated; after routing the flow reads t
      - 0
      -
      - ``density.rst``, ``fill_timing.rst``
+   * - make_signoff_15
+     - both
+     - release 1.5: ``make signoff`` on a clean clone of 93fa6c0, both levels built to the byte as the working build of 66153ac (release 1.4's layouts with the new fill); part_signoff_27 and top_signoff_26 SIGNOFF PASS (31 passed with ``lock`` not applicable, which passed alone afterwards, and 33 passed); part_drc_extra_2 and top_drc_extra_2 PASS, no marker with the kit's extra rules; signoff_checks: 34 passed, 0 failed
+     - +0.187, +0.365
+     - 0.0
+     - +0.018, +0.031
+     - 0
+     - 0
+     - 52.4%, 83%
+     - ``make_signoff.rst``, ``release_1.5.rst``

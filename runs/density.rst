@@ -397,5 +397,5 @@ The working build of commit 66153ac, built from an empty folder on this machine,
 
 ``part_signoff_25`` failed ``record`` alone, on the new bench figure ``bench_dr03_bound_hold_judged``, which ``signoff run --only bench --record`` then wrote into ``runs/signoff.csv`` at both levels.
 ``top_drc_extra_1`` took the partitions as black boxes on ``part_signoff_25``, whose drc and lvs passed on the same partition GDS.
-The top's release run was not run on the new GDS, so the top is not signed off with it; its layout is ``top_final_27``'s and only its fill changed.
-The project's own checks that ``make signoff`` runs before the top's release run passed, 23 of 23 with their planted faults (``fill_timing_4`` among them); the top's strict antenna deck, both levels' current density and flat timing were not run on the new GDS.
+In the working build the top's release run was not run on the new GDS; the project's own checks that ``make signoff`` runs before the top's release run passed, 23 of 23 with their planted faults (``fill_timing_4`` among them).
+``make_signoff_15``, one ``make signoff`` from a clean checkout of 93fa6c0, then built both GDS to the byte again and signed off both levels on them: ``SIGNOFF PASS`` at both, the kit's extra rules with no marker at both (``part_drc_extra_2``, ``top_drc_extra_2``), the top's strict antenna deck with no item, and 34 of 34 own-check steps (``release_1.5.rst``).

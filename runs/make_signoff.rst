@@ -473,3 +473,12 @@ For its first hour the working build's top sign-off run ``top_signoff_24`` (four
 Both levels were built from synthesis to the byte as the working build's ``part_final_11`` and ``top_final_27``: the partition's files have release 1.3's SHA-256, and the top's database, GDS, netlists and extractions those of ``top_final_27`` (``release_1.4.rst``, Checksums).
 Its whole sign-off runs are ``part_signoff_23`` (``SIGNOFF PASS tkx_part: 32 passed``, 5,005 s) and ``top_signoff_25`` (``SIGNOFF PASS tkx_top: 33 passed``, 1,922 s, ``drc`` with the density deck in 1,827 s), and ``signoff_checks: 29 passed, 0 failed``; every planted fault of the own checks was caught.
 The figures are in ``release_1.4.rst``.
+
+make_signoff_15: commit 93fa6c0, release 1.5, from a clean checkout
+--------------------------------------------------------------------
+
+A fresh clone of commit 93fa6c0, with an empty build folder, ``env -i``, an empty home folder and ``THREADS=8``, ran ``make signoff`` from 15:27 to 19:09 UTC (3 hours 42 minutes), with no step by hand, under ``signoff`` 1.6d.
+Both levels were built from synthesis to the byte as the working build of 66153ac: release 1.4's databases, netlists and extractions, with the new fill in both GDS.
+Its whole sign-off runs are ``part_signoff_27`` (``SIGNOFF PASS tkx_part: 31 passed``, ``lock`` not applicable since the clone had no lock beside it; ``--only lock`` afterwards passed) and ``top_signoff_26`` (``SIGNOFF PASS tkx_top: 33 passed``, 2,249 s, ``drc`` with the density deck in 2,095 s).
+Its drc runs with the kit's extra rules, ``part_drc_extra_2`` (2,854 s) and ``top_drc_extra_2`` (1,723 s), passed with no marker, and ``signoff_checks: 34 passed, 0 failed``; every planted fault of the own checks was caught.
+The figures are in ``release_1.5.rst``.

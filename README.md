@@ -6,40 +6,22 @@ It is built on IHP SG13G2 (ihp-sg13g2 0.3.0) at 118 MHz: a top `tkx_top` with fo
 
 ![Routed top](runs/top_route/tkx_top_final_27.png)
 
-The routed top `top_final_27` of release 1.4: the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
+The routed top `top_final_27`, whose cells and wires releases 1.4 and 1.5 share (release 1.5's fill differs): the four partitions stacked in the middle, the west stage and clock trunk in the west strip, the east stage in the east strip, and the merge, readout buffers, counters, registers and AHB slave in the north strip.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 175b590, signed off by `make_signoff_14`: one `make signoff` from a clean checkout of it, in which `signoff run --release` ends in `SIGNOFF PASS tkx_part: 32 passed` and `SIGNOFF PASS tkx_top: 33 passed`, and all 29 steps of `scripts/signoff_checks.sh` pass, every planted fault caught (`runs/release_1.4.rst`, `runs/make_signoff.rst`). The figures of this README come from that run unless a row names another; after 175b590 the commits change records, the integration notes and this file, and c05cf3a folds the current density check's three planted faults into one loop, whose fault run and top check, run by hand on `make_signoff_14`'s build, gave the same lines (3 of 3 caught; PASS at 95.56%).
-It mends two faults of the top's register interface, with the partition unchanged:
+Release 1.5 is commit 93fa6c0, signed off by `make_signoff_15`: one `make signoff` from a clean checkout of it, in which `signoff run --release` ends in `SIGNOFF PASS tkx_part: 31 passed` (its `lock` not applicable, as the clone had no lock beside it; `signoff run --only lock` in the same clone then passed) and `SIGNOFF PASS tkx_top: 33 passed`, `signoff run --only drc`, which runs the kit's extra rules that a release run of this size leaves out, passes at both levels, and all 34 steps of `scripts/signoff_checks.sh` pass, every planted fault caught (`runs/release_1.5.rst`, `runs/make_signoff.rst`). The figures of this README come from that run unless a row names another; after 93fa6c0 the commits change only records, the integration notes and this file.
 
-- The AHB slave registers every address phase that the bus completes after `hresetn` rises, also in the two cycles in which its reset synchronizer still holds it, and serves a phase that comes before it has settled as issued. On a bus with other slaves such a transfer was lost or wrongly refused.
-- The core's read data has no reset, so a core read cut by `rst_n` while its acknowledge crosses ends with OKAY and the value read, or with ERROR. It ended with OKAY and 0.
+- Both levels have release 1.4's cells, wires, netlists, extractions and views to the byte. Only the fill in each level's GDS differs: every fill piece meets the kit's filler width and space rules (MnFil.a1, MnFil.b and the rest), since the fill stage cuts out each place that the kit's width or space check flags, snapped to the 5 nm drawing grid, and opens the rest again.
+- `scripts/check_fill_rules.sh` runs the fill stage on a test layout and the kit's extra rules and the main deck's filler and grid tables on the result, in CI, with two planted faults, which are also `[[fault]]` entries of `signoff/tkx_part.toml`.
+- The bench's `burst` run holds the acceptance rule at its exact latency bound with `east_ready` low, and a `LATENCY_LIMIT` one short is a `[[fault]]` of `signoff/tkx_top.toml`. The RTL does not change.
+- No ECO or metal-change script or patch lies outside the flow: the fill change needed none, and the flow's ECO stages run in every build.
 
-The bench's `resets` run has a test of each, on a shared bus for the first; both fail on release 1.3's RTL and pass on release 1.4's (`bench_3`, `runs/bench.rst`), and two planted faults in `signoff/tkx_top.toml` put each defect back.
-How it got there, in the working build (`runs/release_1.4.rst`):
-
-- The partition was rebuilt from synthesis byte-equal to release 1.3 (`part_signoff_22`, `runs/part_closure.rst`).
-- The top was laid out again from synthesis on the unchanged partition views. The first two placements overflowed global routing in the north strip, because the floorplan's exclusive regions kept tie cells far from their loads; placement now moves every tie onto its load's pin (`top_final_23` to `top_final_25`, `runs/top_route.rst`).
-- The top's release run on `top_final_25` (`top_signoff_22`) failed `electrical` on one pin over its capacitance limit, which the ECO now buffers. `top_final_26` then ended in `SIGNOFF PASS` (`top_signoff_23`), but `scripts/fill_timing.sh` failed on it: with the fill held at ground, setup at slow fell from +0.041 ns to -0.280 ns on 21 endpoints of the merge, behind weak drivers on long wires.
-- The top's ECO now mends setup to 0.35 ns at slow, which covers the fill's worst cost of 0.32 ns there (`top_final_27`). The top then meets +0.365 ns setup at slow, and +0.037 ns with the fill bound (`fill_timing_3`, `runs/fill_timing.rst`).
-- `scripts/check_current_density.py` could not run on the top, since it took the solver's 94,955 links from cell pins to rails for segments off the layout. It now stops on stray segments, with an end on no shape of their net, and has a planted fault for them (`current_density_1`, `runs/own_checks.rst`).
-- `.ci/run` passed 27 of 27 on a clean clone of 175b590 (20 minutes).
-
-Release 1.3 (847ce09, `make_signoff_13`) signed off the partition only; its top's run never finished its `drc` (`runs/release_1.3.rst`). Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10`) and release 1.0 (bdede7a, `make_signoff_7`) are signed off at both levels and described in `runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`.
-
-## After release 1.4
-
-Release 1.4's GDS breaks the kit's filler width and space rules (MnFil.a1, MnFil.b on Metal2 to Metal5): 1,309 markers in each partition and 592 in the top cell (`filler_rules_1`, `runs/density.rst`). `signoff`'s release run leaves these extra rules out at a level of over 10,000 cells, whatever `[decks]` says. Commit 66153ac mends the fill stage, which now cuts out every place the kit's width or space check flags, snapped to the drawing grid. Cells, wires, netlists, extractions and views stay release 1.4's to the byte, and only the GDS changes.
-
-- `make signoff` now also runs `signoff run --only drc` at both levels, which runs the extra rules. The same command, run by hand in the working build of 66153ac, passed on the new GDS (`part_drc_extra_1`, `top_drc_extra_1`). `part_signoff_26` is `SIGNOFF PASS tkx_part: 32 passed` on it. `fill_timing_4` passed (+0.100 and +0.037 ns setup at slow with the fill bound).
-- `scripts/check_fill_rules.sh` runs the fill stage on a test layout and the kit's extra rules and filler and grid tables on it, in CI with two planted faults. These faults are also `[[fault]]` entries of `signoff/tkx_part.toml`.
-- The bench's `burst` run holds the acceptance rule at its exact latency bound (`bench_4`). The west stage's `LATENCY_LIMIT` at 13 or 15, which passed every test before, now fails `burst`, and the 13 is a `[[fault]]` of `signoff/tkx_top.toml`.
-- Open: the top's release run was not run on the new GDS, and no `make signoff` ran from a clean checkout of these commits. The figures of the table below stay `make_signoff_14`'s unless a row names a later run. `.ci/run` passed 30 of 30 on a clean clone of 45b394d.
+Release 1.4 (175b590, `make_signoff_14`) is signed off at both levels, but its GDS breaks the kit's filler width and space rules, which its release runs did not run (`runs/release_1.5.rst`). Release 1.3 (847ce09, `make_signoff_13`) signed off the partition only; its top's run never finished its `drc` (`runs/release_1.3.rst`). Release 1.2 (9388c7a, `make_signoff_12`), release 1.1 (a6259e0, `make_signoff_10`) and release 1.0 (bdede7a, `make_signoff_7`) are signed off at both levels and described in `runs/release_1.2.rst`, `runs/release_1.1.rst` and `runs/release_1.0.rst`; release 1.4 in `runs/release_1.4.rst`.
 
 ## Targets and results
 
-The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 (`runs/release_1.4.rst`); the partition repeats release 1.3's to the byte.
+The table gives release 1.5's figures, from `make_signoff_15` on commit 93fa6c0 (`runs/release_1.5.rst`). Both levels' cells, wires and extractions are release 1.4's to the byte, and the partition's are release 1.3's.
 
 | target | limit | `tkx_part` | `tkx_top` | run |
 |---|---|---|---|---|
@@ -59,7 +41,7 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 | bench, gate-level runs, coverage | every run, 90% | passed | passed, 99.53% of lines and 99.44% of branches | signoff `bench`, `gatesim`, `coverage` |
 | mutants | 26 of 30 and 14 of 20, and every survivor caught by a test or proved in CI with a fault mode | 28 of 30 and 15 of 20; the seven survivors proved (`runs/bench.rst`) | 29 of 30 and 19 of 20 (release 1.0: 20 of 20); `segment_end_q` without its reset proved by `scripts/run_segment_end_proof.sh`, the segment counter's bit 11 caught by the counter unit bench (`counter_mutant_1`) | signoff `mutants`, `make ci` |
 | routing, antennas, LVS, DRC | no error, no marker | passed (`drc` with release rules, density left out) | passed (partitions black-boxed on their passing run; `drc` with the density deck) | signoff `routing`, `antenna`, `lvs`, `drc` |
-| the kit's extra DRC rules, the filler width and space among them | no marker | passed on 66153ac's fill (`part_drc_extra_1`); release 1.4's GDS: 1,309 filler markers | passed on 66153ac's fill (`top_drc_extra_1`); release 1.4's top cell: 592 | `signoff run --only drc`, `runs/density.rst` |
+| the kit's extra DRC rules, the filler width and space among them | no marker | passed | passed (partitions black-boxed; with the density deck) | `signoff run --only drc` in `make signoff` |
 | committed views equal the built ones | | 9 files | 9 files | signoff `rebuilt` |
 | timing views against the routed level, both sides of each corner | within 2 ps at every port | passed: 4,020 figures, worst 0.01 ps | passed: 3,592 figures, worst 0.01 ps | `scripts/check_timing_model.sh [--level tkx_part]` |
 | strict antenna deck | ratio 200 | no item | no item | `scripts/check_strict_antenna.sh` |
@@ -67,7 +49,7 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 | current density of the grid | DC limits of the technology LEF | 27.46% of Metal1's limit at worst | 95.56% of Metal1's limit at worst, a pin-to-rail link judged at Metal1's narrowest width; 63.69% on drawn shapes | `scripts/check_current_density.py` |
 | scan shift through every chain | every chain | 4 chains | 18 chains | `scripts/run_scan_shift.sh` |
 | the kit's density rules, filled GDS | every global and 800 um window rule | every rule but TM2.c alone (the partition draws no TopMetal2); Activ 41.28% (`density_5`) | every rule met, in `signoff`'s drc | signoff `drc` at the top, `runs/density.rst` |
-| setup and hold with the fill's capacitance as a bound | no negative slack, fill adding at least 1% | met: +0.099 ns setup at slow, +0.011 ns hold at fast | met: +0.037 ns and +0.020 ns; flat +0.037 ns and +0.011 ns | `scripts/fill_timing.sh` |
+| setup and hold with the fill's capacitance as a bound | no negative slack, fill adding at least 1% | met: +0.100 ns setup at slow, +0.011 ns hold at fast | met: +0.037 ns and +0.020 ns; flat +0.037 ns and +0.011 ns | `scripts/fill_timing.sh` |
 | supplies, footprint and leakage in the Liberty views | the LEF's area, `pg_pin` VDD and VSS, the layout's leakage | passed at every corner | passed at every corner | `scripts/check_view_supply.sh` |
 
 ## Closed
@@ -83,7 +65,8 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 - Hand-off views of both levels from `make views`, the text views committed and held to the build. Each Liberty view has the footprint as its area, the supply pins and the layout's leakage (`scripts/check_view_supply.sh`).
 - Both levels filled on their GDS by a flow stage, with decap cells in the rows, and the kit's density rules met on the whole block: every global and window rule at the top (`runs/density.rst`, `density_6`).
 - Setup and hold of both levels at every corner and flat met with the fill's capacitance held as a bound (`runs/fill_timing.rst`, `fill_timing_2`, `fill_timing_3`), after the partition's weak port stage was buffered at the cause and the top's ECO given a setup target that covers the fill.
-- Release 1.0 (bdede7a), release 1.1 (a6259e0), release 1.2 (9388c7a) and release 1.4 (175b590) signed off at both levels, each by one `make signoff` from a clean checkout (`make_signoff_14` for release 1.4). Release 1.3's partition (847ce09) is signed off under the release bars by `make_signoff_13`; its top never finished its `drc`.
+- Release 1.0 (bdede7a), release 1.1 (a6259e0), release 1.2 (9388c7a), release 1.4 (175b590) and release 1.5 (93fa6c0) signed off at both levels, each by one `make signoff` from a clean checkout (`make_signoff_15` for release 1.5). Release 1.3's partition (847ce09) is signed off under the release bars by `make_signoff_13`; its top never finished its `drc`.
+- The fill of both levels meets the kit's filler width and space rules: `make signoff` runs `signoff`'s drc with the kit's extra rules at both levels (`make_signoff_15`: no marker), and `scripts/check_fill_rules.sh` with its two planted faults runs in CI.
 - The AHB slave serves every address phase that the bus completes after `hresetn` rises, also on a bus with other slaves, and the core's read data stays stable for the fabric through a core reset. Each has a bench test that fails on release 1.3's RTL, passes on the RTL and on the top's synthesized and final netlists (`gatesim` of `top_signoff_25`), and a planted fault (`runs/bench.rst`, `bench_3`).
 - The drain bound counts the survivors still owed to a heap at `west_last`, and the specification and interface state eleven behaviours at the ports and registers that they had left open.
 - Tie cells are placed beside their loads at the top, which the exclusive regions had kept away from them (`runs/top_route.rst`).
@@ -93,21 +76,21 @@ The table gives release 1.4's figures, from `make_signoff_14` on commit 175b590 
 
 `signoff/pending` holds no row.
 
-- The top's release run has not run on the new fill's GDS. Its layout is `top_final_27`'s, and its drc with the extra rules and density deck passed (`top_drc_extra_1`). The top's strict antenna deck was not run again on the new GDS.
+- `signoff`'s release run leaves the kit's extra rule deck out at a level of over 10,000 cells, so the release verdicts `SIGNOFF PASS` do not cover the filler width and space rules. `make signoff` judges them with `signoff run --only drc` at both levels, whose verdict is `SIGNOFF PARTIAL`, and its step passes only on the `PASS  drc` line.
 - The top's drc takes the partitions as black boxes, so `signoff` does not judge the filler space between the top cell's fill and the partitions' fill. The fill keeps at least 1 um there by construction, and `filler_rules_1` on the flattened top found no marker.
 
 - The top's setup margin with the fill bound is small: +0.037 ns at slow, on the merge, where release 1.3's top kept +0.342 ns.
 - The top ECO's setup target of 0.35 ns was chosen from `scripts/fill_timing.sh`'s result on `top_final_26` (the fill's cost of up to 0.32 ns), and the same check then judged `top_final_27`; no other layout was tried with it.
 - The current density check finds a layout other than the one solved by segments with an end off every shape of their net. A layout moved along the rows, whose links and rail segments would mostly still end on the long Metal1 rails, would not be found so; its planted fault moves the layout across the rows.
 - The top's current density reads 95.56% of Metal1's limit at the pin-to-rail link of a `sg13g2_buf_16` that the ECO sized up, judged at Metal1's narrowest width; the link's own metal is the cell's and was not measured, so the true figure is not known, and 63.69% is the worst on drawn shapes.
-- Release 1.4's routed top misses setup by -0.709 ns before the ECO (release 1.3: +0.476 ns), outside the project's 0.10 ns target for the routed database, and the ECO's two passes, with 40 gates sized up, one slew mend, three delay cells made smaller and one drive buffer, bring it to +0.365 ns; its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
+- The routed top of releases 1.4 and 1.5 misses setup by -0.709 ns before the ECO (release 1.3: +0.476 ns), outside the project's 0.10 ns target for the routed database, and the ECO's two passes, with 40 gates sized up, one slew mend, three delay cells made smaller and one drive buffer, bring it to +0.365 ns; its fresh placement spreads the unchanged merge (16% more wire). Why global placement does so on this netlist was not traced.
 - The ECO legalizes and routes again only where an edit other than a port buffer was made, so a port buffer alone would be left unlegalized and unrouted. Both levels' ECOs so far made other edits with them. This was found by reading the script and is not mended.
 - The ECO's capacitance mend is switched on by the top alone (`eco_capacitance_mend`), though the partition has no capacitance miss and the mend would change nothing there; making it unconditional, and sharing one violator parser with `slew_misses` and one buffer-beside-a-driver step with the port buffers, would rerun both levels' ECO stages, which was not done.
 - The bench holds every drain to 108 + 6 (max e_k + sum n_k), the specification's bound with b = 0, which is tighter; a drain with survivors still owed to a heap at `west_last` can meet the specification and fail the bench. No bench run has had one.
 
 - No extraction of the block sees its fill, which lies in the GDS alone. A bound stands in: the fill held at ground in an extraction of the project's own (`scripts/fill_timing.sh`), with which every slack is met. Activ and GatPoly fill are not extracted, and each level's extraction holds only its own top cell's fill.
 - The partition's own sign-off leaves the kit's density rules out, since it draws no TopMetal2 and breaks TM2.c alone; the top's sign-off judges them on the whole block (`runs/density.rst`, `density_5`, `density_6`).
-- The partition's hold margin at fast is small: +0.018 ns at sign-off and +0.011 ns with the fill bound (`fill_timing_3`), where release 1.2 had +0.038 ns.
+- The partition's hold margin at fast is small: +0.018 ns at sign-off and +0.011 ns with the fill bound (`make_signoff_15`), where release 1.2 had +0.038 ns.
 - The top's fill takes TopMetal2 between the straps over the whole block, so the chip can no longer pass wires across it on TopMetal2 (`doc/integration.rst`, Routing layers).
 - The timing models carry no derate or clock uncertainty, so the user must apply them (`doc/integration.rst`, Views). Through the partition's views the top reads hold at the row inputs 44 to 91 ps above flat timing at fast, which is that derate (`timing_model_9`).
 - The views keep each output's early arrival in timing groups of their own. OpenSTA, which `signoff` and the flow use, keeps them apart; another reader may not, and no other reader was tried.
@@ -124,8 +107,8 @@ Make `build/` a link to a folder outside the checkout before long runs; every st
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, and the floorplan and scan checks with their planted faults; 20 minutes for `.ci/run` on a clean clone of 175b590 beside a `make signoff` run (27 of 27 passed); with the fill rules check and its two faults, 30 of 30 on a clean clone of 45b394d, since the partition is not routed for the top |
-| `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); 3 hours 1 minute at eight threads in `make_signoff_14` (release 1.4), of which the top's `drc` with the density deck takes 30 minutes; 1 hour 38 minutes in `make_signoff_12`, before the fill |
+| `make ci` | the test command: unit benches, heap proof, the proofs behind mutants that no run can catch (`segment_end_q` at the top, the survivor slots, the heap and controls 93 and 103 at the partition), each with its planted faults, release check, reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement and the top's synthesis on the committed partition views, each with `signoff run --early`, the floorplan and scan checks with their planted faults, and the fill rules check with its two planted faults; 26 minutes for `.ci/run` on a clean clone of 93fa6c0 beside a `make signoff` run (30 of 30 passed) |
+| `make signoff` | both levels and their views from the sources, `signoff run --release` at both levels, `signoff`'s drc with the kit's extra rules at both levels, and every own check with its planted fault (`scripts/signoff_checks.sh`); 3 hours 42 minutes at eight threads in `make_signoff_15` (release 1.5), of which the partition's build takes 73 minutes, its release run 103 and the top's release run 37 |
 | `make views` | both levels to GDS with fill, and their LEF, Liberty per corner and SDC per mode under `build/<level>/abstract`, with `build/views.sha256` |
 | `make bench`, `make unit`, `make formal` | the top-level bench on the RTL, the unit benches, the slot-table proof and the mutant proofs |
 | `make part-final`, `make top-final` and the stages before them | one level's flow up to a stage (`flow/flow.mk`) |
