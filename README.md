@@ -10,7 +10,7 @@ The routed top `top_final_27`, whose cells and wires releases 1.4 and 1.5 share 
 
 ## Release 1.5
 
-Release 1.5 is commit 93fa6c0, signed off by `make_signoff_15`: one `make signoff` from a clean checkout of it, in which `signoff run --release` ends in `SIGNOFF PASS tkx_part: 31 passed` (its `lock` not applicable, as the clone had no lock beside it; `signoff run --only lock` in the same clone then passed) and `SIGNOFF PASS tkx_top: 33 passed`, `signoff run --only drc`, which runs the kit's extra rules that a release run of this size leaves out, passes at both levels, and all 34 steps of `scripts/signoff_checks.sh` pass, every planted fault caught (`runs/release_1.5.rst`, `runs/make_signoff.rst`). The figures of this README come from that run unless a row names another; after 93fa6c0 the commits change only records, the integration notes and this file.
+Release 1.5 is commit 93fa6c0, signed off by `make_signoff_15`: one `make signoff` from a clean checkout of it, in which `signoff run --release` ends in `SIGNOFF PASS tkx_part: 31 passed` (its `lock` not applicable, as the clone had no lock beside it; `signoff run --only lock` in the same clone then passed) and `SIGNOFF PASS tkx_top: 33 passed`, `signoff run --only drc`, which runs the kit's extra rules, passes at both levels, and all 34 steps of `scripts/signoff_checks.sh` pass, every planted fault caught (`runs/release_1.5.rst`, `runs/make_signoff.rst`). The figures of this README come from that run unless a row names another; after 93fa6c0 the commits change only records, the integration notes and this file.
 
 - Both levels have release 1.4's cells, wires, netlists, extractions and views to the byte. Only the fill in each level's GDS differs: every fill piece meets the kit's filler width and space rules (MnFil.a1, MnFil.b and the rest), since the fill stage cuts out each place that the kit's width or space check flags, snapped to the 5 nm drawing grid, and opens the rest again.
 - `scripts/check_fill_rules.sh` runs the fill stage on a test layout and the kit's extra rules and the main deck's filler and grid tables on the result, in CI, with two planted faults, which are also `[[fault]]` entries of `signoff/tkx_part.toml`.
